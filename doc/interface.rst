@@ -1,0 +1,307 @@
+Cuamba-XSE interface
+====================
+
+This document specifies what is seen at the ports and in the registers of
+``xse_top``, fully enough to verify the block from its ports. The algorithm,
+the units and the memories are in the Cuamba-XSE specification.
+
+Ports
+-----
+
+===================  =====  ========  ==========================================
+port                 dir    clock     function
+===================  =====  ========  ==========================================
+``clk``              in               core clock, 120 MHz
+``rst_n``            in     async     core reset, active low
+``vid_tdata[15:0]``  in     clk       two samples, the first in bits 7:0
+``vid_tvalid``       in     clk
+``vid_tready``       out    clk
+``vid_tlast``        in     clk       last beat of a line
+``vid_tuser``        in     clk       first beat of a frame
+``rin_tdata[63:0]``  in     clk       reference words from the frame buffer
+``rin_tvalid``       in     clk
+``rin_tready``       out    clk
+``rin_tlast``        in     clk       last word of a precinct's reference
+``rin_tuser``        in     clk       first word of precinct 0 of a frame
+``rout_tdata[63:0]`` out    clk       new reference words to the frame buffer
+``rout_tvalid``      out    clk
+``rout_tready``      in     clk
+``rout_tlast``       out    clk       last word of a precinct's reference
+``rout_tuser``       out    clk       first word of precinct 0 of a frame
+``bs_tdata[63:0]``   out    clk       bitstream, byte i of a packet in bits
+                                      8(i mod 8)+7 to 8(i mod 8)
+``bs_tkeep[7:0]``    out    clk       valid bytes of the word
+``bs_tvalid``        out    clk
+``bs_tready``        in     clk
+``bs_tlast``         out    clk       last word of a precinct
+``ring_clk``         in               configuration ring clock, 25 MHz
+``ring_rst_n``       in     async     ring reset, active low
+``ring_sdi``         in     ring_clk  serial data in
+``ring_sdo``         out    ring_clk  serial data out
+``ring_upd``         in     ring_clk  update strobe
+``tap_tck``          in               test clock from the chip's TAP, 10 MHz
+``tap_trst_n``       in     async     test reset, active low
+``tap_sel``          in     tap_tck   the chip's TAP selects this data register
+``tap_capture``      in     tap_tck   Capture-DR
+``tap_shift``        in     tap_tck   Shift-DR
+``tap_update``       in     tap_tck   Update-DR
+``tap_tdi``          in     tap_tck   serial data in
+``tap_tdo``          out    tap_tck   serial data out
+``scan_en``          in               scan shift enable
+``scan_mode``        in               scan test mode
+``scan_in[15:0]``    in               scan chain inputs
+``scan_out[15:0]``   out              scan chain outputs
+===================  =====  ========  ==========================================
+
+Every AXI4-Stream follows the AXI4-Stream rules: a beat transfers in a cycle
+where valid and ready are both high, and an offered beat is held unchanged
+until it transfers. While its domain is in reset, and until the histogram
+clear after a core reset has ended, the block holds ``vid_tready`` and
+``rin_tready`` low and ``rout_tvalid`` and ``bs_tvalid`` low.
+
+Video input
+-----------
+
+A line is W/2 + W/4 beats: W/2 beats of luma, then W/4 beats of chroma (Cb on
+even lines, Cr on odd lines), with ``vid_tlast`` on its last beat and
+``vid_tuser`` on the first beat of line 0. Samples are unsigned 8-bit.
+
+Before the first frame, and after a core reset, a BIST run or a
+configuration with ``enable`` = 0, the block discards beats until one with
+``vid_tuser`` = 1. A frame ends after H lines. A beat with ``vid_tuser`` = 1
+inside a frame ends the current frame short: the lines received so far are
+coded with the last precinct closed at the last complete line pair, an odd
+line is dropped, and a new frame starts. A line with ``vid_tlast`` early or
+late is counted by the line error counter and the frame is cut at that line in
+the same way. Beats between the end of a frame and the next ``vid_tuser`` are
+discarded.
+
+``vid_tready`` is low while the line buffer slot that the next beat needs is
+still held by the vertical transform, which holds it while the buffer half of
+the next precinct is busy. That happens only when a sink holds off the
+bitstream or the new reference for longer than the margin of the precinct
+loop.
+
+Bitstream
+---------
+
+The bitstream is one AXI4-Stream packet per precinct, ``bs_tlast`` on its last
+word and ``bs_tkeep`` marking the valid bytes of the last word (all others
+are full). Bits are written most significant first into each byte.
+
+=====================  =======  ===============================================
+item                   bytes    content
+=====================  =======  ===============================================
+SOC                    2        ``FF 10``, before precinct 0 of a frame
+picture header         8        ``FF 12``, W (16 bits), H (16 bits), 0 (16
+                                bits), after SOC
+slice header           4        ``FF 20``, 0 (16 bits), after the picture
+                                header
+precinct header        6        Lprc (24 bits, the bytes of the precinct after
+                                this header), setting (4 bits), mode (1 bit, 1
+                                for difference coding), precinct index (10
+                                bits), 0 (9 bits)
+packet 0 to 3          varies   see below
+EOC                    2        ``FF 11``, after the last precinct of a frame
+=====================  =======  ===============================================
+
+A packet is a 40-bit header (0 in bit 39, the data subpacket's bytes in bits
+38 to 24, the count subpacket's bytes in bits 23 to 11, 0 in bits 10 to 0),
+the count subpacket and the data subpacket, each padded with zero bits to a
+byte. The packets, group codes and the choice of setting and mode are given
+in the Cuamba-XSE specification. A precinct's bytes (its header and packets)
+never exceed the configured budget when the budget is at least the minimum
+legal budget.
+
+Reference streams
+-----------------
+
+The reference of a precinct is one packet of ``3 * ceil(G/4)`` words, 1083 at
+W = 1920, with ``tlast`` on its last word and ``tuser`` on the first word of
+precinct 0 of a frame. Value v of the precinct (value 4a + j is value j of
+group a) is a 12-bit two's complement number in bits 12(v mod 16)+11 to
+12(v mod 16) of the 192-bit block v / 16, whose bits 64i+63 to 64i are word
+3(v / 16) + i.
+
+``rout`` carries the new reference of each coded precinct in coding order.
+``rin`` must carry, in order, the new reference that ``rout`` gave for each
+precinct of the previous frame, starting with precinct 0 (``rin_tuser`` = 1).
+The block reads the reference of precinct k into buffer half k mod 2 once the
+coder has finished with the macros that it needs there, and holds
+``rin_tready`` low otherwise. A reference packet of the wrong length is not
+used, and the precinct is coded intra. After a core reset, a BIST run or a
+change of width or height, the block discards ``rin`` words until one with
+``rin_tuser`` = 1. A word with ``rin_tuser`` = 1 always restarts the count at
+precinct 0 and abandons a partly read packet. Once all precincts of a frame
+have been read, ``rin_tready`` stays low until the next frame starts.
+
+Configuration ring
+------------------
+
+The ring is a 112-bit shift register SR on the rising edge of ``ring_clk``.
+With ``ring_upd`` low it shifts: SR takes ``{ring_sdi, SR[111:1]}`` and
+``ring_sdo`` is SR[0], so bit 0 is shifted in last and out first. With
+``ring_upd`` high, SR is copied to the held configuration and sent to the
+core, and SR is loaded with the latest status set received from the core. An
+update while the previous transfer is still in progress is dropped and sets
+the ``upd_lost`` status bit. The core applies a received configuration at the
+next frame start.
+
+==========  ============  ========  ============================================
+bits        field         reset     meaning
+==========  ============  ========  ============================================
+0           ``enable``    0         accept video
+1           ``diff_en``   0         allow difference coding
+6:2         ``width64``   30        W / 64, 1 to 30
+17:7        ``height``    1080      H, even, 2 to 1080
+33:18       ``budget``    4096      precinct budget in bytes
+41:34       ``refresh``   0         forced intra every this many frames, 0 for
+                                    never
+101:42      ``gain``      0         3-bit gain of band b in bits 42+3b+2 to
+                                    42+3b
+111:102                   0         reserved, write 0
+==========  ============  ========  ============================================
+
+Status set, loaded into SR by ``ring_upd``:
+
+==========  ====================  ==============================================
+bits        field                 meaning
+==========  ====================  ==============================================
+15:0        ``frames``            frames started since the core reset
+31:16       ``precincts``         precincts coded since the core reset
+47:32       ``overruns``          precincts whose production start waited for a
+                                  buffer half
+55:48       ``budget_errors``     precincts where no setting fitted
+63:56       ``ref_missing``       precincts coded intra because the reference
+                                  was incomplete
+67:64       ``last_setting``      setting of the last coded precinct
+68          ``last_diff``         mode of the last coded precinct
+69          ``upd_lost``          an update was dropped (ring domain, sticky
+                                  until the next ``ring_upd``)
+77:70       ``cfg_count``         configuration sets received by the core
+93:78       ``cfg_budget``        budget field of the last set received
+101:94      ``line_errors``       lines with ``vid_tlast`` misplaced
+111:102                           0
+==========  ====================  ==============================================
+
+Counters wrap. All but ``upd_lost`` are core registers reset by ``rst_n``.
+
+BIST test data register
+-----------------------
+
+The chip's IEEE 1149.1 TAP decodes the BIST instruction and drives this
+24-bit data register. On a rising edge of ``tap_tck`` with ``tap_sel`` high:
+``tap_capture`` loads SR with the status below, ``tap_shift`` shifts SR to
+``{tap_tdi, SR[23:1]}``, and ``tap_update`` copies SR[0] to the ``run`` bit
+and sends it to the core. ``tap_tdo`` is SR[0]; the chip's TAP retimes it on
+the falling edge.
+
+==========  ============  ==================================================
+bits        field         meaning
+==========  ============  ==================================================
+0           ``busy``      BIST is running
+1           ``done``      a BIST run has ended since ``run`` rose
+2           ``fail``      some macro failed
+18:3        ``fail_map``  failing macros: LB0-2, CB0-5, RB0-4, HM0-1 in
+                          that order from bit 3
+19          ``run``       the ``run`` bit as the core last received it
+23:20                     0
+==========  ============  ==================================================
+
+A BIST run starts when the core receives ``run`` = 1 after ``run`` = 0. It
+writes and reads every bit of every macro with a March C- sequence (both
+values, ascending and descending) through the BIST ports, through port A of
+the 1P macros and ports A and B of the 2P macros. Setting ``run`` to 0 does
+not stop a run.
+
+BIST entry and exit
+-------------------
+
+BIST may start at any time. The core aborts the work in progress:
+
+1. ``vid_tready`` and ``rin_tready`` fall, and no unit starts a new macro
+   access.
+2. A beat already offered on ``bs`` or ``rout`` is held until it transfers.
+   If that left a packet open, one more beat closes it: ``bs_tlast`` = 1 with
+   ``bs_tkeep`` = 0, or ``rout_tlast`` = 1 with zero data. A receiver treats a
+   packet that ends so, or that is shorter than stated, as lost.
+3. Every unit's state and every buffer ownership is cleared.
+4. All macro selects are low for a cycle, the BIST enables rise, the March
+   runs, the BIST enables fall and the selects stay low for another cycle.
+5. Both histogram macros are cleared.
+6. The block waits for ``vid_tuser`` and ``rin_tuser`` as after a core reset,
+   and the next frame is coded intra.
+
+Resets
+------
+
+=================  =====================  ==================================
+reset              minimum length         clears
+=================  =====================  ==================================
+``rst_n``          3 cycles of ``clk``    the core, BIST and the histograms
+                                          (after release, 170 cycles of clear)
+``ring_rst_n``     3 cycles of            the ring's shift register and its
+                   ``ring_clk``           side of both crossings
+``tap_trst_n``     3 cycles of            the data register and its side of
+                   ``tap_tck``            both crossings
+=================  =====================  ==================================
+
+Each reset is asserted asynchronously and released on its own clock through
+two flops, with the clock running. A reset of one domain leaves the other
+domains running.
+
+A core reset returns the applied and pending configuration to the reset
+values of the ring table, so the block accepts no video until a
+configuration with ``enable`` = 1 arrives. After its release both histogram
+macros are cleared with ``vid_tready`` low, then the block waits for
+``vid_tuser``. A first beat that is offered in the first cycle after the clear
+ends is taken.
+
+Crossings under reset. A configuration or status set, or the BIST ``run``
+bit, is delivered whole or not at all:
+
+- reset of the source before it raises the request: not delivered;
+- reset of the source after the destination has raised the acknowledge:
+  delivered;
+- reset of the source between the two: delivered or not, whole either way,
+  because the held set has no reset and does not change while the request or
+  the acknowledge is high;
+- reset of the destination while the request is high: delivered after the
+  destination's reset ends, because the source holds the request until it
+  sees the acknowledge;
+- after its reset a source raises no request until it has seen the
+  acknowledge low, so a stale acknowledge never completes a new request.
+
+A core reset during BIST ends the run without a result: the data register
+shows ``busy`` = 0 and ``done`` = 0. A TAP reset during BIST does not stop the
+run. The result reaches the data register after its reset ends.
+
+Where requests meet
+-------------------
+
+==========================================  ===================================
+case                                        outcome
+==========================================  ===================================
+RB4 asked by the coder, the quantizer and   the coder first, then the
+the reference input in one cycle            quantizer, then the reference
+                                            input; the others retry, and no
+                                            data changes
+two updates of one histogram bin in         both count: the later update
+flight (same band and count)                reads the earlier result by
+                                            forwarding, never the macro
+a histogram read and write of one           never happens: the update side
+address in one cycle                        forwards every update still in
+                                            flight instead of reading the
+                                            macro
+configuration update during a frame         applied at the next ``vid_tuser``;
+                                            precincts keep their frame's set
+two updates before a frame start            the later one is applied
+BIST started during video                   abort as above, then intra restart
+TAP reset during BIST                       the run goes on, result delivered
+                                            after the reset
+``ring_upd`` during a transfer              dropped, ``upd_lost`` set
+``vid_tuser`` inside a frame                the frame is ended short and a new
+                                            one starts
+``rin_tuser`` inside a reference packet     the packet is abandoned and
+                                            precinct 0 restarts
+==========================================  ===================================

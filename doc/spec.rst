@@ -1,0 +1,507 @@
+Cuamba-XSE specification
+========================
+
+Cuamba-XSE is a JPEG XS style encoder with temporal difference coding for
+4:2:0 8-bit video up to 1920 x 1080 at 60 frames a second. It is one flat
+hardened block, ``xse_top``, in IHP SG13G2 with the kit's standard cells and
+SRAM macros, clocked at 120 MHz (8.333 ns). Ports, registers, the codestream
+and reset behaviour are given in the interface specification. This document
+gives the algorithm, the units, the memories, the clocks and the floorplan.
+
+Data flow
+---------
+
+Every line carries W luma samples followed by W/2 chroma samples, Cb on even
+lines and Cr on odd lines. W is a multiple of 64 up to 1920 and the height H
+is even, up to 1080. Both are configured. Samples arrive two per cycle, so a
+1080p line takes 1440 of the 1777.5 cycles of its line period.
+
+A precinct k is made of luma lines 2k and 2k+1, Cb line k (sent with luma line
+2k) and Cr line k (sent with luma line 2k+1). A frame has H/2 precincts.
+
+Every sample x is level-shifted to v = x - 128 before the transform.
+
+Wavelet transform
+~~~~~~~~~~~~~~~~~
+
+Both directions use the reversible 5/3 lifting steps with whole-sample
+symmetric extension. For a sequence x[0..N-1] with N even::
+
+    d[n] = x[2n+1] - floor((x[2n] + x[2n+2]) / 2)      x[N] = x[N-2]
+    s[n] = x[2n]   + floor((d[n-1] + d[n] + 2) / 4)    d[-1] = d[0]
+
+Vertical: luma lines form the sequence, column by column. Precinct k gets the
+low-pass row L_k = s[k] and the high-pass row H_k = d[k]. H_k needs luma line
+2k+2, which belongs to the next precinct. For the last precinct of a frame,
+line H is replaced by line H-2, so the last precinct is produced as soon as
+line H-1 has arrived. Chroma gets no vertical step, because a precinct holds
+one line of each component.
+
+Horizontal: L_k, Cb_k and Cr_k get five levels, each level splitting the
+previous low-pass output. H_k gets one level.
+
+Bands and code groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The 20 bands, in their coding order, are:
+
+=====  ==========  ==========  ===================
+band   row         content     coefficients
+=====  ==========  ==========  ===================
+0      L_k         s5          W/32
+1      L_k         d5          W/32
+2      L_k         d4          W/16
+3      L_k         d3          W/8
+4      L_k         d2          W/4
+5      L_k         d1          W/2
+6      H_k         s1          W/2
+7      H_k         d1          W/2
+8-13   Cb_k        s5, d5..d1  W/64, W/64 .. W/4
+14-19  Cr_k        s5, d5..d1  W/64, W/64 .. W/4
+=====  ==========  ==========  ===================
+
+A code group is four consecutive coefficients of one band. Group i of a band
+holds coefficients 4i to 4i+3, and a missing coefficient at the end of a band
+is 0. A band of n coefficients has ceil(n/4) groups. Groups are numbered
+across the precinct in band order, so the address of group i of band b is
+``base[b] + i``, where ``base[b]`` is the number of groups in bands 0 to b-1.
+At W = 1920 the bands hold 15, 15, 30, 60, 120, 240, 240, 240 and twice 8, 8,
+15, 30, 60, 120 groups, 1442 in all (G = 1442).
+
+Coefficients are 12-bit two's complement. The worst-case gain of five 5/3
+low-pass levels after the vertical level keeps them within -2048 to 2047.
+
+Bit-plane counts
+~~~~~~~~~~~~~~~~
+
+For a group of values x0..x3, the bit-plane count g is the number of bits
+needed for the largest magnitude, 0 when all four are 0. g is at most 12.
+
+Each coefficient c has a reference value r, taken from the reference of the
+same precinct index in the previous frame. Its difference is
+``e = sat12(c - r)``, where sat12 clamps to -2048..2047. The dual quantizer
+forms ``g_intra`` from the coefficients and ``g_diff`` from the differences
+of every group.
+
+Quantization
+~~~~~~~~~~~~
+
+A setting s (0 to 15) and a 3-bit gain per band give the truncation
+``T = min(15, s + gain[b])``. Setting 0 is the finest. Setting 15 gives T = 15,
+above any count, so every group costs one bit at setting 15 whatever the
+gains.
+
+A group with count g is significant when g > T. With n = g - T it is coded as:
+
+- count code: n one bits followed by one zero bit, n + 1 bits (a group that
+  is not significant has n = 0 and costs the single zero bit);
+- data, significant groups only: four sign bits (value 0 first, 1 for a
+  negative value), then the magnitude bit planes g-1 down to T, four bits a
+  plane, value 0 first.
+
+A significant group therefore costs 5n + 5 bits and any other group 1 bit.
+The values a decoder rebuilds are ``q(x) = sign(x) * ((|x| >> T) << T)`` for a
+significant group and 0 otherwise.
+
+Intra coding codes c. Difference coding codes e. The new reference of the
+precinct is q(c) for intra coding and ``sat12(r + q(e))`` for difference
+coding, and is what a decoder holds after decoding the precinct.
+
+Rate control
+~~~~~~~~~~~~
+
+The histograms of a precinct count, for each band and each count value, the
+groups with that ``g_intra`` (320 intra bins) and with that ``g_diff`` (320
+difference bins). The cost of a mode at setting s is::
+
+    cost(s) = sum over b, g of hist[b][g] * (g > T(b,s) ? 5(g - T) + 5 : 1)
+
+A precinct adds a 48-bit header, four 40-bit packet headers and at most seven
+bits of padding after each of its eight subpackets, 264 bits in all. The
+search takes, for each mode, the smallest s with ``cost(s) + 264 <= 8 *
+budget``, where budget is the configured precinct budget in bytes. When no
+setting fits, setting 15 is used and the budget error counter counts the
+precinct. At W = 1920 this happens only for a budget below
+ceil((1442 + 264) / 8) = 214 bytes, the minimum legal budget (G + 264 bits in
+general).
+
+Difference coding is chosen when its setting is smaller than the intra
+setting, or equal with a smaller cost. Intra coding is forced when difference
+coding is disabled, on the first frame after a core reset, a BIST run or a
+change of width or height, on every frame whose number within the refresh
+period is 0 (when a refresh period is configured), and for a precinct whose
+reference was not complete when its production started.
+
+Packets
+~~~~~~~
+
+A precinct has four packets, one for each of the rows L_k, H_k, Cb_k and Cr_k
+(bands 0-5, 6-7, 8-13 and 14-19). A packet is its header, then the count
+subpacket holding the count codes of its groups in address order, padded with
+zero bits to a byte, then the data subpacket holding the data of its
+significant groups in address order, padded to a byte. The exact syntax is in
+the interface specification. The coder needs the subpacket lengths before the
+packet, so the rate controller computes them in a length pass over the
+histograms of the chosen mode once the decision is made.
+
+Units
+-----
+
+=============  =================  ==========================================
+unit           module             function
+=============  =================  ==========================================
+video input    ``xse_vin``        AXI4-Stream slave, line and frame tracking,
+                                  line buffer writes
+vertical       ``xse_vdwt``       vertical level on luma, line buffer reads,
+transform                         precinct start and ownership
+horizontal     ``xse_hdwt``       two lanes of five levels
+transform
+dual quantizer ``xse_dquant``     code groups, reference reads, both counts,
+                                  coefficient buffer writes, histogram
+                                  read-modify-write
+rate           ``xse_rc``         search of 16 settings, NUM_SETTINGS at a
+controller                        time, mode choice, length pass, histogram
+                                  clear
+coder          ``xse_coder``      two passes a packet, headers, new reference
+bitstream      ``xse_bsout``      packing to 64-bit words, AXI4-Stream master
+packer
+reference      ``xse_rin``,       reference packets in and out, 16 values in
+streams        ``xse_rout``       3 words
+precinct       ``xse_ctrl``       buffer ownership, forced intra, clock-gate
+control                           enables, status counters, BIST entry and
+                                  exit
+ring           ``xse_ring``       configuration shift register on ``ring_clk``
+test data      ``xse_tap``        BIST test data register on ``tap_tck``
+register
+BIST           ``xse_mbist``      March C- on all 16 macros through their
+                                  BIST ports
+=============  =================  ==========================================
+
+Lane 0 of the horizontal transform takes L_k and then Cb_k, lane 1 takes H_k
+and then Cr_k, so a precinct takes 1.5 W cycles of transform, 2880 at W =
+1920.
+
+Rates and the precinct loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At W = 1920 a precinct arrives every 3555 cycles at 60 frames a second. With
+a source that is always valid it arrives every 2880 cycles, which is then the
+transform's rate.
+
+The timing loop is fixed by the buffers. Precinct k uses buffer half
+``h = k mod 2`` of the coefficient buffer, the reference buffer and the
+histogram memory from the start of its production to the end of its coding.
+Production of precinct k+2 on the same half can start only when the coder
+has finished precinct k and the rate controller has cleared its histogram
+macro. Ownership, not a timer, decides: when a half is still held, the
+vertical transform waits, the line buffer fills, and ``vid_tready`` falls.
+The overrun counter counts each precinct whose start waited.
+
+With NUM_SETTINGS = 8, the search reads the 160 histogram words twice, each
+pass taking 160 cycles plus at most 20 of latency, and decides within 400
+cycles of the last coefficient (limit 600). The length pass reads the 80 words
+of the chosen mode, about 100 cycles. The coder reads every group twice, once
+for its count and once for its data, 2G = 2884 cycles plus headers, so coding
+ends near 400 + 100 + 2900 = 3400 cycles after the last coefficient, within
+the 3555-cycle precinct period. Settings below 8 need three search passes and
+leave no margin, so NUM_SETTINGS must be 8 to 16.
+
+The coder reads the reference of precinct k during its data passes. The
+reference input writes the reference of precinct k+2 into a macro of half h
+only once the coder has read the last word that it needs from that macro.
+The coder leaves RB0 (half 0) or RB2 (half 1) about half way through coding
+and the last reference macro at its end, so the refill ends about 3900 cycles
+after the last coefficient of precinct k at the latest, before production of
+precinct k+2 starts 4230 cycles after it at 60 frames a second.
+
+Memories
+--------
+
+All macros are behind wrappers (``xse_sram_sp512x64`` on
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``xse_sram_dp256x32`` on
+``RM_IHPSG13_2P_256x32_c2_bm_bist``). Every wrapper holds its selects low in
+any cycle without an access, ties ``A_DLY``/``B_DLY`` to 1, and takes its BIST
+port only from ``xse_mbist``. While ``scan_mode`` is 1 the wrappers hold the
+selects and the BIST selects and enables low, so that scan shift makes no
+access and never switches the macro's clock select.
+
+=====  =====  =====================================================
+group  macro  contents
+=====  =====  =====================================================
+LB     LB0    luma even lines, two slots of 240 words (8 samples a
+              word), and high-pass words 272 to 274
+LB     LB1    luma odd line (240 words) and chroma pair A (Cb, Cr,
+              120 words each)
+LB     LB2    chroma pair B (240 words) and high-pass words 0 to 271
+              (7 values of 9 bits a word)
+CB     CB0-2  coefficient buffer half 0, group addresses 0-511,
+              512-1023, 1024-1535
+CB     CB3-5  coefficient buffer half 1, the same
+RB     RB0-1  reference half 0, words 0-511 and 512-1023
+RB     RB2-3  reference half 1, words 0-511 and 512-1023
+RB     RB4    words 1024-1082 of half 0 at addresses 0-58, of half 1
+              at 256-314
+HM     HM0    histogram of even precincts
+HM     HM1    histogram of odd precincts
+=====  =====  =====================================================
+
+A coefficient buffer word holds one group: values 0 to 3 in bits [11:0],
+[23:12], [35:24], [47:36], ``g_intra`` in [51:48], ``g_diff`` in [55:52] and
+zero in [63:56]. A histogram word holds four 8-bit bins, bin j of the word in
+bits [8j+7:8j]. Intra bin (b, g) is at index 16b + g and difference bin (b, g)
+at 320 + 16b + g, so words 0 to 79 are intra and 80 to 159 difference. A band
+has at most 240 groups, so a bin never wraps.
+
+The reference of a precinct is 4G values, group a holding values 4a to 4a+3,
+packed 16 values in three words as the interface specification gives for the
+reference streams. That is 3 * ceil(G/4) words, 1083 at W = 1920.
+
+Read timing. The 1P macro needs 6.48 ns from clock to data at the slow corner,
+so every read of LB, CB and RB is captured in a register in the macro's
+channel, and the bank multiplexer of CB and RB acts a cycle later on those
+registers. The 2P macro needs 5.32 ns, and its reads are captured the same
+way. Hold into the macros' inputs (up to 1.06 ns at the slow corner) is met
+by clocking the macros early within the skew budget and by delay cells.
+
+Access rules. The line buffer is written by ``xse_vin`` and read by
+``xse_vdwt`` by a fixed slot schedule. The coefficient buffer half of the
+production is written by the quantizer while the coder reads the other half.
+The histogram macro of the production is read on port A and written on port
+B by the quantizer, while the rate controller reads the other macro on port A
+and clears it on port B. The reference buffer has three clients (the
+quantizer reading the production half, the coder reading the coding half, the
+reference input writing the coding half behind the coder); only RB4 is
+shared, and it is arbitrated with the coder first, the quantizer second and
+the reference input last.
+
+Unit interfaces
+---------------
+
+Inside the core every unit runs on ``clk`` behind its root clock gate and
+every interface below is registered at its source. A valid/ready pair
+transfers in a cycle where both are high.
+
+Precinct descriptor
+~~~~~~~~~~~~~~~~~~~
+
+A precinct carries its own copy of the configuration (``xse_pkg::cfg_t``)
+and a descriptor (``xse_pkg::prc_t``) from production through coding, so a
+configuration change takes effect at a frame start and never splits a frame.
+
+=================  =====  ==================================================
+field              bits   meaning
+=================  =====  ==================================================
+``index``          10     precinct number in the frame, 0 to H/2 - 1
+``first``          1      first precinct of the frame
+``last``           1      last precinct of the frame
+``half``           1      buffer half, ``index`` mod 2
+``force_intra``    1      intra coding is forced
+``cfg``            102    the frame's configuration (``cfg_t``)
+=================  =====  ==================================================
+
+Transform lanes (``xse_vdwt`` to ``xse_hdwt``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  ===============================================
+signal                 dir  meaning
+=====================  ===  ===============================================
+``ln_valid``           out  one sample on each lane
+``ln_ready``           in   the horizontal transform takes them
+``ln_data0[11:0]``     out  lane 0 sample (L_k, then Cb_k), signed
+``ln_data1[11:0]``     out  lane 1 sample (H_k, then Cr_k), signed
+``ln_first``           out  first sample of a row
+``ln_last``            out  last sample of a row
+``ln_chroma``          out  the row pair is Cb_k and Cr_k
+``ln_prc``             out  descriptor, valid with the first sample of L_k
+=====================  ===  ===============================================
+
+Both lanes carry rows of equal length (W for luma, W/2 for chroma) in
+lockstep. Luma rows come first. The horizontal transform may hold
+``ln_ready`` low between rows while it flushes a row.
+
+Coefficients (``xse_hdwt`` to ``xse_dquant``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  ===============================================
+signal                 dir  meaning
+=====================  ===  ===============================================
+``co_valid[1:0]``      out  a coefficient on lane 0 and lane 1
+``co_ready``           in   the quantizer takes both lanes
+``co_data0/1[11:0]``   out  coefficient, signed
+``co_band0/1[4:0]``    out  band, 0 to 19
+``co_pos0/1[8:0]``     out  coefficient index within the band
+``co_start``           out  precinct start, with ``co_prc``, before its first
+                            coefficient
+``co_end``             out  precinct end, after its last coefficient on
+                            both lanes
+``co_prc``             out  descriptor
+=====================  ===  ===============================================
+
+Within a band, coefficients arrive in index order. ``co_start``, the
+coefficients and ``co_end`` of one precinct never interleave with those of
+another, and ``co_start`` and ``co_end`` come in cycles without a coefficient.
+
+Coefficient buffer (``xse_cbuf``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write port (quantizer): ``cw_en``, ``cw_half``, ``cw_addr[10:0]``,
+``cw_data[63:0]``, written in the cycle that they are presented. Read port
+(coder): ``cr_en``, ``cr_half``, ``cr_addr[10:0]``; ``cr_data[63:0]`` with
+``cr_valid`` three cycles later (macro, capture register, bank multiplexer).
+
+Reference buffer (``xse_rbuf``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three request ports, each with ``req``, ``gnt``, ``half`` and ``addr[10:0]``:
+the quantizer's read port (``rbq_``), the coder's read port (``rbc_``) and the
+reference input's write port (``rbw_``, with ``rbw_data[63:0]``). A request is
+taken in a cycle where ``gnt`` is high. Read data (``rbq_rdata``,
+``rbc_rdata``) comes with its ``rvalid`` three cycles after the grant. Only
+requests to RB4 can be refused.
+
+Histogram memory (``xse_hbuf``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Update side (quantizer, macro ``hu_half``): ``hu_rd_en``, ``hu_rd_addr[7:0]``
+with ``hu_rd_data[31:0]`` two cycles later, and ``hu_wr_en``,
+``hu_wr_addr[7:0]``, ``hu_wr_data[31:0]``. Search side (rate controller, macro
+``hs_half``): ``hs_rd_en``, ``hs_rd_addr[7:0]`` with ``hs_rd_data[31:0]`` two
+cycles later, and ``hs_clr_en``, ``hs_clr_addr[7:0]``, which writes zero. The
+two sides never use the same macro in one cycle.
+
+Quantizer to rate controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``qz_done`` is a one-cycle pulse with ``qz_prc`` once the last histogram
+update of a precinct has been written. The rate controller searches that
+precinct's macro and then clears it.
+
+Rate controller to coder
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ===  ============================================
+signal                   dir  meaning
+=======================  ===  ============================================
+``dec_valid``            out  a decision is ready
+``dec_ready``            in   the coder takes it
+``dec_prc``              out  descriptor
+``dec_setting[3:0]``     out  chosen setting
+``dec_diff``             out  1 for difference coding
+``dec_cbytes[4][12:0]``  out  count subpacket bytes of each packet
+``dec_dbytes[4][14:0]``  out  data subpacket bytes of each packet
+``dec_budget_err``       out  no setting fitted
+``hm_free[1:0]``         out  the histogram macro of the half is clear
+=======================  ===  ============================================
+
+Coder
+~~~~~
+
+The coder reads the coefficient buffer and the reference half of the precinct,
+hands bits to the packer and the new reference to ``xse_rout``, and reports
+``cod_done`` with the half when its last output word is accepted.
+``cod_rb_pos[10:0]`` and ``cod_rb_half`` give the reference word that it
+reads next, for the reference input's refill rule.
+
+Reference input
+~~~~~~~~~~~~~~~
+
+``xse_rin`` tracks the precinct whose reference it fetches and exports
+``ref_ok[1:0]`` and ``ref_idx[1:0][9:0]``: half h holds the whole reference of
+precinct ``ref_idx[h]``. A production start on half h (``prod_start``,
+``prod_half``, ``prod_index``) ends any write into that half. The vertical
+transform forces intra coding on a precinct whose half does not hold its
+reference at its start.
+
+Control
+~~~~~~~
+
+``xse_ctrl`` keeps ``half_busy[1:0]`` (set at a production start, cleared
+when the coder is done and the histogram macro is free), the frame state
+(frame count, refresh, first frame after a restart or a size change), the
+pending and the applied configuration, the clock-gate enables and the status
+counters. ``halt`` stops every unit for BIST or a size change as the
+interface specification describes.
+
+Clocks and modes
+----------------
+
+=============  ==========  ========  ========================================
+clock          port        period    domain
+=============  ==========  ========  ========================================
+``clk``        ``clk``     8.333 ns  encoder, BIST controller, every macro
+``ring_clk``   ``ring_clk`` 40 ns    configuration ring, asynchronous
+``tap_tck``    ``tap_tck`` 100 ns    BIST test data register, asynchronous
+=============  ==========  ========  ========================================
+
+In scan shift every clock is 50 ns. Each domain has its own active-low reset,
+asserted asynchronously and released through a two-flop synchronizer. In
+``scan_mode`` the synchronizers are bypassed so that each reset port controls
+its domain directly.
+
+The configuration moves from the ring to the core as a whole register set by a
+request and acknowledge pair of two-flop synchronizers, and status moves back
+the same way. BIST start and its results cross between ``tap_tck`` and
+``clk`` the same way. The held set of each crossing has no reset and changes
+only while request and acknowledge are both low. After its reset ends a
+source raises no request until it has seen the acknowledge low.
+
+Clock gating is hierarchical. Each unit has a root gate (``xse_clkgate`` on
+``sg13g2_slgcp_1``, test enable on ``scan_en``) beside the clock root,
+enabled while the unit is busy or its input is valid. Synthesis infers the
+local gates from register enables. Each memory group (LB, CB, RB, HM) has a
+root gate for its macros' clock pins and capture registers, enabled in every
+cycle in which a macro of the group is selected or a capture register loads.
+The ``A_BIST_CLK`` and ``B_BIST_CLK`` pins hang under a BIST gate that is open
+only while BIST runs.
+
+Insertion delay of ``clk`` is at most 3.0 ns, root gates included, and skew at
+most 0.6 ns over every register and macro clock pin. The neighbours balance
+their trees to the same cap, so the mean arrival at the port registers lies
+between 2.7 and 3.0 ns at the slow corner.
+
+=========  ============================  ===================================
+mode       clocks                        held by case analysis
+=========  ============================  ===================================
+``func``   all three at their periods    ``scan_en = 0``, ``scan_mode = 0``
+``shift``  all three at 50 ns            ``scan_en = 1``, ``scan_mode = 1``
+``mbist``  as in ``func``                ``scan_en = 0``, ``scan_mode = 0``,
+                                         BIST enables at 1
+=========  ============================  ===================================
+
+Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), balanced
+within 10%. A chain that changes clock domain has a lockup latch
+(``sg13g2_dllrq_1``) there, and no chain ends on a synchronizer's first
+stage.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 53% utilization of
+the core by cells and macros. Macros are never rotated, because their supply
+pins run vertically on Metal4 and are reached by horizontal Metal5 straps.
+Their signal pins lie on one long edge, so each is placed in orientation N or
+FS and faces a neighbour across a channel of at least 80 um that both pin
+edges face.
+
+==========  ============================================================
+column      contents
+==========  ============================================================
+west band   video input, vertical transform, line buffer control
+west        LB0 to LB2, the horizontal transform in the free height
+middle      CB0 to CB5 in three facing pairs, capture registers in the
+            channels
+channel     quantizer, rate controller, coder, precinct control
+east        RB0 to RB4 and HM0, HM1, the reference ports on the north
+            edge above
+==========  ============================================================
+
+Video input is on the west edge, the bitstream on the east, the reference
+streams on the north, and the ring, TAP, scan, clock and reset ports on the
+south. Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5
+horizontal straps over the whole core and the macros, and TopMetal1 vertical
+straps. Three TopMetal2 straps per rail run north to south at one sixth, one
+half and five sixths of the width, where the chip's straps cross the block,
+and supply enters only at the six points per rail where they meet the north
+and south edges. Static drop is limited to 2% per rail at 1.25 times
+full-load power, which is 1.6% at full-load power because drop scales with
+current.
