@@ -1,0 +1,53 @@
+# macro placement by data flow
+# Every macro keeps its Metal4 supply pins upright, so only N (R0) and FS (MX) are used.
+# A pair faces its signal pins across a channel: the lower macro FS (pins up), the upper N (pins down).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[regexp $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "macro pattern $pattern matches [llength $found] instances" }
+  return [lindex $found 0]
+}
+
+proc macro_height {inst} {
+  set master [$inst getMaster]
+  expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# stack a column from the core's south edge: each entry is a list of one or two patterns
+proc place_column {x pairs} {
+  global core_margin pin_channel back_gap
+  set y [expr {$core_margin + $back_gap}]
+  foreach pair $pairs {
+    set lower [find_macro [lindex $pair 0]]
+    if {[llength $pair] == 2} {
+      place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX
+      set y [expr {$y + [macro_height $lower] + $pin_channel}]
+      set upper [find_macro [lindex $pair 1]]
+      place_macro -macro_name [$upper getName] -location [list $x $y] -orientation R0
+      set y [expr {$y + [macro_height $upper] + $back_gap}]
+    } else {
+      # a lone macro keeps its own channel below its pins
+      set y [expr {$y + $pin_channel}]
+      place_macro -macro_name [$lower getName] -location [list $x $y] -orientation R0
+      set y [expr {$y + [macro_height $lower] + $back_gap}]
+    }
+  }
+}
+
+# line buffer beside the video input, coefficient buffer in the middle, reference and histograms east
+place_column $lb_column_x {{lb0 lb1} {lb2}}
+place_column $cb_column_x {{cb0 cb1} {cb2 cb3} {cb4 cb5}}
+place_column $rb_column_x {{rb0 rb1} {rb2 rb3} {rb4 hm0} {hm1}}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# no rows under or right beside a macro
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0 -row_min_width 20.0

@@ -1,0 +1,12 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set std $kit/sg13g2_stdcell
+set sram $kit/sg13g2_sram
+
+read_lef $std/lef/sg13g2_tech.lef
+read_lef $std/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+read_liberty $std/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib

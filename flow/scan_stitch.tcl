@@ -1,0 +1,155 @@
+# stitch 16 scan chains by location after a first global placement
+# env: OUT (the chain list is written there)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 16
+
+# clock domain of a register: follow its clock net back through gates and buffers to a port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set by_domain [dict create clk {} ring_clk {} tap_tck {}]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $by_domain $port]} { error "scan stitch: [$inst getName] has no known clock ($port)" }
+  lassign [$inst getLocation] x y
+  dict lappend by_domain $port [list $inst $x $y]
+}
+
+# serpentine order: bands of 60 um from south to north, alternating direction
+proc serpentine {entries} {
+  set band [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+# the ring and test register domains lead chain 0, behind lockup latches
+set order {}
+set domains {}
+foreach domain {tap_tck ring_clk clk} {
+  foreach inst [serpentine [dict get $by_domain $domain]] {
+    lappend order $inst
+    lappend domains $domain
+  }
+}
+
+set total [llength $order]
+if {$total < $chain_count} { error "scan stitch: only $total registers" }
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set buffer_master [$db findMaster sg13g2_buf_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set chains {}
+set latches 0
+
+proc q_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[$inst getName]"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc move_to {new inst} {
+  $new setLocation {*}[$inst getLocation]
+  $new setPlacementStatus PLACED
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # chain lengths differ by one register at most
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lrange $order $first $last]
+  set member_domains [lrange $domains $first $last]
+
+  # a chain never ends on a synchronizer's first stage
+  set tail [lindex $members end]
+  if {[regexp {meta} [$tail getName]] && [llength $members] > 1} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    set member_domains [lreplace $member_domains end-1 end [lindex $member_domains end] [lindex $member_domains end-1]]
+  }
+
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_domain ""
+  set previous_inst ""
+  set names {}
+  foreach inst $members domain $member_domains {
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      move_to $latch $inst
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$latches"]
+      move_to $tie $inst
+      set tie_net [odb::dbNet_create $block "scan_lockup_reset_${chain}_$latches"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      set source [odb::dbNet_create $block "scan_lockup_q_${chain}_$latches"]
+      [$latch findITerm Q] connect $source
+      lappend names "lockup [$latch getName]"
+      incr latches
+    }
+    [$inst findITerm SCD] connect $source
+    set source [q_net $inst]
+    lappend names "$domain [$inst getName]"
+    set previous_domain $domain
+    set previous_inst $inst
+  }
+
+  # the scan output port loses its tie cell and takes a buffer from the last register
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach it [$out_net getITerms] {
+    set driver [$it getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { $it disconnect }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  move_to $buffer $previous_inst
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $out_net
+  lappend chains $names
+}
+
+# drop tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set loaded 0
+  foreach it [$inst getITerms] {
+    set net [$it getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
+  }
+  if {!$loaded} { odb::dbInst_destroy $inst }
+}
+
+set file [open $::env(OUT)/scan_chains.txt w]
+set index 0
+foreach names $chains {
+  foreach entry $names { puts $file "$index $entry" }
+  incr index
+}
+close $file
+puts "scan stitch: $total registers in $chain_count chains, $latches lockup latches"
