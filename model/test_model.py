@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+import tempfile
+import zlib
+
+import xse_model as xse
+import gen_cases
+from xse_decode import (Decoder, inverse_horizontal, inverse_lift,
+                        inverse_vertical)
+
+
+def random_lines(rng, width, count):
+    return [[rng.randrange(256) for _ in range(width * 3 // 2)]
+            for _ in range(count)]
+
+
+# crc
+
+def test_crc_check_value():
+    assert xse.crc32(b"123456789") == 0xCBF43926
+
+
+def test_crc_against_zlib():
+    rng = random.Random(1)
+    for length in (0, 1, 7, 64, 1000):
+        data = bytes(rng.randrange(256) for _ in range(length))
+        assert xse.crc32(data) == zlib.crc32(data)
+
+
+# transform
+
+def test_lift_known_values():
+    assert xse.lift([0, 4, 8, 4]) == ([0, 7], [0, -4])
+    assert xse.lift([-128, 127]) == ([0], [255])
+
+
+def test_lift_reconstructs():
+    rng = random.Random(2)
+    for length in (2, 4, 6, 8, 10, 30, 64, 962, 1920):
+        for _ in range(20):
+            x = [rng.randrange(-2048, 2048) for _ in range(length)]
+            s, d = xse.lift(x)
+            assert len(s) == len(d) == length // 2
+            assert inverse_lift(s, d) == x
+
+
+def test_horizontal_reconstructs():
+    rng = random.Random(3)
+    for length in (32, 64, 96, 640, 960, 1920):
+        for levels in (1, 5):
+            x = [rng.randrange(-128, 128) for _ in range(length)]
+            bands = xse.horizontal(x, levels)
+            assert len(bands) == levels + 1
+            assert sum(len(b) for b in bands) == length
+            assert inverse_horizontal(bands) == x
+
+
+def test_vertical_reconstructs():
+    rng = random.Random(4)
+    for height in (2, 4, 8, 24):
+        lines = [[rng.randrange(-128, 128) for _ in range(64)]
+                 for _ in range(height)]
+        lows, highs = xse.vertical(lines, height)
+        assert len(lows) == height // 2
+        assert inverse_vertical(lows, highs) == lines
+
+
+def test_vertical_waits_for_next_pair():
+    rng = random.Random(5)
+    lines = [[rng.randrange(-128, 128) for _ in range(64)] for _ in range(25)]
+    lows, highs = xse.vertical(lines, 1080)
+    assert len(lows) == 12
+    assert highs[11][3] == lines[23][3] - ((lines[22][3] + lines[24][3]) >> 1)
+    lows, highs = xse.vertical(lines[:24], 1080)
+    assert len(lows) == 11
+
+
+def linear_lift(x):
+    n = len(x)
+    d = [x[2 * i + 1] - (x[2 * i] + x[2 * i + 2 if 2 * i + 2 < n else n - 2])
+         / 2 for i in range(n // 2)]
+    s = [x[2 * i] + (d[i - 1 if i > 0 else 0] + d[i]) / 4
+         for i in range(n // 2)]
+    return s, d
+
+
+def linear_bands(row, levels):
+    low = row
+    details = []
+    for _ in range(levels):
+        low, high = linear_lift(low)
+        details.append(high)
+    return [low] + details[::-1]
+
+
+# weights[band][position][column] of the transform without rounding
+def band_weights(length, levels):
+    responses = [linear_bands([1.0 if c == column else 0.0
+                               for c in range(length)], levels)
+                 for column in range(length)]
+    weights = []
+    for b in range(levels + 1):
+        size = len(responses[0][b])
+        weights.append([[responses[c][b][p] for c in range(length)]
+                        for p in range(size)])
+    return weights
+
+
+def test_coefficient_range_worst_case():
+    width = 256
+    low_rows = [-1 / 8, 1 / 4, 3 / 4, 1 / 4, -1 / 8]
+    high_rows = [0, 0, -1 / 2, 1, -1 / 2]
+    luma5 = band_weights(width, 5)
+    luma1 = band_weights(width, 1)
+    chroma5 = band_weights(width // 2, 5)
+
+    targets = []
+    for b in range(6):
+        targets.append((b, luma5[b], low_rows, "luma"))
+    for b in range(2):
+        targets.append((6 + b, luma1[b], high_rows, "luma"))
+    for b in range(6):
+        targets.append((8 + b, chroma5[b], None, "cb"))
+        targets.append((14 + b, chroma5[b], None, "cr"))
+
+    largest = 0
+    for band, weights, rows, component in targets:
+        size = len(weights)
+        for position in sorted({0, 1, size // 2, size - 2, size - 1}):
+            for sign in (1, -1):
+                lines = [[128] * (width * 3 // 2) for _ in range(8)]
+                for c, w in enumerate(weights[position]):
+                    if component == "luma":
+                        for j, v in enumerate(rows):
+                            lines[j][c] = 255 if sign * v * w > 0 else 0
+                    else:
+                        y = 2 if component == "cb" else 3
+                        lines[y][width + c] = 255 if sign * w > 0 else 0
+                luma = [xse.level_shift(line[:width]) for line in lines]
+                lows, highs = xse.vertical(luma, 8)
+                bands = xse.bands_of_precinct(
+                    lows[1], highs[1], xse.level_shift(lines[2][width:]),
+                    xse.level_shift(lines[3][width:]))
+                for coefficients in bands:
+                    for value in coefficients:
+                        assert -2048 <= value <= 2047
+                largest = max(largest, abs(bands[band][position]))
+    assert largest > 512
+
+
+# band table
+
+def test_band_table_1920():
+    chroma = [8, 8, 15, 30, 60, 120]
+    assert xse.band_groups(1920) == [15, 15, 30, 60, 120, 240, 240, 240] \
+        + chroma + chroma
+    assert xse.group_count(1920) == 1442
+    assert xse.reference_words(1920) == 1083
+    assert gen_cases.minimum_budget(1920) == 214
+
+
+def test_band_table_all_widths():
+    for width64 in range(1, 31):
+        width = 64 * width64
+        sizes = xse.band_sizes(width)
+        assert sum(sizes) == 3 * width
+        assert max(xse.band_groups(width)) <= 240
+        bands = xse.bands_of_precinct([0] * width, [0] * width,
+                                      [0] * (width // 2), [0] * (width // 2))
+        assert [len(b) for b in bands] == sizes
+    assert xse.group_count(64) == 53
+    assert gen_cases.minimum_budget(64) == 40
+
+
+# counts, words and packing
+
+def test_bitplane_count():
+    assert xse.bitplane_count([0, 0, 0, 0]) == 0
+    assert xse.bitplane_count([0, -1, 0, 0]) == 1
+    assert xse.bitplane_count([3, -4, 0, 0]) == 3
+    assert xse.bitplane_count([2047, 0, 0, 0]) == 11
+    assert xse.bitplane_count([0, 0, -2048, 0]) == 12
+
+
+def test_group_and_histogram_words():
+    words = xse.group_words([-1, 2, -2048, 2047], [12], [5])
+    assert words == [0x005C7FF800002FFF]
+    hist = [[[0] * 16 for _ in range(20)] for _ in range(2)]
+    hist[0][0][1] = 3
+    hist[0][19][15] = 240
+    hist[1][0][2] = 7
+    words = xse.histogram_words(hist)
+    assert len(words) == 160
+    assert words[0] == 0x00000300
+    assert words[79] == 0xF0000000
+    assert words[80] == 0x00070000
+
+
+def test_reference_packing():
+    rng = random.Random(6)
+    values = [rng.randrange(-2048, 2048) for _ in range(4 * 1442)]
+    words = xse.pack_reference(values)
+    assert len(words) == 1083
+    assert xse.unpack_reference(words, len(values)) == values
+    single = [0] * 32
+    single[21] = -1
+    words = xse.pack_reference(single)
+    assert words == [0, 0, 0, 0xF000000000000000, 0xFF, 0]
+
+
+def test_quantize():
+    assert xse.quantize(-2048, 11) == -2048
+    assert xse.quantize(-7, 2) == -4
+    assert xse.quantize(7, 3) == 0
+    assert xse.quantize(-3, 2) == 0
+
+
+def test_group_code_bits():
+    count = xse.BitWriter()
+    data = xse.BitWriter()
+    xse.code_group([5, -3, 0, 1], 3, 1, count, data)
+    assert count.bits == [1, 1, 0]
+    assert data.bits == [0, 1, 0, 0, 1, 0, 0, 0, 0, 1, 0, 0]
+    assert len(count.bits) + len(data.bits) == xse.group_cost(3, 1)
+    xse.code_group([5, -3, 0, 1], 3, 3, count, data)
+    assert count.bits == [1, 1, 0, 0]
+    assert len(data.bits) == 12
+
+
+def test_search_and_mode():
+    hist = [[[0] * 16 for _ in range(20)] for _ in range(2)]
+    hist[0][0][4] = 10
+    hist[1][0][2] = 10
+    gains = [0] * 20
+    assert xse.costs(hist[0], gains)[:6] == [250, 200, 150, 100, 10, 10]
+    assert xse.search(hist[0], gains, 46) == (3, 100, True)
+    assert xse.search(hist[0], gains, 45) == (4, 10, True)
+    assert xse.search(hist[0], gains, 30) == (15, 10, False)
+    decision = xse.decide(hist, gains, 46, False)
+    assert (decision.setting, decision.diff) == (1, 1)
+    decision = xse.decide(hist, gains, 46, True)
+    assert (decision.setting, decision.diff) == (3, 0)
+    hist[1][0][2] = 0
+    hist[1][0][4] = 10
+    decision = xse.decide(hist, gains, 46, False)
+    assert decision.diff == 0
+
+
+# encoder against decoder
+
+def round_trip(width, height, frames, budget, gains, seed, refresh=0):
+    rng = random.Random(seed)
+    config = xse.Config(width, height, budget, gains, refresh)
+    decoder = Decoder(gains)
+    references = {}
+    legal = budget >= gen_cases.minimum_budget(width)
+    modes = set()
+    lines = random_lines(rng, width, height)
+    for f in range(frames):
+        for line in lines:
+            for i in rng.sample(range(len(line)), len(line) // 8):
+                line[i] = min(255, max(0, line[i] + rng.randrange(-6, 7)))
+        results = xse.encode_frame(lines, config, f, references, f == 0)
+        for r in results:
+            gen_cases.check_precinct(decoder, r, legal, budget)
+            modes.add(r.normal.decision.diff)
+            if not r.normal.decision.budget_error:
+                assert len(r.normal.precinct) * 8 \
+                    <= r.normal.bits + xse.OVERHEAD_BITS
+        references = {r.index: r.normal.reference for r in results}
+    return modes
+
+
+def test_round_trip_difference_and_intra():
+    modes = round_trip(128, 8, 3, 2000, [0] * 20, 7)
+    assert modes == {0, 1}
+
+
+def test_round_trip_gains_and_widths():
+    rng = random.Random(8)
+    for width in (64, 192, 320):
+        gains = [rng.randrange(8) for _ in range(20)]
+        budget = gen_cases.minimum_budget(width) + rng.randrange(200)
+        round_trip(width, 4, 2, budget, gains, width)
+
+
+def test_budget_fit():
+    rng = random.Random(9)
+    width = 128
+    minimum = gen_cases.minimum_budget(width)
+    lines = random_lines(rng, width, 4)
+    for budget in (minimum, minimum + 1, minimum + 37, 300, 1000):
+        config = xse.Config(width, 4, budget)
+        for r in xse.encode_frame(lines, config, 0, {}, True):
+            decision = r.normal.decision
+            assert not decision.budget_error
+            assert len(r.normal.precinct) <= budget
+            if decision.setting > 0:
+                finer = xse.cost(r.analysis.hist[0], decision.setting - 1,
+                                 config.gains)
+                assert finer + xse.OVERHEAD_BITS > 8 * budget
+    config = xse.Config(width, 4, minimum - 1)
+    for r in xse.encode_frame(lines, config, 0, {}, True):
+        assert r.normal.decision.budget_error
+        assert r.normal.decision.setting == 15
+
+
+def test_frame_headers():
+    config = xse.Config(64, 4, 100)
+    rng = random.Random(10)
+    results = xse.encode_frame(random_lines(rng, 64, 4), config, 0, {}, True)
+    first = results[0].normal.packet
+    assert first[:14] == bytes.fromhex("ff10ff12004000040000ff200000")
+    assert results[0].normal.precinct == first[14:]
+    assert results[1].normal.packet[-2:] == bytes.fromhex("ff11")
+    assert not results[0].normal.packet.endswith(bytes.fromhex("ff11"))
+
+
+def test_frame_cut_short():
+    config = xse.Config(64, 8, 100)
+    rng = random.Random(11)
+    lines = random_lines(rng, 64, 7)
+    results = xse.encode_frame(lines, config, 0, {}, True, end=6)
+    assert len(results) == 3
+    assert results[0].normal.packet[6:8] == bytes.fromhex("0008")
+    assert results[2].normal.packet.endswith(bytes.fromhex("ff11"))
+    luma = [xse.level_shift(line[:64]) for line in lines]
+    mirrored = xse.vertical(luma[:6] + [luma[4]], 8)
+    assert xse.vertical(luma[:6], 6) == mirrored
+
+
+# expectation files
+
+def test_case_files_current():
+    directory = os.path.join(gen_cases.ROOT, "tests", "cases")
+    if not os.path.exists(os.path.join(directory, "full.hex")):
+        return
+    with tempfile.TemporaryDirectory() as scratch:
+        gen_cases.generate(scratch, [], verbose=False)
+        for case in gen_cases.CASES:
+            for suffix in (".hex", ".txt"):
+                name = case.name + suffix
+                with open(os.path.join(scratch, name)) as new, \
+                        open(os.path.join(directory, name)) as old:
+                    assert new.read() == old.read(), name + " is stale"
+
+
+def test_hex_layout_and_ring_word():
+    case = gen_cases.case_by_name("partial")
+    results = gen_cases.run_case(case)
+    with tempfile.TemporaryDirectory() as scratch:
+        path = os.path.join(scratch, "partial.hex")
+        gen_cases.write_hex(path, results)
+        with open(path) as hexfile:
+            lines = hexfile.read().splitlines()
+    assert lines[0].startswith("// ")
+    words = [int(w, 16) for line in lines[1:] for w in line.split()]
+    assert words[0] == 24 and len(words) == 1 + 10 * 24
+    last = words[1 + 10 * 23:]
+    assert last[0] == (1 << 16) | 11
+    assert last[1] == (1 << 8) | results[-1].normal.decision.setting
+    assert last[9] == 3 * ((xse.group_count(1280) + 3) // 4)
+
+    word = gen_cases.ring_word(case.config)
+    assert word & 3 == 3
+    assert (word >> 2) & 0x1F == 20
+    assert (word >> 7) & 0x7FF == 24
+    assert (word >> 18) & 0xFFFF == 1500
+    assert (word >> 34) & 0xFF == 0
+    assert [(word >> (42 + 3 * b)) & 7 for b in range(20)] == case.config.gains
+    assert word >> 102 == 0
+
+
+def test_case_decisions():
+    results = {case.name: gen_cases.run_case(case)
+               for case in gen_cases.CASES}
+    assert len(results["full"]) == 12
+    assert all(not r.normal.decision.diff for r in results["full"])
+    assert any(r.normal.decision.diff for r in results["partial"])
+    refresh = results["refresh"]
+    assert all(not r.normal.decision.diff for r in refresh if r.frame != 1)
+    assert all(r.normal.decision.budget_error for r in results["tinyerr"])
+    assert all(not r.normal.decision.budget_error
+               for name in ("full", "partial", "small", "refresh", "tiny")
+               for r in results[name])
+
+
+def main():
+    tests = [(name, function) for name, function in sorted(globals().items())
+             if name.startswith("test_") and callable(function)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print("pass", name)
+        except Exception as error:
+            failed += 1
+            print("FAIL", name, type(error).__name__, error)
+    print("%d tests, %d failed" % (len(tests), failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
