@@ -111,7 +111,11 @@ the count subpacket and the data subpacket, each padded with zero bits to a
 byte. The packets, group codes and the choice of setting and mode are given
 in the Cuamba-XSE specification. A precinct's bytes (its header and packets)
 never exceed the configured budget when the budget is at least the minimum
-legal budget.
+legal budget. The band gains are not carried in the bitstream, so a decoder
+takes them from the same configuration as the encoder.
+
+A sign bit is 1 for a negative value even where its truncated magnitude is 0,
+and the decoder rebuilds such a value as 0.
 
 Reference streams
 -----------------
@@ -140,12 +144,14 @@ Configuration ring
 
 The ring is a 112-bit shift register SR on the rising edge of ``ring_clk``.
 With ``ring_upd`` low it shifts: SR takes ``{ring_sdi, SR[111:1]}`` and
-``ring_sdo`` is SR[0], so bit 0 is shifted in last and out first. With
-``ring_upd`` high, SR is copied to the held configuration and sent to the
-core, and SR is loaded with the latest status set received from the core. An
-update while the previous transfer is still in progress is dropped and sets
-the ``upd_lost`` status bit. The core applies a received configuration at the
-next frame start.
+``ring_sdo`` is SR[0], so after 112 shifts the first bit shifted in is bit 0,
+and bit 0 of the status is the first bit shifted out. With ``ring_upd`` high,
+SR is copied to the held configuration and sent to the core, and SR is loaded
+with the latest status set received from the core. An update while the
+previous transfer is still in progress is dropped. The status loaded by each
+update carries ``upd_lost`` for the update before it, so a dropped update is
+seen at the next one. The core applies a received configuration at the next
+frame start.
 
 ==========  ============  ========  ============================================
 bits        field         reset     meaning
@@ -176,8 +182,8 @@ bits        field                 meaning
                                   was incomplete
 67:64       ``last_setting``      setting of the last coded precinct
 68          ``last_diff``         mode of the last coded precinct
-69          ``upd_lost``          an update was dropped (ring domain, sticky
-                                  until the next ``ring_upd``)
+69          ``upd_lost``          the previous update was dropped (ring
+                                  domain)
 77:70       ``cfg_count``         configuration sets received by the core
 93:78       ``cfg_budget``        budget field of the last set received
 101:94      ``line_errors``       lines with ``vid_tlast`` misplaced
@@ -193,14 +199,16 @@ The chip's IEEE 1149.1 TAP decodes the BIST instruction and drives this
 24-bit data register. On a rising edge of ``tap_tck`` with ``tap_sel`` high:
 ``tap_capture`` loads SR with the status below, ``tap_shift`` shifts SR to
 ``{tap_tdi, SR[23:1]}``, and ``tap_update`` copies SR[0] to the ``run`` bit
-and sends it to the core. ``tap_tdo`` is SR[0]; the chip's TAP retimes it on
+and sends it to the core. Every Update-DR writes ``run``, so a read must shift
+back the value of ``run`` that it wants to keep. ``tap_tdo`` is SR[0]; the chip's TAP retimes it on
 the falling edge.
 
 ==========  ============  ==================================================
 bits        field         meaning
 ==========  ============  ==================================================
-0           ``busy``      BIST is running
-1           ``done``      a BIST run has ended since ``run`` rose
+0           ``busy``      BIST is running, from the accepted start to the
+                          end of the histogram clear on exit
+1           ``done``      a BIST run has ended since ``run`` last rose
 2           ``fail``      some macro failed
 18:3        ``fail_map``  failing macros: LB0-2, CB0-5, RB0-4, HM0-1 in
                           that order from bit 3
@@ -239,7 +247,7 @@ Resets
 reset              minimum length         clears
 =================  =====================  ==================================
 ``rst_n``          3 cycles of ``clk``    the core, BIST and the histograms
-                                          (after release, 170 cycles of clear)
+                                          (after release, about 330 cycles of clear)
 ``ring_rst_n``     3 cycles of            the ring's shift register and its
                    ``ring_clk``           side of both crossings
 ``tap_trst_n``     3 cycles of            the data register and its side of
@@ -270,7 +278,13 @@ bit, is delivered whole or not at all:
   destination's reset ends, because the source holds the request until it
   sees the acknowledge;
 - after its reset a source raises no request until it has seen the
-  acknowledge low, so a stale acknowledge never completes a new request.
+  acknowledge low, and waits a settling time first (two cycles of the ring
+  or test clock, 64 core cycles), so a stale acknowledge never completes a new
+  request and the held set never changes while the slower side still samples
+  it;
+- reset of the destination after it has raised the acknowledge: the set was
+  delivered before the reset, and a core reset may then return the applied
+  configuration to its reset values.
 
 A core reset during BIST ends the run without a result: the data register
 shows ``busy`` = 0 and ``done`` = 0. A TAP reset during BIST does not stop the

@@ -62,7 +62,8 @@ band   row         content     coefficients
 
 A code group is four consecutive coefficients of one band. Group i of a band
 holds coefficients 4i to 4i+3, and a missing coefficient at the end of a band
-is 0. A band of n coefficients has ceil(n/4) groups. Groups are numbered
+is 0. A band of n coefficients has ceil(n/4) groups, each band padded on its
+own. Groups are numbered
 across the precinct in band order, so the address of group i of band b is
 ``base[b] + i``, where ``base[b]`` is the number of groups in bands 0 to b-1.
 At W = 1920 the bands hold 15, 15, 30, 60, 120, 240, 240, 240 and twice 8, 8,
@@ -329,7 +330,7 @@ signal                 dir  meaning
 ``co_ready``           in   the quantizer takes both lanes
 ``co_data0/1[11:0]``   out  coefficient, signed
 ``co_band0/1[4:0]``    out  band, 0 to 19
-``co_pos0/1[8:0]``     out  coefficient index within the band
+``co_pos0/1[9:0]``     out  coefficient index within the band
 ``co_start``           out  precinct start, with ``co_prc``, before its first
                             coefficient
 ``co_end``             out  precinct end, after its last coefficient on
@@ -419,8 +420,14 @@ Control
 when the coder is done and the histogram macro is free), the frame state
 (frame count, refresh, first frame after a restart or a size change), the
 pending and the applied configuration, the clock-gate enables and the status
-counters. ``halt`` stops every unit for BIST or a size change as the
-interface specification describes.
+counters. ``halt`` stops every unit for BIST as the interface specification
+describes. A change of width or height needs no halt: the precincts of the old
+frame finish with their own configuration, the first frame at the new size is
+coded intra, and the reference input restarts at ``rin_tuser``.
+
+The refresh phase counts frames from the last restart or size change and wraps
+at ``refresh``. Intra coding is forced on a frame whose phase is 0 while
+``refresh`` is above 0, so turning refresh on forces the next frame intra.
 
 Clocks and modes
 ----------------

@@ -55,7 +55,7 @@ module xse_hbuf (
       update_read[m] = hu_rd_en & ~halt & (hu_half == m[0]);
       search_read[m] = hs_rd_en & ~halt & (hs_half == m[0]);
       update_write[m] = hu_wr_en & ~halt & (hu_half == m[0]);
-      search_clear[m] = hs_clr_en & ~halt & (hs_half == m[0]);
+      search_clear[m] = hs_clr_en & (hs_half == m[0]);
     end
   end
 
