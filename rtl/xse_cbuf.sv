@@ -117,13 +117,13 @@ module xse_cbuf (
   assign busy = (|capture_load) | output_load;
 
   // the coder and the quantizer always work on opposite halves
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (cw_en & cr_en) |-> (cw_half != cr_half));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cw_en |-> (cw_addr[10:9] != 2'b11));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cr_en |-> (cr_addr[10:9] != 2'b11));
 
 endmodule

@@ -741,26 +741,26 @@ module xse_dquant
   assign busy = ending | qz_done | ~pipe_empty;
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ~(count_valid & store_valid & ~store_noref));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     upd_valid |-> ~(look_valid & (look_word == upd_word)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hu_rd_en |-> ~((fly_valid & (fly_word == hu_rd_addr)) | (merge_valid & (merge_word == hu_rd_addr))
                  | (incr_valid & (incr_word == hu_rd_addr)) | (write_valid & (hu_wr_addr == hu_rd_addr))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (token_valid[2] & ~token_noref[2]) |-> rbq_rvalid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take_valid[0] |-> ((take_band[0] < 5'd6) | ((take_band[0] >= 5'd8) & (take_band[0] < 5'd14))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take_valid[1] |-> (((take_band[1] >= 5'd6) & (take_band[1] < 5'd8)) | ((take_band[1] >= 5'd14) & (take_band[1] < 5'd20))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (queue_count <= (QP+1)'(QUEUE_DEPTH)));
 
 endmodule

@@ -118,13 +118,13 @@ module xse_hbuf (
   assign mem_en = hu_rd_en | hu_wr_en | hs_rd_en | hs_clr_en | (|capture_load);
   assign busy = |capture_load;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((hu_rd_en | hu_wr_en) & (hs_rd_en | hs_clr_en)) |-> (hu_half != hs_half));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (hu_rd_en & hu_wr_en) |-> (hu_rd_addr != hu_wr_addr));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (hs_rd_en & hs_clr_en) |-> (hs_rd_addr != hs_clr_addr));
 
 endmodule

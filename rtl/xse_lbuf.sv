@@ -116,9 +116,9 @@ module xse_lbuf (
 
   // one client a macro in every cycle
   for (genvar m = 0; m < 3; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({rd_en[m], wr_en & wr_macro == 2'(m), hp_wr_en & hp_wr_macro == 2'(m)}));
   end
-  assert property (@(posedge clk) disable iff (!rst_n) !(wr_en & hp_wr_en));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_en & hp_wr_en));
 
 endmodule

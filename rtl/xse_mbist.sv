@@ -237,6 +237,6 @@ module xse_mbist (
   end
 
   // both sequencers end together
-  assert property (@(posedge clk) disable iff (!rst_n) sp_done == hm_done);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sp_done == hm_done);
 
 endmodule

@@ -486,7 +486,7 @@ module xse_rc
   assign busy = (state != IDLE) || pending || dec_valid || clear_active || dirty;
 
   // one precinct may wait while another is searched or held
-  assert property (@(posedge clk) disable iff (!rst_n) qz_done |-> !pending || start_search);
-  assert property (@(posedge clk) disable iff (!rst_n) hs_rd_en && hs_clr_en |-> hs_rd_addr != hs_clr_addr);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) qz_done |-> !pending || start_search);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hs_rd_en && hs_clr_en |-> hs_rd_addr != hs_clr_addr);
 
 endmodule

@@ -714,8 +714,8 @@ module xse_vdwt
   assign busy = running | s1_valid | s2_valid | s3_valid | ln_valid | end_valid | next_valid
               | index != '0 | prod_start | overrun | ref_missing;
 
-  assert property (@(posedge clk) disable iff (!rst_n) hw_full |-> ~hw_stuck);
-  assert property (@(posedge clk) disable iff (!rst_n) frame_open |-> ~next_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) ab_go |-> ~c_go);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hw_full |-> ~hw_stuck);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_open |-> ~next_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ab_go |-> ~c_go);
 
 endmodule

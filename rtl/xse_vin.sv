@@ -350,6 +350,6 @@ module xse_vin
   assign busy = asm_count != '0 | pend_valid | wr_go | cut_req | hold
               | frame_start | frame_open | frame_end | line_error;
 
-  assert property (@(posedge clk) disable iff (!rst_n) store |-> asm_count != 3'd4 | move);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) store |-> asm_count != 3'd4 | move);
 
 endmodule
