@@ -85,7 +85,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=partial",
+      "+test=idle",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=resets",
+      "+test=xfer_resets",
+      "+test=mbist",
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",
