@@ -134,9 +134,16 @@ module xse_tb;
     .tap_tdo     (tap_tdo)
   );
 
+  // outputs are judged only once the core reset has acted, because a random
+  // start state may offer anything before it
+  bit   armed = 0;
+  logic checked_rst_n;
+
+  assign checked_rst_n = rst_n & armed;
+
   xse_tb_check u_check (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (checked_rst_n),
     .cycle       (cycle),
     .bs_tdata    (bs_tdata),
     .bs_tkeep    (bs_tkeep),
@@ -152,7 +159,7 @@ module xse_tb;
 
   xse_tb_hold #(.WIDTH(73), .NAME("bs")) u_bs_hold (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (checked_rst_n),
     .valid   (bs_tvalid),
     .ready   (bs_tready),
     .payload ({bs_tdata, bs_tkeep, bs_tlast})
@@ -160,7 +167,7 @@ module xse_tb;
 
   xse_tb_hold #(.WIDTH(66), .NAME("rout")) u_rout_hold (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (checked_rst_n),
     .valid   (rout_tvalid),
     .ready   (rout_tready),
     .payload ({rout_tdata, rout_tlast, rout_tuser})
@@ -203,7 +210,6 @@ module xse_tb;
 
   // port monitor
 
-  bit      armed = 0;
   int      since_release = 0;
   int      frame_line = 0;
   bit      line_open = 0;
