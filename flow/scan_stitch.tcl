@@ -121,11 +121,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_inst $inst
   }
 
-  # the scan output port loses its tie cell and takes a buffer from the last register
+  # the scan output port loses whatever held it low (a tie cell, perhaps behind buffers)
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach it [$out_net getITerms] {
-    set driver [$it getInst]
-    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { $it disconnect }
+    if {[$it isOutputSignal]} { $it disconnect }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   move_to $buffer $previous_inst
@@ -134,15 +133,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $names
 }
 
-# drop tie cells left without loads
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-  set loaded 0
+# drop the tie cells and buffers that now drive nothing, back to the tie cells
+proc drives_nothing {inst} {
   foreach it [$inst getITerms] {
+    if {![$it isOutputSignal]} continue
     set net [$it getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { return 0 }
   }
-  if {!$loaded} { odb::dbInst_destroy $inst }
+  return 1
+}
+
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} continue
+    if {[drives_nothing $inst]} {
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
+  }
 }
 
 set file [open $::env(OUT)/scan_chains.txt w]

@@ -1,0 +1,38 @@
+# power of one load at the typical corner from the activity of its window
+# env: NETLIST, DEF (placement, optional), SPEF (optional), VCD, SCOPE, REPORT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set std $kit/sg13g2_stdcell
+set sram $kit/sg13g2_sram
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+read_lef $std/lef/sg13g2_tech.lef
+read_lef $std/lef/sg13g2_stdcell.lef
+foreach macro $macros { read_lef $sram/lef/$macro.lef }
+
+read_liberty $std/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro $macros { read_liberty $sram/lib/${macro}_typ_1p20V_25C.lib }
+
+# the placed design carries the netlist; without it, wires are left out
+set placed [expr {[info exists ::env(DEF)] && [file exists $::env(DEF)]}]
+if {$placed} {
+  read_def $::env(DEF)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design xse_top
+}
+read_sdc constraints/func.sdc
+
+if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  puts "power parasitics: extracted"
+} elseif {$placed} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "power parasitics: placement estimate"
+} else {
+  puts "power parasitics: none"
+}
+
+read_vcd -scope $::env(SCOPE) $::env(VCD)
+report_power
+report_power -format json > $::env(REPORT)
