@@ -29,6 +29,10 @@ $(BUILD)/stamps/synth-script: FORCE
 
 include tools/synth.mk
 include flow/flow.mk
+include flow/backend.mk
+include flow/scan_sim.mk
+include flow/xstate.mk
+include flow/power.mk
 
 unit:
 -include tests/unit/*.mk

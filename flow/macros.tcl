@@ -4,13 +4,19 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc find_macro {pattern} {
+# a macro by its group and index, as lb0 for u_lbuf.g_macro[0]
+proc find_macro {label} {
+  set owners {lb u_lbuf cb u_cbuf rb u_rbuf hm u_hbuf}
+  regexp {^([a-z]+)([0-9])$} $label -> group index
+  set prefix "[dict get $owners $group].g_macro\[$index\]."
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    if {[regexp $pattern [$inst getName]]} { lappend found $inst }
+    # the database escapes the brackets of the flattened names
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first $prefix $name] == 0} { lappend found $inst }
   }
-  if {[llength $found] != 1} { error "macro pattern $pattern matches [llength $found] instances" }
+  if {[llength $found] != 1} { error "macro $label matches [llength $found] instances" }
   return [lindex $found 0]
 }
 

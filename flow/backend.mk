@@ -1,0 +1,54 @@
+# clock tree, routing, fill, GDS and hand-off views
+# LAYOUT_DIR holds place.odb and every later stage; each stage starts from the database of the one before.
+LAYOUT_DIR ?= $(PNR_DIR)
+KLAYOUT    ?= klayout
+VIEWS      := $(LAYOUT_DIR)/views
+CORNERS    := slow typ fast
+MODES      := func shift mbist
+
+.PHONY: cts route final gds views clock-report image
+
+$(BUILD)/stamps/cts: FORCE
+	@$(STAMP) $@ flow/cts.tcl flow/read_corners.tcl
+$(BUILD)/stamps/route: FORCE
+	@$(STAMP) $@ flow/route.tcl flow/read_corners.tcl
+$(BUILD)/stamps/finish: FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/read_corners.tcl
+$(BUILD)/stamps/views: FORCE
+	@$(STAMP) $@ flow/views.tcl
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(BUILD)/stamps/cts $(BUILD)/stamps/constraints
+	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts.log; false)
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(BUILD)/stamps/route
+	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; false)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/route.odb $(BUILD)/stamps/finish
+	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || (tail -20 $(LAYOUT_DIR)/finish.log; false)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd source=$< -rd target=$@ > $(LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/gds.log; false)
+
+# one session a corner; the LEF and the netlist come with the slow one
+$(VIEWS)/xse_top_%.lib $(VIEWS)/xse_top_%.spef &: $(LAYOUT_DIR)/final.odb $(BUILD)/stamps/views
+	@mkdir -p $(VIEWS)
+	OUT=$(LAYOUT_DIR) CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; false)
+$(VIEWS)/xse_top.lef $(VIEWS)/xse_top.v: $(VIEWS)/xse_top_slow.lib ;
+
+$(VIEWS)/xse_top_%.sdc: $(VIEWS)/xse_top_slow.spef $(BUILD)/stamps/constraints
+	OUT=$(LAYOUT_DIR) CORNER=slow MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || (tail -20 $(VIEWS)/$*_sdc.log; false)
+
+$(LAYOUT_DIR)/clock_report_final.txt: $(VIEWS)/xse_top_slow.spef $(VIEWS)/xse_top_fast.spef flow/clock_report.tcl
+	OUT=$(LAYOUT_DIR) STAGE=final SPEF_DIR=$(VIEWS) $(PNR_RUN) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 || (tail -20 $(LAYOUT_DIR)/clock_report.log; false)
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.gds flow/image.py
+	$(KLAYOUT) -zz -r flow/image.py -rd source=$< -rd target=$@ > $(LAYOUT_DIR)/image.log 2>&1 || (tail -20 $(LAYOUT_DIR)/image.log; false)
+
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+final: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+views: $(foreach corner,$(CORNERS),$(VIEWS)/xse_top_$(corner).lib) $(VIEWS)/xse_top.lef $(VIEWS)/xse_top.v \
+       $(foreach mode,$(MODES),$(VIEWS)/xse_top_$(mode).sdc)
+clock-report: $(LAYOUT_DIR)/clock_report_final.txt
+image: $(LAYOUT_DIR)/final.png

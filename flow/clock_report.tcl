@@ -1,0 +1,127 @@
+# insertion delay and skew of clk at every register and macro clock pin, and the mean
+# arrival at the registers on port paths, at the slow and fast corners
+# env: OUT, STAGE; SPEF_DIR (optional, extracted parasitics per corner)
+source flow/read_corners.tcl
+read_db $::env(OUT)/$::env(STAGE).odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+if {[info exists ::env(SPEF_DIR)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_DIR)/xse_top_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+# limits at the slow corner, in ns
+set insertion_limit 3.0
+set skew_limit 0.6
+set port_mean_low 2.7
+set port_mean_high 3.0
+
+# early and late arrival of the rising clock edge at a pin
+# Insertion, skew and means take the midpoint of the two, so that the 5% derates, which
+# only widen the window for analysis, do not count as tree delay.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} { return {} }
+  list $early $late
+}
+
+# sinks: register clock pins and every macro clock pin of clk
+set block [ord::get_db_block]
+set register_pins {}
+set macro_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+
+# registers on port paths of the core clock's interfaces
+set interface_ports {vid_* rin_* rout_* bs_*}
+set port_cells {}
+foreach pin [get_fanout -from [get_ports $interface_ports -filter "direction == input"] -endpoints_only -flat] {
+  lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports $interface_ports -filter "direction == output"] -startpoints_only -flat] {
+  if {[get_property $pin direction] eq "input" && [llength [get_cells -quiet -of_objects $pin]]} {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set port_cells [lsort -unique $port_cells]
+set port_pins {}
+foreach pin $register_pins {
+  if {[get_full_name [get_cells -of_objects $pin]] in $port_cells} { lappend port_pins $pin }
+}
+
+set report [open $::env(OUT)/clock_report_$::env(STAGE).txt w]
+proc say {text} {
+  puts $text
+  puts $::report $text
+}
+say [format "%-6s %8s %8s %8s %8s %8s %8s %8s %8s %6s" \
+  corner latest earliest skew late_max macro_lo macro_hi port_mean reg_mean ports]
+
+set failures {}
+foreach corner {slow fast} {
+  set middles {}
+  set latest_late 0.0
+  set register_middles {}
+  foreach pin [concat $register_pins $macro_pins] {
+    set times [clock_arrival $pin $corner]
+    if {$times eq ""} continue
+    lassign $times early late
+    set middle [expr {($early + $late) / 2.0}]
+    lappend middles $middle
+    if {$late > $latest_late} { set latest_late $late }
+    if {$pin in $macro_pins} {
+      lappend macro_middles($corner) $middle
+    } else {
+      lappend register_middles $middle
+    }
+  }
+  set port_middles {}
+  foreach pin $port_pins {
+    set times [clock_arrival $pin $corner]
+    if {$times ne ""} { lappend port_middles [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}] }
+  }
+  if {![llength $middles] || ![llength $port_middles]} {
+    say "$corner: clk reaches no sink"
+    lappend failures "$corner: no propagated clock"
+    continue
+  }
+
+  set earliest [tcl::mathfunc::min {*}$middles]
+  set latest [tcl::mathfunc::max {*}$middles]
+  set skew [expr {$latest - $earliest}]
+  set port_mean [expr {[tcl::mathop::+ {*}$port_middles] / [llength $port_middles]}]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_middles] / [llength $register_middles]}]
+  set macro_low [tcl::mathfunc::min {*}$macro_middles($corner)]
+  set macro_high [tcl::mathfunc::max {*}$macro_middles($corner)]
+  say [format "%-6s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %6d" $corner $latest $earliest $skew \
+    $latest_late $macro_low $macro_high $port_mean $register_mean [llength $port_middles]]
+
+  if {$corner eq "slow"} {
+    if {$latest > $insertion_limit} { lappend failures [format "insertion %.3f ns over %.1f" $latest $insertion_limit] }
+    if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.1f" $skew $skew_limit] }
+    if {$port_mean < $port_mean_low || $port_mean > $port_mean_high} {
+      lappend failures [format "port register mean %.3f ns outside %.1f to %.1f" $port_mean $port_mean_low $port_mean_high]
+    }
+  }
+}
+say "[llength $register_pins] register and [llength $macro_pins] macro clock pins, [llength $port_pins] port registers"
+
+if {[llength $failures]} {
+  foreach failure $failures { say "FAIL $failure" }
+  close $report
+  error "clock report: [llength $failures] limits missed"
+}
+say "PASS"
+close $report

@@ -1,0 +1,51 @@
+# global route, repair on routed wires, antennas and detailed route
+# env: OUT
+source flow/read_corners.tcl
+read_db $::env(OUT)/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_thread_count 8
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_decap_* sg13g2_fill_*}
+
+# global route
+# Metal2 carries most pin access, so it keeps the most room free for the detailed router.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -guide_file $::env(OUT)/route.guide \
+  -congestion_report_file $::env(OUT)/congestion.rpt -allow_congestion -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -scene slow -fields {fanout cap slew}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# antennas, then hold last so that no later step eats its margin
+repair_antennas sg13g2_antennanp -ratio_margin 30
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(OUT)/groute.odb
+
+# detailed route
+detailed_route -output_drc $::env(OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(OUT)/antenna.rpt
+write_db $::env(OUT)/route.odb
