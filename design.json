@@ -24,6 +24,7 @@
     "rtl/xse_rin.sv",
     "rtl/xse_ring.sv",
     "rtl/xse_rout.sv",
+    "rtl/xse_rst_stage.sv",
     "rtl/xse_rst_sync.sv",
     "rtl/xse_sram_dp256x32.sv",
     "rtl/xse_sram_sp512x64.sv",

@@ -13,6 +13,8 @@ source flow/scan_stitch.tcl
 
 # placement with the chains and timing
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven -incremental
+# every port that switches gets a buffer of its own, so the chip sees one cell's load and drive
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100

@@ -172,24 +172,39 @@ module xse_mbist (
   assign bist_b_addr = hm_addr;
   assign bist_b_din = {32{hm_one}};
 
-  // compare two cycles after each read
-  // The backgrounds are solid, so each word reduces to an AND and an OR. The reduction is
-  // registered first, because the macros' clock-to-data leaves too little of the cycle
-  // for the reduction, the wire to this unit and the fail flags.
-  logic [15:0] all_one;
-  logic [15:0] any_one;
+  // compare three cycles after each read
+  // The backgrounds are solid, so each word reduces to an AND and an OR. Each
+  // quarter of a word is reduced and registered on its own first, because a
+  // macro's output pins span its whole width and its clock-to-data leaves too
+  // little of the cycle to gather all 64 bits.
+  logic [15:0][3:0] quarter_all;
+  logic [15:0][3:0] quarter_any;
+  logic [15:0]      all_one;
+  logic [15:0]      any_one;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 14; m++) begin
-      all_one[m] <= &bist_dout[m];
-      any_one[m] <= |bist_dout[m];
+      for (int q = 0; q < 4; q++) begin
+        quarter_all[m][q] <= &bist_dout[m][16 * q +: 16];
+        quarter_any[m][q] <= |bist_dout[m][16 * q +: 16];
+      end
     end
     for (int h = 0; h < 2; h++) begin
-      all_one[14 + h] <= check_hm_port_b ? &bist_b_dout[h] : &bist_a_dout[h];
-      any_one[14 + h] <= check_hm_port_b ? |bist_b_dout[h] : |bist_a_dout[h];
+      for (int q = 0; q < 4; q++) begin
+        quarter_all[14 + h][q] <= check_hm_port_b ? &bist_b_dout[h][8 * q +: 8] : &bist_a_dout[h][8 * q +: 8];
+        quarter_any[14 + h][q] <= check_hm_port_b ? |bist_b_dout[h][8 * q +: 8] : |bist_a_dout[h][8 * q +: 8];
+      end
+    end
+    for (int m = 0; m < 16; m++) begin
+      all_one[m] <= &quarter_all[m];
+      any_one[m] <= |quarter_any[m];
     end
   end
 
+  logic check_sp_mid;
+  logic check_sp_one_mid;
+  logic check_hm_mid;
+  logic check_hm_one_mid;
   logic check_sp_late;
   logic check_sp_one_late;
   logic check_hm_late;
@@ -202,6 +217,10 @@ module xse_mbist (
       check_hm <= 1'b0;
       check_hm_one <= 1'b0;
       check_hm_port_b <= 1'b0;
+      check_sp_mid <= 1'b0;
+      check_sp_one_mid <= 1'b0;
+      check_hm_mid <= 1'b0;
+      check_hm_one_mid <= 1'b0;
       check_sp_late <= 1'b0;
       check_sp_one_late <= 1'b0;
       check_hm_late <= 1'b0;
@@ -212,10 +231,14 @@ module xse_mbist (
       check_hm <= hm_read;
       check_hm_one <= hm_one;
       check_hm_port_b <= hm_pass;
-      check_sp_late <= check_sp;
-      check_sp_one_late <= check_sp_one;
-      check_hm_late <= check_hm;
-      check_hm_one_late <= check_hm_one;
+      check_sp_mid <= check_sp;
+      check_sp_one_mid <= check_sp_one;
+      check_hm_mid <= check_hm;
+      check_hm_one_mid <= check_hm_one;
+      check_sp_late <= check_sp_mid;
+      check_sp_one_late <= check_sp_one_mid;
+      check_hm_late <= check_hm_mid;
+      check_hm_one_late <= check_hm_one_mid;
     end
   end
 

@@ -164,8 +164,8 @@ module xse_rin
       passed = cod_rb_pos >= 11'd1083;
   end
 
-  // A half that holds a whole reference not yet taken by a production start is
-  // never overwritten, so a packet for the precinct after next waits for it.
+  // a whole reference that no production start has taken yet is kept, so the
+  // packet of the precinct after next waits for that start
   logic [1:0] waiting;
 
   assign allowed = !(prod_start && prod_half == head_half)

@@ -80,6 +80,25 @@ module xse_top
     .rst_out_n(tap_core_rst_n)
   );
 
+  // One stage a unit group spreads the core reset. Every stage releases in the same
+  // cycle, one after the synchronizer, and keeps each reset net local enough for
+  // recovery.
+  logic front_rst_n;
+  logic hdwt_rst_n;
+  logic quant_rst_n;
+  logic rc_rst_n;
+  logic coder_rst_n;
+  logic ref_rst_n;
+  logic test_rst_n;
+
+  xse_rst_stage u_front_rst (.clk(clk), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(front_rst_n));
+  xse_rst_stage u_hdwt_rst (.clk(clk), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(hdwt_rst_n));
+  xse_rst_stage u_quant_rst (.clk(clk), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(quant_rst_n));
+  xse_rst_stage u_rc_rst (.clk(clk), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(rc_rst_n));
+  xse_rst_stage u_coder_rst (.clk(clk), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(coder_rst_n));
+  xse_rst_stage u_ref_rst (.clk(clk), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(ref_rst_n));
+  xse_rst_stage u_test_rst (.clk(clk), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_out_n(test_rst_n));
+
   // control signals
   logic halt;
   logic flush;
@@ -309,7 +328,7 @@ module xse_top
 
   xse_vin u_vin (
     .clk(front_clk),
-    .rst_n(core_rst_n),
+    .rst_n(front_rst_n),
     .halt(halt),
     .flush(flush),
     .restart(restart),
@@ -356,7 +375,7 @@ module xse_top
 
   xse_vdwt u_vdwt (
     .clk(front_clk),
-    .rst_n(core_rst_n),
+    .rst_n(front_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(vdwt_busy),
@@ -406,7 +425,7 @@ module xse_top
 
   xse_lbuf u_lbuf (
     .clk(front_clk),
-    .rst_n(core_rst_n),
+    .rst_n(front_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(lbuf_busy),
@@ -447,7 +466,7 @@ module xse_top
 
   xse_hdwt u_hdwt (
     .clk(hdwt_clk),
-    .rst_n(core_rst_n),
+    .rst_n(hdwt_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(hdwt_busy),
@@ -505,7 +524,7 @@ module xse_top
 
   xse_dquant u_dquant (
     .clk(dquant_clk),
-    .rst_n(core_rst_n),
+    .rst_n(quant_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(dquant_busy),
@@ -544,7 +563,7 @@ module xse_top
   // the buffers' own logic runs on the free clock, their macros under the group gates
   xse_cbuf u_cbuf (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(quant_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(cbuf_busy),
@@ -572,7 +591,7 @@ module xse_top
 
   xse_hbuf u_hbuf (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(quant_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(hbuf_busy),
@@ -621,7 +640,7 @@ module xse_top
     .NUM_SETTINGS(NUM_SETTINGS)
   ) u_rc (
     .clk(rc_clk),
-    .rst_n(core_rst_n),
+    .rst_n(rc_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(rc_busy),
@@ -676,7 +695,7 @@ module xse_top
 
   xse_coder u_coder (
     .clk(coder_clk),
-    .rst_n(core_rst_n),
+    .rst_n(coder_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(coder_busy),
@@ -725,7 +744,7 @@ module xse_top
 
   xse_bsout u_bsout (
     .clk(bsout_clk),
-    .rst_n(core_rst_n),
+    .rst_n(coder_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(bsout_busy),
@@ -745,7 +764,7 @@ module xse_top
 
   xse_rout u_rout (
     .clk(rout_clk),
-    .rst_n(core_rst_n),
+    .rst_n(coder_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(rout_busy),
@@ -771,7 +790,7 @@ module xse_top
   // the reference input follows pulses of several units, so it stays on the free clock
   xse_rin u_rin (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(ref_rst_n),
     .halt(halt),
     .flush(flush),
     .restart(rin_restart),
@@ -801,7 +820,7 @@ module xse_top
 
   xse_rbuf u_rbuf (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(ref_rst_n),
     .halt(halt),
     .flush(flush),
     .busy(rbuf_busy),
@@ -838,8 +857,8 @@ module xse_top
   // the packer and reference output have had two cycles of halt to offer their closing beats
   logic [1:0] halt_age;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n)
       halt_age <= '0;
     else if (!halt)
       halt_age <= '0;
@@ -852,7 +871,7 @@ module xse_top
   // precinct control
   xse_ctrl u_ctrl (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(test_rst_n),
     .ring_cfg(ring_cfg),
     .ring_cfg_valid(ring_cfg_valid),
     .cfg_pending(cfg_pending),
@@ -894,7 +913,7 @@ module xse_top
     .ring_sdo(ring_sdo),
     .ring_upd(ring_upd),
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(test_rst_n),
     .cfg_pending(ring_cfg),
     .cfg_received(ring_cfg_valid),
     .status(status)
@@ -911,7 +930,7 @@ module xse_top
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_tdo),
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(test_rst_n),
     .bist_run(bist_run),
     .bist_active(bist_active),
     .bist_fail_map(bist_fail_map)
@@ -919,7 +938,7 @@ module xse_top
 
   xse_mbist u_mbist (
     .clk(mbist_clk),
-    .rst_n(core_rst_n),
+    .rst_n(test_rst_n),
     .start(mbist_start),
     .done(mbist_done),
     .busy(mbist_busy),

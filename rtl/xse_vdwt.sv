@@ -329,7 +329,10 @@ module xse_vdwt
     hw_take = go & s2_valid & ~s2_chroma;
     hw_full = hw_take & (hw_lane == 3'd6 | s2_last);
     hw_next = hw_data;
-    hw_next[9 * hw_lane +: 9] = s2_d;
+    // one write per lane, to keep variable part-select offsets out of netlists
+    for (int lane = 0; lane < 7; lane++)
+      if (hw_lane == 3'(lane))
+        hw_next[9 * lane +: 9] = s2_d;
     hw_move = hw_full & (~hw_pend | hw_go);
     hw_unstick = hw_stuck & (~hw_pend | hw_go);
   end

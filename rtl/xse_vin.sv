@@ -258,7 +258,12 @@ module xse_vin
     if (start)
       frame_cfg <= cfg_pending;
     if (store) begin
-      asm_data[16 * asm_slot +: 16] <= vid_tdata;
+      // one write per slot, because a part-select write at a variable offset
+      // is written out in netlists as a select at a negative offset, which
+      // not every simulator reads as the standard does
+      for (int slot = 0; slot < 4; slot++)
+        if (asm_slot == 2'(slot))
+          asm_data[16 * slot +: 16] <= vid_tdata;
       if (asm_count_d == 3'd4)
         asm_tag <= word_tag;
     end

@@ -1,4 +1,6 @@
-module xse_backend_tb;
+module xse_backend_tb #(
+  parameter bit GATED = 1'b1
+);
   import xse_pkg::*;
 
   localparam int MAX_WORDS = 1 << 16;
@@ -209,6 +211,30 @@ module xse_backend_tb;
   );
 
   // coder, packer and reference output
+  logic [10:0] cod_rb_pos;
+  logic        cod_rb_half;
+  logic        cod_active;
+  logic        chk_valid;
+  logic        chk_ready;
+  logic [63:0] chk_data;
+  logic [6:0]  chk_len;
+  logic        chk_align;
+  logic        chk_last;
+  logic        bs_end;
+  logic        rg_valid;
+  logic        rg_ready;
+  logic [47:0] rg_data;
+  logic        rg_user;
+  logic        rg_last;
+  logic        rout_end;
+  logic        cod_done;
+  logic        cod_half;
+  prc_t        cod_prc;
+  logic [3:0]  cod_setting;
+  logic        cod_diff;
+  logic        cod_budget_err;
+  logic        coder_busy;
+
   xse_coder u_coder (
     .clk            (coder_clk),
     .rst_n          (rst_n),
@@ -312,50 +338,32 @@ module xse_backend_tb;
   );
 
   // unit clock gates as at the top
-  xse_clkgate u_coder_gate (
-    .clk     (clk),
-    .en      (coder_busy | cod_done | dec_valid | bs_end | rout_end | flush),
-    .test_en (1'b0),
-    .gclk    (coder_clk)
-  );
+  if (GATED) begin : g_gates
+    xse_clkgate u_coder_gate (
+      .clk     (clk),
+      .en      (coder_busy | cod_done | dec_valid | bs_end | rout_end | flush),
+      .test_en (1'b0),
+      .gclk    (coder_clk)
+    );
 
-  xse_clkgate u_bsout_gate (
-    .clk     (clk),
-    .en      (bsout_busy | bs_end | chk_valid | flush),
-    .test_en (1'b0),
-    .gclk    (bsout_clk)
-  );
+    xse_clkgate u_bsout_gate (
+      .clk     (clk),
+      .en      (bsout_busy | bs_end | chk_valid | flush),
+      .test_en (1'b0),
+      .gclk    (bsout_clk)
+    );
 
-  xse_clkgate u_rout_gate (
-    .clk     (clk),
-    .en      (rout_busy | rout_end | rg_valid | flush),
-    .test_en (1'b0),
-    .gclk    (rout_clk)
-  );
-
-  logic [10:0] cod_rb_pos;
-  logic        cod_rb_half;
-  logic        cod_active;
-  logic        chk_valid;
-  logic        chk_ready;
-  logic [63:0] chk_data;
-  logic [6:0]  chk_len;
-  logic        chk_align;
-  logic        chk_last;
-  logic        bs_end;
-  logic        rg_valid;
-  logic        rg_ready;
-  logic [47:0] rg_data;
-  logic        rg_user;
-  logic        rg_last;
-  logic        rout_end;
-  logic        cod_done;
-  logic        cod_half;
-  prc_t        cod_prc;
-  logic [3:0]  cod_setting;
-  logic        cod_diff;
-  logic        cod_budget_err;
-  logic        coder_busy;
+    xse_clkgate u_rout_gate (
+      .clk     (clk),
+      .en      (rout_busy | rout_end | rg_valid | flush),
+      .test_en (1'b0),
+      .gclk    (rout_clk)
+    );
+  end else begin : g_free
+    assign coder_clk = clk;
+    assign bsout_clk = clk;
+    assign rout_clk = clk;
+  end
 
   // reference input, with the coder position taken over in its own test
   logic [63:0]     rin_tdata = '0;
@@ -594,7 +602,7 @@ module xse_backend_tb;
         if (bs_queue.size() != 0 && bs_queue[0] == k || rout_queue.size() != 0 && rout_queue[0] == k)
           fail($sformatf("precinct %0d: cod_done before its last beats", k));
       end
-      half_busy[cod_half] <= 1'b0;
+      half_busy <= half_busy & ~(2'b01 << cod_half);
       coded++;
     end
   end
@@ -647,7 +655,7 @@ module xse_backend_tb;
     prod_index = 10'(j);
     @(negedge clk);
     prod_start = 1'b0;
-    half_busy[j % 2] = 1'b1;
+    half_busy = half_busy | (2'b01 << (j % 2));
   endtask
 
   task automatic decide(input int k);
@@ -880,6 +888,16 @@ module xse_backend_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // a production start takes the reference that a half holds
+  task automatic consume(input int half, input int index);
+    @(negedge clk);
+    prod_start = 1'b1;
+    prod_half = 1'(half);
+    prod_index = 10'(index);
+    @(negedge clk);
+    prod_start = 1'b0;
+  endtask
+
   task automatic rin_test(input int k);
     int words;
     int mark;
@@ -908,8 +926,17 @@ module xse_backend_tb;
     // short and long packets are not used
     send_packet(k, words - 1, 1'b0, 0);
     expect_ref(1, 1'b0, 0, "short packet");
+    // the next packet for half 0 waits until a production start has taken its reference
     mark = rin_writes;
-    send_packet(k, words + 5, 1'b0, 0);
+    fork
+      send_packet(k, words + 5, 1'b0, 0);
+      begin
+        repeat (30) @(negedge clk);
+        if (rin_writes != mark)
+          fail("reference overwritten before its production start");
+        consume(0, 0);
+      end
+    join
     expect_ref(0, 1'b0, 0, "long packet");
     if (rin_writes - mark != words)
       fail($sformatf("long packet wrote %0d words", rin_writes - mark));
@@ -940,6 +967,7 @@ module xse_backend_tb;
     // a production start on the half ends the packet being written
     half_busy = '0;
     tb_active = 1'b0;
+    consume(1, 3);
     fork
       send_packet(k, words, 1'b0, 0);
       begin
@@ -986,6 +1014,7 @@ module xse_backend_tb;
     end
     rin_tvalid = 1'b0;
     rin_frame(f_w64[p_frame[k]], 4);
+    consume(0, 0);
     send_packet(k, words, 1'b1, 0);
     expect_ref(0, 1'b1, 0, "first packet of the next frame");
     rin_mode = 1'b0;
@@ -1101,6 +1130,7 @@ module xse_backend_tb;
       fail("too few three-way requests");
 
     rin_test(f_first[0]);
+    $display("reference input rules checked, %0d writes", rin_writes);
 
     // halt with stalls at several points of the largest precinct
     bs_stall = 50;

@@ -1,0 +1,19 @@
+module xse_rst_stage (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n)
+      held <= 1'b0;
+    else
+      held <= 1'b1;
+  end
+
+  assign rst_out_n = scan_mode ? rst_in_n : held;
+
+endmodule
