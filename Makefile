@@ -29,6 +29,7 @@ $(BUILD)/stamps/synth-script: FORCE
 
 include tools/synth.mk
 include flow/flow.mk
+include flow/ci.mk
 include flow/backend.mk
 include flow/scan_sim.mk
 include flow/xstate.mk

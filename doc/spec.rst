@@ -502,8 +502,8 @@ east        RB0 to RB4 and HM0, HM1, the reference ports on the north
             edge above
 ==========  ============================================================
 
-Video input is on the west edge, the bitstream on the east, the reference
-streams on the north, and the ring, TAP, scan, clock and reset ports on the
+Video input is on the west edge, the bitstream on the east edge above the east
+column (where no macro blocks the lower layers), the reference streams on the north, and the ring, TAP, scan, clock and reset ports on the
 south. Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5
 horizontal straps over the whole core and the macros, and TopMetal1 vertical
 straps. Three TopMetal2 straps per rail run north to south at one sixth, one

@@ -23,7 +23,8 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # macros: Metal5 straps across their upright Metal4 supply pins, joined to TopMetal1
 define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -halo 1.0 -grid_over_boundary
-add_pdn_stripe -grid macros -layer Metal5 -width 4.0 -pitch 24.0 -offset 6.0 -spacing 8.0
+# Metal5 is the only signal layer over a macro column, so the straps take a tenth of it
+add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -pitch 40.0 -offset 6.0 -spacing 18.0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 

@@ -56,4 +56,4 @@ foreach inst [$block getInsts] {
 }
 
 # no rows under or right beside a macro
-cut_rows -halo_width_x 4.0 -halo_width_y 4.0 -row_min_width 20.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20.0

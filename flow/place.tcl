@@ -8,11 +8,11 @@ set_thread_count 8
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_decap_* sg13g2_fill_*}
 
 # first placement, for the chain order
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.45 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
 # placement with the chains and timing
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven -incremental
+global_placement -density 0.45 -pad_left 1 -pad_right 1 -timing_driven -routability_driven -incremental
 # every port that switches gets a buffer of its own, so the chip sees one cell's load and drive
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

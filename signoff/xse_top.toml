@@ -40,3 +40,17 @@ reason = "scan chains are stitched after the first global placement"
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# core reset and scan ports, on the core clock in the functional modes
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# shift mode: the tester drives every port at 20 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]

@@ -1,0 +1,55 @@
+# continuous integration
+include tools/equiv.mk
+
+SIGNOFF_CONFIG := signoff/xse_top.toml
+CI_MODES := $(shell python3 -c "import tomllib; print(' '.join(m['name'] for m in tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb'))['mode']))")
+
+tool-check:
+	@for command in $(firstword $(SYNTH)) $(firstword $(PNR_RUN)) $(firstword $(EQUIV)) $(firstword $(SIM)); do \
+	  command -v $$command > /dev/null || { echo "tool-check: $$command is not installed"; exit 1; }; \
+	done
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+# constraints, placement and supply of the placed database, in every mode
+check-flow: $(PNR_DIR)/place.odb
+	@status=0; for mode in $(CI_MODES); do \
+	  OUT=$(PNR_DIR) MODE=$$mode $(PNR_RUN) flow/check_flow.tcl > $(PNR_DIR)/check_flow_$$mode.log 2>&1 || status=1; \
+	  grep '^check_flow' $(PNR_DIR)/check_flow_$$mode.log || { tail -5 $(PNR_DIR)/check_flow_$$mode.log; status=1; }; \
+	done; exit $$status
+
+ci-early: $(PNR_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early
+
+check-targets: $(PNR_DIR)/place.odb
+	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
+
+# the checker must reject a copy of the placement with a turned macro and a pin on the wrong edge
+BAD_FLOORPLAN := tests/cases/bad_floorplan
+check-targets-fails: $(PNR_DIR)/place.odb
+	@mkdir -p $(BUILD)/check_targets
+	python3 $(BAD_FLOORPLAN)/make_bad.py $(PNR_DIR)/place.def $(BUILD)/check_targets/bad.def
+	@python3 flow/check_targets.py --def $(BUILD)/check_targets/bad.def --chains $(PNR_DIR)/scan_chains.txt \
+	  > $(BUILD)/check_targets/bad.log; status=$$?; cat $(BUILD)/check_targets/bad.log; \
+	  test $$status -eq 1 || { echo "check-targets-fails: the checker exited $$status on the bad floorplan"; exit 1; }; \
+	  while read -r check; do \
+	    grep -q "^FAIL $$check:" $(BUILD)/check_targets/bad.log || { echo "check-targets-fails: '$$check' did not fail"; exit 1; }; \
+	  done < $(BAD_FLOORPLAN)/expected.txt; \
+	  echo "check-targets-fails: every expected check failed"
+
+# Every step runs even after a failure, so that one landing shows all that is broken.
+CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails
+ci:
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "== $$step: $$result in $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s, failed:$${failures:- none}"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-fails
