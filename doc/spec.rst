@@ -429,6 +429,68 @@ The refresh phase counts frames from the last restart or size change and wraps
 at ``refresh``. Intra coding is forced on a frame whose phase is 0 while
 ``refresh`` is above 0, so turning refresh on forces the next frame intra.
 
+Line buffer map and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A luma word holds 8 samples, sample i in bits 8i+7 to 8i. A high-pass word j holds
+columns 7j to 7j+6, value i in bits 9i+8 to 9i, and bit 63 is 0.
+
+=====  ===========  ==============================================
+macro  address      contents
+=====  ===========  ==============================================
+LB0    240 s + w    even luma line of slot s (0 or 1)
+LB0    480 + j      high-pass words 272 to 274 (j = 0 to 2)
+LB1    w            odd luma line
+LB1    240 + w      chroma pair A, Cb
+LB1    360 + w      chroma pair A, Cr
+LB2    w            chroma pair B, Cb
+LB2    120 + w      chroma pair B, Cr
+LB2    240 + j      high-pass words 0 to 271
+=====  ===========  ==============================================
+
+The slot and the chroma pair follow a running count of line pairs that continues
+across frames. A free-running 3-bit phase gives each client fixed cycles, so no macro
+is asked twice in a cycle: input writes in phases 0 and 4, the two luma reads (or Cb)
+in phase 1, the third luma read (or Cr) in phase 3, high-pass reads in phases 2 and 6
+and high-pass writes in phases 5 and 7. At full rate this uses at most 0.54 of a
+macro's cycles.
+
+A precinct other than the last starts when the first word of its next even line is
+written, the previous precinct is complete and its buffer half is free. The last
+precinct of a frame starts after the frame's end and reads its lines as they are
+written. A frame cut inside a line pair codes its complete pairs.
+
+Reference refill rule
+~~~~~~~~~~~~~~~~~~~~~
+
+The coder reports the next reference word that it has not yet been granted
+(``cod_rb_pos``), 2047 once it has every word it needs and through intra coding. The
+reference input may write word w of half h only when no production on h has started
+for that precinct, the half is not held, or the coder is coding h and has passed the
+macro of w (``cod_rb_pos`` at least 512 for RB0 and RB2, 1024 for RB1 and RB3, 1083
+for RB4). It never starts a packet in a half that still holds a whole reference that
+no production start has taken. A production start on a half ends a packet being
+written there, and a packet whose precinct has already started production is dropped.
+
+Quantizer and rate controller timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``co_start`` and ``co_end`` transfer like coefficients, in a cycle with ``co_ready``
+high, and ``co_ready`` stays low from ``co_end`` until ``qz_done``. A precinct takes
+2G cycles plus 30 to 100 cycles in the quantizer. With intra coding forced, no
+reference is read and the difference bins keep their cleared values.
+
+The rate controller reads each band from its highest count down, so running totals
+give, for every truncation at once, the significant groups and their planes. It
+queues one further ``qz_done`` while a decision waits for the coder. At
+NUM_SETTINGS = 8 the decision (with the length pass) is ready at most 429 cycles after
+``qz_done``. ``hm_free`` of a half falls at ``qz_done`` and rises once the clear of
+its macro ends, about 160 cycles after the length pass starts. The clear of both
+macros after a reset or BIST takes about 330 cycles.
+
+The coder takes about 2G + 22 cycles a precinct (2905 cycles at W = 1920) when its
+sinks are ready.
+
 Clocks and modes
 ----------------
 

@@ -518,14 +518,14 @@ module xse_tb;
   endtask
 
   task automatic check_counts(input status_t st, input int frames, input int precincts,
-                              input int last_record);
+                              input int last_record, input int line_errors = 0);
     record_t rec;
     rec = u_check.records[last_record];
     expect_field("status frames", st.frames, frames);
     expect_field("status precincts", st.precincts, precincts);
     expect_field("status last_setting", st.last_setting, rec.setting);
     expect_field("status last_diff", st.last_diff, rec.diff);
-    expect_field("status line_errors", st.line_errors, 0);
+    expect_field("status line_errors", st.line_errors, line_errors);
     expect_field("status upd_lost", st.upd_lost, 0);
   endtask
 
@@ -667,6 +667,7 @@ module xse_tb;
   task automatic run_idle();
     case_t c;
     status_t st;
+    bit dropped;
     c = case_by_name("tiny");
     watchdog = 40000;
     reset_all();
@@ -681,12 +682,24 @@ module xse_tb;
     wait_cycles(6000);
     ready_watch = 0;
     u_check.quiet = 0;
+
+    // vid_tlast on the tenth beat of line 0 ends that frame before any
+    // precinct, and the line is counted as an error
+    @(negedge clk);
+    for (int j = 0; j < 10; j++)
+      video_offer(beat(c, 0, 0, j), j == 9, j == 0, dropped);
+    wait_cycles(200);
+    read_status(st);
+    expect_field("status line_errors", st.line_errors, 1);
+    expect_field("status frames", st.frames, 1);
+    expect_field("status precincts", st.precincts, 0);
+
     fork
       send_video(c, 1, line_period2(c), 0);
     join_none
     wait_complete(20000);
     read_status(st);
-    check_counts(st, 1, 2, 1);
+    check_counts(st, 2, 2, 1, 1);
   endtask
 
   task automatic run_stalls();
@@ -775,12 +788,16 @@ module xse_tb;
       @(posedge clk);
     $display("first beat taken %0d cycles after the core reset", line_first[0] - released);
 
-    // ring reset in the middle of a shift, a shift in the first cycle after
+    // ring reset in the middle of a shift, an update on the second edge after
+    // the release and a shift on the third. The update must find the ring
+    // still in reset, because taken there it would be lost to the transfer
+    // that is still settling, and show as upd_lost.
     u_ring.shift_bits(ring_word, 50);
     ring_reset(5);
-    u_ring.idle(1);
+    u_ring.update();
     read_status(st);
     expect_field("status cfg_budget", st.cfg_budget, c.budget);
+    expect_field("status upd_lost", st.upd_lost, 0);
     read_status(st);
     expect_field("status cfg_budget", st.cfg_budget, c.budget);
 
