@@ -7,19 +7,16 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# core grid: Metal1 rails, TopMetal1 straps, and the three TopMetal2 tap straps per rail
-# The TopMetal2 straps stand where the chip's straps cross the block (1/6, 1/2, 5/6 of the width)
-# and are the block's only supply pins.
-define_pdn_grid -name core -pins TopMetal2
+# core grid: Metal1 rails, Metal4 and TopMetal1 straps north to south, Metal5 straps
+# east to west; TopMetal2 is left to the taps
+define_pdn_grid -name core
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -spacing 26.0
-set tap_width 24.0
-set tap_pitch [expr {$die_width / 3.0}]
-set tap_offset [expr {$die_width / 6.0 - $core_margin - $tap_width - 2.0}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $tap_width -spacing 6.0 -pitch $tap_pitch \
-  -offset $tap_offset -number_of_straps 3 -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch 65.0 -offset 12.0 -spacing 30.5
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 68.04 -offset 25.46 -spacing 32.02
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 65.0 -offset 36.92 -spacing 28.5
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # macros: Metal5 straps across their upright Metal4 supply pins, joined to TopMetal1
 define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -halo 1.0 -grid_over_boundary
@@ -29,3 +26,4 @@ add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
+source flow/taps.tcl

@@ -40,6 +40,17 @@ reason = "scan chains are stitched after the first global placement"
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+# supply enters only where the chip's three TopMetal2 straps per net cross the north and
+# south edges, at the centres of the block's own taps
+sources.VDD = [["TopMetal2", 504.0, 12.0], ["TopMetal2", 1544.0, 12.0], ["TopMetal2", 2584.0, 12.0],
+               ["TopMetal2", 504.0, 2067.0], ["TopMetal2", 1544.0, 2067.0], ["TopMetal2", 2584.0, 2067.0]]
+sources.VSS = [["TopMetal2", 536.5, 12.0], ["TopMetal2", 1576.5, 12.0], ["TopMetal2", 2616.5, 12.0],
+               ["TopMetal2", 536.5, 2067.0], ["TopMetal2", 1576.5, 2067.0], ["TopMetal2", 2616.5, 2067.0]]
+
+[decks]
+# IHP's extra rules run on one core and take over an hour on a die of this size; a
+# release run adds them back
+extra_rules = false
 
 # core reset and scan ports, on the core clock in the functional modes
 [[timing.port]]

@@ -1,0 +1,21 @@
+# full sign-off: every level from the sources to GDS, then the sign-off command and the
+# project's own checks on the final netlist; each step runs even after a failure
+FINAL_NETLIST := $(PNR_DIR)/final.v
+
+signoff-build: gds views clock-report image
+
+signoff-command: signoff-build
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/xse_top
+
+SIGNOFF_STEPS := signoff-build signoff-command clock-report scan-sim scan-sim-fails xstate xstate-fails power
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step GATE_NETLIST=$(FINAL_NETLIST); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed:$${failures:- none}"; \
+	test $$failed -eq 0
+
+.PHONY: signoff signoff-build signoff-command
