@@ -10,7 +10,7 @@ tool-check:
 	done
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # constraints, placement and supply of the placed database, in every mode
 check-flow: $(PNR_DIR)/place.odb
