@@ -9,9 +9,9 @@ MODES      := func shift mbist
 .PHONY: cts route final gds views clock-report image
 
 $(BUILD)/stamps/cts: FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/read_corners.tcl
+	@$(STAMP) $@ flow/cts.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/route: FORCE
-	@$(STAMP) $@ flow/route.tcl flow/read_corners.tcl
+	@$(STAMP) $@ flow/route.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/finish: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/read_corners.tcl
 $(BUILD)/stamps/views: FORCE

@@ -8,15 +8,18 @@ import pya
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 cells = os.path.join(kit, "libs.ref", "sg13g2_stdcell")
 srams = os.path.join(kit, "libs.ref", "sg13g2_sram")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 macros = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
-# Every LEF path is absolute, because the reader takes relative ones from the DEF's
-# folder and silently drops the vias that it cannot find.
+# The technology and cell LEFs are the flow platform's, as in the layout's own session,
+# since their via rules carry other names than the kit's. Every path is absolute, because
+# the reader takes relative ones from the DEF's folder and silently drops the vias that it
+# cannot find.
 config = pya.LEFDEFReaderConfiguration()
 config.map_file = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")
 config.lef_files = [
-    os.path.join(cells, "lef", "sg13g2_tech.lef"),
-    os.path.join(cells, "lef", "sg13g2_stdcell.lef"),
+    os.path.join(platform, "lef", "sg13g2_tech.lef"),
+    os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
 ] + [os.path.join(srams, "lef", name + ".lef") for name in macros]
 config.read_lef_with_def = False
 config.dbu = 0.001

@@ -1,5 +1,12 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,std_cell_area_um2,cells,note
 p01,2026-12-23,079b387,place,-0.67,-2.97,-0.58,,,1067637,,first full placement: halt into the CB address mux and the quantizer's readiness cone
 p02,2026-12-23,cb52c32,place,-0.09,-0.44,-0.52,,,,40595,RTL fixes of p01; BIST compare reduction registered
-layout-2,2026-12-23,final,-0.41,-2.76,-1.76,1913,3890,3441183,tree skew bound 0.15 ns and macros a level early; sign-off slack and electrical run; hold miss is shift mode across clocks; clock report fails (insertion 3.44 ns from congested leaves)
-layout-3,2026-12-23,final,-0.43,-6.10,-0.13,2039,4131,3435714,tree skew bound 0.2 ns with two root buffers; ring and TAP trees delayed to the core depth; shift hold from -1.76 to -0.13 ns; clock report fails (insertion 3.33 ns from congested leaves)
+g01,2026-12-23,16591ab,groute,0.31,0.00,,635,,,,floorplan study for congestion (placement and global route only)
+layout-1,2026-12-23,,final,-0.31,-4.65,-0.07,1804,3761,1085883,,first pass from placement to GDS; TNS at global route; clock report fails (skew 0.89 ns)
+layout-2,2026-12-23,,final,-0.41,-2.76,-1.76,1913,3890,1098671,,tree skew bound 0.15 ns and macros a level early; sign-off slack and electrical run; hold miss is shift mode across clocks; clock report fails (insertion 3.44 ns from congested leaves)
+layout-3,2026-12-23,,final,-0.43,-6.10,-0.13,2039,4131,1093202,,tree skew bound 0.2 ns with two root buffers; ring and TAP trees delayed to the core depth; shift hold from -1.76 to -0.13 ns; clock report fails (insertion 3.33 ns from congested leaves)
+layout-4,2026-12-23,,final,-0.36,-4.76,0.09,1560,3706,1096599,,hold repair in func and shift modes at both corners; sign-off hold met in every mode and corner; setup misses are the BIST compare of the older netlist; clock report fails (insertion 3.31 ns from congested leaves)
+layout-5,2026-12-23,,final,0.19,0.00,0.07,3,0,1147195,,new placement from the current RTL and floorplan; router and antennas clean; slack from the flow's extraction; clock report fails (insertion 3.02 ns at the BIST registers and skew 0.64 ns to the LB macros)
+layout-6,2026-12-23,,final,-2.62,-37.92,0.08,,0,1154402,,macro clock move bounded to 0.25 ns ahead of the mean; skew 0.55 ns and port mean 2.72 ns meet; insertion 3.09 ns; shift-mode recovery misses on the TAP reset after hold padding against the delayed TAP tree (WNS and TNS are that recovery)
+layout-7,2026-12-23,,final,-0.03,-0.04,0.04,,0,1153303,,ring and TAP trees at their own depth with shift-mode hold repair; sign-off slack misses by 0.03 ns on two BIST quarter registers; 45 scan enable pins over the slew limit; clock report fails (insertion 3.12 ns and port mean 2.69 ns)
+layout-8,2026-12-23,,final,-0.15,-0.57,0.05,18,0,1160976,,scan_en and scan_mode freed for one design repair pass; scan enable slew misses from 45 to 13 pins; setup misses at the BIST quarter registers behind late RB macros; clock report fails (insertion 3.11 ns)
