@@ -67,7 +67,7 @@ or run that covers it. The bench runs are those of the testbench description.
      - serious
      - the tree is built to the cap, mean arrival at the port registers 2.7
        to 3.0 ns at the slow corner
-     - not yet run: the clock tree is not built
+     - the project's clock report (``make clock-report``) on every routed run
    * - R7
      - the coder and the reference refill share a single-port macro and the
        refill ends after the precinct period
@@ -105,7 +105,7 @@ or run that covers it. The bench runs are those of the testbench description.
      - in scan shift the macro selects come from scan flops
      - minor
      - the wrappers hold the selects low while ``scan_mode`` is 1
-     - scan shift simulation (not yet run)
+     - scan shift simulation through every chain (``make scan-sim``)
    * - R14
      - a fixed 3555-cycle reuse of a buffer half does not match the real
        timing
@@ -135,7 +135,8 @@ or run that covers it. The bench runs are those of the testbench description.
      - serious
      - the first frame after a size change is coded intra and the reference
        input restarts at ``rin_tuser``
-     - control unit test; bench run ``ring``
+     - control unit test (size changes force the frame intra and restart the
+       reference input)
    * - S4
      - BIST started in mid-frame waits for a drain that cannot finish
      - serious

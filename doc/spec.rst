@@ -574,3 +574,15 @@ and supply enters only at the six points per rail where they meet the north
 and south edges. Static drop is limited to 2% per rail at 1.25 times
 full-load power, which is 1.6% at full-load power because drop scales with
 current.
+
+Open points
+-----------
+
+The codestream follows the JPEG XS precinct and packet structure (a precinct header,
+then packets of a header, a bit-plane count subpacket and a data subpacket with the
+signs, each padded to a byte), but it is not bit-compatible with a standard JPEG XS
+decoder. Its markers and headers are the project's own short forms, the bit-plane
+counts are coded in unary without prediction or significance flags, every significant
+group carries four sign bits, and the band gains and the difference mode are not
+signalled in the stream. A standard codestream needs the standard's header syntax and
+count coding, and the search cost would then follow that coding.
