@@ -37,7 +37,7 @@ if {$tap_via eq ""} {
   $tap_via setViaParams $params
 }
 
-foreach {net_name first_center} {VDD 504.0 VSS 536.5} {
+foreach {net_name first_center} {VSS 502.0 VDD 534.5} {
   set net [$block findNet $net_name]
   set wire [lindex [$net getSWires] 0]
   set bterm [lindex [$net getBTerms] 0]
@@ -54,9 +54,24 @@ foreach {net_name first_center} {VDD 504.0 VSS 536.5} {
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $top $left $tap_bottom $right $tap_top
     $pin setPlacementStatus FIRM
+    # vias only where the TopMetal1 strap below runs, since it stops at the macros
     set x [expr {round($center * $dbu)}]
+    set under {}
+    foreach net_wire [$net getSWires] {
+      foreach box [$net_wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$box xMin] < $x && $x < [$box xMax]} { lappend under [list [$box yMin] [$box yMax]] }
+      }
+    }
+    set reach [expr {13 * $dbu}]
     for {set y [expr {$tap_bottom + 15 * $dbu}]} {$y < $tap_top - 15 * $dbu} {incr y [expr {30 * $dbu}]} {
-      odb::dbSBox_create $wire $tap_via $x $y STRIPE
+      foreach span $under {
+        lassign $span low high
+        if {$low <= $y - $reach && $y + $reach <= $high} {
+          odb::dbSBox_create $wire $tap_via $x $y STRIPE
+          break
+        }
+      }
     }
   }
 }

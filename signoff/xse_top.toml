@@ -30,6 +30,11 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from the test and ring clocks to the core clock"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -42,10 +47,10 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 # supply enters only where the chip's three TopMetal2 straps per net cross the north and
 # south edges, at the centres of the block's own taps
-sources.VDD = [["TopMetal2", 504.0, 12.0], ["TopMetal2", 1544.0, 12.0], ["TopMetal2", 2584.0, 12.0],
-               ["TopMetal2", 504.0, 2067.0], ["TopMetal2", 1544.0, 2067.0], ["TopMetal2", 2584.0, 2067.0]]
-sources.VSS = [["TopMetal2", 536.5, 12.0], ["TopMetal2", 1576.5, 12.0], ["TopMetal2", 2616.5, 12.0],
-               ["TopMetal2", 536.5, 2067.0], ["TopMetal2", 1576.5, 2067.0], ["TopMetal2", 2616.5, 2067.0]]
+sources.VDD = [["TopMetal2", 534.5, 12.0], ["TopMetal2", 1574.5, 12.0], ["TopMetal2", 2614.5, 12.0],
+               ["TopMetal2", 534.5, 2067.0], ["TopMetal2", 1574.5, 2067.0], ["TopMetal2", 2614.5, 2067.0]]
+sources.VSS = [["TopMetal2", 502.0, 12.0], ["TopMetal2", 1542.0, 12.0], ["TopMetal2", 2582.0, 12.0],
+               ["TopMetal2", 502.0, 2067.0], ["TopMetal2", 1542.0, 2067.0], ["TopMetal2", 2582.0, 2067.0]]
 
 [decks]
 # IHP's extra rules run on one core and take over an hour on a die of this size; a
