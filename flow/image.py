@@ -1,11 +1,13 @@
-# layout picture from the final GDS
-# klayout -zz -r flow/image.py -rd source=GDS -rd target=PNG
 import os
 
 import pya
 
 layers = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
-width = 1500
+# -rd width=N sets the picture's width in pixels
+try:
+    width = int(width)
+except NameError:
+    width = 1500
 
 view = pya.LayoutView()
 view.load_layout(source, False)

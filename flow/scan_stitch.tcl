@@ -51,7 +51,13 @@ proc serpentine {entries} {
 set order {}
 set domains {}
 foreach domain {tap_tck ring_clk clk} {
-  foreach inst [serpentine [dict get $by_domain $domain]] {
+  set members [serpentine [dict get $by_domain $domain]]
+
+  # a domain's last register feeds a lockup latch, which a synchronizer's first stage must not
+  if {[llength $members] > 1 && [regexp {meta} [[lindex $members end] getName]]} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+  foreach inst $members {
     lappend order $inst
     lappend domains $domain
   }

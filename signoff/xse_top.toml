@@ -70,3 +70,15 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
+
+# clock-domain crossings: register sets moved by a request and acknowledge pair
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_cfg.src_req", "u_ring.u_cfg.dst_ack", "u_ring.u_status.src_req", "u_ring.u_status.dst_ack",
+        "u_tap.u_run.src_req", "u_tap.u_run.dst_ack", "u_tap.u_status.src_req", "u_tap.u_status.dst_ack"]
+reason = "request and acknowledge of the register-set transfers, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cfg.held", "u_ring.u_status.held", "u_tap.u_run.held", "u_tap.u_status.held"]
+reason = "held set, unchanged while the request or the acknowledge is high, taken on the synchronized request"
