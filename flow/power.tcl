@@ -5,8 +5,10 @@ set std $kit/sg13g2_stdcell
 set sram $kit/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
-read_lef $std/lef/sg13g2_tech.lef
-read_lef $std/lef/sg13g2_stdcell.lef
+# the flow platform's views, which the layout was built with
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros { read_lef $sram/lef/$macro.lef }
 
 read_liberty $std/lib/sg13g2_stdcell_typ_1p20V_25C.lib
