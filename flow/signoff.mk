@@ -2,10 +2,13 @@
 # project's own checks on the final netlist; each step runs even after a failure
 FINAL_NETLIST := $(PNR_DIR)/final.v
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with
+SIGNOFF_FLAGS ?=
+
 signoff-build: gds views clock-report image
 
 signoff-command: signoff-build
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/xse_top
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/xse_top $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := signoff-build signoff-command clock-report scan-sim scan-sim-fails xstate xstate-fails power
 signoff:
