@@ -10,3 +10,7 @@ layout-5,2026-12-23,,final,0.19,0.00,0.07,3,0,1147195,,new placement from the cu
 layout-6,2026-12-23,,final,-2.62,-37.92,0.08,,0,1154402,,macro clock move bounded to 0.25 ns ahead of the mean; skew 0.55 ns and port mean 2.72 ns meet; insertion 3.09 ns; shift-mode recovery misses on the TAP reset after hold padding against the delayed TAP tree (WNS and TNS are that recovery)
 layout-7,2026-12-23,,final,-0.03,-0.04,0.04,,0,1153303,,ring and TAP trees at their own depth with shift-mode hold repair; sign-off slack misses by 0.03 ns on two BIST quarter registers; 45 scan enable pins over the slew limit; clock report fails (insertion 3.12 ns and port mean 2.69 ns)
 layout-8,2026-12-23,,final,-0.15,-0.57,0.05,18,0,1160976,,scan_en and scan_mode freed for one design repair pass; scan enable slew misses from 45 to 13 pins; setup misses at the BIST quarter registers behind late RB macros; clock report fails (insertion 3.11 ns)
+closure-1,2026-12-23,315d69c,final,0.31,0.00,0.05,140,405,1212567,58498,macro clock pins climb off shared leaves; scan_en alone freed at the tree and on global routes; sign-off slack electrical and clocks pass; clock report passes (insertion 2.93 ns); the 405 router violations are tap shorts of the power grid; the stages as committed also pass on this placement
+closure-2,2026-12-23,2f688ce,final,0.03,0.00,0.09,133,0,1219674,59343,new placement after the tap and chain fixes; root buffers chosen nearest the target; tree 2.81-3.06 ns at the estimate gets no root buffer; router clean; sign-off slack and electrical pass; clock report fails (insertion 3.12 ns at the RB read data registers)
+closure-3,2026-12-23,2f688ce,final,0.13,0.00,0.11,497,0,1225676,59709,placement of closure-2; wide-spacing rule on every tree level above the registers; RB branch tail cut; router clean in a longer run; sign-off slack electrical and clocks pass; clock report passes (insertion 2.99 ns and port mean 2.81 ns)
+r02,2026-12-23,fa2f2d7,signoff,0.269,0.00,0.059,0,0,1226322,60014,SIGNOFF PASS; clock insertion 3.088 ns and partial power 55.5% miss the project's own checks
