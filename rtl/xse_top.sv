@@ -159,6 +159,10 @@ module xse_top
   logic bsout_clk;
   logic rout_clk;
   logic mbist_clk;
+  logic cbuf_clk;
+  logic hbuf_clk;
+  logic rbuf_clk;
+  logic rin_clk;
   logic lb_mem_clk;
   logic cb_mem_clk;
   logic rb_mem_clk;
@@ -239,6 +243,35 @@ module xse_top
     .en(mbist_busy | mbist_done | mbist_start | gate_force),
     .test_en(scan_en),
     .gclk(mbist_clk)
+  );
+
+  // the buffers' own logic and the reference input wake for a request or a pulse they follow
+  xse_clkgate u_cbuf_gate (
+    .clk(clk),
+    .en(cbuf_busy | cw_en | cr_en | gate_force),
+    .test_en(scan_en),
+    .gclk(cbuf_clk)
+  );
+
+  xse_clkgate u_hbuf_gate (
+    .clk(clk),
+    .en(hbuf_busy | hu_rd_en | hu_wr_en | hs_rd_en | hs_clr_en | gate_force),
+    .test_en(scan_en),
+    .gclk(hbuf_clk)
+  );
+
+  xse_clkgate u_rbuf_gate (
+    .clk(clk),
+    .en(rbuf_busy | rbq_req | rbc_req | rbw_req | gate_force),
+    .test_en(scan_en),
+    .gclk(rbuf_clk)
+  );
+
+  xse_clkgate u_rin_gate (
+    .clk(clk),
+    .en(rin_busy | rin_tvalid | frame_start | prod_start | rin_restart | gate_force),
+    .test_en(scan_en),
+    .gclk(rin_clk)
   );
 
   // memory groups, each under its own gate so that no user loses an access to another's gate
@@ -560,9 +593,9 @@ module xse_top
     .qz_prc(qz_prc)
   );
 
-  // the buffers' own logic runs on the free clock, their macros under the group gates
+  // the buffers' own logic and their macros each under a gate of their own
   xse_cbuf u_cbuf (
-    .clk(clk),
+    .clk(cbuf_clk),
     .rst_n(quant_rst_n),
     .halt(halt),
     .flush(flush),
@@ -590,7 +623,7 @@ module xse_top
   );
 
   xse_hbuf u_hbuf (
-    .clk(clk),
+    .clk(hbuf_clk),
     .rst_n(quant_rst_n),
     .halt(halt),
     .flush(flush),
@@ -787,9 +820,8 @@ module xse_top
   logic [63:0] rbw_data;
   logic        rbw_gnt;
 
-  // the reference input follows pulses of several units, so it stays on the free clock
   xse_rin u_rin (
-    .clk(clk),
+    .clk(rin_clk),
     .rst_n(ref_rst_n),
     .halt(halt),
     .flush(flush),
@@ -819,7 +851,7 @@ module xse_top
   );
 
   xse_rbuf u_rbuf (
-    .clk(clk),
+    .clk(rbuf_clk),
     .rst_n(ref_rst_n),
     .halt(halt),
     .flush(flush),
