@@ -8,50 +8,50 @@ the units and the memories are in the Cuamba-XSE specification.
 Ports
 -----
 
-===================  =====  ========  ==========================================
-port                 dir    clock     function
-===================  =====  ========  ==========================================
-``clk``              in               core clock, 120 MHz
-``rst_n``            in     async     core reset, active low
-``vid_tdata[15:0]``  in     clk       two samples, the first in bits 7:0
-``vid_tvalid``       in     clk
-``vid_tready``       out    clk
-``vid_tlast``        in     clk       last beat of a line
-``vid_tuser``        in     clk       first beat of a frame
-``rin_tdata[63:0]``  in     clk       reference words from the frame buffer
-``rin_tvalid``       in     clk
-``rin_tready``       out    clk
-``rin_tlast``        in     clk       last word of a precinct's reference
-``rin_tuser``        in     clk       first word of precinct 0 of a frame
-``rout_tdata[63:0]`` out    clk       new reference words to the frame buffer
-``rout_tvalid``      out    clk
-``rout_tready``      in     clk
-``rout_tlast``       out    clk       last word of a precinct's reference
-``rout_tuser``       out    clk       first word of precinct 0 of a frame
-``bs_tdata[63:0]``   out    clk       bitstream, byte i of a packet in bits
-                                      8(i mod 8)+7 to 8(i mod 8)
-``bs_tkeep[7:0]``    out    clk       valid bytes of the word
-``bs_tvalid``        out    clk
-``bs_tready``        in     clk
-``bs_tlast``         out    clk       last word of a precinct
-``ring_clk``         in               configuration ring clock, 25 MHz
-``ring_rst_n``       in     async     ring reset, active low
-``ring_sdi``         in     ring_clk  serial data in
-``ring_sdo``         out    ring_clk  serial data out
-``ring_upd``         in     ring_clk  update strobe
-``tap_tck``          in               test clock from the chip's TAP, 10 MHz
-``tap_trst_n``       in     async     test reset, active low
-``tap_sel``          in     tap_tck   the chip's TAP selects this data register
-``tap_capture``      in     tap_tck   Capture-DR
-``tap_shift``        in     tap_tck   Shift-DR
-``tap_update``       in     tap_tck   Update-DR
-``tap_tdi``          in     tap_tck   serial data in
-``tap_tdo``          out    tap_tck   serial data out
-``scan_en``          in               scan shift enable
-``scan_mode``        in               scan test mode
-``scan_in[15:0]``    in               scan chain inputs
-``scan_out[15:0]``   out              scan chain outputs
-===================  =====  ========  ==========================================
+====================  =====  ========  ==========================================
+port                  dir    clock     function
+====================  =====  ========  ==========================================
+``clk``               in               core clock, 120 MHz
+``rst_n``             in     async     core reset, active low
+``vid_tdata[15:0]``   in     clk       two samples, the first in bits 7:0
+``vid_tvalid``        in     clk
+``vid_tready``        out    clk
+``vid_tlast``         in     clk       last beat of a line
+``vid_tuser``         in     clk       first beat of a frame
+``rin_tdata[63:0]``   in     clk       reference words from the frame buffer
+``rin_tvalid``        in     clk
+``rin_tready``        out    clk
+``rin_tlast``         in     clk       last word of a precinct's reference
+``rin_tuser``         in     clk       first word of precinct 0 of a frame
+``rout_tdata[63:0]``  out    clk       new reference words to the frame buffer
+``rout_tvalid``       out    clk
+``rout_tready``       in     clk
+``rout_tlast``        out    clk       last word of a precinct's reference
+``rout_tuser``        out    clk       first word of precinct 0 of a frame
+``bs_tdata[63:0]``    out    clk       bitstream, byte i of a packet in bits
+                                       8(i mod 8)+7 to 8(i mod 8)
+``bs_tkeep[7:0]``     out    clk       valid bytes of the word
+``bs_tvalid``         out    clk
+``bs_tready``         in     clk
+``bs_tlast``          out    clk       last word of a precinct
+``ring_clk``          in               configuration ring clock, 25 MHz
+``ring_rst_n``        in     async     ring reset, active low
+``ring_sdi``          in     ring_clk  serial data in
+``ring_sdo``          out    ring_clk  serial data out
+``ring_upd``          in     ring_clk  update strobe
+``tap_tck``           in               test clock from the chip's TAP, 10 MHz
+``tap_trst_n``        in     async     test reset, active low
+``tap_sel``           in     tap_tck   the chip's TAP selects this data register
+``tap_capture``       in     tap_tck   Capture-DR
+``tap_shift``         in     tap_tck   Shift-DR
+``tap_update``        in     tap_tck   Update-DR
+``tap_tdi``           in     tap_tck   serial data in
+``tap_tdo``           out    tap_tck   serial data out
+``scan_en``           in               scan shift enable
+``scan_mode``         in               scan test mode
+``scan_in[15:0]``     in               scan chain inputs
+``scan_out[15:0]``    out              scan chain outputs
+====================  =====  ========  ==========================================
 
 Every AXI4-Stream follows the AXI4-Stream rules: a beat transfers in a cycle
 where valid and ready are both high, and an offered beat is held unchanged

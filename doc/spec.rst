@@ -157,7 +157,7 @@ vertical       ``xse_vdwt``       vertical level on luma, line buffer reads,
 transform                         precinct start and ownership
 horizontal     ``xse_hdwt``       two lanes of five levels
 transform
-dual quantizer ``xse_dquant``     code groups, reference reads, both counts,
+quantizer      ``xse_dquant``     code groups, reference reads, both counts,
                                   coefficient buffer writes, histogram
                                   read-modify-write
 rate           ``xse_rc``         search of 16 settings, NUM_SETTINGS at a
@@ -494,13 +494,13 @@ sinks are ready.
 Clocks and modes
 ----------------
 
-=============  ==========  ========  ========================================
-clock          port        period    domain
-=============  ==========  ========  ========================================
-``clk``        ``clk``     8.333 ns  encoder, BIST controller, every macro
-``ring_clk``   ``ring_clk`` 40 ns    configuration ring, asynchronous
-``tap_tck``    ``tap_tck`` 100 ns    BIST test data register, asynchronous
-=============  ==========  ========  ========================================
+=============  ============  ========  ========================================
+clock          port          period    domain
+=============  ============  ========  ========================================
+``clk``        ``clk``       8.333 ns  encoder, BIST controller, every macro
+``ring_clk``   ``ring_clk``  40 ns     configuration ring, asynchronous
+``tap_tck``    ``tap_tck``   100 ns    BIST test data register, asynchronous
+=============  ============  ========  ========================================
 
 In scan shift every clock is 50 ns. Each domain has its own active-low reset,
 asserted asynchronously and released through a two-flop synchronizer. In

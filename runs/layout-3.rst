@@ -16,18 +16,18 @@ Slack, slew and load are sign-off's (``--only slack,electrical``). The clock
 figures are the project's clock report at the slow corner on the extracted
 layout.
 
-===========================  ===========  ===========
-figure                       layout-2     layout-3
-===========================  ===========  ===========
-setup WNS / TNS, func slow   -0.41 / -2.8 -0.43 / -6.1
-hold WNS, shift slow         -1.76 ns     -0.13 ns
-hold endpoints missed, slow  107          13
-recovery WNS, func slow      met          -0.04 ns
-router violations            3890         4131
-clk port register mean       2.87 ns      2.83 ns
-clk register mean            2.89 ns      2.88 ns
-clk latest / skew            3.44 / 0.70  3.33 / 0.68
-===========================  ===========  ===========
+===========================  ============  ============
+figure                       layout-2      layout-3
+===========================  ============  ============
+setup WNS / TNS, func slow   -0.41 / -2.8  -0.43 / -6.1
+hold WNS, shift slow         -1.76 ns      -0.13 ns
+hold endpoints missed, slow  107           13
+recovery WNS, func slow      met           -0.04 ns
+router violations            3890          4131
+clk port register mean       2.87 ns       2.83 ns
+clk register mean            2.89 ns       2.88 ns
+clk latest / skew            3.44 / 0.70   3.33 / 0.68
+===========================  ============  ============
 
 Sign-off's lines::
 

@@ -12,18 +12,18 @@ Results
 
 Slack is from the finish stage (the kit's extraction rules, both corners).
 
-===========================  ===========  ===========
-figure                       layout-4     layout-5
-===========================  ===========  ===========
-setup WNS / TNS, slow        -0.23 / -1.9 +0.19 / 0
-hold WNS                     +0.05 ns     +0.07 ns
-gcell edges over capacity    1560         3
-router violations            3706         0
-antenna violations (nets)    326          0
-clk port register mean       2.79 ns      2.71 ns
-clk latest                   3.31 ns      3.02 ns
-clk skew                     0.70 ns      0.64 ns
-===========================  ===========  ===========
+===========================  ============  ===========
+figure                       layout-4      layout-5
+===========================  ============  ===========
+setup WNS / TNS, slow        -0.23 / -1.9  +0.19 / 0
+hold WNS                     +0.05 ns      +0.07 ns
+gcell edges over capacity    1560          3
+router violations            3706          0
+antenna violations (nets)    326           0
+clk port register mean       2.79 ns       2.71 ns
+clk latest                   3.31 ns       3.02 ns
+clk skew                     0.70 ns       0.64 ns
+===========================  ============  ===========
 
 The detailed router closed in its first start. With the route clean, the
 outliers on the congested leaves are gone, and the clock report shows the tree
