@@ -24,7 +24,8 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -scene slow -fields {fanout cap slew}
 global_route -start_incremental
-repair_design
+# a margin on load, since extraction after detailed routing reads a little more than the global routes
+repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -31,6 +31,6 @@ quantizer, and the extraction after detailed routing reads 0.5 fF more than the
 global route that repair had judged it by. The next run (r05) gives the repair on
 global routes a margin of 10% on load and slew.
 
-A run with the tree-building changes of closure-3 on the same sources (r04, not kept)
+A run with the layout stages of closure-4 on the same sources (r04, not kept)
 met the clock report with 2.883 ns of insertion but left 14 pins over the slew limit
 (3.85 ns against 2.507 ns) on routed detours, so those changes were not taken.

@@ -14,3 +14,8 @@ closure-1,2026-12-23,315d69c,final,0.31,0.00,0.05,140,405,1212567,58498,macro cl
 closure-2,2026-12-23,2f688ce,final,0.03,0.00,0.09,133,0,1219674,59343,new placement after the tap and chain fixes; root buffers chosen nearest the target; tree 2.81-3.06 ns at the estimate gets no root buffer; router clean; sign-off slack and electrical pass; clock report fails (insertion 3.12 ns at the RB read data registers)
 closure-3,2026-12-23,2f688ce,final,0.13,0.00,0.11,497,0,1225676,59709,placement of closure-2; wide-spacing rule on every tree level above the registers; RB branch tail cut; router clean in a longer run; sign-off slack electrical and clocks pass; clock report passes (insertion 2.99 ns and port mean 2.81 ns)
 r02,2026-12-23,fa2f2d7,signoff,0.269,0.00,0.059,0,0,1226322,60014,SIGNOFF PASS; clock insertion 3.088 ns and partial power 55.5% miss the project's own checks
+closure-4,2026-12-23,2f688ce,final,0.32,0.00,0.08,381,0,1214191,58963,placement of closure-2; tree skew bound 0.3 ns gives a plain tree of 2.45-2.75 ns at the estimate and three root buffers; router clean; sign-off slack electrical and clocks pass; clock report passes (insertion 2.98 ns and port mean 2.79 ns)
+r03,2026-12-23,dc53f68,signoff,,,,0,0,,,slack passes;clock report and power at three loads pass; sign-off fails on one pin 0.5 fF over its capacitance limit
+r04,2026-12-23,dc53f68+closure-4,signoff,,,,0,0,,,layout stages of closure-4: insertion 2.883 ns but 14 pins over the slew limit; not kept
+closure-5,2026-12-23,dc53f68,final,-0.15,-0.15,0.07,99,0,1220248,59345,new netlist with the RB and reference input root gates; stages of closure-4; clock report passes (insertion 2.88 ns and port mean 2.74 ns); sign-off fails setup on the RB root gate enable and slew on one net behind a weak repair inverter
+
