@@ -18,3 +18,4 @@ closure-4,2026-12-23,2f688ce,final,0.32,0.00,0.08,381,0,1214191,58963,placement 
 r03,2026-12-23,dc53f68,signoff,,,,0,0,,,slack passes;clock report and power at three loads pass; sign-off fails on one pin 0.5 fF over its capacitance limit
 r04,2026-12-23,dc53f68+closure-4,signoff,,,,0,0,,,layout stages of closure-4: insertion 2.883 ns but 14 pins over the slew limit; not kept
 closure-5,2026-12-23,dc53f68,final,-0.15,-0.15,0.07,99,0,1220248,59345,new netlist with the RB and reference input root gates; stages of closure-4; clock report passes (insertion 2.88 ns and port mean 2.74 ns); sign-off fails setup on the RB root gate enable and slew on one net behind a weak repair inverter
+r05,2026-12-23,360335e,signoff,0.176,0.00,0.019,0,0,1227148,60175,SIGNOFF PASS and every project check passes; signed off
