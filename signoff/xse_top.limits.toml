@@ -82,3 +82,10 @@ max = 600
 [[goal]]
 figure = "bench_writeback_cycles"
 max = 3555
+
+# outline: a 3:2 die at 53% utilization of the frozen design's 1.227 mm2 of standard
+# cells and 2.294 mm2 of macros, 3180 x 2120 um
+[[goal]]
+figure = "die_area_um2"
+min = 6700000
+max = 6790000

@@ -53,8 +53,9 @@ sources.VSS = [["TopMetal2", 502.0, 12.0], ["TopMetal2", 1542.0, 12.0], ["TopMet
                ["TopMetal2", 502.0, 2067.0], ["TopMetal2", 1542.0, 2067.0], ["TopMetal2", 2582.0, 2067.0]]
 
 [decks]
-# IHP's extra rules run on one core and take over an hour on a die of this size; a
-# release run adds them back
+# IHP's extra rules run on one core and take over an hour on a die of this size. A release
+# of over 10,000 cells leaves them out as well, so they are run once on the release GDS
+# with their own output folder, and the result is kept with the release record.
 extra_rules = false
 
 # core reset and scan ports, on the core clock in the functional modes
