@@ -6,7 +6,7 @@ VIEWS      := $(LAYOUT_DIR)/views
 CORNERS    := slow typ fast
 MODES      := func shift mbist
 
-.PHONY: cts route final gds views clock-report image
+.PHONY: cts route final gds views views-update clock-report image
 
 $(BUILD)/stamps/cts: FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/read_corners.tcl flow/modes.tcl
@@ -30,12 +30,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd source=$< -rd target=$@ > $(LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/gds.log; false)
 
 # one session a corner; the LEF and the netlist come with the slow one
-$(VIEWS)/xse_top_%.lib $(VIEWS)/xse_top_%.spef &: $(LAYOUT_DIR)/final.odb $(BUILD)/stamps/views
+$(VIEWS)/xse_top_%.lib $(VIEWS)/xse_top_%.spef $(VIEWS)/xse_top_%_clock.txt &: $(LAYOUT_DIR)/final.odb $(BUILD)/stamps/views
 	@mkdir -p $(VIEWS)
 	OUT=$(LAYOUT_DIR) CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; false)
 $(VIEWS)/xse_top.lef $(VIEWS)/xse_top.v: $(VIEWS)/xse_top_slow.lib ;
 
-$(VIEWS)/xse_top_%.sdc: $(VIEWS)/xse_top_slow.spef $(BUILD)/stamps/constraints
+$(VIEWS)/xse_top_%.sdc: $(VIEWS)/xse_top_slow.spef $(BUILD)/stamps/constraints $(BUILD)/stamps/views
 	OUT=$(LAYOUT_DIR) CORNER=slow MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || (tail -20 $(VIEWS)/$*_sdc.log; false)
 
 $(LAYOUT_DIR)/clock_report_final.txt: $(VIEWS)/xse_top_slow.spef $(VIEWS)/xse_top_fast.spef flow/clock_report.tcl
@@ -48,7 +48,17 @@ cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
-views: $(foreach corner,$(CORNERS),$(VIEWS)/xse_top_$(corner).lib) $(VIEWS)/xse_top.lef $(VIEWS)/xse_top.v \
-       $(foreach mode,$(MODES),$(VIEWS)/xse_top_$(mode).sdc)
+VIEW_FILES := $(VIEWS)/xse_top.lef $(VIEWS)/xse_top.v \
+              $(foreach corner,$(CORNERS),$(VIEWS)/xse_top_$(corner).lib $(VIEWS)/xse_top_$(corner).spef) \
+              $(foreach mode,$(MODES),$(VIEWS)/xse_top_$(mode).sdc)
+views: $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
+	@! grep -l -e '$(CURDIR)' -e '$(realpath $(LAYOUT_DIR))' $(filter %.lef %.lib %.sdc,$(VIEW_FILES)) || \
+	  (echo "views: the files above name a build path"; false)
+
 clock-report: $(LAYOUT_DIR)/clock_report_final.txt
 image: $(LAYOUT_DIR)/final.png
+
+# The committed abstract and timing models are renewed from a release run's views, and the
+# sign-off command holds them to the views that it finds built.
+views-update: views
+	cp $(VIEWS)/xse_top.lef $(foreach corner,$(CORNERS),$(VIEWS)/xse_top_$(corner).lib) views/

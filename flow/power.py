@@ -131,7 +131,8 @@ def power_groups(report):
     def visit(node, name=None):
         if isinstance(node, dict):
             if "total" in node and isinstance(node["total"], (int, float)):
-                groups[(name or "total").lower()] = float(node["total"])
+                groups[(name or "total").lower()] = {key: float(value) for key, value in node.items()
+                                                     if isinstance(value, (int, float))}
             for key, value in node.items():
                 visit(value, key)
         elif isinstance(node, list):
@@ -140,6 +141,19 @@ def power_groups(report):
 
     visit(data)
     return groups
+
+
+def split(groups):
+    # clock network, other logic and macros switching, and the leakage of all three
+    def dynamic(name):
+        group = groups.get(name, {})
+        return (group.get("internal", 0.0) + group.get("switching", 0.0)) * 1e3
+
+    leakage = sum(group.get("leakage", 0.0) for name, group in groups.items() if name != "total") * 1e3
+    return {"clock_mw": dynamic("clock"),
+            "logic_mw": dynamic("sequential") + dynamic("combinational") + dynamic("pad"),
+            "macros_mw": dynamic("macro"),
+            "leakage_mw": leakage}
 
 
 def measure(load, test, args, out):
@@ -202,9 +216,10 @@ def measure(load, test, args, out):
     if "total" not in groups:
         result["notes"].append(f"no total in {report}")
         return result
-    result["total_mw"] = groups["total"] * 1e3
-    result["macro_mw"] = groups.get("macro", 0.0) * 1e3
+    result["total_mw"] = groups["total"]["total"] * 1e3
+    result["macro_mw"] = groups.get("macro", {}).get("total", 0.0) * 1e3
     result["cells_mw"] = result["total_mw"] - result["macro_mw"]
+    result.update(split(groups))
     return result
 
 
@@ -217,7 +232,33 @@ def main():
         jobs = [pool.submit(measure, load, test, args, out) for load, test, _, _ in LOADS]
         results = {job.result()["load"]: job.result() for job in jobs}
     (out / "results.json").write_text(json.dumps(results, indent=1))
-    return report(results)
+    code = report(results)
+    (out / "power.rst").write_text(table(results))
+    return code
+
+
+def table(results):
+    # the three loads as the documents give them
+    full = results["full"].get("total_mw")
+    head = ["load", "clock network", "other logic", "macros", "leakage", "total", "limited figure", "limit"]
+    rows = []
+    for load, test, limit, covered in LOADS:
+        result = results[load]
+        if "total_mw" not in result:
+            rows.append([load] + ["-"] * 7)
+            continue
+        figure = result["total_mw" if covered == "total" else "cells_mw"]
+        share = f"{100 * figure / full:.1f}% of full" if limit and full else "(reference)"
+        kind = "cells" if covered == "cells" else "total"
+        rows.append([load, f"{result['clock_mw']:.2f}", f"{result['logic_mw']:.2f}", f"{result['macros_mw']:.2f}",
+                     f"{result['leakage_mw']:.3f}", f"{result['total_mw']:.2f}",
+                     f"{kind} {figure:.2f}, {share}" if limit else share,
+                     f"{100 * limit:.0f}%" if limit else "-"])
+    widths = [max(len(row[column]) for row in rows + [head]) for column in range(len(head))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(head, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule]) + "\n"
 
 
 def report(results):
@@ -269,6 +310,13 @@ def report(results):
     if "selects" in results["idle"]:
         count, high, unseen = results["idle"]["selects"]
         print(f"idle: {count} macro select pins watched, {high} not low, {unseen} not in the dump")
+
+    print()
+    print(f"{'load':8} {'clock mW':>9} {'logic mW':>9} {'macros mW':>10} {'leakage mW':>11} {'total mW':>9}")
+    for load, test, result, *_ in rows:
+        print(f"{load:8} {number(result.get('clock_mw')):>9} {number(result.get('logic_mw')):>9} "
+              f"{number(result.get('macros_mw')):>10} {number(result.get('leakage_mw'), 1, 3):>11} "
+              f"{number(result.get('total_mw')):>9}")
     print("POWER " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -36,5 +36,5 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 }
 
 read_vcd -scope $::env(SCOPE) $::env(VCD)
-report_power
-report_power -format json > $::env(REPORT)
+report_power -digits 5
+report_power -format json -digits 5 > $::env(REPORT)
