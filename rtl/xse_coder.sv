@@ -172,9 +172,12 @@ module xse_coder
     endcase
   endfunction
 
+  // the gains are widened with zeros to cover every band number
   function automatic logic [3:0] truncation(input logic [4:0] band, input logic [3:0] s, input logic [59:0] gain);
-    logic [4:0] sum;
-    sum = {1'b0, s} + {2'b0, gain[3*band +: 3]};
+    logic [95:0] gains;
+    logic [4:0]  sum;
+    gains = 96'(gain);
+    sum = {1'b0, s} + {2'b0, gains[3*band +: 3]};
     return sum[4] ? 4'd15 : sum[3:0];
   endfunction
 
@@ -707,6 +710,7 @@ module xse_coder
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid[2] |-> cr_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) band <= 5'd19);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_valid[2] |-> rbc_rvalid);
 
 endmodule

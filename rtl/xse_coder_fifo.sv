@@ -46,10 +46,19 @@ module xse_coder_fifo #(
       slots[write_ptr] <= push_data;
   end
 
-  assign head = slots[read_ptr];
+  // a pointer past the last slot reads one below it, so that every index is legal
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 2 ** PW; i++)
+      if (read_ptr == PW'(i))
+        head = slots[i < DEPTH ? i : i + DEPTH - 2 ** PW];
+  end
+
   assign not_empty = count != '0;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == (PW+1)'(DEPTH)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (PW+1)'(read_ptr) < (PW+1)'(DEPTH) && (PW+1)'(write_ptr) < (PW+1)'(DEPTH));
 
 endmodule

@@ -231,14 +231,24 @@ module xse_dquant
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [2:0]  slot;
-      group_t      values;
+      logic [2:0]        slot;
+      logic [2:0][11:0]  partial;
+      group_t            values;
       slot = band_slot(take_band[lane]);
+      // band numbers past 19 give slots 6 and 7, which read slot 5
+      case (slot)
+        3'd0: partial = held[lane][0];
+        3'd1: partial = held[lane][1];
+        3'd2: partial = held[lane][2];
+        3'd3: partial = held[lane][3];
+        3'd4: partial = held[lane][4];
+        default: partial = held[lane][5];
+      endcase
       for (int k = 0; k < 4; k++) begin
         if (k == int'(take_pos[lane][1:0])) begin
           values[k] = take_data[lane];
         end else if (k < int'(take_pos[lane][1:0])) begin
-          values[k] = held[lane][slot][k];
+          values[k] = partial[k];
         end else begin
           values[k] = 12'd0;
         end

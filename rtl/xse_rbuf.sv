@@ -183,14 +183,26 @@ module xse_rbuf (
   end
 
   // bank multiplexer
+  function automatic logic [63:0] pick(input logic [4:0][63:0] words, input logic [2:0] index);
+    case (index)
+      3'd0: return words[0];
+      3'd1: return words[1];
+      3'd2: return words[2];
+      3'd3: return words[3];
+      default: return words[4];
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (coder_d2)
-      rbc_rdata <= capture[coder_macro_d2];
+      rbc_rdata <= pick(capture, coder_macro_d2);
     if (quant_d2)
-      rbq_rdata <= capture[quant_macro_d2];
+      rbq_rdata <= pick(capture, quant_macro_d2);
   end
 
-  assign mem_en = |macro_men | |read_d1;
+  // The gate opens for every request, granted or not, to keep the bank decode and grants off
+  // the enable. A macro that is not selected still sees men low.
+  assign mem_en = rbc_req | rbq_req | rbw_req | |read_d1;
   assign busy = |read_d1 | coder_d1 | coder_d2 | quant_d1 | quant_d2;
 
   // one access a macro and cycle
@@ -205,5 +217,11 @@ module xse_rbuf (
   assign request_overlap = (coder_target & quant_target) | (coder_target & write_target) | (quant_target & write_target);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_overlap[3:0] == '0);
+
+  // the gate is open for every selected macro and capture
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|macro_men || |read_d1) |-> mem_en);
+
+  // macro numbers stay below five
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) coder_macro_d2 <= 3'd4 && quant_macro_d2 <= 3'd4);
 
 endmodule

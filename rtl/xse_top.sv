@@ -217,9 +217,17 @@ module xse_top
     .gclk(rc_clk)
   );
 
+  // The coder wakes for an offered last beat rather than for its handshake, because the
+  // ready inputs arrive too late for the gate enable.
+  logic end_offered;
+
+  assign end_offered = (bs_tvalid & bs_tlast) | (rout_tvalid & rout_tlast);
+
+  assert property (@(posedge clk) disable iff (coder_rst_n !== 1'b1) (bs_end || rout_end) |-> end_offered);
+
   xse_clkgate u_coder_gate (
     .clk(clk),
-    .en(coder_busy | cod_done | dec_valid | bs_end | rout_end | gate_force),
+    .en(coder_busy | cod_done | dec_valid | end_offered | gate_force),
     .test_en(scan_en),
     .gclk(coder_clk)
   );

@@ -341,7 +341,7 @@ module xse_backend_tb #(
   if (GATED) begin : g_gates
     xse_clkgate u_coder_gate (
       .clk     (clk),
-      .en      (coder_busy | cod_done | dec_valid | bs_end | rout_end | flush),
+      .en      (coder_busy | cod_done | dec_valid | (bs_tvalid & bs_tlast) | (rout_tvalid & rout_tlast) | flush),
       .test_en (1'b0),
       .gclk    (coder_clk)
     );
