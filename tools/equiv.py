@@ -105,18 +105,20 @@ def main():
         with open(os.path.join(inputs, target), 'w') as handle:
             handle.write(text)
 
-    loose = set()
     if args.findings:
         for suffix in ('', '.boxes'):
             shutil.copyfile(args.golden + suffix, os.path.join(inputs, 'golden.v' + suffix))
         golden = "['in/golden.v', 'in/golden.v.boxes']"
         candidate = "['in/net.v', 'in/golden.v.boxes']"
         with open(args.findings) as handle:
-            kinds = {line.split()[0] for line in handle if line.strip() and not line.startswith('/*')}
+            findings = [line.split() for line in handle if line.strip() and not line.startswith('/*')]
+        kinds = {finding[0] for finding in findings}
         if 'stop' in kinds:
             sys.exit('equiv: the reference was not written')
-        # reads past an end and undriven nets are x in the reference, free in the netlist
-        loose = kinds & {'x', 'undriven', 'full_case', 'parallel_case'}
+        # an x of the reference is not taken as any value that serves, so the proof shows whether it is ever seen
+        for finding in findings:
+            if finding[0] in ('x', 'undriven', 'full_case', 'parallel_case'):
+                print(f'equiv: the reference holds {" ".join(finding)}')
     else:
         netlist_copy(args.golden, 'golden.v')
         golden = "['in/golden.v']"
@@ -140,7 +142,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f'liberty_files: {quoted(os.path.realpath(path) for path in args.liberty)}',
         'mode: replace',
-        f'golden_x: {"dont_care" if loose else "free"}',
+        'golden_x: free',
     ]
     if args.findings:
         lines.append('coarse_cells: true')
@@ -163,8 +165,6 @@ def main():
     ]
     with open(os.path.join(work, 'job.yaml'), 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
-    if loose:
-        print(f'equiv: the reference holds {", ".join(sorted(loose))}, so golden_x is dont_care')
 
 
 if __name__ == '__main__':
