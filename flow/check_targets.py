@@ -138,13 +138,21 @@ def core_box(design):
     return left, bottom, right, top
 
 
-def check_utilization(design, masters, site_height):
+# standard cells without fill and the macros over the core; the tree, hold and repair buffers
+# add about two points after placement, so the placed figure has a band of its own
+UTILIZATION = {'final': (52.5, 53.5), 'placed': (50.0, 53.5)}
+FILL_MASTERS = ('sg13g2_fill_', 'sg13g2_decap_')
+
+
+def check_utilization(design, masters, site_height, stage):
     dbu = design['dbu']
     left, bottom, right, top = core_box(design)
     core = (right - left) / dbu * ((top + site_height - bottom) / dbu)
     cells = macros = 0.0
     unknown = set()
     for master, *_ in design['components'].values():
+        if master.startswith(FILL_MASTERS):
+            continue
         if master not in masters:
             unknown.add(master)
             continue
@@ -154,11 +162,12 @@ def check_utilization(design, masters, site_height):
         else:
             cells += width * height
     utilization = 100.0 * (cells + macros) / core
-    detail = (f'{utilization:.2f}% of {core / 1e6:.3f} mm2 (cells {cells / 1e6:.3f} mm2, '
-              f'macros {macros / 1e6:.3f} mm2), target 53 +/- 2')
+    low, high = UTILIZATION[stage]
+    detail = (f'{utilization:.2f}% of {core / 1e6:.4f} mm2 (cells {cells / 1e6:.4f} mm2, '
+              f'macros {macros / 1e6:.4f} mm2), {stage} {low} to {high}')
     if unknown:
         detail += f', no size for {len(unknown)} masters such as {sorted(unknown)[0]}'
-    report('utilization', not unknown and abs(utilization - 53.0) <= 2.0, detail)
+    report('utilization', not unknown and low <= utilization <= high, detail)
 
 
 def placed_boxes(design, masters, block):
@@ -405,6 +414,7 @@ def main():
     parser.add_argument('--chains', default='build/pnr/scan_chains.txt')
     parser.add_argument('--lef', action='append', default=None)
     parser.add_argument('--chain-count', type=int, default=16)
+    parser.add_argument('--stage', choices=sorted(UTILIZATION), default='placed')
     args = parser.parse_args()
 
     for path in (args.def_file, args.settings, args.chains):
@@ -418,7 +428,7 @@ def main():
     halo = keep_out(settings, os.path.dirname(args.settings))
 
     check_outline(design, settings)
-    check_utilization(design, masters, site_height)
+    check_utilization(design, masters, site_height, args.stage)
     macros = check_macros(design, masters, site_height)
     check_keepout(design, masters, macros, site_height, halo)
     check_pins(design)

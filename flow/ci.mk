@@ -25,6 +25,10 @@ ci-early: $(PNR_DIR)/place.odb
 check-targets: $(PNR_DIR)/place.odb
 	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
 
+# the same targets on the final layout, where the utilization is judged
+check-targets-final: $(PNR_DIR)/final.def
+	python3 flow/check_targets.py --stage final --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt
+
 # the checker must reject a copy of the placement with a turned macro and a pin on the wrong edge
 BAD_FLOORPLAN := tests/cases/bad_floorplan
 check-targets-fails: $(PNR_DIR)/place.odb
@@ -52,4 +56,4 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-fails
+.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails

@@ -16,11 +16,12 @@ if {[info exists ::env(SPEF_DIR)]} {
   estimate_parasitics -placement
 }
 
-# limits at the slow corner, in ns
+# limits at the slow corner, in ns, and the tree's design targets 0.05 ns inside them
 set insertion_limit 3.0
 set skew_limit 0.6
 set port_mean_low 2.7
 set port_mean_high 3.0
+set guard 0.05
 
 # early and late arrival of the rising clock edge at a pin
 # Insertion, skew and means take the midpoint of the two, so that the 5% derates, which
@@ -109,10 +110,21 @@ foreach corner {slow fast} {
     $latest_late $macro_low $macro_high $port_mean $register_mean [llength $port_middles]]
 
   if {$corner eq "slow"} {
-    if {$latest > $insertion_limit} { lappend failures [format "insertion %.3f ns over %.1f" $latest $insertion_limit] }
-    if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.1f" $skew $skew_limit] }
-    if {$port_mean < $port_mean_low || $port_mean > $port_mean_high} {
-      lappend failures [format "port register mean %.3f ns outside %.1f to %.1f" $port_mean $port_mean_low $port_mean_high]
+    set margins [list \
+      insertion [expr {$insertion_limit - $latest}] \
+      skew [expr {$skew_limit - $skew}] \
+      "port mean above $port_mean_low" [expr {$port_mean - $port_mean_low}] \
+      "port mean below $port_mean_high" [expr {$port_mean_high - $port_mean}]]
+    foreach {name margin} $margins {
+      if {$margin < 0} {
+        set verdict "FAIL limit"
+      } elseif {$margin < $guard} {
+        set verdict "FAIL target"
+      } else {
+        set verdict "pass"
+      }
+      say [format "margin %-22s %7.3f ns  %s" $name $margin $verdict]
+      if {$verdict ne "pass"} { lappend failures [format "%s margin %.3f ns, %s" $name $margin [lindex $verdict 1]] }
     }
   }
 }
@@ -121,7 +133,7 @@ say "[llength $register_pins] register and [llength $macro_pins] macro clock pin
 if {[llength $failures]} {
   foreach failure $failures { say "FAIL $failure" }
   close $report
-  error "clock report: [llength $failures] limits missed"
+  error "clock report: [llength $failures] limits or targets missed"
 }
 say "PASS"
 close $report

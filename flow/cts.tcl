@@ -7,6 +7,59 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_thread_count 8
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_decap_* sg13g2_fill_*}
 
+source flow/clock_sinks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# root gates beside the clock root
+# The unit and memory-group gates stand together at the height of the registers' centre,
+# in the corridor west of the coefficient column, where the clock enters from the south.
+# Every gated branch then starts from one point, and the tree above the gates is a short
+# trunk that does not follow the placement.
+set sum_y 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL"} continue
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} continue
+  set sum_y [expr {$sum_y + $y}]
+  incr count
+}
+set centre_y [expr {round($sum_y / $count)}]
+set lb_east 0
+set cb_west [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set box [$inst getBBox]
+  if {[string match u_lbuf.* $name]} { set lb_east [expr {max($lb_east, [$box xMax])}] }
+  if {[string match u_cbuf.* $name]} { set cb_west [expr {min($cb_west, [$box xMin])}] }
+}
+set centre_x [expr {($lb_east + $cb_west) / 2}]
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_*_gate.u_icg [$inst getName]]} { lappend root_gates $inst }
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+
+# two columns a row apart, legalized in place
+set row_height [expr {round(3.78 * $dbu)}]
+set index 0
+foreach inst $root_gates {
+  set x [expr {$centre_x + (($index % 2) ? 4 : -12) * $dbu}]
+  set y [expr {$centre_y + ($index / 2 - [llength $root_gates] / 4) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+}
+puts [format "clock root: %d gates at %.1f %.1f um, the centre of %d registers" [llength $root_gates] \
+  [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] $count]
+
 # tree
 # Clusters of 8 keep every clock driver within the Liberty fanout limit. The root and
 # local gates stay single so that the gating matches the netlist. A skew bound of 0.2 ns
@@ -16,25 +69,8 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
   -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 report_cts
 
-# clock arrival at the slow corner, midway between early and late
-proc pin_arrival {clock pin} {
-  set pattern [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock]
-  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-  if {![regexp $pattern $text -> early late]} { return "" }
-  expr {($early + $late) / 2.0}
-}
-
 proc clock_mean {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [pin_arrival $clock $pin]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  expr {$count ? $sum / $count : 0.0}
+  mean_arrival $clock [all_registers -clock $clock -clock_pins]
 }
 
 # macros one level early
@@ -45,7 +81,6 @@ proc clock_mean {clock} {
 # more than 0.25 ns ahead of the registers' mean, is left out.
 estimate_parasitics -placement
 set register_mean [clock_mean clk]
-set block [ord::get_db_block]
 set fanout_limit 8
 set lead_limit 0.25
 set leaf_nets {}
@@ -95,13 +130,108 @@ estimate_parasitics -placement
 source flow/modes.tcl
 
 # root depth
-# The port registers must see 2.7 to 3.0 ns after extraction, which comes out about
-# 0.13 ns below this estimate, so buffers go in at the root until the estimate reaches 2.85 ns.
-set root_net [get_full_name [get_nets -of_objects [get_ports clk]]]
-for {set step 0} {[clock_mean clk] < 2.85 && $step < 6} {incr step} {
-  insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net -buffer_name clk_root_delay -net_name clk_root_net
+# Extraction reads the port registers' clock 0.135 to 0.158 ns earlier than this estimate
+# (floorplan runs fp-c and fp-d), so the root is padded until the estimate stands 0.145 ns
+# above the final target of 2.78 ns. That leaves the tree's tail, about 0.15 ns above
+# the port registers, under the 2.95 ns design target. Each step tries the cells below and
+# keeps the one that lands nearest, which sets the depth to about 0.01 ns.
+set port_pins [port_register_pins]
+set root_target [expr {2.78 + 0.145}]
+set pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set clock_net [[lindex [[$block findBTerm clk] getNet] 0] getName]
+
+proc insert_pad {cell} {
+  global block clock_net
+  insert_buffer -buffer_cell $cell -net $clock_net -buffer_name clk_root_pad -net_name clk_root_net
+  estimate_parasitics -placement
+  # the new pad is the only load of the port's net
+  foreach iterm [[$block findNet $clock_net] getITerms] { return [$iterm getInst] }
 }
-puts [format "clock root: %d buffers, mean %.3f ns" $step [clock_mean clk]]
+
+proc remove_pad {pad} {
+  global block
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
+proc root_miss {} {
+  global root_target port_pins
+  expr {abs($root_target - [mean_arrival clk $port_pins])}
+}
+
+# Each cell's step is measured alone, the sets of up to four pads whose steps add up
+# nearest the target are tried in full (ten of them, since the steps do not add exactly),
+# and the nearest of those is kept.
+set base [mean_arrival clk $port_pins]
+set step {}
+foreach cell $pad_cells {
+  set pad [insert_pad $cell]
+  dict set step $cell [expr {[mean_arrival clk $port_pins] - $base}]
+  remove_pad $pad
+}
+set sets {{}}
+set frontier {{}}
+for {set size 1} {$size <= 4} {incr size} {
+  set next {}
+  foreach set $frontier {
+    set start [expr {[llength $set] ? [lsearch $pad_cells [lindex $set end]] : 0}]
+    foreach cell [lrange $pad_cells $start end] { lappend next [concat $set $cell] }
+  }
+  lappend sets {*}$next
+  set frontier $next
+}
+set ranked {}
+foreach set $sets {
+  set sum $base
+  foreach cell $set { set sum [expr {$sum + [dict get $step $cell]}] }
+  lappend ranked [list [expr {abs($root_target - $sum)}] $set]
+}
+set best {}
+set best_miss [root_miss]
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
+  set set [lindex $entry 1]
+  if {![llength $set]} continue
+  set trial_pads [lmap cell $set {insert_pad $cell}]
+  set trial [root_miss]
+  foreach pad [lreverse $trial_pads] { remove_pad $pad }
+  if {$trial < $best_miss} {
+    set best $set
+    set best_miss $trial
+  }
+}
+set pads [lmap cell $best {insert_pad $cell}]
+
+# trim: every pad, and the tree's first buffer below them, at each size
+set trimmed [lmap pad $pads {$pad getName}]
+set below [expr {[llength $pads] ? [[[lindex $pads 0] findITerm X] getNet] : [[$block findBTerm clk] getNet]}]
+foreach iterm [$below getITerms] {
+  if {[$iterm isInputSignal]} { lappend trimmed [[$iterm getInst] getName] }
+}
+set miss [root_miss]
+foreach name $trimmed {
+  set kept [get_property [get_cells $name] ref_name]
+  foreach cell $pad_cells {
+    replace_cell $name $cell
+    estimate_parasitics -placement
+    set trial [root_miss]
+    if {$trial < $miss - 0.001} {
+      set kept $cell
+      set miss $trial
+    }
+  }
+  replace_cell $name $kept
+  estimate_parasitics -placement
+}
+puts [format "clock root: %s, port-register estimate %.3f ns for a target of %.3f" \
+  [join [lmap name $trimmed {get_property [get_cells $name] ref_name}] " "] [mean_arrival clk $port_pins] $root_target]
 report_clock_latency -clock clk
 
 # repair

@@ -9,7 +9,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # outline
 set core_right [expr {$die_width - $core_margin}]
-set core_top [expr {$die_height - $core_margin}]
+set core_top [expr {$core_margin + $core_rows * 3.78}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_right $core_top] -site CoreSite
 

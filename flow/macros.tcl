@@ -25,31 +25,31 @@ proc macro_height {inst} {
   expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# stack a column from the core's south edge: each entry is a list of one or two patterns
-proc place_column {x pairs} {
+# stack a column from the core's south edge: groups of one macro or a facing pair, each
+# followed by the gap above it
+proc place_column {x groups} {
   global core_margin pin_channel back_gap
   set y [expr {$core_margin + $back_gap}]
-  foreach pair $pairs {
-    set lower [find_macro [lindex $pair 0]]
-    if {[llength $pair] == 2} {
+  foreach {group gap} $groups {
+    set lower [find_macro [lindex $group 0]]
+    if {[llength $group] == 2} {
       place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX
       set y [expr {$y + [macro_height $lower] + $pin_channel}]
-      set upper [find_macro [lindex $pair 1]]
+      set upper [find_macro [lindex $group 1]]
       place_macro -macro_name [$upper getName] -location [list $x $y] -orientation R0
-      set y [expr {$y + [macro_height $upper] + $back_gap}]
+      set y [expr {$y + [macro_height $upper] + $gap}]
     } else {
       # a lone macro keeps its own channel below its pins
       set y [expr {$y + $pin_channel}]
       place_macro -macro_name [$lower getName] -location [list $x $y] -orientation R0
-      set y [expr {$y + [macro_height $lower] + $back_gap}]
+      set y [expr {$y + [macro_height $lower] + $gap}]
     }
   }
 }
 
-# line buffer beside the video input, coefficient buffer in the middle, reference and histograms east
-place_column $lb_column_x {{lb0 lb1} {lb2}}
-place_column $cb_column_x {{cb0 cb1} {cb2 cb3} {cb4 cb5}}
-place_column $rb_column_x {{rb0 rb1} {rb2 rb3} {rb4 hm0} {hm1}}
+foreach {x groups} $macro_columns {
+  place_column $x $groups
+}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

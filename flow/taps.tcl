@@ -1,8 +1,8 @@
 # The block's only supply pins are three TopMetal2 straps per net, north to south at 1/6,
 # 1/2 and 5/6 of the width, under the chip's own straps. The technology runs TopMetal2
 # east to west and the grid generator draws only that way, so the straps, their vias to
-# the TopMetal1 strap of their net below and their pins are drawn here. The TopMetal1
-# pitch of 65 um divides the 1040 um between taps, and each pair straddles its sixth.
+# the TopMetal1 strap of their net below and their pins are drawn here. Each pair
+# straddles its sixth of the width, centred on the TopMetal1 straps of its nets.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,7 +37,7 @@ if {$tap_via eq ""} {
   $tap_via setViaParams $params
 }
 
-foreach {net_name first_center} {VSS 502.0 VDD 534.5} {
+foreach {net_name first_center} {VSS 513.75 VDD 546.25} {
   set net [$block findNet $net_name]
   set wire [lindex [$net getSWires] 0]
   set bterm [lindex [$net getBTerms] 0]

@@ -8,8 +8,11 @@ with open(source) as reader, open(target, 'w') as writer:
     die_width = None
     pin = None
     for line in reader:
+        # the die 80 um taller, which breaks the 3:2 outline
         if line.startswith('DIEAREA'):
-            die_width = int(re.findall(r'-?\d+', line)[2])
+            numbers = [int(value) for value in re.findall(r'-?\d+', line)]
+            die_width = numbers[2]
+            line = f'DIEAREA ( {numbers[0]} {numbers[1]} ) ( {numbers[2]} {numbers[3] + 80000} ) ;\n'
 
         # the first macro turned by 90 degrees (R90 is W in DEF)
         match = re.match(r'(\s*- (\S+) RM_IHPSG13_\S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\w+)( ;.*)', line)
@@ -29,4 +32,4 @@ with open(source) as reader, open(target, 'w') as writer:
 
 if turned is None or moved is None:
     sys.exit(f'make_bad: nothing to break in {source}')
-print(f'make_bad: {turned} turned to R90, {moved} moved to the east edge')
+print(f'make_bad: die 80 um taller, {turned} turned to R90, {moved} moved to the east edge')
