@@ -95,7 +95,9 @@
       "+test=resets",
       "+test=xfer_resets",
       "+test=mbist",
-      "+test=ring"
+      "+test=ring",
+      "+test=wide",
+      "+test=resize"
     ]
   },
   "spec": "doc/spec.rst",

@@ -357,11 +357,13 @@ def test_hex_layout_and_ring_word():
             lines = hexfile.read().splitlines()
     assert lines[0].startswith("// ")
     words = [int(w, 16) for line in lines[1:] for w in line.split()]
-    assert words[0] == 24 and len(words) == 1 + 10 * 24
-    last = words[1 + 10 * 23:]
-    assert last[0] == (1 << 16) | 11
+    assert words[0] == 24 and len(words) == 1 + 11 * 24
+    last = words[1 + 11 * 23:]
+    assert last[0] == (1 << 16) | (1 << 15) | 11
     assert last[1] == (1 << 8) | results[-1].normal.decision.setting
     assert last[9] == 3 * ((xse.group_count(1280) + 3) // 4)
+    assert last[10] == (1280 << 16) | 24
+    assert words[1 + 11 * 10] == 10
 
     word = gen_cases.ring_word(case.config)
     assert word & 3 == 3
@@ -385,6 +387,102 @@ def test_case_decisions():
     assert all(not r.normal.decision.budget_error
                for name in ("full", "partial", "small", "refresh", "tiny")
                for r in results[name])
+
+
+# The wide case must show each of these changes in its records.
+
+def wide_records():
+    case = gen_cases.case_by_name("wide")
+    return [gen_cases.record(r) for r in gen_cases.run_case(case)]
+
+
+# the encoder's own checks against the decoder are left out, because the
+# change is meant to break them
+def altered(module, name, replacement):
+    original = getattr(module, name)
+    check = gen_cases.check_precinct
+    setattr(module, name, replacement)
+    gen_cases.check_precinct = lambda *args: None
+    try:
+        return wide_records()
+    finally:
+        setattr(module, name, original)
+        gen_cases.check_precinct = check
+
+
+# bit 4 of five times the planes inverted in the band cost of the band's
+# last histogram word, lane j, which serves truncation j - 1
+def band_cost_bit4(hist_band, t, lane):
+    planes = sum(hist_band[g] * (g - t) for g in range(16) if g > t)
+    groups = sum(hist_band[g] for g in range(16) if g > t)
+    five = 5 * planes
+    if t == lane - 1:
+        five ^= 16
+    return five + 4 * groups + sum(hist_band)
+
+
+def decide_bit4(lane):
+    def search(hist_mode, gains, budget):
+        for s in range(xse.NUM_SETTINGS):
+            seen = sum(band_cost_bit4(hist_mode[b], xse.truncation(s, gains[b]),
+                                      lane) for b in range(xse.NUM_BANDS))
+            if seen + xse.OVERHEAD_BITS <= 8 * budget:
+                return s, seen
+        return xse.NUM_SETTINGS - 1, 0
+
+    def decide(hist, gains, budget, force_intra):
+        intra = search(hist[0], gains, budget)
+        difference = search(hist[1], gains, budget)
+        use_diff = not force_intra and (
+            difference[0] < intra[0]
+            or (difference[0] == intra[0] and difference[1] < intra[1]))
+        chosen = []
+        for mode, found in ((0, intra), (1, difference)):
+            cost = xse.cost(hist[mode], found[0], gains)
+            chosen.append((found[0], cost, cost + xse.OVERHEAD_BITS
+                           <= 8 * budget))
+        mode = int(use_diff)
+        return xse.Decision(chosen[mode][0], mode, not chosen[mode][2],
+                            chosen[0], chosen[1])
+    return decide
+
+
+def test_wide_case_sees_band_cost_bit4():
+    normal = wide_records()
+    for lane in (1, 2, 3):
+        assert altered(xse, "decide", decide_bit4(lane)) != normal, lane
+
+
+def test_wide_case_sees_rb4_words():
+    normal = wide_records()
+    encode = xse.encode_frame
+
+    def stale_rb4(lines, config, frame, references, restart, end=None):
+        changed = {}
+        for k, values in references.items():
+            words = xse.pack_reference(values)
+            words[1024:] = [words[1023]] * (len(words) - 1024)
+            changed[k] = xse.unpack_reference(words, len(values))
+        return encode(lines, config, frame, changed, restart, end)
+    assert xse.reference_words(1920) > 1024
+    assert altered(xse, "encode_frame", stale_rb4) != normal
+
+
+def test_wide_case_sees_lost_lane0_coefficient():
+    normal = wide_records()
+    split = xse.bands_of_precinct
+
+    def lost(low, high, cb, cr):
+        bands = split(low, high, cb, cr)
+        bands[0][20] = bands[0][21]
+        return bands
+    assert altered(xse, "bands_of_precinct", lost) != normal
+
+
+def test_wide_case_budget_margin():
+    case = gen_cases.case_by_name("wide")
+    margins = [gen_cases.margin(r) for r in gen_cases.run_case(case)]
+    assert min(margins) < 16
 
 
 def main():

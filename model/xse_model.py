@@ -475,6 +475,9 @@ class PrecinctResult:
     analysis: Analysis
     normal: Coded
     forced: Coded
+    config: Config
+    last: bool
+    force: bool
 
 
 # lines are the sample lines (1.5 W each) as fed, references maps a
@@ -500,5 +503,5 @@ def encode_frame(lines, config, frame, references, restart, end=None):
         normal = encode_precinct(analysis, config, k, force, first, last)
         forced = encode_precinct(analysis, config, k, True, first, last)
         results.append(PrecinctResult(frame, k, rows, analysis, normal,
-                                      forced))
+                                      forced, config, last, force))
     return results

@@ -4,7 +4,8 @@ BENCH_PERIOD  := +period_ns=8.333
 
 # one entry per run, commas separate its plusargs
 BENCH_RUNS := test=workload test=throughput test=partial test=idle test=stalls \
-              test=stalls,seed=2 test=resets test=xfer_resets test=mbist test=ring
+              test=stalls,seed=2 test=resets test=xfer_resets test=mbist test=ring \
+              test=wide test=resize
 
 comma := ,
 

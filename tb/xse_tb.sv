@@ -217,6 +217,9 @@ module xse_tb;
   longint  line_last[1080];
   realtime line_first_time[1080];
   longint  video_beats = 0;
+  int      frames_started = 0;
+  longint  frame_start_cycle = 0;
+  longint  frame_start_rin_words = 0;
   longint  rin_words = 0;
   bit      ready_watch = 0;
   longint  bist_watch_from = 0;
@@ -246,6 +249,9 @@ module xse_tb;
         if (vid_tuser) begin
           frame_line = 0;
           line_open = 0;
+          frames_started++;
+          frame_start_cycle = cycle;
+          frame_start_rin_words = rin_words;
         end
         if (!line_open && frame_line < 1080) begin
           line_first[frame_line] = cycle;
@@ -271,6 +277,7 @@ module xse_tb;
   // video source
 
   bit video_busy = 0;
+  longint video_next = 0;
   bit video_stop = 0;
   bit video_kill = 0;
 
@@ -322,13 +329,15 @@ module xse_tb;
             video_busy = 0;
             return;
           end
-          video_offer(beat(c, f, y, j), j == beats - 1, y == 0 && j == 0, dropped);
+          video_offer(beat(c, c.first_frame + f, y, j), j == beats - 1, y == 0 && j == 0,
+                      dropped);
           if (dropped) begin
             video_busy = 0;
             return;
           end
         end
       end
+    video_next = start + longint'(n) * period2 / 2;
     video_busy = 0;
   endtask
 
@@ -356,14 +365,31 @@ module xse_tb;
     rin_tvalid = 1'b0;
   endtask
 
+  // A frame that the next frame start cuts gets the packets of its coded
+  // precincts only. Across a change of size the frame buffer goes on looping
+  // back, after refs_stale_words words of the old size without rin_tuser.
+  // With refs_frame_sync the references of frame n wait for its start,
+  // because the block cannot tell that a frame is cut and would take them as
+  // a restart of the current frame.
+  int refs_stale_words = 0;
+  bit refs_frame_sync = 0;
+  int refs_frames_base = 0;
+
+  function automatic int zero_packets(case_t c);
+    if (c.frames > 1 && c.lines < c.height)
+      return u_check.frame_records(c.first_frame);
+    return c.height / 2;
+  endfunction
+
   task automatic send_refs(input case_t c, input int frames);
     int words;
+    int packets;
+    int n;
     word_t w;
     bit dropped;
     refs_busy = 1;
     refs_stop = 0;
     refs_kill = 0;
-    words = reference_words(c.width);
     @(negedge clk);
 
     // a packet abandoned by the next rin_tuser
@@ -378,11 +404,34 @@ module xse_tb;
       end
     end
 
-    for (int f = 0; f < frames; f++)
-      for (int k = 0; k < c.height / 2; k++)
+    for (int f = 0; f < frames; f++) begin
+      n = c.first_frame + f;
+      while (refs_frame_sync && n > 0 && frames_started - refs_frames_base <= n && !refs_stop
+             && !refs_kill)
+        @(negedge clk);
+      for (int i = 0; f == 0 && n > 0 && i < refs_stale_words; i++) begin
+        while (u_check.loop.size() <= i && !refs_stop && !refs_kill)
+          @(negedge clk);
+        if (refs_stop || refs_kill) begin
+          refs_busy = 0;
+          return;
+        end
+        w = u_check.loop[i];
+        w.user = 0;
+        w.last = 0;
+        rin_offer(w, dropped);
+        if (dropped) begin
+          refs_busy = 0;
+          return;
+        end
+      end
+
+      packets = n == 0 ? zero_packets(c) : u_check.frame_records(n - 1);
+      words = n == 0 ? reference_words(c.width) : u_check.records[u_check.first_of(n - 1)].ref_words;
+      for (int k = 0; k < packets; k++)
         for (int i = 0; i < words; i++) begin
           w.data = '0;
-          if (f > 0) begin
+          if (n > 0) begin
             while (u_check.loop.size() == 0 && !refs_stop && !refs_kill)
               @(negedge clk);
             if (u_check.loop.size() > 0)
@@ -402,6 +451,7 @@ module xse_tb;
             return;
           end
         end
+    end
     refs_busy = 0;
   endtask
 
@@ -1170,6 +1220,94 @@ module xse_tb;
     code_frames(c, 2, line_period2(c), 0, NEVER, 30000);
   endtask
 
+  // two frames at 1920 with RB4 in use and a budget 6 bits above the cost of
+  // setting 0 in frame 0 precinct 2
+  task automatic run_wide();
+    case_t c;
+    status_t st;
+    c = case_by_name("wide");
+    watchdog = 60000;
+    reset_all();
+    configure(c);
+    u_check.load(c);
+    code_frames(c, 2, line_period2(c), 0, NEVER, 50000);
+    read_status(st);
+    check_counts(st, 2, 8, 7);
+    expect_field("status cfg_budget", st.cfg_budget, c.budget);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status ref_missing", st.ref_missing, 0);
+    expect_field("status budget_errors", st.budget_errors, 0);
+  endtask
+
+  longint stale_from;
+  longint stale_before;
+
+  // Two frames of 1920 x 1080 and two of 1280 x 720, each cut after 8 lines
+  // by the next frame start, with the new size sent during frame 1. Frame 2
+  // gets references of the old length, so it shows in ref_missing unless the
+  // change of size forces it intra. The last precinct of frame 1 starts with
+  // the restart of the reference input, and the forced alternative is
+  // accepted there.
+  task automatic run_resize();
+    case_t a;
+    case_t b;
+    status_t st;
+    int frames_before;
+    longint new_size_cycle;
+    a = case_by_name("resize");
+    b = a;
+    b.width = 1280;
+    b.height = 720;
+    b.budget = 1500;
+    b.first_frame = 2;
+    watchdog = 120000;
+    reset_all();
+    frames_before = frames_started;
+    configure(a);
+    u_check.load(a);
+    u_check.expect_range(0, 15, NEVER);
+    u_check.forced_record = 7;
+    refs_stale_words = 400;
+    refs_frame_sync = 1;
+    refs_frames_base = frames_before;
+    fork
+      begin
+        send_video(a, 2, line_period2(a), 0);
+        while (cycle < video_next)
+          @(negedge clk);
+        send_video(b, 2, line_period2(b), 0);
+      end
+      begin
+        send_refs(a, 2);
+        stale_from = rin_words;
+        send_refs(b, 2);
+      end
+    join_none
+
+    while (frames_started < frames_before + 2)
+      @(posedge clk);
+    configure(b);
+    while (frames_started < frames_before + 3)
+      @(posedge clk);
+    new_size_cycle = frame_start_cycle;
+    stale_before = frame_start_rin_words - stale_from;
+    $display("frame 2 starts in cycle %0d, %0d of %0d old words taken before", new_size_cycle,
+             stale_before, refs_stale_words);
+    if (stale_before >= refs_stale_words)
+      fail("every old word was taken before the new size applied");
+    wait_complete(100000);
+    refs_stale_words = 0;
+    refs_frame_sync = 0;
+    read_status(st);
+    check_counts(st, 4, 15, 14);
+    expect_field("status cfg_budget", st.cfg_budget, b.budget);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status ref_missing", st.ref_missing, u_check.forced_differs);
+    expect_field("status budget_errors", st.budget_errors, 0);
+    $display("last precinct of frame 1 coded %s", u_check.alternative[7] == 1 ? "as the model gives it"
+                                                                              : "forced intra");
+  endtask
+
   initial begin
     string test;
     int seed;
@@ -1189,6 +1327,8 @@ module xse_tb;
       "xfer_resets": run_xfer_resets();
       "mbist": run_mbist();
       "ring": run_ring();
+      "wide": run_wide();
+      "resize": run_resize();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

@@ -19,6 +19,7 @@ module xse_tb_check
 );
 
   localparam int MAX_RECORDS = 64;
+  localparam int RECORD_WORDS = 11;
 
   int errors = 0;
 
@@ -28,6 +29,7 @@ module xse_tb_check
   int           first = 0;
   int           stop = 0;
   int           forced_from = 0;
+  int           forced_record = -1;
 
   // outcome of each record
   int           bs_next = 0;
@@ -70,9 +72,10 @@ module xse_tb_check
   // expectation file
 
   task automatic load(input case_t c);
-    logic [31:0] image[0:1 + 10 * MAX_RECORDS];
+    logic [31:0] image[0:1 + RECORD_WORDS * MAX_RECORDS];
     string path;
     int fd;
+    int base;
     active = c;
     record_count = 0;
     path = {"tests/cases/", c.name, ".hex"};
@@ -91,23 +94,44 @@ module xse_tb_check
     end
     record_count = image[0];
     for (int r = 0; r < record_count; r++) begin
-      records[r].frame = int'(image[1 + 10 * r][31:16]);
-      records[r].index = int'(image[1 + 10 * r][15:0]);
-      records[r].setting = int'(image[2 + 10 * r][7:0]);
-      records[r].diff = image[2 + 10 * r][8];
-      records[r].bytes = image[3 + 10 * r];
-      records[r].crc = image[4 + 10 * r];
-      records[r].ref_crc = image[5 + 10 * r];
-      records[r].forced_setting = image[6 + 10 * r];
-      records[r].forced_bytes = image[7 + 10 * r];
-      records[r].forced_crc = image[8 + 10 * r];
-      records[r].forced_ref_crc = image[9 + 10 * r];
-      records[r].ref_words = image[10 + 10 * r];
-      if (records[r].ref_words != reference_words(c.width))
+      base = 1 + RECORD_WORDS * r;
+      records[r].frame = int'(image[base][31:16]);
+      records[r].last = image[base][15];
+      records[r].index = int'(image[base][9:0]);
+      records[r].setting = int'(image[base + 1][7:0]);
+      records[r].diff = image[base + 1][8];
+      records[r].bytes = image[base + 2];
+      records[r].crc = image[base + 3];
+      records[r].ref_crc = image[base + 4];
+      records[r].forced_setting = image[base + 5];
+      records[r].forced_bytes = image[base + 6];
+      records[r].forced_crc = image[base + 7];
+      records[r].forced_ref_crc = image[base + 8];
+      records[r].ref_words = image[base + 9];
+      records[r].width = int'(image[base + 10][31:16]);
+      records[r].height = int'(image[base + 10][15:0]);
+      if (records[r].ref_words != reference_words(records[r].width))
         fail($sformatf("%s record %0d: %0d reference words, the geometry gives %0d", path, r,
-                       records[r].ref_words, reference_words(c.width)));
+                       records[r].ref_words, reference_words(records[r].width)));
     end
   endtask
+
+  function automatic int first_of(int f);
+    for (int r = 0; r < record_count; r++)
+      if (records[r].frame == f)
+        return r;
+    return 0;
+  endfunction
+
+  // records of frame f, which is what the frame buffer loops back for the
+  // frame after it
+  function automatic int frame_records(int f);
+    int n = 0;
+    for (int r = 0; r < record_count; r++)
+      if (records[r].frame == f)
+        n++;
+    return n;
+  endfunction
 
   // Packets from lo up to hi are due next. Records of frames from
   // forced_frame on may take the forced-intra alternative.
@@ -117,6 +141,7 @@ module xse_tb_check
     first = lo;
     stop = hi > record_count ? record_count : hi;
     forced_from = forced_frame;
+    forced_record = -1;
     bs_next = lo;
     rout_next = lo;
     for (int r = 0; r < MAX_RECORDS; r++) begin
@@ -207,8 +232,8 @@ module xse_tb_check
       fail($sformatf("frame %0d precinct %0d: SOC %s", rec.frame, rec.index,
                      offset != 0 ? "on a later precinct" : "missing"));
     if (offset != 0) begin
-      if ({head[2], head[3]} != 16'hFF12 || {head[4], head[5]} != 16'(active.width)
-          || {head[6], head[7]} != 16'(active.height) || {head[8], head[9]} != 16'h0)
+      if ({head[2], head[3]} != 16'hFF12 || {head[4], head[5]} != 16'(rec.width)
+          || {head[6], head[7]} != 16'(rec.height) || {head[8], head[9]} != 16'h0)
         fail($sformatf("frame %0d: picture header %02x%02x %02x%02x %02x%02x %02x%02x",
                        rec.frame, head[2], head[3], head[4], head[5], head[6], head[7],
                        head[8], head[9]));
@@ -223,7 +248,7 @@ module xse_tb_check
     setting = int'(header[23:20]);
     mode = header[19];
     index = int'(header[18:9]);
-    eoc = rec.index == active.height / 2 - 1;
+    eoc = rec.last;
     if (index != rec.index || header[8:0] != 0)
       fail($sformatf("frame %0d precinct %0d: precinct header %012x", rec.frame, rec.index,
                      header));
@@ -237,7 +262,7 @@ module xse_tb_check
           && bs_crc == rec.forced_crc;
     if (normal)
       alternative[r] = 1;
-    else if (forced && rec.frame >= forced_from) begin
+    else if (forced && (rec.frame >= forced_from || r == forced_record)) begin
       alternative[r] = 2;
       forced_taken++;
       if (rec.forced_crc != rec.crc)
@@ -246,7 +271,8 @@ module xse_tb_check
       fail($sformatf("frame %0d precinct %0d: setting %0d mode %0d, %0d bytes, crc %08x; normal %0d/%0d, %0d bytes, crc %08x; forced intra %0d/0, %0d bytes, crc %08x%s",
                      rec.frame, rec.index, setting, mode, bs_bytes, bs_crc, rec.setting,
                      rec.diff, rec.bytes, rec.crc, rec.forced_setting, rec.forced_bytes,
-                     rec.forced_crc, rec.frame >= forced_from ? "" : " (not allowed here)"));
+                     rec.forced_crc, rec.frame >= forced_from || r == forced_record ? ""
+                                                                             : " (not allowed here)"));
     bs_first[r] = bs_start;
     bs_last[r] = cycle;
     bs_next++;

@@ -16,12 +16,16 @@ package xse_tb_pkg;
     logic [59:0] gains;
     int          refresh;
     bit          diff_en;
+    int          first_frame;
   } case_t;
 
   // one expectation record of a coded precinct
   typedef struct {
     int          frame;
     int          index;
+    bit          last;
+    int          width;
+    int          height;
     int          setting;
     bit          diff;
     int          bytes;
@@ -132,6 +136,7 @@ package xse_tb_pkg;
     c.gains = '0;
     c.refresh = 0;
     c.diff_en = 1;
+    c.first_frame = 0;
     case (name)
       "full": begin
         c.width = 1920; c.height = 1080; c.lines = 25; c.frames = 1;
@@ -157,6 +162,14 @@ package xse_tb_pkg;
       "tinyerr": begin
         c.width = 64; c.height = 4; c.lines = 4; c.frames = 1;
         c.content = NOISE; c.seed = 4; c.budget = 30; c.gains = gains_of(2, '0);
+      end
+      "wide": begin
+        c.width = 1920; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = MOVING; c.budget = 4202; c.gains = 60'o10210210210210210210;
+      end
+      "resize": begin
+        c.width = 1920; c.height = 1080; c.lines = 8; c.frames = 2;
+        c.content = DESKTOP; c.budget = 2400;
       end
       default: $fatal(1, "unknown case %s", name);
     endcase
