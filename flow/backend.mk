@@ -6,12 +6,14 @@ VIEWS      := $(LAYOUT_DIR)/views
 CORNERS    := slow typ fast
 MODES      := func shift mbist
 
-.PHONY: cts route final gds views views-update clock-report image
+.PHONY: cts route eco final gds views views-update clock-report image
 
 $(BUILD)/stamps/cts: FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/read_corners.tcl flow/modes.tcl
+	@$(STAMP) $@ flow/cts.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/route: FORCE
-	@$(STAMP) $@ flow/route.tcl flow/read_corners.tcl flow/modes.tcl
+	@$(STAMP) $@ flow/route.tcl flow/rc_routed.tcl flow/clock_branches.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
+$(BUILD)/stamps/eco: FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/clock_branches.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/finish: FORCE
 	@$(STAMP) $@ flow/finish.tcl flow/read_corners.tcl
 $(BUILD)/stamps/views: FORCE
@@ -23,7 +25,10 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(BUILD)/stamps/cts $(BUILD)/stam
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb $(BUILD)/stamps/route
 	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; false)
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/route.odb $(BUILD)/stamps/finish
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(BUILD)/stamps/eco
+	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco.log; false)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/eco.odb $(BUILD)/stamps/finish
 	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 || (tail -20 $(LAYOUT_DIR)/finish.log; false)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
@@ -46,6 +51,7 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.gds flow/image.py
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 VIEW_FILES := $(VIEWS)/xse_top.lef $(VIEWS)/xse_top.v \

@@ -1,7 +1,7 @@
 # fill, final checks, and the final database, DEF and netlist
 # env: OUT
 source flow/read_corners.tcl
-read_db $::env(OUT)/route.odb
+read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

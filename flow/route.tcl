@@ -17,15 +17,26 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -guide_file $::env(OUT)/route.guide \
   -congestion_report_file $::env(OUT)/congestion.rpt -allow_congestion -verbose
 
-# repair on global routes
+# repair on global routes, with the wire RC that matches the extraction
+source flow/rc_routed.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -scene slow -fields {fanout cap slew}
+report_clock_latency -clock clk
 global_route -start_incremental
+
+# gated branches to one depth
+source flow/clock_branches.tcl
+retune_branches
+estimate_parasitics -global_routing
 # a margin on load, since extraction after detailed routing reads a little more than the global routes
+# The scan enables are freed for this pass, as at the tree, since their case analysis
+# hides their slew from repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -cap_margin 10 -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100
 detailed_placement
 global_route -end_incremental -allow_congestion

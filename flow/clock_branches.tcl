@@ -1,0 +1,174 @@
+# gated branches to one depth
+# The tree is balanced on the placement estimate, which misses the detours of the clock
+# wiring round the macro columns, so on routed wires the branches behind the root gates
+# stand up to 0.16 ns apart, the memory groups' latest. Each branch is moved towards one
+# target: a late gate takes its clock from further up its path, and an early one gets a
+# buffer in front. An edit drops the wires of the nets it changes from the timing, so
+# every move of a pass is chosen from the arrivals before the first.
+source flow/clock_sinks.tcl
+set branch_target 2.78
+set branch_tolerance 0.04
+set fanout_limit 8
+
+# register clock pins behind a net, through buffers and clock gates
+proc branch_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf_\d+|slgcp_1|lgcp_1)$} $master]} {
+        set output [$inst findITerm [expr {[string match *gcp* $master] ? "GCLK" : "X"}]]
+        if {[[$iterm getMTerm] getName] in {A CLK}} { lappend queue [$output getNet] }
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# the step that a buffer in front of a clock gate adds, driving that gate alone
+set pad_step {sg13g2_buf_2 0.12 sg13g2_buf_1 0.17}
+
+proc retune_branches {} {
+  global branch_target branch_tolerance fanout_limit pad_step
+  set block [ord::get_db_block]
+  set moves {}
+  foreach gate [$block getInsts] {
+    if {![string match u_*_gate.u_icg [$gate getName]]} continue
+    set pins [branch_sinks [[$gate findITerm GCLK] getNet]]
+    if {![llength $pins]} continue
+    set mean [mean_arrival clk [get_pins $pins]]
+    set offset [expr {$mean - $branch_target}]
+    if {abs($offset) <= $branch_tolerance} continue
+    set here [pin_arrival clk [get_pins [$gate getName]/CLK]]
+    if {$offset > 0} {
+      # the net up the path whose arrival takes off nearest the offset
+      set best ""
+      set best_miss [expr {abs($offset)}]
+      set net [[$gate findITerm CLK] getNet]
+      for {set level 0} {$level < 8} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        set earlier [expr {$here - [pin_arrival clk [get_pins [$driver getName]/A]]}]
+        set trial [expr {abs($offset - $earlier)}]
+        if {$trial < $best_miss && [llength [$net getITerms]] <= $fanout_limit} {
+          set best $net
+          set best_miss $trial
+        }
+      }
+      if {$best ne "" && $best_miss < abs($offset) - 0.02} { lappend moves [list $gate climb $best $offset $best_miss] }
+    } else {
+      set best ""
+      set best_miss [expr {abs($offset)}]
+      foreach {cell step} $pad_step {
+        set trial [expr {abs(-$offset - $step)}]
+        if {$trial < $best_miss} {
+          set best $cell
+          set best_miss $trial
+        }
+      }
+      if {$best ne "" && $best_miss < abs($offset) - 0.02} { lappend moves [list $gate pad $best $offset $best_miss] }
+    }
+  }
+
+  set changed {}
+  foreach move $moves {
+    lassign $move gate kind target offset predicted
+    set clock_pin [$gate findITerm CLK]
+    set home [$clock_pin getNet]
+    if {$kind eq "climb" && [llength [$target getITerms]] > $fanout_limit} continue
+    if {$kind eq "climb"} {
+      $clock_pin disconnect
+      $clock_pin connect $target
+      lappend changed [$home getName] [$target getName]
+      # buffers left driving nothing go
+      set net $home
+      while {[llength [$net getITerms]] == 1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+      }
+    } else {
+      insert_buffer -buffer_cell $target -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name clk_branch_pad -net_name clk_branch_net
+      lappend changed [$home getName] [[$clock_pin getNet] getName]
+    }
+    puts [format "eco: branch %s %+.3f ns off, %s, %.3f ns left by estimate" [$gate getName] $offset \
+      [expr {$kind eq "climb" ? "clock taken nearer the root" : "$target in front"}] $predicted]
+  }
+  return $changed
+}
+
+
+# late leaves one level nearer the root
+# The late registers of a leaf net move to the net above its buffer, where the fanout
+# limit allows, and a buffer left driving nothing goes.
+proc trim_tail {limit} {
+  global fanout_limit
+  set block [ord::get_db_block]
+  set late {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [pin_arrival clk $pin]
+    if {$arrival eq "" || $arrival <= $limit} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} continue
+    dict lappend late [[$iterm getNet] getName] $iterm
+  }
+  set changed {}
+  dict for {name iterms} $late {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set above [[$driver findITerm A] getNet]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set room [expr {$fanout_limit - ([llength [$above getITerms]] - 1)}]
+    if {$loads == [llength $iterms] && $loads <= $room + 1} {
+      # the whole leaf, in the buffer's place
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver} continue
+        $iterm disconnect
+        $iterm connect $above
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    } elseif {[llength $iterms] <= $room} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $above
+      }
+      lappend changed $name
+    } else {
+      # else the leaf's buffer itself one level up
+      set parent [driver_of $above]
+      if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+      set higher [[$parent findITerm A] getNet]
+      if {[llength [$higher getITerms]] - 1 >= $fanout_limit} continue
+      set pin [$driver findITerm A]
+      $pin disconnect
+      $pin connect $higher
+      lappend changed [$higher getName]
+      lappend changed [$above getName]
+      puts "eco: leaf $name, its buffer to [$higher getName]"
+      continue
+    }
+    lappend changed [$above getName]
+    puts "eco: leaf $name, [llength $iterms] of $loads registers to [$above getName]"
+  }
+  return $changed
+}

@@ -1,0 +1,105 @@
+# last repairs on the routed database, timed on its extracted wires
+# env: OUT
+source flow/read_corners.tcl
+read_db $::env(OUT)/route.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_thread_count 8
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_decap_* sg13g2_fill_*}
+set block [ord::get_db_block]
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc extract {} {
+  global rules
+  extract_parasitics -allow_connection_faults -ext_model_file $rules
+  write_spef $::env(OUT)/eco.spef
+  read_spef $::env(OUT)/eco.spef
+}
+extract
+
+# cells as they stand, and a routing round for what an edit changed
+# Every cell that is there stays where it is, so that only new and resized cells move,
+# and only their nets and the nets named are routed again.
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+proc eco_route {before extra_nets} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend touched $inst
+    }
+  }
+  puts "eco: [llength $touched] cells new or resized, [llength $extra_nets] nets joined or split"
+  if {![llength $touched] && ![llength $extra_nets]} { return }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $touched} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
+  }
+  global_route -start_incremental
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  extract
+}
+
+# gated branches to one depth, again on the extracted wires
+source flow/clock_branches.tcl
+set before [snapshot]
+set changed [retune_branches]
+# the insertion design target less a little for the routing that follows
+lappend changed {*}[trim_tail 2.90]
+if {[llength $changed]} { eco_route $before $changed }
+report_clock_latency -clock clk
+
+# slew and load, with the scan enables free as at the tree
+# Sign-off extracts with its own maximum RC, about 11% above the flow's, so repair keeps
+# that much margin.
+set before [snapshot]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_design -slew_margin 15 -cap_margin 15
+
+# both modes, as the repairs before
+source flow/modes.tcl
+report_worst_slack -max
+report_worst_slack -min
+
+# hold with margin for the same extraction, then setup
+repair_timing -hold -hold_margin 0.05
+repair_timing -setup -repair_tns 100
+eco_route $before {}
+check_antennas -report_file $::env(OUT)/eco_antenna.rpt
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(OUT)/eco.odb
