@@ -523,10 +523,50 @@ cycle in which a macro of the group is selected or a capture register loads.
 The ``A_BIST_CLK`` and ``B_BIST_CLK`` pins hang under a BIST gate that is open
 only while BIST runs.
 
+A gate's enable must come from registers, or from a request known a cycle
+ahead, wherever it has less than 0.8 ns of setup slack at the gate, because the
+gate is clocked about 1.3 ns after the port registers. The RB gate therefore
+opens in every cycle with a request on any RB port, granted or not, or a
+pending capture, which is a superset of the cycles in which a macro is
+selected. The coder's gate opens while a bitstream or reference-output beat
+with ``tlast`` is offered, in place of the end-of-packet handshakes. The video
+and reference inputs' gates keep ``vid_tvalid`` and ``rin_tvalid``, which they
+need for the beat's own edge, with 1.4 ns or more of slack.
+
 Insertion delay of ``clk`` is at most 3.0 ns, root gates included, and skew at
 most 0.6 ns over every register and macro clock pin. The neighbours balance
 their trees to the same cap, so the mean arrival at the port registers lies
 between 2.7 and 3.0 ns at the slow corner.
+
+The three figures are measured one way. The clock is propagated from the
+``clk`` port on the final layout, with the parasitics that the kit's extraction
+rules give (those of the hand-off SPEF), at the slow corner (1.08 V, 125 C).
+Each sink counts at the midpoint of its early and late arrival, so that the 5%
+timing derates, which only widen the window for analysis, do not count as tree
+delay. Insertion is the latest sink and skew the latest less the earliest, over
+every register and macro clock pin of ``clk``. The port registers are the
+registers that an input of ``vid_``, ``rin_``, ``rout_`` or ``bs_`` reaches, or
+that drive an output of them, with no register between. The sign-off command's
+own figure for the port registers reads later, about 0.2 ns at this depth,
+because it takes the late arrival, with the 5% derate, on its maximum-RC
+extraction.
+
+The tree is built to design targets 0.05 ns inside each bound: insertion at
+most 2.95 ns, skew at most 0.55 ns, and a port-register mean of 2.75 to 2.95 ns.
+The root gates stand together beside the clock root, in the corridor between
+the line and coefficient columns at the height of the registers' centre, with
+the ``clk`` pin on the south edge below them, so that every gated branch starts
+from one point. The tree above them is then a short trunk, and the idle and
+partial loads no longer clock a tree across the die to gates beside their
+units. The root is padded to the port-register target on the placement
+estimate, whose clock reads about 0.145 ns later than the extraction. That
+estimate misses the detours of the clock wiring round the macro columns, so the
+branches are balanced again on the global routes (timed with the layer RC
+scaled by 0.6 in resistance and 0.8 in capacitance, which reads the clock
+within 0.03 ns of the extraction) and once more on the extracted route: each
+root gate's branch is brought to 2.76 ns by taking its clock nearer the root or
+by a buffer in front of it, and leaf nets whose registers stand over 2.86 ns
+move a level nearer the root.
 
 =========  ============================  ===================================
 mode       clocks                        held by case analysis
@@ -546,37 +586,72 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, wider than tall, sized for 53% utilization of
-the core by cells and macros. Macros are never rotated, because their supply
-pins run vertically on Metal4 and are reached by horizontal Metal5 straps.
-Their signal pins lie on one long edge, so each is placed in orientation N or
-FS and faces a neighbour across a channel of at least 80 um that both pin
-edges face.
+the core by cells and macros at the end of the flow. The frozen design has
+1.227 mm2 of standard cells after the tree, repair and hold buffers and 2.294 mm2
+of macros, so the core needs 6.64 mm2. The die is 3180 x 2120 um with the core
+inset by 10.08 um on the west, south and east edges and ending on the row grid
+(555 rows of 3.78 um, 3159.8 x 2097.9 um). Macros are never rotated, because
+their supply pins run vertically on Metal4 and are reached by horizontal Metal5
+straps. Their signal pins lie on one long edge, so each is placed in orientation
+N or FS and faces a neighbour across a channel of 100 um that both pin edges
+face. Only Metal5 runs over a macro, and it runs east to west, so every vertical
+wire goes round a column through the corridors between them.
 
-==========  ============================================================
-column      contents
-==========  ============================================================
-west band   video input, vertical transform, line buffer control
-west        LB0 to LB2, the horizontal transform in the free height
-middle      CB0 to CB5 in three facing pairs, capture registers in the
-            channels
-channel     quantizer, rate controller, coder, precinct control
-east        RB0 to RB4 and HM0, HM1, the reference ports on the north
-            edge above
-==========  ============================================================
+==========  ==========  ============================================================
+column      x (um)      contents
+==========  ==========  ============================================================
+west band   10 to 250   video input, vertical transform, line buffer control
+west        250         LB0 and LB1 facing, LB2 alone above them, the horizontal
+                        transform and the quantizer in the free height
+corridor    1034        196 um, vertical wiring between the line buffers, the
+                        quantizer and the coefficient buffer, the clock trunk and
+                        the root gates
+middle      1230        CB0 to CB5 in three facing pairs, capture registers in the
+                        channels, the rate controller above
+channel     2014        290 um, coder and precinct control
+east        2304        RB0 to RB3 in two facing pairs, RB4 facing HM0, HM1 alone,
+                        the reference ports on the north edge above
+east strip  3088        81 um, vertical wiring on the east side of the reference
+                        column
+==========  ==========  ============================================================
+
+The gaps above the groups follow the congestion that global routing showed. In
+the reference column the capture registers of all five macros send their data
+west to the read multiplexers, and the first gap there is 120 um, twice the
+others. The corridor and the east strip carry the vertical wiring round the
+columns and were widened from the earlier 146 and 55 um. A floorplan with the
+histogram macros on top of the coefficient column, nearer the quantizer and the
+rate controller, was placed and globally routed beside this one, and ended with
+444 edges short of tracks against 135, because it pushed the rate controller
+west and spread the quantizer along the corridor.
 
 Video input is on the west edge, the bitstream on the east edge above the east
-column (where no macro blocks the lower layers), the reference streams on the north, and the ring, TAP, scan, clock and reset ports on the
-south. Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5
+column (where no macro blocks the lower layers), the reference streams on the
+north, and the ring, TAP, scan, clock and reset ports on the south. Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5
 horizontal straps over the whole core and the macros, and TopMetal1 vertical
 straps. Three TopMetal2 straps per rail run north to south at one sixth, one
 half and five sixths of the width, where the chip's straps cross the block,
 and supply enters only at the six points per rail where they meet the north
-and south edges. Static drop is limited to 2% per rail at 1.25 times
+and south edges. The taps are 24 um wide, with each pair straddling its sixth
+(VSS at 513.75, 1573.75 and 2633.75 um, VDD at 546.25, 1606.25 and 2666.25 um),
+and the TopMetal1 straps have a pitch of 66.25 um, a sixteenth of the 1060 um
+between taps, so that a strap of each net lies under every tap. Static drop is limited to 2% per rail at 1.25 times
 full-load power, which is 1.6% at full-load power because drop scales with
 current.
 
 Open points
 -----------
+
+When a frame is cut by the start of a frame at a new size, its last precinct
+starts in the cycle in which the reference input restarts, so the block drops
+that precinct's reference, codes it intra and counts it in ``ref_missing``.
+The model codes it as a difference, and the bench accepts either for that one
+precinct, with ``ref_missing`` equal to the precincts that differ from the
+model. The rule to keep is that this precinct is coded intra and counted, and
+the model does not follow it yet. The frame buffer must not send a frame's
+references before that frame's ``vid_tuser`` while the frame before may be
+cut, because the block takes an early ``rin_tuser`` as a restart of the
+current frame.
 
 The codestream follows the JPEG XS precinct and packet structure (a precinct header,
 then packets of a header, a bit-plane count subpacket and a data subpacket with the

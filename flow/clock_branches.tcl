@@ -6,7 +6,7 @@
 # buffer in front. An edit drops the wires of the nets it changes from the timing, so
 # every move of a pass is chosen from the arrivals before the first.
 source flow/clock_sinks.tcl
-set branch_target 2.78
+set branch_target 2.76
 set branch_tolerance 0.04
 set fanout_limit 8
 
@@ -138,6 +138,10 @@ proc trim_tail {limit} {
     set above [[$driver findITerm A] getNet]
     set loads [expr {[llength [$net getITerms]] - 1}]
     set room [expr {$fanout_limit - ([llength [$above getITerms]] - 1)}]
+    # registers go only under a strong buffer, never under a clock gate, to keep the
+    # clock pins' slew within 150 ps
+    set upper_driver [driver_of $above]
+    if {$upper_driver eq "" || ![regexp {^sg13g2_buf_(8|16)$} [[$upper_driver getMaster] getName]]} { set room -1 }
     if {$loads == [llength $iterms] && $loads <= $room + 1} {
       # the whole leaf, in the buffer's place
       foreach iterm [$net getITerms] {
@@ -159,6 +163,9 @@ proc trim_tail {limit} {
       if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
       set higher [[$parent findITerm A] getNet]
       if {[llength [$higher getITerms]] - 1 >= $fanout_limit} continue
+      # a strong driver, so that the extra load does not delay the leaf's neighbours
+      set higher_driver [driver_of $higher]
+      if {$higher_driver eq "" || ![regexp {^sg13g2_buf_(8|16)$} [[$higher_driver getMaster] getName]]} continue
       set pin [$driver findITerm A]
       $pin disconnect
       $pin connect $higher

@@ -75,7 +75,7 @@ source flow/clock_branches.tcl
 set before [snapshot]
 set changed [retune_branches]
 # the insertion design target less a little for the routing that follows
-lappend changed {*}[trim_tail 2.90]
+lappend changed {*}[trim_tail 2.86]
 if {[llength $changed]} { eco_route $before $changed }
 report_clock_latency -clock clk
 
@@ -92,9 +92,10 @@ source flow/modes.tcl
 report_worst_slack -max
 report_worst_slack -min
 
-# hold with margin for the same extraction, then setup
-repair_timing -hold -hold_margin 0.05
-repair_timing -setup -repair_tns 100
+# hold with margin for the same extraction, then setup with a margin for it too; hold
+# buffers must not take a path's setup slack under that margin either
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.15
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 eco_route $before {}
 check_antennas -report_file $::env(OUT)/eco_antenna.rpt
 

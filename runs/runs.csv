@@ -19,3 +19,12 @@ r03,2026-12-23,dc53f68,signoff,,,,0,0,,,slack passes;clock report and power at t
 r04,2026-12-23,dc53f68+closure-4,signoff,,,,0,0,,,layout stages of closure-4: insertion 2.883 ns but 14 pins over the slew limit; not kept
 closure-5,2026-12-23,dc53f68,final,-0.15,-0.15,0.07,99,0,1220248,59345,new netlist with the RB and reference input root gates; stages of closure-4; clock report passes (insertion 2.88 ns and port mean 2.74 ns); sign-off fails setup on the RB root gate enable and slew on one net behind a weak repair inverter
 r05,2026-12-23,360335e,signoff,0.176,0.00,0.019,0,0,1227148,60175,SIGNOFF PASS and every project check passes; signed off
+fp-a,2026-12-23,dc53f68,groute,0.13,0.00,0.10,135,,,,new outline 3180 x 2120 um with the histogram macros in the reference column; kept
+fp-b,2026-12-23,dc53f68,groute,0.06,0.00,0.10,444,,,,histogram macros on top of the coefficient column; quantizer spread along the corridor; not kept
+fp-c,2026-12-23,dc53f68,final,,,,,0,,,fp-a with the reference column's first gap 120 um; router clean; clock report misses the port-register target (2.743 ns)
+fp-d,2026-12-23,dc53f68,final,0.355,0.00,-0.007,84,0,,,root gates together at the clock root; clock report 2.961 ns latest; sign-off fails scan-enable slew and one hold end
+F,2026-12-23,03067ff,final,0.20,0.00,0.10,529,8,,,new RTL; searched root pads; insertion 3.035 ns at the coefficient buffer's branch; ECO hold of 1692 buffers left 8 router violations
+F2,2026-12-23,03067ff,route,,,,,0,,,F with the wide-spacing rule on every tree level; post-route hold -0.24 ns as in F; stopped
+F3,2026-12-23,03067ff,route,,,,,692,,,F2 with leaf clusters of at most 50 um; router did not converge; stopped
+I,2026-12-23,03067ff,final,0.22,0.00,0.10,,0,,,branches balanced on global routes with scaled layer RC and on the extracted route; insertion 2.979 ns
+I4,2026-12-23,03067ff,final,-0.096,0.00,0.081,,0,,,late leaves moved a level up; clock report passes (2.929 ns); sign-off fails clock-pin slew under a clock gate and setup into CB1
