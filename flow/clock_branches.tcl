@@ -138,10 +138,10 @@ proc trim_tail {limit} {
     set above [[$driver findITerm A] getNet]
     set loads [expr {[llength [$net getITerms]] - 1}]
     set room [expr {$fanout_limit - ([llength [$above getITerms]] - 1)}]
-    # registers go only under a strong buffer, never under a clock gate, to keep the
-    # clock pins' slew within 150 ps
+    # registers go only under the strongest buffer, never under a clock gate, to keep
+    # the clock pins' slew within 150 ps at the typical corner
     set upper_driver [driver_of $above]
-    if {$upper_driver eq "" || ![regexp {^sg13g2_buf_(8|16)$} [[$upper_driver getMaster] getName]]} { set room -1 }
+    if {$upper_driver eq "" || [[$upper_driver getMaster] getName] ne "sg13g2_buf_16"} { set room -1 }
     if {$loads == [llength $iterms] && $loads <= $room + 1} {
       # the whole leaf, in the buffer's place
       foreach iterm [$net getITerms] {

@@ -97,6 +97,13 @@ report_worst_slack -min
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.15
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 eco_route $before {}
+
+# slew and load once more, for the nets that the hold buffers' routes lengthened
+set before [snapshot]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+eco_route $before {}
 check_antennas -report_file $::env(OUT)/eco_antenna.rpt
 
 report_worst_slack -max

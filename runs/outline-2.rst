@@ -63,3 +63,24 @@ clock-pin slew at the typical corner (48 pins up to 211 ps, where registers had 
 moved under a clock gate's output) and setup by 0.096 ns into an address pin of CB1.
 The leaf step now moves registers only under an 8 or 16 buffer, and the ECO's setup
 repair keeps a 0.15 ns margin for the sign-off command's maximum-RC extraction.
+
+Last steps. With the branches at 2.78 ns and the leaf limit at 2.90 ns (I6) the clock
+slew passed but the insertion read 2.961 ns, and a path into CB1 missed setup by
+0.027 ns through three hold buffers that the ECO had put on a shared enable. The hold
+repair now keeps the 0.15 ns setup margin, the branches go to 2.76 ns and the leaves
+over 2.86 ns move (I7). That met the clock targets but left 8 clock pins at 167 ps
+under 8 buffers and three capture outputs over their load after the ECO's routes. In
+I8 registers move only under 16 buffers and the ECO ends with a second slew and load
+repair:
+
+==========================  =======  =======  =======
+figure                      I6       I7       I8
+==========================  =======  =======  =======
+insertion (ns)              2.961    2.936    2.941
+skew (ns)                   0.367    0.392    0.402
+port-register mean (ns)     2.810    2.767    2.770
+sign-off setup (ns)         -0.027   +0.123   +0.127
+sign-off hold (ns)          +0.087   +0.088   +0.091
+sign-off clocks             pass     fail     pass
+sign-off electrical         pass     fail     pass
+==========================  =======  =======  =======
