@@ -83,3 +83,12 @@ reason = "request and acknowledge of the register-set transfers, each through tw
 scheme = "qualified"
 from = ["u_ring.u_cfg.held", "u_ring.u_status.held", "u_tap.u_run.held", "u_tap.u_status.held"]
 reason = "held set, unchanged while the request or the acknowledge is high, taken on the synchronized request"
+
+# committed abstract and timing models, renewed by make views-update from a release build
+[[rebuilt]]
+committed = "views/xse_top.lef"
+built = "build/pnr/views/xse_top.lef"
+
+[[rebuilt]]
+committed = "views/xse_top_*.lib"
+built = "build/pnr/views/xse_top_*.lib"
