@@ -51,21 +51,21 @@ Outline and pins
 The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Signal pins
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
-=====  ============  =====  ======  ===================
-Pins, run r05, die 3120 x 2080 um
--------------------------------------------------------
-edge   pins          count  layer   along the edge (um)
-=====  ============  =====  ======  ===================
-east   ``bs_*``      75     Metal3  1780.4 to 1935.8
-north  ``rin_*``     68     Metal2  2272.3 to 2874.7
-north  ``rout_*``    68     Metal2  2279.5 to 2473.9
-south  ``clk``       1      Metal2  1542.7
-south  ``ring_*``    5      Metal2  1134.7 to 1242.7
-south  ``rst_n``     1      Metal2  1540.3
-south  ``scan_*``    34     Metal2  1600.3 to 2459.5
-south  ``tap_*``     8      Metal2  1501.9 to 1518.7
-west   ``vid_*``     20     Metal3  558.2 to 1368.8
-=====  ============  =====  ======  ===================
+=====  ==========  =====  ======  ===================
+Pins, run r06, die 3180 x 2120 um
+-----------------------------------------------------
+edge   pins        count  layer   along the edge (um)
+=====  ==========  =====  ======  ===================
+east   ``bs_*``    75     Metal3  1820.3 to 1975.7
+north  ``rin_*``   68     Metal2  2305.9 to 2850.7
+north  ``rout_*``  68     Metal2  2315.5 to 2514.7
+south  ``clk``     1      Metal2  1149.1 to 1149.1
+south  ``ring_*``  5      Metal2  1204.3 to 1362.7
+south  ``rst_n``   1      Metal2  1151.5 to 1151.5
+south  ``scan_*``  34     Metal2  1631.5 to 2488.3
+south  ``tap_*``   8      Metal2  1355.5 to 1456.3
+west   ``vid_*``   20     Metal3  583.4 to 1326.8
+=====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
 TopMetal2 over the whole die, so the chip routes no signal over the block. The chip's
@@ -82,13 +82,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the 413 port registers, run r05 (ns)
+Clock at the 413 port registers, run r06 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.632     2.764  2.885   2.561           2.996
-typ     1.711     1.803  1.883   1.679           1.966
-fast    1.178     1.247  1.296   1.151           1.369
+slow    2.620     2.770  2.869   2.541           2.993
+typ     1.664     1.776  1.836   1.650           1.958
+fast    1.123     1.213  1.250   1.130           1.358
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. During scan
@@ -109,28 +109,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, run r05 (ns)
+Port arcs of the timing models, run r06 (ns)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.740   +1.279   1.779   +0.935  4.272         +3.275
-video       fast    3.3     0.219   +3.317   0.832   +0.365  1.859         +4.171
-reference   slow    4.2     0.641   +0.478   1.917   +0.797  5.070         +1.577
-reference   fast    4.2     0.180   +2.456   0.903   +0.294  2.201         +2.929
-bitstream   slow    3.75    0.203   +1.366   1.910   +0.804  3.686         +3.411
-bitstream   fast    3.75    0.036   +3.050   0.917   +0.280  1.649         +3.931
-core reset  slow    3.3     1.124   +0.895   -0.393  +3.107  -             -
-core reset  fast    3.3     0.394   +3.142   -0.068  +1.265  -             -
-scan        slow    3.3     -0.184  +2.203   1.950   +0.764  -             -
-scan        fast    3.3     -0.158  +3.694   0.894   +0.303  -             -
-ring        slow    16      4.428   +19.322  -0.916  +0.866  2.753         +20.997
-ring        fast    16      1.791   +21.959  -0.329  +0.279  1.191         +22.559
-TAP         slow    40      2.175   +57.575  -0.515  +0.465  2.029         +57.721
-TAP         fast    40      0.893   +58.857  -0.200  +0.150  0.865         +58.885
+video       slow    3.3     0.793   +1.220   2.065   +0.655  3.816         +3.737
+video       typ     3.3     0.480   +2.527   1.330   +0.396  2.443         +4.116
+video       fast    3.3     0.303   +3.267   0.915   +0.248  1.653         +4.343
+reference   slow    4.2     0.235   +0.878   1.965   +0.755  4.981         +1.672
+reference   typ     4.2     0.121   +1.986   1.297   +0.429  3.219         +2.440
+reference   fast    4.2     0.034   +2.636   0.905   +0.258  2.179         +2.917
+bitstream   slow    3.75    0.254   +1.309   2.019   +0.701  4.082         +3.021
+bitstream   typ     3.75    0.125   +2.432   1.315   +0.411  2.592         +3.517
+bitstream   fast    3.75    0.044   +3.076   0.920   +0.243  1.771         +3.775
+core reset  slow    3.3     -0.071  +2.084   0.720   +2.000  -             -
+core reset  typ     3.3     -0.070  +3.077   0.499   +1.227  -             -
+core reset  fast    3.3     -0.070  +3.640   0.360   +0.803  -             -
+scan        slow    3.3     0.478   +1.535   1.645   +1.075  -             -
+scan        typ     3.3     0.258   +2.749   1.081   +0.645  -             -
+scan        fast    3.3     0.139   +3.431   0.752   +0.411  -             -
+ring        slow    16      2.389   +21.361  -0.479  +0.429  2.846         +20.904
+ring        typ     16      1.518   +22.232  -0.297  +0.247  1.833         +21.917
+ring        fast    16      1.026   +22.724  -0.204  +0.154  1.237         +22.513
+TAP         slow    40      2.107   +57.643  -0.667  +0.617  1.575         +58.175
+TAP         typ     40      1.328   +58.422  -0.396  +0.346  1.031         +58.719
+TAP         fast    40      0.898   +58.852  -0.260  +0.210  0.706         +59.044
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The typical corner lies between the two and is printed by the script. The smallest
-margin is the reference inputs' setup at the slow corner, 0.48 ns.
+The smallest margin is the reference inputs' setup at the slow corner, 0.88 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -142,27 +148,27 @@ must cross it. Supply enters only at the six points per net where those straps m
 north and south edges. The macros are supplied through Metal5 straps over them, joined
 to TopMetal1.
 
-===  =========  =====================  ========
-Supply feed points, run r05
------------------------------------------------
-net  layer      x (um)                 y (um)
-===  =========  =====================  ========
-VDD  TopMetal2  534.5, 1574.5, 2614.5  12, 2067
-VSS  TopMetal2  502, 1542, 2582        12, 2067
-===  =========  =====================  ========
+===  =========  ========================  ========
+Supply feed points, run r06
+--------------------------------------------------
+net  layer      x (um)                    y (um)
+===  =========  ========================  ========
+VDD  TopMetal2  546.25, 1606.25, 2666.25  12, 2105
+VSS  TopMetal2  513.75, 1573.75, 2633.75  12, 2105
+===  =========  ========================  ========
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (48.65 mW at the
+The block's drop is taken at the sign-off command's full-load power (48.79 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, run r05
+Static drop, run r06, sign-off power 48.79 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.82          0.319%     4.78            0.398%     1.60%
-VSS  3.71          0.309%     4.63            0.386%     1.61%
+VDD  3.85          0.321%     4.81            0.401%     1.60%
+VSS  3.45          0.288%     4.32            0.360%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
 The chip's grid may therefore drop 1.60% (19.2 mV) per rail at 1.25 times the block's
@@ -177,20 +183,22 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, run r05 (mW, typical corner)
+Power at the three loads, run r06 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     15.64          20.75        4.89    0.021    41.30  (reference)                 -
-idle     2.01           0.47         0.00    0.021    2.49   cells 2.49, 6.0% of full    15%
-partial  10.91          9.77         1.93    0.021    22.64  total 22.64, 54.8% of full  55%
+full     15.09          21.42        4.89    0.021    41.43  (reference)                 -
+idle     1.10           0.46         0.00    0.021    1.59   cells 1.58, 3.8% of full    15%
+partial  10.10          9.91         1.93    0.021    21.97  total 21.97, 53.0% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
 register and gate outside it, and the macros' figure is their own switching. Leakage is
 that of all cells and macros.
 
-The sign-off command reads 48.65 mW at full load from the same final netlist, window
+In release run r06 the sign-off command reads 48.79 mW at full load and the project's
+script 41.43 mW, the same 7.36 mW apart as in r05, whose runs were compared pin by pin.
+In r05 the sign-off command read 48.65 mW at full load from the same final netlist, window
 (60,556 to 412,908 ns of the workload), corner and macro power (4.90 mW), with every one
 of the 214,554 pins annotated. Pin by pin the activities of the two runs agree, and
 per instance the whole difference of 7.35 mW lies in the internal power of the 11,567
@@ -209,17 +217,15 @@ because its reading of the conditioned tables is the one that Liberty defines. T
 static drop above uses the sign-off command's higher figure, which keeps it on the safe
 side.
 
-Partial-load power is set by the clock network (10.91 mW, 48%), then the registers and
-gates that switch with the static desktop's 720p60 traffic (9.77 mW) and the macros
-(1.93 mW). Leakage (0.02 mW) does not matter. The idle figure (2.49 mW, of which 2.01 mW
-is clock network) is a floor that partial load also carries: the tree from the root to
-the root gates, the ring and TAP clocks and the registers without a gate. With five
-digits the partial load is 54.8% of full load, not the 54.7% that the rounded figures of
-the release run gave, so 0.2 points are left. A margin of half a point (54.5%) needs
-0.13 mW less at partial load, and every further half point 0.21 mW, which is 2% of the
-partial clock-network power or a tenth of the idle floor. Keeping a
-unit's root gate closed in the cycles between its packets would act on the first, a gate
-on the registers that now run free on the second.
+Partial-load power is set by the clock network (10.10 mW, 46%), then the registers and
+gates that switch with the static desktop's 720p60 traffic (9.91 mW) and the macros
+(1.93 mW). Leakage (0.02 mW) does not matter. The idle figure (1.59 mW, of which
+1.10 mW is clock network) is a floor that partial load also carries: the trunk from the
+clock pin to the root gates, the ring and TAP clocks and the registers without a gate.
+In release run r05 the root gates stood beside their units, so the idle and partial
+loads clocked a tree across the die up to them (idle clock network 2.01 mW, partial
+load 54.8% of full). With the root gates together at the clock root the partial load
+is 53.0% of full, 2.0 points under its limit.
 
 Scan
 ----
@@ -230,7 +236,7 @@ every clock gate. The tester shifts at 20 MHz, so a chain load takes 723 cycles
 (36.2 us).
 
 =======  =========  ==============  ======================
-Scan chains, run r05
+Scan chains, run r06
 ----------------------------------------------------------
 chains   registers  lockup latches  clocks in shift order
 =======  =========  ==============  ======================

@@ -35,8 +35,12 @@ power, full / idle / partial        41.3 mW,    41.43 mW,
 synthesized cells                   40,628      40,844
 ==================================  ==========  ============
 
+The release run followed on the same build at commit ``27ac738``, with the record
+committed: ``make signoff SIGNOFF_FLAGS=--release`` gave::
+
+  SIGNOFF PASS xse_top: 31 passed; not applicable: frozen, levels, faults
+  signoff: 9 passed, 0 failed: none
+
 What is open: the run of IHP's extra DRC rules on rc1's GDS was started with its own
 output folder and had not ended when this record was written (on r05's GDS the same
-run passed in 48 minutes). The sign-off command's own record run and the ``--release``
-run cannot be one run, so the release run of ``make signoff`` with ``--release`` was
-started on the same build after the record was committed.
+run passed in 48 minutes, 3 of 3 items).

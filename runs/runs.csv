@@ -32,3 +32,4 @@ I6,2026-12-23,03067ff,final,-0.027,-0.03,0.087,,0,,,leaf moves only under strong
 I7,2026-12-23,03067ff,final,0.123,0.00,0.088,,0,,,branch target 2.76 ns and leaf limit 2.86 ns; hold repair keeps the setup margin; clock report passes (2.936 ns); clock-pin slew 167 ps on 8 pins under 8 buffers and three data loads over
 I8,2026-12-23,03067ff,final,0.127,0.00,0.091,,0,,,registers moved only under 16 buffers and a last slew and load repair in the ECO; clock report passes (2.941 / 0.402 / 2.770 ns); sign-off slack electrical and clocks pass
 rc1,2026-12-23,72e9a92,final,0.13,0.00,0.09,,0,1209700,,clean build of the new outline; clock report 2.941 / 0.402 / 2.770 ns; utilization 51.58% placed and 52.95% final; every project check passes; partial load 53.0%
+r06,2026-12-23,27ac738,signoff,0.127,0.00,0.091,,0,1209700,,release run of the new outline; SIGNOFF PASS with --record (30) and --release (31); every project check passes
