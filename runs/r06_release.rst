@@ -41,6 +41,13 @@ committed: ``make signoff SIGNOFF_FLAGS=--release`` gave::
   SIGNOFF PASS xse_top: 31 passed; not applicable: frozen, levels, faults
   signoff: 9 passed, 0 failed: none
 
-What is open: the run of IHP's extra DRC rules on rc1's GDS was started with its own
-output folder and had not ended when this record was written (on r05's GDS the same
-run passed in 48 minutes, 3 of 3 items).
+IHP's extra DRC rules, which a release of over 10,000 cells leaves out, were run once
+on the same GDS with a copy of the configuration that sets ``extra_rules = true`` and
+``--only drc`` into a folder of their own::
+
+  PASS  drc          3 of 3 items passed, 2623 s
+  note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+  note: density was not checked
+
+No marker was found, so nothing needed a fix. The same run on r05's GDS also passed
+(2888 s).
