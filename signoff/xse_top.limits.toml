@@ -83,9 +83,11 @@ max = 600
 figure = "bench_writeback_cycles"
 max = 3555
 
-# outline: a 3:2 die at 53% utilization of the frozen design's 1.227 mm2 of standard
-# cells and 2.294 mm2 of macros, 3180 x 2120 um
+# outline: a 3:2 die at 53% utilization of the standard cells and the 2.294 mm2 of
+# macros; 3180 x 2120 um for release 1.0's 1.21 mm2 of cells. The lower bound leaves
+# room for a die re-derived at 53% after up to 0.05 mm2 of repair cells are recovered;
+# the project's floorplan check holds the utilization itself to 53.0 +/- 0.5%.
 [[goal]]
 figure = "die_area_um2"
-min = 6700000
+min = 6580000
 max = 6790000
