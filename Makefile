@@ -43,3 +43,4 @@ unit:
 
 clean:
 	rm -rf $(BUILD)/*
+include flow/hold_account.mk
