@@ -197,10 +197,12 @@ def measure(load, test, args, out):
 
     # power at the typical corner
     report = out / f"{load}_power.json"
+    hold_report = out / f"{load}_hold.json"
     env = dict(os.environ, NETLIST=args.netlist, DEF=args.def_file, SPEF=args.spef,
-               VCD=str(vcd), SCOPE="xse_tb/dut", REPORT=str(report))
-    if report.exists():
-        report.unlink()
+               VCD=str(vcd), SCOPE="xse_tb/dut", REPORT=str(report), HOLD_REPORT=str(hold_report))
+    for stale in (report, hold_report):
+        if stale.exists():
+            stale.unlink()
     code, seconds = run(shlex.split(args.sta) + ["flow/power.tcl"], out / f"{load}_power.log", env)
     result["power_s"] = seconds
     if code != 0 or not report.exists():
@@ -220,7 +222,30 @@ def measure(load, test, args, out):
     result["macro_mw"] = groups.get("macro", {}).get("total", 0.0) * 1e3
     result["cells_mw"] = result["total_mw"] - result["macro_mw"]
     result.update(split(groups))
+    counted = re.search(r"^hold cells: (\d+)$", log, re.M)
+    if not counted:
+        result["notes"].append(f"no hold-cell count in {out / f'{load}_power.log'}")
+        return result
+    result["hold_cells"] = int(counted.group(1))
+    result["hold_mw"] = hold_power(hold_report) * 1e3 if result["hold_cells"] else 0.0
+    if result["hold_mw"] is None:
+        result["notes"].append(f"unreadable hold-cell report {hold_report}")
     return result
+
+
+def hold_power(report):
+    # total of the per-instance report; None where an instance has no total
+    if not report.exists():
+        return None
+    data = json.loads(report.read_text())
+    entries = data if isinstance(data, list) else data.get("instances", data.get("Instances", []))
+    total = 0.0
+    for entry in entries:
+        value = entry.get("total", entry.get("Total")) if isinstance(entry, dict) else None
+        if value is None:
+            return None
+        total += float(value)
+    return total
 
 
 def main():
@@ -317,6 +342,10 @@ def report(results):
         print(f"{load:8} {number(result.get('clock_mw')):>9} {number(result.get('logic_mw')):>9} "
               f"{number(result.get('macros_mw')):>10} {number(result.get('leakage_mw'), 1, 3):>11} "
               f"{number(result.get('total_mw')):>9}")
+    print()
+    for load, test, result, *_ in rows:
+        if "hold_cells" in result:
+            print(f"{load}: {result['hold_cells']} hold cells, {number(result.get('hold_mw'), 1, 3)} mW")
     print("POWER " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -38,3 +38,10 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 read_vcd -scope $::env(SCOPE) $::env(VCD)
 report_power -digits 5
 report_power -format json -digits 5 > $::env(REPORT)
+
+# the hold cells by themselves, for the account of what their removal saves
+set hold [get_cells -quiet hold*]
+puts "hold cells: [llength $hold]"
+if {[llength $hold]} {
+  report_power -instances $hold -format json -digits 6 > $::env(HOLD_REPORT)
+}
