@@ -39,19 +39,72 @@ proc serpentine {entries} {
   set band [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
   foreach entry $entries {
-    lassign $entry inst x y
+    lassign $entry item x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list $row $key $item]
   }
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+# nearest clock gate above a register, or the clock port
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver [$it getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return $driver }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Registers behind one local clock gate follow each other, so that a shift path crosses
+# between gated branches only where the chain moves on to the next gate. The tree keeps
+# a gate's registers within a few picoseconds, while two gates can stand 0.2 ns apart and
+# their shift paths then need hold cells. Groups go in serpentine order of their centres,
+# and the registers of a group in serpentine order. Registers right behind a root gate or
+# the clock port are spread over many leaves, and go one by one.
+proc gate_order {entries} {
+  set groups [dict create]
+  set singles {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set gate [clock_gate [$inst findITerm CLK]]
+    if {$gate eq "" || [string match u_*_gate.u_icg [$gate getName]]} {
+      lappend singles [list [list $entry] $x $y]
+    } else {
+      dict lappend groups [$gate getName] $entry
+    }
+  }
+  set units $singles
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set count [llength $members]
+    lappend units [list $members [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+  }
+  set order {}
+  foreach members [serpentine $units] {
+    lappend order {*}[serpentine $members]
+  }
+  return $order
 }
 
 # the ring and test register domains lead chain 0, behind lockup latches
 set order {}
 set domains {}
 foreach domain {tap_tck ring_clk clk} {
-  set members [serpentine [dict get $by_domain $domain]]
+  set members [gate_order [dict get $by_domain $domain]]
 
   # a domain's last register feeds a lockup latch, which a synchronizer's first stage must not
   if {[llength $members] > 1 && [regexp {meta} [[lindex $members end] getName]]} {
