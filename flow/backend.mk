@@ -6,12 +6,12 @@ VIEWS      := $(LAYOUT_DIR)/views
 CORNERS    := slow typ fast
 MODES      := func shift mbist
 
-.PHONY: cts route eco final gds views views-update clock-report image
+.PHONY: cts route eco final gds views views-update clock-report image units-image
 
 $(BUILD)/stamps/cts: FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/route: FORCE
-	@$(STAMP) $@ flow/route.tcl flow/rc_routed.tcl flow/clock_branches.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
+	@$(STAMP) $@ flow/route.tcl flow/clock_branches.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/eco: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/clock_branches.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/finish: FORCE
@@ -46,6 +46,9 @@ $(VIEWS)/xse_top_%.sdc: $(VIEWS)/xse_top_slow.spef $(BUILD)/stamps/constraints $
 $(LAYOUT_DIR)/clock_report_final.txt: $(VIEWS)/xse_top_slow.spef $(VIEWS)/xse_top_fast.spef flow/clock_report.tcl
 	OUT=$(LAYOUT_DIR) STAGE=final SPEF_DIR=$(VIEWS) $(PNR_RUN) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 || (tail -20 $(LAYOUT_DIR)/clock_report.log; false)
 
+$(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/final.def flow/image_units.py
+	$(KLAYOUT) -zz -r flow/image_units.py -rd source=$< -rd target=$@ > $(LAYOUT_DIR)/image_units.log 2>&1 || (tail -20 $(LAYOUT_DIR)/image_units.log; false)
+
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.gds flow/image.py
 	$(KLAYOUT) -zz -r flow/image.py -rd source=$< -rd target=$@ > $(LAYOUT_DIR)/image.log 2>&1 || (tail -20 $(LAYOUT_DIR)/image.log; false)
 
@@ -63,6 +66,7 @@ views: $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
 
 clock-report: $(LAYOUT_DIR)/clock_report_final.txt
 image: $(LAYOUT_DIR)/final.png
+units-image: $(LAYOUT_DIR)/placement.png
 
 # The committed abstract and timing models are renewed from a release run's views, and the
 # sign-off command holds them to the views that it finds built.

@@ -6,7 +6,7 @@
 # buffer in front. An edit drops the wires of the nets it changes from the timing, so
 # every move of a pass is chosen from the arrivals before the first.
 source flow/clock_sinks.tcl
-set branch_target 2.76
+set branch_target 2.78
 set branch_tolerance 0.04
 set fanout_limit 8
 
@@ -165,7 +165,18 @@ proc trim_tail {limit} {
       if {[llength [$higher getITerms]] - 1 >= $fanout_limit} continue
       # a strong driver, so that the extra load does not delay the leaf's neighbours
       set higher_driver [driver_of $higher]
-      if {$higher_driver eq "" || ![regexp {^sg13g2_buf_(8|16)$} [[$higher_driver getMaster] getName]]} continue
+      if {$higher_driver eq ""} continue
+      if {![regexp {^sg13g2_buf_(8|16)$} [[$higher_driver getMaster] getName]]} {
+        # a weak buffer in the chain above a late leaf, with nothing else to drive, is
+        # made stronger instead
+        set weak [[$higher_driver getMaster] getName]
+        if {[regexp {^sg13g2_buf_[124]$} $weak] && [llength [$higher getITerms]] - 1 == 1} {
+          replace_cell [$higher_driver getName] sg13g2_buf_8
+          lappend changed [$higher getName] [[[$higher_driver findITerm A] getNet] getName]
+          puts "eco: leaf $name, [$higher_driver getName] from $weak to sg13g2_buf_8"
+        }
+        continue
+      }
       set pin [$driver findITerm A]
       $pin disconnect
       $pin connect $higher

@@ -130,13 +130,14 @@ estimate_parasitics -placement
 source flow/modes.tcl
 
 # root depth
-# Extraction reads the port registers' clock 0.135 to 0.158 ns earlier than this estimate
-# (floorplan runs fp-c and fp-d), so the root is padded until the estimate stands 0.145 ns
-# above the final target of 2.78 ns. That leaves the tree's tail, about 0.15 ns above
-# the port registers, under the 2.95 ns design target. Each step tries the cells below and
-# keeps the one that lands nearest, which sets the depth to about 0.01 ns.
+# At the end of the flow the port registers' clock reads 0.185 to 0.197 ns earlier than
+# this estimate (runs hold-e5 and hold-e6 on the present outline), so the root is padded
+# until the estimate stands 0.195 ns above the final target of 2.78 ns. That leaves the tree's
+# tail, about 0.15 ns above the port registers, under the 2.95 ns design target. Each
+# step tries the cells below and keeps the one that lands nearest, which sets the depth
+# to about 0.01 ns.
 set port_pins [port_register_pins]
-set root_target [expr {2.78 + 0.145}]
+set root_target [expr {2.78 + 0.195}]
 set pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set clock_net [[lindex [[$block findBTerm clk] getNet] 0] getName]
 
@@ -167,47 +168,25 @@ proc root_miss {} {
   expr {abs($root_target - [mean_arrival clk $port_pins])}
 }
 
-# Each cell's step is measured alone, the sets of up to four pads whose steps add up
-# nearest the target are tried in full (ten of them, since the steps do not add exactly),
-# and the nearest of those is kept.
-set base [mean_arrival clk $port_pins]
-set step {}
-foreach cell $pad_cells {
-  set pad [insert_pad $cell]
-  dict set step $cell [expr {[mean_arrival clk $port_pins] - $base}]
-  remove_pad $pad
-}
-set sets {{}}
-set frontier {{}}
-for {set size 1} {$size <= 4} {incr size} {
-  set next {}
-  foreach set $frontier {
-    set start [expr {[llength $set] ? [lsearch $pad_cells [lindex $set end]] : 0}]
-    foreach cell [lrange $pad_cells $start end] { lappend next [concat $set $cell] }
+# Pads go in one at a time: each round tries every cell at the port and keeps the one
+# that lands nearest the target, until none comes nearer. A strong pad can shorten the
+# tree too, because it drives the trunk better than the port's own driver does.
+set pads {}
+set miss [root_miss]
+while {[llength $pads] < 8} {
+  set best ""
+  foreach cell $pad_cells {
+    set pad [insert_pad $cell]
+    set trial [root_miss]
+    remove_pad $pad
+    if {$trial < $miss - 0.002} {
+      set best $cell
+      set miss $trial
+    }
   }
-  lappend sets {*}$next
-  set frontier $next
+  if {$best eq ""} break
+  lappend pads [insert_pad $best]
 }
-set ranked {}
-foreach set $sets {
-  set sum $base
-  foreach cell $set { set sum [expr {$sum + [dict get $step $cell]}] }
-  lappend ranked [list [expr {abs($root_target - $sum)}] $set]
-}
-set best {}
-set best_miss [root_miss]
-foreach entry [lrange [lsort -real -index 0 $ranked] 0 9] {
-  set set [lindex $entry 1]
-  if {![llength $set]} continue
-  set trial_pads [lmap cell $set {insert_pad $cell}]
-  set trial [root_miss]
-  foreach pad [lreverse $trial_pads] { remove_pad $pad }
-  if {$trial < $best_miss} {
-    set best $set
-    set best_miss $trial
-  }
-}
-set pads [lmap cell $best {insert_pad $cell}]
 
 # trim: every pad, and the tree's first buffer below them, at each size
 set trimmed [lmap pad $pads {$pad getName}]
@@ -235,9 +214,45 @@ puts [format "clock root: %s, port-register estimate %.3f ns for a target of %.3
 report_clock_latency -clock clk
 
 # repair
+# Hold waits for the global routes, because the branches are balanced again there and
+# hold cells placed for this tree would pad paths whose skew then changes.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+
+# ring and test clocks to the core clock's depth
+# In shift mode the tester drives the three clocks as one, and the paths of the crossings
+# are timed between them. With the ring's and the test register's shallow trees the core
+# registers that take their register sets were clocked 0.84 ns later at the fast corner,
+# and each needed about 1 ns of delay cells (release run r06: 445 cells). Their roots are
+# padded until their registers' mean arrival matches the core registers'. Each step
+# keeps the slowest cell that does not pass that mean. This comes after the setup repair,
+# whose own hold pass would otherwise pad every register behind the ring and test
+# inputs, which the deeper trees make late against their inputs; hold repair on the
+# global routes puts that delay at the inputs instead.
+set core_mean [clock_mean clk]
+set ring_pads {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
+foreach clock {ring_clk tap_tck} {
+  set pins [all_registers -clock $clock -clock_pins]
+  set count 0
+  set fits 1
+  while {$fits && $core_mean - [mean_arrival $clock $pins] > 0.03} {
+    set fits 0
+    foreach cell $ring_pads {
+      set net [[[$block findBTerm $clock] getNet] getName]
+      insert_buffer -buffer_cell $cell -net $net -buffer_name ${clock}_root_pad -net_name ${clock}_root_net
+      estimate_parasitics -placement
+      if {[mean_arrival $clock $pins] <= $core_mean + 0.01} {
+        set fits 1
+        incr count
+        break
+      }
+      foreach iterm [[$block findNet $net] getITerms] { set pad [$iterm getInst] }
+      remove_pad $pad
+    }
+  }
+  puts [format "clock root: %s padded by %d cells, register mean %.3f ns against %.3f" \
+    $clock $count [mean_arrival $clock $pins] $core_mean]
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

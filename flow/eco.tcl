@@ -3,19 +3,50 @@
 source flow/read_corners.tcl
 read_db $::env(OUT)/route.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set_thread_count 8
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_decap_* sg13g2_fill_*}
 set block [ord::get_db_block]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-proc extract {} {
+# both modes before the first extraction, since a scene made later gets no wires from it
+source flow/modes.tcl
+
+# the fast corner as sign-off times it for hold
+# Sign-off sets the technology LEF's cut resistances on the layers before it extracts,
+# and times the fast corner with 0.88 times the capacitance. On the flow's own
+# extraction the macro inputs read hold up to 0.15 ns better than at sign-off (runs
+# hold-e8 and hold-e11), so the fast corner is extracted again that way. The slow
+# corner keeps the flow's extraction, which is the clock's measure and the one that
+# the branches and the setup margins below are set against; with the cut resistances
+# it reads the branches up to 0.11 ns later (run hold-e10).
+set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set flow_cuts {}
+foreach {layer ohms} $cuts {
+  lappend flow_cuts $layer [[[ord::get_db_tech] findLayer $layer] getResistance]
+}
+
+proc extract_with {resistances spef} {
   global rules
+  foreach {layer ohms} $resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
   extract_parasitics -allow_connection_faults -ext_model_file $rules
-  write_spef $::env(OUT)/eco.spef
-  read_spef $::env(OUT)/eco.spef
+  write_spef $spef
+}
+
+proc extract {} {
+  global cuts flow_cuts
+  extract_with $cuts $::env(OUT)/eco_cuts.spef
+  extract_with $flow_cuts $::env(OUT)/eco.spef
+  set file [open $::env(OUT)/eco_cuts.spef]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT 0.88 PF" scaled]} { error "eco: eco_cuts.spef has no C_UNIT line" }
+  set file [open $::env(OUT)/eco_fast.spef w]
+  puts -nonewline $file $scaled
+  close $file
+  foreach {scene spef} {slow eco.spef fast eco_fast.spef shift_slow eco.spef shift_fast eco_fast.spef} {
+    read_spef -corner $scene $::env(OUT)/$spef
+  }
 }
 extract
 
@@ -77,6 +108,14 @@ set changed [retune_branches]
 # the insertion design target less a little for the routing that follows
 lappend changed {*}[trim_tail 2.86]
 if {[llength $changed]} { eco_route $before $changed }
+
+# A leaf moved up loads the net above it, which can make its neighbours late in turn.
+for {set round 0} {$round < 2} {incr round} {
+  set before [snapshot]
+  set changed [trim_tail 2.86]
+  if {![llength $changed]} break
+  eco_route $before $changed
+}
 report_clock_latency -clock clk
 
 # slew and load, with the scan enables free as at the tree
@@ -87,14 +126,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design -slew_margin 15 -cap_margin 15
 
-# both modes, as the repairs before
-source flow/modes.tcl
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_worst_slack -max
 report_worst_slack -min
 
-# hold with margin for the same extraction, then setup with a margin for it too; hold
-# buffers must not take a path's setup slack under that margin either
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.15
+# hold to the 0.03 ns target and 0.01 ns for sign-off's own extraction, then setup with
+# a margin for it too; hold buffers must not take a path's setup slack under that margin
+repair_timing -hold -hold_margin 0.04 -hold_missed_only -setup_margin 0.15
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 eco_route $before {}
 

@@ -17,8 +17,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -guide_file $::env(OUT)/route.guide \
   -congestion_report_file $::env(OUT)/congestion.rpt -allow_congestion -verbose
 
-# repair on global routes, with the wire RC that matches the extraction
-source flow/rc_routed.tcl
+# repair on global routes, with estimates that foretell the extraction
+set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -27,9 +27,11 @@ report_checks -path_delay max -scene slow -fields {fanout cap slew}
 report_clock_latency -clock clk
 global_route -start_incremental
 
-# gated branches to one depth
+# gated branches to one depth, late leaves up a level
 source flow/clock_branches.tcl
 retune_branches
+estimate_parasitics -global_routing
+trim_tail 2.86
 estimate_parasitics -global_routing
 # a margin on load, since extraction after detailed routing reads a little more than the global routes
 # The scan enables are freed for this pass, as at the tree, since their case analysis
@@ -45,7 +47,9 @@ global_route -end_incremental -allow_congestion
 repair_antennas sg13g2_antennanp -ratio_margin 30
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.1
+# The margin is the ECO stage's 0.04 ns and 0.02 ns more, by which the extraction reads
+# hold under this estimate at one endpoint in twenty. Ends that meet it get nothing.
+repair_timing -hold -hold_margin 0.06 -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion
