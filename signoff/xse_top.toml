@@ -47,10 +47,10 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 # supply enters only where the chip's three TopMetal2 straps per net cross the north and
 # south edges, at the centres of the block's own taps
-sources.VDD = [["TopMetal2", 546.25, 12.0], ["TopMetal2", 1606.25, 12.0], ["TopMetal2", 2666.25, 12.0],
-               ["TopMetal2", 546.25, 2105.0], ["TopMetal2", 1606.25, 2105.0], ["TopMetal2", 2666.25, 2105.0]]
-sources.VSS = [["TopMetal2", 513.75, 12.0], ["TopMetal2", 1573.75, 12.0], ["TopMetal2", 2633.75, 12.0],
-               ["TopMetal2", 513.75, 2105.0], ["TopMetal2", 1573.75, 2105.0], ["TopMetal2", 2633.75, 2105.0]]
+sources.VDD = [["TopMetal2", 542.49, 12.0], ["TopMetal2", 1594.97, 12.0], ["TopMetal2", 2647.45, 12.0],
+               ["TopMetal2", 542.49, 2089.96], ["TopMetal2", 1594.97, 2089.96], ["TopMetal2", 2647.45, 2089.96]]
+sources.VSS = [["TopMetal2", 509.99, 12.0], ["TopMetal2", 1562.47, 12.0], ["TopMetal2", 2614.95, 12.0],
+               ["TopMetal2", 509.99, 2089.96], ["TopMetal2", 1562.47, 2089.96], ["TopMetal2", 2614.95, 2089.96]]
 
 [decks]
 # IHP's extra rules run on one core and take over an hour on a die of this size. A release
