@@ -559,14 +559,37 @@ the ``clk`` pin on the south edge below them, so that every gated branch starts
 from one point. The tree above them is then a short trunk, and the idle and
 partial loads no longer clock a tree across the die to gates beside their
 units. The root is padded to the port-register target on the placement
-estimate, whose clock reads about 0.145 ns later than the extraction. That
-estimate misses the detours of the clock wiring round the macro columns, so the
-branches are balanced again on the global routes (timed with the layer RC
-scaled by 0.6 in resistance and 0.8 in capacitance, which reads the clock
-within 0.03 ns of the extraction) and once more on the extracted route: each
-root gate's branch is brought to 2.76 ns by taking its clock nearer the root or
-by a buffer in front of it, and leaf nets whose registers stand over 2.86 ns
-move a level nearer the root.
+estimate, whose clock reads about 0.19 ns later than the extraction at the end
+of the flow. That estimate misses the detours of the clock wiring round the
+macro columns, so the branches are balanced again on the global routes and once
+more on the extracted route: each root gate's branch is brought to 2.78 ns by
+taking its clock nearer the root or by a buffer in front of it, and leaf nets
+whose registers stand over 2.86 ns move a level nearer the root, or the weak
+buffer above them is made stronger. On the global routes the wires are timed
+from the kit's extraction rules, which read the clock sinks within 0.05 ns of
+the extraction (1st to 99th percentile) where the platform's layer RC scaled by
+hand missed the means of some memory branches by up to 0.13 ns.
+
+The ``ring_clk`` and ``tap_tck`` roots are padded until their registers' mean
+arrival matches that of the ``clk`` registers. In shift mode the tester drives
+the three clocks as one and the crossings' data paths are timed between them,
+and with their own shallow trees the core registers that take the ring's and
+the test register's sets were clocked 0.84 ns after their sources at the fast
+corner. The cost is a hold requirement on the ring and test inputs in ``func``
+mode, which are timed at the clock pins (integration notes).
+
+Hold is repaired where the wires are known. The tree stage repairs setup only,
+because the branches are balanced again afterwards. Hold is repaired on the
+global routes after that balancing, to a margin of 0.06 ns: the ECO stage's
+0.04 ns and 0.02 ns by which the extraction reads hold below the global-route
+estimate at one endpoint in twenty. The ECO stage repairs what is left on the
+extracted route to 0.04 ns, the 0.03 ns sign-off target and 0.01 ns for
+sign-off's own extraction, and ends that already meet a margin get no cells.
+An SRAM input holds 0.35 to 0.39 ns after its clock at the fast corner, against
+0.14 to 0.18 ns from a register's clock to its output, so the macro inputs keep
+delay cells. Sparing them would take the macros' clocks 0.08 to 0.4 ns further
+ahead of their sources at the fast corner, about twice that at the slow corner,
+which the skew bound over registers and macros does not leave.
 
 =========  ============================  ===================================
 mode       clocks                        held by case analysis
@@ -580,17 +603,24 @@ mode       clocks                        held by case analysis
 Full scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), balanced
 within 10%. A chain that changes clock domain has a lockup latch
 (``sg13g2_dllrq_1``) there, and no chain ends on a synchronizer's first
-stage.
+stage. The registers behind one local clock gate follow each other in a
+chain, so that a shift path crosses between gated branches only where the
+chain moves on to the next gate. The tree keeps a gate's registers within a
+picosecond of each other, while two gates can stand 0.3 ns apart.
 
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle, wider than tall, sized for 53% utilization of
-the core by cells and macros at the end of the flow. The frozen design has
-1.227 mm2 of standard cells after the tree, repair and hold buffers and 2.294 mm2
-of macros, so the core needs 6.64 mm2. The die is 3180 x 2120 um with the core
-inset by 10.08 um on the west, south and east edges and ending on the row grid
-(555 rows of 3.78 um, 3159.8 x 2097.9 um). Macros are never rotated, because
+the core by cells and macros at the end of the flow. Release 1.1 has 1.17 mm2
+of standard cells after the tree, repair and hold buffers and 2.294 mm2 of
+macros, so the core needs 6.53 mm2. The die is 3157.44 x 2104.96 um with the
+core inset by 10.08 um on the west, south and east edges and ending on the row
+grid (551 rows of 3.78 um, 3137.3 x 2082.8 um). The width is a whole number of
+0.48 um sites whose sixth and forty-eighth lie on the 5 nm grid, for the taps
+and straps below. Release 1.0's 1.21 mm2 of cells had a die of 3180 x 2120 um,
+and the hold cells recovered in 1.1 took it to 52.3%, so the die was derived
+again and the columns moved in proportion to their corridors. Macros are never rotated, because
 their supply pins run vertically on Metal4 and are reached by horizontal Metal5
 straps. Their signal pins lie on one long edge, so each is placed in orientation
 N or FS and faces a neighbour across a channel of 100 um that both pin edges
@@ -600,18 +630,18 @@ wire goes round a column through the corridors between them.
 ==========  ==========  ============================================================
 column      x (um)      contents
 ==========  ==========  ============================================================
-west band   10 to 250   video input, vertical transform, line buffer control
-west        250         LB0 and LB1 facing, LB2 alone above them, the horizontal
+west band   10 to 243   video input, vertical transform, line buffer control
+west        243         LB0 and LB1 facing, LB2 alone above them, the horizontal
                         transform and the quantizer in the free height
-corridor    1034        196 um, vertical wiring between the line buffers, the
+corridor    1028        190 um, vertical wiring between the line buffers, the
                         quantizer and the coefficient buffer, the clock trunk and
                         the root gates
-middle      1230        CB0 to CB5 in three facing pairs, capture registers in the
+middle      1218        CB0 to CB5 in three facing pairs, capture registers in the
                         channels, the rate controller above
-channel     2014        290 um, coder and precinct control
-east        2304        RB0 to RB3 in two facing pairs, RB4 facing HM0, HM1 alone,
+channel     2003        282 um, coder and precinct control
+east        2284        RB0 to RB3 in two facing pairs, RB4 facing HM0, HM1 alone,
                         the reference ports on the north edge above
-east strip  3088        81 um, vertical wiring on the east side of the reference
+east strip  3069        79 um, vertical wiring on the east side of the reference
                         column
 ==========  ==========  ============================================================
 
@@ -633,8 +663,8 @@ straps. Three TopMetal2 straps per rail run north to south at one sixth, one
 half and five sixths of the width, where the chip's straps cross the block,
 and supply enters only at the six points per rail where they meet the north
 and south edges. The taps are 24 um wide, with each pair straddling its sixth
-(VSS at 513.75, 1573.75 and 2633.75 um, VDD at 546.25, 1606.25 and 2666.25 um),
-and the TopMetal1 straps have a pitch of 66.25 um, a sixteenth of the 1060 um
+(VSS at 509.99, 1562.47 and 2614.95 um, VDD at 542.49, 1594.97 and 2647.45 um),
+and the TopMetal1 straps have a pitch of 65.78 um, a sixteenth of the 1052.48 um
 between taps, so that a strap of each net lies under every tap. Static drop is limited to 2% per rail at 1.25 times
 full-load power, which is 1.6% at full-load power because drop scales with
 current.
@@ -658,6 +688,9 @@ then packets of a header, a bit-plane count subpacket and a data subpacket with 
 signs, each padded to a byte), but it is not bit-compatible with a standard JPEG XS
 decoder. Its markers and headers are the project's own short forms, the bit-plane
 counts are coded in unary without prediction or significance flags, every significant
-group carries four sign bits, and the band gains and the difference mode are not
-signalled in the stream. A standard codestream needs the standard's header syntax and
-count coding, and the search cost would then follow that coding.
+group carries four sign bits, and the band gains are not signalled in the stream.
+The precinct header carries the precinct's length, its setting, a mode bit that is 1
+for difference coding and the precinct index, and a decoder reads the mode bit to add
+the decoded difference to its reference (interface specification, section Bitstream). A
+standard codestream needs the standard's header syntax and count coding, and the
+search cost would then follow that coding.

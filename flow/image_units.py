@@ -102,6 +102,23 @@ for name, master, x, y, orient in placed:
     counts[unit] = counts.get(unit, 0) + 1
     top.shapes(layer_of[unit][0]).insert(box)
 
+# legend east of the die, one swatch and name a unit, with its cell count
+legend_layer = layout.layer(len(layer_of) + 1, 0)
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+swatch = die_height // 40
+left = die[2] + die_width // 40
+entries = UNITS + [("other", OTHER), ("macro", MACRO)]
+for index, (unit, _) in enumerate(entries):
+    top_y = die[3] - (index + 1) * swatch * 3 // 2
+    top.shapes(layer_of[unit][0]).insert(pya.Box(left, top_y - swatch, left + swatch, top_y))
+    label = f"{unit.removeprefix('u_')} ({counts.get(unit, 0)})"
+    text = pya.Text(label, pya.Trans(left + swatch * 3 // 2, top_y - swatch // 2))
+    text.size = swatch
+    text.valign = pya.VAlign.VAlignCenter
+    top.shapes(legend_layer).insert(text)
+legend_width = swatch * 10
+
 view = pya.LayoutView()
 index = view.create_layout(True)
 view.active_cellview().layout().assign(layout)
@@ -115,11 +132,21 @@ for unit, (layer, colour) in layer_of.items():
     node.dither_pattern = 0 if unit not in ("die",) else 1
     node.width = 1 if unit != "die" else 2
     view.insert_layer(view.end_layers(), node)
+node = pya.LayerPropertiesNode()
+node.source = f"{len(layer_of) + 1}/0"
+node.source_layer_index = legend_layer
+node.frame_color = 0x000000
+view.insert_layer(view.end_layers(), node)
 view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "true")
+view.set_config("apply-text-trans", "true")
+view.set_config("default-text-size", str(swatch * layout.dbu))
+view.set_config("text-color", "#000000")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
-height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
+view.zoom_box(pya.DBox(die[0] * layout.dbu, die[1] * layout.dbu, (die[2] + die_width // 40 + legend_width) * layout.dbu, die[3] * layout.dbu))
+height = int(width * die_height / (die_width + die_width // 40 + legend_width))
 view.save_image(target, width, height)
 for unit, _ in UNITS + [("other", ""), ("macro", "")]:
     print(f"{unit:10s} {counts.get(unit, 0):7d}")
