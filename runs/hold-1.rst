@@ -68,7 +68,8 @@ estimate read hold within -0.043 (SCD) and -0.049 ns (D) at the 1st percentile a
 Runs
 ----
 
-All on RTL ``03067ff``. Hold cells by the stage that inserted them (place / tree /
+All on RTL ``03067ff``, each from a work tree on top of ``621189e`` whose end state
+landed in ``d971011`` and ``d32ec2b`` (runs.csv marks them ``621189e+``). Hold cells by the stage that inserted them (place / tree /
 global route / ECO), from ``make hold-account`` on each build; clock figures from the
 flow's clock report (slow corner: latest sink, skew, port-register mean).
 
@@ -90,6 +91,8 @@ e6       e5, weak buffer above a late leaf made          939 12,200  17/129/790/
          stronger; root offset 0.185 ns
 e8       e6, ring and test padding after the tree's      901 13,082  17/34/843/7         2.903 0.342 2.758
          setup repair; branches to 2.78 ns
+e12      e8, ECO times the fast corner as sign-off         964 13,735  17/34/843/70        2.903 0.342 2.758
+         does
 =======  ============================================  ============  ==================  =====================
 
 e1. Removing the tree stage's hold repair, timing the ECO stage's shift mode on wires
@@ -122,3 +125,25 @@ e6) and set to 0.195 ns. The ring and test padding moved behind the tree's setup
 repair, whose own hold pass otherwise padded the registers behind the ring and test
 inputs one by one (85 cells). The branches are balanced to 2.78 ns, since at 2.76 ns
 the port-register branches settled at the low side of the tolerance (2.723 ns in e7).
+
+e8 to e12, the fast corner at sign-off. The sign-off command's slack check on e8 read
+hold -0.029 ns at the RB macros' data inputs, where the flow's extraction read +0.04 ns
+and more. Sign-off sets the technology LEF's cut resistances on the layers before it
+extracts and times the fast corner with 0.88 times the capacitance. The ECO stage was
+tried with both corners scaled and the cut resistances (e9: sign-off setup +0.122 ns,
+hold +0.049 ns, while the flow read setup 0.05 ns on the slow copy), with one
+extraction carrying the cut resistances and the fast corner scaled (e10: the branches
+then read up to 0.115 ns later on the slow corner and eight of them were moved, so skew
+rose to 0.540 ns and the port-register mean fell to 2.715 ns against the clock
+measure), and with the fast corner scaled but no cut resistances (e11: sign-off hold
+-0.005 ns). e12 extracts the fast corner on its own with the cut resistances and 0.88
+times the capacitance, and keeps the flow's extraction for the slow corner, the clock
+measure and the branches: sign-off slack, electrical and clock checks pass, setup
++0.236 ns and hold +0.062 ns, with 70 cells in the ECO stage.
+
+Open in this record. About half of the cells that remain are not needed on the final
+extraction by the account's measure (slack without them of 0 or more): 205 of them
+serve ring and test registers whose hold the global-route repair saw against the ring
+and test inputs, which the deeper trees now make late in ``func`` mode, and which it
+padded at the registers as well as at the inputs. The account's measure takes 0 and
+not the sign-off target of +0.03 ns.

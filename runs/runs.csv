@@ -33,3 +33,13 @@ I7,2026-12-23,03067ff,final,0.123,0.00,0.088,,0,,,branch target 2.76 ns and leaf
 I8,2026-12-23,03067ff,final,0.127,0.00,0.091,,0,,,registers moved only under 16 buffers and a last slew and load repair in the ECO; clock report passes (2.941 / 0.402 / 2.770 ns); sign-off slack electrical and clocks pass
 rc1,2026-12-23,72e9a92,final,0.13,0.00,0.09,,0,1209700,,clean build of the new outline; clock report 2.941 / 0.402 / 2.770 ns; utilization 51.58% placed and 52.95% final; every project check passes; partial load 53.0%
 r06,2026-12-23,27ac738,signoff,0.127,0.00,0.091,,0,1209700,,release run of the new outline; SIGNOFF PASS with --record (30) and --release (31); every project check passes
+hold-e1,2026-12-23,621189e+,final,0.27,0.00,0.04,,0,,,no hold repair at the tree; extraction rules for estimates; ECO margin 0.04; chains by local gate; 1079 hold cells (15441 um2) of which ECO 102; insertion 3.158 ns fails
+hold-e2,2026-12-23,621189e+,final,,,,,0,,,macro clocks 0.3 ns ahead and ring and test roots padded; 1662 hold cells; skew 0.908 ns fails; macro lead dropped
+hold-e4,2026-12-23,621189e+,final,0.23,0.00,0.04,,0,,,ring and test roots padded; ECO times shift mode on the extraction; 855 hold cells (11153 um2) of which ECO 36; insertion 3.192 ns fails
+hold-e5,2026-12-23,621189e+,final,0.29,0.00,0.05,,0,,,outline 3157.44 x 2104.96 um; tree on the platform RC; 814 hold cells (11231 um2) of which ECO 12; 53.09% final; insertion 2.961 and port mean 2.742 miss their design targets
+hold-e6,2026-12-23,621189e+,final,0.30,0.00,0.04,,0,,,weak buffer above a late leaf made stronger; root offset 0.185 ns; clock report passes (2.893 / 0.370 / 2.750 ns); 939 hold cells
+hold-e8,2026-12-23,621189e+,final,0.20,0.00,0.04,,0,,,ring padding after the tree's setup repair; branches to 2.78 ns; clock 2.903 / 0.342 / 2.758 ns; 901 hold cells (13082 um2); sign-off hold -0.029 ns at RB macro inputs (fast corner with 0.88 C)
+hold-e9,2026-12-23,621189e+,final,,,,,0,,,ECO timed both corners with sign-off's scaled capacitance and cut resistances; sign-off setup +0.122 ns hold +0.049 ns; flow read setup 0.05 ns
+hold-e10,2026-12-23,621189e+,final,,,,,0,,,ECO on one extraction with cut resistances, fast scaled; branches read up to 0.115 ns later and were moved; skew 0.540 ns, port mean 2.715 ns
+hold-e11,2026-12-23,621189e+,final,,,,,0,,,ECO fast corner scaled without cut resistances; sign-off hold -0.005 ns at RB macro inputs
+hold-e12,2026-12-23,621189e+,final,0.20,0.00,0.06,,0,,,ECO fast corner on its own extraction with cut resistances and 0.88 C; 964 hold cells (13735 um2) of which ECO 70; sign-off setup +0.236 hold +0.062 ns; clock as e8
