@@ -52,19 +52,19 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, run r06, die 3180 x 2120 um
+Pins, release run r07, die 3157 x 2105 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
-east   ``bs_*``    75     Metal3  1820.3 to 1975.7
-north  ``rin_*``   68     Metal2  2305.9 to 2850.7
-north  ``rout_*``  68     Metal2  2315.5 to 2514.7
-south  ``clk``     1      Metal2  1149.1 to 1149.1
-south  ``ring_*``  5      Metal2  1204.3 to 1362.7
-south  ``rst_n``   1      Metal2  1151.5 to 1151.5
-south  ``scan_*``  34     Metal2  1631.5 to 2488.3
-south  ``tap_*``   8      Metal2  1355.5 to 1456.3
-west   ``vid_*``   20     Metal3  583.4 to 1326.8
+east   ``bs_*``    75     Metal3  1805.6 to 1961.0
+north  ``rin_*``   68     Metal2  2284.3 to 2843.5
+north  ``rout_*``  68     Metal2  2293.9 to 2493.1
+south  ``clk``     1      Metal2  1139.5 to 1139.5
+south  ``ring_*``  5      Metal2  1185.1 to 1305.1
+south  ``rst_n``   1      Metal2  1141.9 to 1141.9
+south  ``scan_*``  34     Metal2  1619.5 to 2476.3
+south  ``tap_*``   8      Metal2  1331.5 to 1432.3
+west   ``vid_*``   20     Metal3  581.3 to 1324.7
 =====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
@@ -82,16 +82,20 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the 413 port registers, run r06 (ns)
+Clock at the port registers, release run r07 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.620     2.770  2.869   2.541           2.993
-typ     1.664     1.776  1.836   1.650           1.958
-fast    1.123     1.213  1.250   1.130           1.358
+slow    2.646     2.758  2.809   2.568           2.960
+typ     1.697     1.765  1.799   1.686           1.915
+fast    1.142     1.188  1.216   1.139           1.307
 ======  ========  =====  ======  ==============  ==============
 
-The ring and test data register ports are timed at their own clock pins. During scan
+The ring and test data register ports are timed at their own clock pins. The trees of
+``ring_clk`` and ``tap_tck`` are padded at their roots to the depth of the ``clk`` tree,
+because in scan shift the tester drives the three clocks as one and the crossings'
+paths are timed between them. Their inputs therefore carry delay cells for hold against
+a change at the clock pin, and the port arcs below include the deeper trees. During scan
 shift every clock runs at 20 MHz with ``scan_en`` and ``scan_mode`` high.
 
 Port budgets
@@ -109,34 +113,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, run r06 (ns)
+Port arcs of the timing models, release run r07 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.793   +1.220   2.065   +0.655  3.816         +3.737
-video       typ     3.3     0.480   +2.527   1.330   +0.396  2.443         +4.116
-video       fast    3.3     0.303   +3.267   0.915   +0.248  1.653         +4.343
-reference   slow    4.2     0.235   +0.878   1.965   +0.755  4.981         +1.672
-reference   typ     4.2     0.121   +1.986   1.297   +0.429  3.219         +2.440
-reference   fast    4.2     0.034   +2.636   0.905   +0.258  2.179         +2.917
-bitstream   slow    3.75    0.254   +1.309   2.019   +0.701  4.082         +3.021
-bitstream   typ     3.75    0.125   +2.432   1.315   +0.411  2.592         +3.517
-bitstream   fast    3.75    0.044   +3.076   0.920   +0.243  1.771         +3.775
-core reset  slow    3.3     -0.071  +2.084   0.720   +2.000  -             -
-core reset  typ     3.3     -0.070  +3.077   0.499   +1.227  -             -
-core reset  fast    3.3     -0.070  +3.640   0.360   +0.803  -             -
-scan        slow    3.3     0.478   +1.535   1.645   +1.075  -             -
-scan        typ     3.3     0.258   +2.749   1.081   +0.645  -             -
-scan        fast    3.3     0.139   +3.431   0.752   +0.411  -             -
-ring        slow    16      2.389   +21.361  -0.479  +0.429  2.846         +20.904
-ring        typ     16      1.518   +22.232  -0.297  +0.247  1.833         +21.917
-ring        fast    16      1.026   +22.724  -0.204  +0.154  1.237         +22.513
-TAP         slow    40      2.107   +57.643  -0.667  +0.617  1.575         +58.175
-TAP         typ     40      1.328   +58.422  -0.396  +0.346  1.031         +58.719
-TAP         fast    40      0.898   +58.852  -0.260  +0.210  0.706         +59.044
+video       slow    3.3     0.636   +1.389   2.231   +0.477  3.856         +3.685
+video       typ     3.3     0.398   +2.620   1.435   +0.280  2.464         +4.084
+video       fast    3.3     0.243   +3.352   0.969   +0.169  1.641         +4.330
+reference   slow    4.2     0.403   +0.722   2.209   +0.499  5.034         +1.607
+reference   typ     4.2     0.215   +1.903   1.438   +0.277  3.178         +2.470
+reference   fast    4.2     0.112   +2.583   0.984   +0.154  2.112         +2.959
+bitstream   slow    3.75    0.499   +1.076   2.079   +0.629  3.966         +3.125
+bitstream   typ     3.75    0.261   +2.307   1.362   +0.353  2.550         +3.548
+bitstream   fast    3.75    0.142   +3.003   0.941   +0.197  1.717         +3.804
+core reset  slow    3.3     -0.330  +2.355   1.181   +1.527  -             -
+core reset  typ     3.3     -0.220  +3.238   0.770   +0.945  -             -
+core reset  fast    3.3     -0.155  +3.750   0.525   +0.613  -             -
+scan        slow    3.3     -0.326  +2.351   2.223   +0.485  -             -
+scan        typ     3.3     -0.223  +3.241   1.432   +0.283  -             -
+scan        fast    3.3     -0.178  +3.773   0.959   +0.179  -             -
+ring        slow    16      6.102   +17.648  -0.561  +0.511  4.780         +18.970
+ring        typ     16      3.841   +19.909  -0.323  +0.273  3.038         +20.712
+ring        fast    16      2.572   +21.178  -0.195  +0.145  2.061         +21.689
+TAP         slow    40      2.357   +57.393  -0.410  +0.360  3.785         +55.965
+TAP         typ     40      1.427   +58.323  -0.230  +0.180  2.429         +57.321
+TAP         fast    40      0.945   +58.805  -0.155  +0.105  1.657         +58.093
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The smallest margin is the reference inputs' setup at the slow corner, 0.88 ns.
+The smallest margin is the reference inputs' setup at the slow corner, 0.72 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -149,29 +153,29 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, run r06
+Supply feed points, release run r07
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
-VDD  TopMetal2  546.25, 1606.25, 2666.25  12, 2105
-VSS  TopMetal2  513.75, 1573.75, 2633.75  12, 2105
+VDD  TopMetal2  542.49, 1594.97, 2647.45  12, 2090
+VSS  TopMetal2  509.99, 1562.47, 2614.95  12, 2090
 ===  =========  ========================  ========
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (48.79 mW at the
+The block's drop is taken at the sign-off command's full-load power (48.20 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, run r06, sign-off power 48.79 mW
+Static drop, release run r07, sign-off power 48.20 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.85          0.321%     4.81            0.401%     1.60%
-VSS  3.45          0.288%     4.32            0.360%     1.64%
+VDD  3.89          0.325%     4.87            0.406%     1.59%
+VSS  3.50          0.292%     4.38            0.365%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
-The chip's grid may therefore drop 1.60% (19.2 mV) per rail at 1.25 times the block's
+The chip's grid may therefore drop 1.59% (19.1 mV) per rail at 1.25 times the block's
 full-load current, measured at the six feed points.
 
 Power at the three loads
@@ -183,21 +187,21 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, run r06 (mW, typical corner)
+Power at the three loads, release run r07 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     15.09          21.42        4.89    0.021    41.43  (reference)                 -
-idle     1.10           0.46         0.00    0.021    1.59   cells 1.58, 3.8% of full    15%
-partial  10.10          9.91         1.93    0.021    21.97  total 21.97, 53.0% of full  55%
+full     15.09          20.79        4.89    0.020    40.79  (reference)                 -
+idle     1.18           0.46         0.00    0.020    1.66   cells 1.66, 4.1% of full    15%
+partial  10.09          9.67         1.93    0.020    21.71  total 21.71, 53.2% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
 register and gate outside it, and the macros' figure is their own switching. Leakage is
 that of all cells and macros.
 
-In release run r06 the sign-off command reads 48.79 mW at full load and the project's
-script 41.43 mW, the same 7.36 mW apart as in r05, whose runs were compared pin by pin.
+In release run r07 the sign-off command reads 48.20 mW at full load and the project's
+script 40.79 mW, 7.41 mW apart, as 7.36 mW in r06 and r05, whose runs were compared pin by pin.
 In r05 the sign-off command read 48.65 mW at full load from the same final netlist, window
 (60,556 to 412,908 ns of the workload), corner and macro power (4.90 mW), with every one
 of the 214,554 pins annotated. Pin by pin the activities of the two runs agree, and
@@ -217,15 +221,18 @@ because its reading of the conditioned tables is the one that Liberty defines. T
 static drop above uses the sign-off command's higher figure, which keeps it on the safe
 side.
 
-Partial-load power is set by the clock network (10.10 mW, 46%), then the registers and
-gates that switch with the static desktop's 720p60 traffic (9.91 mW) and the macros
-(1.93 mW). Leakage (0.02 mW) does not matter. The idle figure (1.59 mW, of which
-1.10 mW is clock network) is a floor that partial load also carries: the trunk from the
+Partial-load power is set by the clock network (10.09 mW, 46%), then the registers and
+gates that switch with the static desktop's 720p60 traffic (9.67 mW) and the macros
+(1.93 mW). Leakage (0.02 mW) does not matter. The idle figure (1.66 mW, of which
+1.18 mW is clock network) is a floor that partial load also carries: the trunk from the
 clock pin to the root gates, the ring and TAP clocks and the registers without a gate.
+Against r06 (1.59 mW) the ring clock's tree takes 0.05 mW more and the trunk of ``clk``
+0.03 mW more on the new outline, where the ring tree has 12.0 mm of wire against 10.4 mm;
+the root pads of the ring and TAP clocks themselves take 4 uW.
 In release run r05 the root gates stood beside their units, so the idle and partial
 loads clocked a tree across the die up to them (idle clock network 2.01 mW, partial
 load 54.8% of full). With the root gates together at the clock root the partial load
-is 53.0% of full, 2.0 points under its limit.
+is 53.2% of full, 1.8 points under its limit.
 
 Scan
 ----
@@ -236,7 +243,7 @@ every clock gate. The tester shifts at 20 MHz, so a chain load takes 723 cycles
 (36.2 us).
 
 =======  =========  ==============  ======================
-Scan chains, run r06
+Scan chains, release run r07
 ----------------------------------------------------------
 chains   registers  lockup latches  clocks in shift order
 =======  =========  ==============  ======================
