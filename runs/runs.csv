@@ -43,3 +43,5 @@ hold-e9,2026-12-23,621189e+,final,,,,,0,,,ECO timed both corners with sign-off's
 hold-e10,2026-12-23,621189e+,final,,,,,0,,,ECO on one extraction with cut resistances, fast scaled; branches read up to 0.115 ns later and were moved; skew 0.540 ns, port mean 2.715 ns
 hold-e11,2026-12-23,621189e+,final,,,,,0,,,ECO fast corner scaled without cut resistances; sign-off hold -0.005 ns at RB macro inputs
 hold-e12,2026-12-23,621189e+,final,0.20,0.00,0.06,,0,,,ECO fast corner on its own extraction with cut resistances and 0.88 C; 964 hold cells (13735 um2) of which ECO 70; sign-off setup +0.236 hold +0.062 ns; clock as e8
+rc2,2026-12-23,d79acc5,signoff,0.236,0.00,0.062,,0,1171100,,clean build of release 1.1; views committed in 2da1ffb; SIGNOFF PASS with --record (30); project checks 9 of 9; 964 hold cells (13735 um2); clock 2.903 / 0.342 / 2.758 ns; 53.13% final
+r07,2026-12-23,bb3034a,signoff,0.236,0.00,0.062,,0,1171100,,release 1.1 from a clean checkout (build rc3, final DEF identical to rc2); SIGNOFF PASS with --release (31); project checks 9 of 9; idle power 1.66 mW misses release 1.0's 1.59 mW
