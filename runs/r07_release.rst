@@ -46,3 +46,11 @@ report within its design targets; full load 40.79 mW against 41.21 mW (release 1
 release 1.0's 1.59 mW and misses its target; it stays in tb/pending.
 
 The hold-cell account of rc2 is runs/hold_account_r07.txt.
+
+IHP's extra DRC rules, which a release of over 10,000 cells leaves out, were run once on
+rc2's GDS (identical in layout to rc3's) with a copy of the configuration that sets
+``extra_rules = true`` and ``--only drc`` into a folder of their own::
+
+  PASS  drc          3 of 3 items passed, 3275 s
+  note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+  note: density was not checked
