@@ -19,6 +19,9 @@ LOADS = [
 ]
 SELECT_PINS = {"A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN"}
 MACRO_PATTERN = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+# root clock gates, and those that the specification keeps open at idle (none)
+ROOT_GATE_PATTERN = re.compile(r"^\s*sg13g2_slgcp_\w+\s+\\?(u_\w+_gate\.u_icg)\s*\((.*?)\);", re.M | re.S)
+OPEN_AT_IDLE = set()
 INSTANCE_PATTERN = re.compile(r"^\s*(?:sg13g2|RM_IHPSG13)_\w+\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN_PATTERN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^()]*?)\s*\)", re.S)
 
@@ -34,6 +37,9 @@ def parse_args():
     parser.add_argument("--out", required=True)
     parser.add_argument("--period-ns", type=float, default=8.333)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--loads", nargs="+", default=[load for load, *_ in LOADS], help="loads to measure")
+    parser.add_argument("--account", action="store_true",
+                        help="keep each load's activity dump and write each instance's power")
     return parser.parse_args()
 
 
@@ -100,11 +106,66 @@ def pin_scopes(netlist, raw, vcd):
 
 def macro_selects(netlist, vcd):
     selects = {}
-    for kind, name, connections in MACRO_PATTERN.findall(Path(netlist).read_text()):
+    text = Path(netlist).read_text()
+    for kind, name, connections in MACRO_PATTERN.findall(text):
         for pin, net in PIN_PATTERN.findall(connections):
             if pin in SELECT_PINS:
                 selects[f"{name.lstrip(chr(92))}/{pin}"] = net.strip()
+    return watch_high(selects, vcd)
 
+
+def root_gates(netlist, vcd):
+    enables = {}
+    for name, connections in ROOT_GATE_PATTERN.findall(Path(netlist).read_text()):
+        for pin, net in PIN_PATTERN.findall(connections):
+            if pin == "GATE" and name not in OPEN_AT_IDLE:
+                enables[f"{name}/GATE"] = net.strip()
+    return open_at_edges(enables, vcd)
+
+
+def open_at_edges(enables, vcd):
+    # enables that are high at a rising edge of clk, which is when a gate passes a clock pulse;
+    # the value at an edge is the one from before the edge's own time step
+    codes = {}
+    high = {pin for pin, net in enables.items() if net == "1'b1"}
+    with open(vcd, errors="replace") as file:
+        for line in file:
+            if line.startswith("$var"):
+                codes.setdefault(line.split()[4], line.split()[3])
+            elif line.startswith("$enddefinitions"):
+                break
+        clock = codes.get("clk")
+        watched = {}
+        for pin, net in enables.items():
+            if net in codes:
+                watched.setdefault(codes[net], []).append(pin)
+        value = {}
+        step = []
+        for line in file:
+            if line[0] == "#":
+                check_edge(step, value, clock, watched, high)
+                step = []
+            elif line[0] in "01xXzZ":
+                step.append((line[1:].strip(), line[0]))
+        check_edge(step, value, clock, watched, high)
+    unseen = {pin for pin, net in enables.items() if net not in codes and net not in ("1'b0", "1'b1")}
+    if clock is None:
+        unseen |= set(enables)
+    return len(enables), high, unseen
+
+
+def check_edge(step, value, clock, watched, high):
+    rises = any(code == clock and bit == "1" and value.get(clock) == "0" for code, bit in step)
+    if rises:
+        for code, pins in watched.items():
+            if value.get(code, "x") != "0":
+                high.update(pins)
+    for code, bit in step:
+        value[code] = bit
+
+
+def watch_high(selects, vcd):
+    # pins that are high at any time of the window, and pins whose net is not in the dump
     codes = {}
     high = {pin for pin, net in selects.items() if net == "1'b1"}
     with open(vcd, errors="replace") as file:
@@ -194,12 +255,19 @@ def measure(load, test, args, out):
             result["notes"].append(f"macro select {pin} is not low all through the window")
         for pin in sorted(unseen):
             result["notes"].append(f"macro select {pin} is not in the dump")
+        count, high, unseen = root_gates(args.netlist, vcd)
+        result["gates"] = (count, len(high), len(unseen))
+        for pin in sorted(high):
+            result["notes"].append(f"root gate enable {pin} is high at a clock edge in the window")
+        for pin in sorted(unseen):
+            result["notes"].append(f"root gate enable {pin} is not in the dump")
 
     # power at the typical corner
     report = out / f"{load}_power.json"
     hold_report = out / f"{load}_hold.json"
     env = dict(os.environ, NETLIST=args.netlist, DEF=args.def_file, SPEF=args.spef,
-               VCD=str(vcd), SCOPE="xse_tb/dut", REPORT=str(report), HOLD_REPORT=str(hold_report))
+               VCD=str(vcd), SCOPE="xse_tb/dut", REPORT=str(report), HOLD_REPORT=str(hold_report),
+               INSTANCE_REPORT=str(out / f"{load}_instances.json") if args.account else "")
     for stale in (report, hold_report):
         if stale.exists():
             stale.unlink()
@@ -213,7 +281,8 @@ def measure(load, test, args, out):
     result["parasitics"] = parasitics.group(1) if parasitics else "unknown"
     annotated = re.search(r"^Annotated (\d+) pin activities", log, re.M)
     result["annotated"] = annotated.group(1) if annotated else "no"
-    vcd.unlink()
+    if not args.account:
+        vcd.unlink()
     groups = power_groups(report)
     if "total" not in groups:
         result["notes"].append(f"no total in {report}")
@@ -254,8 +323,10 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(measure, load, test, args, out) for load, test, _, _ in LOADS]
+        jobs = [pool.submit(measure, load, test, args, out) for load, test, _, _ in LOADS if load in args.loads]
         results = {job.result()["load"]: job.result() for job in jobs}
+    for load, test, _, _ in LOADS:
+        results.setdefault(load, {"load": load, "test": test, "passed": False, "notes": ["not measured"]})
     (out / "results.json").write_text(json.dumps(results, indent=1))
     code = report(results)
     (out / "power.rst").write_text(table(results))
@@ -294,12 +365,15 @@ def report(results):
         figure = result.get("total_mw" if covered == "total" else "cells_mw")
         share = figure / full if figure is not None and full else None
         selects = result.get("selects", (0, 0, 0))
+        gates = result.get("gates", (0, 0, 0))
         if figure is None or (limit is not None and share is None):
             verdict = "not computed"
         elif not result["passed"]:
             verdict = "bench fails"
         elif load == "idle" and (selects[0] == 0 or selects[1] or selects[2]):
             verdict = "macro selected" if selects[1] else "selects unseen"
+        elif load == "idle" and (gates[0] == 0 or gates[1] or gates[2]):
+            verdict = "gate open" if gates[1] else "gates unseen"
         elif limit is None:
             verdict = "reference"
         elif share > limit:
@@ -335,6 +409,9 @@ def report(results):
     if "selects" in results["idle"]:
         count, high, unseen = results["idle"]["selects"]
         print(f"idle: {count} macro select pins watched, {high} not low, {unseen} not in the dump")
+    if "gates" in results["idle"]:
+        count, high, unseen = results["idle"]["gates"]
+        print(f"idle: {count} root gate enables watched, {high} open at a clock edge, {unseen} not in the dump")
 
     print()
     print(f"{'load':8} {'clock mW':>9} {'logic mW':>9} {'macros mW':>10} {'leakage mW':>11} {'total mW':>9}")

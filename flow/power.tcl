@@ -45,3 +45,10 @@ puts "hold cells: [llength $hold]"
 if {[llength $hold]} {
   report_power -instances $hold -format json -digits 6 > $::env(HOLD_REPORT)
 }
+
+# every instance, for the power account
+if {[info exists ::env(INSTANCE_REPORT)] && $::env(INSTANCE_REPORT) ne ""} {
+  set cells [get_cells -filter "ref_name !~ sg13g2_fill*"]
+  puts "instances reported: [llength $cells]"
+  report_power -instances $cells -format json -digits 6 > $::env(INSTANCE_REPORT)
+}
