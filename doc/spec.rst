@@ -516,12 +516,34 @@ source raises no request until it has seen the acknowledge low.
 
 Clock gating is hierarchical. Each unit has a root gate (``xse_clkgate`` on
 ``sg13g2_slgcp_1``, test enable on ``scan_en``) beside the clock root,
-enabled while the unit is busy or its input is valid. Synthesis infers the
-local gates from register enables. Each memory group (LB, CB, RB, HM) has a
-root gate for its macros' clock pins and capture registers, enabled in every
-cycle in which a macro of the group is selected or a capture register loads.
-The ``A_BIST_CLK`` and ``B_BIST_CLK`` pins hang under a BIST gate that is open
-only while BIST runs.
+enabled for the edges at which one of its registers can change: while the unit
+is busy, for an input beat that is taken, and for the pulses of other units that
+it follows. Synthesis infers the local gates from register enables. Each memory
+group (LB, CB, RB, HM) has a root gate for its macros' clock pins and capture
+registers, enabled in every cycle in which a macro of the group is selected or a
+capture register loads. The ``A_BIST_CLK`` and ``B_BIST_CLK`` pins hang under a
+BIST gate that is open only while BIST runs. No root gate is open at idle.
+
+The control unit has a root gate of its own, open outside the run state, for a
+BIST request, for its own one-cycle pulses, for a buffer half that can be freed
+and for the events of other units that it counts or follows (frame start,
+production start, coder done, overrun, missing reference, line error and a
+received configuration). Each side of a register-set crossing has a gate in its
+own clock for its registers other than the synchronizer, open only for a step of
+the handshake. The source's gate opens until the source is armed after its
+reset, when it may load and raise the request, and for the edge that drops the
+request on the acknowledge. The destination's gate opens while request and
+acknowledge differ and for the edge that ends its valid pulse. The ring's shift
+register has a gate in ``ring_clk``, open for an update and while the register
+or ``ring_sdi`` holds a one, because zeros shifted into zeros change nothing.
+
+Between precincts the vertical transform waits for lines with its unit's gate
+closed. Only its registered start request can change then, and only after the
+combinational request (``want``) does, so that request wakes the gate. The
+reference input's gate opens for a beat that is taken (``rin_tvalid`` and
+``rin_tready``), for a head word that can be written or dropped, for a pending
+write, and for three cycles after a frame start while the packet length follows
+the new width. A head word that waits for its buffer half keeps the gate closed.
 
 A gate's enable must come from registers, or from a request known a cycle
 ahead, wherever it has less than 0.8 ns of setup slack at the gate, because the
@@ -530,8 +552,10 @@ opens in every cycle with a request on any RB port, granted or not, or a
 pending capture, which is a superset of the cycles in which a macro is
 selected. The coder's gate opens while a bitstream or reference-output beat
 with ``tlast`` is offered, in place of the end-of-packet handshakes. The video
-and reference inputs' gates keep ``vid_tvalid`` and ``rin_tvalid``, which they
-need for the beat's own edge, with 1.4 ns or more of slack.
+input's gate keeps ``vid_tvalid`` and the reference input's gate ``rin_tvalid``
+with the registered ``rin_tready``, which they need for the beat's own edge. The
+clock report gives the setup slack of every root gate's enable at the slow corner
+and fails below 0.8 ns.
 
 Insertion delay of ``clk`` is at most 3.0 ns, root gates included, and skew at
 most 0.6 ns over every register and macro clock pin. The neighbours balance

@@ -39,7 +39,8 @@ module xse_ctrl
   output logic         bist_active,
   output logic         halt,
   output logic         flush,
-  output logic         gate_force
+  output logic         gate_force,
+  output logic         busy
 );
 
   typedef enum logic [2:0] {
@@ -267,6 +268,12 @@ module xse_ctrl
         line_errors <= line_errors + 1'b1;
     end
   end
+
+  // The unit is clocked outside RUN, for a BIST request, for its own pulses to clear, and for
+  // an event from another unit.
+  assign busy = state != RUN | bist_pending | (bist_run & ~bist_active) | flush | restart | mbist_start
+              | size_restart | frame_start | prod_start | cod_done | overrun | ref_missing
+              | ring_cfg_valid | line_error | (|(half_busy & done_seen & hm_free));
 
   // bit 69 is upd_lost, which the ring adds on its own side
   assign status = {line_errors, cfg_budget, cfg_count, 1'b0, last_diff, last_setting,

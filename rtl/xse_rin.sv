@@ -53,6 +53,17 @@ module xse_rin
     end
   end
 
+  // the packet length follows width64 through three registers, clocked for three cycles after a
+  // frame start
+  logic [2:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      settle <= 3'b111;
+    else
+      settle <= {settle[1:0], frame_start};
+  end
+
   always_ff @(posedge clk) begin
     block_part <= 11'((12'(width64) * 12'd45) >> 2);
     ceil_part <= 7'((6'(width64) + 6'd1) >> 1) + 7'((6'(width64) + 6'd3) >> 2);
@@ -284,6 +295,8 @@ module xse_rin
     end
   end
 
-  assign busy = queue_count != 2'd0 || rbw_req;
+  // A head word that waits for its half stops the clock; the grant is left out because a
+  // waiting request keeps the clock on by itself.
+  assign busy = head_valid && !halt && (!(sync || head_user) || skip || allowed) || rbw_req || settle != '0;
 
 endmodule

@@ -9,6 +9,7 @@ module xse_ring
 
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   output cfg_t         cfg_pending,
   output logic         cfg_received,
   input  logic [101:0] status
@@ -30,8 +31,20 @@ module xse_ring
   logic [100:0]         status_ring;
   logic                 status_busy;
 
-  // shift register and update
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // shift register and update; a register of zeros with a zero coming in keeps its clock stopped
+  logic shift_step;
+  logic shift_clk;
+
+  assign shift_step = ring_upd | ring_sdi | (|shift);
+
+  xse_clkgate u_shift_clock (
+    .clk(ring_clk),
+    .en(shift_step),
+    .test_en(test_en),
+    .gclk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shift <= '0;
       upd_lost <= 1'b0;
@@ -58,6 +71,7 @@ module xse_ring
     .src_busy(cfg_busy),
     .dst_clk(clk),
     .dst_rst_n(rst_n),
+    .test_en(test_en),
     .dst_valid(cfg_received),
     .dst_data(cfg_pending)
   );
@@ -76,6 +90,7 @@ module xse_ring
     .src_busy(status_busy),
     .dst_clk(ring_clk),
     .dst_rst_n(ring_rst_n),
+    .test_en(test_en),
     .dst_valid(),
     .dst_data(status_ring)
   );

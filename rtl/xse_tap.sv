@@ -12,6 +12,7 @@ module xse_tap
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   output logic        bist_run,
   input  logic        bist_active,
   input  logic [15:0] bist_fail_map
@@ -67,6 +68,7 @@ module xse_tap
     .src_busy(run_busy),
     .dst_clk(clk),
     .dst_rst_n(rst_n),
+    .test_en(test_en),
     .dst_valid(run_valid),
     .dst_data(run_core)
   );
@@ -102,6 +104,7 @@ module xse_tap
     .src_busy(status_busy),
     .dst_clk(tap_tck),
     .dst_rst_n(tap_trst_n),
+    .test_en(test_en),
     .dst_valid(),
     .dst_data(status_tck)
   );

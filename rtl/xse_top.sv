@@ -149,8 +149,10 @@ module xse_top
   logic rout_busy;
   logic rbuf_busy;
   logic mbist_busy;
+  logic ctrl_busy;
 
   // root clock gates
+  logic ctrl_clk;
   logic front_clk;
   logic hdwt_clk;
   logic dquant_clk;
@@ -188,6 +190,13 @@ module xse_top
 
   assign front_busy = vin_busy | vdwt_busy | lbuf_busy;
   assign front_pulses = frame_start | frame_open | frame_end | line_error | prod_start | overrun | ref_missing;
+
+  xse_clkgate u_ctrl_gate (
+    .clk(clk),
+    .en(ctrl_busy),
+    .test_en(scan_en),
+    .gclk(ctrl_clk)
+  );
 
   xse_clkgate u_front_gate (
     .clk(clk),
@@ -277,7 +286,7 @@ module xse_top
 
   xse_clkgate u_rin_gate (
     .clk(clk),
-    .en(rin_busy | rin_tvalid | frame_start | prod_start | rin_restart | gate_force),
+    .en(rin_busy | (rin_tvalid & rin_tready) | frame_start | prod_start | rin_restart | gate_force),
     .test_en(scan_en),
     .gclk(rin_clk)
   );
@@ -910,7 +919,7 @@ module xse_top
 
   // precinct control
   xse_ctrl u_ctrl (
-    .clk(clk),
+    .clk(ctrl_clk),
     .rst_n(test_rst_n),
     .ring_cfg(ring_cfg),
     .ring_cfg_valid(ring_cfg_valid),
@@ -942,7 +951,8 @@ module xse_top
     .bist_active(bist_active),
     .halt(halt),
     .flush(flush),
-    .gate_force(gate_force)
+    .gate_force(gate_force),
+    .busy(ctrl_busy)
   );
 
   // configuration ring
@@ -954,6 +964,7 @@ module xse_top
     .ring_upd(ring_upd),
     .clk(clk),
     .rst_n(test_rst_n),
+    .test_en(scan_en),
     .cfg_pending(ring_cfg),
     .cfg_received(ring_cfg_valid),
     .status(status)
@@ -971,6 +982,7 @@ module xse_top
     .tap_tdo(tap_tdo),
     .clk(clk),
     .rst_n(test_rst_n),
+    .test_en(scan_en),
     .bist_run(bist_run),
     .bist_active(bist_active),
     .bist_fail_map(bist_fail_map)

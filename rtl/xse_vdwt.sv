@@ -714,8 +714,10 @@ module xse_vdwt
   assign prod_active = running & ~prod_start;
   assign prod_luma_words = rd_word;
 
-  assign busy = running | s1_valid | s2_valid | s3_valid | ln_valid | end_valid | next_valid
-              | index != '0 | prod_start | overrun | ref_missing;
+  // Between precincts the unit waits for lines with its clock stopped. Only want_q can change
+  // then, and only after want does, so want wakes the gate.
+  assign busy = running | s1_valid | s2_valid | s3_valid | ln_valid | end_valid | want | want_q
+              | prod_start | overrun | ref_missing;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hw_full |-> ~hw_stuck);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_open |-> ~next_valid);

@@ -11,6 +11,7 @@ module xse_xfer #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             test_en,
   output logic             dst_valid,
   output logic [WIDTH-1:0] dst_data
 );
@@ -39,10 +40,24 @@ module xse_xfer #(
   assign src_idle = src_armed & ~src_req & ~src_ack;
   assign src_busy = ~src_idle;
 
+  // Each side's registers, but for its synchronizer, are clocked only for a step of the
+  // handshake, so that a transfer that waits costs no clock.
+  logic src_step;
+  logic src_gclk;
+
+  assign src_step = ~src_armed | (src_ack & src_req) | (src_idle & src_load);
+
+  xse_clkgate u_src_clock (
+    .clk(src_clk),
+    .en(src_step),
+    .test_en(test_en),
+    .gclk(src_gclk)
+  );
+
   // After a reset the source waits out the synchronizer and any request that
   // the destination may still be capturing, and only then looks for the
   // acknowledge low. SETTLE_CYCLES must cover two destination clock periods.
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
+  always_ff @(posedge src_gclk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       src_settle <= '0;
       src_armed <= 1'b0;
@@ -54,7 +69,7 @@ module xse_xfer #(
     end
   end
 
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
+  always_ff @(posedge src_gclk or negedge src_rst_n) begin
     if (!src_rst_n)
       src_req <= 1'b0;
     else if (src_idle && src_load)
@@ -64,7 +79,7 @@ module xse_xfer #(
   end
 
   // held set, no reset
-  always_ff @(posedge src_clk) begin
+  always_ff @(posedge src_gclk) begin
     if (src_idle && src_load)
       held <= src_data;
   end
@@ -78,7 +93,19 @@ module xse_xfer #(
     .q(dst_req)
   );
 
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+  logic dst_step;
+  logic dst_gclk;
+
+  assign dst_step = (dst_req ^ dst_ack) | dst_valid;
+
+  xse_clkgate u_dst_clock (
+    .clk(dst_clk),
+    .en(dst_step),
+    .test_en(test_en),
+    .gclk(dst_gclk)
+  );
+
+  always_ff @(posedge dst_gclk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_ack <= 1'b0;
       dst_valid <= 1'b0;
