@@ -9,6 +9,7 @@ source flow/clock_sinks.tcl
 set branch_target 2.78
 set branch_tolerance 0.04
 set fanout_limit 8
+set register_slew 0.12
 
 # register clock pins behind a net, through buffers and clock gates
 proc branch_sinks {net} {
@@ -187,6 +188,32 @@ proc trim_tail {limit} {
     }
     lappend changed [$above getName]
     puts "eco: leaf $name, [llength $iterms] of $loads registers to [$above getName]"
+  }
+  return $changed
+}
+
+# registers with a slow clock edge
+# A leaf moved up by trim_tail on the global routes can stand far from its new driver: one
+# 310 um away read 152 ps of slew on the flow's extraction and 181 ps in sign-off, whose
+# limit is 150 ps. Such a register gets a buffer of its own beside it.
+proc buffer_slow_registers {} {
+  global register_slew
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $register_slew} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    set register [$iterm getInst]
+    if {[[$register getMaster] isBlock]} continue
+    lassign [$register getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [get_full_name $pin]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_slew_pad -net_name clk_slew_net
+    lappend changed [$net getName] [[$iterm getNet] getName]
+    puts [format "eco: %s clock slew %.3f ns, a buffer beside it" [$register getName] $slew]
   }
   return $changed
 }

@@ -130,6 +130,24 @@ foreach corner {slow fast} {
 }
 say "[llength $register_pins] register and [llength $macro_pins] macro clock pins, [llength $port_pins] port registers"
 
+# setup slack of each root gate's enable at the slow corner; an enable through logic needs
+# 0.8 ns, because the gate is clocked about 1.3 ns before the registers
+set enable_limit 0.8
+set root_gates {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_slgcp*" u_*_gate.u_icg] { lappend root_gates [get_full_name $cell] }
+foreach gate [lsort $root_gates] {
+  set path [find_timing_paths -scene slow -to [get_pins $gate/GATE] -path_delay max -group_path_count 1]
+  if {![llength $path]} {
+    say [format "enable %-22s untimed" $gate]
+    lappend failures "$gate enable untimed"
+    continue
+  }
+  set slack [get_property $path slack]
+  set verdict [expr {$slack < $enable_limit ? "FAIL" : "pass"}]
+  say [format "enable %-22s %7.3f ns  %s" $gate $slack $verdict]
+  if {$verdict ne "pass"} { lappend failures [format "%s enable slack %.3f ns" $gate $slack] }
+}
+
 if {[llength $failures]} {
   foreach failure $failures { say "FAIL $failure" }
   close $report

@@ -116,6 +116,9 @@ for {set round 0} {$round < 2} {incr round} {
   if {![llength $changed]} break
   eco_route $before $changed
 }
+set before [snapshot]
+set changed [buffer_slow_registers]
+if {[llength $changed]} { eco_route $before $changed }
 report_clock_latency -clock clk
 
 # slew and load, with the scan enables free as at the tree
