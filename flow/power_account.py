@@ -243,8 +243,9 @@ def measure(load, folder, design):
         return found
 
     # branch of each register and macro, and the gates that it is clocked through
+    # a macro goes with its functional clock pins, not with the BIST ones
     registers = {}
-    for (name, pin), (clock, branch, local) in sinks.items():
+    for (name, pin), (clock, branch, local) in sorted(sinks.items(), key=lambda item: "BIST" in item[0][1]):
         if kind(cells[name]) in ("flop", "latch", "macro"):
             registers.setdefault(name, (clock if clock != "clk" else branch, local))
     roots = sorted(name for name in network if network[name][0] == "clk" and is_root(name))
@@ -333,8 +334,8 @@ def table(head, rows):
     return lines + [rule]
 
 
-def write_report(results, signoff, loads):
-    lines = []
+def write_report(results, signoff, loads, source):
+    lines = [f"Power account written by flow/power_account.py from {source}", ""]
     share = lambda value: f"{100 * value:.1f}%"
     rows = []
     full = results.get("full", {}).get("total_mw")
@@ -409,7 +410,9 @@ def main():
         results[load] = measure(load, folder, design)
         print(f"{load}: {results[load]['cycles']} cycles, {results[load]['total_mw']:.2f} mW", file=sys.stderr)
     Path(args.out).with_suffix(".json").write_text(json.dumps(results, indent=1))
-    Path(args.out).write_text(write_report(results, signoff, args.loads))
+    source = f"{args.netlist}, the power script's folder {args.dir}" + (
+        " and the sign-off runs " + ", ".join(args.signoff) if args.signoff else "")
+    Path(args.out).write_text(write_report(results, signoff, args.loads, source))
     return 0
 
 
