@@ -52,19 +52,19 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r07, die 3157 x 2105 um
+Pins, release run r08, die 3157 x 2105 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
 east   ``bs_*``    75     Metal3  1805.6 to 1961.0
-north  ``rin_*``   68     Metal2  2284.3 to 2843.5
-north  ``rout_*``  68     Metal2  2293.9 to 2493.1
+north  ``rin_*``   68     Metal2  2284.3 to 2898.7
+north  ``rout_*``  68     Metal2  2293.9 to 2454.7
 south  ``clk``     1      Metal2  1139.5 to 1139.5
-south  ``ring_*``  5      Metal2  1185.1 to 1305.1
+south  ``ring_*``  5      Metal2  1192.3 to 1293.1
 south  ``rst_n``   1      Metal2  1141.9 to 1141.9
 south  ``scan_*``  34     Metal2  1619.5 to 2476.3
-south  ``tap_*``   8      Metal2  1331.5 to 1432.3
-west   ``vid_*``   20     Metal3  581.3 to 1324.7
+south  ``tap_*``   8      Metal2  1194.7 to 1216.3
+west   ``vid_*``   20     Metal3  560.3 to 1352.0
 =====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
@@ -82,13 +82,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r07 (ns)
+Clock at the port registers, release run r08 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.646     2.758  2.809   2.568           2.960
-typ     1.697     1.765  1.799   1.686           1.915
-fast    1.142     1.188  1.216   1.139           1.307
+slow    2.731     2.767  2.837   2.568           2.979
+typ     1.748     1.783  1.825   1.671           1.939
+fast    1.187     1.217  1.248   1.137           1.344
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -113,34 +113,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r07 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+Port arcs of the timing models, release run r08 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.636   +1.389   2.231   +0.477  3.856         +3.685
-video       typ     3.3     0.398   +2.620   1.435   +0.280  2.464         +4.084
-video       fast    3.3     0.243   +3.352   0.969   +0.169  1.641         +4.330
-reference   slow    4.2     0.403   +0.722   2.209   +0.499  5.034         +1.607
-reference   typ     4.2     0.215   +1.903   1.438   +0.277  3.178         +2.470
-reference   fast    4.2     0.112   +2.583   0.984   +0.154  2.112         +2.959
-bitstream   slow    3.75    0.499   +1.076   2.079   +0.629  3.966         +3.125
-bitstream   typ     3.75    0.261   +2.307   1.362   +0.353  2.550         +3.548
-bitstream   fast    3.75    0.142   +3.003   0.941   +0.197  1.717         +3.804
-core reset  slow    3.3     -0.330  +2.355   1.181   +1.527  -             -
-core reset  typ     3.3     -0.220  +3.238   0.770   +0.945  -             -
-core reset  fast    3.3     -0.155  +3.750   0.525   +0.613  -             -
-scan        slow    3.3     -0.326  +2.351   2.223   +0.485  -             -
-scan        typ     3.3     -0.223  +3.241   1.432   +0.283  -             -
-scan        fast    3.3     -0.178  +3.773   0.959   +0.179  -             -
-ring        slow    16      6.102   +17.648  -0.561  +0.511  4.780         +18.970
-ring        typ     16      3.841   +19.909  -0.323  +0.273  3.038         +20.712
-ring        fast    16      2.572   +21.178  -0.195  +0.145  2.061         +21.689
-TAP         slow    40      2.357   +57.393  -0.410  +0.360  3.785         +55.965
-TAP         typ     40      1.427   +58.323  -0.230  +0.180  2.429         +57.321
-TAP         fast    40      0.945   +58.805  -0.155  +0.105  1.657         +58.093
+video       slow    3.3     0.542   +1.474   2.215   +0.502  3.999         +3.551
+video       typ     3.3     0.320   +2.680   1.439   +0.294  2.563         +4.003
+video       fast    3.3     0.173   +3.393   0.982   +0.185  1.724         +4.276
+reference   slow    4.2     0.476   +0.640   2.198   +0.519  4.607         +2.043
+reference   typ     4.2     0.261   +1.839   1.437   +0.296  2.960         +2.706
+reference   fast    4.2     0.127   +2.539   1.001   +0.166  1.989         +3.111
+bitstream   slow    3.75    0.473   +1.093   2.064   +0.653  4.134         +2.966
+bitstream   typ     3.75    0.259   +2.291   1.354   +0.379  2.659         +3.457
+bitstream   fast    3.75    0.137   +2.979   0.956   +0.211  1.798         +3.752
+core reset  slow    3.3     1.111   +0.905   -0.322  +3.039  -             -
+core reset  typ     3.3     0.660   +2.340   -0.146  +1.879  -             -
+core reset  fast    3.3     0.393   +3.173   -0.045  +1.212  -             -
+scan        slow    3.3     -1.306  +3.322   2.159   +0.558  -             -
+scan        typ     3.3     -0.827  +3.827   1.415   +0.318  -             -
+scan        fast    3.3     -0.571  +4.137   0.974   +0.193  -             -
+ring        slow    16      7.922   +15.828  -0.581  +0.531  4.605         +19.145
+ring        typ     16      4.940   +18.810  -0.338  +0.288  2.947         +20.803
+ring        fast    16      3.287   +20.463  -0.215  +0.165  1.989         +21.761
+TAP         slow    40      5.190   +54.560  -0.617  +0.567  3.751         +55.999
+TAP         typ     40      3.249   +56.501  -0.361  +0.311  2.402         +57.348
+TAP         fast    40      2.179   +57.571  -0.233  +0.183  1.645         +58.105
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The smallest margin is the reference inputs' setup at the slow corner, 0.72 ns.
+The smallest margin is the reference inputs' setup at the slow corner, 0.64 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -153,7 +153,7 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r07
+Supply feed points, release run r08
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
@@ -163,19 +163,19 @@ VSS  TopMetal2  509.99, 1562.47, 2614.95  12, 2090
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (48.20 mW at the
+The block's drop is taken at the sign-off command's full-load power (45.08 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r07, sign-off power 48.20 mW
+Static drop, release run r08, sign-off power 45.08 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.89          0.325%     4.87            0.406%     1.59%
-VSS  3.50          0.292%     4.38            0.365%     1.64%
+VDD  3.59          0.299%     4.49            0.374%     1.63%
+VSS  3.45          0.287%     4.31            0.359%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
-The chip's grid may therefore drop 1.59% (19.1 mV) per rail at 1.25 times the block's
+The chip's grid may therefore drop 1.63% (19.6 mV) per rail at 1.25 times the block's
 full-load current, measured at the six feed points.
 
 Power at the three loads
@@ -187,52 +187,87 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r07 (mW, typical corner)
+Power at the three loads, release run r08 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     15.09          20.79        4.89    0.020    40.79  (reference)                 -
-idle     1.18           0.46         0.00    0.020    1.66   cells 1.66, 4.1% of full    15%
-partial  10.09          9.67         1.93    0.020    21.71  total 21.71, 53.2% of full  55%
+full     13.47          19.60        4.89    0.020    37.98  (reference)                 -
+idle     0.69           0.13         0.00    0.020    0.84   cells 0.84, 2.2% of full    15%
+partial  8.14           8.80         1.93    0.020    18.89  total 18.89, 49.7% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
 register and gate outside it, and the macros' figure is their own switching. Leakage is
 that of all cells and macros.
 
-In release run r07 the sign-off command reads 48.20 mW at full load and the project's
-script 40.79 mW, 7.41 mW apart, as 7.36 mW in r06 and r05, whose runs were compared pin by pin.
-In r05 the sign-off command read 48.65 mW at full load from the same final netlist, window
-(60,556 to 412,908 ns of the workload), corner and macro power (4.90 mW), with every one
-of the 214,554 pins annotated. Pin by pin the activities of the two runs agree, and
-per instance the whole difference of 7.35 mW lies in the internal power of the 11,567
-scan flip-flops (``sg13g2_sdfrbpq_1``, 19.10 against 11.72 mW). Their clock pin carries
-power tables conditioned on the register's state and one table without a condition for
-the remaining states. The project's timer gives the unconditioned table only the
-probability that no condition covers, and the sign-off command's timer adds it on top of
-the conditioned ones. A register clocked at 120 MHz with its data at half duty shows it
-(3.90 uW against 2.64 uW, one clock-pin energy per edge being 2.6 uW). The flow
-platform's and the kit's Liberty revisions give the same power in the project's timer
-(41.29 and 41.30 mW), so the library is not the cause.
+The sign-off command reads more than the project's script at every load on the same
+activity: in release run r08 45.08 mW against 37.98 mW at full load, 0.94 mW against
+0.84 mW at idle and 22.80 mW against 18.89 mW at partial load, each measured in a run
+of its own over the same window. In r05 the two were compared pin by pin at full load:
+the activities agree, and the whole difference lies in the internal power of the scan
+flip-flops (``sg13g2_sdfrbpq_1``). Their clock pin carries power tables conditioned on the
+register's state and one table without a condition for the remaining states. The
+project's timer gives the unconditioned table only the probability that no condition
+covers, and the sign-off command's timer adds it on top of the conditioned ones. A
+register clocked at 120 MHz with its data at half duty shows it (3.90 uW against
+2.64 uW). The limits hold under both readings: partial load is 49.7% of full by the
+project's script and 50.6% by the sign-off command. The static drop above uses the
+sign-off command's higher figure.
 
-The load ratios use the project's figures, because the idle and partial loads are
-measured only by the project's script and a ratio needs one timer for both terms, and
-because its reading of the conditioned tables is the one that Liberty defines. The
-static drop above uses the sign-off command's higher figure, which keeps it on the safe
-side.
+Power by unit, release run r08 (mW, typical corner, project's power script; clock trees by
+root-gate branch)
 
-Partial-load power is set by the clock network (10.09 mW, 46%), then the registers and
-gates that switch with the static desktop's 720p60 traffic (9.67 mW) and the macros
-(1.93 mW). Leakage (0.02 mW) does not matter. The idle figure (1.66 mW, of which
-1.18 mW is clock network) is a floor that partial load also carries: the trunk from the
-clock pin to the root gates, the ring and TAP clocks and the registers without a gate.
-Against r06 (1.59 mW) the ring clock's tree takes 0.05 mW more and the trunk of ``clk``
-0.03 mW more on the new outline, where the ring tree has 12.0 mm of wire against 10.4 mm;
-the root pads of the ring and TAP clocks themselves take 4 uW.
-In release run r05 the root gates stood beside their units, so the idle and partial
-loads clocked a tree across the die up to them (idle clock network 2.01 mW, partial
-load 54.8% of full). With the root gates together at the clock root the partial load
-is 53.2% of full, 1.8 points under its limit.
+====================  =====  ====  =======
+unit                  full   idle  partial
+====================  =====  ====  =======
+dquant                6.99   0.00  2.83
+cbuf                  4.88   0.00  1.38
+coder                 3.50   0.00  1.75
+hdwt                  2.08   0.00  0.82
+vdwt                  1.90   0.00  0.63
+lbuf                  1.89   0.00  0.47
+hbuf                  0.85   0.00  0.43
+bsout                 0.80   0.00  0.38
+vin                   0.45   0.00  0.18
+rout                  0.30   0.00  0.15
+rin                   0.27   0.00  0.17
+rc                    0.18   0.01  0.16
+rbuf                  0.17   0.00  1.20
+ring                  0.07   0.07  0.07
+top level             0.05   0.00  0.03
+mbist                 0.05   0.00  0.03
+tap                   0.03   0.03  0.03
+clock tree, dquant    3.52   0.00  1.78
+clock tree, coder     2.80   0.00  1.41
+clock tree, front     2.07   0.00  1.37
+clock tree, hdwt      1.48   0.00  0.74
+clock tree, trunk     0.62   0.58  0.61
+clock tree, bsout     0.61   0.00  0.29
+clock tree, cb        0.54   0.00  0.34
+clock tree, rin       0.38   0.00  0.17
+clock tree, lb        0.26   0.00  0.13
+clock tree, cbuf      0.24   0.00  0.14
+clock tree, rout      0.21   0.00  0.09
+clock tree, rb        0.18   0.00  0.44
+clock tree, hm        0.18   0.00  0.10
+clock tree, rc        0.14   0.00  0.13
+clock tree, rbuf      0.09   0.00  0.25
+clock tree, ring_clk  0.09   0.09  0.09
+clock tree, hbuf      0.05   0.00  0.03
+clock tree, tap_tck   0.02   0.02  0.02
+all                   37.98  0.84  18.89
+====================  =====  ====  =======
+
+Registers and logic belong to the unit that names them; a gate without a unit's name goes
+to the unit of the nearest register or macro that it feeds. Each clock tree is counted
+once, under the branch of its root gate, and the trunk is the tree from the ``clk`` pin to
+the root gates and to the registers that have none (synchronizers and reset stages).
+At idle every root gate is closed and no macro is selected, so idle is the trunk, the
+ring and TAP trees, the synchronizers and leakage. At partial load the quantizer, coder
+and transforms are open exactly in the cycles in which their registers change, the
+front branch in 57% of the cycles (a video beat or a precinct's transform), the
+reference input in 14% and the control unit in 0.1%. The power account
+(``make power-account``) gives each load by branch, unit and memory group.
 
 Scan
 ----
@@ -242,14 +277,21 @@ reset synchronizers and holds every macro select low, ``scan_en`` selects shift 
 every clock gate. The tester shifts at 20 MHz, so a chain load takes 723 cycles
 (36.2 us).
 
-=======  =========  ==============  ======================
-Scan chains, release run r07
-----------------------------------------------------------
-chains   registers  lockup latches  clocks in shift order
-=======  =========  ==============  ======================
-0        722        2               tap_tck, ring_clk, clk
-1 to 15  723        0               clk
-=======  =========  ==============  ======================
+========  =========  ==============  ======================
+Scan chains, release run r08
+-----------------------------------------------------------
+chains    registers  lockup latches  clocks in shift order
+========  =========  ==============  ======================
+0         723        2               tap_tck, ring_clk, clk
+1 to 2    723        0               clk
+3         724        0               clk
+4 to 6    723        0               clk
+7         724        0               clk
+8 to 10   723        0               clk
+11        724        0               clk
+12 to 14  723        0               clk
+15        724        0               clk
+========  =========  ==============  ======================
 
 Chain 0 crosses from the test data register's registers to the ring's and then to the
 core through lockup latches (``sg13g2_dllrq_1``).

@@ -45,3 +45,9 @@ hold-e11,2026-12-23,621189e+,final,,,,,0,,,ECO fast corner scaled without cut re
 hold-e12,2026-12-23,621189e+,final,0.20,0.00,0.06,,0,,,ECO fast corner on its own extraction with cut resistances and 0.88 C; 964 hold cells (13735 um2) of which ECO 70; sign-off setup +0.236 hold +0.062 ns; clock as e8
 rc2,2026-12-23,d79acc5,signoff,0.236,0.00,0.062,,0,1171100,,clean build of release 1.1; views committed in 2da1ffb; SIGNOFF PASS with --record (30); project checks 9 of 9; 964 hold cells (13735 um2); clock 2.903 / 0.342 / 2.758 ns; 53.13% final
 r07,2026-12-23,bb3034a,signoff,0.236,0.00,0.062,,0,1171100,,release 1.1 from a clean checkout (build rc3, final DEF identical to rc2); SIGNOFF PASS with --release (31); project checks 9 of 9; idle power 1.66 mW misses release 1.0's 1.59 mW
+pw-1,2026-12-23,7a8553f+,final,,,,,,,,vertical transform wakes on its start request; reference input on a beat taken or a movable head; ring shift register enable (not gated by synthesis); power 38.84/1.78/19.87 mW (51.2%)
+pw-2,2026-12-23,cdd6939,final,0.20,0.00,0.04,,0,,,control unit root gate; crossing side gates; ring shift register gate; power 37.98/0.84/18.89 mW (49.7%); sign-off 45.08/0.94/22.80 mW (50.6%); sign-off clocks failed on one register's clock slew (181 ps)
+pw-3,2026-12-23,cdd6939+,final,0.32,0.00,0.04,,0,,,trim_tail moves kept within 200 um at both stages; port-register mean 2.740 ns misses the 2.75 ns target
+pw-4,2026-12-23,cdd6939+,eco,,,,,,,,a buffer beside every register over 200 um from its buf_16 at the ECO stage: 17 registers, stopped
+pw-5,2026-12-23,2333a6e,final,0.20,0.00,0.04,,0,1167844,,ECO buffers registers whose clock slew is over 0.12 ns (one register); clock 2.914/0.351/2.767 ns; sign-off clocks slack electrical pass (setup +0.179 hold +0.067); 971 hold cells (13236 um2) of which ECO 164
+rc4,2026-12-23,4d02350,signoff,0.179,0.00,0.067,,0,1167844,,clean build of release 1.2 (final DEF as pw-5); SIGNOFF PASS with --record (29; lock not applicable outside the project's folder); project checks 10 of 10; power 37.98/0.84/18.89 mW (49.7%)
