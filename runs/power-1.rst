@@ -144,9 +144,10 @@ share of full                        54.3%          50.6%
 
 What is left at partial load is inherent to the load in the units that work on it, and
 the clocking of registers without an enable inside open branches. The largest of these
-(pw-2, ungated registers clocked against those whose value changes, per cycle over the
-window): the quantizer's count-write data (64 bits, 24.7 clocked against 2.7 changing),
-its increment and written-back words (32 bits each, 12.4 against 1.8), the coder's tag
+(a one-off query of pw-2's activity dump, outside the account script: register bits
+without a gate of their own, clocked against changing, summed over the bits and averaged
+over the cycles of the window) are the quantizer's count-write data (64 bits, 24.7
+clocked against 2.7 changing), its increment and written-back words (32 bits each, 12.4 against 1.8), the coder's tag
 pipeline (3 x 16 bits, 6.4 against 0.6) and the rate controller's tags (102 bits, 7.1
 against 0.8). Enables there are RTL work for a later release.
 
