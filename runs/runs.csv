@@ -51,3 +51,4 @@ pw-3,2026-12-23,cdd6939+,final,0.32,0.00,0.04,,0,,,trim_tail moves kept within 2
 pw-4,2026-12-23,cdd6939+,eco,,,,,,,,a buffer beside every register over 200 um from its buf_16 at the ECO stage: 17 registers, stopped
 pw-5,2026-12-23,2333a6e,final,0.20,0.00,0.04,,0,1167844,,ECO buffers registers whose clock slew is over 0.12 ns (one register); clock 2.914/0.351/2.767 ns; sign-off clocks slack electrical pass (setup +0.179 hold +0.067); 971 hold cells (13236 um2) of which ECO 164
 rc4,2026-12-23,4d02350,signoff,0.179,0.00,0.067,,0,1167844,,clean build of release 1.2 (final DEF as pw-5); SIGNOFF PASS with --record (29; lock not applicable outside the project's folder); project checks 10 of 10; power 37.98/0.84/18.89 mW (49.7%)
+r08,2026-12-23,e7d06a3,signoff,0.179,0.00,0.067,,0,1167844,,release 1.2 from a clean checkout beside the lock (build rc5, final DEF identical to rc4); SIGNOFF PASS with --release (31); project checks 10 of 10; power 37.98/0.84/18.89 mW (49.7%), sign-off 45.08/0.94/22.80 mW (50.6%)
