@@ -636,9 +636,10 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, wider than tall, sized for 53% utilization of
-the core by cells and macros at the end of the flow. Release 1.1 has 1.17 mm2
+the core by cells and macros at the end of the flow. Release 1.1 had 1.17 mm2
 of standard cells after the tree, repair and hold buffers and 2.294 mm2 of
-macros, so the core needs 6.53 mm2. The die is 3157.44 x 2104.96 um with the
+macros, so the core needs 6.53 mm2. Release 1.2 has 1.168 mm2 of cells and ends
+at 53.08% on the same die. The die is 3157.44 x 2104.96 um with the
 core inset by 10.08 um on the west, south and east edges and ending on the row
 grid (551 rows of 3.78 um, 3137.3 x 2082.8 um). The width is a whole number of
 0.48 um sites whose sixth and forty-eighth lie on the 5 nm grid, for the taps
