@@ -55,3 +55,11 @@ The hold-cell account is ``runs/hold_account_r08.txt`` and the power account
 
 ``.ci/run`` passed in a clean clone of ``e7d06a3`` with an empty HOME in 249 s, beside the
 release check.
+
+IHP's extra DRC rules, which a release of over 10,000 cells leaves out, were run once on
+rc4's GDS (identical in layout to rc5's) with a copy of the configuration that sets
+``extra_rules = true`` and ``--only drc`` into a folder of their own::
+
+  PASS  drc          3 of 3 items passed, 2866 s
+  note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+  note: density was not checked
