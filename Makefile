@@ -34,6 +34,7 @@ include flow/backend.mk
 include flow/scan_sim.mk
 include flow/xstate.mk
 include flow/power.mk
+include flow/bist_fault.mk
 include flow/signoff.mk
 
 unit:
