@@ -10,7 +10,7 @@ signoff-build: gds views clock-report image
 signoff-command: signoff-build
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/xse_top $(SIGNOFF_FLAGS)
 
-SIGNOFF_STEPS := signoff-build signoff-command clock-report check-targets-final scan-sim scan-sim-fails xstate xstate-fails power power-fails
+SIGNOFF_STEPS := signoff-build signoff-command clock-report check-targets-final scan-sim scan-sim-fails xstate xstate-fails power power-fails bist-fault bist-fault-fails
 signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
