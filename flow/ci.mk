@@ -43,7 +43,7 @@ check-targets-fails: $(PNR_DIR)/place.odb
 	  echo "check-targets-fails: every expected check failed"
 
 # Every step runs even after a failure, so that one landing shows all that is broken.
-CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails
+CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
