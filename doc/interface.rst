@@ -82,6 +82,12 @@ the next precinct is busy. That happens only when a sink holds off the
 bitstream or the new reference for longer than the margin of the precinct
 loop.
 
+A sink may hold its ready low for any length of time. The production of a
+later precinct then waits until the coder has released the buffer half that it
+needs, and that precinct is counted in ``overruns``. The video is held back
+through ``vid_tready`` as above, and every packet is the same as without the
+hold.
+
 Bitstream
 ---------
 
