@@ -660,6 +660,8 @@ module xse_tb;
              $rtoi(line_first_time[2] + (end_cycle - line_first[2] + 1) * period_ns));
   endtask
 
+  `include "xse_tb_seed3.sv"
+
   // runs
 
   task automatic run_workload();
@@ -1137,6 +1139,8 @@ module xse_tb;
     expect_field("status cfg_budget", st.cfg_budget, e.budget);
     read_status(st);
     expect_field("status upd_lost on the next update", st.upd_lost, 0);
+
+    reference_sink_hold("small", 0, 8000);
   endtask
 
   task automatic run_mbist();
