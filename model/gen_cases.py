@@ -112,7 +112,9 @@ def minimum_budget(width):
 # run and self-check
 
 # A change of size restarts the frame count and the references, and the
-# next frame start cuts a frame that has fewer lines than its height.
+# next frame start cuts a frame that has fewer lines than its height. The
+# last precinct of a cut frame starts only with that frame start, so a change
+# of size there has already dropped its reference.
 def frame_plan(case):
     plan = []
     for part in case.parts():
@@ -134,12 +136,18 @@ def run_case(case, frames=None):
             references = {}
             decoder = Decoder(config.gains)
         legal = config.budget >= minimum_budget(config.width)
-        followed = n + 1 < len(frame_plan(case))
+        following = frame_plan(case)[n + 1][0].config \
+            if n + 1 < len(frame_plan(case)) else None
         end = None
-        if followed and part.lines < config.height:
+        missing = ()
+        if following is not None and part.lines < config.height:
             end = part.lines - part.lines % 2
+            if (following.width, following.height) \
+                    != (config.width, config.height) and part.lines % 2 == 0:
+                missing = (end // 2 - 1,)
         lines = [case.content(n, y, config.width) for y in range(part.lines)]
-        frame = xse.encode_frame(lines, config, f, references, f == 0, end)
+        frame = xse.encode_frame(lines, config, f, references, f == 0, end,
+                                 missing)
         for result in frame:
             result.frame = n
             check_precinct(decoder, result, legal, config.budget)
@@ -171,7 +179,8 @@ def record(result):
     forced = result.forced
     config = result.config
     return [
-        (result.frame << 16) | (int(result.last) << 15) | result.index,
+        (result.frame << 16) | (int(result.last) << 15)
+        | (int(result.missing) << 14) | result.index,
         (normal.decision.diff << 8) | normal.decision.setting,
         len(normal.packet),
         xse.crc32(normal.packet),
@@ -205,7 +214,8 @@ def margin(result):
     if decision.setting > 0:
         finer = xse.cost(hist, decision.setting - 1, config.gains)
         distances.append(finer - room)
-    if decision.intra[0] == decision.difference[0] and not result.force:
+    if decision.intra[0] == decision.difference[0] and not result.force \
+            and not result.missing:
         distances.append(abs(decision.intra[1] - decision.difference[1]))
     return min(distances)
 
@@ -241,6 +251,8 @@ def write_table(path, case, results):
             mode = "diff" if decision.diff else "intra"
             if decision.budget_error:
                 mode += "!"
+            if r.missing:
+                mode += "*"
             out.write("%5d  %5d  %7d  %-5s  %6d  %3d:%6d  %3d:%6d  %12d  %6d\n"
                       % (r.frame, r.index, decision.setting, mode,
                          len(r.normal.packet), decision.intra[0],
@@ -250,6 +262,10 @@ def write_table(path, case, results):
         out.write("\ncosts are setting:bits of each mode, ! marks a budget "
                   "error, margin is the distance in bits to the nearest "
                   "setting or mode decision\n")
+        if any(r.missing for r in results):
+            out.write("* marks a precinct whose reference is dropped before "
+                      "its production starts, coded intra and counted in "
+                      "ref_missing\n")
 
 
 def generate(directory, names, verbose=True):

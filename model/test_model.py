@@ -331,6 +331,29 @@ def test_frame_cut_short():
     assert xse.vertical(luma[:6], 6) == mirrored
 
 
+def cut_then(second, lines):
+    first = xse.Config(128, 8, 400)
+    case = gen_cases.Case("cut", first, lines, 2, gen_cases.desktop_line(True),
+                          [gen_cases.Part(second, 4, 1)])
+    return [r for r in gen_cases.run_case(case) if r.frame == 1]
+
+
+def test_cut_frame_before_size_change():
+    frame = cut_then(xse.Config(192, 8, 500), 4)
+    assert [r.missing for r in frame] == [False, True]
+    assert frame[0].normal.decision.diff == 1
+    assert frame[1].normal.decision.diff == 0
+    assert frame[1].normal.packet == frame[1].forced.packet
+    assert frame[1].normal.packet != \
+        cut_then(xse.Config(128, 8, 400), 4)[1].normal.packet
+    assert not any(r.missing for r in cut_then(xse.Config(128, 8, 400), 4))
+    assert not any(r.missing for r in cut_then(xse.Config(128, 6, 400), 5))
+    resize = gen_cases.run_case(gen_cases.case_by_name("resize"))
+    assert [(r.frame, r.index) for r in resize if r.missing] == [(1, 3)]
+    assert gen_cases.record(resize[7])[0] >> 14 & 1
+    assert not any(gen_cases.record(r)[0] >> 14 & 1 for r in resize[8:])
+
+
 # expectation files
 
 def test_case_files_current():
@@ -457,13 +480,14 @@ def test_wide_case_sees_rb4_words():
     normal = wide_records()
     encode = xse.encode_frame
 
-    def stale_rb4(lines, config, frame, references, restart, end=None):
+    def stale_rb4(lines, config, frame, references, restart, end=None,
+                  missing=()):
         changed = {}
         for k, values in references.items():
             words = xse.pack_reference(values)
             words[1024:] = [words[1023]] * (len(words) - 1024)
             changed[k] = xse.unpack_reference(words, len(values))
-        return encode(lines, config, frame, changed, restart, end)
+        return encode(lines, config, frame, changed, restart, end, missing)
     assert xse.reference_words(1920) > 1024
     assert altered(xse, "encode_frame", stale_rb4) != normal
 

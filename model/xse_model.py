@@ -478,11 +478,15 @@ class PrecinctResult:
     config: Config
     last: bool
     force: bool
+    missing: bool = False
 
 
 # lines are the sample lines (1.5 W each) as fed, references maps a
-# precinct index to its 4G values, end is the line count that closes the frame
-def encode_frame(lines, config, frame, references, restart, end=None):
+# precinct index to its 4G values, end is the line count that closes the
+# frame, and missing holds the precincts whose reference is not complete when
+# their production starts
+def encode_frame(lines, config, frame, references, restart, end=None,
+                 missing=()):
     width = config.width
     end = config.height if end is None else end
     luma = [level_shift(line[:width]) for line in lines[:end]]
@@ -500,8 +504,11 @@ def encode_frame(lines, config, frame, references, restart, end=None):
         analysis = analyse_precinct(bands, reference, width)
         first = k == 0
         last = 2 * k + 2 >= end
-        normal = encode_precinct(analysis, config, k, force, first, last)
+        dropped = k in missing
+        normal = encode_precinct(analysis, config, k, force or dropped, first,
+                                 last)
         forced = encode_precinct(analysis, config, k, True, first, last)
         results.append(PrecinctResult(frame, k, rows, analysis, normal,
-                                      forced, config, last, force))
+                                      forced, config, last, force,
+                                      dropped and not force))
     return results

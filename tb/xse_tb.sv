@@ -154,7 +154,15 @@ module xse_tb;
     .rout_tvalid (rout_tvalid),
     .rout_tready (rout_tready),
     .rout_tlast  (rout_tlast),
-    .rout_tuser  (rout_tuser)
+    .rout_tuser  (rout_tuser),
+    .vid_tvalid  (vid_tvalid),
+    .vid_tready  (vid_tready),
+    .vid_tlast   (vid_tlast),
+    .vid_tuser   (vid_tuser),
+    .rin_tvalid  (rin_tvalid),
+    .rin_tready  (rin_tready),
+    .rin_tlast   (rin_tlast),
+    .rin_tuser   (rin_tuser)
   );
 
   xse_tb_hold #(.WIDTH(73), .NAME("bs")) u_bs_hold (
@@ -577,6 +585,20 @@ module xse_tb;
     expect_field("status last_diff", st.last_diff, rec.diff);
     expect_field("status line_errors", st.line_errors, line_errors);
     expect_field("status upd_lost", st.upd_lost, 0);
+  endtask
+
+  // Missing references as the port events decide them, and those of the
+  // free precincts that took the forced alternative. A free precinct whose
+  // alternatives are the same bytes may count or not.
+  task automatic expect_ref_missing(input status_t st);
+    int low;
+    low = u_check.missing_decided + u_check.missing_free;
+    $display("references: %0d missing as decided, %0d free of which %0d forced and %0d alike",
+             u_check.missing_decided, u_check.free_count + u_check.missing_free,
+             u_check.missing_free, u_check.free_count);
+    if (st.ref_missing < low || st.ref_missing > low + u_check.free_count)
+      fail($sformatf("status ref_missing is %0d, expected %0d to %0d", st.ref_missing, low,
+                     low + u_check.free_count));
   endtask
 
   // coding
@@ -1245,9 +1267,8 @@ module xse_tb;
   // Two frames of 1920 x 1080 and two of 1280 x 720, each cut after 8 lines
   // by the next frame start, with the new size sent during frame 1. Frame 2
   // gets references of the old length, so it shows in ref_missing unless the
-  // change of size forces it intra. The last precinct of frame 1 starts with
-  // the restart of the reference input, and the forced alternative is
-  // accepted there.
+  // change of size forces it intra. The last precinct of frame 1 starts after
+  // the change of size has dropped its reference.
   task automatic run_resize();
     case_t a;
     case_t b;
@@ -1266,7 +1287,7 @@ module xse_tb;
     configure(a);
     u_check.load(a);
     u_check.expect_range(0, 15, NEVER);
-    u_check.forced_record = 7;
+    u_check.exact = 1;
     refs_stale_words = 400;
     refs_frame_sync = 1;
     refs_frames_base = frames_before;
@@ -1302,10 +1323,8 @@ module xse_tb;
     check_counts(st, 4, 15, 14);
     expect_field("status cfg_budget", st.cfg_budget, b.budget);
     expect_field("status overruns", st.overruns, 0);
-    expect_field("status ref_missing", st.ref_missing, u_check.forced_differs);
+    expect_ref_missing(st);
     expect_field("status budget_errors", st.budget_errors, 0);
-    $display("last precinct of frame 1 coded %s", u_check.alternative[7] == 1 ? "as the model gives it"
-                                                                              : "forced intra");
   endtask
 
   initial begin

@@ -15,11 +15,37 @@ module xse_tb_check
   input  logic        rout_tvalid,
   input  logic        rout_tready,
   input  logic        rout_tlast,
-  input  logic        rout_tuser
+  input  logic        rout_tuser,
+  input  logic        vid_tvalid,
+  input  logic        vid_tready,
+  input  logic        vid_tlast,
+  input  logic        vid_tuser,
+  input  logic        rin_tvalid,
+  input  logic        rin_tready,
+  input  logic        rin_tlast,
+  input  logic        rin_tuser
 );
 
   localparam int MAX_RECORDS = 64;
   localparam int RECORD_WORDS = 11;
+
+  // reference outcome of a precinct
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_FRAME = 1;
+  localparam int OUTCOME_COMPLETE = 2;
+  localparam int OUTCOME_MISSING = 3;
+  localparam int OUTCOME_FREE = 4;
+
+  // production start and reference offsets of the interface specification,
+  // section Reference streams
+  localparam int LINE_START = 4;
+  localparam int LINE_SPREAD = 3;
+  localparam int END_START = 3;
+  localparam int HALF_START = 3;
+  localparam int CLEAR_LATE = 100;
+  localparam int REF_MISSING = 2;
+  localparam int REF_COMPLETE = 10;
+  localparam int SIZE_DROP = 3;
 
   int errors = 0;
 
@@ -29,7 +55,6 @@ module xse_tb_check
   int           first = 0;
   int           stop = 0;
   int           forced_from = 0;
-  int           forced_record = -1;
 
   // outcome of each record
   int           bs_next = 0;
@@ -64,6 +89,29 @@ module xse_tb_check
 
   word_t        loop[$];
 
+  // port events of each record for its reference outcome
+  bit           exact = 0;
+  longint       lines_ready[MAX_RECORDS];
+  longint       ref_end[MAX_RECORDS];
+  bit           ref_whole[MAX_RECORDS];
+  longint       size_drop[MAX_RECORDS];
+  longint       earliest[MAX_RECORDS];
+  longint       latest[MAX_RECORDS];
+  int           outcome[MAX_RECORDS];
+  int           video_frame = -1;
+  int           video_starts = 0;
+  int           video_width = 1920;
+  int           restart_frame = -1;
+  int           video_line = 0;
+  int           video_beat = 0;
+  bit           video_done = 0;
+  int           ref_frame = -1;
+  int           ref_packet = 0;
+  int           ref_word = 0;
+  int           missing_decided = 0;
+  int           missing_free = 0;
+  int           free_count = 0;
+
   function automatic void fail(string message);
     errors++;
     $error("%s", message);
@@ -97,6 +145,7 @@ module xse_tb_check
       base = 1 + RECORD_WORDS * r;
       records[r].frame = int'(image[base][31:16]);
       records[r].last = image[base][15];
+      records[r].missing = image[base][14];
       records[r].index = int'(image[base][9:0]);
       records[r].setting = int'(image[base + 1][7:0]);
       records[r].diff = image[base + 1][8];
@@ -133,6 +182,16 @@ module xse_tb_check
     return n;
   endfunction
 
+  function automatic int record_of(int f, int index, bit last_only);
+    if (f < 0 || first >= stop)
+      return -1;
+    for (int r = first; r < stop; r++)
+      if (records[r].frame == records[first].frame + f && (last_only ? records[r].last
+                                                                    : records[r].index == index))
+        return r;
+    return -1;
+  endfunction
+
   // Packets from lo up to hi are due next. Records of frames from
   // forced_frame on may take the forced-intra alternative.
   task automatic expect_range(input int lo, input int hi, input int forced_frame);
@@ -141,7 +200,6 @@ module xse_tb_check
     first = lo;
     stop = hi > record_count ? record_count : hi;
     forced_from = forced_frame;
-    forced_record = -1;
     bs_next = lo;
     rout_next = lo;
     for (int r = 0; r < MAX_RECORDS; r++) begin
@@ -151,6 +209,22 @@ module xse_tb_check
       bs_last[r] = 0;
       rout_last[r] = 0;
     end
+    for (int r = 0; r < MAX_RECORDS; r++) begin
+      lines_ready[r] = 0;
+      ref_end[r] = 0;
+      ref_whole[r] = 0;
+      size_drop[r] = 0;
+      earliest[r] = 0;
+      latest[r] = 0;
+      outcome[r] = OUTCOME_NONE;
+    end
+    video_frame = -1;
+    video_done = 0;
+    restart_frame = -1;
+    ref_frame = -1;
+    missing_decided = 0;
+    missing_free = 0;
+    free_count = 0;
     forced_taken = 0;
     forced_differs = 0;
     aborting = 0;
@@ -169,16 +243,175 @@ module xse_tb_check
   task automatic start_abort(input longint from_cycle);
     aborting = 1;
     abort_cycle = from_cycle;
+    video_starts = 0;
   endtask
 
   // a core reset cuts packets without a terminator
   function automatic void flush();
     bs_open = 0;
     rout_open = 0;
+    video_frame = -1;
+    video_done = 0;
+    video_starts = 0;
+    video_width = 1920;
+    ref_frame = -1;
   endfunction
 
   function automatic bit late_start(longint start);
     return quiet || (aborting && start > abort_cycle);
+  endfunction
+
+  // video and reference input events
+
+  // A frame that ends before its second line codes no precinct, so the
+  // next frame takes its number.
+  function automatic void video_beat_in();
+    int r;
+    int beats;
+    if (vid_tuser) begin
+      if (video_frame >= 0 && !video_done) begin
+        r = record_of(video_frame, 0, 1);
+        if (r >= 0)
+          lines_ready[r] = cycle;
+      end
+      if (video_frame < 0 || video_line >= 2) begin
+        r = record_of(video_frame + 1, 0, 0);
+        if (r >= 0)
+          for (int q = first; q < r; q++)
+            if (records[q].frame == records[r].frame - 1
+                && (records[q].width != records[r].width || records[q].height != records[r].height))
+              size_drop[q] = cycle;
+        video_frame++;
+      end
+      r = record_of(video_frame, 0, 0);
+      if (r >= 0)
+        video_width = records[r].width;
+      video_starts++;
+      if (video_starts == 1)
+        restart_frame = video_frame;
+      else if (restart_frame == video_frame)
+        restart_frame = -1;
+      video_line = 0;
+      video_beat = 0;
+      video_done = 0;
+    end
+    if (video_frame < 0 || video_done)
+      return;
+    r = record_of(video_frame, 0, 0);
+    beats = r >= 0 ? records[r].width * 3 / 4 : 0;
+    if (video_beat == 3 && video_line >= 2 && video_line % 2 == 0) begin
+      r = record_of(video_frame, video_line / 2 - 1, 0);
+      if (r >= 0 && !records[r].last)
+        lines_ready[r] = cycle;
+    end
+    video_beat++;
+    if (vid_tlast || video_beat == beats) begin
+      r = record_of(video_frame, 0, 1);
+      if (video_beat == beats && vid_tlast)
+        video_line++;
+      else
+        video_done = 1;
+      if (r >= 0 && video_line >= 2 && (video_done || video_line == records[r].height)) begin
+        lines_ready[r] = cycle;
+        video_done = 1;
+      end
+      video_beat = 0;
+    end
+  endfunction
+
+  // A rin_tuser word before any whole packet restarts the same frame. The
+  // length of a packet is judged at its last word by the width of the latest
+  // frame start.
+  function automatic void ref_word_in();
+    int r;
+    if (rin_tuser) begin
+      if (ref_frame < 0 || ref_packet > 0)
+        ref_frame++;
+      ref_packet = 0;
+      ref_word = 0;
+    end
+    if (ref_frame < 0)
+      return;
+    ref_word++;
+    if (rin_tlast) begin
+      r = record_of(ref_frame, ref_packet, 0);
+      if (r >= 0) begin
+        ref_end[r] = cycle;
+        ref_whole[r] = ref_word == reference_words(video_width);
+      end
+      ref_packet++;
+      ref_word = 0;
+    end
+  endfunction
+
+  function automatic longint later(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // the first frame after a core reset, a BIST run or a change of size
+  function automatic bit frame_forced(int r);
+    int f = -1;
+    if (records[r].frame - records[first].frame == restart_frame)
+      return 1;
+    for (int q = first; q < r; q++)
+      if (records[q].frame == records[r].frame - 1)
+        f = q;
+    return f >= 0 && (records[f].width != records[r].width || records[f].height != records[r].height);
+  endfunction
+
+  // Production of record r starts between earliest and latest. Its reference
+  // is complete when its last word was taken in time, and missing when it was
+  // taken after the start or not whole.
+  function automatic void classify(int r, longint start);
+    int same = -1;
+    longint free_at = 0;
+    longint clear_at = 0;
+    longint previous = 0;
+    bit dropped = 0;
+    if (exact && (active.refresh != 0 || !active.diff_en))
+      fail($sformatf("case %s: reference outcomes need difference coding without refresh",
+                     active.name));
+    for (int q = r - 1; q >= first && same < 0; q--)
+      if (records[q].index % 2 == records[r].index % 2)
+        same = q;
+    if (same >= 0) begin
+      free_at = later(bs_last[same], rout_last[same]) + HALF_START;
+      clear_at = later(free_at, bs_first[same] + CLEAR_LATE);
+    end
+    if (r > first)
+      previous = bs_first[r - 1];
+    if (records[r].last) begin
+      earliest[r] = later(lines_ready[r] + END_START, free_at);
+      latest[r] = later(later(lines_ready[r] + END_START, clear_at), previous);
+    end else begin
+      earliest[r] = later(lines_ready[r] + LINE_START, free_at);
+      latest[r] = later(later(lines_ready[r] + LINE_START + LINE_SPREAD, clear_at), previous);
+    end
+    if (frame_forced(r))
+      outcome[r] = OUTCOME_FRAME;
+    else if (lines_ready[r] == 0) begin
+      outcome[r] = OUTCOME_FREE;
+      if (exact)
+        fail($sformatf("frame %0d precinct %0d: no video beat closed it", records[r].frame,
+                       records[r].index));
+    end
+    else if (ref_end[r] == 0 || ref_end[r] >= start || !ref_whole[r])
+      outcome[r] = OUTCOME_MISSING;
+    else if (size_drop[r] != 0 && earliest[r] >= size_drop[r] + SIZE_DROP) begin
+      outcome[r] = OUTCOME_MISSING;
+      dropped = 1;
+    end else if (size_drop[r] != 0 && latest[r] >= size_drop[r] + SIZE_DROP)
+      outcome[r] = OUTCOME_FREE;
+    else if (ref_end[r] + REF_COMPLETE <= earliest[r])
+      outcome[r] = OUTCOME_COMPLETE;
+    else if (ref_end[r] + REF_MISSING >= latest[r])
+      outcome[r] = OUTCOME_MISSING;
+    else
+      outcome[r] = OUTCOME_FREE;
+    if (exact && dropped != records[r].missing)
+      fail($sformatf("frame %0d precinct %0d: the port events %s its reference by the change of size, the record %s",
+                     records[r].frame, records[r].index, dropped ? "drop" : "keep",
+                     records[r].missing ? "drops it" : "keeps it"));
   endfunction
 
   // bitstream
@@ -212,6 +445,9 @@ module xse_tb_check
     int index;
     bit normal;
     bit forced;
+    bit same;
+    bit allow_normal;
+    bit allow_forced;
     bit eoc;
 
     if (terminator) begin
@@ -260,19 +496,34 @@ module xse_tb_check
           && bs_crc == rec.crc;
     forced = setting == rec.forced_setting && mode == 0 && bs_bytes == rec.forced_bytes
           && bs_crc == rec.forced_crc;
-    if (normal)
+    same = rec.forced_crc == rec.crc;
+    classify(r, bs_start);
+    if (exact) begin
+      allow_normal = outcome[r] != OUTCOME_MISSING || same;
+      allow_forced = outcome[r] == OUTCOME_MISSING || outcome[r] == OUTCOME_FREE;
+      if (outcome[r] == OUTCOME_MISSING)
+        missing_decided++;
+      else if (outcome[r] == OUTCOME_FREE && same)
+        free_count++;
+    end else begin
+      allow_normal = 1;
+      allow_forced = rec.frame >= forced_from;
+    end
+    if (normal && allow_normal)
       alternative[r] = 1;
-    else if (forced && (rec.frame >= forced_from || r == forced_record)) begin
+    else if (forced && allow_forced) begin
       alternative[r] = 2;
       forced_taken++;
-      if (rec.forced_crc != rec.crc)
+      if (!same)
         forced_differs++;
+      if (exact && outcome[r] == OUTCOME_FREE)
+        missing_free++;
     end else
       fail($sformatf("frame %0d precinct %0d: setting %0d mode %0d, %0d bytes, crc %08x; normal %0d/%0d, %0d bytes, crc %08x; forced intra %0d/0, %0d bytes, crc %08x%s",
                      rec.frame, rec.index, setting, mode, bs_bytes, bs_crc, rec.setting,
                      rec.diff, rec.bytes, rec.crc, rec.forced_setting, rec.forced_bytes,
-                     rec.forced_crc, rec.frame >= forced_from || r == forced_record ? ""
-                                                                             : " (not allowed here)"));
+                     rec.forced_crc, allow_forced ? "" : allow_normal ? " (forced not allowed here)"
+                                                                       : " (reference missing)"));
     bs_first[r] = bs_start;
     bs_last[r] = cycle;
     bs_next++;
@@ -358,6 +609,10 @@ module xse_tb_check
 
   always @(posedge clk)
     if (rst_n) begin
+      if (vid_tvalid && vid_tready)
+        video_beat_in();
+      if (rin_tvalid && rin_tready)
+        ref_word_in();
       if (bs_tvalid && bs_tready)
         bs_beat();
       if (rout_tvalid && rout_tready)

@@ -24,6 +24,7 @@ package xse_tb_pkg;
     int          frame;
     int          index;
     bit          last;
+    bit          missing;
     int          width;
     int          height;
     int          setting;
