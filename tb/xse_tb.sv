@@ -358,6 +358,12 @@ module xse_tb;
   int refs_slow_percent = 0;
   int refs_cut_words = 0;
 
+  // In the slow frame the last word of packet refs_late_packet waits until 8
+  // cycles after the video has closed that precinct, and that of
+  // refs_lost_packet until the precinct's bitstream packet has begun.
+  int refs_late_packet = -1;
+  int refs_lost_packet = -1;
+
   task automatic rin_offer(input word_t w, output bit dropped);
     logic ready;
     rin_tdata = w.data;
@@ -388,6 +394,19 @@ module xse_tb;
       return u_check.frame_records(c.first_frame);
     return c.height / 2;
   endfunction
+
+  task automatic hold_last_word(input int f, input int k);
+    int r;
+    r = u_check.record_of(f, k, 0);
+    if (r < 0)
+      return;
+    if (k == refs_late_packet)
+      while ((u_check.lines_ready[r] == 0 || cycle < u_check.lines_ready[r] + 8) && !refs_kill)
+        @(negedge clk);
+    if (k == refs_lost_packet)
+      while (!(u_check.bs_next > r || (u_check.bs_next == r && u_check.bs_open)) && !refs_kill)
+        @(negedge clk);
+  endtask
 
   task automatic send_refs(input case_t c, input int frames);
     int words;
@@ -447,6 +466,8 @@ module xse_tb;
           end
           while (f == refs_slow_frame && $urandom_range(99) < refs_slow_percent && !refs_kill)
             @(negedge clk);
+          if (f == refs_slow_frame && i == words - 1)
+            hold_last_word(f, k);
           if (refs_stop || refs_kill) begin
             refs_busy = 0;
             return;
@@ -786,17 +807,16 @@ module xse_tb;
     rout_hold_percent = 30;
     refs_slow_frame = c.frames - 1;
     refs_slow_percent = 90;
-    code_frames(c, c.frames, line_period2(c), 10, c.frames - 1, 80000);
-    $display("forced-intra alternative taken on %0d precincts of the last frame",
-             u_check.forced_taken);
+    refs_late_packet = 1;
+    refs_lost_packet = 3;
+    u_check.exact = 1;
+    code_frames(c, c.frames, line_period2(c), 10, NEVER, 80000);
     bs_hold_percent = 0;
     rout_hold_percent = 0;
     read_status(st);
     expect_field("status frames", st.frames, c.frames);
     expect_field("status precincts", st.precincts, 12);
-    if (st.ref_missing < u_check.forced_differs)
-      fail($sformatf("status ref_missing %0d below the %0d precincts coded forced intra",
-                     st.ref_missing, u_check.forced_differs));
+    expect_ref_missing(st);
   endtask
 
   // a test reset ends, then a capture in the first cycle after it and a
