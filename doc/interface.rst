@@ -137,7 +137,75 @@ used, and the precinct is coded intra. After a core reset, a BIST run or a
 change of width or height, the block discards ``rin`` words until one with
 ``rin_tuser`` = 1. A word with ``rin_tuser`` = 1 always restarts the count at
 precinct 0 and abandons a partly read packet. Once all precincts of a frame
-have been read, ``rin_tready`` stays low until the next frame starts.
+have been read, ``rin_tready`` stays low until the next frame starts. The
+length of a packet is judged at its last word against the width of the latest
+frame start, which is 1920 after a core reset.
+
+Production of precinct p starts in one cycle S, and the reference of p must
+be complete by then. If it is not, p is coded intra and counted in
+``ref_missing``, unless the whole frame is coded intra anyway (the first frame
+after a core reset, a BIST run or a change of width or height, a refresh
+frame, or ``diff_en`` = 0), in which case nothing is counted. S is not seen at
+the ports, but it is bounded by the port events below. Each event is the
+rising edge of ``clk`` at which the beat transfers.
+
+=====  ========================================================================
+event  beat
+=====  ========================================================================
+L      the fourth luma beat of line 2p+2, which completes the first line buffer
+       word of that line. For the last precinct of a frame, the beat that ends
+       the frame: the last beat of line H-1, a beat with ``vid_tlast``
+       misplaced, or the ``vid_tuser`` beat that cuts it
+F      the later of the last ``bs`` beat and the last ``rout`` beat of the
+       precinct coded before p in the same buffer half (p-2, or the last
+       precinct of that parity in the frame before)
+G      the first ``bs`` beat of that same precinct
+B      the first ``bs`` beat of the precinct coded before p
+R      the last word of the reference packet of p on ``rin``
+T      the ``vid_tuser`` beat of the next frame, where that frame has another
+       width or height
+=====  ========================================================================
+
+The start lies between E and U:
+
+=========================  =====================  =============================
+precinct                   E                      U
+=========================  =====================  =============================
+closed by line 2p+2        max(L + 4, F + 3)      max(L + 7, F + 3, G + 100, B)
+last of its frame          max(L + 3, F + 3)      max(L + 3, F + 3, G + 100, B)
+=========================  =====================  =============================
+
+F, G and B are left out when no such precinct has been coded since the last
+core reset or BIST run. The line buffer is written once in four cycles, which
+gives the spread from L + 4 to L + 7. The start waits until F + 3 while the
+coder and the output streams hold the buffer half, until at most G + 100 while
+the histogram of the half is cleared, and while the vertical transform of the
+previous precinct runs, which always ends before B.
+
+The reference of p is complete two cycles after R when the reference input is
+not held. The bound below keeps eight cycles more for the arbitration of RB4,
+where the reference input is served last. A change of width or height drops
+every reference held, two cycles after T. The outcome of p follows the first
+row that applies:
+
+==============================================  ===============================
+condition                                       outcome
+==============================================  ===============================
+the whole frame is coded intra                  intra, not counted
+no packet, a packet of the wrong length, or     intra, counted
+R at U - 2 or later
+T + 3 at E or before                            intra, counted
+T + 3 at U or before                            free
+R at E - 10 or before                           as the decision gives it, not
+                                                counted
+otherwise                                       free
+==============================================  ===============================
+
+A free precinct is coded either way and counted exactly when it is coded intra
+for its reference. Where both alternatives give the same bytes, only
+``ref_missing`` shows the outcome, so a checker bounds the count by the free
+precincts of that kind. The last precinct of a frame cut by a frame of another
+size has E = T + 3, so it is always coded intra and counted.
 
 Configuration ring
 ------------------
@@ -318,4 +386,6 @@ TAP reset during BIST                       the run goes on, result delivered
                                             one starts
 ``rin_tuser`` inside a reference packet     the packet is abandoned and
                                             precinct 0 restarts
+last word of a reference packet near the    the outcome table of section
+production start of its precinct            Reference streams
 ==========================================  ===================================

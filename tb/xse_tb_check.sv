@@ -361,8 +361,9 @@ module xse_tb_check
 
   // Production of record r starts between earliest and latest. Its reference
   // is complete when its last word was taken in time, and missing when it was
-  // taken after the start or not whole.
-  function automatic void classify(int r, longint start);
+  // taken too late or not whole. A packet still missing when the bitstream
+  // packet of its precinct ends comes later than latest.
+  function automatic void classify(int r);
     int same = -1;
     longint free_at = 0;
     longint clear_at = 0;
@@ -395,7 +396,7 @@ module xse_tb_check
         fail($sformatf("frame %0d precinct %0d: no video beat closed it", records[r].frame,
                        records[r].index));
     end
-    else if (ref_end[r] == 0 || ref_end[r] >= start || !ref_whole[r])
+    else if (ref_end[r] == 0 || !ref_whole[r] || ref_end[r] + REF_MISSING >= latest[r])
       outcome[r] = OUTCOME_MISSING;
     else if (size_drop[r] != 0 && earliest[r] >= size_drop[r] + SIZE_DROP) begin
       outcome[r] = OUTCOME_MISSING;
@@ -404,8 +405,6 @@ module xse_tb_check
       outcome[r] = OUTCOME_FREE;
     else if (ref_end[r] + REF_COMPLETE <= earliest[r])
       outcome[r] = OUTCOME_COMPLETE;
-    else if (ref_end[r] + REF_MISSING >= latest[r])
-      outcome[r] = OUTCOME_MISSING;
     else
       outcome[r] = OUTCOME_FREE;
     if (exact && dropped != records[r].missing)
@@ -497,7 +496,7 @@ module xse_tb_check
     forced = setting == rec.forced_setting && mode == 0 && bs_bytes == rec.forced_bytes
           && bs_crc == rec.forced_crc;
     same = rec.forced_crc == rec.crc;
-    classify(r, bs_start);
+    classify(r);
     if (exact) begin
       allow_normal = outcome[r] != OUTCOME_MISSING || same;
       allow_forced = outcome[r] == OUTCOME_MISSING || outcome[r] == OUTCOME_FREE;
