@@ -131,7 +131,11 @@ setting, or equal with a smaller cost. Intra coding is forced when difference
 coding is disabled, on the first frame after a core reset, a BIST run or a
 change of width or height, on every frame whose number within the refresh
 period is 0 (when a refresh period is configured), and for a precinct whose
-reference was not complete when its production started.
+reference was not complete when its production started. The last precinct of
+a frame cut by the start of a frame at a new size is always such a precinct,
+because its production starts only with that frame start, one cycle after the
+change of size has dropped the references. The interface specification
+bounds the production start by port events (section Reference streams).
 
 Packets
 ~~~~~~~
@@ -697,16 +701,9 @@ current.
 Open points
 -----------
 
-When a frame is cut by the start of a frame at a new size, its last precinct
-starts in the cycle in which the reference input restarts, so the block drops
-that precinct's reference, codes it intra and counts it in ``ref_missing``.
-The model codes it as a difference, and the bench accepts either for that one
-precinct, with ``ref_missing`` equal to the precincts that differ from the
-model. The rule to keep is that this precinct is coded intra and counted, and
-the model does not follow it yet. The frame buffer must not send a frame's
-references before that frame's ``vid_tuser`` while the frame before may be
-cut, because the block takes an early ``rin_tuser`` as a restart of the
-current frame.
+The frame buffer must not send a frame's references before that frame's
+``vid_tuser`` while the frame before may be cut, because the block takes an
+early ``rin_tuser`` as a restart of the current frame.
 
 The codestream follows the JPEG XS precinct and packet structure (a precinct header,
 then packets of a header, a bit-plane count subpacket and a data subpacket with the
