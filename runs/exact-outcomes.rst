@@ -27,7 +27,10 @@ bytes). The model codes the last precinct of a cut frame intra when the next
 frame has another size and marks it in bit 14 of its record, which the
 checker compares with its own outcome. In the last frame of the stalls runs
 the frame buffer now also holds back the last word of packet 1 until L + 8
-and that of packet 3 until the bitstream packet of precinct 3 has begun.
+and that of packet 3 until the bitstream packet of precinct 3 has begun. In
+frame 1 it holds the last word of packet 3 until the video is 3 beats short
+of L, which puts that precinct in the free window with alternatives of
+different bytes, so the count stays exact.
 
 Confirmation
 ------------
@@ -45,8 +48,8 @@ workload        12         12     0         0        0     0        1      2
 throughput      12         12     0         0        0     0        0-37   1-253
 partial         24         12     12        0        0     0        0-1    0-2
 idle            2          0      0         2        0     2        0-1    0-2
-stalls          12         4      6         2        0     2        0-1    0-3
-stalls seed 2   12         4      6         2        0     2        0-1    0-3
+stalls          12         4      5         2        1     2        0-1    0-3
+stalls seed 2   12         4      5         2        1     2        0-1    0-3
 resets          10         8      2         0        0     0        0-1    0-2
 xfer_resets     0          0      0         0        0     0
 mbist           13         8      5         0        0     0        0-1    0-2
@@ -57,7 +60,10 @@ resize          15         8      6         1        0     1        0-1    0-2
 
 "Frame" counts the precincts of frames coded intra as a whole. Every one of
 the 134 starts lies in its window, and every decided outcome is the one the
-design took (``PROBE SUMMARY ... wrong 0`` in each log). The offsets behind
+design took (``PROBE SUMMARY ... wrong 0`` in each log). The free precinct of
+each stalls run (frame 1, precinct 3) had its last word at L - 2 (L - 3 with
+seed 2) and its reference complete two cycles later, before its start at
+L + 3, so it was coded as the decision gave it. The offsets behind
 the rule, as measured:
 
 =====================================  ==============  =====================
@@ -100,8 +106,9 @@ Before and after
 =============  ===================================  ==================================
 run            before                               after
 =============  ===================================  ==================================
-stalls         forced accepted on 4 precincts,      2 missing (packets 1 and 3), 6
-               0 taken, ``ref_missing >= 0``        complete, ``ref_missing`` = 2
+stalls         forced accepted on 4 precincts,      2 missing (packets 1 and 3), 5
+               0 taken, ``ref_missing >= 0``        complete, 1 free, ``ref_missing``
+                                                    = 2
 stalls seed 2  the same                             the same, ``ref_missing`` = 2
 resize         either alternative on frame 1        intra required, ``ref_missing`` = 1,
                precinct 3, ``ref_missing`` =        record mark compared
@@ -116,7 +123,8 @@ twelve runs 4.1 s of simulation together, coverage 43 s.
 Not checked
 -----------
 
-No run has a free precinct, so the bound on ``ref_missing`` for free precincts
+The free precinct of the stalls runs has alternatives of different bytes, so
+the bound on ``ref_missing`` for free precincts whose alternatives are alike
 has only run with zero of them. No start was seen at L + 6 or L + 7, no
 reference input was held by RB4 arbitration, and the histogram clear and the
 previous vertical pass never set the start, so those parts of the window rest

@@ -360,9 +360,13 @@ module xse_tb;
 
   // In the slow frame the last word of packet refs_late_packet waits until 8
   // cycles after the video has closed that precinct, and that of
-  // refs_lost_packet until the precinct's bitstream packet has begun.
+  // refs_lost_packet until the precinct's bitstream packet has begun. In
+  // frame refs_close_frame the last word of packet refs_close_packet waits
+  // until the video is 3 beats short of closing that precinct.
   int refs_late_packet = -1;
   int refs_lost_packet = -1;
+  int refs_close_frame = -1;
+  int refs_close_packet = -1;
 
   task automatic rin_offer(input word_t w, output bit dropped);
     logic ready;
@@ -397,8 +401,18 @@ module xse_tb;
 
   task automatic hold_last_word(input int f, input int k);
     int r;
+    int beats;
+    int closing;
     r = u_check.record_of(f, k, 0);
     if (r < 0)
+      return;
+    beats = u_check.records[r].width * 3 / 4;
+    closing = (2 * k + 2) * beats + (u_check.records[r].last ? 0 : 4);
+    if (f == refs_close_frame && k == refs_close_packet)
+      while ((u_check.video_frame < f || (u_check.video_frame == f && u_check.video_line * beats
+                                          + u_check.video_beat < closing - 3)) && !refs_kill)
+        @(negedge clk);
+    if (f != refs_slow_frame)
       return;
     if (k == refs_late_packet)
       while ((u_check.lines_ready[r] == 0 || cycle < u_check.lines_ready[r] + 8) && !refs_kill)
@@ -466,7 +480,7 @@ module xse_tb;
           end
           while (f == refs_slow_frame && $urandom_range(99) < refs_slow_percent && !refs_kill)
             @(negedge clk);
-          if (f == refs_slow_frame && i == words - 1)
+          if (i == words - 1)
             hold_last_word(f, k);
           if (refs_stop || refs_kill) begin
             refs_busy = 0;
@@ -615,11 +629,11 @@ module xse_tb;
     int low;
     low = u_check.missing_decided + u_check.missing_free;
     $display("references: %0d missing as decided, %0d free of which %0d forced and %0d alike",
-             u_check.missing_decided, u_check.free_count + u_check.missing_free,
-             u_check.missing_free, u_check.free_count);
-    if (st.ref_missing < low || st.ref_missing > low + u_check.free_count)
+             u_check.missing_decided, u_check.free_total, u_check.missing_free,
+             u_check.free_alike);
+    if (st.ref_missing < low || st.ref_missing > low + u_check.free_alike)
       fail($sformatf("status ref_missing is %0d, expected %0d to %0d", st.ref_missing, low,
-                     low + u_check.free_count));
+                     low + u_check.free_alike));
   endtask
 
   // coding
@@ -809,6 +823,8 @@ module xse_tb;
     refs_slow_percent = 90;
     refs_late_packet = 1;
     refs_lost_packet = 3;
+    refs_close_frame = 1;
+    refs_close_packet = 3;
     u_check.exact = 1;
     code_frames(c, c.frames, line_period2(c), 10, NEVER, 80000);
     bs_hold_percent = 0;

@@ -110,7 +110,8 @@ module xse_tb_check
   int           ref_word = 0;
   int           missing_decided = 0;
   int           missing_free = 0;
-  int           free_count = 0;
+  int           free_alike = 0;
+  int           free_total = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -224,7 +225,8 @@ module xse_tb_check
     ref_frame = -1;
     missing_decided = 0;
     missing_free = 0;
-    free_count = 0;
+    free_alike = 0;
+    free_total = 0;
     forced_taken = 0;
     forced_differs = 0;
     aborting = 0;
@@ -502,8 +504,10 @@ module xse_tb_check
       allow_forced = outcome[r] == OUTCOME_MISSING || outcome[r] == OUTCOME_FREE;
       if (outcome[r] == OUTCOME_MISSING)
         missing_decided++;
-      else if (outcome[r] == OUTCOME_FREE && same)
-        free_count++;
+      if (outcome[r] == OUTCOME_FREE)
+        free_total++;
+      if (outcome[r] == OUTCOME_FREE && same)
+        free_alike++;
     end else begin
       allow_normal = 1;
       allow_forced = rec.frame >= forced_from;
