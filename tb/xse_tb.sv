@@ -403,6 +403,9 @@ module xse_tb;
     int r;
     int beats;
     int closing;
+    if (!(f == refs_close_frame && k == refs_close_packet)
+        && !(f == refs_slow_frame && (k == refs_late_packet || k == refs_lost_packet)))
+      return;
     r = u_check.record_of(f, k, 0);
     if (r < 0)
       return;

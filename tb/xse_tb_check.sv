@@ -65,8 +65,6 @@ module xse_tb_check
   longint       rout_last[MAX_RECORDS];
   logic [31:0]  rout_crc[MAX_RECORDS];
   bit           rout_seen[MAX_RECORDS];
-  int           forced_taken = 0;
-  int           forced_differs = 0;
 
   // abort and quiet windows
   bit           quiet = 0;
@@ -209,8 +207,6 @@ module xse_tb_check
       bs_first[r] = 0;
       bs_last[r] = 0;
       rout_last[r] = 0;
-    end
-    for (int r = 0; r < MAX_RECORDS; r++) begin
       lines_ready[r] = 0;
       ref_end[r] = 0;
       ref_whole[r] = 0;
@@ -227,8 +223,6 @@ module xse_tb_check
     missing_free = 0;
     free_alike = 0;
     free_total = 0;
-    forced_taken = 0;
-    forced_differs = 0;
     aborting = 0;
     quiet = 0;
     bs_open = 0;
@@ -397,8 +391,7 @@ module xse_tb_check
       if (exact)
         fail($sformatf("frame %0d precinct %0d: no video beat closed it", records[r].frame,
                        records[r].index));
-    end
-    else if (ref_end[r] == 0 || !ref_whole[r] || ref_end[r] + REF_MISSING >= latest[r])
+    end else if (ref_end[r] == 0 || !ref_whole[r] || ref_end[r] + REF_MISSING >= latest[r])
       outcome[r] = OUTCOME_MISSING;
     else if (size_drop[r] != 0 && earliest[r] >= size_drop[r] + SIZE_DROP) begin
       outcome[r] = OUTCOME_MISSING;
@@ -516,9 +509,6 @@ module xse_tb_check
       alternative[r] = 1;
     else if (forced && allow_forced) begin
       alternative[r] = 2;
-      forced_taken++;
-      if (!same)
-        forced_differs++;
       if (exact && outcome[r] == OUTCOME_FREE)
         missing_free++;
     end else
