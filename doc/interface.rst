@@ -141,8 +141,9 @@ have been read, ``rin_tready`` stays low until the next frame starts. The
 length of a packet is judged at its last word against the width of the latest
 frame start, which is 1920 after a core reset.
 
-Production of precinct p starts in one cycle S, and the reference of p must
-be complete by then. If it is not, p is coded intra and counted in
+Production of precinct p starts at one rising edge S of ``clk``, and the
+reference of p must be complete at an edge before S. If it is not, p is
+coded intra and counted in
 ``ref_missing``, unless the whole frame is coded intra anyway (the first frame
 after a core reset, a BIST run or a change of width or height, a refresh
 frame, or ``diff_en`` = 0), in which case nothing is counted. S is not seen at
@@ -184,8 +185,9 @@ previous precinct runs, which always ends before B.
 
 The reference of p is complete two cycles after R when the reference input is
 not held. The bound below keeps eight cycles more for the arbitration of RB4,
-where the reference input is served last. A change of width or height drops
-every reference held, two cycles after T. The outcome of p follows the first
+where the reference input is served last. A packet that waits for the coder
+to leave its macros is complete before F + 3. A change of width or height
+drops every reference held, two cycles after T. The outcome of p follows the first
 row that applies:
 
 ==============================================  ===============================

@@ -128,7 +128,10 @@ the bound on ``ref_missing`` for free precincts whose alternatives are alike
 has only run with zero of them. No start was seen at L + 6 or L + 7, no
 reference input was held by RB4 arbitration, and the histogram clear and the
 previous vertical pass never set the start, so those parts of the window rest
-on the reading of the RTL. Only the stalls and resize runs enforce the
+on the reading of the RTL. No run cuts a frame after an odd number of whole
+lines, where the line buffer holds the slot of the partial pair into the next
+frame (the idle run cuts one inside line 0, and its starts keep to their
+windows). Only the stalls and resize runs enforce the
 outcomes. The checker numbers frames from the start of its range, so in the
 ring run it does not see the change of size before the ``tinyerr`` frame and
 calls those precincts complete where the design forces the whole frame; the
