@@ -117,8 +117,10 @@ resize         either alternative on frame 1        intra required, ``ref_missin
 
 All twelve runs pass with Verilator, and the stalls and resize runs with the
 simulator. The sign-off command's design, bench and coverage checks pass
-(``--only design,bench,coverage``): bench 37.4 s including the build, the
-twelve runs 4.1 s of simulation together, coverage 43 s.
+(``--only design,bench,coverage``) on the final state: bench 45 s including
+the build, the twelve runs 6.6 s of wall time together (4.0 s of processor
+time, 4.1 s of wall time in an earlier pass on a quieter machine), coverage
+50 s.
 
 Not checked
 -----------
