@@ -100,6 +100,33 @@ model rule removed                             two model tests fail, the new one
                                                the check that the case files are current
 =============================================  ==========================================
 
+Finding: a reference taken twice
+--------------------------------
+
+The rule names a precinct with no packet as missing. A copy of the bench with
+one extra run (under ``build/faults/stale``, not part of the project) codes
+two frames of the tiny case, 64 x 4 with two precincts a frame, and sends
+references for frame 0 only. The design counts nothing:
+
+.. code-block:: text
+
+    PROBE r 2 frame 1 precinct 0 start 4679 ... ref_end 0 ref_ok 874 predicted missing counted 0 WRONG
+    PROBE r 3 frame 1 precinct 1 start 5361 ... ref_end 0 ref_ok 916 predicted missing counted 0 WRONG
+    STALE alternatives 1 1 1 1 ref_missing 0
+
+Both precincts of frame 1 start with the reference that frame 0's precinct
+of the same index already used (complete at cycles 874 and 916). A production
+start clears ``ref_ok`` of its half only when its index differs from
+``ref_idx``, and a frame start does not clear it, so in a frame where a half
+holds one precinct (two or three precincts a frame) a reference that the frame
+buffer never sends is taken from the frame before. The precincts are coded
+with that stale reference and not counted. The bytes hide it here because
+noise content is coded intra either way. The interface specification asks
+for the new reference that ``rout`` gave in the previous frame and codes a
+precinct intra, counted, when that reference is not complete at its start, so
+the design departs from it here. The RTL is unchanged, and no bench run sends
+a frame without references, so no bench run fails on it.
+
 Before and after
 ----------------
 
