@@ -154,7 +154,15 @@ module xse_tb;
     .rout_tvalid (rout_tvalid),
     .rout_tready (rout_tready),
     .rout_tlast  (rout_tlast),
-    .rout_tuser  (rout_tuser)
+    .rout_tuser  (rout_tuser),
+    .vid_tvalid  (vid_tvalid),
+    .vid_tready  (vid_tready),
+    .vid_tlast   (vid_tlast),
+    .vid_tuser   (vid_tuser),
+    .rin_tvalid  (rin_tvalid),
+    .rin_tready  (rin_tready),
+    .rin_tlast   (rin_tlast),
+    .rin_tuser   (rin_tuser)
   );
 
   xse_tb_hold #(.WIDTH(73), .NAME("bs")) u_bs_hold (
@@ -350,6 +358,16 @@ module xse_tb;
   int refs_slow_percent = 0;
   int refs_cut_words = 0;
 
+  // In the slow frame the last word of packet refs_late_packet waits until 8
+  // cycles after the video has closed that precinct, and that of
+  // refs_lost_packet until the precinct's bitstream packet has begun. In
+  // frame refs_close_frame the last word of packet refs_close_packet waits
+  // until the video is 3 beats short of closing that precinct.
+  int refs_late_packet = -1;
+  int refs_lost_packet = -1;
+  int refs_close_frame = -1;
+  int refs_close_packet = -1;
+
   task automatic rin_offer(input word_t w, output bit dropped);
     logic ready;
     rin_tdata = w.data;
@@ -380,6 +398,32 @@ module xse_tb;
       return u_check.frame_records(c.first_frame);
     return c.height / 2;
   endfunction
+
+  task automatic hold_last_word(input int f, input int k);
+    int r;
+    int beats;
+    int closing;
+    if (!(f == refs_close_frame && k == refs_close_packet)
+        && !(f == refs_slow_frame && (k == refs_late_packet || k == refs_lost_packet)))
+      return;
+    r = u_check.record_of(f, k, 0);
+    if (r < 0)
+      return;
+    beats = u_check.records[r].width * 3 / 4;
+    closing = (2 * k + 2) * beats + (u_check.records[r].last ? 0 : 4);
+    if (f == refs_close_frame && k == refs_close_packet)
+      while ((u_check.video_frame < f || (u_check.video_frame == f && u_check.video_line * beats
+                                          + u_check.video_beat < closing - 3)) && !refs_kill)
+        @(negedge clk);
+    if (f != refs_slow_frame)
+      return;
+    if (k == refs_late_packet)
+      while ((u_check.lines_ready[r] == 0 || cycle < u_check.lines_ready[r] + 8) && !refs_kill)
+        @(negedge clk);
+    if (k == refs_lost_packet)
+      while (!(u_check.bs_next > r || (u_check.bs_next == r && u_check.bs_open)) && !refs_kill)
+        @(negedge clk);
+  endtask
 
   task automatic send_refs(input case_t c, input int frames);
     int words;
@@ -439,6 +483,8 @@ module xse_tb;
           end
           while (f == refs_slow_frame && $urandom_range(99) < refs_slow_percent && !refs_kill)
             @(negedge clk);
+          if (i == words - 1)
+            hold_last_word(f, k);
           if (refs_stop || refs_kill) begin
             refs_busy = 0;
             return;
@@ -577,6 +623,20 @@ module xse_tb;
     expect_field("status last_diff", st.last_diff, rec.diff);
     expect_field("status line_errors", st.line_errors, line_errors);
     expect_field("status upd_lost", st.upd_lost, 0);
+  endtask
+
+  // Missing references as the port events decide them, and those of the
+  // free precincts that took the forced alternative. A free precinct whose
+  // alternatives are the same bytes may count or not.
+  task automatic expect_ref_missing(input status_t st);
+    int low;
+    low = u_check.missing_decided + u_check.missing_free;
+    $display("references: %0d missing as decided, %0d free of which %0d forced and %0d alike",
+             u_check.missing_decided, u_check.free_total, u_check.missing_free,
+             u_check.free_alike);
+    if (st.ref_missing < low || st.ref_missing > low + u_check.free_alike)
+      fail($sformatf("status ref_missing is %0d, expected %0d to %0d", st.ref_missing, low,
+                     low + u_check.free_alike));
   endtask
 
   // coding
@@ -766,17 +826,18 @@ module xse_tb;
     rout_hold_percent = 30;
     refs_slow_frame = c.frames - 1;
     refs_slow_percent = 90;
-    code_frames(c, c.frames, line_period2(c), 10, c.frames - 1, 80000);
-    $display("forced-intra alternative taken on %0d precincts of the last frame",
-             u_check.forced_taken);
+    refs_late_packet = 1;
+    refs_lost_packet = 3;
+    refs_close_frame = 1;
+    refs_close_packet = 3;
+    u_check.exact = 1;
+    code_frames(c, c.frames, line_period2(c), 10, NEVER, 80000);
     bs_hold_percent = 0;
     rout_hold_percent = 0;
     read_status(st);
     expect_field("status frames", st.frames, c.frames);
     expect_field("status precincts", st.precincts, 12);
-    if (st.ref_missing < u_check.forced_differs)
-      fail($sformatf("status ref_missing %0d below the %0d precincts coded forced intra",
-                     st.ref_missing, u_check.forced_differs));
+    expect_ref_missing(st);
   endtask
 
   // a test reset ends, then a capture in the first cycle after it and a
@@ -1249,9 +1310,8 @@ module xse_tb;
   // Two frames of 1920 x 1080 and two of 1280 x 720, each cut after 8 lines
   // by the next frame start, with the new size sent during frame 1. Frame 2
   // gets references of the old length, so it shows in ref_missing unless the
-  // change of size forces it intra. The last precinct of frame 1 starts with
-  // the restart of the reference input, and the forced alternative is
-  // accepted there.
+  // change of size forces it intra. The last precinct of frame 1 starts after
+  // the change of size has dropped its reference.
   task automatic run_resize();
     case_t a;
     case_t b;
@@ -1270,7 +1330,7 @@ module xse_tb;
     configure(a);
     u_check.load(a);
     u_check.expect_range(0, 15, NEVER);
-    u_check.forced_record = 7;
+    u_check.exact = 1;
     refs_stale_words = 400;
     refs_frame_sync = 1;
     refs_frames_base = frames_before;
@@ -1306,10 +1366,8 @@ module xse_tb;
     check_counts(st, 4, 15, 14);
     expect_field("status cfg_budget", st.cfg_budget, b.budget);
     expect_field("status overruns", st.overruns, 0);
-    expect_field("status ref_missing", st.ref_missing, u_check.forced_differs);
+    expect_ref_missing(st);
     expect_field("status budget_errors", st.budget_errors, 0);
-    $display("last precinct of frame 1 coded %s", u_check.alternative[7] == 1 ? "as the model gives it"
-                                                                              : "forced intra");
   endtask
 
   initial begin
