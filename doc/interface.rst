@@ -202,6 +202,8 @@ condition                                       outcome
 the whole frame is coded intra                  intra, not counted
 no packet, a packet of the wrong length, or     intra, counted
 R at U - 2 or later
+the first word of the packet before the         free
+``vid_tuser`` beat that starts the frame of p
 T + 3 at E or before                            intra, counted
 T + 3 at U or before                            free
 R at E - 10 or before                           as the decision gives it, not
@@ -209,8 +211,10 @@ R at E - 10 or before                           as the decision gives it, not
 otherwise                                       free
 ==============================================  ===============================
 
-A free precinct is coded either way and counted exactly when it is coded intra
-for its reference. Where both alternatives give the same bytes, only
+A packet that begins before its own frame has started is taken as a
+reference of the frame in progress, where it is dropped as late or used by
+the precinct of that index that has not started yet. A free precinct is coded
+either way and counted exactly when it is coded intra for its reference. Where both alternatives give the same bytes, only
 ``ref_missing`` shows the outcome, so a checker bounds the count by the free
 precincts of that kind. The last precinct of a frame cut by a frame of another
 size has E = T + 3, so it is always coded intra and counted.

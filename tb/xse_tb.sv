@@ -1368,6 +1368,30 @@ module xse_tb;
     expect_field("status overruns", st.overruns, 0);
     expect_ref_missing(st);
     expect_field("status budget_errors", st.budget_errors, 0);
+    frame_without_references();
+  endtask
+
+  // The frame buffer sends frame 0's references and none for frame 1. With
+  // one precinct a buffer half, each half still holds the reference that
+  // frame 0 used, which must not stand in for the missing one.
+  task automatic frame_without_references();
+    case_t c;
+    status_t st;
+    c = case_by_name("tiny");
+    reset_all();
+    configure(c);
+    u_check.load(c);
+    u_check.expect_range(0, 2 * coded_precincts(c), NEVER);
+    fork
+      send_video(c, 2, line_period2(c), 0);
+      send_refs(c, 1);
+    join_none
+    wait_complete(30000);
+    read_status(st);
+    expect_field("status frames", st.frames, 2);
+    expect_field("status precincts", st.precincts, 2 * coded_precincts(c));
+    expect_ref_missing(st);
+    expect_field("status ref_missing", st.ref_missing, coded_precincts(c));
   endtask
 
   initial begin

@@ -91,6 +91,9 @@ module xse_tb_check
   bit           exact = 0;
   longint       lines_ready[MAX_RECORDS];
   longint       ref_end[MAX_RECORDS];
+  longint       ref_begin[MAX_RECORDS];
+  longint       frame_begin[MAX_RECORDS];
+  longint       packet_begin = 0;
   bit           ref_whole[MAX_RECORDS];
   longint       size_drop[MAX_RECORDS];
   longint       earliest[MAX_RECORDS];
@@ -209,6 +212,8 @@ module xse_tb_check
       rout_last[r] = 0;
       lines_ready[r] = 0;
       ref_end[r] = 0;
+      ref_begin[r] = 0;
+      frame_begin[r] = 0;
       ref_whole[r] = 0;
       size_drop[r] = 0;
       earliest[r] = 0;
@@ -279,6 +284,8 @@ module xse_tb_check
               size_drop[q] = cycle;
         video_frame++;
       end
+      if (video_frame >= 0 && video_frame < MAX_RECORDS)
+        frame_begin[video_frame] = cycle;
       r = record_of(video_frame, 0, 0);
       if (r >= 0)
         video_width = records[r].width;
@@ -328,11 +335,14 @@ module xse_tb_check
     end
     if (ref_frame < 0)
       return;
+    if (ref_word == 0)
+      packet_begin = cycle;
     ref_word++;
     if (rin_tlast) begin
       r = record_of(ref_frame, ref_packet, 0);
       if (r >= 0) begin
         ref_end[r] = cycle;
+        ref_begin[r] = packet_begin;
         ref_whole[r] = ref_word == reference_words(video_width);
       end
       ref_packet++;
@@ -393,6 +403,8 @@ module xse_tb_check
                        records[r].index));
     end else if (ref_end[r] == 0 || !ref_whole[r] || ref_end[r] + REF_MISSING >= latest[r])
       outcome[r] = OUTCOME_MISSING;
+    else if (ref_begin[r] < frame_begin[records[r].frame])
+      outcome[r] = OUTCOME_FREE;
     else if (size_drop[r] != 0 && earliest[r] >= size_drop[r] + SIZE_DROP) begin
       outcome[r] = OUTCOME_MISSING;
       dropped = 1;
