@@ -285,7 +285,7 @@ module xse_rin
       for (int h = 0; h < 2; h++) begin
         if (load && head_half == 1'(h) && head_word == 11'd0)
           ref_ok[h] <= 1'b0;
-        else if (prod_start && prod_half == 1'(h) && prod_index != ref_idx[h])
+        else if (prod_start && prod_half == 1'(h))
           ref_ok[h] <= 1'b0;
         else if (rbw_req && rbw_gnt && req_complete && rbw_half == 1'(h)) begin
           ref_ok[h] <= 1'b1;
