@@ -44,12 +44,15 @@ def desktop_line(scroll):
 
 
 # frames at one configuration, each cut after this many lines when that is
-# less than the height and another frame follows
+# less than the height and another frame follows; a list gives each frame's
 @dataclass
 class Part:
     config: xse.Config
-    lines: int
+    lines: object
     frames: int
+
+    def frame_lines(self, f):
+        return self.lines[f] if isinstance(self.lines, list) else self.lines
 
 
 @dataclass
@@ -60,9 +63,22 @@ class Case:
     frames: int
     content: object
     more: list = field(default_factory=list)
+    edit_reference: object = None
 
     def parts(self):
         return [Part(self.config, self.lines, self.frames)] + self.more
+
+
+# The frame buffer damages the first four reference values of precinct 1 in
+# frame 1, so that differences saturate at both ends of the 12-bit range.
+# Coefficients stay within about 540 of zero, so no reference that the block
+# wrote itself can do that.
+def damage_reference(frame, references):
+    if frame != 1 or 1 not in references:
+        return references
+    damaged = dict(references)
+    damaged[1] = [2047, -2048, -2048, -2048] + list(references[1][4:])
+    return damaged
 
 
 def gains_except(zero_bands, gain):
@@ -85,6 +101,10 @@ CASES = [
          8, 2, desktop_line(True)),
     Case("resize", xse.Config(1920, 1080, 2400), 8, 2, desktop_line(False),
          [Part(xse.Config(1280, 720, 1500), 8, 2)]),
+    Case("cut", xse.Config(256, 16, 300), [6, 7, 7, 6, 16], 5,
+         desktop_line(True)),
+    Case("clamp", xse.Config(256, 8, 300), 8, 2, desktop_line(False),
+         edit_reference=damage_reference),
 ]
 
 
@@ -135,10 +155,14 @@ def run_case(case, frames=None):
             decoder = Decoder(config.gains)
         legal = config.budget >= minimum_budget(config.width)
         followed = n + 1 < len(frame_plan(case))
+        count = part.frame_lines(f)
         end = None
-        if followed and part.lines < config.height:
-            end = part.lines - part.lines % 2
-        lines = [case.content(n, y, config.width) for y in range(part.lines)]
+        if followed and count < config.height:
+            end = count - count % 2
+        lines = [case.content(n, y, config.width) for y in range(count)]
+        if case.edit_reference:
+            references = case.edit_reference(n, references)
+            decoder.references = case.edit_reference(n, decoder.references)
         frame = xse.encode_frame(lines, config, f, references, f == 0, end)
         for result in frame:
             result.frame = n
@@ -222,7 +246,11 @@ def write_table(path, case, results):
                          config.width, config.height, config.budget,
                          config.refresh,
                          "".join(str(g) for g in config.gains)))
-            if part.lines < config.height:
+            if isinstance(part.lines, list):
+                out.write("frames %d to %d of %s lines\n"
+                          % (first, first + part.frames - 1,
+                             ", ".join(str(n) for n in part.lines)))
+            elif part.lines < config.height:
                 out.write("frames %d to %d of %d lines\n"
                           % (first, first + part.frames - 1, part.lines))
             out.write("ring configuration %028x\n" % ring_word(config))

@@ -485,6 +485,28 @@ def test_wide_case_budget_margin():
     assert min(margins) < 16
 
 
+def test_clamp_case_saturates_both_ways():
+    case = gen_cases.case_by_name("clamp")
+    results = gen_cases.run_case(case)
+    target = [r for r in results if r.frame == 1 and r.index == 1][0]
+    analysis = target.analysis
+    raw = [c - r for c, r in zip(analysis.values, analysis.reference)]
+    assert target.normal.decision.diff == 1
+    assert any(d > 2047 for d in raw[:4]) and any(d < -2048 for d in raw[:4])
+    assert 2047 in analysis.diffs[:4] and -2048 in analysis.diffs[:4]
+
+
+def test_cut_case_closes_each_frame():
+    case = gen_cases.case_by_name("cut")
+    results = gen_cases.run_case(case)
+    lines = case.lines
+    for frame, count in enumerate(lines):
+        coded = [r for r in results if r.frame == frame]
+        pairs = count // 2 if frame + 1 < len(lines) else case.config.height // 2
+        assert [r.index for r in coded] == list(range(pairs))
+        assert [r.last for r in coded] == [False] * (pairs - 1) + [True]
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]
