@@ -1237,6 +1237,7 @@ module xse_tb;
     expect_field("status overruns", st.overruns, 0);
     expect_field("status ref_missing", st.ref_missing, 0);
     expect_field("status budget_errors", st.budget_errors, 0);
+    reach_wide();
   endtask
 
   longint stale_from;
@@ -1307,6 +1308,8 @@ module xse_tb;
     $display("last precinct of frame 1 coded %s", u_check.alternative[7] == 1 ? "as the model gives it"
                                                                               : "forced intra");
   endtask
+
+  `include "xse_tb_reach.sv"
 
   initial begin
     string test;

@@ -171,6 +171,14 @@ package xse_tb_pkg;
         c.width = 1920; c.height = 1080; c.lines = 8; c.frames = 2;
         c.content = DESKTOP; c.budget = 2400;
       end
+      "clamp": begin
+        c.width = 256; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = DESKTOP; c.budget = 300;
+      end
+      "cut": begin
+        c.width = 256; c.height = 16; c.lines = 6; c.frames = 5;
+        c.content = MOVING; c.budget = 300;
+      end
       default: $fatal(1, "unknown case %s", name);
     endcase
     return c;
