@@ -1218,6 +1218,7 @@ module xse_tb;
     refs_kill = 1;
     wait_streams();
     code_frames(c, 2, line_period2(c), 0, NEVER, 30000);
+    reach_mbist();
   endtask
 
   // two frames at 1920 with RB4 in use and a budget 6 bits above the cost of

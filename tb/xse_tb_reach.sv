@@ -1,3 +1,68 @@
+  // BIST start
+
+  task automatic start_bist();
+    logic [23:0] unused;
+    u_tdr.write_run(0);
+    u_tdr.shift(24'h1, unused);
+    u_tdr.finish();
+  endtask
+
+  task automatic wait_bist_done(output logic [23:0] tdr);
+    int polls;
+    for (polls = 0; polls < 400; polls++) begin
+      u_tdr.read(tdr);
+      if (!tdr[0] && tdr[1])
+        break;
+    end
+    expect_field("BIST done", tdr[1], 1);
+    expect_field("BIST fail", tdr[2], 0);
+    expect_field("BIST fail_map", tdr[18:3], 0);
+  endtask
+
+  // The run bit waits in the data register until a reference packet is open
+  // and its sink holds rout_tready low, so the abort finds a beat offered in
+  // mid-packet. The beat must transfer unchanged, and one more beat with
+  // rout_tlast and zero data closes the packet.
+  task automatic reach_rout_abort();
+    case_t c;
+    logic [23:0] tdr;
+    int open_record;
+    c = case_by_name("small");
+    reset_all();
+    configure(c);
+    u_check.load(c);
+    u_check.expect_range(0, 12, NEVER);
+    fork
+      send_video(c, c.frames, line_period2(c), 0);
+      send_refs(c, c.frames);
+    join_none
+    start_bist();
+    while (!(u_check.rout_next >= 2 && u_check.rout_open && u_check.rout_words > 20))
+      @(posedge clk);
+    rout_hold_percent = 100;
+    open_record = u_check.rout_next;
+    u_tdr.update();
+    u_check.start_abort(cycle + 64);
+    video_stop = 1;
+    refs_stop = 1;
+    u_tdr.finish();
+    wait_cycles(200);
+    if (!rout_tvalid || rout_tlast)
+      fail("no reference beat held in mid-packet by the abort");
+    rout_hold_percent = 0;
+    wait_bist_done(tdr);
+    if (u_check.rout_open || u_check.bs_open)
+      fail("a packet cut by the abort was never closed");
+    if (u_check.rout_next != open_record)
+      fail($sformatf("reference packet %0d open at the abort was not cut", open_record));
+
+    wait_cycles(400);
+    video_kill = 1;
+    refs_kill = 1;
+    wait_streams();
+    code_frames(c, 2, line_period2(c), 0, NEVER, 30000);
+  endtask
+
   // difference saturation and a short reference
 
   // For frame 1 the frame buffer sends precinct 0 as one word with
@@ -51,6 +116,10 @@
     read_status(st);
     check_counts(st, 2, 8, 7);
     expect_field("status ref_missing", st.ref_missing, 1);
+  endtask
+
+  task automatic reach_mbist();
+    reach_rout_abort();
   endtask
 
   task automatic reach_wide();
