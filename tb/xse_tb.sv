@@ -74,6 +74,7 @@ module xse_tb;
   logic        tap_tdi;
   logic        tap_tdo;
   logic [15:0] scan_out;
+  logic        scan_mode = 1'b0;
 
   xse_top dut (
     .clk         (clk),
@@ -112,7 +113,7 @@ module xse_tb;
     .tap_tdi     (tap_tdi),
     .tap_tdo     (tap_tdo),
     .scan_en     (1'b0),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_in     (16'h0),
     .scan_out    (scan_out)
   );

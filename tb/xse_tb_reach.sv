@@ -28,6 +28,7 @@
     logic [23:0] tdr;
     int open_record;
     c = case_by_name("small");
+    watchdog = cycle + 40000;
     reset_all();
     configure(c);
     u_check.load(c);
@@ -81,6 +82,7 @@
     int words;
     bit dropped;
     c = case_by_name("clamp");
+    watchdog = cycle + 40000;
     reset_all();
     configure(c);
     u_check.load(c);
@@ -118,10 +120,102 @@
     expect_field("status ref_missing", st.ref_missing, 1);
   endtask
 
+  // a frame of one beat
+
+  // The first beat of a frame also carries vid_tlast, so the frame starts
+  // and is cut at once by a line error, with no precinct.
+  task automatic reach_empty_frame();
+    case_t c;
+    status_t st;
+    bit dropped;
+    c = case_by_name("tiny");
+    watchdog = cycle + 40000;
+    reset_all();
+    configure(c);
+    u_check.load(c);
+    u_check.expect_range(0, 2, NEVER);
+    fork
+      send_refs(c, 1);
+    join_none
+    @(negedge clk);
+    video_offer(beat(c, 0, 0, 0), 1, 1, dropped);
+    wait_cycles(200);
+    read_status(st);
+    expect_field("status line_errors", st.line_errors, 1);
+    expect_field("status frames", st.frames, 1);
+    expect_field("status precincts", st.precincts, 0);
+
+    fork
+      send_video(c, 1, line_period2(c), 0);
+    join_none
+    wait_complete(20000);
+    read_status(st);
+    check_counts(st, 2, 2, 1, 1);
+  endtask
+
+  // end of a frame under a held reference output
+
+  // rout_tready falls for 100 cycles once word n of the last reference packet
+  // of a frame has transferred. The coder is then stalled with its group
+  // pipeline full, and for some n it has just issued the last group, so it
+  // waits for a credit with the EOC. A sweep of n keeps that within reach
+  // when the pipeline timing moves.
+  task automatic reach_eoc_stall();
+    case_t c;
+    c = case_by_name("tiny");
+    for (int n = 26; n <= 33; n++) begin
+      watchdog = cycle + 40000;
+      reset_all();
+      configure(c);
+      u_check.load(c);
+      u_check.expect_range(0, 2, NEVER);
+      fork
+        send_video(c, 1, line_period2(c), 0);
+        send_refs(c, 1);
+      join_none
+      while (!(u_check.rout_next == 1 && u_check.rout_open && u_check.rout_words >= n))
+        @(posedge clk);
+      rout_hold_percent = 100;
+      wait_cycles(100);
+      rout_hold_percent = 0;
+      wait_complete(20000);
+    end
+  endtask
+
+  // scan mode reset bypass
+
+  // With scan_mode high the test reset reaches the data register without
+  // its synchronizer, so a pattern shifted from the first edge after the
+  // release comes back whole.
+  task automatic reach_scan_reset();
+    logic [23:0] pattern;
+    logic [23:0] unused;
+    logic [23:0] back;
+    pattern = 24'hA5C3E1;
+    @(negedge tap_tck);
+    scan_mode = 1'b1;
+    fork
+      tap_reset(3);
+      begin
+        repeat (3) @(posedge tap_tck);
+        u_tdr.shift(pattern, unused);
+      end
+    join
+    u_tdr.shift(24'h0, back);
+    u_tdr.finish();
+    scan_mode = 1'b0;
+    if (back != pattern)
+      fail($sformatf("pattern shifted from the first edge after a test reset in scan mode: %06x",
+                     back));
+  endtask
+
   task automatic reach_mbist();
     reach_rout_abort();
+    reach_scan_reset();
   endtask
 
   task automatic reach_wide();
     reach_clamp();
+    reach_empty_frame();
+    reach_eoc_stall();
   endtask
