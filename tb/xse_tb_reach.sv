@@ -74,6 +74,7 @@
   // its differences saturate both ways. Precinct 2 is sent once precinct 0
   // is being coded, because a short packet leaves its half free, and a
   // packet written there before the production start of precinct 0 is lost.
+  // Once the four packets are read, rin_tready must stay low.
   task automatic reach_clamp();
     case_t c;
     status_t st;
@@ -81,6 +82,7 @@
     word_t w;
     int words;
     bit dropped;
+    bit early_ready;
     c = case_by_name("clamp");
     watchdog = cycle + 40000;
     reset_all();
@@ -93,6 +95,7 @@
     saved[words].data[47:0] = 48'h800_800_800_7FF;
     u_check.expect_range(4, 8, NEVER);
     u_check.forced_record = 4;
+    early_ready = 0;
     c.first_frame = 1;
     fork
       send_video(c, 1, line_period2(c), 0);
@@ -110,9 +113,17 @@
           w.last = i % words == words - 1;
           rin_offer(w, dropped);
         end
+        repeat (200) begin
+          @(negedge clk);
+          #(period_ns / 4.0);
+          if (rin_tready)
+            early_ready = 1;
+        end
       end
     join_none
     wait_complete(20000);
+    if (early_ready)
+      fail("rin_tready high after every precinct of frame 1 was read");
     expect_field("alternative of frame 1 precinct 0", u_check.alternative[4], 2);
     expect_field("mode of frame 1 precinct 1", u_check.records[5].diff, 1);
     read_status(st);
