@@ -89,3 +89,44 @@ built = "build/pnr/views/xse_top.lef"
 [[rebuilt]]
 committed = "views/xse_top_*.lib"
 built = "build/pnr/views/xse_top_*.lib"
+
+# coverage: code that no input reaches
+[[coverage.exclude]]
+module = "xse_coder"
+text = ["default: state <= S_IDLE"]
+reason = "state is assigned only the seven codes S_IDLE to S_WAIT, by its reset and by the case arms, so code 7 never occurs"
+
+[[coverage.exclude]]
+module = "xse_hdwt"
+text = ["default: begin"]
+reason = "state takes only state_next, which is one of the five codes WAIT to FINISH, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "xse_mbist"
+text = ["default: begin"]
+reason = "state is assigned only the five codes IDLE to GUARD_OUT, by its reset and by the case arms, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "xse_rc"
+text = ["default: state <= IDLE"]
+reason = "state is assigned only the five codes IDLE to HOLD, by its reset and by the case arms, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "xse_coder"
+text = ["s3_shift <= s2_count > 4'd12"]
+reason = "s2_count is the group's plane count as the quantizer's bit_count wrote it into the coefficient buffer, at most 12 for a 12-bit magnitude"
+
+[[coverage.exclude]]
+module = "xse_vin"
+text = ["if (~asm_full | move)", "asm_old_d = 1'b1"]
+reason = "a beat is taken only with vid_tready high, which is registered from the next cycle's asm_count, pend_valid, wr_go, cut_req and asm_old, so a full word always moves in a cycle that takes a beat; restart only follows a core reset or a flush, which clear in_frame, and halt holds vid_tready low in between, so restart never cuts"
+
+[[coverage.exclude]]
+module = "xse_bsout"
+text = ["abort <= out_take ? !bs_tlast"]
+reason = "flush is raised in the cycle after out_quiet, which needs three cycles of halt with bs_tvalid and rout_tvalid low; an open packet has had its terminator taken by then, so no beat is offered or taken in the flush cycle"
+
+[[coverage.exclude]]
+module = "xse_rout"
+text = ["abort <= out_take ? !rout_tlast"]
+reason = "flush is raised in the cycle after out_quiet, which needs three cycles of halt with bs_tvalid and rout_tvalid low; an open packet has had its terminator taken by then, so no beat is offered or taken in the flush cycle"
