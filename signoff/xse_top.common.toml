@@ -118,7 +118,7 @@ reason = "s2_count is the group's plane count as the quantizer's bit_count wrote
 
 [[coverage.exclude]]
 module = "xse_vin"
-text = ["if (~asm_full | move)", "asm_old_d = 1'b1"]
+text = ["if (~asm_full | move)"]
 reason = "a beat is taken only with vid_tready high, which is registered from the next cycle's asm_count, pend_valid, wr_go, cut_req and asm_old, so a full word always moves in a cycle that takes a beat; restart only follows a core reset or a flush, which clear in_frame, and halt holds vid_tready low in between, so restart never cuts"
 
 [[coverage.exclude]]
