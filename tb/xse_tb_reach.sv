@@ -220,9 +220,76 @@
                      back));
   endtask
 
+  // cut frames
+
+  // Frame f sends lines[f] whole lines and then extra[f] beats of the next
+  // line, which the start of frame f + 1 cuts.
+  task automatic send_cut_video(input case_t c, input int lines[], input int extra[],
+                                input int period2);
+    longint start;
+    int beats;
+    int n;
+    bit dropped;
+    video_busy = 1;
+    video_kill = 0;
+    beats = c.width * 3 / 4;
+    n = 0;
+    @(negedge clk);
+    start = cycle;
+    for (int f = 0; f < lines.size(); f++)
+      for (int y = 0; y <= lines[f]; y++) begin
+        if (y == lines[f] && extra[f] == 0)
+          break;
+        while (cycle < start + longint'(n) * period2 / 2 && !video_kill)
+          @(negedge clk);
+        n++;
+        for (int j = 0; j < (y < lines[f] ? beats : extra[f]); j++) begin
+          video_offer(beat(c, f, y, j), j == beats - 1, y == 0 && j == 0, dropped);
+          if (dropped) begin
+            video_busy = 0;
+            return;
+          end
+        end
+      end
+    video_busy = 0;
+  endtask
+
+  // Each frame but the last is cut by the next frame start at another kind
+  // of line: inside the luma of an even line, after a whole even line, inside
+  // an odd line and inside the chroma of an even line. The precincts of the
+  // last frame that the cut frame before it never coded have no reference.
+  task automatic reach_cut_lines();
+    case_t c;
+    status_t st;
+    int lines[] = '{6, 7, 7, 6, 16};
+    int extra[] = '{40, 0, 100, 150, 0};
+    int records;
+    c = case_by_name("cut");
+    watchdog = cycle + 80000;
+    reset_all();
+    configure(c);
+    u_check.load(c);
+    records = u_check.record_count;
+    u_check.expect_range(0, records, NEVER);
+    refs_frame_sync = 1;
+    refs_frames_base = frames_started;
+    fork
+      send_cut_video(c, lines, extra, line_period2(c));
+      send_refs(c, c.frames);
+    join_none
+    wait_complete(60000);
+    refs_frame_sync = 0;
+    read_status(st);
+    check_counts(st, c.frames, records, records - 1);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status ref_missing", st.ref_missing, 5);
+    expect_field("status budget_errors", st.budget_errors, 0);
+  endtask
+
   task automatic reach_mbist();
     reach_rout_abort();
     reach_scan_reset();
+    reach_cut_lines();
   endtask
 
   task automatic reach_wide();
