@@ -119,7 +119,10 @@ Findings and what was not checked
   on ``rout``, an EOC state that leaves without issuing, differences that wrap instead
   of saturating, a precinct count that a short packet does not restart, a damaged value
   other than the model's, and the test reset taken without ``scan_mode``.
-- No gate-level simulation or mutant run was made with the new stimulus.
+- The mbist run without the cut frames and the wide run pass on the final netlist of
+  release 1.2, built as the sign-off command builds its gate-level bench, from seeds 1
+  and 2 and from all ones. They take 5.7 and 7.8 s there, against 3.5 and 4.6 s before.
+  No mutant run was made with the new stimulus.
 
 Runs
 ----
