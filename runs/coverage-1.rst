@@ -117,7 +117,8 @@ Findings and what was not checked
   precedes it and ``line`` is 0. A copy of the RTL with that arm removed passes.
 - New checks seen to fail on copies of the RTL or of the stimulus: a nonzero terminator
   on ``rout``, an EOC state that leaves without issuing, differences that wrap instead
-  of saturating, a precinct count that a short packet does not restart, a damaged value
+  of saturating, a precinct count that a short packet does not restart, a line error
+  not counted on the first beat of a frame (which the idle run passes), a damaged value
   other than the model's, and the test reset taken without ``scan_mode``.
 - The mbist run without the cut frames and the wide run pass on the final netlist of
   release 1.2, built as the sign-off command builds its gate-level bench, from seeds 1
