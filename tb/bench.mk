@@ -9,7 +9,7 @@ BENCH_RUNS := test=workload test=throughput test=partial test=idle test=stalls \
 
 comma := ,
 
-.PHONY: bench bench-verilator bench-outcomes
+.PHONY: bench bench-verilator bench-outcomes bench-misses
 
 bench:
 	@mkdir -p $(BENCH_DIR)
@@ -62,4 +62,25 @@ bench-outcomes:
 	    echo "$$run: FAIL, see $(OUTCOME_DIR)/$$run.log"; failed=1; \
 	  fi; \
 	done; \
+	exit $$failed
+
+# Listed misses: each row names a run that must still fail with its message.
+# A row that passes or fails otherwise stops the target, so the list stays current.
+bench-misses:
+	@mkdir -p $(BENCH_DIR)/misses
+	@failed=0; \
+	while IFS='|' read -r run expect reason; do \
+	  case "$$run" in '#'*|'') continue;; esac; \
+	  run=$$(echo $$run); expect=$$(echo "$$expect" | sed 's/^ *//; s/ *$$//'); \
+	  args="+$$(echo $$run | sed 's/$(comma)/ +/g')"; \
+	  log=$(BENCH_DIR)/misses/$$run.log; \
+	  $(SIM) $(SIM_FLAGS) --top xse_tb $(BENCH_SOURCES) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Error' $$log; then \
+	    echo "$$run: passes, so its row in tb/misses must go"; failed=1; \
+	  elif grep -qF "$$expect" $$log; then \
+	    echo "$$run: still fails as listed ($$expect)"; \
+	  else \
+	    echo "$$run: fails otherwise than listed, see $$log"; failed=1; \
+	  fi; \
+	done < tb/misses; \
 	exit $$failed

@@ -74,6 +74,7 @@ module xse_tb;
   logic        tap_tdi;
   logic        tap_tdo;
   logic [15:0] scan_out;
+  logic        scan_mode = 1'b0;
 
   xse_top dut (
     .clk         (clk),
@@ -112,7 +113,7 @@ module xse_tb;
     .tap_tdi     (tap_tdi),
     .tap_tdo     (tap_tdo),
     .scan_en     (1'b0),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_in     (16'h0),
     .scan_out    (scan_out)
   );
@@ -1283,6 +1284,7 @@ module xse_tb;
     refs_kill = 1;
     wait_streams();
     code_frames(c, 2, line_period2(c), 0, NEVER, 30000);
+    reach_mbist();
   endtask
 
   // two frames at 1920 with RB4 in use and a budget 6 bits above the cost of
@@ -1302,6 +1304,7 @@ module xse_tb;
     expect_field("status overruns", st.overruns, 0);
     expect_field("status ref_missing", st.ref_missing, 0);
     expect_field("status budget_errors", st.budget_errors, 0);
+    reach_wide();
   endtask
 
   longint stale_from;
@@ -1393,6 +1396,8 @@ module xse_tb;
     expect_ref_missing(st);
     expect_field("status ref_missing", st.ref_missing, coded_precincts(c));
   endtask
+
+  `include "xse_tb_reach.sv"
 
   initial begin
     string test;
