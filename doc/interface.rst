@@ -139,6 +139,20 @@ change of width or height, the block discards ``rin`` words until one with
 precinct 0 and abandons a partly read packet. Once all precincts of a frame
 have been read, ``rin_tready`` stays low until the next frame starts.
 
+A coded precinct leaves on ``bs`` and ``rout`` together, because the coder hands
+the data bits of a group to the packer in the cycle in which it hands the
+group's new reference values to the reference output. This bounds how long a
+complete bitstream word may wait. In the data subpacket of a packet, a group
+whose count code has n one bits takes 4n + 4 bits when n is at least 1 and none
+otherwise. When word w + 1 of a ``bs`` packet starts with a data bit of group a
+(counted across the precinct as in the reference), word w is offered no later
+than the second cycle after the later of two events: ``rout`` first offering
+the word of the same precinct that holds value 4a + 3 (word 3(a / 4) + j, with
+j = 0, 1, 2, 2 for a mod 4 = 0, 1, 2, 3), and the transfer of word w - 1. A
+word followed by a header, a count subpacket, padding or EOC has no such bound,
+and neither has the last word of a packet. The block offers such a word one
+cycle after the later event.
+
 Configuration ring
 ------------------
 

@@ -5,6 +5,7 @@
 `include "xse_tb_tdr.sv"
 `include "xse_tb_check.sv"
 `include "xse_tb_hold.sv"
+`include "xse_tb_rules.sv"
 
 module xse_tb;
   import xse_tb_pkg::*;
@@ -157,6 +158,21 @@ module xse_tb;
     .rout_tuser  (rout_tuser)
   );
 
+  xse_tb_rules u_rules (
+    .clk         (clk),
+    .rst_n       (checked_rst_n),
+    .cycle       (cycle),
+    .bs_tdata    (bs_tdata),
+    .bs_tkeep    (bs_tkeep),
+    .bs_tvalid   (bs_tvalid),
+    .bs_tready   (bs_tready),
+    .bs_tlast    (bs_tlast),
+    .rout_tdata  (rout_tdata),
+    .rout_tvalid (rout_tvalid),
+    .rout_tready (rout_tready),
+    .rout_tlast  (rout_tlast)
+  );
+
   xse_tb_hold #(.WIDTH(73), .NAME("bs")) u_bs_hold (
     .clk     (clk),
     .rst_n   (checked_rst_n),
@@ -190,7 +206,8 @@ module xse_tb;
 
   task automatic finish_run();
     int total;
-    total = errors + u_check.errors + u_bs_hold.errors + u_rout_hold.errors;
+    total = errors + u_check.errors + u_rules.errors + u_bs_hold.errors + u_rout_hold.errors;
+    u_rules.report();
     $display("FIGURE cycles %0d", cycle);
     if (total == 0)
       $display("BENCH PASS");
