@@ -85,6 +85,8 @@ CASES = [
          8, 2, desktop_line(True)),
     Case("resize", xse.Config(1920, 1080, 2400), 8, 2, desktop_line(False),
          [Part(xse.Config(1280, 720, 1500), 8, 2)]),
+    Case("coarse", xse.Config(256, 8, 57, gains=[3] * 20), 8, 2,
+         desktop_line(True)),
 ]
 
 
