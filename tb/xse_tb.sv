@@ -711,6 +711,7 @@ module xse_tb;
       if (u_check.bs_first[p + 1] - u_check.bs_first[p] > worst)
         worst = u_check.bs_first[p + 1] - u_check.bs_first[p];
     $display("FIGURE precinct_cycles %0d", worst);
+    sink_overrun("small", 9, 4000);
   endtask
 
   task automatic run_partial();
@@ -1154,6 +1155,7 @@ module xse_tb;
     expect_field("status cfg_budget", st.cfg_budget, e.budget);
     read_status(st);
     expect_field("status upd_lost on the next update", st.upd_lost, 0);
+    code_coarse();
   endtask
 
   task automatic run_mbist();
@@ -1324,6 +1326,8 @@ module xse_tb;
     $display("last precinct of frame 1 coded %s", u_check.alternative[7] == 1 ? "as the model gives it"
                                                                               : "forced intra");
   endtask
+
+  `include "xse_tb_corners.sv"
 
   initial begin
     string test;

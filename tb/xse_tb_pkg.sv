@@ -171,6 +171,10 @@ package xse_tb_pkg;
         c.width = 1920; c.height = 1080; c.lines = 8; c.frames = 2;
         c.content = DESKTOP; c.budget = 2400;
       end
+      "coarse": begin
+        c.width = 256; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = MOVING; c.budget = 57; c.gains = gains_of(3, '0);
+      end
       default: $fatal(1, "unknown case %s", name);
     endcase
     return c;
