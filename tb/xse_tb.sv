@@ -1155,7 +1155,7 @@ module xse_tb;
     expect_field("status cfg_budget", st.cfg_budget, e.budget);
     read_status(st);
     expect_field("status upd_lost on the next update", st.upd_lost, 0);
-    code_coarse();
+    code_case("coarse");
   endtask
 
   task automatic run_mbist();

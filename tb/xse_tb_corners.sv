@@ -31,13 +31,13 @@
     expect_field("status ref_missing", st.ref_missing, 0);
   endtask
 
-  // Every band has gain 3 and the budget is the minimum legal one, so most
+  // Case coarse has gain 3 on every band and the minimum legal budget, so most
   // precincts fit at setting 5 with no bit to spare, where T = 8 and each band
   // cost comes from lane 1 of its histogram word 2.
-  task automatic code_coarse();
+  task automatic code_case(input string name);
     case_t c;
     status_t st;
-    c = case_by_name("coarse");
+    c = case_by_name(name);
     reset_all();
     configure(c);
     u_check.load(c);
