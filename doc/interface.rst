@@ -133,7 +133,10 @@ precinct of the previous frame, starting with precinct 0 (``rin_tuser`` = 1).
 The block reads the reference of precinct k into buffer half k mod 2 once the
 coder has finished with the macros that it needs there, and holds
 ``rin_tready`` low otherwise. A reference packet of the wrong length is not
-used, and the precinct is coded intra. After a core reset, a BIST run or a
+used, and the precinct is coded intra. A packet that arrives after its
+precinct has started production is dropped without waiting for the coder, so
+the packets behind it are read as if it had not been sent, and that precinct is
+coded intra and counted in ``ref_missing``. After a core reset, a BIST run or a
 change of width or height, the block discards ``rin`` words until one with
 ``rin_tuser`` = 1. A word with ``rin_tuser`` = 1 always restarts the count at
 precinct 0 and abandons a partly read packet. Once all precincts of a frame

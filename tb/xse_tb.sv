@@ -391,6 +391,7 @@ module xse_tb;
   int refs_stale_words = 0;
   bit refs_frame_sync = 0;
   int refs_frames_base = 0;
+  int refs_late_record = -1;
 
   function automatic int zero_packets(case_t c);
     if (c.frames > 1 && c.lines < c.height)
@@ -447,6 +448,10 @@ module xse_tb;
       words = n == 0 ? reference_words(c.width) : u_check.records[u_check.first_of(n - 1)].ref_words;
       for (int k = 0; k < packets; k++)
         for (int i = 0; i < words; i++) begin
+          while (i == 0 && n > 0 && u_check.first_of(n) + k == refs_late_record && !refs_kill
+                 && (u_check.bs_next < refs_late_record
+                     || (u_check.bs_next == refs_late_record && !u_check.bs_open)))
+            @(negedge clk);
           w.data = '0;
           if (n > 0) begin
             while (u_check.loop.size() == 0 && !refs_stop && !refs_kill)
@@ -1156,6 +1161,7 @@ module xse_tb;
     read_status(st);
     expect_field("status upd_lost on the next update", st.upd_lost, 0);
     code_case("coarse");
+    late_reference("small", 5);
   endtask
 
   task automatic run_mbist();

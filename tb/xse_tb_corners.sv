@@ -46,3 +46,30 @@
     check_counts(st, c.frames, c.frames * coded_precincts(c), c.frames * coded_precincts(c) - 1);
     expect_field("status budget_errors", st.budget_errors, 0);
   endtask
+
+  // The reference packet of an odd precinct is sent only once that precinct's
+  // bitstream packet has started, so it arrives after its production start.
+  // The block drops it at once and codes the precinct intra, and the packet of
+  // the precinct after next must still be in time for its own production.
+  task automatic late_reference(input string name, input int record);
+    case_t c;
+    status_t st;
+    c = case_by_name(name);
+    watchdog = cycle + 60000;
+    reset_all();
+    configure(c);
+    u_check.load(c);
+    u_check.expect_range(0, c.frames * coded_precincts(c), NEVER);
+    u_check.forced_record = record;
+    refs_late_record = record;
+    fork
+      send_video(c, c.frames, line_period2(c), 0);
+      send_refs(c, c.frames);
+    join_none
+    wait_complete(40000);
+    refs_late_record = -1;
+    read_status(st);
+    expect_field("status frames", st.frames, c.frames);
+    expect_field("status precincts", st.precincts, c.frames * coded_precincts(c));
+    expect_field("status ref_missing", st.ref_missing, 1);
+  endtask
