@@ -391,20 +391,20 @@ def test_case_decisions():
 
 # The wide case must show each of these changes in its records.
 
-def wide_records():
-    case = gen_cases.case_by_name("wide")
+def wide_records(name="wide"):
+    case = gen_cases.case_by_name(name)
     return [gen_cases.record(r) for r in gen_cases.run_case(case)]
 
 
 # the encoder's own checks against the decoder are left out, because the
 # change is meant to break them
-def altered(module, name, replacement):
+def altered(module, name, replacement, case="wide"):
     original = getattr(module, name)
     check = gen_cases.check_precinct
     setattr(module, name, replacement)
     gen_cases.check_precinct = lambda *args: None
     try:
-        return wide_records()
+        return wide_records(case)
     finally:
         setattr(module, name, original)
         gen_cases.check_precinct = check
@@ -421,11 +421,22 @@ def band_cost_bit4(hist_band, t, lane):
     return five + 4 * groups + sum(hist_band)
 
 
-def decide_bit4(lane):
+# bit 3 stuck at 1 in the band cost that the unit of setting 5 takes from lane
+# 1, which it does where the band's gain is 3 or 7
+def band_cost_bit3(hist_band, t, unit5):
+    planes = sum(hist_band[g] * (g - t) for g in range(16) if g > t)
+    groups = sum(hist_band[g] for g in range(16) if g > t)
+    cost = 5 * planes + 4 * groups
+    if unit5 and t in (8, 12):
+        cost |= 8
+    return cost + sum(hist_band)
+
+
+def decide_with(band_cost):
     def search(hist_mode, gains, budget):
         for s in range(xse.NUM_SETTINGS):
-            seen = sum(band_cost_bit4(hist_mode[b], xse.truncation(s, gains[b]),
-                                      lane) for b in range(xse.NUM_BANDS))
+            seen = sum(band_cost(hist_mode[b], xse.truncation(s, gains[b]), s)
+                       for b in range(xse.NUM_BANDS))
             if seen + xse.OVERHEAD_BITS <= 8 * budget:
                 return s, seen
         return xse.NUM_SETTINGS - 1, 0
@@ -450,7 +461,14 @@ def decide_bit4(lane):
 def test_wide_case_sees_band_cost_bit4():
     normal = wide_records()
     for lane in (1, 2, 3):
-        assert altered(xse, "decide", decide_bit4(lane)) != normal, lane
+        bit4 = decide_with(lambda hist_band, t, s: band_cost_bit4(hist_band, t, lane))
+        assert altered(xse, "decide", bit4) != normal, lane
+
+
+def test_coarse_case_sees_band_cost_bit3():
+    normal = wide_records("coarse")
+    bit3 = decide_with(lambda hist_band, t, s: band_cost_bit3(hist_band, t, s == 5))
+    assert altered(xse, "decide", bit3, "coarse") != normal
 
 
 def test_wide_case_sees_rb4_words():
