@@ -43,6 +43,18 @@ def desktop_line(scroll):
     return line
 
 
+# Columns follow a 16-sample pattern, inverted on every fourth line, so that
+# the low-pass row of odd precincts reaches counts of 10 in its level-3 band.
+def bars_line():
+    def line(f, y, width):
+        samples = []
+        for i in range(width):
+            bar = ((0x107C >> (i % 16)) & 1) ^ (y % 4 == 0)
+            samples.append(0xFF if bar else 0x00)
+        return samples + [0x80] * (width // 2)
+    return line
+
+
 # frames at one configuration, each cut after this many lines when that is
 # less than the height and another frame follows
 @dataclass
@@ -87,6 +99,7 @@ CASES = [
          [Part(xse.Config(1280, 720, 1500), 8, 2)]),
     Case("coarse", xse.Config(256, 8, 57, gains=[3] * 20), 8, 2,
          desktop_line(True)),
+    Case("bars", xse.Config(256, 8, 66), 8, 1, bars_line()),
 ]
 
 
