@@ -1161,6 +1161,7 @@ module xse_tb;
     read_status(st);
     expect_field("status upd_lost on the next update", st.upd_lost, 0);
     code_case("coarse");
+    code_case("bars");
     late_reference("small", 5);
   endtask
 

@@ -33,11 +33,14 @@
 
   // Case coarse has gain 3 on every band and the minimum legal budget, so most
   // precincts fit at setting 5 with no bit to spare, where T = 8 and each band
-  // cost comes from lane 1 of its histogram word 2.
+  // cost comes from lane 1 of its histogram word 2. Case bars has groups with
+  // a count of 10 in precinct 1, coded at setting 9, where the length pass
+  // takes lane 2 of word 2.
   task automatic code_case(input string name);
     case_t c;
     status_t st;
     c = case_by_name(name);
+    watchdog = cycle + 40000;
     reset_all();
     configure(c);
     u_check.load(c);

@@ -2,7 +2,7 @@
 
 package xse_tb_pkg;
 
-  typedef enum int {NOISE, DESKTOP, MOVING} content_e;
+  typedef enum int {NOISE, DESKTOP, MOVING, BARS} content_e;
 
   typedef struct {
     string       name;
@@ -94,6 +94,11 @@ package xse_tb_pkg;
     int x;
     if (c.content == NOISE)
       return 8'(hash32(frame, line, i, c.seed));
+    if (c.content == BARS) begin
+      if (i >= c.width)
+        return 8'h80;
+      return (((16'h107C >> (i % 16)) & 16'd1) != 0) != (line % 4 == 0) ? 8'hFF : 8'h00;
+    end
     if (i >= c.width)
       return (hash32(1, line >> 1, i >> 3, 7) & 1) != 0 ? 8'h90 : 8'h80;
     x = c.content == MOVING ? (i + 4 * frame) % c.width : i;
@@ -174,6 +179,10 @@ package xse_tb_pkg;
       "coarse": begin
         c.width = 256; c.height = 8; c.lines = 8; c.frames = 2;
         c.content = MOVING; c.budget = 57; c.gains = gains_of(3, '0);
+      end
+      "bars": begin
+        c.width = 256; c.height = 8; c.lines = 8; c.frames = 1;
+        c.content = BARS; c.budget = 66;
       end
       default: $fatal(1, "unknown case %s", name);
     endcase
