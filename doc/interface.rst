@@ -153,8 +153,8 @@ than the second cycle after the later of two events: ``rout`` first offering
 the word of the same precinct that holds value 4a + 3 (word 3(a / 4) + j, with
 j = 0, 1, 2, 2 for a mod 4 = 0, 1, 2, 3), and the transfer of word w - 1. A
 word followed by a header, a count subpacket, padding or EOC has no such bound,
-and neither has the last word of a packet. The block offers such a word one
-cycle after the later event.
+and neither has the last word of a packet. The block offers such a word at
+most one cycle after the later event, which leaves a cycle of margin.
 
 Configuration ring
 ------------------
