@@ -19,13 +19,14 @@ The bar is 26 of 30 over all modules and 14 of 20 in control logic.
 draw     all, before/after   control, b/a        survivors after
 =======  ==================  ==================  ============================
 default  27/30, 28/30        18/20, 18/20        11, 22 | 98, 99
-seed 2   25/30, 27/30        17/20, 17/20        1, 18, 30 | 100, 101, 103
+seed 2   25/30, 28/30        17/20, 17/20        1, 30 | 100, 101, 103
 seed 3   29/30, 29/30        16/20, 17/20        23 | 90, 92, 104
 =======  ==================  ==================  ============================
 
 Before is the release's bench (default draw of the release 1.2 record, the two new
 draws on the same RTL and bench). The seed 2 draw failed the bar before (83.3%, at least
-85% asked) and passes after. Each draw takes 3 to 5 minutes on 15 cores.
+85% asked) and passes after. Each draw takes 2.5 to 5 minutes on 15 cores. The
+counts after are those of the final bench, drawn again once every test was in.
 
 Tests added
 -----------
@@ -50,15 +51,23 @@ of 57 bytes, so six of its eight precincts fit at setting 5 with no bit to spare
 earlier case had a gain of 3 or 7, which are the only gains at which the setting-5
 unit takes its band costs from lane 1.
 
+Case bars (ring run). Only lane 2 of the length pass's select changes in mutant 18 of
+seed 2, which matters only for a band with a count of 10 or more (magnitude 512) coded
+at T = 9 or T = 1. The largest count that any earlier content reaches is 9. Case bars
+is 256 x 8 of a 16-column bar pattern (``107C`` in hexadecimal, bit i for column i mod
+16, 0 or 255) inverted on every fourth line, found by searching patterns with the
+model. Its precinct 1 has eight groups with a count of 10 in the level-3 band of the
+low-pass row and is coded at setting 9 with the budget of 66 bytes.
+
 Late reference (ring run). The frame buffer sends the reference packet of frame 1
 precinct 1 of case small only once that precinct's bitstream packet has started. The
 interface specification (section Reference streams) now says that such a packet is
 dropped without waiting for the coder. The precinct is coded intra (``ref_missing`` = 1)
 and precinct 3 must still be coded as the model gives it.
 
-The twelve runs take 4.8 s together after a build of about 45 s (``make
-bench-verilator``, 57 s in all). The throughput run grows from 43,000 to 70,300 cycles
-and the ring run from 31,600 to 74,600.
+The twelve runs take about 5 s together after a build of about 45 s (``make
+bench-verilator``, 50 to 57 s in all). The throughput run grows from 43,000 to 70,300
+cycles and the ring run from 31,600 to 84,500.
 
 Default draw
 ------------
@@ -148,13 +157,9 @@ number  change                                             answer
 5       ``xse_rin.sv:164``: ``head_half`` stuck at 0 in    Caught by the late reference
         ``prod_last[head_half]``, in ``u_rin.late``        (ring run): frame 1 precinct 3
                                                            loses its reference.
-18      ``xse_rc_length.sv:45``: ``word[1]`` stuck at 0    Not answered. Only lane 2 of the
-        in ``lowest[4:2] == {1'b0, word}``, in             length pass changes, which matters
-        ``u_rc.u_length.select``                           only for a band with a count of 10
-                                                           or more (magnitude 512) at T = 9,
-                                                           or at T = 1. The largest count of
-                                                           every content of the model is 9.
-                                                           A test needs content made for it.
+18      ``xse_rc_length.sv:45``: ``word[1]`` stuck at 0    Caught by case bars (ring run):
+        in ``lowest[4:2] == {1'b0, word}``, in             Lprc of precinct 1 is 44 in a
+        ``u_rc.u_length.select``                           packet of 59 bytes.
 22      ``xse_rc_unit.sv:64``: ``band_cost[18]`` stuck at  Caught by case coarse (ring run):
         1 in ``u_rc.g_unit[5].u_unit.addend``              frame 0 precinct 1 takes setting
                                                            6.
@@ -230,4 +235,4 @@ and ``u_dquant_gate.u_icg``), as it does with the CB gate::
     idle: root gate enable u_dquant_gate.u_icg/GATE is high at a clock edge in the window
 
 The mutants themselves were not built into a netlist. The answer for 11 rests on release
-1.1's proof and on the reading above. Mutants 18, 92 and 99 have no test.
+1.1's proof and on the reading above. Mutants 92 and 99 have no test.
