@@ -139,7 +139,10 @@ precinct of the previous frame, starting with precinct 0 (``rin_tuser`` = 1).
 The block reads the reference of precinct k into buffer half k mod 2 once the
 coder has finished with the macros that it needs there, and holds
 ``rin_tready`` low otherwise. A reference packet of the wrong length is not
-used, and the precinct is coded intra. After a core reset, a BIST run or a
+used, and the precinct is coded intra. A packet that arrives after its
+precinct has started production is dropped without waiting for the coder, so
+the packets behind it are read as if it had not been sent, and that precinct is
+coded intra and counted in ``ref_missing``. After a core reset, a BIST run or a
 change of width or height, the block discards ``rin`` words until one with
 ``rin_tuser`` = 1. A word with ``rin_tuser`` = 1 always restarts the count at
 precinct 0 and abandons a partly read packet. Once all precincts of a frame
@@ -218,6 +221,20 @@ either way and counted exactly when it is coded intra for its reference. Where b
 ``ref_missing`` shows the outcome, so a checker bounds the count by the free
 precincts of that kind. The last precinct of a frame cut by a frame of another
 size has E = T + 3, so it is always coded intra and counted.
+
+A coded precinct leaves on ``bs`` and ``rout`` together, because the coder hands
+the data bits of a group to the packer in the cycle in which it hands the
+group's new reference values to the reference output. This bounds how long a
+complete bitstream word may wait. In the data subpacket of a packet, a group
+whose count code has n one bits takes 4n + 4 bits when n is at least 1 and none
+otherwise. When word w + 1 of a ``bs`` packet starts with a data bit of group a
+(counted across the precinct as in the reference), word w is offered no later
+than the second cycle after the later of two events: ``rout`` first offering
+the word of the same precinct that holds value 4a + 3 (word 3(a / 4) + j, with
+j = 0, 1, 2, 2 for a mod 4 = 0, 1, 2, 3), and the transfer of word w - 1. A
+word followed by a header, a count subpacket, padding or EOC has no such bound,
+and neither has the last word of a packet. The block offers such a word at
+most one cycle after the later event, which leaves a cycle of margin.
 
 Configuration ring
 ------------------

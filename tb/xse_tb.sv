@@ -5,6 +5,7 @@
 `include "xse_tb_tdr.sv"
 `include "xse_tb_check.sv"
 `include "xse_tb_hold.sv"
+`include "xse_tb_rules.sv"
 
 module xse_tb;
   import xse_tb_pkg::*;
@@ -166,6 +167,21 @@ module xse_tb;
     .rin_tuser   (rin_tuser)
   );
 
+  xse_tb_rules u_rules (
+    .clk         (clk),
+    .rst_n       (checked_rst_n),
+    .cycle       (cycle),
+    .bs_tdata    (bs_tdata),
+    .bs_tkeep    (bs_tkeep),
+    .bs_tvalid   (bs_tvalid),
+    .bs_tready   (bs_tready),
+    .bs_tlast    (bs_tlast),
+    .rout_tdata  (rout_tdata),
+    .rout_tvalid (rout_tvalid),
+    .rout_tready (rout_tready),
+    .rout_tlast  (rout_tlast)
+  );
+
   xse_tb_hold #(.WIDTH(73), .NAME("bs")) u_bs_hold (
     .clk     (clk),
     .rst_n   (checked_rst_n),
@@ -199,7 +215,8 @@ module xse_tb;
 
   task automatic finish_run();
     int total;
-    total = errors + u_check.errors + u_bs_hold.errors + u_rout_hold.errors;
+    total = errors + u_check.errors + u_rules.errors + u_bs_hold.errors + u_rout_hold.errors;
+    u_rules.report();
     $display("FIGURE cycles %0d", cycle);
     if (total == 0)
       $display("BENCH PASS");
@@ -393,6 +410,7 @@ module xse_tb;
   int refs_stale_words = 0;
   bit refs_frame_sync = 0;
   int refs_frames_base = 0;
+  int refs_late_record = -1;
 
   function automatic int zero_packets(case_t c);
     if (c.frames > 1 && c.lines < c.height)
@@ -475,6 +493,10 @@ module xse_tb;
       words = n == 0 ? reference_words(c.width) : u_check.records[u_check.first_of(n - 1)].ref_words;
       for (int k = 0; k < packets; k++)
         for (int i = 0; i < words; i++) begin
+          while (i == 0 && n > 0 && u_check.first_of(n) + k == refs_late_record && !refs_kill
+                 && (u_check.bs_next < refs_late_record
+                     || (u_check.bs_next == refs_late_record && !u_check.bs_open)))
+            @(negedge clk);
           w.data = '0;
           if (n > 0) begin
             while (u_check.loop.size() == 0 && !refs_stop && !refs_kill)
@@ -757,6 +779,7 @@ module xse_tb;
       if (u_check.bs_first[p + 1] - u_check.bs_first[p] > worst)
         worst = u_check.bs_first[p + 1] - u_check.bs_first[p];
     $display("FIGURE precinct_cycles %0d", worst);
+    sink_overrun("small", 9, 4000);
   endtask
 
   task automatic run_partial();
@@ -1203,6 +1226,9 @@ module xse_tb;
     expect_field("status upd_lost on the next update", st.upd_lost, 0);
 
     reference_sink_hold("small", 0, 8000);
+    code_case("coarse");
+    code_case("bars");
+    late_reference("small", 5);
   endtask
 
   task automatic run_mbist();
@@ -1398,6 +1424,7 @@ module xse_tb;
   endtask
 
   `include "xse_tb_reach.sv"
+  `include "xse_tb_corners.sv"
 
   initial begin
     string test;
