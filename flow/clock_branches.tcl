@@ -8,6 +8,8 @@
 source flow/clock_sinks.tcl
 set branch_target 2.78
 set branch_tolerance 0.04
+# the insertion design target less a little for the routing that follows
+set tail_limit 2.86
 set fanout_limit 8
 set register_slew 0.12
 
@@ -43,7 +45,7 @@ proc driver_of {net} {
 set pad_step {sg13g2_buf_2 0.12 sg13g2_buf_1 0.17}
 
 proc retune_branches {} {
-  global branch_target branch_tolerance fanout_limit pad_step
+  global branch_target branch_tolerance fanout_limit pad_step tail_limit
   set block [ord::get_db_block]
   set moves {}
   foreach gate [$block getInsts] {
@@ -72,9 +74,17 @@ proc retune_branches {} {
       }
       if {$best ne "" && $best_miss < abs($offset) - 0.02} { lappend moves [list $gate climb $best $offset $best_miss] }
     } else {
+      # a pad must not take the branch's latest register past the insertion target,
+      # which the tail trim would then have to win back
+      set latest 0.0
+      foreach pin $pins {
+        set arrival [pin_arrival clk [get_pins $pin]]
+        if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+      }
       set best ""
       set best_miss [expr {abs($offset)}]
       foreach {cell step} $pad_step {
+        if {$latest + $step > $tail_limit} continue
         set trial [expr {abs(-$offset - $step)}]
         if {$trial < $best_miss} {
           set best $cell

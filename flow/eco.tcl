@@ -105,14 +105,13 @@ proc eco_route {before extra_nets} {
 source flow/clock_branches.tcl
 set before [snapshot]
 set changed [retune_branches]
-# the insertion design target less a little for the routing that follows
-lappend changed {*}[trim_tail 2.86]
+lappend changed {*}[trim_tail $tail_limit]
 if {[llength $changed]} { eco_route $before $changed }
 
 # A leaf moved up loads the net above it, which can make its neighbours late in turn.
 for {set round 0} {$round < 2} {incr round} {
   set before [snapshot]
-  set changed [trim_tail 2.86]
+  set changed [trim_tail $tail_limit]
   if {![llength $changed]} break
   eco_route $before $changed
 }
@@ -132,6 +131,11 @@ repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_worst_slack -max
 report_worst_slack -min
+
+# Root gate enables need 0.8 ns of setup slack (the clock report's check). A maximum
+# delay of the period less 0.7 ns makes a slack under 0.85 ns show below the repair margin.
+set enable_delay [expr {[get_property [get_clocks clk] period] - 0.7}]
+set_max_delay $enable_delay -to [get_pins -quiet u_*_gate.u_icg/GATE]
 
 # hold to the 0.03 ns target and 0.01 ns for sign-off's own extraction, then setup with
 # a margin for it too; hold buffers must not take a path's setup slack under that margin
