@@ -413,9 +413,12 @@ Reference input
 ``xse_rin`` tracks the precinct whose reference it fetches and exports
 ``ref_ok[1:0]`` and ``ref_idx[1:0][9:0]``: half h holds the whole reference of
 precinct ``ref_idx[h]``. A production start on half h (``prod_start``,
-``prod_half``, ``prod_index``) ends any write into that half. The vertical
+``prod_half``, ``prod_index``) ends any write into that half and clears
+``ref_ok[h]``, so each reference is used by one production start. The vertical
 transform forces intra coding on a precinct whose half does not hold its
-reference at its start.
+reference at its start. Without the clear, a frame of two or three precincts
+whose references never arrive would reuse, in each half, the reference that
+the precinct of the same index used in the frame before.
 
 Control
 ~~~~~~~
@@ -704,6 +707,20 @@ Open points
 The frame buffer must not send a frame's references before that frame's
 ``vid_tuser`` while the frame before may be cut, because the block takes an
 early ``rin_tuser`` as a restart of the current frame.
+
+A frame cut inside a line pair does not close at its last complete pair. The
+precinct of that pair starts as a middle precinct when the first word of the
+next even line is written, before the cut can be seen. It is coded with the
+received part of that line below it, symmetric extension for the rest, and no
+EOC follows it. Measured on the frames of case cut, cut inside the luma or
+chroma of an even line, after a whole even line and inside an odd line, the
+block's packets equal the model's when the model codes that precinct as a
+middle one with the cut line below it. A decoder lacks that line, so the two
+lines above the cut do not decode exactly. Closing the frame at the last
+complete pair needs the production of that precinct to wait for the whole
+next pair, which breaks the decision and write-back latencies, or a second
+production of it after the cut. The testbench keeps these frames as a listed
+miss (testbench description, section Coverage).
 
 The codestream follows the JPEG XS precinct and packet structure (a precinct header,
 then packets of a header, a bit-plane count subpacket and a data subpacket with the

@@ -74,8 +74,9 @@ proc retune_branches {} {
       }
       if {$best ne "" && $best_miss < abs($offset) - 0.02} { lappend moves [list $gate climb $best $offset $best_miss] }
     } else {
-      # a pad must not take the branch's latest register past the insertion target,
-      # which the tail trim would then have to win back
+      # A pad must not take the branch's latest register more than 0.02 ns past the
+      # tail limit. The trim wins that back with one leaf move; a branch padded 0.054 ns
+      # over it kept 2.954 ns of insertion.
       set latest 0.0
       foreach pin $pins {
         set arrival [pin_arrival clk [get_pins $pin]]
@@ -84,14 +85,18 @@ proc retune_branches {} {
       set best ""
       set best_miss [expr {abs($offset)}]
       foreach {cell step} $pad_step {
-        if {$latest + $step > $tail_limit} continue
+        if {$latest + $step > $tail_limit + 0.02} continue
         set trial [expr {abs(-$offset - $step)}]
         if {$trial < $best_miss} {
           set best $cell
           set best_miss $trial
         }
       }
-      if {$best ne "" && $best_miss < abs($offset) - 0.02} { lappend moves [list $gate pad $best $offset $best_miss] }
+      if {$best ne "" && $best_miss < abs($offset) - 0.02} {
+        lappend moves [list $gate pad $best $offset $best_miss]
+      } else {
+        puts [format "eco: branch %s %+.3f ns off, latest %.3f ns, left" [$gate getName] $offset $latest]
+      }
     }
   }
 
