@@ -17,7 +17,12 @@ build                     commit       lines                 branches           
 release 1.2               ``2f86f8f``  2,485 / 2,520 98.611  1,058 / 1,084 97.601  pass
 ``build/signoff/cov``     ``74c0269``  2,495 / 2,511 99.363  1,065 / 1,072 99.347  pass
 ``build/signoff/cov-cut`` ``ecbeda0``  none                  none                  fail
+sign-off run, build l2    ``815e032``  2,495 / 2,511 99.363  1,065 / 1,072 99.347  pass
 ========================  ===========  ====================  ====================  ======
+
+Commit ``815e032`` holds the merged testbench, the release 1.3 RTL and the cut frames
+behind ``+misses`` (mbist run), so the sign-off runs leave them out again and the vertical
+transform's cut-line paths are unreached there as well.
 
 The base of the branch gave the release figures again (``build/signoff/cov-before``).
 Eight exclusions remove 9 lines and 12 branch points from the count. At ``ecbeda0`` the

@@ -236,3 +236,35 @@ and ``u_dquant_gate.u_icg``), as it does with the CB gate::
 
 The mutants themselves were not built into a netlist. The answer for 11 rests on release
 1.1's proof and on the reading above. Mutants 92 and 99 have no test.
+
+With the release 1.3 RTL
+------------------------
+
+The testbench was merged with the exact reference outcomes and the coverage tasks, and
+the reference input was changed (a production start clears its half's reference). All
+three draws were run again on that state, commit ``815e032``: the default draw in the
+sign-off run of build l2, the other two with ``--only mutants``:
+
+=======  ===========  ===========  ==============================
+draw     all          control      survivors
+=======  ===========  ===========  ==============================
+default  29/30        18/20        22 | 98, 99
+seed 2   28/30        17/20        1, 30 | 100, 101, 103
+seed 3   29/30        17/20        23 | 90, 92, 104
+=======  ===========  ===========  ==============================
+
+Mutant 11 of the default draw is now proved equivalent within the command's time. The
+answers above stand for every other survivor, with two additions:
+
+- 92 (seed 3). No output can show it. The mutant loads ``held`` into ``dst_data`` at
+  the two later handshake steps as well, and the source changes ``held`` only while the
+  handshake is idle, so the load writes the value already there. A probe on the
+  unchanged RTL found ``held`` equal to ``dst_data`` at all 43,298 such steps of the
+  twelve runs. The rule behind it (the held set does not change while the request or
+  the acknowledge is high) is what the ``xfer_resets`` sweeps check at the ports.
+- 99 (default). The block codes the partial line pair of a frame cut inside a pair,
+  against the interface specification, so a test that catches 99 fails on the
+  unchanged RTL. The frames of case cut now show that miss in the mbist run behind
+  ``+misses`` (``tb/misses``, ``make bench-misses``), outside the twelve sign-off runs,
+  so 99 stays a survivor until the block closes such a frame at its last complete pair
+  (specification, Open points).
