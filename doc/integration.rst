@@ -52,19 +52,19 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r08, die 3157 x 2105 um
+Pins, release run r09, die 3157 x 2105 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
 east   ``bs_*``    75     Metal3  1805.6 to 1961.0
-north  ``rin_*``   68     Metal2  2284.3 to 2898.7
-north  ``rout_*``  68     Metal2  2293.9 to 2454.7
-south  ``clk``     1      Metal2  1139.5 to 1139.5
-south  ``ring_*``  5      Metal2  1192.3 to 1293.1
+north  ``rin_*``   68     Metal2  2284.3 to 2862.7
+north  ``rout_*``  68     Metal2  2291.5 to 2512.3
+south  ``clk``     1      Metal2  1137.1 to 1137.1
+south  ``ring_*``  5      Metal2  1216.3 to 1302.7
 south  ``rst_n``   1      Metal2  1141.9 to 1141.9
 south  ``scan_*``  34     Metal2  1619.5 to 2476.3
-south  ``tap_*``   8      Metal2  1194.7 to 1216.3
-west   ``vid_*``   20     Metal3  560.3 to 1352.0
+south  ``tap_*``   8      Metal2  1132.3 to 1163.5
+west   ``vid_*``   20     Metal3  936.2 to 1349.9
 =====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
@@ -82,13 +82,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r08 (ns)
+Clock at the port registers, release run r09 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.731     2.767  2.837   2.568           2.979
-typ     1.748     1.783  1.825   1.671           1.939
-fast    1.187     1.217  1.248   1.137           1.344
+slow    2.701     2.776  2.851   2.537           2.939
+typ     1.722     1.778  1.830   1.632           1.915
+fast    1.150     1.201  1.239   1.092           1.335
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -113,31 +113,31 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r08 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+Port arcs of the timing models, release run r09 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.542   +1.474   2.215   +0.502  3.999         +3.551
-video       typ     3.3     0.320   +2.680   1.439   +0.294  2.563         +4.003
-video       fast    3.3     0.173   +3.393   0.982   +0.185  1.724         +4.276
-reference   slow    4.2     0.476   +0.640   2.198   +0.519  4.607         +2.043
-reference   typ     4.2     0.261   +1.839   1.437   +0.296  2.960         +2.706
-reference   fast    4.2     0.127   +2.539   1.001   +0.166  1.989         +3.111
-bitstream   slow    3.75    0.473   +1.093   2.064   +0.653  4.134         +2.966
-bitstream   typ     3.75    0.259   +2.291   1.354   +0.379  2.659         +3.457
-bitstream   fast    3.75    0.137   +2.979   0.956   +0.211  1.798         +3.752
-core reset  slow    3.3     1.111   +0.905   -0.322  +3.039  -             -
-core reset  typ     3.3     0.660   +2.340   -0.146  +1.879  -             -
-core reset  fast    3.3     0.393   +3.173   -0.045  +1.212  -             -
-scan        slow    3.3     -1.306  +3.322   2.159   +0.558  -             -
-scan        typ     3.3     -0.827  +3.827   1.415   +0.318  -             -
-scan        fast    3.3     -0.571  +4.137   0.974   +0.193  -             -
-ring        slow    16      7.922   +15.828  -0.581  +0.531  4.605         +19.145
-ring        typ     16      4.940   +18.810  -0.338  +0.288  2.947         +20.803
-ring        fast    16      3.287   +20.463  -0.215  +0.165  1.989         +21.761
-TAP         slow    40      5.190   +54.560  -0.617  +0.567  3.751         +55.999
-TAP         typ     40      3.249   +56.501  -0.361  +0.311  2.402         +57.348
-TAP         fast    40      2.179   +57.571  -0.233  +0.183  1.645         +58.105
+video       slow    3.3     0.839   +1.168   2.179   +0.547  4.074         +3.485
+video       typ     3.3     0.499   +2.506   1.412   +0.316  2.604         +3.957
+video       fast    3.3     0.298   +3.284   0.961   +0.190  1.738         +4.246
+reference   slow    4.2     0.080   +1.027   2.116   +0.610  5.288         +1.371
+reference   typ     4.2     0.029   +2.076   1.389   +0.339  3.348         +2.313
+reference   fast    4.2     0.016   +2.666   0.956   +0.195  2.205         +2.879
+bitstream   slow    3.75    0.043   +1.514   2.136   +0.590  4.483         +2.626
+bitstream   typ     3.75    0.017   +2.538   1.385   +0.343  2.845         +3.266
+bitstream   fast    3.75    -0.022  +3.154   0.954   +0.197  1.971         +3.563
+core reset  slow    3.3     -0.805  +2.812   1.712   +1.014  -             -
+core reset  typ     3.3     -0.524  +3.529   1.103   +0.625  -             -
+core reset  fast    3.3     -0.356  +3.938   0.740   +0.411  -             -
+scan        slow    3.3     -0.667  +2.674   2.109   +0.617  -             -
+scan        typ     3.3     -0.443  +3.448   1.362   +0.366  -             -
+scan        fast    3.3     -0.329  +3.911   0.919   +0.232  -             -
+ring        slow    16      5.554   +18.196  -0.437  +0.387  5.569         +18.181
+ring        typ     16      3.455   +20.295  -0.265  +0.215  3.538         +20.212
+ring        fast    16      2.289   +21.461  -0.151  +0.101  2.377         +21.373
+TAP         slow    40      5.930   +53.820  -0.520  +0.470  3.488         +56.262
+TAP         typ     40      3.680   +56.070  -0.308  +0.258  2.222         +57.528
+TAP         fast    40      2.450   +57.300  -0.208  +0.158  1.511         +58.239
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
 The smallest margin is the reference inputs' setup at the slow corner, 0.64 ns.
@@ -153,7 +153,7 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r08
+Supply feed points, release run r09
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
@@ -163,16 +163,16 @@ VSS  TopMetal2  509.99, 1562.47, 2614.95  12, 2090
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (45.08 mW at the
+The block's drop is taken at the sign-off command's full-load power (45.25 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r08, sign-off power 45.08 mW
+Static drop, release run r09, sign-off power 45.25 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.59          0.299%     4.49            0.374%     1.63%
-VSS  3.45          0.287%     4.31            0.359%     1.64%
+VDD  3.67          0.306%     4.59            0.382%     1.62%
+VSS  3.50          0.292%     4.38            0.365%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
 The chip's grid may therefore drop 1.63% (19.6 mV) per rail at 1.25 times the block's
@@ -187,13 +187,13 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r08 (mW, typical corner)
+Power at the three loads, release run r09 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     13.47          19.60        4.89    0.020    37.98  (reference)                 -
-idle     0.69           0.13         0.00    0.020    0.84   cells 0.84, 2.2% of full    15%
-partial  8.14           8.80         1.93    0.020    18.89  total 18.89, 49.7% of full  55%
+full     13.66          19.58        4.89    0.020    38.15  (reference)                 -
+idle     0.73           0.13         0.00    0.020    0.88   cells 0.87, 2.3% of full    15%
+partial  8.30           8.77         1.93    0.020    19.03  total 19.03, 49.9% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
@@ -201,8 +201,8 @@ register and gate outside it, and the macros' figure is their own switching. Lea
 that of all cells and macros.
 
 The sign-off command reads more than the project's script at every load on the same
-activity: in release run r08 45.08 mW against 37.98 mW at full load, 0.94 mW against
-0.84 mW at idle and 22.80 mW against 18.89 mW at partial load, each measured in a run
+activity: in release run r09 45.25 mW against 38.15 mW at full load, 0.97 mW against
+0.88 mW at idle and 22.94 mW against 19.03 mW at partial load, each measured in a run
 of its own over the same window. In r05 the two were compared pin by pin at full load:
 the activities agree, and the whole difference lies in the internal power of the scan
 flip-flops (``sg13g2_sdfrbpq_1``). Their clock pin carries power tables conditioned on the
@@ -210,52 +210,53 @@ register's state and one table without a condition for the remaining states. The
 project's timer gives the unconditioned table only the probability that no condition
 covers, and the sign-off command's timer adds it on top of the conditioned ones. A
 register clocked at 120 MHz with its data at half duty shows it (3.90 uW against
-2.64 uW). The limits hold under both readings: partial load is 49.7% of full by the
-project's script and 50.6% by the sign-off command. The static drop above uses the
+2.64 uW). The limits hold under both readings: partial load is 49.9% of full by the
+project's script and 50.7% by the sign-off command. The static drop above uses the
 sign-off command's higher figure.
 
-Power by unit, release run r08 (mW, typical corner, project's power script; clock trees by
+Power by unit, release run r09 (mW, typical corner, project's power script; clock trees by
 root-gate branch)
 
 ====================  =====  ====  =======
 unit                  full   idle  partial
 ====================  =====  ====  =======
-dquant                6.99   0.00  2.83
-cbuf                  4.88   0.00  1.38
-coder                 3.50   0.00  1.75
-hdwt                  2.08   0.00  0.82
-vdwt                  1.90   0.00  0.63
-lbuf                  1.89   0.00  0.47
+dquant                6.80   0.00  2.74
+cbuf                  4.93   0.00  1.42
+coder                 3.55   0.00  1.77
+hdwt                  2.06   0.00  0.81
+lbuf                  1.92   0.00  0.47
+vdwt                  1.92   0.00  0.63
 hbuf                  0.85   0.00  0.43
 bsout                 0.80   0.00  0.38
 vin                   0.45   0.00  0.18
+rin                   0.30   0.00  0.19
 rout                  0.30   0.00  0.15
-rin                   0.27   0.00  0.17
-rc                    0.18   0.01  0.16
-rbuf                  0.17   0.00  1.20
+rbuf                  0.19   0.00  1.21
+rc                    0.17   0.00  0.16
 ring                  0.07   0.07  0.07
-top level             0.05   0.00  0.03
-mbist                 0.05   0.00  0.03
+mbist                 0.05   0.00  0.02
+top                   0.03   0.00  0.02
 tap                   0.03   0.03  0.03
-clock tree, dquant    3.52   0.00  1.78
-clock tree, coder     2.80   0.00  1.41
-clock tree, front     2.07   0.00  1.37
-clock tree, hdwt      1.48   0.00  0.74
-clock tree, trunk     0.62   0.58  0.61
+top level             0.03   0.01  0.02
+clock tree, dquant    3.47   0.00  1.75
+clock tree, coder     2.74   0.00  1.39
+clock tree, front     2.44   0.00  1.62
+clock tree, hdwt      1.47   0.00  0.74
+clock tree, trunk     0.67   0.63  0.66
 clock tree, bsout     0.61   0.00  0.29
-clock tree, cb        0.54   0.00  0.34
-clock tree, rin       0.38   0.00  0.17
-clock tree, lb        0.26   0.00  0.13
-clock tree, cbuf      0.24   0.00  0.14
-clock tree, rout      0.21   0.00  0.09
-clock tree, rb        0.18   0.00  0.44
-clock tree, hm        0.18   0.00  0.10
+clock tree, cb        0.50   0.00  0.32
+clock tree, rin       0.34   0.00  0.15
+clock tree, lb        0.25   0.00  0.13
+clock tree, cbuf      0.21   0.00  0.13
+clock tree, rout      0.20   0.00  0.09
+clock tree, hm        0.19   0.00  0.11
+clock tree, rb        0.17   0.00  0.41
 clock tree, rc        0.14   0.00  0.13
-clock tree, rbuf      0.09   0.00  0.25
-clock tree, ring_clk  0.09   0.09  0.09
-clock tree, hbuf      0.05   0.00  0.03
+clock tree, rbuf      0.10   0.00  0.27
+clock tree, ring_clk  0.08   0.08  0.08
+clock tree, hbuf      0.06   0.00  0.03
 clock tree, tap_tck   0.02   0.02  0.02
-all                   37.98  0.84  18.89
+all                   38.15  0.88  19.03
 ====================  =====  ====  =======
 
 Registers and logic belong to the unit that names them; a gate without a unit's name goes
@@ -278,7 +279,7 @@ every clock gate. The tester shifts at 20 MHz, so a chain load takes 723 cycles
 (36.2 us).
 
 ========  =========  ==============  ======================
-Scan chains, release run r08
+Scan chains, release run r09
 -----------------------------------------------------------
 chains    registers  lockup latches  clocks in shift order
 ========  =========  ==============  ======================

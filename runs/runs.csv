@@ -52,3 +52,8 @@ pw-4,2026-12-23,cdd6939+,eco,,,,,,,,a buffer beside every register over 200 um f
 pw-5,2026-12-23,2333a6e,final,0.20,0.00,0.04,,0,1167844,,ECO buffers registers whose clock slew is over 0.12 ns (one register); clock 2.914/0.351/2.767 ns; sign-off clocks slack electrical pass (setup +0.179 hold +0.067); 971 hold cells (13236 um2) of which ECO 164
 rc4,2026-12-23,4d02350,signoff,0.179,0.00,0.067,,0,1167844,,clean build of release 1.2 (final DEF as pw-5); SIGNOFF PASS with --record (29; lock not applicable outside the project's folder); project checks 10 of 10; power 37.98/0.84/18.89 mW (49.7%)
 r08,2026-12-23,e7d06a3,signoff,0.179,0.00,0.067,,0,1167844,,release 1.2 from a clean checkout beside the lock (build rc5, final DEF identical to rc4); SIGNOFF PASS with --release (31); project checks 10 of 10; power 37.98/0.84/18.89 mW (49.7%), sign-off 45.08/0.94/22.80 mW (50.6%)
+l1,2026-12-24,d4c8ceb,signoff,0.249,0.00,0.068,,0,1173300,,rebuild for the reference-input fix: clock report fails insertion 2.954 ns (target 2.95) and u_rin_gate enable 0.767 ns (0.8); five branches padded at ECO; power 38.17/0.88/19.05 mW script and 45.28 mW sign-off
+l2,2026-12-24,815e032,signoff,0.269,0.00,0.068,,0,1173700,,"ECO repairs root gate enables to 0.85 ns and pads no branch past the tail limit: insertion 2.868 ns and rin enable 0.945 ns pass but port register mean 2.719 ns misses its 2.75 ns target (bitstream, front and rout branches left early)"
+l4,2026-12-24,b95164c,eco,0.263,0.00,0.070,,0,1174191,,"pad bound 0.02 ns past the tail limit: clock 2.890/0.350/2.776 ns, least enable 0.894 ns; power 38.15/0.88/19.03 mW script, 45.25 mW sign-off (release 1.2 figures missed); final DEF as rc6 and rc7"
+rc6,2026-12-24,6aee5ae,signoff,0.263,0.00,0.070,,0,1174191,,clean build of release 1.3 beside the lock; SIGNOFF PASS with --record (30); project checks 12 of 12; 1057 hold cells (14145 um2) of which ECO 118
+r09,2026-12-24,9f3d8db,signoff,0.263,0.00,0.070,,0,1174191,,"release 1.3 from a clean checkout beside the lock (build rc7, final DEF identical to rc6); SIGNOFF PASS with --release (31); project checks 12 of 12; power 38.15/0.88/19.03 mW (49.9%), sign-off 45.25/0.97/22.94 mW (50.7%)"
