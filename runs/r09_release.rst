@@ -73,3 +73,7 @@ branch's clock tree came out 0.38 mW larger at full load. That bar is open.
 The hold-cell account is ``runs/hold_account_r09.txt`` and the power account
 ``runs/power_account_r09.txt``, both from build rc6. IHP's extra DRC rules were not run
 on this GDS.
+
+``.ci/run`` passed in a clean clone of ``a2ae3a7`` with an empty HOME in 341 s, against
+the 360 s that this release allows; the sign-off command's bench, coverage and default
+mutant draw take 208 s of it.
