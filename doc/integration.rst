@@ -361,6 +361,17 @@ shifts the 112-bit configuration with bit 0 first, pulses ``ring_upd`` for one
 loaded by shifting 112 more bits. A second update may follow once the first transfer has
 ended, about 8 ring cycles later.
 
+Bitstream
+------------------------------------------------------------------------------------
+
+The block sends one packet per precinct and ends a frame with EOC in the packet of its
+last precinct. When the source cuts a frame inside a line pair, the EOC can come instead
+as a packet of its own: one word with ``FF 11`` in bytes 0 and 1, ``bs_tkeep`` = ``03``
+and no reference packet beside it (interface specification, section Bitstream). A
+receiver takes that packet as the end of the frame. It is not a short or lost precinct
+and must not be dropped, and it differs from the closing beat of a BIST abort, which has
+``bs_tkeep`` = 0.
+
 Reference streams
 ------------------------------------------------------------------------------------
 

@@ -76,6 +76,39 @@ late is counted by the line error counter and the frame is cut at that line in
 the same way. Beats between the end of a frame and the next ``vid_tuser`` are
 discarded.
 
+The block does not meet that rule for a frame cut inside a line pair after
+precinct k of its last complete pair (lines 2k and 2k+1) has started. Precinct
+k starts as a middle precinct once the first luma word (four beats) of line
+2k+2 is written, before the cut can be seen. The cut beat C is the
+``vid_tuser`` beat that cuts the frame or the beat with ``vid_tlast``
+misplaced. Precinct k is coded as a middle precinct when its production start S
+(section Reference streams, with L the fourth luma beat of line 2k+2) comes no
+later than C + 2, and as the frame's last precinct, closed at its pair, when S
+is C + 3 or later. A middle-coded k has line 2k+2 below it in the columns of
+the luma words of that line that were complete at the cut (eight samples a
+word) and line 2k, the symmetric extension, in the others. A cut in the
+chroma of line 2k+2 or in line 2k+3 therefore leaves the whole luma of line
+2k+2 below k. The lines after k are dropped and the frame's EOC follows k as
+section Bitstream states. This coding was measured on the frames of case cut,
+which are cut inside the luma and the chroma of an even line, on the first
+beat of an odd line and inside an odd line: the block's packets equal those
+of the model when the model codes k in the same way. A decoder does not have
+line 2k+2, so lines 2k and 2k+1 do not decode exactly. The rule above stays
+the requirement, and the testbench keeps these frames as a listed miss
+(testbench description, section Coverage).
+
+The block's memory plan cannot meet the rule. By the line buffer map
+(Cuamba-XSE specification, section Line buffer map and schedule), the vertical
+transform writes the high-pass row d[k] over d[k-1] in place, in LB2 from word
+240 and in LB0 words 480 to 482, column by column as it produces k, and the
+odd line has a single slot, LB1 words 0 to 239. A second production of k after
+the cut would need d[k-1] in the columns that k has already passed, which are
+overwritten, and line 2k+1, which line 2k+3 overwrites word by word once k has
+read it. Holding the start of k until line 2k+3 has ended is not possible
+either, because line 2k+3 can only be written into LB1 once k has read line
+2k+1 there. When the source pauses inside line 2k+3, k can moreover be coded
+and sent before the cut arrives.
+
 ``vid_tready`` is low while the line buffer slot that the next beat needs is
 still held by the vertical transform, which holds it while the buffer half of
 the next precinct is busy. That happens only when a sink holds off the
@@ -93,7 +126,8 @@ Bitstream
 
 The bitstream is one AXI4-Stream packet per precinct, ``bs_tlast`` on its last
 word and ``bs_tkeep`` marking the valid bytes of the last word (all others
-are full). Bits are written most significant first into each byte.
+are full). A frame cut inside a line pair can add one packet that holds only
+its EOC (below). Bits are written most significant first into each byte.
 
 =====================  =======  ===============================================
 item                   bytes    content
@@ -108,7 +142,8 @@ precinct header        6        Lprc (24 bits, the bytes of the precinct after
                                 for difference coding), precinct index (10
                                 bits), 0 (9 bits)
 packet 0 to 3          varies   see below
-EOC                    2        ``FF 11``, after the last precinct of a frame
+EOC                    2        ``FF 11``, after the last precinct of a frame,
+                                in its packet or in a packet of its own
 =====================  =======  ===============================================
 
 A packet is a 40-bit header (0 in bit 39, the data subpacket's bytes in bits
@@ -122,6 +157,26 @@ takes them from the same configuration as the encoder.
 
 A sign bit is 1 for a negative value even where its truncated magnitude is 0,
 and the decoder rebuilds such a value as 0.
+
+Every SOC is followed by exactly one EOC before the next SOC, unless a core
+reset or a BIST run aborts the frame, which ends the stream as section BIST
+entry and exit states. EOC normally ends the packet of the frame's last
+precinct. For a frame cut after precinct k has started as a middle precinct
+(section Video input), the EOC is appended to the packet of k when the cut
+reaches the coder before the coder has issued the last data group of k.
+Otherwise it follows k in a packet of one word: ``FF`` in byte 0 and ``11`` in
+byte 1 (``bs_tdata[15:0]`` = ``11FF``, the other bits 0), ``bs_tkeep`` =
+``03`` and ``bs_tlast`` = 1. No ``rout`` packet goes with it, it is not
+counted in ``precincts``, and the events of section Reference streams never
+refer to it. A precinct held back that starts after the cut is the frame's last
+precinct and carries the EOC as usual, so no frame gets two.
+
+Which form a cut frame gets is not seen at the ports in every case. EOC is
+appended to k when the cut beat C comes before the first ``bs`` beat of k, and
+is sent on its own when C comes after the last ``bs`` beat of k. In between
+either form is correct. The one-word packet is offered (``bs_tvalid`` high
+with its word) no later than the later of C + 15 and F + 13, where F is the
+later of the last ``bs`` beat and the last ``rout`` beat of k.
 
 Reference streams
 -----------------
@@ -413,6 +468,9 @@ TAP reset during BIST                       the run goes on, result delivered
 ``ring_upd`` during a transfer              dropped, ``upd_lost`` set
 ``vid_tuser`` inside a frame                the frame is ended short and a new
                                             one starts
+cut of a frame and the last data group of   EOC appended to k, or a one-word
+its precinct k in the coder                 EOC packet after k, as section
+                                            Bitstream bounds it
 ``rin_tuser`` inside a reference packet     the packet is abandoned and
                                             precinct 0 restarts
 last word of a reference packet near the    the outcome table of section
