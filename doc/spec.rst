@@ -711,8 +711,9 @@ early ``rin_tuser`` as a restart of the current frame.
 A frame cut inside a line pair does not close at its last complete pair. The
 precinct of that pair starts as a middle precinct when the first word of the
 next even line is written, before the cut can be seen. It is coded with the
-received part of that line below it, symmetric extension for the rest, and no
-EOC follows it. Measured on the frames of case cut, cut inside the luma or
+received part of that line below it, symmetric extension for the rest, and the
+frame's EOC follows it, in its packet or on its own (interface specification,
+section Bitstream). Measured on the frames of case cut, cut inside the luma or
 chroma of an even line, after a whole even line and inside an odd line, the
 block's packets equal the model's when the model codes that precinct as a
 middle one with the cut line below it. A decoder lacks that line, so the two
