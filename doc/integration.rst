@@ -367,4 +367,6 @@ Reference streams
 The frame-buffer DMA must keep one stream packet per precinct on both reference streams
 and mark precinct 0 with ``tuser``. After a core reset, a BIST run or a change of width
 or height the block discards reference words until ``rin_tuser``, so the DMA may restart
-its read pointer at any frame start.
+its read pointer at any frame start. A packet of the wrong length, for example after a
+read error, costs the intra coding of its own precinct only. The block holds its buffer
+half until that precinct starts, so the DMA may go on with the next packets at once.

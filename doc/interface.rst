@@ -139,10 +139,11 @@ precinct of the previous frame, starting with precinct 0 (``rin_tuser`` = 1).
 The block reads the reference of precinct k into buffer half k mod 2 once the
 coder has finished with the macros that it needs there, and holds
 ``rin_tready`` low otherwise. A reference packet of the wrong length is not
-used, and the precinct is coded intra. A packet that arrives after its
-precinct has started production is dropped without waiting for the coder, so
-the packets behind it are read as if it had not been sent, and that precinct is
-coded intra and counted in ``ref_missing``. After a core reset, a BIST run or a
+used, and its precinct is coded intra and counted in ``ref_missing``. It costs
+no other precinct, as given at the end of this section. A packet that arrives
+after its precinct has started production is dropped without waiting for the
+coder, so the packets behind it are read as if it had not been sent, and that
+precinct is coded intra and counted in ``ref_missing``. After a core reset, a BIST run or a
 change of width or height, the block discards ``rin`` words until one with
 ``rin_tuser`` = 1. A word with ``rin_tuser`` = 1 always restarts the count at
 precinct 0 and abandons a partly read packet. Once all precincts of a frame
@@ -174,6 +175,7 @@ B      the first ``bs`` beat of the precinct coded before p
 R      the last word of the reference packet of p on ``rin``
 T      the ``vid_tuser`` beat of the next frame, where that frame has another
        width or height
+N      the ``vid_tuser`` beat of the next frame, of any size
 =====  ========================================================================
 
 The start lies between E and U:
@@ -235,6 +237,42 @@ j = 0, 1, 2, 2 for a mod 4 = 0, 1, 2, 3), and the transfer of word w - 1. A
 word followed by a header, a count subpacket, padding or EOC has no such bound,
 and neither has the last word of a packet. The block offers such a word at
 most one cycle after the later event, which leaves a cycle of margin.
+
+Wrong-length packets
+~~~~~~~~~~~~~~~~~~~~
+
+A packet of the wrong length costs its own precinct only. When the last word of
+a wrong-length packet of p is taken before S, the packet holds buffer half p
+mod 2 like a whole reference, marked unusable, until S. The block takes at
+most the first two words of the next packet for that half (normally the packet
+of p + 2) and holds ``rin_tready`` low until the hold ends. A long packet is
+judged at the last word of its tail, which the block takes and skips, so a long
+packet whose tail ends at S or later is late even when its first ``3 *
+ceil(G/4)`` words came in time. A late packet, short or long, holds nothing,
+and neither does a packet abandoned by ``rin_tuser``.
+
+A precinct that a cut frame never starts has no S. The hold of its
+wrong-length packet ends two cycles after N, so the packet holds nothing into
+the next frame. This applies when its last word is taken at N + 1 or before. A
+packet that ends later is taken as a packet of the frame in progress, which
+started at N. The last precinct of a frame can start after N, and its packet
+then holds the half until S.
+
+=============================================  ================================
+wrong-length packet of p                       hold of half p mod 2
+=============================================  ================================
+last word taken before S                       until S
+last word taken at S or later (late)           none
+abandoned by ``rin_tuser``                     none
+p never started, last word taken at N + 1 or   until N + 2
+before
+last word taken at N + 2 or later, p of the    as a packet of the frame that
+frame before N                                 starts at N
+=============================================  ================================
+
+Once the hold ends, the next packet for the half is read as usual, and the
+outcome table decides its precinct by its own R. No other precinct is coded
+intra or counted because of a wrong-length packet.
 
 Configuration ring
 ------------------
@@ -417,4 +455,8 @@ TAP reset during BIST                       the run goes on, result delivered
                                             precinct 0 restarts
 last word of a reference packet near the    the outcome table of section
 production start of its precinct            Reference streams
+a reference packet of the wrong length      its half is held until the
+before the next packet of its half          production start of its
+                                            precinct (section Reference
+                                            streams, Wrong-length packets)
 ==========================================  ===================================

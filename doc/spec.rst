@@ -475,8 +475,10 @@ The coder reports the next reference word that it has not yet been granted
 reference input may write word w of half h only when no production on h has started
 for that precinct, the half is not held, or the coder is coding h and has passed the
 macro of w (``cod_rb_pos`` at least 512 for RB0 and RB2, 1024 for RB1 and RB3, 1083
-for RB4). It never starts a packet in a half that still holds a whole reference that
-no production start has taken. A production start on a half ends a packet being
+for RB4). It never starts a packet in a half that still holds a whole reference, or
+a packet of the wrong length marked unusable, that no production start has taken.
+The interface specification (section Reference streams) gives when the hold of a
+wrong-length packet ends. A production start on a half ends a packet being
 written there, and a packet whose precinct has already started production is dropped.
 
 Quantizer and rate controller timing
