@@ -2,7 +2,7 @@
 include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/xse_top.toml
-CI_MODES := $(shell python3 -c "import tomllib; print(' '.join(m['name'] for m in tomllib.load(open('signoff/xse_top.common.toml', 'rb'))['mode']))")
+CI_MODES := $(shell python3 -c "import tomllib; print(' '.join(m['name'] for m in tomllib.load(open('signoff/xse_top.base.toml', 'rb'))['mode']))")
 
 tool-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR_RUN)) $(firstword $(EQUIV)) $(firstword $(SIM)); do \
