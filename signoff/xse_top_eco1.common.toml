@@ -1,0 +1,83 @@
+include = "signoff/xse_top.base.toml"
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/xse_top.v"
+def = "build/eco1/pnr/final.def"
+gds = "build/eco1/pnr/final.gds"
+
+# release 1.3's routed database, which the ECO changes in place
+[frozen]
+start = "build/pnr/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2"]
+
+# size of the ECO, each bounded at about twice its own count
+[[goal]]
+figure = "cells_added"
+# max =
+
+[[goal]]
+figure = "cells_removed"
+# max =
+
+[[goal]]
+figure = "cells_moved"
+# max =
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# the hand-off views of release 1.4 are the ECO database's, renewed by
+# make views-update LAYOUT_DIR=build/eco1/pnr
+[[rebuilt]]
+committed = "views/xse_top.lef"
+built = "build/eco1/pnr/views/xse_top.lef"
+
+[[rebuilt]]
+committed = "views/xse_top_*.lib"
+built = "build/eco1/pnr/views/xse_top_*.lib"
+
+# coverage: code that no input reaches in the patched RTL
+[[coverage.exclude]]
+module = "xse_coder"
+text = ["default: state <= S_IDLE"]
+reason = "state is assigned only the seven codes S_IDLE to S_WAIT, by its reset and by the case arms, so code 7 never occurs"
+
+[[coverage.exclude]]
+module = "xse_hdwt"
+text = ["default: begin"]
+reason = "state takes only state_next, which is one of the five codes WAIT to FINISH, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "xse_mbist"
+text = ["default: begin"]
+reason = "state is assigned only the five codes IDLE to GUARD_OUT, by its reset and by the case arms, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "xse_rc"
+text = ["default: state <= IDLE"]
+reason = "state is assigned only the five codes IDLE to HOLD, by its reset and by the case arms, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "xse_coder"
+text = ["s3_shift <= s2_count > 4'd12"]
+reason = "s2_count is the group's plane count as the quantizer's bit_count wrote it into the coefficient buffer, at most 12 for a 12-bit magnitude"
+
+[[coverage.exclude]]
+module = "xse_vin"
+text = ["if (~asm_full | move)"]
+reason = "a beat is taken only with vid_tready high, which is registered from the next cycle's asm_count, pend_valid, wr_go, cut_req and asm_old, so a full word always moves in a cycle that takes a beat; restart only follows a core reset or a flush, which clear in_frame, and halt holds vid_tready low in between, so restart never cuts"
+
+[[coverage.exclude]]
+module = "xse_bsout"
+text = ["abort <= out_take ? !bs_tlast"]
+reason = "flush is raised in the cycle after out_quiet, which needs three cycles of halt with bs_tvalid and rout_tvalid low; an open packet has had its terminator taken by then, so no beat is offered or taken in the flush cycle"
+
+[[coverage.exclude]]
+module = "xse_rout"
+text = ["abort <= out_take ? !rout_tlast"]
+reason = "flush is raised in the cycle after out_quiet, which needs three cycles of halt with bs_tvalid and rout_tvalid low; an open packet has had its terminator taken by then, so no beat is offered or taken in the flush cycle"
