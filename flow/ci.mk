@@ -26,8 +26,9 @@ check-targets: $(PNR_DIR)/place.odb
 	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
 
 # the same targets on the final layout, where the utilization is judged
-check-targets-final: $(PNR_DIR)/final.def
-	python3 flow/check_targets.py --stage final --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt
+LAYOUT_DIR ?= $(PNR_DIR)
+check-targets-final: $(LAYOUT_DIR)/final.def
+	python3 flow/check_targets.py --stage final --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # the checker must reject a copy of the placement with a turned macro and a pin on the wrong edge
 BAD_FLOORPLAN := tests/cases/bad_floorplan

@@ -6,7 +6,8 @@ GATE_MODELS  ?= $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v -DFUNCTI
 POWER_DEF    ?= $(GATE_NETLIST:.v=.def)
 POWER_SPEF   ?= $(GATE_NETLIST:.v=.spef)
 POWER_DIR    := $(GATESIM_DIR)/power
-POWER_SOURCES = $(GATE_MODELS) -Itb $(GATE_NETLIST) tb/xse_tb.sv tests/power/xse_power_probe.sv
+TB_DIR       ?= tb
+POWER_SOURCES = $(GATE_MODELS) -I$(TB_DIR) $(GATE_NETLIST) $(TB_DIR)/xse_tb.sv tests/power/xse_power_probe.sv
 
 .PHONY: power power-fails power-account
 
@@ -33,7 +34,8 @@ ACCOUNT_DIR   := $(GATESIM_DIR)/account
 ACCOUNT_LIBS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
-ACCOUNT_CONFIG = full=signoff/xse_top.toml idle=signoff/xse_top.idle.toml partial=signoff/xse_top.partial.toml
+ACCOUNT_CONFIG ?= full=signoff/xse_top.toml idle=signoff/xse_top.idle.toml partial=signoff/xse_top.partial.toml
+ACCOUNT_SIGNOFF ?= $(BUILD)/signoff/power
 
 power-account: $(GATE_NETLIST)
 	@mkdir -p $(ACCOUNT_DIR) $(BUILD)/signoff
@@ -41,10 +43,10 @@ power-account: $(GATE_NETLIST)
 	  --sta "$(PNR_RUN)" --netlist $(GATE_NETLIST) --def $(POWER_DEF) --spef $(POWER_SPEF) \
 	  --out $(ACCOUNT_DIR) --period-ns 8.333 --account --jobs 3 > $(ACCOUNT_DIR).log 2>&1 || true
 	@for entry in $(ACCOUNT_CONFIG); do \
-	  signoff run $${entry#*=} --only power --out $(BUILD)/signoff/power_$${entry%%=*} \
-	    > $(BUILD)/signoff/power_$${entry%%=*}.log 2>&1 & \
+	  signoff run $${entry#*=} --only power --out $(ACCOUNT_SIGNOFF)_$${entry%%=*} \
+	    > $(ACCOUNT_SIGNOFF)_$${entry%%=*}.log 2>&1 & \
 	done; wait
 	python3 flow/power_account.py --netlist $(GATE_NETLIST) --liberty $(ACCOUNT_LIBS) --dir $(ACCOUNT_DIR) \
-	  --signoff $(foreach entry,$(ACCOUNT_CONFIG),$(firstword $(subst =, ,$(entry)))=$(BUILD)/signoff/power_$(firstword $(subst =, ,$(entry)))) \
+	  --signoff $(foreach entry,$(ACCOUNT_CONFIG),$(firstword $(subst =, ,$(entry)))=$(ACCOUNT_SIGNOFF)_$(firstword $(subst =, ,$(entry)))) \
 	  --out $(ACCOUNT_DIR)/account.txt
 	@cat $(ACCOUNT_DIR)/account.txt

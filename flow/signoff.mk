@@ -4,11 +4,12 @@ FINAL_NETLIST := $(PNR_DIR)/final.v
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   ?= $(BUILD)/signoff/xse_top
 
 signoff-build: gds views clock-report image
 
 signoff-command: signoff-build
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/xse_top $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := signoff-build signoff-command clock-report check-targets-final scan-sim scan-sim-fails xstate xstate-fails power power-fails bist-fault bist-fault-fails
 signoff:

@@ -5,9 +5,10 @@ PDK_CELLS    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 GATE_MODELS  ?= $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v -DFUNCTIONAL $(SRAM_MODELS)
 XSTATE_BENCH := tests/xstate/xse_xstate_tb.sv
 XSTATE_SIM    = $(SIM) $(SIM_FLAGS) --top xse_xstate_tb
+RTL_DIR      ?= rtl
 
 # the broken copy: this register loses its reset value
-BROKEN_SOURCE   ?= rtl/xse_bsout.sv
+BROKEN_SOURCE   ?= $(RTL_DIR)/xse_bsout.sv
 BROKEN_REGISTER ?= bs_tvalid
 
 # $(1) names the log and $(2) gives the sources
@@ -24,7 +25,7 @@ endef
 xstate: xstate-rtl xstate-netlist
 
 xstate-rtl:
-	$(call xstate_run,xstate_rtl,$(SIM_MODELS) -Irtl $(RTL))
+	$(call xstate_run,xstate_rtl,$(SIM_MODELS) -I$(RTL_DIR) $(RTL))
 
 xstate-netlist: $(GATE_NETLIST)
 	$(call xstate_run,xstate_netlist,$(GATE_MODELS) $(GATE_NETLIST))
@@ -33,7 +34,7 @@ xstate-fails:
 	@mkdir -p $(GATESIM_DIR)/broken_rtl
 	python3 tests/xstate/drop_reset.py $(BROKEN_SOURCE) $(BROKEN_REGISTER) \
 	  $(GATESIM_DIR)/broken_rtl/$(notdir $(BROKEN_SOURCE))
-	! $(XSTATE_SIM) $(SIM_MODELS) -Irtl $(filter-out $(BROKEN_SOURCE),$(RTL)) \
+	! $(XSTATE_SIM) $(SIM_MODELS) -I$(RTL_DIR) $(filter-out $(BROKEN_SOURCE),$(RTL)) \
 	  $(GATESIM_DIR)/broken_rtl/$(notdir $(BROKEN_SOURCE)) $(XSTATE_BENCH) \
 	  > $(GATESIM_DIR)/xstate_broken.log 2>&1
 	@grep -q "^XSTATE FAIL" $(GATESIM_DIR)/xstate_broken.log
