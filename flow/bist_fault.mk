@@ -6,9 +6,10 @@ GATE_MODELS  ?= $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v -DFUNCTI
 BIST_DIR     := $(GATESIM_DIR)/bist
 BIST_BENCH   := tests/bist/xse_bist_fault_tb.sv
 RTL_DIR      ?= rtl
+RTL_FILES    ?= $(RTL)
 TB_DIR       ?= tb
 BIST_SIM      = timeout 600 $(SIM) $(SIM_FLAGS) $(SIM_TOP) xse_bist_fault_tb
-BIST_RTL      = $(SIM_MODELS) -I$(RTL_DIR) -I$(TB_DIR) $(RTL) $(BIST_BENCH)
+BIST_RTL      = $(SIM_MODELS) -I$(RTL_DIR) -I$(TB_DIR) $(RTL_FILES) $(BIST_BENCH)
 BIST_NETLIST  = $(GATE_MODELS) -I$(TB_DIR) $(GATE_NETLIST) $(BIST_BENCH)
 
 # each run names the macro instance, the cell, its stuck value and the fail map bit it expects

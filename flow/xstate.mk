@@ -6,6 +6,7 @@ GATE_MODELS  ?= $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v -DFUNCTI
 XSTATE_BENCH := tests/xstate/xse_xstate_tb.sv
 XSTATE_SIM    = $(SIM) $(SIM_FLAGS) --top xse_xstate_tb
 RTL_DIR      ?= rtl
+RTL_FILES    ?= $(RTL)
 
 # the broken copy: this register loses its reset value
 BROKEN_SOURCE   ?= $(RTL_DIR)/xse_bsout.sv
@@ -25,7 +26,7 @@ endef
 xstate: xstate-rtl xstate-netlist
 
 xstate-rtl:
-	$(call xstate_run,xstate_rtl,$(SIM_MODELS) -I$(RTL_DIR) $(RTL))
+	$(call xstate_run,xstate_rtl,$(SIM_MODELS) -I$(RTL_DIR) $(RTL_FILES))
 
 xstate-netlist: $(GATE_NETLIST)
 	$(call xstate_run,xstate_netlist,$(GATE_MODELS) $(GATE_NETLIST))
@@ -34,7 +35,7 @@ xstate-fails:
 	@mkdir -p $(GATESIM_DIR)/broken_rtl
 	python3 tests/xstate/drop_reset.py $(BROKEN_SOURCE) $(BROKEN_REGISTER) \
 	  $(GATESIM_DIR)/broken_rtl/$(notdir $(BROKEN_SOURCE))
-	! $(XSTATE_SIM) $(SIM_MODELS) -I$(RTL_DIR) $(filter-out $(BROKEN_SOURCE),$(RTL)) \
+	! $(XSTATE_SIM) $(SIM_MODELS) -I$(RTL_DIR) $(filter-out $(BROKEN_SOURCE),$(RTL_FILES)) \
 	  $(GATESIM_DIR)/broken_rtl/$(notdir $(BROKEN_SOURCE)) $(XSTATE_BENCH) \
 	  > $(GATESIM_DIR)/xstate_broken.log 2>&1
 	@grep -q "^XSTATE FAIL" $(GATESIM_DIR)/xstate_broken.log
