@@ -163,7 +163,10 @@ def main():
     parser.add_argument("--command", default="", help="command that made the account, for its first line")
     parser.add_argument("--route-rc", default="rules", choices=["rules", "scaled"],
                         help="wire model of the global-route estimate")
+    parser.add_argument("--stages", nargs="+", default=STAGES,
+                        help="stage databases in the order that they were made, each dumped as stage_NAME.tsv")
     args = parser.parse_args()
+    stages = args.stages
 
     folder = args.dump
     chains = read_table(folder, "chains.tsv")
@@ -177,7 +180,7 @@ def main():
         for estimate in ESTIMATES:
             timing[(estimate, mode)] = {row["endpoint"]: row for row in read_table(folder, f"timing_{estimate}_{mode}_fast.tsv")}
     slow = {row["endpoint"]: row for row in read_table(folder, "timing_extracted_func_slow.tsv")}
-    stage_names = {stage: read_names(folder, stage) for stage in STAGES}
+    stage_names = {stage: read_names(folder, stage) for stage in stages}
 
     # hold cells and their stage
     cells = {row["cell"]: row for row in chains}
@@ -185,10 +188,10 @@ def main():
         raise AccountError("chains.tsv names a hold cell twice")
     stage_of = {}
     for name in cells:
-        stage_of[name] = next((stage for stage in STAGES if name in stage_names[stage]), None)
+        stage_of[name] = next((stage for stage in stages if name in stage_names[stage]), None)
         if stage_of[name] is None:
-            raise AccountError(f"hold cell {name} is in no stage database up to {STAGES[-1]}")
-    for stage in STAGES:
+            raise AccountError(f"hold cell {name} is in no stage database up to {stages[-1]}")
+    for stage in stages:
         gone = stage_names[stage] - set(cells)
         if gone:
             print(f"note: {len(gone)} hold cells of {stage} are not in the final layout", file=sys.stderr)
@@ -292,7 +295,7 @@ def main():
     # by stage and master
     out.append("Hold cells by stage that inserted them and by master")
     rows = []
-    for stage in STAGES:
+    for stage in stages:
         names = [n for n in cells if stage_of[n] == stage]
         count = Counter(cells[n]["master"] for n in names)
         rows.append([stage, len(names), f"{sum(float(cells[n]['area']) for n in names):.1f}"]
@@ -315,7 +318,7 @@ def main():
         stage_count = Counter(stage_of[n] for n in names)
         master_count = Counter(cells[n]["master"] for n in names)
         rows.append([key, len(names), f"{sum(float(cells[n]['area']) for n in names):.0f}"]
-                    + [stage_count.get(s, 0) for s in STAGES]
+                    + [stage_count.get(s, 0) for s in stages]
                     + [master_count.get(m, 0) for m in MASTERS]
                     + [len(ends)]
                     + [sum(1 for n in names if mode in cell_needed[n]) for mode in MODES]
@@ -323,12 +326,12 @@ def main():
     if sum(row[1] for row in rows) != len(cells):
         raise AccountError("the classes do not add up to every hold cell")
     rows.append(["all", len(cells), f"{total_area:.0f}"]
-                + [sum(r[3 + i] for r in rows) for i in range(len(STAGES))]
-                + [sum(r[3 + len(STAGES) + i] for r in rows) for i in range(len(MASTERS))]
+                + [sum(r[3 + i] for r in rows) for i in range(len(stages))]
+                + [sum(r[3 + len(stages) + i] for r in rows) for i in range(len(MASTERS))]
                 + [len(result)]
                 + [sum(1 for n in cells if mode in cell_needed[n]) for mode in MODES]
                 + [sum(1 for n in cells if not cell_needed[n])])
-    table(rows, ["class", "cells", "um2"] + STAGES + ["buf1", "buf2", "buf4", "dly1", "dly2", "dly3", "ends"]
+    table(rows, ["class", "cells", "um2"] + stages + ["buf1", "buf2", "buf4", "dly1", "dly2", "dly3", "ends"]
           + [f"need_{m}" for m in MODES] + ["unneeded"], out)
     out.append("need_MODE: cells needed in that mode; unneeded: cells whose endpoints all have slack without >= 0 in every mode.")
     for key, label in CLASSES:
@@ -358,7 +361,7 @@ def main():
     # unneeded by stage
     out.append("Cells not needed at the extracted fast corner in any mode, by stage")
     rows = []
-    for stage in STAGES:
+    for stage in stages:
         names = [n for n in cells if stage_of[n] == stage]
         spare = [n for n in names if not cell_needed[n]]
         rows.append([stage, len(names), len(spare), f"{sum(float(cells[n]['area']) for n in spare):.0f}"])
@@ -369,7 +372,7 @@ def main():
     for name in cells:
         for endpoint in served[name]:
             stage = stage_of[name]
-            if endpoint not in first_stage or STAGES.index(stage) < STAGES.index(first_stage[endpoint]):
+            if endpoint not in first_stage or stages.index(stage) < stages.index(first_stage[endpoint]):
                 first_stage[endpoint] = stage
     out.append("Estimate error: hold slack on estimated wires less that on the extracted ones, same endpoint, same "
                "final layout (positive: the estimate was optimistic). Percentiles 1 5 25 50 75 95 99, ns.")
@@ -380,7 +383,7 @@ def main():
     rows = []
     for estimate in ESTIMATES:
         for mode in MODES:
-            for stage in ["all"] + STAGES:
+            for stage in ["all"] + stages:
                 diffs = []
                 for endpoint in result:
                     if stage != "all" and first_stage.get(endpoint) != stage:

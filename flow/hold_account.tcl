@@ -1,6 +1,7 @@
 # hold cells of a finished layout: their chains, clock branches and hold timing per mode
 # env: OUT (layout folder), DUMP (folder for the tables)
-#      STAGE lists the hold cells of that stage's database and nothing more
+#      STAGE lists the hold cells of that stage's database and nothing more, OUT/STAGE.odb
+#      unless STAGE_DB names another
 #      PARASITICS extracted (default, the corner SPEF files in OUT/views), placement or global_routing
 set layout $::env(OUT)
 set dump $::env(DUMP)
@@ -13,8 +14,9 @@ proc need {file} {
 
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
-  need $layout/$stage.odb
-  read_db $layout/$stage.odb
+  set database [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "$layout/$stage.odb"}]
+  need $database
+  read_db $database
   set count 0
   set table [open $dump/stage_$stage.tsv w]
   foreach inst [[ord::get_db_block] getInsts] {
