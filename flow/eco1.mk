@@ -32,3 +32,33 @@ $(ECO1_DIR)/synth/xse_top.v: $(ECO1_DIR)/synth/files.txt $(BUILD)/stamps/constra
 	$(SYNTH) tools/synth.tcl $(ECO1_DIR)/synth $< > $(ECO1_DIR)/synth/synth.log 2>&1 || (tail -30 $(ECO1_DIR)/synth/synth.log; false)
 
 eco1-synth: $(ECO1_DIR)/synth/xse_top.v
+
+# the ECO on release 1.3's final database, one database a stage
+ECO1_PNR     := $(ECO1_DIR)/pnr
+ECO1_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO1_LIBERTY := $(ECO1_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(ECO1_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(ECO1_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# registers rebuilt even where the netlists' simulation finds them equal
+ECO1_TAKE    ?=
+ECO1_SCRIPTS := flow/eco1_diff.py
+
+.PHONY: eco1-diff
+
+$(BUILD)/stamps/eco1-layout: FORCE
+	@$(STAMP) $@ $(ECO1_SCRIPTS)
+
+# The backend's own rules serve the ECO's layout in a second make with LAYOUT_DIR pointed at
+# it, which must not see the stage rules below.
+ifneq ($(LAYOUT_DIR),$(ECO1_PNR))
+
+$(ECO1_DIR)/diff/plan.txt: $(BUILD)/synth/xse_top.v $(ECO1_DIR)/synth/xse_top.v $(PNR_DIR)/final.odb $(BUILD)/stamps/eco1-layout
+	@mkdir -p $(dir $@)
+	python3 flow/eco1_diff.py --old $(BUILD)/synth/xse_top.v --new $(ECO1_DIR)/synth/xse_top.v --database $(PNR_DIR)/final.v \
+	  $(addprefix --liberty ,$(ECO1_LIBERTY)) --hold scan_en=0 --hold scan_mode=0 $(addprefix --take ,$(ECO1_TAKE)) \
+	  --out $(dir $@) > $(dir $@)diff.log || (tail -20 $(dir $@)diff.log; false)
+	tail -4 $(dir $@)diff.log
+
+eco1-diff: $(ECO1_DIR)/diff/plan.txt
+
+endif
