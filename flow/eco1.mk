@@ -41,9 +41,10 @@ ECO1_LIBERTY := $(ECO1_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
                 $(ECO1_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 # registers rebuilt even where the netlists' simulation finds them equal
 ECO1_TAKE    ?=
-ECO1_SCRIPTS := flow/eco1_diff.py
+ECO1_SCRIPTS := flow/eco1_diff.py flow/eco1_edit.tcl flow/eco1_place.tcl flow/eco1_route.tcl flow/eco1_repair.tcl \
+                flow/eco1_round.tcl flow/eco1_finish.tcl flow/eco1_count.py flow/read_corners.tcl flow/modes.tcl
 
-.PHONY: eco1-diff
+.PHONY: eco1-diff eco1-edit eco1-layout
 
 $(BUILD)/stamps/eco1-layout: FORCE
 	@$(STAMP) $@ $(ECO1_SCRIPTS)
@@ -59,6 +60,42 @@ $(ECO1_DIR)/diff/plan.txt: $(BUILD)/synth/xse_top.v $(ECO1_DIR)/synth/xse_top.v 
 	  --out $(dir $@) > $(dir $@)diff.log || (tail -20 $(dir $@)diff.log; false)
 	tail -4 $(dir $@)diff.log
 
+$(ECO1_PNR)/edit.odb $(ECO1_PNR)/scan_chains.txt &: $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(ECO1_DIR)/diff/plan.txt $(BUILD)/stamps/eco1-layout
+	@mkdir -p $(ECO1_PNR)
+	OUT=$(ECO1_PNR) START=$(PNR_DIR)/final.odb PLAN=$(ECO1_DIR)/diff/plan.txt CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  $(PNR_RUN) flow/eco1_edit.tcl > $(ECO1_PNR)/edit.log 2>&1 || (tail -20 $(ECO1_PNR)/edit.log; false)
+	grep '^eco1 edit: cones' $(ECO1_PNR)/edit.log
+
 eco1-diff: $(ECO1_DIR)/diff/plan.txt
+eco1-edit: $(ECO1_PNR)/edit.odb
+
+$(ECO1_PNR)/place.odb: $(ECO1_PNR)/edit.odb $(BUILD)/stamps/eco1-layout
+	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_place.tcl > $(ECO1_PNR)/place.log 2>&1 || (tail -20 $(ECO1_PNR)/place.log; false)
+	grep '^eco1 place' $(ECO1_PNR)/place.log
+
+$(ECO1_PNR)/route.odb: $(ECO1_PNR)/place.odb $(BUILD)/stamps/eco1-layout
+	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_route.tcl > $(ECO1_PNR)/route.log 2>&1 || (tail -20 $(ECO1_PNR)/route.log; false)
+	grep '^eco1 route' $(ECO1_PNR)/route.log
+
+$(ECO1_PNR)/repair.odb: $(ECO1_PNR)/route.odb $(BUILD)/stamps/eco1-layout
+	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_repair.tcl > $(ECO1_PNR)/repair.log 2>&1 || (tail -20 $(ECO1_PNR)/repair.log; false)
+	grep '^eco1 ' $(ECO1_PNR)/repair.log
+
+$(ECO1_PNR)/final.odb $(ECO1_PNR)/final.def &: $(ECO1_PNR)/repair.odb $(BUILD)/stamps/eco1-layout
+	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_finish.tcl > $(ECO1_PNR)/finish.log 2>&1 || (tail -20 $(ECO1_PNR)/finish.log; false)
+	grep '^eco1 ' $(ECO1_PNR)/finish.log
+	python3 flow/eco1_count.py $(PNR_DIR)/final.def $(ECO1_PNR)/final.def $(ECO1_PNR)/eco1_changes.txt | tee -a $(ECO1_PNR)/finish.log
 
 endif
+
+# GDS, views, clock report and pictures come from the frozen flow's rules, pointed at the ECO's
+# layout; its final database is taken as it stands rather than remade by them
+ECO1_BACKEND := $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO1_PNR) -o $(ECO1_PNR)/eco.odb -o $(BUILD)/stamps/finish
+
+eco1-layout: $(ECO1_PNR)/final.def
+	$(ECO1_BACKEND) gds
+
+eco1-views eco1-clock-report eco1-image eco1-units-image: $(ECO1_PNR)/final.def
+	$(ECO1_BACKEND) $(patsubst eco1-%,%,$@)
+
+.PHONY: eco1-views eco1-clock-report eco1-image eco1-units-image
