@@ -99,3 +99,12 @@ eco1-views eco1-clock-report eco1-image eco1-units-image: $(ECO1_PNR)/final.def
 	$(ECO1_BACKEND) $(patsubst eco1-%,%,$@)
 
 .PHONY: eco1-views eco1-clock-report eco1-image eco1-units-image
+
+# the ECO's final netlist against the patched synthesis, as the placed netlist is checked
+eco1-equiv: EQUIV_THREADS = 6
+eco1-equiv: $(ECO1_DIR)/synth/xse_top.v $(ECO1_PNR)/final.def
+	python3 tools/equiv.py --work $(ECO1_DIR)/equiv --golden $(ECO1_DIR)/synth/xse_top.v \
+	  --candidate $(ECO1_PNR)/final.v $(EQUIV_COMMON)
+	$(call run_equiv,$(ECO1_DIR)/equiv)
+
+.PHONY: eco1-equiv
