@@ -81,3 +81,14 @@ reason = "flush is raised in the cycle after out_quiet, which needs three cycles
 module = "xse_rout"
 text = ["abort <= out_take ? !rout_tlast"]
 reason = "flush is raised in the cycle after out_quiet, which needs three cycles of halt with bs_tvalid and rout_tvalid low; an open packet has had its terminator taken by then, so no beat is offered or taken in the flush cycle"
+
+# the bench must fail on patched sources that lack one of the ECO's RTL changes
+[[fault]]
+patch = "tests/faults/eco1_without_e1.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_without_e2.patch"
+build = "make eco1-src"
+fails = "bench"
