@@ -574,7 +574,7 @@ def main():
         return None
 
     def eco_net(net):
-        return 'net:eco1_' + safe(net)
+        return 'net:eco1_net_' + safe(net)
 
     # nets of the database by their values; buffers and delay cells added for timing come last
     database_nets = {}
@@ -664,7 +664,7 @@ def main():
         kind, source = found
         if kind == 'inverse':
             inverters[net] = source
-            return 'net:eco1_inverse_' + safe(net)
+            return 'net:eco1_net_inverse_' + safe(net)
         return source
 
     # A changed input that is the database's net with one term more or less gets that term
@@ -724,20 +724,20 @@ def main():
         lines.append(f'cell eco1_{safe(cell)} {master} {pins}')
     for (inst, pin), ((master, old_pin, term_pin, output, _inverted, _function), term, source) in patches.items():
         name = f'eco1_patch_{safe(inst)}_{pin}'
-        lines.append(f'cell {name} {master} {old_pin} {source} {term_pin} {spec(term)} {output} net:{name}')
+        lines.append(f'cell {name} {master} {old_pin} {source} {term_pin} {spec(term)} {output} net:eco1_net_{name[5:]}')
     for name, enable_net, d_net, register in holds:
         hold = 'eco1_hold_' + safe(register)
-        lines.append(f'cell {hold} sg13g2_mux2_1 A0 pin:{name}/Q A1 {spec(d_net)} S {spec(enable_net)} X net:{hold}')
-        lines.append(f'connect {name} D net:{hold}')
+        lines.append(f'cell {hold} sg13g2_mux2_1 A0 pin:{name}/Q A1 {spec(d_net)} S {spec(enable_net)} X net:eco1_net_{hold[5:]}')
+        lines.append(f'connect {name} D net:eco1_net_{hold[5:]}')
     for net, source in sorted(inverters.items()):
-        lines.append(f'cell eco1_inverse_{safe(net)} sg13g2_inv_1 A {source} Y net:eco1_inverse_{safe(net)}')
+        lines.append(f'cell eco1_inverse_{safe(net)} sg13g2_inv_1 A {source} Y net:eco1_net_inverse_{safe(net)}')
     for name, source in reset_sources:
         lines.append(f'connect {name} RESET_B {source}')
     for net, inst, pin in roots_to_take:
         if inst == 'port':
             lines.append(f'port {pin} {spec(net)}')
         elif (inst, pin) in patches:
-            lines.append(f'connect {inst} {pin} net:eco1_patch_{safe(inst)}_{pin}')
+            lines.append(f'connect {inst} {pin} net:eco1_net_patch_{safe(inst)}_{pin}')
         else:
             lines.append(f'connect {inst} {pin} {spec(net)}')
     for name, master, target in new_cells:

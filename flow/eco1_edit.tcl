@@ -52,7 +52,7 @@ proc plan_net {spec} {
       if {$iterm eq "NULL"} { error "eco1 edit: no pin $name" }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco1_[string map {/ _ \\ {}} $name]"]
+        set net [odb::dbNet_create $block "eco1_net_[string map {/ _ \\ {}} $name]"]
         $iterm connect $net
       }
       return $net
@@ -66,7 +66,7 @@ proc plan_net {spec} {
       incr ties
       set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
       set tie [new_inst $master "eco1_tie_$ties"]
-      set net [odb::dbNet_create $block "eco1_tie_$ties"]
+      set net [odb::dbNet_create $block "eco1_net_tie_$ties"]
       [$tie findITerm [expr {$name ? "L_HI" : "L_LO"}]] connect $net
       return $net
     }
@@ -183,7 +183,7 @@ foreach words $plan {
       lassign $words name spec
       set net [[$block findBTerm $name] getNet]
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { reconnect $iterm [odb::dbNet_create $block "eco1_old_$name"] }
+        if {[$iterm isOutputSignal]} { reconnect $iterm [odb::dbNet_create $block "eco1_net_old_$name"] }
       }
       set buffer [new_inst sg13g2_buf_2 "eco1_port_[string map {[ _ ] {}} $name]"]
       [$buffer findITerm A] connect [plan_net $spec]
