@@ -69,15 +69,15 @@ $(ECO1_PNR)/edit.odb $(ECO1_PNR)/scan_chains.txt &: $(PNR_DIR)/final.odb $(PNR_D
 eco1-diff: $(ECO1_DIR)/diff/plan.txt
 eco1-edit: $(ECO1_PNR)/edit.odb
 
-$(ECO1_PNR)/place.odb: $(ECO1_PNR)/edit.odb $(BUILD)/stamps/eco1-layout
+$(ECO1_PNR)/placed.odb: $(ECO1_PNR)/edit.odb $(BUILD)/stamps/eco1-layout
 	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_place.tcl > $(ECO1_PNR)/place.log 2>&1 || (tail -20 $(ECO1_PNR)/place.log; false)
 	grep '^eco1 place' $(ECO1_PNR)/place.log
 
-$(ECO1_PNR)/route.odb: $(ECO1_PNR)/place.odb $(BUILD)/stamps/eco1-layout
+$(ECO1_PNR)/routed.odb: $(ECO1_PNR)/placed.odb $(BUILD)/stamps/eco1-layout
 	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_route.tcl > $(ECO1_PNR)/route.log 2>&1 || (tail -20 $(ECO1_PNR)/route.log; false)
 	grep '^eco1 route' $(ECO1_PNR)/route.log
 
-$(ECO1_PNR)/repair.odb: $(ECO1_PNR)/route.odb $(BUILD)/stamps/eco1-layout
+$(ECO1_PNR)/repair.odb: $(ECO1_PNR)/routed.odb $(BUILD)/stamps/eco1-layout
 	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_repair.tcl > $(ECO1_PNR)/repair.log 2>&1 || (tail -20 $(ECO1_PNR)/repair.log; false)
 	grep '^eco1 ' $(ECO1_PNR)/repair.log
 

@@ -33,4 +33,4 @@ foreach inst [$block getInsts] {
   if {[dict exists $start $name] && [dict get $start $name] ne [$inst getLocation]} { incr moved }
 }
 puts "eco1 place: [dict size $added] cells placed, $moved start cells moved"
-write_db $::env(OUT)/place.odb
+write_db $::env(OUT)/placed.odb

@@ -2,7 +2,7 @@
 # wires ask for it
 # env: OUT
 source flow/read_corners.tcl
-read_db $::env(OUT)/route.odb
+read_db $::env(OUT)/routed.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set_extraction_rules_file $rules

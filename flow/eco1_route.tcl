@@ -1,7 +1,7 @@
 # ECO 1: the changed nets routed again, the rest of the wiring kept
 # env: OUT
 source flow/read_corners.tcl
-read_db $::env(OUT)/place.odb
+read_db $::env(OUT)/placed.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_thread_count 6
 set block [ord::get_db_block]
@@ -27,4 +27,4 @@ foreach name $names {
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "eco1 route: $rerouted nets routed again"
-write_db $::env(OUT)/route.odb
+write_db $::env(OUT)/routed.odb
