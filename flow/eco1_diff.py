@@ -367,9 +367,8 @@ def main():
 
     old_registers = old.registers()
     new_registers = new.registers()
+    # A register that the patch drops stays in the database, read by nothing that changed.
     gone = sorted(set(old_registers) - set(new_registers))
-    if gone:
-        sys.exit('eco1_diff: registers removed by the patch are not handled: ' + ' '.join(gone))
     added = sorted(set(new_registers) - set(old_registers))
 
     def q_value(register):
@@ -748,6 +747,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, 'plan.txt'), 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
+    notes += [f'register {db_name(old_registers[register])}: dropped by the patch, kept' for register in gone]
     summary = [f'proofs {prover.proofs}', f'cones {cones}', f'cells {len(order) + len(patches) + len(holds) + len(inverters)}', f'registers_added {len(new_cells)}',
                f'clock_moves {len(moves)}']
     with open(os.path.join(args.out, 'changes.txt'), 'w') as handle:

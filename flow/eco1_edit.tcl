@@ -81,10 +81,19 @@ proc reconnect {iterm net} {
   note_net $net
 }
 
-# clock leaves below a gate: nets of the tree that reach a register or macro, with their sinks
-proc clock_leaves {gate} {
+# clock leaves below a gate or a clock port: nets of the tree that reach a register, gate
+# or macro, with their sinks
+proc clock_root {name} {
+  global block
+  if {[string match clock:* $name]} {
+    return [[$block findBTerm [string range $name 6 end]] getNet]
+  }
+  return [[[find_inst $name] findITerm GCLK] getNet]
+}
+
+proc clock_leaves {root} {
   set leaves {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
+  set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     set sinks 0
@@ -110,11 +119,11 @@ proc driver_of {net} {
   return ""
 }
 
-proc leaf_with_room {gate x y} {
+proc leaf_with_room {root x y} {
   global fanout_limit
   set best ""
   set best_distance 0
-  foreach {net sinks} [clock_leaves $gate] {
+  foreach {net sinks} [clock_leaves $root] {
     if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
     lassign [[driver_of $net] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
@@ -226,15 +235,12 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # clocks of new and moved registers: a leaf of the right gate with room under the fanout limit
-set leaf_of {}
 foreach {name gate_name} $clock_moves {
   set register [find_inst $name]
-  set gate [find_inst $gate_name]
   lassign [$register getLocation] x y
-  set leaf [leaf_with_room $gate $x $y]
+  set leaf [leaf_with_room [clock_root $gate_name] $x $y]
   if {$leaf eq ""} { error "eco1 edit: no leaf of $gate_name has room for $name" }
   reconnect [$register findITerm CLK] $leaf
-  dict set leaf_of $name $gate
   puts "eco1 edit: $name clocked from [$leaf getName] below $gate_name"
 }
 
@@ -262,13 +268,16 @@ foreach name $new_registers {
   set register [find_inst $name]
   set leaf [[$register findITerm CLK] getNet]
   set gate [clock_gate_of [$register findITerm CLK]]
+  set alone [expr {$gate eq "" || [string match u_*_gate.u_icg [$gate getName]]}]
+  set scan_enable [[$block findBTerm scan_en] getNet]
   foreach iterm [$leaf getITerms] {
     set peer [$iterm getInst]
     if {$peer ne $register && [$peer findITerm SCE] ne "NULL" && [[$peer findITerm SCE] getNet] ne "NULL"} {
-      [$register findITerm SCE] connect [[$peer findITerm SCE] getNet]
+      set scan_enable [[$peer findITerm SCE] getNet]
       break
     }
   }
+  [$register findITerm SCE] connect $scan_enable
 
   # last chain member behind the same gate; behind a root gate, where registers stand
   # alone in the chain, the nearest one
@@ -285,7 +294,7 @@ foreach name $new_registers {
     set next [lindex $chains [expr {$index + 1}]]
     set at_boundary [expr {$next eq "" || [lindex $next 0] ne $chain || [lindex $next 1] eq "lockup"
                             || [clock_gate_of [[find_inst [lindex $next 2]] findITerm CLK]] ne $gate}]
-    if {!$at_boundary && ![string match u_*_gate.u_icg [$gate getName]]} continue
+    if {!$at_boundary && !$alone} continue
     if {$after < 0 || $distance < $best_distance} {
       set after $index
       set best_distance $distance
