@@ -186,7 +186,7 @@ foreach words $plan {
       if {$iterm eq "NULL"} { error "eco1 edit: $name has no pin $pin" }
       reconnect $iterm [plan_net $spec]
       if {$pin eq "GATE"} { lappend enables $name }
-      incr cones
+      if {$pin ne "RESET_B" || $name ni $new_registers} { incr cones }
     }
     port {
       lassign $words name spec
