@@ -59,6 +59,6 @@ eco1-power-account:
 
 eco1-hold-account:
 	+$(ECO1_BACKEND) hold-account HOLD_START_DIR=$(PNR_DIR) HOLD_COMMAND="make eco1-hold-account" \
-	  HOLD_ECO_STAGES="$(foreach stage,edit place route repair,eco1_$(stage)=$(ECO1_PNR)/$(stage).odb)"
+	  HOLD_ECO_STAGES="$(foreach stage,edit placed routed repair,eco1_$(stage)=$(ECO1_PNR)/$(stage).odb)"
 
 .PHONY: signoff signoff-build signoff-command eco1-signoff-build $(addprefix eco1-,$(ECO1_CHECKS)) eco1-power-account eco1-hold-account

@@ -6,9 +6,11 @@ synth = "build/eco1/synth/xse_top.v"
 def = "build/eco1/pnr/final.def"
 gds = "build/eco1/pnr/final.gds"
 
-# release 1.3's routed database, which the ECO changes in place
+# release 1.3's routed database, which the ECO changes in place. It is read from its DEF
+# (build/pnr/final.def), since the sign-off command cannot read the schema of the router's
+# database file.
 [frozen]
-start = "build/pnr/final.odb"
+start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 
