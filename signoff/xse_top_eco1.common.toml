@@ -47,7 +47,7 @@ built = "build/eco1/pnr/views/xse_top_*.lib"
 [[coverage.exclude]]
 module = "xse_coder"
 text = ["default: state <= S_IDLE"]
-reason = "state is assigned only the seven codes S_IDLE to S_WAIT, by its reset and by the case arms, so code 7 never occurs"
+reason = "state has the eight codes S_IDLE to S_ALONE, which fill its three bits, and the case has an arm for each, so the default arm is never taken"
 
 [[coverage.exclude]]
 module = "xse_hdwt"
