@@ -88,10 +88,10 @@ foreach pin $enables {
 }
 
 # The repairs work on the ECO's own cells first: every start cell is held in place and kept
-# as it is, so that only the new logic is sized, buffered and rebuilt. A changed root-gate
-# enable that the new cells alone cannot bring to its slack may then size the start cells
-# on its path, which stay where they are. Each round is placed, routed and extracted
-# before the next.
+# as it is, so that only the new logic is sized, buffered and rebuilt. A path that the new
+# cells alone cannot bring to its slack, such as a changed root-gate enable behind a frozen
+# path, may then size start cells, though move none; a locked cell would not be sized.
+# Each round is placed, routed and extracted before the next.
 for {set round 1} {$round <= 3} {incr round} {
   set before [snapshot]
   set start_cells {}
@@ -113,10 +113,11 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin 0.04 -hold_missed_only -setup_margin 0.15 -skip_last_gasp
   unset_dont_touch $start_names
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   foreach inst $start_cells {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    -skip_cell_moves
   if {![eco_round $before $record]} break
   extract
   report_slacks "round $round"
