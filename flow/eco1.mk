@@ -84,7 +84,8 @@ $(ECO1_PNR)/repair.odb: $(ECO1_PNR)/routed.odb $(BUILD)/stamps/eco1-layout
 $(ECO1_PNR)/final.odb $(ECO1_PNR)/final.def &: $(ECO1_PNR)/repair.odb $(BUILD)/stamps/eco1-layout
 	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_finish.tcl > $(ECO1_PNR)/finish.log 2>&1 || (tail -20 $(ECO1_PNR)/finish.log; false)
 	grep '^eco1 ' $(ECO1_PNR)/finish.log
-	python3 flow/eco1_count.py $(PNR_DIR)/final.def $(ECO1_PNR)/final.def $(ECO1_PNR)/eco1_changes.txt | tee -a $(ECO1_PNR)/finish.log
+	python3 flow/eco1_count.py $(PNR_DIR)/final.def $(ECO1_PNR)/final.def $(ECO1_PNR)/eco1_changes.txt \
+	  $(ECO1_PNR)/eco1_cells.txt $(ECO1_PNR)/eco1_exceptions.txt | tee -a $(ECO1_PNR)/finish.log
 
 endif
 

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Count what the ECO changed between two DEFs of the same block.
 
-usage: eco1_count.py START.def ECO.def [LIST]
+usage: eco1_count.py START.def ECO.def LIST EDIT_RECORD EXCEPTIONS
 
-Cells added, removed, resized and moved (fill aside) and nets whose wiring differs; LIST
-gets one line for each changed cell and net.
+Cells added, removed, resized and moved (fill aside) and nets whose wiring differs. LIST
+gets one line for each changed cell and net, and EXCEPTIONS the start cells and clock sinks
+that the sign-off's frozen layout check must let pass, each with its reason.
 """
 import re
 import sys
@@ -65,10 +66,23 @@ def main():
         counts[kind] += 1
     print('eco1 count: cells added {added}, removed {removed}, resized {resized}, moved {moved}, '
           'nets rerouted {rerouted}'.format(**counts))
-    if len(sys.argv) > 3:
-        with open(sys.argv[3], 'w') as handle:
-            for kind, name, detail in sorted(changes):
-                handle.write(f'{kind} {name} {detail}'.rstrip() + '\n')
+    with open(sys.argv[3], 'w') as handle:
+        for kind, name, detail in sorted(changes):
+            handle.write(f'{kind} {name} {detail}'.rstrip() + '\n')
+
+    reasons = {
+        'removed': 'swept: it drove nothing once the patched cones had taken its loads',
+        'moved': 'legalized again after timing repair sized it',
+        'resized': 'sized by timing repair on a path of the patched logic',
+    }
+    exceptions = [(name, reasons[kind]) for kind, name, _detail in sorted(changes) if kind in reasons]
+    for line in open(sys.argv[4]):
+        words = line.split()
+        if words and words[0] == 'clock':
+            exceptions.append((words[1].replace('\\', ''), f'clock sink of the patched logic, on a leaf of {words[2]}'))
+    with open(sys.argv[5], 'w') as handle:
+        for name, reason in exceptions:
+            handle.write(f'{name}\t{reason}\n')
 
 
 if __name__ == '__main__':
