@@ -81,7 +81,7 @@ $(ECO1_PNR)/repair.odb: $(ECO1_PNR)/routed.odb $(BUILD)/stamps/eco1-layout
 	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_repair.tcl > $(ECO1_PNR)/repair.log 2>&1 || (tail -20 $(ECO1_PNR)/repair.log; false)
 	grep '^eco1 ' $(ECO1_PNR)/repair.log
 
-$(ECO1_PNR)/final.odb $(ECO1_PNR)/final.def &: $(ECO1_PNR)/repair.odb $(BUILD)/stamps/eco1-layout
+$(ECO1_PNR)/final.odb $(ECO1_PNR)/final.def $(ECO1_PNR)/final.v $(ECO1_PNR)/final_pg.v &: $(ECO1_PNR)/repair.odb $(BUILD)/stamps/eco1-layout
 	OUT=$(ECO1_PNR) $(PNR_RUN) flow/eco1_finish.tcl > $(ECO1_PNR)/finish.log 2>&1 || (tail -20 $(ECO1_PNR)/finish.log; false)
 	grep '^eco1 ' $(ECO1_PNR)/finish.log
 	python3 flow/eco1_count.py $(PNR_DIR)/final.def $(ECO1_PNR)/final.def $(ECO1_PNR)/eco1_changes.txt \

@@ -171,19 +171,19 @@ class Simulator:
         self.compiled = {}
 
     def leaf_key(self, net):
-        nl = self.netlist
-        driver = nl.driver.get(net)
+        netlist = self.netlist
+        driver = netlist.driver.get(net)
         if driver is None:
             return ('port', net)
         cell, pin = driver
-        master = nl.master(cell)
-        if nl.is_register(cell):
+        master = netlist.master(cell)
+        if netlist.is_register(cell):
             return ('register', base(cell), pin)
         if master == 'sg13g2_tielo':
             return ('constant', 0)
         if master == 'sg13g2_tiehi':
             return ('constant', 1)
-        if master == GATE_CELL or nl.library[master]['sequential'] or master.startswith('RM_'):
+        if master == GATE_CELL or netlist.library[master]['sequential'] or master.startswith('RM_'):
             return ('macro', unescape(cell), pin)
         return None
 
