@@ -169,6 +169,35 @@ class Simulator:
         self.leaves = leaves
         self.values = {}
         self.compiled = {}
+        self.supports = {}
+
+    def support(self, net):
+        """The leaves that a net reads, as bits of the leaves' order of first use."""
+        order = self.leaves.order
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.supports:
+                stack.pop()
+                continue
+            key = self.leaf_key(top)
+            if key is not None:
+                self.supports[top] = 1 << order.setdefault(key, len(order))
+                stack.pop()
+                continue
+            cell, _pin = self.netlist.driver[top]
+            master, connections = self.netlist.cells[cell]
+            inputs = [net for pin, net in connections.items() if self.netlist.library[master]['dir'].get(pin) == 'input']
+            missing = [net for net in inputs if net not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            bits = 0
+            for input_net in inputs:
+                bits |= self.supports[input_net]
+            self.supports[top] = bits
+            stack.pop()
+        return self.supports[net]
 
     def leaf_key(self, net):
         netlist = self.netlist
@@ -322,6 +351,7 @@ class Leaves(dict):
         super().__init__()
         self.random = random.Random(1)
         self.held = held
+        self.order = {}
 
     def __missing__(self, key):
         if key[0] == 'constant':
@@ -365,6 +395,15 @@ def main():
     new_sim = Simulator(new, leaves)
     prover = Prover(args.sat, library, held)
 
+    # Nets that simulate alike but read other leaves are proved alike, since a change that
+    # adds a term seldom true can hide from the simulation.
+    def alike(first, first_net, second, second_net):
+        if first.value(first_net) != second.value(second_net):
+            return False
+        if first.support(first_net) == second.support(second_net):
+            return True
+        return prover.equal((first, first_net), [(second, second_net, False)])
+
     old_registers = old.registers()
     new_registers = new.registers()
     # A register that the patch drops stays in the database, read by nothing that changed.
@@ -396,6 +435,10 @@ def main():
         old_local[register] = (local, roots, source)
         if local:
             old_members[local].add(register)
+    old_local_roots = {}
+    for register, (local, roots, _source) in old_local.items():
+        if local:
+            old_local_roots[local] = roots
     new_local = {}
     new_members = collections.defaultdict(set)
     for register, cell in new_registers.items():
@@ -417,33 +460,31 @@ def main():
             roots_to_take.append((new.pin(gate, 'GATE'), db_name(gate), 'GATE'))
             notes.append(f'gate {db_name(gate)}: enable changed (named gate)')
 
-    # inferred gates: an old gate follows the new gate that takes all of its registers
-    old_gate_of_new = {}
-    for gate, members in old_members.items():
-        targets = {new_local[register][0] for register in members}
-        if len(targets) == 1 and None not in targets:
-            target = targets.pop()
-            if target not in old_gate_of_new:
-                old_gate_of_new[target] = gate
-    old_enables = collections.defaultdict(list)
-    for gate in old_members:
-        old_enables[enable(old, old_sim, gate)].append(gate)
-    changed_gates = set()
-    for target, gate in old_gate_of_new.items():
-        if enable(old, old_sim, gate) != enable(new, new_sim, target):
-            changed_gates.add(gate)
-            roots_to_take.append((new.pin(target, 'GATE'), db_name(gate), 'GATE'))
-            notes.append(f'gate {db_name(gate)}: enable changed, {len(old_members[gate])} registers, '
-                         f'{len(new_members[target] - old_members[gate])} joining')
-
-    # the enable that each frozen inferred gate has after the ECO
-    new_of_old = {gate: target for target, gate in old_gate_of_new.items()}
+    # Inferred gates: a frozen gate whose registers all have one enable in the patched
+    # netlist takes that enable, however synthesis has grouped them there.
+    after_eco = {}
+    for gate, members in sorted(old_members.items()):
+        kept = [register for register in members if register in new_local]
+        values = {enable(new, new_sim, new_local[register][0]) if new_local[register][0] else MASK
+                  for register in kept}
+        old_value = enable(old, old_sim, gate)
+        after_eco[gate] = old_value
+        if len(values) != 1 or MASK in values:
+            continue
+        source = new_local[sorted(kept)[0]][0]
+        if alike(old_sim, old.pin(gate, 'GATE'), new_sim, new.pin(source, 'GATE')):
+            continue
+        after_eco[gate] = values.pop()
+        roots_to_take.append((new.pin(source, 'GATE'), db_name(gate), 'GATE'))
+        notes.append(f'gate {db_name(gate)}: enable changed, {len(members)} registers')
+    gates_by_enable = collections.defaultdict(list)
+    for gate, value in after_eco.items():
+        gates_by_enable[value].append(gate)
 
     def kept_enable(gate):
-        if gate is None:
-            return MASK
-        if gate in new_of_old:
-            return enable(new, new_sim, new_of_old[gate])
+        return after_eco[gate] if gate else MASK
+
+    def old_value_of(gate):
         return enable(old, old_sim, gate)
 
     # every register: the frozen gate and D if they give the new next state, else the gate
@@ -473,30 +514,35 @@ def main():
             old_target = old_gate or (old_roots[0] if old_roots else None)
             old_d = old_sim.value(old.pin(old_registers[register], 'D'))
             enable_kept = kept_enable(old_gate)
-            if enable_kept == new_enable or ((enable_kept & old_d) | (~enable_kept & q & MASK)) == new_state:
+            if enable_kept == new_enable and old_gate and local and old_value_of(old_gate) == enable_kept:
+                if not alike(old_sim, old.pin(old_gate, 'GATE'), new_sim, new.pin(local, 'GATE')):
+                    enable_kept = None
+            if enable_kept is None:
+                pass
+            elif enable_kept == new_enable or ((enable_kept & old_d) | (~enable_kept & q & MASK)) == new_state:
                 target = old_target
                 gate_enable = enable_kept
                 settled = True
 
         hold_mux = False
         if not settled:
+            peers = [gate for gate in gates_by_enable.get(new_enable, []) if old_local_roots[gate] == roots]
             if local is None:
                 target = roots[0] if roots else None
-            elif local in old_gate_of_new:
-                target = old_gate_of_new[local]
+            elif peers:
+                # the gate that already clocks most of the register's mates in the patched netlist
+                target = max(peers, key=lambda gate: (len(old_members[gate] & new_members[local]), gate))
             else:
-                unchanged = [gate for gate in old_enables.get(new_enable, []) if gate not in new_of_old]
-                if unchanged:
-                    target = unchanged[0]
-                else:
-                    # no gate has this enable, so the register is held by a multiplexer on its root clock
-                    target = roots[0] if roots else None
-                    hold_mux = True
+                # no gate has this enable, so the register is held by a multiplexer on its root clock
+                target = roots[0] if roots else None
+                hold_mux = True
 
         if hold_mux or is_new:
             take_d = True
         else:
             take_d = ((gate_enable & old_d) | (~gate_enable & q & MASK)) != new_state or register in args.take
+            if not take_d and old_d == new_d:
+                take_d = not alike(old_sim, old.pin(old_registers[register], 'D'), new_sim, new.pin(cell, 'D'))
 
         reset_changed = not is_new and (old_sim.value(old.pin(old_registers[register], 'RESET_B'))
                                          != new_sim.value(new.pin(cell, 'RESET_B')))

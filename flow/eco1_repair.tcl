@@ -1,4 +1,4 @@
-# ECO 1: setup, hold, slew and the changed root-gate enables repaired where the extracted
+# ECO 1: setup, hold, slew and the root-gate enables repaired where the extracted
 # wires ask for it
 # env: OUT
 source flow/read_corners.tcl
@@ -70,22 +70,20 @@ report_checks -path_delay min -group_path_count 5 -format end
 
 set record [open $::env(OUT)/eco1_repair.txt w]
 
-# changed root-gate enables to 0.8 ns of setup slack: a maximum delay of the period less
-# 0.65 ns makes a slack under 0.8 ns show below the 0.15 ns repair margin
+# Root-gate enables to 0.8 ns of setup slack, the clock report's check: a maximum delay of
+# the period less 0.65 ns makes a slack under 0.8 ns show below the 0.15 ns repair margin.
+# Every root gate is held so, since new loads on frozen nets can slow an enable that the
+# patches leave as it was.
 set period [get_property [get_clocks clk] period]
-set file [open $::env(OUT)/eco1_cells.txt]
-set enables {}
+set enables [get_pins -quiet u_*_gate.u_icg/GATE]
+set_max_delay [expr {$period - 0.65}] -to $enables
 set added {}
+set file [open $::env(OUT)/eco1_cells.txt]
 foreach line [split [read $file] "\n"] {
   lassign [regexp -all -inline {\S+} $line] kind name
-  if {$kind eq "enable" && [string match u_*_gate.u_icg $name]} { lappend enables $name/GATE }
   if {$kind eq "added"} { dict set added $name 1 }
 }
 close $file
-foreach pin $enables {
-  set_max_delay [expr {$period - 0.65}] -to [get_pins $pin]
-  puts "eco1 repair: root enable $pin held to [expr {$period - 0.65}] ns"
-}
 
 # The repairs work on the ECO's own cells first: every start cell is held in place and kept
 # as it is, so that only the new logic is sized, buffered and rebuilt. A path that the new
@@ -127,8 +125,6 @@ report_slacks after
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach pin $enables {
-  report_checks -path_delay max -to [get_pins $pin] -format end
-}
+report_checks -path_delay max -to $enables -group_path_count 20 -format end
 close $record
 write_db $::env(OUT)/repair.odb
