@@ -43,12 +43,9 @@ built = "build/eco1/pnr/views/xse_top.lef"
 committed = "views/xse_top_*.lib"
 built = "build/eco1/pnr/views/xse_top_*.lib"
 
-# coverage: code that no input reaches in the patched RTL
-[[coverage.exclude]]
-module = "xse_coder"
-text = ["default: state <= S_IDLE"]
-reason = "state has the eight codes S_IDLE to S_ALONE, which fill its three bits, and the case has an arm for each, so the default arm is never taken"
-
+# coverage: code that no input reaches in the patched RTL. The coder's default state arm
+# needs no exclusion here, since its eight state codes fill the three bits and each has an
+# arm of its own.
 [[coverage.exclude]]
 module = "xse_hdwt"
 text = ["default: begin"]
