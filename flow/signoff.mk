@@ -52,6 +52,10 @@ signoff:
 	echo "signoff: $$all_passed passed, $$all_failed failed"; \
 	test $$all_failed -eq 0
 
+# the committed views follow the ECO database, which release 1.4 hands off
+eco1-views-update:
+	+$(ECO1_BACKEND) views-update
+
 # power and hold accounts of the ECO database
 eco1-power-account:
 	+$(ECO1_BACKEND) power-account $(ECO1_VARIABLES) ACCOUNT_SIGNOFF=$(BUILD)/signoff/eco1_power \
@@ -61,4 +65,4 @@ eco1-hold-account:
 	+$(ECO1_BACKEND) hold-account HOLD_START_DIR=$(PNR_DIR) HOLD_COMMAND="make eco1-hold-account" \
 	  HOLD_ECO_STAGES="$(foreach stage,edit placed routed repair,eco1_$(stage)=$(ECO1_PNR)/$(stage).odb)"
 
-.PHONY: signoff signoff-build signoff-command eco1-signoff-build $(addprefix eco1-,$(ECO1_CHECKS)) eco1-power-account eco1-hold-account
+.PHONY: signoff signoff-build signoff-command eco1-signoff-build $(addprefix eco1-,$(ECO1_CHECKS)) eco1-views-update eco1-power-account eco1-hold-account

@@ -13,28 +13,49 @@ gds = "build/eco1/pnr/final.gds"
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
+except = [
+  # legalized again after timing repair sized it
+  "_31086_", "_32027_", "_32097_", "_32129_", "input12462",
+  # swept: it drove nothing once the patched cones had taken its loads
+  "_31089_", "_31090_", "_32147_", "_36504_", "_36505_", "_36507_", "_36508_", "_37609_",
+  "_37610_", "_37611_", "_37612_", "_37613_", "_37614_", "_37615_", "_37616_", "_37617_",
+  "_37618_", "_37619_", "_37620_", "_37621_", "_37622_", "_37623_", "_37624_", "_37625_",
+  "_37626_", "_37714_", "_37735_", "_37736_", "_37737_", "_37738_", "_37739_", "_37740_",
+  "_37741_", "_37742_", "_37743_", "_37744_", "_37745_", "_37746_", "_37747_", "_37748_",
+  "_37749_", "_37750_", "_37751_", "_37752_", "_37753_", "_37754_", "_37755_", "_37756_",
+  "_37757_", "_37758_", "_37759_", "_37760_", "_37761_", "_37762_", "_37763_", "_37820_",
+  "_37821_", "_37991_", "_37992_", "_37993_", "_37994_", "_38682_", "_39296_", "_50338_",
+  "_50339_", "_50340_", "_50341_", "_50342_", "_50343_", "_50344_", "load_slew17021",
+  "rebuffer6805", "rebuffer8626", "rebuffer8891", "rebuffer8894", "rebuffer9383",
+  # clock sink of the patched logic, on a leaf of u_coder_gate.u_icg
+  "u_coder.eoc_owed[0]$_DFFE_PP0P_", "u_coder.eoc_owed[1]$_DFFE_PP0P_",
+  # clock sink of the patched logic, on a leaf of u_rin_gate.u_icg
+  "u_rin.carried$_DFF_PP0_",
+]
+reason = "the ECO sweeps cells left without loads, legalizes cells that timing repair sized, and adds clock sinks for its new registers"
 
-# size of the ECO, each bounded at about twice its own count
+# size of the ECO, each bounded at about twice its own count (307 cells added, 76 removed,
+# 5 moved and 17 resized)
 [[goal]]
 figure = "cells_added"
-# max =
+max = 620
 
 [[goal]]
 figure = "cells_removed"
-# max =
+max = 160
 
 [[goal]]
 figure = "cells_moved"
-# max =
+max = 10
 
 [[goal]]
 figure = "cells_resized"
+max = 35
 
 [[goal]]
 figure = "nets_rerouted"
 
-# the hand-off views of release 1.4 are the ECO database's, renewed by
-# make views-update LAYOUT_DIR=build/eco1/pnr
+# the hand-off views of release 1.4 are the ECO database's, renewed by make eco1-views-update
 [[rebuilt]]
 committed = "views/xse_top.lef"
 built = "build/eco1/pnr/views/xse_top.lef"
