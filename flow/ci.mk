@@ -2,7 +2,7 @@
 include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/xse_top.toml
-CI_MODES := $(shell python3 -c "import tomllib; print(' '.join(m['name'] for m in tomllib.load(open('signoff/xse_top.common.toml', 'rb'))['mode']))")
+CI_MODES := $(shell python3 -c "import tomllib; print(' '.join(m['name'] for m in tomllib.load(open('signoff/xse_top.base.toml', 'rb'))['mode']))")
 
 tool-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR_RUN)) $(firstword $(EQUIV)) $(firstword $(SIM)); do \
@@ -11,6 +11,10 @@ tool-check:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# the same checks on the patched sources of ECO 1
+ci-bench-eco1: eco1-src
+	signoff run signoff/xse_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1
 
 # constraints, placement and supply of the placed database, in every mode
 check-flow: $(PNR_DIR)/place.odb
@@ -26,8 +30,9 @@ check-targets: $(PNR_DIR)/place.odb
 	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
 
 # the same targets on the final layout, where the utilization is judged
-check-targets-final: $(PNR_DIR)/final.def
-	python3 flow/check_targets.py --stage final --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt
+LAYOUT_DIR ?= $(PNR_DIR)
+check-targets-final: $(LAYOUT_DIR)/final.def
+	python3 flow/check_targets.py --stage final --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # the checker must reject a copy of the placement with a turned macro and a pin on the wrong edge
 BAD_FLOORPLAN := tests/cases/bad_floorplan
@@ -43,7 +48,7 @@ check-targets-fails: $(PNR_DIR)/place.odb
 	  echo "check-targets-fails: every expected check failed"
 
 # Every step runs even after a failure, so that one landing shows all that is broken.
-CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails bench-misses
+CI_STEPS := ci-bench eco1-src ci-bench-eco1 place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails bench-misses
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -56,4 +61,4 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails
+.PHONY: ci tool-check ci-bench ci-bench-eco1 check-flow ci-early check-targets check-targets-final check-targets-fails
