@@ -4,8 +4,9 @@
 usage: eco1_count.py START.def ECO.def LIST EDIT_RECORD EXCEPTIONS
 
 Cells added, removed, resized and moved (fill aside) and nets whose wiring differs. LIST
-gets one line for each changed cell and net, and EXCEPTIONS the start cells and clock sinks
-that the sign-off's frozen layout check must let pass, each with its reason.
+gets one line for each changed cell and net, and EXCEPTIONS the removed and moved start cells
+and the new or moved clock sinks, which the sign-off's frozen layout check must let pass,
+each with its reason.
 """
 import re
 import sys
@@ -70,10 +71,10 @@ def main():
         for kind, name, detail in sorted(changes):
             handle.write(f'{kind} {name} {detail}'.rstrip() + '\n')
 
+    # a resized cell that stays in place changes neither the placement nor the clock tree
     reasons = {
         'removed': 'swept: it drove nothing once the patched cones had taken its loads',
         'moved': 'legalized again after timing repair sized it',
-        'resized': 'sized by timing repair on a path of the patched logic',
     }
     exceptions = [(name, reasons[kind]) for kind, name, _detail in sorted(changes) if kind in reasons]
     for line in open(sys.argv[4]):

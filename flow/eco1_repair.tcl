@@ -85,6 +85,17 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# Ends behind the ECO's own cells keep 0.1 ns more, because sign-off read such a path from
+# an input port 0.12 ns below this extraction (the coder's state from bs_tready).
+set outputs [get_pins -quiet -of_objects [get_cells [dict keys $added]] -filter "direction == output"]
+set ends {}
+foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {![string match u_*_gate.u_icg/* $name]} { lappend ends $pin }
+}
+set_max_delay [expr {$period - 0.1}] -to $ends
+puts "eco1 repair: [llength $ends] ends behind the new cells held to [expr {$period - 0.1}] ns"
+
 # The repairs work on the ECO's own cells first: every start cell is held in place and kept
 # as it is, so that only the new logic is sized, buffered and rebuilt. A path that the new
 # cells alone cannot bring to its slack, such as a changed root-gate enable behind a frozen
