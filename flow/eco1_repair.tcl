@@ -101,11 +101,16 @@ puts "eco1 repair: [llength $ends] ends behind the new cells held to [expr {$per
 # cells alone cannot bring to its slack, such as a changed root-gate enable behind a frozen
 # path, may then size start cells, though move none; a locked cell would not be sized.
 # Each round is placed, routed and extracted before the next.
+set start {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]]} { lappend start [$inst getName] }
+}
 for {set round 1} {$round <= 3} {incr round} {
   set before [snapshot]
   set start_cells {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $added [$inst getName]] || [string match eco1_* [$inst getName]]} continue
+  foreach name $start {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
     lappend start_cells $inst
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
