@@ -85,16 +85,32 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# Ends behind the ECO's own cells keep 0.1 ns more, because sign-off read such a path from
+# an input port 0.12 ns below this extraction (the coder's state from bs_tready).
+set outputs [get_pins -quiet -of_objects [get_cells [dict keys $added]] -filter "direction == output"]
+set ends {}
+foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {![string match u_*_gate.u_icg/* $name]} { lappend ends $pin }
+}
+set_max_delay [expr {$period - 0.1}] -to $ends
+puts "eco1 repair: [llength $ends] ends behind the new cells held to [expr {$period - 0.1}] ns"
+
 # The repairs work on the ECO's own cells first: every start cell is held in place and kept
 # as it is, so that only the new logic is sized, buffered and rebuilt. A path that the new
 # cells alone cannot bring to its slack, such as a changed root-gate enable behind a frozen
 # path, may then size start cells, though move none; a locked cell would not be sized.
 # Each round is placed, routed and extracted before the next.
+set start {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]]} { lappend start [$inst getName] }
+}
 for {set round 1} {$round <= 3} {incr round} {
   set before [snapshot]
   set start_cells {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $added [$inst getName]] || [string match eco1_* [$inst getName]]} continue
+  foreach name $start {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
     lappend start_cells $inst
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
