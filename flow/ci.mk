@@ -48,7 +48,7 @@ check-targets-fails: $(PNR_DIR)/place.odb
 	  echo "check-targets-fails: every expected check failed"
 
 # Every step runs even after a failure, so that one landing shows all that is broken.
-CI_STEPS := ci-bench eco1-src ci-bench-eco1 place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails bench-misses
+CI_STEPS := ci-bench eco1-src ci-bench-eco1 place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails bench-misses eco1-bench-misses
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -62,3 +62,12 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: ci tool-check ci-bench ci-bench-eco1 check-flow ci-early check-targets check-targets-final check-targets-fails
+
+# the listed misses of the patched bench, each still failing as its row says
+ECO1_SRC_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_SRC)/design.json'))['files']))")
+eco1-bench-misses: eco1-src
+	+$(MAKE) --no-print-directory -C $(ECO1_SRC) -f tb/bench.mk bench-misses \
+	  SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_MODELS="$(SIM_MODELS)" RTL="$(ECO1_SRC_RTL)" \
+	  BENCH_DIR=$(abspath $(ECO1_DIR))/bench
+
+.PHONY: eco1-bench-misses
