@@ -4,7 +4,8 @@ Design review
 The plan of Cuamba-XSE was reviewed twice by reading it against the
 requirements: first from ordinary operation, limits, errors and mode changes,
 and physical and timing budgets (R1 to R14), then for the codestream, the
-reference streams and the test access (S1 to S6). Each row gives the failing
+reference streams and the test access (S1 to S6). The plan of ECO 1 on release
+1.3 was read the same way (E-R1 to E-R6). Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. The bench runs are those of the testbench description.
 
@@ -155,3 +156,74 @@ or run that covers it. The bench runs are those of the testbench description.
      - a BIST test data register driven by the chip's TAP (select, capture,
        shift, update)
      - data register unit test; bench run ``mbist``
+   * - E-R1
+     - an EOC owed after a cut is never sent when the source pauses until the
+       last started precinct k has left, because the coder's root gate is
+       closed; an ECO that copies only changed registers' cones leaves a
+       changed gate enable out, and a register whose inferred gate changed
+       keeps its old gated clock
+     - serious
+     - the EOC owed is part of the coder's busy term and a frame end wakes
+       the coder's root gate; the ECO takes the cones of changed clock-gate
+       enables as well as of changed register inputs, and every root-gate
+       enable is repaired to 0.8 ns
+     - cut frames with the source paused in the resets and mbist runs (RTL
+       and gatesim on the ECO netlist); sign-off equivalence of the ECO
+       netlist with the patched RTL; clock report on the ECO database
+   * - E-R2
+     - a cut in the chroma or in the odd line can find k already coded and
+       sent, so an EOC appended to k never goes out, and a choice by cut
+       position could give a held-back last precinct two EOCs
+     - serious
+     - EOC is appended to k when the cut reaches the coder before k's last
+       data group is issued and is sent on its own otherwise (interface
+       specification, section Bitstream)
+     - cut frames at every position by ``vid_tuser`` and by line error, with
+       the source running and paused, in the throughput, resets, xfer_resets
+       and mbist runs; the checker's rule of one EOC after every SOC
+   * - E-R3
+     - a wrong-length packet that is also late would hold its half past the
+       next production start there, and a short packet of a precinct that a
+       cut frame never starts would hold its half into the next frame
+     - serious
+     - a wrong-length packet holds its half only when its last word is taken
+       before its precinct's production start, until that start or the next
+       frame start; late and abandoned packets hold nothing (interface
+       specification, section Reference streams, Wrong-length packets)
+     - short and long packets followed at once by the packet after next, a
+       late long and a late short packet (ring run), a short packet of a
+       precinct that a cut frame never starts (resize run), each with
+       ``ref_missing`` exact
+   * - E-R4
+     - an EOC sent after k's packet is a one-word packet that a receiver
+       following the one-packet-per-precinct rule drops as a short precinct
+     - serious
+     - the one-word EOC packet (``bs_tkeep`` on two bytes, no ``rout``
+       packet) is stated in the interface specification (section
+       Bitstream) and the integration notes
+     - the cut runs; the checker reads the one-word packet by its stated form
+       and bounds the cycle at which it is offered
+   * - E-R5
+     - a core reset or BIST after a cut and before k is coded leaves the
+       stream reading SOC, SOC
+     - serious
+     - a core reset or a BIST run clears the owed EOC and aborts the frame,
+       and the rule of one EOC after every SOC excepts such an abort
+     - a cut followed by a core reset (resets run) and by a BIST start (mbist
+       run), with the checker restarting at the next SOC
+   * - E-R6
+     - the ECO configuration cannot include the frozen file that names the
+       design and files; the frozen views comparison would hold 1.4 views to
+       the 1.3 build; coverage exclusions can turn false on the patched RTL;
+       a goal on moved cells conflicts with resized cells that are legalized
+       again
+     - minor
+     - the shared modes, ports, crossings and power sources stand in a file
+       that both configurations include; the views comparison goes with the
+       ECO configuration; exclusions read again (the coder's default arm is
+       no longer one, since S_ALONE takes the eighth state code); moved and
+       swept cells and the new clock sinks are named under the frozen
+       exceptions with goals on their counts; new flip-flops sit on leaves
+       with room, at their gate's place in the scan chains
+     - the ECO sign-off run (frozen, rebuilt, coverage, structure and
+       electrical checks) and the scan shift simulation on the ECO netlist
