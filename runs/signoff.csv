@@ -18,3 +18,22 @@ xse_top,setup_slack_ns,0.263019
 xse_top,synth_cells,40814
 xse_top,timed_endpoints,84875
 xse_top,wire_length_um,6.06746e+06
+xse_top_eco1,bench_cycles,50632
+xse_top_eco1,bench_decision_cycles,296
+xse_top_eco1,bench_power_end_ns,412933
+xse_top_eco1,bench_power_start_ns,60556
+xse_top_eco1,bench_precinct_cycles,3104
+xse_top_eco1,bench_writeback_cycles,3187
+xse_top_eco1,cell_area_um2,1.17667e+06
+xse_top_eco1,core_area_um2,6.52241e+06
+xse_top_eco1,die_area_um2,6.64628e+06
+xse_top_eco1,excepted_endpoints,936
+xse_top_eco1,exceptions,15
+xse_top_eco1,hold_slack_ns,0.068986
+xse_top_eco1,max_delays_ns,8
+xse_top_eco1,period_ns,8.333
+xse_top_eco1,power_mw,45.2859
+xse_top_eco1,setup_slack_ns,0.239797
+xse_top_eco1,synth_cells,40796
+xse_top_eco1,timed_endpoints,84902
+xse_top_eco1,wire_length_um,6.11344e+06
