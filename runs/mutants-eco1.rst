@@ -1,0 +1,65 @@
+mutants-eco1: mutants of the patched RTL
+========================================
+
+The default draw of the mutants check ran on the patched copy of the sources (release
+1.3 with ``eco/rtl_e1.patch``, ``eco/rtl_e2.patch`` and ``eco/tests.patch``) in the ECO's
+sign-off run of build rc8 (release run r10, commit ``99855ac``)::
+
+    signoff run signoff/xse_top_eco1.toml --out build/signoff/xse_top_eco1 --record
+
+CI runs the same draw with ``--only lock,design,bench,coverage,mutants``. The bar is 26
+of 30 over all modules and 14 of 20 in control logic.
+
+=======================  ===============  ===============  ======================
+draw                     all              control          survivors
+=======================  ===============  ===============  ======================
+release 1.3 (r09)        29/30            18/20            22 | 98, 99
+ECO 1, patched (r10)     28/30            19/20            14, 22 | 98
+=======================  ===============  ===============  ======================
+
+The draw follows each expression's text, so the patches moved part of it: one mutant
+(14) falls in a line that the patches add, and none in the reference input's new hold. Four
+mutants (11, 27, 28, 107) were proved to change no output and were replaced. Mutant 99 of
+release 1.3 (``xse_vin.sv:142``, ``asm_old_d``), which survived there because the cut
+frames ran only behind ``+misses``, is caught now by the cut runs in throughput and
+xfer_resets.
+
+Survivors
+---------
+
+======  =================================================  ==================================
+number  mutant                                             answer
+======  =================================================  ==================================
+14      ``xse_coder.sv:512``: bit 0 of the value after     Listed, no test. The mutant clears
+        ``cod_rb_pos <= '0`` stuck at 0, in                bit 0 of the coder's reference read
+        ``u_coder.cod_rb_pos``                             position on the lone-EOC, read and
+                                                           hold paths, so an odd position
+                                                           reads one lower. The reference
+                                                           input compares that position with
+                                                           512, 1024 or 1083 words to free a
+                                                           half early; only the 1083 bound of
+                                                           the widest frames is odd, and the
+                                                           mutant frees the half one coder
+                                                           read later there. ``rin_tready``
+                                                           then rises later in that cycle
+                                                           only. The interface specification
+                                                           (section Reference streams) holds
+                                                           ``rin_tready`` low until the coder
+                                                           has finished with the macros and
+                                                           gives no cycle by which it must
+                                                           rise, so no test written from it
+                                                           can fail on this.
+22      ``xse_clkgate.sv:8``: ``u_cb_gate.en`` stuck at 1  As in release 1.3
+                                                           (``runs/mutants-1.rst``): the gate
+                                                           only adds clock edges; the idle
+                                                           check of the root gates finds it
+                                                           (``make eco1-power-fails`` on the
+                                                           ECO netlist).
+98      ``xse_cbuf.sv:46``: ``~halt`` stuck at 1 in        As in release 1.3: one extra write
+        ``write_target[m] & ~halt``                        at BIST entry that the first March
+                                                           element overwrites; no output and
+                                                           no project check shows it.
+======  =================================================  ==================================
+
+Not run on the patched RTL: the draws with ``--seed 2`` and ``--seed 3``, which release
+1.3 answered in ``runs/mutants-1.rst``.
