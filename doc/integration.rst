@@ -52,7 +52,7 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r09, die 3157 x 2105 um
+Pins, release run r10, die 3157 x 2105 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
@@ -82,13 +82,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r09 (ns)
+Clock at the port registers, release run r10 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.701     2.776  2.851   2.537           2.939
-typ     1.722     1.778  1.830   1.632           1.915
-fast    1.150     1.201  1.239   1.092           1.335
+slow    2.702     2.777  2.854   2.541           2.939
+typ     1.725     1.779  1.830   1.634           1.915
+fast    1.155     1.201  1.240   1.093           1.335
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -113,28 +113,28 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r09 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
-----------------------------------------------------------------------------------
+Port arcs of the timing models, release run r10 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+------------------------------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.839   +1.168   2.179   +0.547  4.074         +3.485
-video       typ     3.3     0.499   +2.506   1.412   +0.316  2.604         +3.957
+video       slow    3.3     0.839   +1.167   2.179   +0.548  4.074         +3.486
+video       typ     3.3     0.499   +2.505   1.412   +0.317  2.604         +3.958
 video       fast    3.3     0.298   +3.284   0.961   +0.190  1.738         +4.246
-reference   slow    4.2     0.080   +1.027   2.116   +0.610  5.288         +1.371
-reference   typ     4.2     0.029   +2.076   1.389   +0.339  3.348         +2.313
-reference   fast    4.2     0.016   +2.666   0.956   +0.195  2.205         +2.879
-bitstream   slow    3.75    0.043   +1.514   2.136   +0.590  4.483         +2.626
-bitstream   typ     3.75    0.017   +2.538   1.385   +0.343  2.845         +3.266
-bitstream   fast    3.75    -0.022  +3.154   0.954   +0.197  1.971         +3.563
-core reset  slow    3.3     -0.805  +2.812   1.712   +1.014  -             -
-core reset  typ     3.3     -0.524  +3.529   1.103   +0.625  -             -
+reference   slow    4.2     0.553   +0.553   2.117   +0.610  5.792         +0.868
+reference   typ     4.2     0.316   +1.788   1.389   +0.340  3.637         +2.025
+reference   fast    4.2     0.190   +2.492   0.957   +0.194  2.417         +2.667
+bitstream   slow    3.75    1.025   +0.531   2.259   +0.468  4.452         +2.658
+bitstream   typ     3.75    0.593   +1.961   1.458   +0.271  2.827         +3.285
+bitstream   fast    3.75    0.383   +2.749   0.994   +0.157  1.958         +3.576
+core reset  slow    3.3     -0.805  +2.811   1.712   +1.015  -             -
+core reset  typ     3.3     -0.524  +3.528   1.103   +0.626  -             -
 core reset  fast    3.3     -0.356  +3.938   0.740   +0.411  -             -
-scan        slow    3.3     -0.667  +2.674   2.109   +0.617  -             -
-scan        typ     3.3     -0.443  +3.448   1.362   +0.366  -             -
-scan        fast    3.3     -0.329  +3.911   0.919   +0.232  -             -
-ring        slow    16      5.554   +18.196  -0.437  +0.387  5.569         +18.181
-ring        typ     16      3.455   +20.295  -0.265  +0.215  3.538         +20.212
-ring        fast    16      2.289   +21.461  -0.151  +0.101  2.377         +21.373
+scan        slow    3.3     -0.668  +2.674   2.109   +0.618  -             -
+scan        typ     3.3     -0.444  +3.448   1.362   +0.367  -             -
+scan        fast    3.3     -0.330  +3.912   0.920   +0.231  -             -
+ring        slow    16      5.554   +18.196  -0.437  +0.387  5.545         +18.205
+ring        typ     16      3.455   +20.295  -0.265  +0.215  3.524         +20.226
+ring        fast    16      2.289   +21.461  -0.154  +0.104  2.367         +21.383
 TAP         slow    40      5.930   +53.820  -0.520  +0.470  3.488         +56.262
 TAP         typ     40      3.680   +56.070  -0.308  +0.258  2.222         +57.528
 TAP         fast    40      2.450   +57.300  -0.208  +0.158  1.511         +58.239
@@ -153,7 +153,7 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r09
+Supply feed points, release run r10
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
@@ -167,7 +167,7 @@ The block's drop is taken at the sign-off command's full-load power (45.25 mW at
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r09, sign-off power 45.25 mW
+Static drop, release run r10, sign-off power 45.29 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
@@ -187,13 +187,13 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r09 (mW, typical corner)
+Power at the three loads, release run r10 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     13.66          19.58        4.89    0.020    38.15  (reference)                 -
+full     13.68          19.59        4.89    0.020    38.18  (reference)                 -
 idle     0.73           0.13         0.00    0.020    0.88   cells 0.87, 2.3% of full    15%
-partial  8.30           8.77         1.93    0.020    19.03  total 19.03, 49.9% of full  55%
+partial  8.31           8.78         1.93    0.020    19.04  total 19.04, 49.9% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
@@ -279,7 +279,7 @@ every clock gate. The tester shifts at 20 MHz, so a chain load takes 723 cycles
 (36.2 us).
 
 ========  =========  ==============  ======================
-Scan chains, release run r09
+Scan chains, release run r10
 -----------------------------------------------------------
 chains    registers  lockup latches  clocks in shift order
 ========  =========  ==============  ======================
@@ -287,9 +287,9 @@ chains    registers  lockup latches  clocks in shift order
 1 to 2    723        0               clk
 3         724        0               clk
 4 to 6    723        0               clk
-7         724        0               clk
-8 to 10   723        0               clk
-11        724        0               clk
+7 to 8    724        0               clk
+9 to 10   723        0               clk
+11        726        0               clk
 12 to 14  723        0               clk
 15        724        0               clk
 ========  =========  ==============  ======================

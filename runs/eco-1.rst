@@ -129,6 +129,13 @@ DEF. Its exceptions are the 76 swept cells, the 5 cells legalized again after si
 and the 3 new clock sinks, each named in ``signoff/xse_top_eco1.common.toml``. The
 goals bound cells added at 620, removed at 160, resized at 35 and moved at 10.
 
+The new logic sits on port paths, so the timing models' port arcs moved (integration
+notes, section Port budgets, renewed from this database): the reference interface's
+worst setup at the slow corner from 0.080 to 0.553 ns (margin +0.553 ns against its
+4.2 ns budget) and its clock to out from 5.288 to 5.792 ns (``rin_tready``, margin
++0.868 ns), and the bitstream interface's setup from 0.043 to 1.025 ns (``bs_tready``
+into the coder's new state logic, margin +0.531 ns). Every arc stays inside its budget.
+
 What failed on the way
 ----------------------
 
