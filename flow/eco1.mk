@@ -109,3 +109,29 @@ eco1-equiv: $(ECO1_DIR)/synth/xse_top.v $(ECO1_PNR)/final.def
 	$(call run_equiv,$(ECO1_DIR)/equiv)
 
 .PHONY: eco1-equiv
+
+# the production start probe beside the patched bench, every run, logs in build/eco1/outcomes.
+# The probe pairs each bitstream packet end with the oldest start, so a start already made
+# when a one-word EOC packet ends would be reported as a mismatch. No run has one.
+ECO1_OUTCOME_DIR := $(CURDIR)/$(ECO1_DIR)/outcomes
+ECO1_PROBE       := $(CURDIR)/tests/outcomes/xse_outcome_probe.sv
+
+eco1-bench-outcomes: $(ECO1_DIR)/design.json
+	@mkdir -p $(ECO1_OUTCOME_DIR)
+	cd $(ECO1_SRC) && verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps \
+	  --Mdir $(ECO1_OUTCOME_DIR)/obj -o xse_tb $(SIM_MODELS) -Irtl -Itb \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/xse_tb.sv $(ECO1_PROBE) > $(ECO1_OUTCOME_DIR)/build.log 2>&1
+	@cd $(ECO1_SRC) && failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/$(comma)/ +/g')"; \
+	  $(ECO1_OUTCOME_DIR)/obj/xse_tb $$args $(BENCH_PERIOD) > $(ECO1_OUTCOME_DIR)/$$run.log 2>&1; \
+	  echo "$$run: $$(grep -h 'PROBE SUMMARY' $(ECO1_OUTCOME_DIR)/$$run.log | cut -d' ' -f3-)"; \
+	  if ! grep -q '^BENCH PASS' $(ECO1_OUTCOME_DIR)/$$run.log || ! grep -q 'PROBE SUMMARY.* wrong 0 ' $(ECO1_OUTCOME_DIR)/$$run.log \
+	     || grep -q 'WRONG\|PROBE mismatch' $(ECO1_OUTCOME_DIR)/$$run.log; then \
+	    echo "$$run: FAIL, see $(ECO1_OUTCOME_DIR)/$$run.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+.PHONY: eco1-bench-outcomes
