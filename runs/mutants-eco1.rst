@@ -10,12 +10,14 @@ sign-off run of build rc8 (release run r10, commit ``99855ac``)::
 CI runs the same draw with ``--only lock,design,bench,coverage,mutants``. The bar is 26
 of 30 over all modules and 14 of 20 in control logic.
 
-=======================  ===============  ===============  ======================
+=======================  ===============  ===============  ========================
 draw                     all              control          survivors
-=======================  ===============  ===============  ======================
+=======================  ===============  ===============  ========================
 release 1.3 (r09)        29/30            18/20            22 | 98, 99
 ECO 1, patched (r10)     28/30            19/20            14, 22 | 98
-=======================  ===============  ===============  ======================
+ECO 1, ``--seed 2``      28/30            17/20            1, 30 | 100, 101, 103
+ECO 1, ``--seed 3``      29/30            17/20            23 | 90, 92, 104
+=======================  ===============  ===============  ========================
 
 The draw follows each expression's text, so the patches moved part of it: one mutant
 (14) falls in a line that the patches add, and none in the reference input's new hold. Four
@@ -30,25 +32,19 @@ Survivors
 ======  =================================================  ==================================
 number  mutant                                             answer
 ======  =================================================  ==================================
-14      ``xse_coder.sv:512``: bit 0 of the value after     Listed, no test. The mutant clears
-        ``cod_rb_pos <= '0`` stuck at 0, in                bit 0 of the coder's reference read
-        ``u_coder.cod_rb_pos``                             position on the lone-EOC, read and
-                                                           hold paths, so an odd position
-                                                           reads one lower. The reference
-                                                           input compares that position with
-                                                           512, 1024 or 1083 words to free a
-                                                           half early; only the 1083 bound of
-                                                           the widest frames is odd, and the
-                                                           mutant frees the half one coder
-                                                           read later there. ``rin_tready``
-                                                           then rises later in that cycle
-                                                           only. The interface specification
-                                                           (section Reference streams) holds
-                                                           ``rin_tready`` low until the coder
-                                                           has finished with the macros and
-                                                           gives no cycle by which it must
-                                                           rise, so no test written from it
-                                                           can fail on this.
+14      ``xse_coder.sv:512``: bit 0 of the value after     Listed, no test: no output can
+        ``cod_rb_pos <= '0`` stuck at 0, in                show it, and the twelve runs'
+        ``u_coder.cod_rb_pos``                             outputs traced in every cycle
+                                                           with the mutant on equal those
+                                                           without. The only reader, the
+                                                           reference input, compares the
+                                                           position with 512, 1024 or 1083
+                                                           words. Bit 0 cannot change the
+                                                           result against the even bounds,
+                                                           and the position never equals
+                                                           1083, because it jumps to all
+                                                           ones after the last of at most
+                                                           1,083 reference words.
 22      ``xse_clkgate.sv:8``: ``u_cb_gate.en`` stuck at 1  As in release 1.3
                                                            (``runs/mutants-1.rst``): the gate
                                                            only adds clock edges; the idle
@@ -61,5 +57,9 @@ number  mutant                                             answer
                                                            no project check shows it.
 ======  =================================================  ==================================
 
-Not run on the patched RTL: the draws with ``--seed 2`` and ``--seed 3``, which release
-1.3 answered in ``runs/mutants-1.rst``.
+The seed 2 and seed 3 draws ran with ``--only mutants --seed N`` on the same patched
+RTL and tests (commit ``4495543`` with the bench's case-folder change, outputs in
+``build/signoff/eco1_mutants_2`` and ``_3``). Their survivors are those of release 1.3,
+in logic that the ECO does not touch, and keep the answers of ``runs/mutants-1.rst``:
+30, 100, 103, 23, 90 and 92 change no traced output, and 1, 101 and 104 hold a root gate
+open, which the idle check of the root gates finds.

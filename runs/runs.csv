@@ -57,3 +57,5 @@ l2,2026-12-24,815e032,signoff,0.269,0.00,0.068,,0,1173700,,"ECO repairs root gat
 l4,2026-12-24,b95164c,eco,0.263,0.00,0.070,,0,1174191,,"pad bound 0.02 ns past the tail limit: clock 2.890/0.350/2.776 ns, least enable 0.894 ns; power 38.15/0.88/19.03 mW script, 45.25 mW sign-off (release 1.2 figures missed); final DEF as rc6 and rc7"
 rc6,2026-12-24,6aee5ae,signoff,0.263,0.00,0.070,,0,1174191,,clean build of release 1.3 beside the lock; SIGNOFF PASS with --record (30); project checks 12 of 12; 1057 hold cells (14145 um2) of which ECO 118
 r09,2026-12-24,9f3d8db,signoff,0.263,0.00,0.070,,0,1174191,,"release 1.3 from a clean checkout beside the lock (build rc7, final DEF identical to rc6); SIGNOFF PASS with --release (31); project checks 12 of 12; power 38.15/0.88/19.03 mW (49.9%), sign-off 45.25/0.97/22.94 mW (50.7%)"
+rc8,2026-12-24,99855ac,signoff,0.240,0.00,0.069,,0,1176675,,"ECO 1 on release 1.3, clean build beside the lock: SIGNOFF PASS xse_top (30) with its DEF unchanged and xse_top_eco1 (32) with --record; project checks 24 of 24; 306 cells added, 76 removed, 17 resized, 5 moved, 745 nets rerouted"
+r10,2026-12-24,336a8af,signoff,0.240,0.00,0.069,,0,1176675,,"release 1.4 from a clean checkout beside the lock (build rc9, both final DEFs identical to rc8); SIGNOFF PASS with --release xse_top (30) and xse_top_eco1 (33); project checks 24 of 24; power 38.18/0.875/19.04 mW script, 45.29/0.970/22.95 mW sign-off; 1058 hold cells"
