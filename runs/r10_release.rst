@@ -69,4 +69,5 @@ IHP's extra DRC rules were not run on this GDS.
 
 ``.ci/run`` passed in a clean clone of ``f6b1c99`` with an empty HOME in 988 s (13 steps),
 with the rc9 release run beside it on the same cores; the two sign-off command steps on
-the frozen and the patched sources take 243 and 590 s of it.
+the frozen and the patched sources take 243 and 590 s of it. At ``a909276``, with the
+machine otherwise idle, it passed in 858 s (223 and 512 s).
