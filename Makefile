@@ -45,4 +45,3 @@ unit:
 clean:
 	rm -rf $(BUILD)/*
 include flow/hold_account.mk
-include flow/eco1.mk

@@ -12,10 +12,6 @@ tool-check:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# the same checks on the patched sources of ECO 1
-ci-bench-eco1: eco1-src
-	signoff run signoff/xse_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1
-
 # constraints, placement and supply of the placed database, in every mode
 check-flow: $(PNR_DIR)/place.odb
 	@status=0; for mode in $(CI_MODES); do \
@@ -48,7 +44,7 @@ check-targets-fails: $(PNR_DIR)/place.odb
 	  echo "check-targets-fails: every expected check failed"
 
 # Every step runs even after a failure, so that one landing shows all that is broken.
-CI_STEPS := ci-bench eco1-src ci-bench-eco1 place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails bench-misses eco1-bench-misses
+CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails bench-misses
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -61,13 +57,5 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench ci-bench-eco1 check-flow ci-early check-targets check-targets-final check-targets-fails
+.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails
 
-# the listed misses of the patched bench, each still failing as its row says
-ECO1_SRC_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1_SRC)/design.json'))['files']))")
-eco1-bench-misses: eco1-src
-	+$(MAKE) --no-print-directory -C $(ECO1_SRC) -f tb/bench.mk bench-misses \
-	  SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_MODELS="$(SIM_MODELS)" RTL="$(ECO1_SRC_RTL)" \
-	  BENCH_DIR=$(abspath $(ECO1_DIR))/bench
-
-.PHONY: eco1-bench-misses

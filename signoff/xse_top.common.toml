@@ -6,6 +6,15 @@ synth = "build/synth/xse_top.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# the committed hand-off views, renewed by make views-update
+[[rebuilt]]
+committed = "views/xse_top.lef"
+built = "build/pnr/views/xse_top.lef"
+
+[[rebuilt]]
+committed = "views/xse_top_*.lib"
+built = "build/pnr/views/xse_top_*.lib"
+
 # coverage: code that no input reaches
 [[coverage.exclude]]
 module = "xse_coder"
