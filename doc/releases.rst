@@ -1,0 +1,308 @@
+Release history
+===============
+
+Cuamba-XSE was released five times as the hardened block ``xse_top`` in IHP SG13G2.
+Each release is a commit of this repository, signed off by a release run. The run
+builds the layout from a clean checkout with an empty build folder and writes the
+sign-off record with ``make signoff SIGNOFF_FLAGS=--record``. A second build from the
+commit that holds the record must reach an identical final DEF and pass with
+``SIGNOFF_FLAGS=--release``, which compares the record. The project's checks of ``make
+signoff`` must pass beside SIGNOFF PASS.
+
+=======  ===========  ===========  ========  ===========================================
+release  commit       release run  builds    content
+=======  ===========  ===========  ========  ===========================================
+1.4      ``8e413fe``  r10          rc8, rc9  ECO 1 (E1 and E2) on release 1.3's database
+1.3      ``9ba4f27``  r09          rc6, rc7  verification, reference cleared at its use
+1.2      ``2f86f8f``  r08          rc4, rc5  idle and partial-load power
+1.1      ``7a8553f``  r07          rc2, rc3  hold repair, smaller die
+1.0      ``621189e``  r06          rc1       first release
+=======  ===========  ===========  ========  ===========================================
+
+Power is given in two readings of the same activity at the typical corner, by the
+project's power script and by the sign-off command. The sign-off command reads more at
+each load, and at full load the difference lies in the scan flip-flops' clock-pin
+power (integration notes, section Power at the three loads). Setup slack is the
+sign-off command's worst at the slow corner and hold slack its worst over all modes
+and corners. Clock figures are the clock report's at the slow corner, and hold cells
+are counted by the hold account.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's database with ECO 1, which makes two functional changes.
+Release 1.3's RTL, testbench, model, cases and design description stay frozen, and its
+flow still builds the same final DEF (md5 ``62aab65cabb3dcb88539651f983d8b3f``).
+
+- E1. A frame cut inside a line pair ends with one EOC, appended to the last started
+  precinct or sent after it as a one-word bitstream packet no later than the later of
+  C + 15 and F + 13 cycles (interface specification, sections Video input and
+  Bitstream).
+- E2. A reference packet of the wrong length holds its buffer half, marked unusable,
+  until its precinct's production start or the next frame start. It costs its own
+  precinct only, and the packet of the precinct after next is no longer lost
+  (interface specification, section Reference streams, Wrong-length packets).
+
+The RTL and test changes are patches to a copy of the frozen sources, synthesized
+with the frozen script. A scripted ECO took the 58 changed cones into release 1.3's
+final database with the other cells locked, routed the changed nets again and
+repaired timing on the extracted wires (``runs/eco-1.rst``). It added 306 cells,
+removed 76, resized 17 and moved 5, and routed 745 nets again, with no clock gate added
+and no clock pin moved. The ECO was signed off by a configuration of its own
+(``xse_top_eco1``) with release 1.3's limits, a frozen comparison with release 1.3's
+final DEF and two deliberate faults that each take one RTL change back. The hand-off
+views come from the ECO database. New tests cut frames at each cut position and send
+short, long and late reference packets with ``ref_missing`` compared exactly, and the
+frozen RTL fails five of the runs.
+
+Release run r10 (``runs/r10_release.rst``) made build rc8 from a clean checkout of
+``99855ac`` with ``make signoff ECO1_SIGNOFF_FLAGS=--record``. It gave SIGNOFF PASS for
+``xse_top`` (30 checks) and for ``xse_top_eco1`` (32 checks) and 24 of 24 project checks,
+12 on each database. The ECO's record was committed in ``19bc3f3``. Build rc9, from a
+clean checkout of ``336a8af`` with ``--release``, built both databases again to identical
+final DEFs (ECO md5 ``d35dca528de84b5603697df898c3063d``) and gave SIGNOFF PASS with 30
+and 33 checks and 24 of 24 project checks. Release 1.3's configuration counts 30 checks
+where r09 had 31, because its views comparison moved to the ECO's configuration. CI
+passed in a clean clone of ``a909276`` with an empty HOME in 858 s.
+
+Release 1.4 is still buildable from its own commit ``8e413fe``. There, ``make signoff``
+builds release 1.3's layout, builds the ECO on its final database and signs off both.
+Later commits removed the ECO's stages, patches and configuration from the build.
+
+=========================================  ===========================  ============
+figure                                     release 1.4                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.240 / +0.069 ns           r10
+clk insertion / skew / port register mean  2.890 / 0.346 / 2.777 ns     r10
+least root gate enable slack               0.881 ns (reference input)   r10
+hold cells                                 1,058, 14,152 um2            r10
+utilization, final                         53.21%                       r10
+power full / idle / partial, script        38.18 / 0.875 / 19.04 mW     r10
+power full / idle / partial, sign-off      45.29 / 0.970 / 22.95 mW     r10
+lines / branches covered                   99.65% / 99.63%              r10
+mutants, default draw                      28/30, 19/20                 r10
+=========================================  ===========================  ============
+
+Open
+~~~~
+
+- A frame cut inside a line pair is still not closed at its last complete pair
+  (interface specification, section Video input), since the frozen memory plan cannot
+  produce the pair again after the cut. The frames of case cut stay a listed miss.
+- A held-back last precinct that starts after the next frame has begun makes the
+  reference input drop the next frame's packet of the same index as late, which the
+  interface specification (section Reference streams) makes complete. It is in release
+  1.3 as well and is a second listed miss (case cutthen).
+- Power stays above release 1.2's by release 1.3's clock network. The ECO adds 0.08%.
+- Mutants 14, 22 and 98 of the default draw survive (``runs/mutants-eco1.rst``). No run
+  has both buffer halves owing an EOC at once, and the tests keep their cuts outside
+  the window of 2 to 4 cycles after the fourth luma beat that starts a precinct, where
+  either coding can occur. The one-word EOC packet is offered at its bound in each cut test.
+- The ECO's logic sits on port paths. At the slow corner the reference interface's
+  setup margin fell from +1.027 to +0.553 ns and its clock-to-out margin from +1.371
+  to +0.868 ns, and the bitstream interface's setup margin from +1.514 to +0.531 ns.
+  All stay inside their budgets (integration notes, section Port budgets).
+- About half of the hold cells are not needed on the final extraction.
+
+Release 1.3
+-----------
+
+Release 1.3 is the verification release of the block, on one RTL change. The bench
+computes each precinct's coding mode and ``ref_missing`` from the port events and
+compares them exactly, memory BIST is shown to flag a stuck cell in four macros on the
+final netlist, and each survivor of three mutant draws and each unreached line of
+release 1.2 has a test or a written answer (``runs/exact-outcomes.rst``,
+``runs/bist-fault.rst``, ``runs/mutants-1.rst``, ``runs/coverage-1.rst``).
+
+The RTL change (commit ``d4c8ceb``) came from a new test. A production start on a buffer
+half now clears that half's reference. Before, in a frame of two or three precincts, a
+frame sent without references was coded against the previous frame's references and
+not counted. The first rebuild of the layout (run l1) read 2.954 ns of insertion and
+0.767 ns of slack at the reference input's root gate enable, so the flow's ECO stage
+now repairs the root gate enables to 0.85 ns, and a branch pad may take its latest
+register at most 0.02 ns past the tail limit. The BIST fault check and its deliberate
+failure joined the project checks (12), and CI checks that each listed miss still fails.
+
+Release run r09 (``runs/r09_release.rst``) made build rc6 from a clean checkout of
+``6aee5ae`` with ``--record``: SIGNOFF PASS (30 checks) and 12 of 12 project checks. The
+record was committed in ``9f3d8db``. Build rc7, from a clean checkout of that commit with
+``--release``, reached a final DEF identical to rc6's in 25 minutes and gave SIGNOFF
+PASS (31 checks) and 12 of 12 project checks. The release record is commit ``a2ae3a7``,
+and ``9ba4f27`` adds the CI run, which passed in a clean clone in 341 s.
+
+=========================================  ===========================  ============
+figure                                     release 1.3                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.263 / +0.070 ns           r09
+clk insertion / skew / port register mean  2.890 / 0.350 / 2.776 ns     r09
+least root gate enable slack               0.894 ns                     r09
+hold cells, all / by the ECO stage         1,057 (14,145 um2) / 118     r09
+utilization, placed / final                52.26% / 53.17%              r09
+power full / idle / partial, script        38.15 / 0.875 / 19.03 mW     r09
+power full / idle / partial, sign-off      45.25 / 0.970 / 22.94 mW     r09
+lines / branches covered                   99.4% / 99.3%                r09
+mutants, default draw                      29/30, 18/20                 r09
+=========================================  ===========================  ============
+
+Open
+~~~~
+
+- A frame cut inside a line pair is not closed at its last complete pair. Its last
+  precinct is coded as a middle one and gets no EOC. The frames of case cut became a
+  listed miss, and mutant 99 survives because of it. Release 1.4 adds the EOC.
+- Power misses release 1.2's figures, which this release was not to exceed, by 0.4%
+  at full load and 0.04 mW at idle. The front branch's clock tree draws 2.44 mW at full
+  load against 2.07 and the trunk 0.67 against 0.62 (``runs/power_account_r09.txt``).
+- Mutant survivors that no output shows are answered in ``runs/mutants-1.rst``.
+- A reference packet of the wrong length leaves its buffer half free, so the packet of
+  the precinct after next can be lost. Release 1.4 fixes it (E2).
+- About half of the hold cells are not needed on the final extraction.
+
+Release 1.2
+-----------
+
+Release 1.2 takes idle and partial-load power down at their causes, with one RTL change
+(commit ``cdd6939``) where the power account showed clocking without work.
+
+- The 412 registers on the ``clk`` trunk drew 1.28 mW at idle. The control unit got a
+  root gate (18 in all), and each side of a crossing a gate for its handshake steps.
+- The front gate now wakes on the vertical transform's start request, and the
+  reference input's gate opens for a beat taken, a word that can move or a pending
+  write. The ring shift register is gated while it and ``ring_sdi`` hold zeros.
+
+Each enable keeps at least 0.8 ns of setup slack at its gate, which the clock report
+now checks, and a macro is still deselected in any cycle without an access. Bench
+cycle counts moved by up to ten cycles. The power check holds idle to no macro
+selected and no root gate open, and its deliberate failure joined the project checks
+(10). ``make power-account`` gives each load by branch, unit and memory group
+(``runs/power-1.rst``).
+
+Release run r08 (``runs/r08_release.rst``) made build rc4 from a clean checkout of
+``4d02350``, which holds the views of layout pw-5. It gave SIGNOFF PASS with ``--record``
+(29 checks, with no lock to compare outside the project's folder) and 10 of 10 project
+checks. The record was committed in ``229c9a4``. Build rc5, from a clean checkout of
+``e7d06a3`` beside the lock, reached an identical final DEF in 24 minutes and gave
+SIGNOFF PASS with ``--release`` (31 checks) and 10 of 10 project checks. CI passed in
+249 s. IHP's extra DRC rules passed on the release GDS in a run of their own, which
+the release commit ``2f86f8f`` records.
+
+=========================================  ===========================  ============
+figure                                     release 1.2                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.179 / +0.067 ns           r08
+clk insertion / skew / port register mean  2.914 / 0.351 / 2.767 ns     r08
+least root gate enable slack               0.958 ns                     r08
+hold cells, all / by the ECO stage         971 (13,236 um2) / 164       r08
+utilization, placed / final                52.26% / 53.08%              r08
+power full / idle / partial, script        37.98 / 0.84 / 18.89 mW      r08
+power full / idle / partial, sign-off      45.08 / 0.94 / 22.80 mW      r08
+lines / branches covered                   98.6% / 97.6%                r08
+mutants, default draw                      27/30, 18/20                 r08
+=========================================  ===========================  ============
+
+Open
+~~~~
+
+- Partial load is 49.7% of full by the script, 0.3 points under the 50% asked for.
+  Registers that load in each cycle without an enable would need RTL enables.
+- Mutants 11, 19, 22, 98 and 99 survive. Mutant 22 holds the CB gate open, which the
+  idle check finds on a netlist.
+- About half of the remaining hold cells are not needed on the final extraction.
+- The model codes the last precinct of a frame cut by a change of size as a difference
+  where the block codes it intra, and the bench accepts either. Release 1.3 closes this.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the implementation of release 1.0, not its function, and the RTL
+stays at ``03067ff``. Hold is repaired at
+its causes, which took the hold cells from 4,458 to 964 (``runs/hold-1.rst``), and the
+die was derived again at 53% for the smaller cell area, 3157.44 x 2104.96 um. The
+slack bars rose from 0 to +0.10 ns for setup and +0.03 ns for hold. ``make
+hold-account`` lists the hold cells of a build by stage, class and mode, and the power
+script reports their power (0.360 mW at full load in r06, 0.142 mW in r07).
+
+Release run r07 (``runs/r07_release.rst``) made build rc2 from a clean checkout of
+``d79acc5``. Its first sign-off failed the views comparison against release 1.0's views,
+as it must after a layout change. The views of rc2 were committed in ``2da1ffb``, and
+``--record`` on that build gave SIGNOFF PASS (30 checks) and 9 of 9 project checks.
+The record was committed in ``bb3034a``. Build rc3, from a clean checkout of that commit,
+reached an identical final DEF in 30 minutes and gave SIGNOFF PASS with ``--release``
+(31 checks) and 9 of 9 project checks. CI passed in 291 s. IHP's extra DRC rules passed
+on the release GDS in a run of their own, which the release commit ``7a8553f`` records.
+
+=========================================  ===========================  ============
+figure                                     release 1.1                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.236 / +0.062 ns           r07
+clk insertion / skew / port register mean  2.903 / 0.342 / 2.758 ns     r07
+hold cells, all / by the ECO stage         964 (13,735 um2) / 70        r07
+utilization, placed / final                52.32% / 53.13%              r07
+power full / idle / partial, script        40.79 / 1.66 / 21.71 mW      r07
+power full / idle / partial, sign-off      48.20 / 2.08 / 26.15 mW      r07
+lines / branches covered                   98.6% / 97.6%                r07
+mutants, default draw                      28/30, 18/20                 r07
+=========================================  ===========================  ============
+
+The sign-off readings at idle and partial load come from the power account of a build
+of ``7a8553f`` with r07's power (``runs/power_account_r07.txt``).
+
+Open
+~~~~
+
+- Idle power is 1.66 mW against release 1.0's 1.59 mW, which release 1.1 was not to
+  exceed. The ring clock's tree and the trunk of ``clk`` take 0.05 and 0.03 mW more on
+  the new outline. Release 1.2 closes this.
+- About half of the remaining hold cells are not needed on the final extraction, 205
+  of them at ring and test registers that the global-route repair padded.
+- The last precinct of a frame cut by a change of size is still coded differently by
+  the model and the block.
+- Mutants 19 and 98 change only the cycle of ``bs_tvalid`` and ``vid_tready``, and 22 and
+  97 change no output.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first signed-off release of the block, on a 3180 x 2120 um die.
+Its RTL is frozen at ``03067ff``. The two changes since the first freeze at ``dc53f68``
+take the coder and RB clock-gate enables from registers, since they had 0.41 and
+0.89 ns of setup slack at the gate against 0.8 ns, and make array indices legal by
+construction, so the equivalence proof no longer treats unknowns in the RTL as free.
+
+Run r02 passed sign-off but missed the 3.0 ns cap on clock insertion (3.088 ns) and
+the 55% bar on partial load (55.5%). Run r03 failed on one pin at 300.5 fF, so repair
+on global routes took a 10% margin on load and slew, and run r05 passed all checks at
+3120 x 2080 um. The 3:2 outline at 53% then became a die-area goal, and on it root
+gates at the clock root took partial load from 54.8% (r05) to 53.0% of full.
+
+Release run r06 (``runs/r06_release.rst``) made build rc1 from a clean checkout of
+``72e9a92``, whose views were committed in ``8b213ef``. On that build ``--record`` gave
+SIGNOFF PASS (30 checks), and ``--release`` at ``27ac738`` gave SIGNOFF PASS (31 checks)
+with 9 of 9 project checks. No layout stage ran again between those commits, because
+the sources of the layout did not change. IHP's extra DRC rules passed on the release
+GDS in a run of their own, which the release commit ``621189e`` records.
+
+=========================================  ===========================  ============
+figure                                     release 1.0                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.127 / +0.091 ns           r06
+clk insertion / skew / port register mean  2.941 / 0.402 / 2.770 ns     r06
+hold cells                                 4,458, 47,878 um2            r06
+utilization, placed / final                51.58% / 52.95%              r06
+power full / idle / partial, script        41.43 / 1.59 / 21.97 mW      r06
+power at full load, sign-off               48.79 mW                     r06
+lines / branches covered                   98.6% / 97.6%                r06
+mutants, default draw                      28/30, 18/20                 r06
+=========================================  ===========================  ============
+
+The hold account of the release 1.0 build, made later, found 3,542 of the hold cells
+not needed. The sign-off command did not read idle and partial load.
+
+Open
+~~~~
+
+- The model codes the last precinct of a frame cut by a change of size as a difference,
+  where the block codes it intra, and the bench accepts either (specification, section
+  Open points).
+- Mutants 19 and 98 change only the cycle of ``bs_tvalid`` and ``vid_tready``, and 22 and
+  97 change no output.
