@@ -84,7 +84,10 @@ k starts as a middle precinct once the first luma word (four beats) of line
 misplaced. Precinct k is coded as a middle precinct when its production start S
 (section Reference streams, with L the fourth luma beat of line 2k+2) comes no
 later than C + 2, and as the frame's last precinct, closed at its pair, when S
-is C + 3 or later. A middle-coded k has line 2k+2 below it in the columns of
+is C + 3 or later. With the buffer half of k free, S lies between L + 4 and
+L + 7, so a cut at L + 1 or before gives the last-precinct coding and a cut at
+L + 5 or later the middle coding. A cut 2 to 4 cycles after L (C = L + 2 to
+L + 4) may give either coding, and both are correct there. A middle-coded k has line 2k+2 below it in the columns of
 the luma words of that line that were complete at the cut (eight samples a
 word) and line 2k, the symmetric extension, in the others. A cut in the
 chroma of line 2k+2 or in line 2k+3 therefore leaves the whole luma of line
@@ -170,6 +173,12 @@ byte 1 (``bs_tdata[15:0]`` = ``11FF``, the other bits 0), ``bs_tkeep`` =
 counted in ``precincts``, and the events of section Reference streams never
 refer to it. A precinct held back that starts after the cut is the frame's last
 precinct and carries the EOC as usual, so no frame gets two.
+
+The EOC that a cut frame owes is kept with the buffer half of k. While the
+sinks hold the coder, a second frame can be cut after its own k has started in
+the other half, so both halves owe an EOC at once. Each EOC then follows the k
+of its own frame by the rules above, in frame order, and the stream still has
+exactly one EOC between each SOC and the next.
 
 Which form a cut frame gets is not seen at the ports in every case. EOC is
 appended to k when the cut beat C comes before the first ``bs`` beat of k, and
@@ -293,6 +302,48 @@ word followed by a header, a count subpacket, padding or EOC has no such bound,
 and neither has the last word of a packet. The block offers such a word at
 most one cycle after the later event, which leaves a cycle of margin.
 
+Packets of the ended frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet belongs to the frame whose ``rin_tuser`` opened it, and a production
+start is matched only against packets of its own frame. A packet whose
+``rin_tuser`` word is taken at N or later belongs to the frame that starts at
+N, and a packet opened by an earlier ``rin_tuser`` belongs to the ended frame.
+A packet of the next frame sent before N is free, as the outcome table states,
+because the block may still be holding its first word at N.
+
+The last precinct k of a frame starts after N when the frame is cut and k is
+held back, and when frames follow back to back (N right after the last beat of
+line H-1), where S of k is N + 2 or later. The ended frame keeps its own record
+of starts up to its last start. That record matches only the packets opened
+before the next ``rin_tuser``, and that ``rin_tuser``, a flush and a restart (a
+core reset, a BIST run or a change of size) clear it. From N + 1 on, a packet
+of the ended frame is dropped at once when its precinct has started, as a late
+packet within a frame, and also when its precinct is one that the cut frame
+never starts. Its packet of k, taken before S, is used by k or, when of the
+wrong length, holds half k mod 2 until S. A packet of a precinct that a cut
+frame never starts, complete or not, holds nothing into the next frame, since
+whatever it left in its half is given up at N + 2.
+
+The next frame's packets are matched against the next frame's starts only. Its
+packet of the precinct in half k mod 2 waits until S and is then read behind
+the coder, and the outcome table decides it by its own R. When the next
+frame's packets follow at once, cut or back to back, the outcomes are these:
+
+======================================  ==============  ==========  ===========
+packet of k in the ended frame          k               next frame  ref_missing
+======================================  ==============  ==========  ===========
+complete, R at E - 10 or before         as decided      as decided  0
+complete, R at U - 2 or later (late)    intra, counted  as decided  1
+wrong length, last word before S        intra, counted  as decided  1
+wrong length, last word at S or later   intra, counted  as decided  1
+======================================  ==============  ==========  ===========
+
+Here "as decided" for the next frame requires each of its packets to meet its
+own row of the outcome table above, and ``ref_missing`` counts only these two
+frames. A cut frame whose precincts after k get packets, complete or short,
+adds nothing to ``ref_missing``, because those precincts never start.
+
 Wrong-length packets
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -307,11 +358,10 @@ ceil(G/4)`` words came in time. A late packet, short or long, holds nothing,
 and neither does a packet abandoned by ``rin_tuser``.
 
 A precinct that a cut frame never starts has no S. The hold of its
-wrong-length packet ends two cycles after N, so the packet holds nothing into
-the next frame. This applies when its last word is taken at N + 1 or before. A
-packet that ends later is taken as a packet of the frame in progress, which
-started at N. The last precinct of a frame can start after N, and its packet
-then holds the half until S.
+wrong-length packet ends at N + 2, and a packet of it whose last word comes
+after N is dropped (section Packets of the ended frame), so the packet holds
+nothing into the next frame. The last precinct of a frame can start after N,
+and its packet then holds the half until S.
 
 =============================================  ================================
 wrong-length packet of p                       hold of half p mod 2
@@ -319,10 +369,11 @@ wrong-length packet of p                       hold of half p mod 2
 last word taken before S                       until S
 last word taken at S or later (late)           none
 abandoned by ``rin_tuser``                     none
-p never started, last word taken at N + 1 or   until N + 2
+p never started, last word taken at N or       until N + 2
 before
-last word taken at N + 2 or later, p of the    as a packet of the frame that
-frame before N                                 starts at N
+p never started, last word taken after N       none, dropped
+p the last precinct of the frame before N,     until S
+last word taken before S
 =============================================  ================================
 
 Once the hold ends, the next packet for the half is read as usual, and the

@@ -480,6 +480,11 @@ a packet of the wrong length marked unusable, that no production start has taken
 The interface specification (section Reference streams) gives when the hold of a
 wrong-length packet ends. A production start on a half ends a packet being
 written there, and a packet whose precinct has already started production is dropped.
+The starts of a frame that come after the next frame start are kept in a record of
+their own, which only the packets opened before the next ``rin_tuser`` are matched
+against, so that the next frame's packet of the same precinct index is not taken as
+late. A packet of the ended frame whose precinct will not start any more is dropped at
+once (interface specification, section Packets of the ended frame).
 
 Quantizer and rate controller timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
