@@ -55,8 +55,52 @@ def bars_line():
     return line
 
 
+# The last precinct of a frame cut inside a line pair, as the block codes it
+@dataclass
+class CutPrecinct(xse.PrecinctResult):
+    pass
+
+
+# A frame cut after whole lines and beats of the next line, coded as the block
+# is measured to code it. Precinct k of the last complete pair starts as a
+# middle precinct once the first luma word (four beats) of line 2k+2 is
+# written. It is then coded as if the frame went on, with line 2k+2 below it in
+# the columns of its complete words and line 2k in the others, and EOC follows
+# it, appended or in a packet of its own. Held past the cut, or without a word
+# of line 2k+2, it closes the frame at its pair as a last precinct, and a
+# change of size at the cut then drops its reference.
+@dataclass
+class Cut:
+    lines: int
+    beats: int = 0
+    held: bool = False
+
+    def __str__(self):
+        return "%d+%d%s" % (self.lines, self.beats, " held" if self.held else "")
+
+    # lines holds the frame's lines up to line 2k+2 whole
+    def last_precinct(self, lines, config, frame, references, restart,
+                      resized):
+        width = config.width
+        end = self.lines - self.lines % 2
+        k = end // 2 - 1
+        words = width // 8 if self.lines % 2 else min(self.beats, width // 2) // 4
+        if self.held or words == 0:
+            return xse.encode_frame(lines[:end], config, frame, references,
+                                    restart, end, (k,) if resized else ())[k]
+        received = lines[end]
+        below = received[:8 * words] + lines[end - 2][8 * words:width] \
+            + received[width:]
+        coded = xse.encode_frame(lines[:end] + [below, below], config, frame,
+                                 references, restart, end + 2)[k]
+        coded.last = True
+        return CutPrecinct(**vars(coded))
+
+
 # frames at one configuration, each cut after this many lines when that is
-# less than the height and another frame follows; a list gives each frame's own
+# less than the height and another frame follows; a list gives each frame's
+# own, where a Cut is coded as measured and a count of lines closes the frame
+# at its last complete pair
 @dataclass
 class Part:
     config: xse.Config
@@ -64,7 +108,12 @@ class Part:
     frames: int
 
     def frame_lines(self, f):
-        return self.lines[f] if isinstance(self.lines, list) else self.lines
+        lines = self.lines[f] if isinstance(self.lines, list) else self.lines
+        return lines.lines if isinstance(lines, Cut) else lines
+
+    def frame_cut(self, f):
+        lines = self.lines[f] if isinstance(self.lines, list) else None
+        return lines if isinstance(lines, Cut) else None
 
 
 @dataclass
@@ -76,6 +125,7 @@ class Case:
     content: object
     more: list = field(default_factory=list)
     edit_reference: object = None
+    wrong_packets: dict = field(default_factory=dict)
 
     def parts(self):
         return [Part(self.config, self.lines, self.frames)] + self.more
@@ -97,6 +147,15 @@ def gains_except(zero_bands, gain):
     return [0 if b in zero_bands else gain for b in range(xse.NUM_BANDS)]
 
 
+# Each cut frame is followed by a whole frame, and each pair of frames starts
+# after a core reset.
+CUT_CONFIG = xse.Config(64, 8, 64)
+
+
+def cut_parts(cuts):
+    return [Part(CUT_CONFIG, [cut, 8], 2) for cut in cuts]
+
+
 CASES = [
     Case("full", xse.Config(1920, 1080, 2400), 25, 1, noise_line(1)),
     Case("partial",
@@ -115,11 +174,33 @@ CASES = [
          [Part(xse.Config(1280, 720, 1500), 8, 2)]),
     Case("cut", xse.Config(256, 16, 300), [6, 7, 7, 6, 16], 5,
          desktop_line(True)),
+    Case("cutuser", CUT_CONFIG, [Cut(4, 10), 8], 2, desktop_line(False),
+         cut_parts([Cut(4, 13), Cut(4, 40), Cut(4, 36), Cut(5, 0), Cut(5, 0),
+                    Cut(5, 20), Cut(5, 30)])),
+    Case("cutline", CUT_CONFIG, [Cut(6, 10), 8], 2, desktop_line(False),
+         cut_parts([Cut(2, 20), Cut(6, 47), Cut(2, 40), Cut(7, 0), Cut(3, 0),
+                    Cut(7, 20), Cut(3, 47)])),
+    Case("cutthen", CUT_CONFIG, [Cut(6, 10, held=True), 8], 2,
+         desktop_line(False),
+         [Part(CUT_CONFIG, [8, Cut(5, 20)], 2),
+          Part(xse.Config(128, 4, 100), 4, 1),
+          Part(CUT_CONFIG, [Cut(5, 20), Cut(5, 0)], 2),
+          Part(CUT_CONFIG, 8, 1),
+          Part(CUT_CONFIG, [Cut(5, 20), Cut(5, 0)], 2),
+          Part(CUT_CONFIG, 8, 1),
+          Part(CUT_CONFIG, [Cut(5, 20), 8], 2),
+          Part(CUT_CONFIG, [Cut(5, 20), 8], 2),
+          Part(CUT_CONFIG, [Cut(6, 10, held=True)], 1),
+          Part(xse.Config(128, 4, 100), 4, 1)]),
     Case("clamp", xse.Config(256, 8, 300), 8, 2, desktop_line(False),
          edit_reference=damage_reference),
     Case("coarse", xse.Config(256, 8, 57, gains=[3] * 20), 8, 2,
          desktop_line(True)),
     Case("bars", xse.Config(256, 8, 66), 8, 1, bars_line()),
+    Case("refhold", xse.Config(256, 8, 300), 8, 3, desktop_line(False),
+         wrong_packets={1: (0, 1)}),
+    Case("refcut", xse.Config(256, 16, 300), [16, 10, 16], 3,
+         desktop_line(False)),
 ]
 
 
@@ -181,15 +262,34 @@ def run_case(case, frames=None):
             if (following.width, following.height) \
                     != (config.width, config.height) and count % 2 == 0:
                 missing = (end // 2 - 1,)
+        # A reference packet of the wrong length costs its own precinct
+        # only, because the block holds its buffer half until that precinct
+        # starts. One of a precinct that the frame never starts costs nothing.
+        wrong = case.wrong_packets.get(n, ())
         lines = [case.content(n, y, config.width) for y in range(count)]
         if case.edit_reference:
             references = case.edit_reference(n, references)
             decoder.references = case.edit_reference(n, decoder.references)
         frame = xse.encode_frame(lines, config, f, references, f == 0, end,
-                                 missing)
+                                 missing, wrong)
         for result in frame:
             result.frame = n
             check_precinct(decoder, result, legal, config.budget)
+        cut = part.frame_cut(f)
+        if cut is not None and end is not None:
+            lines = [case.content(n, y, config.width)
+                     for y in range(cut.lines - cut.lines % 2 + 1)]
+            resized = (following.width, following.height) \
+                != (config.width, config.height)
+            frame[-1] = cut.last_precinct(lines, config, f, references, f == 0,
+                                          resized)
+            frame[-1].frame = n
+            # the decoder checks it against the reference it had before
+            k = frame[-1].index
+            decoder.references.pop(k, None)
+            if k in references:
+                decoder.references[k] = references[k]
+            check_precinct(decoder, frame[-1], legal, config.budget)
         references = {r.index: r.normal.reference for r in frame}
         results += frame
     return results
@@ -219,7 +319,8 @@ def record(result):
     config = result.config
     return [
         (result.frame << 16) | (int(result.last) << 15)
-        | (int(result.missing) << 14) | result.index,
+        | (int(result.missing) << 14) | (int(result.wrong) << 13)
+        | (int(isinstance(result, CutPrecinct)) << 12) | result.index,
         (normal.decision.diff << 8) | normal.decision.setting,
         len(normal.packet),
         xse.crc32(normal.packet),
@@ -294,8 +395,12 @@ def write_table(path, case, results):
             mode = "diff" if decision.diff else "intra"
             if decision.budget_error:
                 mode += "!"
+            if isinstance(r, CutPrecinct):
+                mode += "^"
             if r.missing:
                 mode += "*"
+            if r.wrong:
+                mode += "#"
             out.write("%5d  %5d  %7d  %-5s  %6d  %3d:%6d  %3d:%6d  %12d  %6d\n"
                       % (r.frame, r.index, decision.setting, mode,
                          len(r.normal.packet), decision.intra[0],
@@ -305,9 +410,17 @@ def write_table(path, case, results):
         out.write("\ncosts are setting:bits of each mode, ! marks a budget "
                   "error, margin is the distance in bits to the nearest "
                   "setting or mode decision\n")
+        if any(isinstance(r, CutPrecinct) for r in results):
+            out.write("^ marks the last precinct of a frame cut inside a line "
+                      "pair, whose bytes do not count its EOC, which is "
+                      "appended or follows in a packet of its own\n")
         if any(r.missing for r in results):
             out.write("* marks a precinct whose reference is dropped before "
                       "its production starts, coded intra and counted in "
+                      "ref_missing\n")
+        if any(r.wrong for r in results):
+            out.write("# marks a precinct whose reference packet has the "
+                      "wrong length, coded intra and counted in "
                       "ref_missing\n")
 
 

@@ -354,6 +354,24 @@ def test_cut_frame_before_size_change():
     assert not any(gen_cases.record(r)[0] >> 14 & 1 for r in resize[8:])
 
 
+def test_wrong_length_costs_own_precinct():
+    results = gen_cases.run_case(gen_cases.case_by_name("refhold"))
+    coded = {(r.frame, r.index): r for r in results}
+    assert [key for key, r in coded.items() if r.wrong] == [(1, 0), (1, 1)]
+    for k in (0, 1):
+        assert coded[(1, k)].normal.packet == coded[(1, k)].forced.packet
+        assert gen_cases.record(coded[(1, k)])[0] >> 13 & 1
+        assert coded[(2, k)].analysis.reference == coded[(1, k)].forced.reference
+    for key in ((1, 2), (1, 3), (2, 0), (2, 1)):
+        assert coded[key].normal.decision.diff == 1
+        assert not gen_cases.record(coded[key])[0] >> 13 & 1
+    cut = gen_cases.run_case(gen_cases.case_by_name("refcut"))
+    assert not any(r.wrong or r.missing for r in cut)
+    assert [r.index for r in cut if r.frame == 1] == list(range(5))
+    assert [r.normal.decision.diff for r in cut if r.frame == 2] == \
+        [1] * 5 + [0] * 3
+
+
 # expectation files
 
 def test_case_files_current():
@@ -499,13 +517,14 @@ def test_wide_case_sees_rb4_words():
     encode = xse.encode_frame
 
     def stale_rb4(lines, config, frame, references, restart, end=None,
-                  missing=()):
+                  missing=(), wrong=()):
         changed = {}
         for k, values in references.items():
             words = xse.pack_reference(values)
             words[1024:] = [words[1023]] * (len(words) - 1024)
             changed[k] = xse.unpack_reference(words, len(values))
-        return encode(lines, config, frame, changed, restart, end, missing)
+        return encode(lines, config, frame, changed, restart, end, missing,
+                      wrong)
     assert xse.reference_words(1920) > 1024
     assert altered(xse, "encode_frame", stale_rb4) != normal
 
@@ -547,6 +566,45 @@ def test_cut_case_closes_each_frame():
         pairs = count // 2 if frame + 1 < len(lines) else case.config.height // 2
         assert [r.index for r in coded] == list(range(pairs))
         assert [r.last for r in coded] == [False] * (pairs - 1) + [True]
+
+
+def cut_frame(cut, content=None):
+    case = gen_cases.Case("cut", xse.Config(64, 8, 64), [cut, 8], 2,
+                          content or gen_cases.noise_line(5))
+    return [r for r in gen_cases.run_case(case) if r.frame == 0]
+
+
+def test_cut_frame_codes_received_line():
+    content = gen_cases.noise_line(5)
+    luma = [xse.level_shift(content(0, y, 64)[:64]) for y in range(5)]
+    frame = cut_frame(gen_cases.Cut(4, 10), content)
+    last = frame[-1]
+    assert isinstance(last, gen_cases.CutPrecinct) and last.last
+    assert not last.normal.packet.endswith(xse.EOC)
+    assert gen_cases.record(last)[0] >> 12 & 1
+    assert not any(gen_cases.record(r)[0] >> 12 & 1 for r in frame[:-1])
+    high = last.rows[1]
+    for x, below in ((15, luma[4][15]), (16, luma[2][16])):
+        assert high[x] == luma[3][x] - ((luma[2][x] + below) >> 1)
+    assert cut_frame(gen_cases.Cut(4, 11))[-1].normal.packet \
+        == last.normal.packet
+    assert cut_frame(gen_cases.Cut(4, 12))[-1].normal.packet \
+        != last.normal.packet
+    whole = cut_frame(gen_cases.Cut(4, 40))[-1].normal.packet
+    assert cut_frame(gen_cases.Cut(5, 0))[-1].normal.packet == whole
+    assert cut_frame(gen_cases.Cut(5, 47))[-1].normal.packet == whole
+
+
+def test_cut_frame_closed_at_pair():
+    closed = cut_frame(4)[-1]
+    assert closed.normal.packet.endswith(xse.EOC)
+    for cut in (gen_cases.Cut(4, 3), gen_cases.Cut(4, 10, held=True),
+                gen_cases.Cut(5, 20, held=True)):
+        last = cut_frame(cut)[-1]
+        assert not isinstance(last, gen_cases.CutPrecinct)
+        assert last.normal.packet == closed.normal.packet
+    assert cut_frame(gen_cases.Cut(4, 10))[-1].normal.packet + xse.EOC \
+        != closed.normal.packet
 
 
 def main():

@@ -479,14 +479,16 @@ class PrecinctResult:
     last: bool
     force: bool
     missing: bool = False
+    wrong: bool = False
 
 
 # lines are the sample lines (1.5 W each) as fed, references maps a
 # precinct index to its 4G values, end is the line count that closes the
-# frame, and missing holds the precincts whose reference is not complete when
-# their production starts
+# frame, missing holds the precincts whose reference is not complete when
+# their production starts, and wrong those whose reference packet has the
+# wrong length
 def encode_frame(lines, config, frame, references, restart, end=None,
-                 missing=()):
+                 missing=(), wrong=()):
     width = config.width
     end = config.height if end is None else end
     luma = [level_shift(line[:width]) for line in lines[:end]]
@@ -505,10 +507,12 @@ def encode_frame(lines, config, frame, references, restart, end=None,
         first = k == 0
         last = 2 * k + 2 >= end
         dropped = k in missing
-        normal = encode_precinct(analysis, config, k, force or dropped, first,
+        unused = dropped or k in wrong
+        normal = encode_precinct(analysis, config, k, force or unused, first,
                                  last)
         forced = encode_precinct(analysis, config, k, True, first, last)
         results.append(PrecinctResult(frame, k, rows, analysis, normal,
                                       forced, config, last, force,
-                                      dropped and not force))
+                                      dropped and not force,
+                                      k in wrong and not force))
     return results

@@ -20,6 +20,7 @@ module xse_rin
   input  logic            prod_start,
   input  logic            prod_half,
   input  logic [9:0]      prod_index,
+  input  logic [1:0]      end_due,
   input  logic [1:0]      half_busy,
   input  logic            cod_active,
   input  logic            cod_rb_half,
@@ -156,6 +157,9 @@ module xse_rin
   logic        passed;
   logic        load;
   logic        head_complete;
+  logic        head_wrong;
+  logic        carried;
+  logic        queued_last;
 
   assign head_precinct = head_user ? 10'd0 : precinct;
   assign head_word = head_user ? 11'd0 : word;
@@ -175,8 +179,8 @@ module xse_rin
       passed = cod_rb_pos >= 11'd1083;
   end
 
-  // a whole reference that no production start has taken yet is kept, so the
-  // packet of the precinct after next waits for that start
+  // a whole reference, or the half of a wrong-length packet, that no production start has
+  // taken yet is kept, so the packet of the precinct after next waits for that start
   logic [1:0] waiting;
 
   assign allowed = !(prod_start && prod_half == head_half)
@@ -185,6 +189,22 @@ module xse_rin
   assign load = head_valid && (sync || head_user) && !skip && !halt && allowed && (!rbw_req || rbw_gnt);
   assign head_pop = head_valid && !halt && (!(sync || head_user) || skip || load);
   assign head_complete = head_last && !head_broken && head_word == packet_words - 11'd1;
+
+  // A wrong-length packet whose last word leaves the queue before its production start holds
+  // its half. One whose last word was queued before a frame start that its precinct does not
+  // survive holds nothing, however long that word waits for the coder.
+  assign head_wrong = head_pop && (sync || head_user) && head_last && !late && !head_complete
+                    && (overlong || !head_broken) && !carried && !(settle[0] && !end_due[head_half]);
+  assign queued_last = (queue_count != 2'd0 && head_last) || (queue_count == 2'd2 && queue[!queue_ptr][64]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      carried <= 1'b0;
+    else if (flush || restart)
+      carried <= 1'b0;
+    else
+      carried <= (carried || (settle[0] && !end_due[head_half] && queued_last)) && !(head_pop && head_last);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,6 +291,10 @@ module xse_rin
           waiting[h] <= 1'b0;
         else if (rbw_req && rbw_gnt && req_complete && rbw_half == 1'(h))
           waiting[h] <= 1'b1;
+        else if (head_wrong && head_half == 1'(h))
+          waiting[h] <= 1'b1;
+        else if (settle[0] && !ref_ok[h] && !end_due[h])
+          waiting[h] <= 1'b0;
       end
     end
   end

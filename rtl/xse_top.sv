@@ -117,12 +117,15 @@ module xse_top
   logic line_error;
   logic frame_force_intra;
   logic [1:0] half_busy;
+  logic [1:0] half_done;
+  logic frame_over;
   logic prod_start;
   logic prod_half;
   logic [9:0] prod_index;
   logic overrun;
   logic ref_missing;
   logic [1:0] ref_ok;
+  logic [1:0] end_due;
   logic [1:0][9:0] ref_idx;
   logic [1:0] hm_free;
   logic hm_clear_req;
@@ -227,7 +230,8 @@ module xse_top
   );
 
   // The coder wakes for an offered last beat rather than for its handshake, because the
-  // ready inputs arrive too late for the gate enable.
+  // ready inputs arrive too late for the gate enable. It also wakes for a frame end that
+  // leaves an EOC owed, and counts itself busy while one is.
   logic end_offered;
 
   assign end_offered = (bs_tvalid & bs_tlast) | (rout_tvalid & rout_tlast);
@@ -236,7 +240,7 @@ module xse_top
 
   xse_clkgate u_coder_gate (
     .clk(clk),
-    .en(coder_busy | cod_done | dec_valid | end_offered | gate_force),
+    .en(coder_busy | cod_done | dec_valid | end_offered | frame_over | gate_force),
     .test_en(scan_en),
     .gclk(coder_clk)
   );
@@ -453,8 +457,10 @@ module xse_top
     .prod_start(prod_start),
     .prod_half(prod_half),
     .prod_index(prod_index),
+    .end_due(end_due),
     .overrun(overrun),
     .ref_missing(ref_missing),
+    .frame_over(frame_over),
     .phase(lb_phase),
     .rd_en(lb_rd_en),
     .rd_addr(lb_rd_addr),
@@ -757,6 +763,10 @@ module xse_top
     .dec_cbytes(dec_cbytes),
     .dec_dbytes(dec_dbytes),
     .dec_budget_err(dec_budget_err),
+    .frame_over(frame_over),
+    .prod_half(prod_half),
+    .half_busy(half_busy),
+    .half_done(half_done),
     .cr_en(cr_en),
     .cr_half(cr_half),
     .cr_addr(cr_addr),
@@ -854,6 +864,7 @@ module xse_top
     .prod_start(prod_start),
     .prod_half(prod_half),
     .prod_index(prod_index),
+    .end_due(end_due),
     .half_busy(half_busy),
     .cod_active(cod_active),
     .cod_rb_half(cod_rb_half),
@@ -938,6 +949,7 @@ module xse_top
     .cod_budget_err(cod_budget_err),
     .hm_free(hm_free),
     .half_busy(half_busy),
+    .half_done(half_done),
     .overrun(overrun),
     .ref_missing(ref_missing),
     .line_error(line_error),

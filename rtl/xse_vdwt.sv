@@ -34,8 +34,10 @@ module xse_vdwt
   output logic             prod_start,
   output logic             prod_half,
   output logic [9:0]       prod_index,
+  output logic [1:0]       end_due,
   output logic             overrun,
   output logic             ref_missing,
+  output logic             frame_over,
 
   input  logic [2:0]       phase,
   output logic [2:0]       rd_en,
@@ -183,7 +185,6 @@ module xse_vdwt
   logic        c_first;
   logic        start_last;
   logic        start_mid;
-  logic        frame_over;
   logic        want;
   logic        want_q;
   logic        start_last_q;
@@ -207,6 +208,11 @@ module xse_vdwt
     start = want_q & ~prod_start & ~frame_over & ~half_busy[index[0]] & ~halt;
     ref_bad = ~(ref_ok[index[0]] & ref_idx[index[0]] == index);
   end
+
+  // halves on which a precinct of the ended frame is still to start
+  always_comb
+    for (int h = 0; h < 2; h++)
+      end_due[h] = end_valid & ({1'b0, index} + 11'(index[0] != 1'(h)) < {1'b0, end_pairs});
 
   // read requests
   logic [7:0]  lw_last;

@@ -6,12 +6,8 @@ synth = "build/synth/xse_top.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# coverage: code that no input reaches
-[[coverage.exclude]]
-module = "xse_coder"
-text = ["default: state <= S_IDLE"]
-reason = "state is assigned only the seven codes S_IDLE to S_WAIT, by its reset and by the case arms, so code 7 never occurs"
-
+# coverage: code that no input reaches. The coder's default state arm needs no exclusion,
+# since its eight state codes fill the three bits and each has an arm of its own.
 [[coverage.exclude]]
 module = "xse_hdwt"
 text = ["default: begin"]
@@ -46,3 +42,12 @@ reason = "flush is raised in the cycle after out_quiet, which needs three cycles
 module = "xse_rout"
 text = ["abort <= out_take ? !rout_tlast"]
 reason = "flush is raised in the cycle after out_quiet, which needs three cycles of halt with bs_tvalid and rout_tvalid low; an open packet has had its terminator taken by then, so no beat is offered or taken in the flush cycle"
+
+# the bench must fail on sources that lack the rules of cut frames and reference packets
+[[fault]]
+patch = "tests/faults/cut_frame_without_eoc.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_packet_frees_half.patch"
+fails = "bench"

@@ -215,6 +215,7 @@ module xse_tb;
 
   task automatic finish_run();
     int total;
+    u_check.close_run();
     total = errors + u_check.errors + u_rules.errors + u_bs_hold.errors + u_rout_hold.errors;
     u_rules.report();
     $display("FIGURE cycles %0d", cycle);
@@ -780,6 +781,7 @@ module xse_tb;
         worst = u_check.bs_first[p + 1] - u_check.bs_first[p];
     $display("FIGURE precinct_cycles %0d", worst);
     sink_overrun("small", 9, 4000);
+    cuts_throughput();
   endtask
 
   task automatic run_partial();
@@ -1001,6 +1003,7 @@ module xse_tb;
     tdr_after_reset(24'h0);
     read_status(st);
     check_counts(st, 1, 2, 1);
+    cuts_resets();
   endtask
 
   // Each configuration transfer gets a reset at a growing offset after its
@@ -1172,6 +1175,7 @@ module xse_tb;
           fail($sformatf("BIST ended by a core reset shows status %06x", tdr));
       end
     end
+    cuts_xfer_resets();
   endtask
 
   task automatic run_ring();
@@ -1229,6 +1233,7 @@ module xse_tb;
     code_case("coarse");
     code_case("bars");
     late_reference("small", 5);
+    refhold_ring();
   endtask
 
   task automatic run_mbist();
@@ -1311,6 +1316,7 @@ module xse_tb;
     wait_streams();
     code_frames(c, 2, line_period2(c), 0, NEVER, 30000);
     reach_mbist();
+    cuts_mbist();
   endtask
 
   // two frames at 1920 with RB4 in use and a budget 6 bits above the cost of
@@ -1398,6 +1404,7 @@ module xse_tb;
     expect_ref_missing(st);
     expect_field("status budget_errors", st.budget_errors, 0);
     frame_without_references();
+    refhold_resize();
   endtask
 
   // The frame buffer sends frame 0's references and none for frame 1. With
@@ -1424,7 +1431,9 @@ module xse_tb;
   endtask
 
   `include "xse_tb_reach.sv"
+  `include "xse_tb_cuts.sv"
   `include "xse_tb_corners.sv"
+  `include "xse_tb_refhold.sv"
 
   initial begin
     string test;

@@ -47,6 +47,11 @@ module xse_tb_check
   localparam int REF_COMPLETE = 10;
   localparam int SIZE_DROP = 3;
 
+  // latest offer of the one-word EOC packet of a cut frame, interface
+  // specification, section Bitstream
+  localparam int EOC_AFTER_CUT = 15;
+  localparam int EOC_AFTER_PRECINCT = 13;
+
   int errors = 0;
 
   case_t        active;
@@ -87,11 +92,27 @@ module xse_tb_check
 
   word_t        loop[$];
 
+  // codestream frames: SOC to EOC, and the EOC of a frame cut inside a pair
+  bit           frame_open = 0;
+  bit           frame_lost = 0;
+  int           eoc_owed = -1;
+  bit           eoc_late = 0;
+  longint       cut_beat[MAX_RECORDS];
+  longint       eoc_offer[MAX_RECORDS];
+  bit           eoc_apart[MAX_RECORDS];
+  longint       bs_offer = 0;
+  bit           bs_waiting = 0;
+  longint       last_offer = 0;
+  int           bs_beats = 0;
+  logic [7:0]   tail[2];
+  logic [31:0]  crc_before[2];
+
   // port events of each record for its reference outcome
   bit           exact = 0;
   longint       lines_ready[MAX_RECORDS];
   longint       ref_end[MAX_RECORDS];
   longint       ref_begin[MAX_RECORDS];
+  longint       ref_third[MAX_RECORDS];
   longint       frame_begin[MAX_RECORDS];
   longint       packet_begin = 0;
   bit           ref_whole[MAX_RECORDS];
@@ -148,6 +169,7 @@ module xse_tb_check
       records[r].frame = int'(image[base][31:16]);
       records[r].last = image[base][15];
       records[r].missing = image[base][14];
+      records[r].wrong = image[base][13];
       records[r].index = int'(image[base][9:0]);
       records[r].setting = int'(image[base + 1][7:0]);
       records[r].diff = image[base + 1][8];
@@ -161,6 +183,7 @@ module xse_tb_check
       records[r].ref_words = image[base + 9];
       records[r].width = int'(image[base + 10][31:16]);
       records[r].height = int'(image[base + 10][15:0]);
+      records[r].cut = image[base][12];
       if (records[r].ref_words != reference_words(records[r].width))
         fail($sformatf("%s record %0d: %0d reference words, the geometry gives %0d", path, r,
                        records[r].ref_words, reference_words(records[r].width)));
@@ -213,13 +236,18 @@ module xse_tb_check
       lines_ready[r] = 0;
       ref_end[r] = 0;
       ref_begin[r] = 0;
+      ref_third[r] = 0;
       frame_begin[r] = 0;
       ref_whole[r] = 0;
       size_drop[r] = 0;
       earliest[r] = 0;
       latest[r] = 0;
       outcome[r] = OUTCOME_NONE;
+      cut_beat[r] = 0;
+      eoc_offer[r] = 0;
+      eoc_apart[r] = 0;
     end
+    eoc_owed = -1;
     video_frame = -1;
     video_done = 0;
     restart_frame = -1;
@@ -236,7 +264,7 @@ module xse_tb_check
   endtask
 
   function automatic bit complete();
-    return bs_next >= stop && rout_next >= stop && !bs_open && !rout_open;
+    return bs_next >= stop && rout_next >= stop && !bs_open && !rout_open && eoc_owed < 0;
   endfunction
 
   // packets that start after this cycle are errors; open ones may end
@@ -245,12 +273,19 @@ module xse_tb_check
     aborting = 1;
     abort_cycle = from_cycle;
     video_starts = 0;
+    frame_lost = frame_open;
+    frame_open = 0;
+    eoc_owed = -1;
   endtask
 
   // a core reset cuts packets without a terminator
   function automatic void flush();
     bs_open = 0;
     rout_open = 0;
+    frame_open = 0;
+    frame_lost = 0;
+    eoc_owed = -1;
+    bs_waiting = 0;
     video_frame = -1;
     video_done = 0;
     video_starts = 0;
@@ -272,7 +307,9 @@ module xse_tb_check
     if (vid_tuser) begin
       if (video_frame >= 0 && !video_done) begin
         r = record_of(video_frame, 0, 1);
-        if (r >= 0)
+        if (r >= 0 && records[r].cut)
+          cut_beat[r] = cycle;
+        else if (r >= 0)
           lines_ready[r] = cycle;
       end
       if (video_frame < 0 || video_line >= 2) begin
@@ -304,7 +341,7 @@ module xse_tb_check
     beats = r >= 0 ? records[r].width * 3 / 4 : 0;
     if (video_beat == 3 && video_line >= 2 && video_line % 2 == 0) begin
       r = record_of(video_frame, video_line / 2 - 1, 0);
-      if (r >= 0 && !records[r].last)
+      if (r >= 0 && (!records[r].last || records[r].cut))
         lines_ready[r] = cycle;
     end
     video_beat++;
@@ -315,7 +352,10 @@ module xse_tb_check
       else
         video_done = 1;
       if (r >= 0 && video_line >= 2 && (video_done || video_line == records[r].height)) begin
-        lines_ready[r] = cycle;
+        if (records[r].cut)
+          cut_beat[r] = cycle;
+        else
+          lines_ready[r] = cycle;
         video_done = 1;
       end
       video_beat = 0;
@@ -338,6 +378,11 @@ module xse_tb_check
     if (ref_word == 0)
       packet_begin = cycle;
     ref_word++;
+    if (ref_word == 3) begin
+      r = record_of(ref_frame, ref_packet, 0);
+      if (r >= 0)
+        ref_third[r] = cycle;
+    end
     if (rin_tlast) begin
       r = record_of(ref_frame, ref_packet, 0);
       if (r >= 0) begin
@@ -371,6 +416,7 @@ module xse_tb_check
   // packet of its precinct ends comes later than latest.
   function automatic void classify(int r);
     int same = -1;
+    int after;
     longint free_at = 0;
     longint clear_at = 0;
     longint previous = 0;
@@ -387,7 +433,7 @@ module xse_tb_check
     end
     if (r > first)
       previous = bs_first[r - 1];
-    if (records[r].last) begin
+    if (records[r].last && !records[r].cut) begin
       earliest[r] = later(lines_ready[r] + END_START, free_at);
       latest[r] = later(later(lines_ready[r] + END_START, clear_at), previous);
     end else begin
@@ -414,6 +460,20 @@ module xse_tb_check
       outcome[r] = OUTCOME_COMPLETE;
     else
       outcome[r] = OUTCOME_FREE;
+    if (exact && records[r].wrong && ref_end[r] == 0)
+      fail($sformatf("frame %0d precinct %0d: the record has a reference packet of the wrong length, the port events none",
+                     records[r].frame, records[r].index));
+    if (exact && records[r].wrong && ref_end[r] != 0 && ref_whole[r])
+      fail($sformatf("frame %0d precinct %0d: the record has a reference packet of the wrong length, the port events a whole one",
+                     records[r].frame, records[r].index));
+    // a wrong-length packet taken before its precinct starts holds the half until that start,
+    // so at most two words of the next packet there come in before E
+    after = record_of(records[r].frame - records[first].frame, records[r].index + 2, 0);
+    if (exact && outcome[r] != OUTCOME_FRAME && ref_end[r] != 0 && !ref_whole[r] && ref_end[r] < earliest[r] && after >= 0
+        && ref_third[after] != 0 && ref_third[after] < earliest[r])
+      fail($sformatf("frame %0d precinct %0d: word 2 of the packet of precinct %0d taken in cycle %0d, while the wrong-length packet of %0d held its half until at least %0d",
+                     records[r].frame, records[r].index, records[r].index + 2, ref_third[after],
+                     records[r].index, earliest[r]));
     if (exact && dropped != records[r].missing)
       fail($sformatf("frame %0d precinct %0d: the port events %s its reference by the change of size, the record %s",
                      records[r].frame, records[r].index, dropped ? "drop" : "keep",
@@ -440,6 +500,59 @@ module xse_tb_check
                      alternative[r] == 1 ? "normal" : "forced intra"));
   endfunction
 
+  // The one-word EOC packet of a cut frame is offered by the later of the cut
+  // beat + 15 and the last bs or rout beat of its precinct + 13.
+  function automatic longint eoc_bound(int r);
+    return later(cut_beat[r] + EOC_AFTER_CUT, later(bs_last[r], rout_last[r]) + EOC_AFTER_PRECINCT);
+  endfunction
+
+  function automatic bit eoc_bound_known(int r);
+    return cut_beat[r] != 0 && rout_seen[r];
+  endfunction
+
+  function automatic void check_eoc_cycle(int r);
+    if (eoc_offer[r] > eoc_bound(r))
+      fail($sformatf("frame %0d: EOC packet offered in cycle %0d, after cycle %0d (cut in cycle %0d, precinct %0d ended in cycles %0d and %0d)",
+                     records[r].frame, eoc_offer[r], eoc_bound(r), cut_beat[r], records[r].index,
+                     bs_last[r], rout_last[r]));
+  endfunction
+
+  // SOC and EOC alternate, except where an abort or a core reset ends a frame
+  function automatic void codestream_marks(int frame, bit soc, bit eoc);
+    if (soc) begin
+      if (frame_open)
+        fail($sformatf("frame %0d: SOC before the EOC of the frame before", frame));
+      frame_open = 1;
+      frame_lost = 0;
+    end
+    if (eoc) begin
+      if (!frame_open && !frame_lost)
+        fail($sformatf("frame %0d: EOC without a SOC before it", frame));
+      frame_open = 0;
+      frame_lost = 0;
+    end
+  endfunction
+
+  // The EOC of a cut frame in a packet of its own. One offered before an
+  // abort still transfers after it.
+  function automatic void eoc_packet();
+    int frame = bs_next > first ? records[bs_next - 1].frame : -1;
+    if (eoc_owed < 0) begin
+      if (!aborting || !frame_lost)
+        fail($sformatf("EOC packet in cycle %0d where no EOC is owed", cycle));
+    end else if (cut_beat[eoc_owed] == 0)
+      fail($sformatf("frame %0d: EOC packet in cycle %0d before the cut", records[eoc_owed].frame,
+                     cycle));
+    else begin
+      eoc_offer[eoc_owed] = last_offer;
+      if (rout_seen[eoc_owed])
+        check_eoc_cycle(eoc_owed);
+      eoc_apart[eoc_owed] = 1;
+      eoc_owed = -1;
+    end
+    codestream_marks(frame, 0, 1);
+  endfunction
+
   function automatic void bs_end(bit terminator);
     record_t rec;
     int r;
@@ -455,12 +568,26 @@ module xse_tb_check
     bit allow_normal;
     bit allow_forced;
     bit eoc;
+    bit appended;
+    int body_bytes;
+    logic [31:0] body_crc;
 
     if (terminator) begin
       if (!aborting || bs_start > abort_cycle)
         fail("bitstream packet closed with tkeep = 0 outside an abort");
       cut_packets++;
       return;
+    end
+    if (bs_beats == 1 && bs_bytes == 2 && head[0] == 8'hFF && head[1] == 8'h11
+        && bs_tdata[63:16] == 0) begin
+      eoc_packet();
+      return;
+    end
+    if (eoc_owed >= 0) begin
+      fail($sformatf("frame %0d precinct %0d: a packet of %0d bytes follows without the EOC owed",
+                     records[eoc_owed].frame, records[eoc_owed].index, bs_bytes));
+      eoc_owed = -1;
+      frame_open = 0;
     end
     r = bs_next;
     if (r >= stop) begin
@@ -490,7 +617,10 @@ module xse_tb_check
     setting = int'(header[23:20]);
     mode = header[19];
     index = int'(header[18:9]);
-    eoc = rec.last;
+    appended = rec.cut && bs_bytes == offset + 8 + length && {tail[1], tail[0]} == 16'hFF11;
+    eoc = rec.last && (!rec.cut || appended);
+    body_bytes = appended ? bs_bytes - 2 : bs_bytes;
+    body_crc = appended ? ~crc_before[1] : bs_crc;
     if (index != rec.index || header[8:0] != 0)
       fail($sformatf("frame %0d precinct %0d: precinct header %012x", rec.frame, rec.index,
                      header));
@@ -498,10 +628,10 @@ module xse_tb_check
       fail($sformatf("frame %0d precinct %0d: Lprc %0d in a packet of %0d bytes", rec.frame,
                      rec.index, length, bs_bytes));
 
-    normal = setting == rec.setting && mode == rec.diff && bs_bytes == rec.bytes
-          && bs_crc == rec.crc;
-    forced = setting == rec.forced_setting && mode == 0 && bs_bytes == rec.forced_bytes
-          && bs_crc == rec.forced_crc;
+    normal = setting == rec.setting && mode == rec.diff && body_bytes == rec.bytes
+          && body_crc == rec.crc;
+    forced = setting == rec.forced_setting && mode == 0 && body_bytes == rec.forced_bytes
+          && body_crc == rec.forced_crc;
     same = rec.forced_crc == rec.crc;
     classify(r);
     if (exact) begin
@@ -525,7 +655,7 @@ module xse_tb_check
         missing_free++;
     end else
       fail($sformatf("frame %0d precinct %0d: setting %0d mode %0d, %0d bytes, crc %08x; normal %0d/%0d, %0d bytes, crc %08x; forced intra %0d/0, %0d bytes, crc %08x%s",
-                     rec.frame, rec.index, setting, mode, bs_bytes, bs_crc, rec.setting,
+                     rec.frame, rec.index, setting, mode, body_bytes, body_crc, rec.setting,
                      rec.diff, rec.bytes, rec.crc, rec.forced_setting, rec.forced_bytes,
                      rec.forced_crc, allow_forced ? "" : allow_normal ? " (forced not allowed here)"
                                                                        : " (reference missing)"));
@@ -533,6 +663,20 @@ module xse_tb_check
     bs_last[r] = cycle;
     bs_next++;
     check_reference(r);
+
+    codestream_marks(rec.frame, offset != 0,
+                     bs_bytes == offset + 8 + length && {tail[1], tail[0]} == 16'hFF11);
+    if (rec.cut && appended) begin
+      eoc_offer[r] = last_offer;
+      if (cut_beat[r] == 0)
+        fail($sformatf("frame %0d precinct %0d: EOC appended before the cut", rec.frame, rec.index));
+    end else if (rec.cut) begin
+      if (cut_beat[r] != 0 && cut_beat[r] < bs_start)
+        fail($sformatf("frame %0d precinct %0d: cut in cycle %0d, before the first beat in cycle %0d, and no EOC appended",
+                       rec.frame, rec.index, cut_beat[r], bs_start));
+      eoc_owed = r;
+      eoc_late = 0;
+    end
   endfunction
 
   function automatic void bs_beat();
@@ -542,19 +686,26 @@ module xse_tb_check
       bs_open = 1;
       bs_start = cycle;
       bs_bytes = 0;
+      bs_beats = 0;
       bs_crc = '1;
     end
+    bs_beats++;
     if (!keep_ok(bs_tkeep, bs_tlast))
       fail($sformatf("bs_tkeep %02x with bs_tlast %0d", bs_tkeep, bs_tlast));
     for (int k = 0; k < 8; k++)
       if (bs_tkeep[k]) begin
         if (bs_bytes < 32)
           head[bs_bytes] = bs_tdata[8 * k +: 8];
+        crc_before[1] = crc_before[0];
+        crc_before[0] = bs_crc;
+        tail[1] = tail[0];
+        tail[0] = bs_tdata[8 * k +: 8];
         bs_crc = crc32_byte(bs_crc, bs_tdata[8 * k +: 8]);
         bs_bytes++;
       end
     if (bs_tlast) begin
       bs_open = 0;
+      last_offer = bs_offer;
       bs_crc = ~bs_crc;
       bs_end(bs_tkeep == 0);
     end
@@ -612,8 +763,25 @@ module xse_tb_check
     end
   endfunction
 
+  // an EOC still owed when the run ends
+  function automatic void close_run();
+    if (eoc_owed >= 0)
+      fail($sformatf("frame %0d precinct %0d: EOC never sent", records[eoc_owed].frame,
+                     records[eoc_owed].index));
+  endfunction
+
   always @(posedge clk)
     if (rst_n) begin
+      if (bs_tvalid && !bs_waiting)
+        bs_offer = cycle;
+      bs_waiting = bs_tvalid && !bs_tready;
+      if (eoc_owed >= 0 && eoc_bound_known(eoc_owed) && !eoc_late && cycle > eoc_bound(eoc_owed)
+          && !(bs_tvalid && !bs_open && bs_offer <= eoc_bound(eoc_owed))) begin
+        fail($sformatf("frame %0d: no EOC offered by cycle %0d (cut in cycle %0d, precinct %0d ended in cycles %0d and %0d)",
+                       records[eoc_owed].frame, eoc_bound(eoc_owed), cut_beat[eoc_owed],
+                       records[eoc_owed].index, bs_last[eoc_owed], rout_last[eoc_owed]));
+        eoc_late = 1;
+      end
       if (vid_tvalid && vid_tready)
         video_beat_in();
       if (rin_tvalid && rin_tready)

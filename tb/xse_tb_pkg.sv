@@ -25,6 +25,7 @@ package xse_tb_pkg;
     int          index;
     bit          last;
     bit          missing;
+    bit          wrong;
     int          width;
     int          height;
     int          setting;
@@ -37,6 +38,7 @@ package xse_tb_pkg;
     logic [31:0] forced_crc;
     logic [31:0] forced_ref_crc;
     int          ref_words;
+    bit          cut;
   } record_t;
 
   typedef struct {
@@ -184,6 +186,10 @@ package xse_tb_pkg;
       "cut": begin
         c.width = 256; c.height = 16; c.lines = 6; c.frames = 5;
         c.content = MOVING; c.budget = 300;
+      end
+      "cutuser", "cutline", "cutthen": begin
+        c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = DESKTOP; c.budget = 64;
       end
       "coarse": begin
         c.width = 256; c.height = 8; c.lines = 8; c.frames = 2;

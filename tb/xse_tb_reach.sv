@@ -72,9 +72,8 @@
   // with values 2047, -2048, -2048 and -2048 in place of its first four
   // reference values, as the model damages them for the clamp case, so that
   // its differences saturate both ways. Precinct 2 is sent once precinct 0
-  // is being coded, because a short packet leaves its half free, and a
-  // packet written there before the production start of precinct 0 is lost.
-  // Once the four packets are read, rin_tready must stay low.
+  // is being coded, so this case does not rest on the hold of the short
+  // packet. Once the four packets are read, rin_tready must stay low.
   task automatic reach_clamp();
     case_t c;
     status_t st;
