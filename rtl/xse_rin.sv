@@ -145,6 +145,11 @@ module xse_rin
   logic        broken;
   logic [1:0]  prod_seen;
   logic [1:0][9:0] prod_last;
+  logic        ended_packets;
+  logic        ended_starts;
+  logic [1:0]  ended_seen;
+  logic [1:0][9:0] ended_last;
+  logic        ended_start;
 
   logic [9:0]  head_precinct;
   logic [10:0] head_word;
@@ -158,14 +163,18 @@ module xse_rin
   logic        load;
   logic        head_complete;
   logic        head_wrong;
-  logic        carried;
-  logic        queued_last;
+  logic [1:0]  dropped;
 
   assign head_precinct = head_user ? 10'd0 : precinct;
   assign head_word = head_user ? 11'd0 : word;
   assign head_broken = head_user ? 1'b0 : broken;
   assign head_half = head_precinct[0];
-  assign late = prod_seen[head_half] && prod_last[head_half] == head_precinct;
+
+  // A packet belongs to the frame whose rin_tuser opened it. Packets of the ended frame are
+  // matched against its own starts, and one that it will not start any more is dropped at once.
+  assign late = ended_packets && !head_user
+              ? !end_due[head_half] || (ended_seen[head_half] && ended_last[head_half] == head_precinct)
+              : prod_seen[head_half] && prod_last[head_half] == head_precinct;
   assign overlong = head_word >= packet_words;
   assign skip = late || overlong;
 
@@ -190,20 +199,23 @@ module xse_rin
   assign head_pop = head_valid && !halt && (!(sync || head_user) || skip || load);
   assign head_complete = head_last && !head_broken && head_word == packet_words - 11'd1;
 
-  // A wrong-length packet whose last word leaves the queue before its production start holds
-  // its half. One whose last word was queued before a frame start that its precinct does not
-  // survive holds nothing, however long that word waits for the coder.
+  // a wrong-length packet whose last word leaves the queue before its production start holds its half
   assign head_wrong = head_pop && (sync || head_user) && head_last && !late && !head_complete
-                    && (overlong || !head_broken) && !carried && !(settle[0] && !end_due[head_half]);
-  assign queued_last = (queue_count != 2'd0 && head_last) || (queue_count == 2'd2 && queue[!queue_ptr][64]);
+                    && (overlong || !head_broken);
+
+  // Starts from the next frame start up to that frame's first start are the ended frame's.
+  // They must not enter the new frame's record, or its packet of the same index is late.
+  assign ended_start = prod_start && (frame_start || ended_starts) && prod_index != 10'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      carried <= 1'b0;
-    else if (flush || restart)
-      carried <= 1'b0;
-    else
-      carried <= (carried || (settle[0] && !end_due[head_half] && queued_last)) && !(head_pop && head_last);
+      ended_starts <= 1'b0;
+    else if (flush)
+      ended_starts <= 1'b0;
+    else if (frame_start)
+      ended_starts <= 1'b1;
+    else if (prod_start && prod_index == 10'd0)
+      ended_starts <= 1'b0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,16 +226,30 @@ module xse_rin
       broken <= 1'b0;
       prod_seen <= '0;
       prod_last <= '0;
+      ended_packets <= 1'b0;
+      ended_seen <= '0;
+      ended_last <= '0;
     end else if (flush || restart) begin
       sync <= 1'b0;
       precinct <= '0;
       word <= '0;
       broken <= 1'b0;
       prod_seen <= '0;
+      ended_packets <= 1'b0;
     end else begin
-      if (frame_start)
+      // the ended frame keeps its record until the next rin_tuser reaches the head
+      if (frame_start) begin
         prod_seen <= '0;
-      if (prod_start) begin
+        ended_packets <= 1'b1;
+        ended_seen <= prod_seen;
+        ended_last <= prod_last;
+      end
+      if (head_pop && head_user)
+        ended_packets <= 1'b0;
+      if (ended_start) begin
+        ended_seen[prod_half] <= 1'b1;
+        ended_last[prod_half] <= prod_index;
+      end else if (prod_start) begin
         prod_seen[prod_half] <= 1'b1;
         prod_last[prod_half] <= prod_index;
       end
@@ -279,6 +305,12 @@ module xse_rin
     end
   end
 
+  // A half on which the ended frame starts nothing more gives up what it holds in the cycle
+  // after the frame start, and takes nothing from the ended frame's packets after that.
+  always_comb
+    for (int h = 0; h < 2; h++)
+      dropped[h] = ended_packets && !end_due[h];
+
   // reference state of each half
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,13 +319,13 @@ module xse_rin
       waiting <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (prod_start && prod_half == 1'(h))
+        if ((prod_start && prod_half == 1'(h)) || dropped[h])
           waiting[h] <= 1'b0;
         else if (rbw_req && rbw_gnt && req_complete && rbw_half == 1'(h))
           waiting[h] <= 1'b1;
         else if (head_wrong && head_half == 1'(h))
           waiting[h] <= 1'b1;
-        else if (settle[0] && !ref_ok[h] && !end_due[h])
+        else if (settle[0] && !end_due[h])
           waiting[h] <= 1'b0;
       end
     end
@@ -309,12 +341,13 @@ module xse_rin
       for (int h = 0; h < 2; h++) begin
         if (load && head_half == 1'(h) && head_word == 11'd0)
           ref_ok[h] <= 1'b0;
-        else if (prod_start && prod_half == 1'(h))
+        else if ((prod_start && prod_half == 1'(h)) || dropped[h])
           ref_ok[h] <= 1'b0;
         else if (rbw_req && rbw_gnt && req_complete && rbw_half == 1'(h)) begin
           ref_ok[h] <= 1'b1;
           ref_idx[h] <= req_precinct;
-        end
+        end else if (settle[0] && !end_due[h])
+          ref_ok[h] <= 1'b0;
       end
     end
   end

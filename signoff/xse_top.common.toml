@@ -51,3 +51,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_packet_frees_half.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/start_matched_across_frames.patch"
+fails = "bench"
