@@ -14,6 +14,8 @@ MASTERS = ["sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4",
            "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
 MEMORY_GATES = {"u_lb_gate.u_icg", "u_cb_gate.u_icg", "u_rb_gate.u_icg", "u_hm_gate.u_icg", "u_bist_gate.u_icg"}
 ROOT_GATE = re.compile(r"^u_\w+_gate\.u_icg$")
+# the ECO stage's hold margin: an end under it without its cells would be padded again there
+NEED_MARGIN = 0.04
 
 CLASSES = [
     ("scan-local", "scan shift within one local gate group"),
@@ -250,7 +252,7 @@ def main():
                 worst_path, worst_without = path, without
         entry["class"] = classify(name, row["kind"], worst_path, branches)
         entry["worst_without"] = worst_without
-        entry["needed"] = {mode for mode, values in entry["modes"].items() if values["without"] < 0}
+        entry["needed"] = {mode for mode, values in entry["modes"].items() if values["without"] < NEED_MARGIN}
         result[name] = entry
 
     # each hold cell goes with the endpoint that needs it most
@@ -287,9 +289,13 @@ def main():
                "parasitics, each mode's own constraints and propagated clocks.")
     out.append("Chain delay: min arrival at the endpoint pin less that at the chain's driver pin on the worst "
                "hold path; the original net's wire is taken as zero, and the driver's change of load is ignored.")
-    out.append("Slack without = slack - chain delay. A cell is needed in a mode where one of its endpoints has "
-               "slack without < 0 there.")
+    out.append(f"Slack without = slack - chain delay. A cell is needed in a mode where one of its endpoints has "
+               f"slack without < {NEED_MARGIN:.3f} ns there, the ECO stage's hold margin.")
     out.append("Each cell is counted once, in the class of the endpoint it serves with the least slack without.")
+    unneeded = [n for n in cells if not cell_needed[n]]
+    unneeded_area = sum(float(cells[n]["area"]) for n in unneeded)
+    out.append(f"Unneeded: {len(unneeded)} of {len(cells)} hold cells ({100.0 * len(unneeded) / len(cells):.1f}%), "
+               f"{unneeded_area:.1f} um2.")
     out.append("")
 
     # by stage and master
@@ -333,7 +339,8 @@ def main():
                 + [sum(1 for n in cells if not cell_needed[n])])
     table(rows, ["class", "cells", "um2"] + stages + ["buf1", "buf2", "buf4", "dly1", "dly2", "dly3", "ends"]
           + [f"need_{m}" for m in MODES] + ["unneeded"], out)
-    out.append("need_MODE: cells needed in that mode; unneeded: cells whose endpoints all have slack without >= 0 in every mode.")
+    out.append(f"need_MODE: cells needed in that mode; unneeded: cells whose endpoints all have slack without >= "
+               f"{NEED_MARGIN:.3f} ns in every mode.")
     for key, label in CLASSES:
         out.append(f"  {key:<12} {label}")
     if mixed:
