@@ -49,6 +49,22 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # The margin is the ECO stage's 0.04 ns and 0.02 ns more, by which the extraction reads
 # hold under this estimate at one endpoint in twenty. Ends that meet it get nothing.
+# The paths from the input ports are repaired alone first. The ring and test inputs are
+# timed at their clock pins, so each of their paths needs about the insertion delay, and
+# repaired in one pass with the register paths that delay went in on the port's net and
+# again in front of each register behind it (release 1.4: 186 cells on the ring's shift
+# and status registers that the final extraction does not need).
+foreach mode {func shift} {
+  set_mode $mode
+  set_false_path -hold -from [all_registers]
+}
+set_mode func
+repair_timing -hold -hold_margin 0.06 -hold_missed_only
+foreach mode {func shift} {
+  set_mode $mode
+  unset_path_exceptions -hold -from [all_registers]
+}
+set_mode func
 repair_timing -hold -hold_margin 0.06 -hold_missed_only
 detailed_placement
 check_placement
