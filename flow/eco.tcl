@@ -13,37 +13,24 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 source flow/modes.tcl
 
 # the fast corner as sign-off times it for hold
-# Sign-off sets the technology LEF's cut resistances on the layers before it extracts,
-# and times the fast corner with 0.88 times the capacitance. On the flow's own
-# extraction the macro inputs read hold up to 0.15 ns better than at sign-off (runs
-# hold-e8 and hold-e11), so the fast corner is extracted again that way. The slow
-# corner keeps the flow's extraction, which is the clock's measure and the one that
-# the branches and the setup margins below are set against; with the cut resistances
+# The slow corner keeps the flow's extraction, which is the clock's measure and the one
+# that the branches and the setup margins below are set against; with the cut resistances
 # it reads the branches up to 0.11 ns later (run hold-e10).
-set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set flow_cuts {}
-foreach {layer ohms} $cuts {
-  lappend flow_cuts $layer [[[ord::get_db_tech] findLayer $layer] getResistance]
-}
+source flow/fast_extraction.tcl
+set flow_cuts [technology_cut_resistances]
 
 proc extract_with {resistances spef} {
   global rules
-  foreach {layer ohms} $resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  set_cut_resistances $resistances
   extract_parasitics -allow_connection_faults -ext_model_file $rules
   write_spef $spef
 }
 
 proc extract {} {
-  global cuts flow_cuts
-  extract_with $cuts $::env(OUT)/eco_cuts.spef
+  global signoff_cuts flow_cuts
+  extract_with $signoff_cuts $::env(OUT)/eco_cuts.spef
   extract_with $flow_cuts $::env(OUT)/eco.spef
-  set file [open $::env(OUT)/eco_cuts.spef]
-  set text [read $file]
-  close $file
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT 0.88 PF" scaled]} { error "eco: eco_cuts.spef has no C_UNIT line" }
-  set file [open $::env(OUT)/eco_fast.spef w]
-  puts -nonewline $file $scaled
-  close $file
+  scale_to_fast $::env(OUT)/eco_cuts.spef $::env(OUT)/eco_fast.spef
   foreach {scene spef} {slow eco.spef fast eco_fast.spef shift_slow eco.spef shift_fast eco_fast.spef} {
     read_spef -corner $scene $::env(OUT)/$spef
   }
