@@ -285,8 +285,9 @@ def main():
                f"{len({r['root'] for r in cells.values()})} driver pins to {len(endpoints)} endpoint pins.")
     out.append("Endpoint pins are the first pins behind a hold cell that are no hold cell. A pin on logic "
                "is timed through, to the check it reaches.")
-    out.append("Timing: fast corner (cells fast_1p32V_m40C, SRAM fast_1p32V_m55C) with the flow's extracted "
-               "parasitics, each mode's own constraints and propagated clocks.")
+    out.append("Timing: fast corner (cells fast_1p32V_m40C, SRAM fast_1p32V_m55C), extracted as the ECO stage and "
+               "sign-off extract it (the technology's cut resistances, 0.88 times the capacitance), each mode's own "
+               "constraints and propagated clocks.")
     out.append("Chain delay: min arrival at the endpoint pin less that at the chain's driver pin on the worst "
                "hold path; the original net's wire is taken as zero, and the driver's change of load is ignored.")
     out.append(f"Slack without = slack - chain delay. A cell is needed in a mode where one of its endpoints has "

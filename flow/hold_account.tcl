@@ -2,7 +2,8 @@
 # env: OUT (layout folder), DUMP (folder for the tables)
 #      STAGE lists the hold cells of that stage's database and nothing more, OUT/STAGE.odb
 #      unless STAGE_DB names another
-#      PARASITICS extracted (default, the corner SPEF files in OUT/views), placement or global_routing
+#      PARASITICS extracted (default: the slow SPEF file in OUT/views, and the fast corner
+#      extracted here as sign-off does), placement or global_routing
 set layout $::env(OUT)
 set dump $::env(DUMP)
 file mkdir $dump
@@ -33,17 +34,26 @@ if {[info exists ::env(STAGE)]} {
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
 if {$parasitics ni {extracted placement global_routing}} { error "hold account: PARASITICS $parasitics is unknown" }
 need $layout/final.odb
-foreach corner {slow fast} { need $layout/views/xse_top_$corner.spef }
+need $layout/views/xse_top_slow.spef
 source flow/read_corners.tcl
 read_db $layout/final.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # parasitics before the constraints, whose port budgets follow the clock arrival
 # A scene made by define_scene gets no wires from read_spef -corner, so the fast file is
-# also read under a name that the shift and mbist scenes take.
+# also read under a name that the shift and mbist scenes take. The fast corner is
+# extracted as the ECO stage and sign-off extract it, since the ECO stage's margin, which
+# the account measures against, holds on that extraction.
 if {$parasitics eq "extracted"} {
-  foreach corner {slow fast} { read_spef -corner $corner $layout/views/xse_top_$corner.spef }
-  read_spef -name fast_extracted $layout/views/xse_top_fast.spef
+  source flow/fast_extraction.tcl
+  set_cut_resistances $signoff_cuts
+  extract_parasitics -allow_connection_faults -ext_model_file $extraction_rules
+  write_spef $dump/fast_cuts.spef
+  scale_to_fast $dump/fast_cuts.spef $dump/fast_signoff.spef
+  file delete $dump/fast_cuts.spef
+  read_spef -corner slow $layout/views/xse_top_slow.spef
+  read_spef -corner fast $dump/fast_signoff.spef
+  read_spef -name fast_extracted $dump/fast_signoff.spef
   set scene_spef {-spef fast_extracted}
 } elseif {$parasitics eq "placement"} {
   estimate_parasitics -placement
