@@ -47,8 +47,13 @@ global_route -end_incremental -allow_congestion
 repair_antennas sg13g2_antennanp -ratio_margin 30
 estimate_parasitics -global_routing
 global_route -start_incremental
-# The margin is the ECO stage's 0.04 ns and 0.02 ns more, by which the extraction reads
-# hold under this estimate at one endpoint in twenty. Ends that meet it get nothing.
+# Only ends that miss hold on these wires are repaired, each to 0.06 ns: the ECO stage's
+# 0.04 ns and 0.02 ns more, by which the extraction reads hold under this estimate at one
+# endpoint in twenty. An end that meets hold gets nothing, because the ECO stage balances
+# the gated branches again on the extracted wires, which moves hold by -0.06 to +0.05 ns,
+# and repairs what then misses its margin; padded here to 0.06 ns, 94 of 127 such cells
+# were not needed on the final extraction (run hold-h1).
+set hold_repair {-hold_margin 0 -hold_beyond 0.06 -hold_missed_only}
 # The paths from the input ports are repaired alone first. The ring and test inputs are
 # timed at their clock pins, so each of their paths needs about the insertion delay, and
 # repaired in one pass with the register paths that delay went in on the port's net and
@@ -59,13 +64,13 @@ foreach mode {func shift} {
   set_false_path -hold -from [all_registers]
 }
 set_mode func
-repair_timing -hold -hold_margin 0.06 -hold_missed_only
+repair_timing -hold {*}$hold_repair
 foreach mode {func shift} {
   set_mode $mode
   unset_path_exceptions -hold -from [all_registers]
 }
 set_mode func
-repair_timing -hold -hold_margin 0.06 -hold_missed_only
+repair_timing -hold {*}$hold_repair
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion
