@@ -59,3 +59,5 @@ rc6,2026-12-24,6aee5ae,signoff,0.263,0.00,0.070,,0,1174191,,clean build of relea
 r09,2026-12-24,9f3d8db,signoff,0.263,0.00,0.070,,0,1174191,,"release 1.3 from a clean checkout beside the lock (build rc7, final DEF identical to rc6); SIGNOFF PASS with --release (31); project checks 12 of 12; power 38.15/0.88/19.03 mW (49.9%), sign-off 45.25/0.97/22.94 mW (50.7%)"
 rc8,2026-12-24,99855ac,signoff,0.240,0.00,0.069,,0,1176675,,"ECO 1 on release 1.3, clean build beside the lock: SIGNOFF PASS xse_top (30) with its DEF unchanged and xse_top_eco1 (32) with --record; project checks 24 of 24; 306 cells added, 76 removed, 17 resized, 5 moved, 745 nets rerouted"
 r10,2026-12-24,336a8af,signoff,0.240,0.00,0.069,,0,1176675,,"release 1.4 from a clean checkout beside the lock (build rc9, both final DEFs identical to rc8); SIGNOFF PASS with --release xse_top (30) and xse_top_eco1 (33); project checks 24 of 24; power 38.18/0.875/19.04 mW script, 45.29/0.970/22.95 mW sign-off; 1058 hold cells"
+hold-h1,2026-12-24,cda59ee,final,0.249,0.00,0.069,,0,1171166,,"global-route hold repair of the input-port paths alone first; 878 hold cells (11193 um2) of which ECO 127, 119 unneeded (13.6%) by the account; clock 2.908/0.376/2.774 ns, least enable 0.890 ns; sign-off timing group only"
+hold-h2,2026-12-24,e8293c9,final,0.282,0.00,0.056,,0,1169787,,"h1 with global-route hold repair of missed ends only; 746 hold cells (9723 um2) of which ECO 209, 48 unneeded (6.4%) by the account (51 with sign-off's fast SPEF); clock 2.928/0.380/2.772 ns, least enable 0.921 ns; sign-off timing group passes"
