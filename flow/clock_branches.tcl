@@ -157,6 +157,15 @@ proc trim_tail {limit} {
     # registers go only under the strongest buffer, never under a clock gate, to keep
     # the clock pins' slew within 150 ps at the typical corner
     set upper_driver [driver_of $above]
+    # a weak leaf right below a local clock gate can move nowhere, so it is made stronger
+    set leaf_master [[$driver getMaster] getName]
+    if {$upper_driver ne "" && [string match *gcp* [[$upper_driver getMaster] getName]]
+        && [regexp {^sg13g2_buf_[124]$} $leaf_master]} {
+      replace_cell [$driver getName] sg13g2_buf_8
+      lappend changed $name [$above getName]
+      puts "eco: leaf $name below [$upper_driver getName], [$driver getName] from $leaf_master to sg13g2_buf_8"
+      continue
+    }
     if {$upper_driver eq "" || [[$upper_driver getMaster] getName] ne "sg13g2_buf_16"} { set room -1 }
     if {$loads == [llength $iterms] && $loads <= $room + 1} {
       # the whole leaf, in the buffer's place
@@ -210,25 +219,42 @@ proc trim_tail {limit} {
 # registers with a slow clock edge
 # A leaf moved up by trim_tail on the global routes can stand far from its new driver: one
 # 310 um away read 152 ps of slew on the flow's extraction and 181 ps in sign-off, whose
-# limit is 150 ps. Such a register gets a buffer of its own beside it.
-proc buffer_slow_registers {} {
+# limit is 150 ps. A weak leaf buffer is first made stronger, which also makes its
+# registers earlier; a buffer beside the register, which makes it later by about 0.18 ns,
+# serves only where the leaf is strong already or the first pass left the slew too high.
+proc buffer_slow_registers {resize} {
   global register_slew
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set changed {}
+  set slow {}
   foreach pin [all_registers -clock clk -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew <= $register_slew} continue
     set iterm [$block findITerm [get_full_name $pin]]
-    set net [$iterm getNet]
-    set register [$iterm getInst]
-    if {[[$register getMaster] isBlock]} continue
-    lassign [$register getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [get_full_name $pin]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clk_slew_pad -net_name clk_slew_net
-    lappend changed [$net getName] [[$iterm getNet] getName]
-    puts [format "eco: %s clock slew %.3f ns, a buffer beside it" [$register getName] $slew]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend slow [[$iterm getNet] getName] [list $pin $iterm $slew]
+  }
+  set changed {}
+  dict for {name pins} $slow {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$resize && $driver ne "" && [regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]]} {
+      set weak [[$driver getMaster] getName]
+      replace_cell [$driver getName] sg13g2_buf_8
+      lappend changed $name [[[$driver findITerm A] getNet] getName]
+      puts [format "eco: leaf %s with %d slow registers, %s from %s to sg13g2_buf_8" $name [llength $pins] [$driver getName] $weak]
+      continue
+    }
+    foreach entry $pins {
+      lassign $entry pin iterm slew
+      set register [$iterm getInst]
+      lassign [$register getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [get_full_name $pin]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_slew_pad -net_name clk_slew_net
+      lappend changed $name [[$iterm getNet] getName]
+      puts [format "eco: %s clock slew %.3f ns, a buffer beside it" [$register getName] $slew]
+    }
   }
   return $changed
 }

@@ -102,9 +102,11 @@ for {set round 0} {$round < 2} {incr round} {
   if {![llength $changed]} break
   eco_route $before $changed
 }
-set before [snapshot]
-set changed [buffer_slow_registers]
-if {[llength $changed]} { eco_route $before $changed }
+foreach resize {1 0} {
+  set before [snapshot]
+  set changed [buffer_slow_registers $resize]
+  if {[llength $changed]} { eco_route $before $changed }
+}
 report_clock_latency -clock clk
 
 # slew and load, with the scan enables free as at the tree
