@@ -11,7 +11,7 @@ SIM_MODELS := -DFUNCTIONAL $(SRAM_MODELS) $(CELL_MODELS)
 
 RTL        := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_TCL   := flow/read.tcl flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/taps.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+FLOW_TCL   := flow/read.tcl flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/taps.tcl flow/scan_swap.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place.tcl
 STAMP      := python3 flow/stamp.py
 
 .PHONY: all rtl synth floorplan place unit model-test cases ci clean FORCE

@@ -22,6 +22,22 @@ SIGNAL_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 
 LOWEST_SIGNAL, HIGHEST_SIGNAL = 'Metal2', 'Metal5'
 LOCKUP_MASTERS = ('sg13g2_dllrq_1',)
 
+# spare groups for fixes in metal only: their cells, and the farthest a standard cell may lie
+SPARE_PATTERN = re.compile(r'spare_(\d+)_\w+$')
+SPARE_GROUP = {
+    'sg13g2_sdfrbpq_1': 2, 'sg13g2_nand2_1': 2, 'sg13g2_nor2_1': 2, 'sg13g2_inv_1': 2, 'sg13g2_mux2_1': 2,
+    'sg13g2_xor2_1': 1, 'sg13g2_a21oi_1': 1, 'sg13g2_o21ai_1': 1, 'sg13g2_buf_4': 1,
+    'sg13g2_tielo': 1, 'sg13g2_tiehi': 1,
+}
+SPARE_INPUTS = {
+    'sg13g2_sdfrbpq_1': 5, 'sg13g2_nand2_1': 2, 'sg13g2_nor2_1': 2, 'sg13g2_inv_1': 1, 'sg13g2_mux2_1': 3,
+    'sg13g2_xor2_1': 2, 'sg13g2_a21oi_1': 3, 'sg13g2_o21ai_1': 3, 'sg13g2_buf_4': 1,
+}
+SPARE_OUTPUTS = ('Q', 'X', 'Y')
+SPARE_TIES = {'sg13g2_tielo': 'L_LO', 'sg13g2_tiehi': 'L_HI'}
+SPARE_GROUPS = 30
+SPARE_REACH = 300.0
+
 results = []
 
 
@@ -52,7 +68,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {'rows': [], 'components': {}, 'pins': {}, 'nets': {}}
+    design = {'rows': [], 'components': {}, 'pins': {}, 'nets': {}, 'fixed': set()}
     section = None
     statement = ''
     with open(path) as handle:
@@ -80,8 +96,10 @@ def read_def(path):
             if section == 'COMPONENTS':
                 match = re.match(r'- (\S+) (\S+) .*\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)', text)
                 if match:
-                    name, master, _, x, y, orient = match.groups()
+                    name, master, status, x, y, orient = match.groups()
                     design['components'][name] = (master, int(x), int(y), orient)
+                    if status == 'FIXED':
+                        design['fixed'].add(name)
                 else:
                     name, master = text.split()[1:3]
                     design['components'][name] = (master, None, None, None)
@@ -168,6 +186,16 @@ def check_utilization(design, masters, site_height, stage):
     if unknown:
         detail += f', no size for {len(unknown)} masters such as {sorted(unknown)[0]}'
     report('utilization', not unknown and low <= utilization <= high, detail)
+
+
+def placed_box(design, masters, name):
+    master, x, y, orient = design['components'][name]
+    if x is None or master not in masters:
+        return None
+    width, height = (round(value * design['dbu']) for value in masters[master]['size'])
+    if orient in ('E', 'W', 'FE', 'FW'):
+        width, height = height, width
+    return x, y, x + width, y + height
 
 
 def placed_boxes(design, masters, block):
@@ -299,7 +327,8 @@ def check_chains(design, chain_path, expected):
            f'{len(chains)} chains of {counted[0]} to {counted[-1]} registers, spread {100 * spread:.1f}% (at most 10%)')
 
     # every scan register is on a chain, and each link is wired as listed
-    scan_registers = {name for name, (master, *_) in components.items() if master.startswith('sg13g2_sdf')}
+    scan_registers = {name for name, (master, *_) in components.items()
+                      if master.startswith('sg13g2_sdf') and not SPARE_PATTERN.match(name)}
     listed = [name for entries in chains.values() for domain, name in entries if domain != 'lockup']
     pin_of = {}
     for net, connections in design['nets'].items():
@@ -355,6 +384,87 @@ def check_chains(design, chain_path, expected):
            f'{changes} domain changes, {latches} lockup latches'
            + (f', none at {", ".join(missing_latch[:3])}' if missing_latch else ''))
     return chains
+
+
+def check_spares(design, masters, chains):
+    components = design['components']
+    groups = defaultdict(dict)
+    for name, (master, *_) in components.items():
+        match = SPARE_PATTERN.match(name)
+        if match:
+            groups[match.group(1)][name] = master
+
+    # every group complete and fixed in place
+    short = []
+    for label, members in sorted(groups.items()):
+        counts = defaultdict(int)
+        for master in members.values():
+            counts[master] += 1
+        if dict(counts) != SPARE_GROUP:
+            short.append(f'group {label}')
+    loose = sorted(name for members in groups.values() for name in members if name not in design['fixed'])
+    flops = sum(1 for members in groups.values() for master in members.values() if master.startswith('sg13g2_sdf'))
+    cells = sum(len(members) for members in groups.values())
+    detail = (f'{len(groups)} groups of {sum(SPARE_GROUP.values())} cells ({cells} cells, {flops} flip-flops), '
+              f'at least {SPARE_GROUPS}')
+    if short or loose:
+        detail += f', {len(short)} incomplete, {len(loose)} not fixed (such as {(short + loose)[0]})'
+    report('spare groups', len(groups) >= SPARE_GROUPS and not short and not loose, detail)
+
+    # inputs held by their own group's tie cells, outputs open
+    held = {}
+    for net, connections in design['nets'].items():
+        spares = [(instance, pin) for instance, pin in connections if SPARE_PATTERN.match(instance)]
+        if not spares:
+            continue
+        labels = {SPARE_PATTERN.match(instance).group(1) for instance, _ in spares}
+        tie = [(instance, pin) for instance, pin in spares
+               if SPARE_TIES.get(components[instance][0]) == pin]
+        outputs = [pin for _, pin in spares if pin in SPARE_OUTPUTS]
+        if len(spares) != len(connections) or len(labels) != 1 or len(tie) != 1 or outputs:
+            for instance, pin in spares:
+                held[(instance, pin)] = False
+        else:
+            for instance, pin in spares:
+                held[(instance, pin)] = True
+    wrong = sorted(f'{instance}/{pin}' for (instance, pin), good in held.items() if not good)
+    on_chain = sorted({name for entries in chains.values() for _, name in entries if SPARE_PATTERN.match(name)})
+    open_inputs = 0
+    for members in groups.values():
+        for name, master in members.items():
+            if master in SPARE_TIES:
+                continue
+            inputs = {pin for (instance, pin) in held if instance == name and pin not in SPARE_OUTPUTS}
+            if len(inputs) != SPARE_INPUTS.get(master, 0):
+                open_inputs += 1
+    detail = (f'{len(held)} spare pins on tie nets, {len(wrong)} on other nets, {len(on_chain)} spares on a chain, '
+              f'{open_inputs} spares with an open input')
+    if wrong or on_chain:
+        detail += f' (such as {(wrong + on_chain)[0]})'
+    report('spare isolation', bool(held) and not wrong and not on_chain and not open_inputs, detail)
+
+    # every standard cell within reach of a group, by Manhattan distance between centres
+    dbu = design['dbu']
+    centres = []
+    for members in groups.values():
+        boxes = [placed for placed in (placed_box(design, masters, name) for name in members) if placed]
+        if boxes:
+            centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    farthest, far_cell = 0.0, None
+    for name, (master, x, y, orient) in components.items():
+        if x is None or SPARE_PATTERN.match(name) or master.startswith(FILL_MASTERS):
+            continue
+        if master not in masters or masters[master]['class'] != 'CORE':
+            continue
+        box = placed_box(design, masters, name)
+        cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((abs(cx - gx) + abs(cy - gy) for gx, gy in centres), default=float('inf'))
+        if nearest > farthest:
+            farthest, far_cell = nearest, name
+    farthest /= dbu
+    report('spare reach', bool(centres) and farthest <= SPARE_REACH,
+           f'farthest standard cell {farthest:.1f} um from a group ({far_cell}), at most {SPARE_REACH:.0f} um')
 
 
 def layer_span(text):
@@ -432,7 +542,8 @@ def main():
     macros = check_macros(design, masters, site_height)
     check_keepout(design, masters, macros, site_height, halo)
     check_pins(design)
-    check_chains(design, args.chains, args.chain_count)
+    chains = check_chains(design, args.chains, args.chain_count)
+    check_spares(design, masters, chains)
     check_layers(settings, args.settings)
 
     failed = results.count(False)

@@ -43,8 +43,22 @@ check-targets-fails: $(PNR_DIR)/place.odb
 	  done < $(BAD_FLOORPLAN)/expected.txt; \
 	  echo "check-targets-fails: every expected check failed"
 
+# the checker must reject a copy of the placement with a spare flip-flop on a scan chain
+BAD_SPARES := tests/cases/spare_on_chain
+check-spares-fails: $(PNR_DIR)/place.odb
+	@mkdir -p $(BUILD)/check_targets
+	python3 $(BAD_SPARES)/make_bad.py $(PNR_DIR)/place.def $(PNR_DIR)/scan_chains.txt \
+	  $(BUILD)/check_targets/spare.def $(BUILD)/check_targets/spare_chains.txt
+	@python3 flow/check_targets.py --def $(BUILD)/check_targets/spare.def --chains $(BUILD)/check_targets/spare_chains.txt \
+	  > $(BUILD)/check_targets/spare.log; status=$$?; cat $(BUILD)/check_targets/spare.log; \
+	  test $$status -eq 1 || { echo "check-spares-fails: the checker exited $$status with a spare on a chain"; exit 1; }; \
+	  while read -r check; do \
+	    grep -q "^FAIL $$check:" $(BUILD)/check_targets/spare.log || { echo "check-spares-fails: '$$check' did not fail"; exit 1; }; \
+	  done < $(BAD_SPARES)/expected.txt; \
+	  echo "check-spares-fails: every expected check failed"
+
 # Every step runs even after a failure, so that one landing shows all that is broken.
-CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails bist-fault bist-fault-fails bench-misses
+CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails bist-fault bist-fault-fails bench-misses
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -57,5 +71,5 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails
+.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails
 

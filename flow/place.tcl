@@ -13,6 +13,12 @@ source flow/scan_stitch.tcl
 
 # placement with the chains and timing
 global_placement -density 0.45 -pad_left 1 -pad_right 1 -timing_driven -routability_driven -incremental
+
+# Spare groups are placed on the timed placement and fixed there before the rest is
+# legalized. On the first placement they missed cells that the timed pass moved by up
+# to 130 um.
+source flow/spares.tcl
+
 # every port that switches gets a buffer of its own, so the chip sees one cell's load and drive
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -26,8 +26,10 @@ proc clock_port {iterm} {
 }
 
 set by_domain [dict create clk {} ring_clk {} tap_tck {}]
+# spare flip-flops have their clocks tied and stay off the chains
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   if {![dict exists $by_domain $port]} { error "scan stitch: [$inst getName] has no known clock ($port)" }
   lassign [$inst getLocation] x y
@@ -192,7 +194,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $names
 }
 
-# drop the tie cells and buffers that now drive nothing, back to the tie cells
+# drop the tie cells and buffers that now drive nothing, back to the tie cells; spares stay
 proc drives_nothing {inst} {
   foreach it [$inst getITerms] {
     if {![$it isOutputSignal]} continue
@@ -207,6 +209,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[drives_nothing $inst]} {
       odb::dbInst_destroy $inst
       set removed 1
