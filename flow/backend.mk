@@ -6,7 +6,7 @@ VIEWS      := $(LAYOUT_DIR)/views
 CORNERS    := slow typ fast
 MODES      := func shift mbist
 
-.PHONY: cts route eco final gds views views-update clock-report image units-image
+.PHONY: cts route eco final gds views views-update clock-report spare-leaves image units-image
 
 $(BUILD)/stamps/cts: FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
@@ -65,6 +65,11 @@ views: $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
 	  (echo "views: the files above name a build path"; false)
 
 clock-report: $(LAYOUT_DIR)/clock_report_final.txt
+
+# the nearest clock leaf with room for each spare group and root gate around it
+$(LAYOUT_DIR)/spare_leaves.txt: $(LAYOUT_DIR)/final.odb flow/spare_leaves.tcl
+	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/spare_leaves.tcl > $(LAYOUT_DIR)/spare_leaves.log 2>&1 || (tail -20 $(LAYOUT_DIR)/spare_leaves.log; false)
+spare-leaves: $(LAYOUT_DIR)/spare_leaves.txt
 image: $(LAYOUT_DIR)/final.png
 units-image: $(LAYOUT_DIR)/placement.png
 
