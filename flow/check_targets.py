@@ -417,6 +417,8 @@ def check_spares(design, masters, chains):
         spares = [(instance, pin) for instance, pin in connections if SPARE_PATTERN.match(instance)]
         if not spares:
             continue
+        # the routed DEF's wire points look like connections too
+        connections = [(instance, pin) for instance, pin in connections if instance in components or instance == 'PIN']
         labels = {SPARE_PATTERN.match(instance).group(1) for instance, _ in spares}
         tie = [(instance, pin) for instance, pin in spares
                if SPARE_TIES.get(components[instance][0]) == pin]
