@@ -297,6 +297,114 @@ chains    registers  lockup latches  clocks in shift order
 Chain 0 crosses from the test data register's registers to the ring's and then to the
 core through lockup latches (``sg13g2_dllrq_1``).
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells so that a fix after tape-out can be made in
+metal only. A group holds 16 cells, about 265 um2, named ``spare_<group>_<cell>``:
+
+==========  ====================  =========================================
+cells       master                inputs held
+==========  ====================  =========================================
+dff0, dff1  ``sg13g2_sdfrbpq_1``  D, SCD, SCE and CLK low, RESET_B high
+nand0, 1    ``sg13g2_nand2_1``    high
+nor0, 1     ``sg13g2_nor2_1``     low
+inv0, 1     ``sg13g2_inv_1``      low
+mux0, 1     ``sg13g2_mux2_1``     high
+xor         ``sg13g2_xor2_1``     low
+aoi         ``sg13g2_a21oi_1``    high
+oai         ``sg13g2_o21ai_1``    high
+buf         ``sg13g2_buf_4``      low
+tielo       ``sg13g2_tielo``      drives ``spare_<group>_low``
+tiehi       ``sg13g2_tiehi``      drives ``spare_<group>_high``
+==========  ====================  =========================================
+
+Each group lies on two rows about 36 um wide, fixed in place, with every output open, so
+the spares are on no scan chain and no clock tree and draw leakage only. The groups are
+placed on the timed global placement until no standard cell lies more than 300 um
+(Manhattan) from one. Thirty groups shared out by the cells of each region leave cells up
+to about 360 um away, so the count follows from that distance.
+
+A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
+and its output, in the metal layers. Inputs it leaves unused stay on the tie nets. A spare
+flip-flop gets its clock from a leaf buffer of the branch whose registers it joins, and
+its scan input and output into that leaf's place in the chain, with RESET_B moved to the
+branch's reset where the fix needs one. A leaf with a free place within 50 um of a group
+keeps the added clock wire inside that leaf's hold margin; ``make spare-leaves`` lists the
+nearest such leaf of every root gate around each group.
+
+========  ======  ======  =============
+Spare groups (um, middle of a group)
+------------------------------------
+group     x       y       region
+========  ======  ======  =============
+spare_00  85.0    793.8   west band
+spare_01  94.6    1383.5  west band
+spare_02  234.7   294.8   west band
+spare_03  265.0   1856.0  west column
+spare_04  329.8   1058.4  west column
+spare_05  329.8   1621.6  west column
+spare_06  329.8   551.9   west column
+spare_07  389.8   922.3   west column
+spare_08  609.6   1338.1  west column
+spare_09  609.6   714.4   west column
+spare_10  609.6   260.8   west column
+spare_11  609.6   1901.3  west column
+spare_12  729.6   990.4   west column
+spare_13  829.9   268.4   west column
+spare_14  889.9   1621.6  west column
+spare_15  889.9   1058.4  west column
+spare_16  889.9   2048.8  west column
+spare_17  889.9   551.9   west column
+spare_18  1129.9  831.6   middle column
+spare_19  1149.6  291.1   middle column
+spare_20  1169.8  1338.1  middle column
+spare_21  1169.8  1901.3  middle column
+spare_22  1169.8  230.6   middle column
+spare_23  1409.8  563.2   middle column
+spare_24  1449.6  1621.6  middle column
+spare_25  1449.6  1084.9  middle column
+spare_26  1449.6  551.9   middle column
+spare_27  1449.6  15.1    middle column
+spare_28  1454.9  2045.0  middle column
+spare_29  1609.9  268.4   middle column
+spare_30  1719.8  260.8   middle column
+spare_31  1729.9  1901.3  middle column
+spare_32  1729.9  1338.1  middle column
+spare_33  1729.9  793.8   middle column
+spare_34  1789.9  831.6   middle column
+spare_35  1869.6  1406.2  middle column
+spare_36  1920.0  18.9    middle column
+spare_37  1989.6  2071.4  middle column
+spare_38  1989.6  570.8   middle column
+spare_39  2009.8  1621.6  channel
+spare_40  2024.6  499.0   channel
+spare_41  2024.6  1058.4  channel
+spare_42  2249.8  1409.9  channel
+spare_43  2262.2  1901.3  channel
+spare_44  2262.7  778.7   channel
+spare_45  2262.7  1338.1  channel
+spare_46  2314.6  260.8   east column
+spare_47  2389.9  945.0   east column
+spare_48  2460.0  15.1    east column
+spare_49  2509.9  1406.2  east column
+spare_50  2569.9  1156.7  east column
+spare_51  2569.9  551.9   east column
+spare_52  2569.9  1644.3  east column
+spare_53  2569.9  2086.6  east column
+spare_54  2589.6  631.3   east column
+spare_55  2834.9  264.6   east column
+spare_56  2849.8  1406.2  east column
+spare_57  2849.8  1939.1  east column
+spare_58  2849.8  865.6   east column
+spare_59  2929.9  1731.2  east column
+spare_60  2969.8  1171.8  east column
+spare_61  3091.2  1009.3  east column
+spare_62  3091.2  544.3   east column
+spare_63  3099.8  1651.9  east column
+spare_64  3114.7  1954.3  east column
+========  ======  ======  =============
+
 BIST test data register
 ----------------------------------------------------------
 

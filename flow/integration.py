@@ -244,6 +244,14 @@ def main():
     print(f"Scan chains, run {args.run}")
     print(table_rule(["chains", "registers", "lockup latches", "clocks in shift order"], rows) + "\n")
 
+    # spare groups, by the middle of their cells
+    rows = []
+    for line in (build / "pnr" / "spare_groups.txt").read_text().splitlines():
+        label, x, y, region = line.split(maxsplit=3)
+        rows.append((f"spare_{label}", f"{float(x):.1f}", f"{float(y):.1f}", region))
+    print(f"Spare groups, run {args.run} (um, middle of a group)")
+    print(table_rule(["group", "x", "y", "region"], rows) + "\n")
+
     # power at the three loads
     table = build / "gatesim" / "power" / "power.rst"
     if table.exists():
