@@ -69,13 +69,28 @@ set regions [list \
   "channel"         [lindex $middle 1] [lindex $east 0] \
   "east column"     [lindex $east 0] [expr {[$core xMax] + 1}]]
 
-# standard cells of each region, and the 20 um bins that stand for them in the search
+# region of a point, by its x
+proc region_of {x} {
+  global regions
+  foreach {region left right} $regions {
+    if {$x >= $left && $x < $right} { return $region }
+  }
+  return ""
+}
+
+# standard cells of each region, and the bounding box of the cells in each 20 um bin
 set cells {}
-set bins [dict create]
 set counts [dict create]
-foreach {region left right} $regions {
-  dict set bins $region {}
-  dict set counts $region 0
+foreach {region left right} $regions { dict set counts $region 0 }
+proc add_point {x y} {
+  global bin bin_box
+  set key "[expr {$x / $bin}],[expr {$y / $bin}]"
+  if {[info exists bin_box($key)]} {
+    lassign $bin_box($key) x0 y0 x1 y1
+    set bin_box($key) [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  } else {
+    set bin_box($key) [list $x $y $x $y]
+  }
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -84,13 +99,8 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend cells $x $y
-  foreach {region left right} $regions {
-    if {$x >= $left && $x < $right} {
-      dict incr counts $region
-      dict set bins $region "[expr {$x / $bin}],[expr {$y / $bin}]" 1
-      break
-    }
-  }
+  dict incr counts [region_of $x]
+  add_point $x $y
 }
 set total [expr {[llength $cells] / 2}]
 
@@ -98,28 +108,11 @@ set total [expr {[llength $cells] / 2}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
   lassign [$bterm getFirstPinLocation] found x y
-  if {!$found} continue
-  foreach {region left right} $regions {
-    if {$x >= $left && $x < $right} {
-      dict set bins $region "[expr {$x / $bin}],[expr {$y / $bin}]" 1
-      break
-    }
-  }
-}
-set points [dict create]
-set all_points {}
-foreach {region left right} $regions {
-  set list {}
-  foreach key [dict keys [dict get $bins $region]] {
-    lassign [split $key ,] bx by
-    lappend list [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}]
-  }
-  dict set points $region $list
-  lappend all_points {*}$list
+  if {$found} { add_point $x $y }
 }
 
 # the share of 30 groups that each region would get in proportion to its cells, one at
-# least and the rest by the largest remainders; reach then sets the number placed
+# least and the rest by the largest remainders
 set shares {}
 set given 0
 foreach {region left right} $regions {
@@ -139,40 +132,6 @@ proc distance {ax ay bx by} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# index of the centre nearest a point, and its distance
-proc nearest_centre {x y centres} {
-  set best 0
-  set least Inf
-  set index 0
-  foreach {cx cy} $centres {
-    set gap [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$gap < $least} {
-      set least $gap
-      set best $index
-    }
-    incr index
-  }
-  list $best $least
-}
-
-# the point whose largest Manhattan distance to a set of points is least: the middle of
-# their bounding box in the coordinates x + y and x - y
-proc middle {points} {
-  set ulow Inf
-  set uhigh -Inf
-  set vlow Inf
-  set vhigh -Inf
-  foreach {x y} $points {
-    set ulow [expr {min($ulow, $x + $y)}]
-    set uhigh [expr {max($uhigh, $x + $y)}]
-    set vlow [expr {min($vlow, $x - $y)}]
-    set vhigh [expr {max($vhigh, $x - $y)}]
-  }
-  set u [expr {($ulow + $uhigh) / 2.0}]
-  set v [expr {($vlow + $vhigh) / 2.0}]
-  list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]
-}
-
 # rows by height, with their spans and orientation
 set row_spans [dict create]
 set row_orient [dict create]
@@ -184,146 +143,207 @@ foreach row [$block getRows] {
   set row_height [$site getHeight]
   set site_width [$site getWidth]
 }
-set taken {}
 
-# the free place for a group nearest a centre, on two rows that both hold its width
-proc group_site {cx cy} {
-  global row_spans row_height site_width group_width taken
-  set best ""
-  set least Inf
-  foreach y [dict keys $row_spans] {
-    set upper [expr {$y + $row_height}]
-    if {![dict exists $row_spans $upper]} continue
-    if {abs($y + $row_height - $cy) >= $least} continue
-    foreach lower_span [dict get $row_spans $y] {
-      foreach upper_span [dict get $row_spans $upper] {
-        set left [expr {max([lindex $lower_span 0], [lindex $upper_span 0])}]
-        set right [expr {min([lindex $lower_span 1], [lindex $upper_span 1]) - $group_width}]
-        if {$right < $left} continue
-        set x [expr {min(max($cx - $group_width / 2, $left), $right)}]
-        set x [expr {$left + (($x - $left) / $site_width) * $site_width}]
-        set clash 0
-        foreach box $taken {
-          lassign $box bx0 by0 bx1 by1
-          if {$x < $bx1 && $x + $group_width > $bx0 && $y < $by1 && $y + 2 * $row_height > $by0} { set clash 1 }
-        }
-        if {$clash} continue
-        set gap [distance [expr {$x + $group_width / 2}] [expr {$y + $row_height}] $cx $cy]
-        if {$gap < $least} {
-          set least $gap
-          set best [list $x $y]
-        }
-      }
-    }
-  }
-  if {$best eq ""} { error "spares: no free place near [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] um" }
-  lassign $best x y
-  lappend taken [list [expr {$x - 10 * $site_width}] [expr {$y - $row_height}] \
-    [expr {$x + $group_width + 10 * $site_width}] [expr {$y + 3 * $row_height}]]
-  return $best
-}
-
-# Manhattan circles tile the plane as squares in the coordinates x + y and x - y, so the
-# squares that hold cells give a first set of centres. The grid's offset is chosen for
-# the fewest squares, and each centre then moves to the middle of its own cells.
-set limit [expr {$reach - $bin}]
-set side [expr {2 * $limit}]
-set fewest Inf
-for {set offset_u 0} {$offset_u < $side} {incr offset_u [expr {2 * $bin}]} {
-  for {set offset_v 0} {$offset_v < $side} {incr offset_v [expr {2 * $bin}]} {
-    set squares [dict create]
-    foreach {x y} $all_points {
-      dict lappend squares "[expr {($x + $y + $offset_u) / $side}],[expr {($x - $y + $offset_v + 10 * $side) / $side}]" $x $y
-    }
-    if {[dict size $squares] < $fewest} {
-      set fewest [dict size $squares]
-      set tiling $squares
+# candidate places: a group on two rows that both hold its width, every 20 um along the
+# rows and every fifth row
+# Cells still move after the groups are fixed (legalization, repair, the clock tree and
+# hold cells), by up to 9 um at the end of the flow, so a place covers a bin only when
+# every cell in it lies within the reach less 15 um.
+set limit [expr {$reach - 15 * $dbu}]
+set step [expr {(20 * $dbu / $site_width) * $site_width}]
+set row_step [expr {5 * $row_height}]
+set first_row [lindex [lsort -integer [dict keys $row_spans]] 0]
+set sites {}
+foreach y [lsort -integer [dict keys $row_spans]] {
+  if {($y - $first_row) % $row_step != 0} continue
+  set upper [expr {$y + $row_height}]
+  if {![dict exists $row_spans $upper]} continue
+  foreach lower_span [dict get $row_spans $y] {
+    foreach upper_span [dict get $row_spans $upper] {
+      set left [expr {max([lindex $lower_span 0], [lindex $upper_span 0])}]
+      set right [expr {min([lindex $lower_span 1], [lindex $upper_span 1]) - $group_width}]
+      for {set x $left} {$x <= $right} {incr x $step} { lappend sites [list $x $y] }
     }
   }
 }
-set centres {}
-dict for {key list} $tiling {
-  lappend centres {*}[middle $list]
-}
 
-# groups on the free places nearest the centres, which then move to the groups
 proc group_centre {site} {
   global group_width row_height
   lassign $site x y
   list [expr {$x + $group_width / 2}] [expr {$y + $row_height}]
 }
-set sites {}
-foreach {cx cy} $centres { lappend sites [group_site $cx $cy] }
-set centres [concat {*}[lmap site $sites {group_centre $site}]]
 
-# a cell still out of reach gets a centre that also takes in as many others as it can
-while {1} {
-  set uncovered {}
-  set farthest -1
-  foreach {x y} $all_points {
-    set gap [lindex [nearest_centre $x $y $centres] 1]
-    if {$gap > $limit} { lappend uncovered $x $y }
-    if {$gap > $farthest} {
-      set farthest $gap
-      set worst [list $x $y]
-    }
-  }
-  if {![llength $uncovered]} break
-  if {[llength $centres] >= 6 * $group_count} { error "spares: [expr {[llength $centres] / 2}] groups leave cells out of reach" }
-  lassign $worst wx wy
-  set best_count -1
-  foreach {x y} $all_points {
-    if {[distance $x $y $wx $wy] > $limit} continue
-    set covered 0
-    foreach {ux uy} $uncovered {
-      if {[distance $x $y $ux $uy] <= $limit} { incr covered }
-    }
-    if {$covered > $best_count} {
-      set best_count $covered
-      set pick [list $x $y]
-    }
-  }
-  set site [group_site {*}$pick]
-  if {[distance {*}[group_centre $site] $wx $wy] > $limit} { set site [group_site $wx $wy] }
-  lappend sites $site
-  lappend centres {*}[group_centre $site]
-}
-
-# the additions leave some centres whose points all lie within reach of others
-set cover [lrepeat [expr {[llength $centres] / 2}] {}]
-set reached {}
-foreach {x y} $all_points {
-  set count 0
-  set index 0
-  foreach {cx cy} $centres {
-    if {abs($x - $cx) + abs($y - $cy) <= $limit} {
-      lset cover $index [concat [lindex $cover $index] [llength $reached]]
-      incr count
-    }
-    incr index
-  }
-  lappend reached $count
-}
-set order {}
+# bins that each place covers, and the places that cover each bin
+set span [expr {$limit / $bin + 1}]
+set cover {}
 set index 0
-foreach list $cover {
-  lappend order [list $index [llength $list]]
+foreach site $sites {
+  lassign [group_centre $site] cx cy
+  set bx [expr {$cx / $bin}]
+  set by [expr {$cy / $bin}]
+  set list {}
+  for {set dx -$span} {$dx <= $span} {incr dx} {
+    set rest [expr {$span + 1 - abs($dx)}]
+    for {set dy -$rest} {$dy <= $rest} {incr dy} {
+      set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+      if {![info exists bin_box($key)]} continue
+      lassign $bin_box($key) x0 y0 x1 y1
+      if {max(abs($cx - $x0), abs($cx - $x1)) + max(abs($cy - $y0), abs($cy - $y1)) <= $limit} {
+        lappend list $key
+        lappend covered_by($key) $index
+      }
+    }
+  }
+  lappend cover [lsort $list]
   incr index
 }
-set kept {}
-foreach item [lsort -integer -index 1 $order] {
-  set index [lindex $item 0]
-  set needed 0
-  foreach point [lindex $cover $index] {
-    if {[lindex $reached $point] < 2} { set needed 1 }
+foreach key [array names bin_box] {
+  if {![info exists covered_by($key)]} { error "spares: cells near [string map {, " "} $key] (20 um bins) are out of reach of every place" }
+}
+
+# groups overlap when they share a row and stand closer than their width
+proc clashes {index chosen} {
+  global sites group_width site_width row_height
+  lassign [lindex $sites $index] x y
+  foreach other $chosen {
+    lassign [lindex $sites $other] ox oy
+    if {abs($y - $oy) < 2 * $row_height && abs($x - $ox) < $group_width + 4 * $site_width} { return 1 }
   }
-  if {$needed} {
-    lappend kept $index
-  } else {
-    foreach point [lindex $cover $index] { lset reached $point [expr {[lindex $reached $point] - 1}] }
+  return 0
+}
+
+# greedy cover: the place that covers most bins not yet covered, with ties going to a
+# region below its share; the gains only fall, so a place is counted again only when its
+# last count could still beat the best
+set gains {}
+set index 0
+foreach list $cover {
+  lappend gains [list $index [llength $list]]
+  incr index
+}
+set left_over [array size bin_box]
+set chosen {}
+set placed [dict create]
+foreach {region left right} $regions { dict set placed $region 0 }
+while {$left_over > 0} {
+  set gains [lsort -integer -decreasing -index 1 $gains]
+  set best -1
+  set best_gain 0
+  set best_short 0
+  set position 0
+  foreach item $gains {
+    lassign $item index old
+    if {$old < $best_gain || ($old == $best_gain && $best_short)} break
+    set gain 0
+    if {![clashes $index $chosen]} {
+      foreach key [lindex $cover $index] {
+        if {![info exists done($key)]} { incr gain }
+      }
+    }
+    lset gains $position 1 $gain
+    set region [region_of [lindex [group_centre [lindex $sites $index]] 0]]
+    set short [expr {[dict get $placed $region] < [dict get $shares $region]}]
+    if {$gain > $best_gain || ($gain == $best_gain && $gain > 0 && $short && !$best_short)} {
+      set best $index
+      set best_gain $gain
+      set best_short $short
+    }
+    incr position
+  }
+  if {$best < 0} { error "spares: $left_over bins left that no free place covers" }
+  lappend chosen $best
+  dict incr placed [region_of [lindex [group_centre [lindex $sites $best]] 0]]
+  foreach key [lindex $cover $best] {
+    if {![info exists done($key)]} {
+      set done($key) 1
+      incr left_over -1
+    }
   }
 }
-set sites [lmap index [lsort -integer $kept] {lindex $sites $index}]
+set greedy_count [llength $chosen]
+
+# redundant groups: those whose every bin another group covers too, fewest bins first
+proc cover_counts {chosen} {
+  global cover
+  array set count {}
+  foreach index $chosen {
+    foreach key [lindex $cover $index] { incr count($key) }
+  }
+  array get count
+}
+proc drop_redundant {chosen} {
+  global cover
+  array set count [cover_counts $chosen]
+  set kept {}
+  foreach index [lsort -command {apply {{a b} {
+      expr {[llength [lindex $::cover $a]] - [llength [lindex $::cover $b]]}}}} $chosen] {
+    set needed 0
+    foreach key [lindex $cover $index] {
+      if {$count($key) < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {$needed} {
+      lappend kept $index
+    } else {
+      foreach key [lindex $cover $index] { incr count($key) -1 }
+    }
+  }
+  return $kept
+}
+set chosen [drop_redundant $chosen]
+set pruned_count [llength $chosen]
+
+# swaps: two groups whose own bins a single free place covers give way to that place
+set merged 1
+while {$merged} {
+  set merged 0
+  array unset count
+  array set count [cover_counts $chosen]
+  foreach first $chosen {
+    foreach second $chosen {
+      if {$second <= $first} continue
+      lassign [group_centre [lindex $sites $first]] ax ay
+      lassign [group_centre [lindex $sites $second]] bx by
+      if {[distance $ax $ay $bx $by] > 2 * $limit} continue
+      array unset pair
+      foreach key [concat [lindex $cover $first] [lindex $cover $second]] { incr pair($key) }
+      set own {}
+      set fewest ""
+      foreach key [array names pair] {
+        if {$count($key) > $pair($key)} continue
+        lappend own $key
+        if {$fewest eq "" || [llength $covered_by($key)] < [llength $covered_by($fewest)]} { set fewest $key }
+      }
+      set rest [lsearch -all -inline -exact -not [lsearch -all -inline -exact -not $chosen $first] $second]
+      if {$fewest eq ""} {
+        set chosen $rest
+        set merged 1
+        break
+      }
+      foreach candidate $covered_by($fewest) {
+        set list [lindex $cover $candidate]
+        set all 1
+        foreach key $own {
+          if {[lsearch -exact -sorted $list $key] < 0} {
+            set all 0
+            break
+          }
+        }
+        if {$all && ![clashes $candidate $rest]} {
+          set chosen [concat $rest $candidate]
+          set merged 1
+          break
+        }
+      }
+      if {$merged} break
+    }
+    if {$merged} break
+  }
+}
+puts "spares: greedy cover [expr {$greedy_count}] groups, [expr {$pruned_count}] without redundant ones, [llength $chosen] after swaps"
+set sites [lmap index $chosen {lindex $sites $index}]
 
 # groups from west to east
 set group 0
