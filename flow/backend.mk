@@ -6,10 +6,10 @@ VIEWS      := $(LAYOUT_DIR)/views
 CORNERS    := slow typ fast
 MODES      := func shift mbist
 
-.PHONY: cts route eco final gds views views-update clock-report spare-leaves image units-image
+.PHONY: cts route eco final gds views views-update clock-report spare-leaves spare-leaves-fails image units-image
 
 $(BUILD)/stamps/cts: FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
+	@$(STAMP) $@ flow/cts.tcl flow/clock_spares.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/route: FORCE
 	@$(STAMP) $@ flow/route.tcl flow/clock_branches.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/eco: FORCE
@@ -66,10 +66,23 @@ views: $(LAYOUT_DIR)/final.gds $(VIEW_FILES)
 
 clock-report: $(LAYOUT_DIR)/clock_report_final.txt
 
-# the nearest clock leaf with room for each spare group and root gate around it
+# the nearest clock leaf with room for each spare group and root gate around it; a pair
+# without one fails
 $(LAYOUT_DIR)/spare_leaves.txt: $(LAYOUT_DIR)/final.odb flow/spare_leaves.tcl
-	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/spare_leaves.tcl > $(LAYOUT_DIR)/spare_leaves.log 2>&1 || (tail -20 $(LAYOUT_DIR)/spare_leaves.log; false)
+	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/spare_leaves.tcl > $(LAYOUT_DIR)/spare_leaves.log 2>&1 || \
+	  (rm -f $@; tail -20 $(LAYOUT_DIR)/spare_leaves.log; false)
 spare-leaves: $(LAYOUT_DIR)/spare_leaves.txt
+
+# the same report must fail when the leaves have to stand within 10 um
+spare-leaves-fails: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(BUILD)/spare_leaves_fails
+	@ln -sf $(abspath $(LAYOUT_DIR)/final.odb) $(BUILD)/spare_leaves_fails/final.odb
+	@OUT=$(BUILD)/spare_leaves_fails NEAR=10 $(PNR_RUN) flow/spare_leaves.tcl > $(BUILD)/spare_leaves_fails/spare_leaves.log 2>&1; \
+	  status=$$?; grep "^spare leaves" $(BUILD)/spare_leaves_fails/spare_leaves.log; \
+	  test $$status -ne 0 || { echo "spare-leaves-fails: the report passed with leaves required within 10 um"; exit 1; }; \
+	  grep -q "pairs have no leaf with room within 10 um" $(BUILD)/spare_leaves_fails/spare_leaves.log || \
+	    { echo "spare-leaves-fails: the report failed for another reason"; exit 1; }; \
+	  echo "spare-leaves-fails: the report fails as it should"
 image: $(LAYOUT_DIR)/final.png
 units-image: $(LAYOUT_DIR)/placement.png
 

@@ -118,6 +118,8 @@ foreach net [lsort -unique $leaf_nets] {
   odb::dbNet_destroy $net
 }
 
+source flow/clock_spares.tcl
+
 # scan enable tree
 # scan_en and scan_mode are held constant in every mode, so repair never sees their slew.
 # They are freed for one pass, before the constraints are read again below.

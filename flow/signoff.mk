@@ -11,7 +11,7 @@ signoff-build: gds views clock-report image
 signoff-command: signoff-build
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-SIGNOFF_STEPS := signoff-build signoff-command clock-report check-targets-final scan-sim scan-sim-fails xstate xstate-fails power power-fails bist-fault bist-fault-fails
+SIGNOFF_STEPS := signoff-build signoff-command clock-report check-targets-final spare-leaves spare-leaves-fails scan-sim scan-sim-fails xstate xstate-fails power power-fails bist-fault bist-fault-fails
 
 signoff:
 	@passed=0; failed=0; failures=""; \

@@ -1,13 +1,14 @@
 # nearest clock leaf with two free places, for each spare group and root gate around it
-# env: OUT, STAGE (database name, final by default)
+# env: OUT, STAGE (database name, final by default), NEAR (um, 50 by default)
 source flow/read.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 read_db $::env(OUT)/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
-set around [expr {300 * $dbu}]
-set near [expr {50 * $dbu}]
+set around [expr {100 * $dbu}]
+set near_um [expr {[info exists ::env(NEAR)] ? $::env(NEAR) : 50}]
+set near [expr {$near_um * $dbu}]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -25,8 +26,8 @@ foreach inst [$block getInsts] {
     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
 }
 
-# leaves of each root gate's tree: drivers of register clock pins, through buffers and
-# local gates, with the places left under the fanout limit
+# leaves of each root gate's tree: buffers that drive register clock pins, found through
+# buffers and local gates, with the places left under the fanout limit
 set leaves [dict create]
 set registers [dict create]
 foreach gate [$block getInsts] {
@@ -54,7 +55,7 @@ foreach gate [$block getInsts] {
     }
     if {[llength $sinks]} {
       dict lappend registers $name {*}$sinks
-      if {$fanout_limit - $loads >= 2} {
+      if {$fanout_limit - $loads >= 2 && [string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} {
         dict lappend leaves $name [list [[$output getInst] getName] {*}[centre [$output getInst]] [expr {$fanout_limit - $loads}]]
       }
     }
@@ -98,8 +99,9 @@ dict for {label box} $boxes {
       [expr {$gy / double($dbu)}] $gate $best $shown]
   }
 }
-set summary [format "spare leaves: %d of %d group and root-gate pairs have a leaf with two free places within 50 um, farthest %.1f um" \
-  $met $pairs [expr {$worst / double($dbu)}]]
+set summary [format "spare leaves: %d of %d group and root-gate pairs have a leaf with two free places within %g um, farthest %.1f um" \
+  $met $pairs $near_um [expr {$worst / double($dbu)}]]
 puts $file $summary
 close $file
 puts $summary
+if {$met < $pairs || !$pairs} { error "spare leaves: [expr {$pairs - $met}] of $pairs pairs have no leaf with room within $near_um um" }
