@@ -320,89 +320,129 @@ tiehi       ``sg13g2_tiehi``      drives ``spare_<group>_high``
 ==========  ====================  =========================================
 
 Each group lies on two rows about 36 um wide, fixed in place, with every output open, so
-the spares are on no scan chain and no clock tree and draw leakage only. The groups are
-placed on the timed global placement until no standard cell lies more than 300 um
-(Manhattan) from one. Thirty groups shared out by the cells of each region leave cells up
-to about 360 um away, so the count follows from that distance.
+the spares are on no scan chain and no clock tree and draw leakage only.
+
+The groups are chosen on the timed global placement as a set cover. Candidate places lie
+on two rows that both hold a group, every 20 um along the rows and on every fifth row.
+The standard cells and the pins of the signal ports are taken in 20 um bins, each by the
+bounding box of the centres in it, and a place covers a bin when every centre of the bin
+lies within 285 um (Manhattan) of the group's centre. The remaining 15 um is left for the
+cells that move after the groups are fixed. Note that cells which repair places later
+where no cell stood at the global placement are not covered by this margin. Groups are
+first chosen greedily, each covering the most bins still open, with ties going to a region
+below its share. A group whose every bin another group covers is then dropped, and two
+groups give way to one place that covers every bin that only they cover.
+
+The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
+of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
+outline except the macros, so even centres on the best lattice, free to stand over the
+macros and with no margin, need 42 groups. On the present placement the cover takes 63
+groups, and every region gets at least its share:
+
+=============  ================  =====  ======
+region         standard cells    share  groups
+=============  ================  =====  ======
+west band                 1,316      1       3
+west column              18,035     11      17
+middle column            12,683      7      17
+channel                   8,274      5       9
+east column               9,428      6      17
+=============  ================  =====  ======
 
 A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
 and its output, in the metal layers. Inputs it leaves unused stay on the tie nets. A spare
-flip-flop gets its clock from a leaf buffer of the branch whose registers it joins, and
-its scan input and output into that leaf's place in the chain, with RESET_B moved to the
-branch's reset where the fix needs one. A leaf with a free place within 50 um of a group
-keeps the added clock wire inside that leaf's hold margin; ``make spare-leaves`` lists the
-nearest such leaf of every root gate around each group.
+flip-flop gets its clock from a leaf of the branch whose registers it joins, and its scan
+input and output into that leaf's place in the chain, with RESET_B moved to the branch's
+reset where the fix needs one.
+
+Clock leaves for the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf is a clock buffer whose output drives register clock pins. A leaf has two free
+places when it drives at most 6 pins, under the fanout limit of 8. A root gate's registers
+lie around a group when at least one of them is within 100 um (Manhattan) of the group's
+centre. For every group and every root gate whose registers lie around it, a leaf of that
+gate's branch with two free places stands within 50 um of the group, so that the clock
+wire of a spare flip-flop stays inside the leaf's hold margin.
+
+The clock tree stage makes these leaves once the tree is built, before the root depth is
+set and the tree is repaired. Where a branch has no such leaf near a group, its nearest
+leaf gives the pins nearest the group, about half of its pins and at most 6, to a new
+buffer of the same master on the same input net, placed beside the group. The moved
+registers keep their clock gate and their depth. Below a local gate that drives registers
+directly, the new buffer is driven by the gate's output. A leaf with a single pin moves
+to the group instead. New buffers and nets are named ``clk_spare_<group>_<n>_buf`` and
+``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
+places for every such pair and fails when one is farther than 50 um.
+
+Spare groups (um, middle of a group)
 
 ========  ======  ======  =============
-Spare groups (um, middle of a group)
-------------------------------------
 group     x       y       region
 ========  ======  ======  =============
-spare_00  85.0    793.8   west band
-spare_01  94.6    1383.5  west band
-spare_02  234.7   294.8   west band
-spare_03  265.0   1856.0  west column
-spare_04  329.8   1058.4  west column
-spare_05  329.8   1621.6  west column
-spare_06  329.8   551.9   west column
-spare_07  389.8   922.3   west column
-spare_08  609.6   1338.1  west column
-spare_09  609.6   714.4   west column
-spare_10  609.6   260.8   west column
-spare_11  609.6   1901.3  west column
-spare_12  729.6   990.4   west column
-spare_13  829.9   268.4   west column
-spare_14  889.9   1621.6  west column
-spare_15  889.9   1058.4  west column
-spare_16  889.9   2048.8  west column
-spare_17  889.9   551.9   west column
-spare_18  1129.9  831.6   middle column
-spare_19  1149.6  291.1   middle column
-spare_20  1169.8  1338.1  middle column
-spare_21  1169.8  1901.3  middle column
-spare_22  1169.8  230.6   middle column
-spare_23  1409.8  563.2   middle column
-spare_24  1449.6  1621.6  middle column
-spare_25  1449.6  1084.9  middle column
-spare_26  1449.6  551.9   middle column
-spare_27  1449.6  15.1    middle column
-spare_28  1454.9  2045.0  middle column
-spare_29  1609.9  268.4   middle column
-spare_30  1719.8  260.8   middle column
-spare_31  1729.9  1901.3  middle column
-spare_32  1729.9  1338.1  middle column
-spare_33  1729.9  793.8   middle column
-spare_34  1789.9  831.6   middle column
-spare_35  1869.6  1406.2  middle column
-spare_36  1920.0  18.9    middle column
-spare_37  1989.6  2071.4  middle column
-spare_38  1989.6  570.8   middle column
-spare_39  2009.8  1621.6  channel
-spare_40  2024.6  499.0   channel
-spare_41  2024.6  1058.4  channel
-spare_42  2249.8  1409.9  channel
-spare_43  2262.2  1901.3  channel
-spare_44  2262.7  778.7   channel
-spare_45  2262.7  1338.1  channel
-spare_46  2314.6  260.8   east column
-spare_47  2389.9  945.0   east column
-spare_48  2460.0  15.1    east column
-spare_49  2509.9  1406.2  east column
-spare_50  2569.9  1156.7  east column
-spare_51  2569.9  551.9   east column
-spare_52  2569.9  1644.3  east column
-spare_53  2569.9  2086.6  east column
-spare_54  2589.6  631.3   east column
-spare_55  2834.9  264.6   east column
-spare_56  2849.8  1406.2  east column
-spare_57  2849.8  1939.1  east column
-spare_58  2849.8  865.6   east column
-spare_59  2929.9  1731.2  east column
-spare_60  2969.8  1171.8  east column
-spare_61  3091.2  1009.3  east column
-spare_62  3091.2  544.3   east column
-spare_63  3099.8  1651.9  east column
-spare_64  3114.7  1954.3  east column
+spare_00  145.9   525.4   west band
+spare_01  205.0   1319.2  west band
+spare_02  224.6   979.0   west band
+spare_03  264.0   638.8   west column
+spare_04  401.8   1697.2  west column
+spare_05  401.8   1602.7  west column
+spare_06  460.8   298.6   west column
+spare_07  500.2   1073.5  west column
+spare_08  677.3   714.4   west column
+spare_09  677.3   1375.9  west column
+spare_10  697.0   1867.3  west column
+spare_11  716.6   563.2   west column
+spare_12  933.1   979.0   west column
+spare_13  952.8   1602.7  west column
+spare_14  972.5   2075.2  west column
+spare_15  972.5   279.7   west column
+spare_16  972.5   1168.0  west column
+spare_17  1011.8  34.0    west column
+spare_18  1050.2  544.3   west column
+spare_19  1051.2  1640.5  west column
+spare_20  1247.0  808.9   middle column
+spare_21  1248.0  1375.9  middle column
+spare_22  1267.7  260.8   middle column
+spare_23  1326.7  1886.2  middle column
+spare_24  1346.4  1092.4  middle column
+spare_25  1464.5  1848.4  middle column
+spare_26  1523.5  563.2   middle column
+spare_27  1561.9  808.9   middle column
+spare_28  1582.6  34.0    middle column
+spare_29  1602.2  1640.5  middle column
+spare_30  1661.3  317.5   middle column
+spare_31  1681.0  1338.1  middle column
+spare_32  1720.3  1111.3  middle column
+spare_33  1779.4  2056.3  middle column
+spare_34  1817.8  865.6   middle column
+spare_35  1858.1  1678.3  middle column
+spare_36  1995.8  1394.8  middle column
+spare_37  2024.6  525.4   channel
+spare_38  2064.0  52.9    channel
+spare_39  2142.7  884.5   channel
+spare_40  2153.3  1924.0  channel
+spare_41  2153.3  279.7   channel
+spare_42  2173.0  582.1   channel
+spare_43  2182.1  1149.1  channel
+spare_44  2251.7  34.0    channel
+spare_45  2260.8  1602.7  channel
+spare_46  2418.2  619.9   east column
+spare_47  2507.5  2075.2  east column
+spare_48  2516.6  1413.7  east column
+spare_49  2546.9  260.8   east column
+spare_50  2566.6  1735.0  east column
+spare_51  2575.7  884.5   east column
+spare_52  2586.2  1659.4  east column
+spare_53  2625.6  260.8   east column
+spare_54  2674.1  1168.0  east column
+spare_55  2842.1  563.2   east column
+spare_56  2870.9  1413.7  east column
+spare_57  2881.4  1942.9  east column
+spare_58  2949.6  941.2   east column
+spare_59  2999.5  336.4   east column
+spare_60  2999.5  1772.8  east column
+spare_61  3091.2  997.9   east column
+spare_62  3097.9  2075.2  east column
 ========  ======  ======  =============
 
 BIST test data register
