@@ -297,6 +297,154 @@ chains    registers  lockup latches  clocks in shift order
 Chain 0 crosses from the test data register's registers to the ring's and then to the
 core through lockup latches (``sg13g2_dllrq_1``).
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells so that a fix after tape-out can be made in
+metal only. A group holds 16 cells, about 265 um2, named ``spare_<group>_<cell>``:
+
+==========  ====================  =========================================
+cells       master                inputs held
+==========  ====================  =========================================
+dff0, dff1  ``sg13g2_sdfrbpq_1``  D, SCD, SCE and CLK low, RESET_B high
+nand0, 1    ``sg13g2_nand2_1``    high
+nor0, 1     ``sg13g2_nor2_1``     low
+inv0, 1     ``sg13g2_inv_1``      low
+mux0, 1     ``sg13g2_mux2_1``     high
+xor         ``sg13g2_xor2_1``     low
+aoi         ``sg13g2_a21oi_1``    high
+oai         ``sg13g2_o21ai_1``    high
+buf         ``sg13g2_buf_4``      low
+tielo       ``sg13g2_tielo``      drives ``spare_<group>_low``
+tiehi       ``sg13g2_tiehi``      drives ``spare_<group>_high``
+==========  ====================  =========================================
+
+Each group lies on two rows about 36 um wide, fixed in place, with every output open, so
+the spares are on no scan chain and no clock tree and draw leakage only.
+
+The groups are chosen on the timed global placement as a set cover. Candidate places lie
+on two rows that both hold a group, every 20 um along the rows and on every fifth row.
+The standard cells and the pins of the signal ports are taken in 20 um bins, each by the
+bounding box of the centres in it, and a place covers a bin when every centre of the bin
+lies within 285 um (Manhattan) of the group's centre. The remaining 15 um is left for the
+cells that move after the groups are fixed. Note that cells which repair places later
+where no cell stood at the global placement are not covered by this margin. Groups are
+first chosen greedily, each covering the most bins still open, with ties going to a region
+below its share. A group whose every bin another group covers is then dropped, and two
+groups give way to one place that covers every bin that only they cover.
+
+The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
+of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
+outline except the macros, so even centres on the best lattice, free to stand over the
+macros and with no margin, need 42 groups. On the present placement the cover takes 63
+groups, and every region gets at least its share:
+
+=============  ================  =====  ======
+region         standard cells    share  groups
+=============  ================  =====  ======
+west band                 1,316      1       3
+west column              18,035     11      17
+middle column            12,683      7      17
+channel                   8,274      5       9
+east column               9,428      6      17
+=============  ================  =====  ======
+
+A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
+and its output, in the metal layers. Inputs it leaves unused stay on the tie nets. A spare
+flip-flop gets its clock from a leaf of the branch whose registers it joins, and its scan
+input and output into that leaf's place in the chain, with RESET_B moved to the branch's
+reset where the fix needs one.
+
+Clock leaves for the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf is a clock buffer whose output drives register clock pins. A leaf has two free
+places when it drives at most 6 pins, under the fanout limit of 8. A root gate's registers
+lie around a group when at least one of them is within 100 um (Manhattan) of the group's
+centre. For every group and every root gate whose registers lie around it, a leaf of that
+gate's branch with two free places stands within 50 um of the group, so that the clock
+wire of a spare flip-flop stays inside the leaf's hold margin.
+
+The clock tree stage makes these leaves once the tree is built, before the root depth is
+set and the tree is repaired. Where a branch has no such leaf near a group, its nearest
+leaf gives the pins nearest the group, about half of its pins and at most 6, to a new
+buffer of the same master on the same input net, placed beside the group. The moved
+registers keep their clock gate and their depth. Below a local gate that drives registers
+directly, the new buffer is driven by the gate's output. A leaf with a single pin moves
+to the group instead. New buffers and nets are named ``clk_spare_<group>_<n>_buf`` and
+``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
+places for every such pair and fails when one is farther than 50 um.
+
+Spare groups (um, middle of a group)
+
+========  ======  ======  =============
+group     x       y       region
+========  ======  ======  =============
+spare_00  145.9   525.4   west band
+spare_01  205.0   1319.2  west band
+spare_02  224.6   979.0   west band
+spare_03  264.0   638.8   west column
+spare_04  401.8   1697.2  west column
+spare_05  401.8   1602.7  west column
+spare_06  460.8   298.6   west column
+spare_07  500.2   1073.5  west column
+spare_08  677.3   714.4   west column
+spare_09  677.3   1375.9  west column
+spare_10  697.0   1867.3  west column
+spare_11  716.6   563.2   west column
+spare_12  933.1   979.0   west column
+spare_13  952.8   1602.7  west column
+spare_14  972.5   2075.2  west column
+spare_15  972.5   279.7   west column
+spare_16  972.5   1168.0  west column
+spare_17  1011.8  34.0    west column
+spare_18  1050.2  544.3   west column
+spare_19  1051.2  1640.5  west column
+spare_20  1247.0  808.9   middle column
+spare_21  1248.0  1375.9  middle column
+spare_22  1267.7  260.8   middle column
+spare_23  1326.7  1886.2  middle column
+spare_24  1346.4  1092.4  middle column
+spare_25  1464.5  1848.4  middle column
+spare_26  1523.5  563.2   middle column
+spare_27  1561.9  808.9   middle column
+spare_28  1582.6  34.0    middle column
+spare_29  1602.2  1640.5  middle column
+spare_30  1661.3  317.5   middle column
+spare_31  1681.0  1338.1  middle column
+spare_32  1720.3  1111.3  middle column
+spare_33  1779.4  2056.3  middle column
+spare_34  1817.8  865.6   middle column
+spare_35  1858.1  1678.3  middle column
+spare_36  1995.8  1394.8  middle column
+spare_37  2024.6  525.4   channel
+spare_38  2064.0  52.9    channel
+spare_39  2142.7  884.5   channel
+spare_40  2153.3  1924.0  channel
+spare_41  2153.3  279.7   channel
+spare_42  2173.0  582.1   channel
+spare_43  2182.1  1149.1  channel
+spare_44  2251.7  34.0    channel
+spare_45  2260.8  1602.7  channel
+spare_46  2418.2  619.9   east column
+spare_47  2507.5  2075.2  east column
+spare_48  2516.6  1413.7  east column
+spare_49  2546.9  260.8   east column
+spare_50  2566.6  1735.0  east column
+spare_51  2575.7  884.5   east column
+spare_52  2586.2  1659.4  east column
+spare_53  2625.6  260.8   east column
+spare_54  2674.1  1168.0  east column
+spare_55  2842.1  563.2   east column
+spare_56  2870.9  1413.7  east column
+spare_57  2881.4  1942.9  east column
+spare_58  2949.6  941.2   east column
+spare_59  2999.5  336.4   east column
+spare_60  2999.5  1772.8  east column
+spare_61  3091.2  997.9   east column
+spare_62  3097.9  2075.2  east column
+========  ======  ======  =============
+
 BIST test data register
 ----------------------------------------------------------
 
