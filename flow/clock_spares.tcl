@@ -1,16 +1,22 @@
 # clock leaves with room beside the spare groups
 # A fix in metal only clocks a spare flip-flop from a leaf near its group. For each group
-# and each root gate with a register within 100 um of the group's centre, a leaf of that
-# gate's branch with at most 6 sinks (two free places under the fanout limit of 8) must
-# stand within 50 um of the group. Where none does, the nearest leaf of the branch gives
-# the sinks nearest the group to a new buffer of its own master on its own input net,
-# placed beside the group, so the sinks keep their clock gate and about their depth.
+# and each root gate with at least 4 registers within 100 um of the group's centre, a leaf
+# of that gate's branch with at most 6 sinks (two free places under the fanout limit of 8)
+# must stand within 50 um of the group. Where none does, a leaf with room moves towards the
+# group, or a full leaf gives the sinks nearest the group to a new buffer of its own master
+# at its own depth beside the group, so the sinks keep their enable and about their arrival.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
 set leaf_limit 6
 set around [expr {100 * $dbu}]
+set around_count 4
 set near [expr {50 * $dbu}]
+set move_limit [expr {160 * $dbu}]
+set move_to [expr {40 * $dbu}]
+set sink_limit [expr {120 * $dbu}]
+set split_limit [expr {200 * $dbu}]
+set moved_leaves {}
 set row_height [expr {round(3.78 * $dbu)}]
 
 proc inst_centre {inst} {
@@ -62,6 +68,13 @@ proc branch_leaves {gate} {
   return $leaves
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 proc register_sinks {net} {
   set sinks {}
   foreach iterm [loads_of $net] {
@@ -92,47 +105,118 @@ dict for {label box} $boxes {
     foreach leaf $leaves {
       foreach iterm [register_sinks [[$leaf findITerm [expr {[string match *gcp* [[$leaf getMaster] getName]] ? "GCLK" : "X"}]] getNet]] {
         lassign [inst_centre [$iterm getInst]] x y
-        if {abs($x - $gx) + abs($y - $gy) <= $around} {
-          set close 1
-          break
-        }
+        if {abs($x - $gx) + abs($y - $gy) <= $around && [incr close] >= $around_count} break
       }
-      if {$close} break
+      if {$close >= $around_count} break
     }
-    if {!$close} continue
+    if {$close < $around_count} continue
 
-    # a buffer leaf with room near the group already
+    # a buffer leaf with room near the group already, else the nearest one with room and
+    # the nearest one of all
     set met 0
-    set nearest ""
-    set least Inf
+    set roomy ""
+    set roomy_gap Inf
+    set candidates {}
     foreach leaf $leaves {
+      if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
       lassign [inst_centre $leaf] x y
       set gap [expr {abs($x - $gx) + abs($y - $gy)}]
-      set is_buffer [string match sg13g2_buf_* [[$leaf getMaster] getName]]
-      if {$is_buffer && $gap <= $near && [llength [loads_of [[$leaf findITerm X] getNet]]] <= $leaf_limit} {
+      set sinks [llength [loads_of [[$leaf findITerm X] getNet]]]
+      if {$sinks <= $leaf_limit && $gap <= $near} {
         set met 1
         break
       }
-      # a new buffer goes on the leaf's input net, or below a clock gate that drives registers
-      set input [expr {$is_buffer ? [[$leaf findITerm A] getNet] : [[$leaf findITerm GCLK] getNet]}]
-      if {$is_buffer && [llength [loads_of $input]] >= $fanout_limit} continue
-      if {$gap < $least} {
-        set least $gap
-        set nearest $leaf
+      if {$sinks <= $leaf_limit && $gap < $roomy_gap} {
+        set roomy $leaf
+        set roomy_gap $gap
       }
+      if {$sinks > $leaf_limit && $gap <= $split_limit} { lappend candidates [list $leaf $gap] }
     }
     if {$met} continue
-    if {$nearest eq ""} { error "clock spares: no leaf of [$gate getName] can take a buffer for group $label" }
 
-    set is_buffer [string match sg13g2_buf_* [[$nearest getMaster] getName]]
-    if {$is_buffer} {
+    # A leaf with room up to 160 um away moves to 40 um from the group, towards where it
+    # stood, where its sinks stay within 120 um of it, so no sink changes its driver. Splitting such a leaf instead had made its
+    # registers 0.16 ns late behind a buffer 139 um away and a slew pad each.
+    set far_roomy [expr {$roomy_gap <= $move_limit ? $roomy : ""}]
+    set far_gap $roomy_gap
+    if {$roomy ne "" && $roomy_gap <= $move_limit} {
+      lassign [inst_centre $roomy] x y
+      set step [expr {double($roomy_gap - $move_to) / $roomy_gap}]
+      set new_x [expr {round($x - ($x - $gx) * $step)}]
+      set new_y [expr {round($y - ($y - $gy) * $step)}]
+      foreach iterm [register_sinks [[$roomy findITerm X] getNet]] {
+        lassign [inst_centre [$iterm getInst]] sx sy
+        if {abs($sx - $new_x) + abs($sy - $new_y) > $sink_limit} { set roomy "" ; break }
+      }
+    }
+    if {$roomy ne "" && $roomy_gap <= $move_limit} {
+      set width [[$roomy getMaster] getWidth]
+      $roomy setLocation [expr {$new_x - $width / 2}] $new_y
+      $roomy setPlacementStatus PLACED
+      lappend moved_leaves $roomy
+      puts [format "clock spares: group %s, %s: %s moves %.1f um towards it" $label [$gate getName] \
+        [$roomy getName] [expr {($roomy_gap - $move_to) / double($dbu)}]]
+      incr added
+      continue
+    }
+    # Else a nearby leaf gives its sinks nearest the group to a new buffer of its own
+    # master beside the group, at its own depth: on the leaf's input net where a buffer
+    # drives it, or below a copy of its local clock gate, since a gate drives one buffer
+    # at most (a second one beside a leaf below a gate took the gate's output slew to
+    # 0.31 ns and its registers 0.15 ns late). The nearest leaf whose driver has room serves.
+    set source ""
+    foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 9] {
+      lassign $candidate nearest least
       set master [$nearest getMaster]
-      set input [[$nearest findITerm A] getNet]
       set output [[$nearest findITerm X] getNet]
-    } else {
-      set master [[ord::get_db] findMaster sg13g2_buf_2]
-      set output [[$nearest findITerm GCLK] getNet]
-      set input $output
+      set input [[$nearest findITerm A] getNet]
+      set parent [driver_of $input]
+      if {$parent eq ""} continue
+      set name clk_spare_${label}_$count
+      set copy ""
+      if {[string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+        if {[llength [loads_of $input]] >= $fanout_limit} continue
+        set source $input
+        break
+      }
+      if {![string match sg13g2_*lgcp_1 [[$parent getMaster] getName]]} continue
+      # a gate whose clock net is full takes its copy's clock one buffer higher, which
+      # makes the copy's registers earlier by that buffer
+      set clock [[$parent findITerm CLK] getNet]
+      if {[llength [loads_of $clock]] >= $fanout_limit} {
+        set above [driver_of $clock]
+        if {$above eq "" || ![string match sg13g2_buf_* [[$above getMaster] getName]]} continue
+        set clock [[$above findITerm A] getNet]
+        if {[llength [loads_of $clock]] >= $fanout_limit} continue
+      }
+      set copy [odb::dbInst_create $block [$parent getMaster] ${name}_gate]
+      [$copy findITerm CLK] connect $clock
+      foreach pin {GATE SCE} {
+        set net [[$parent findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }
+      }
+      set source [odb::dbNet_create $block ${name}_gated]
+      $source setSigType CLOCK
+      [$copy findITerm GCLK] connect $source
+      $copy setLocation [expr {$gx - [[$parent getMaster] getWidth] / 2}] [expr {$y1 + 2 * $row_height}]
+      $copy setPlacementStatus PLACED
+      break
+    }
+    # with no full leaf within 200 um, the leaf with room moves however far its sinks are
+    if {$source eq "" && $far_roomy ne ""} {
+      lassign [inst_centre $far_roomy] x y
+      set step [expr {double($far_gap - $move_to) / $far_gap}]
+      $far_roomy setLocation [expr {round($x - ($x - $gx) * $step) - [[$far_roomy getMaster] getWidth] / 2}] \
+        [expr {round($y - ($y - $gy) * $step)}]
+      $far_roomy setPlacementStatus PLACED
+      puts [format "clock spares: group %s, %s: %s moves %.1f um towards it, its sinks left farther" $label \
+        [$gate getName] [$far_roomy getName] [expr {($far_gap - $move_to) / double($dbu)}]]
+      incr added
+      continue
+    }
+    if {$source eq ""} {
+      puts "clock spares: group $label, [$gate getName]: no leaf nearby can give sinks"
+      continue
     }
 
     # the sinks nearest the group, about half of the leaf's, at most 6
@@ -143,20 +227,10 @@ dict for {label box} $boxes {
     }
     set total [llength [loads_of $output]]
     set moved [expr {min($leaf_limit, max(1, ($total + 1) / 2, $total - $leaf_limit), [llength $ranked])}]
-    # a leaf that would give away its every load moves to the group instead
-    if {$is_buffer && $moved == $total} {
-      $nearest setLocation [expr {$gx - [$master getWidth] / 2}] [expr {$y1 + $row_height}]
-      $nearest setPlacementStatus PLACED
-      puts [format "clock spares: group %s, %s: %s with %d sinks moves from %.1f um" $label \
-        [$gate getName] [$nearest getName] $total [expr {$least / double($dbu)}]]
-      incr added
-      continue
-    }
-    set name clk_spare_${label}_$count
     set buffer [odb::dbInst_create $block $master ${name}_buf]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     foreach item [lrange [lsort -integer -index 1 $ranked] 0 [expr {$moved - 1}]] {
       set iterm [lindex $item 0]
@@ -165,8 +239,9 @@ dict for {label box} $boxes {
     }
     $buffer setLocation [expr {$gx - [$master getWidth] / 2}] [expr {$y1 + $row_height}]
     $buffer setPlacementStatus PLACED
-    puts [format "clock spares: group %s, %s: %s takes %d of %d sinks from %s at %.1f um" $label \
-      [$gate getName] [$buffer getName] $moved $total [$nearest getName] [expr {$least / double($dbu)}]]
+    puts [format "clock spares: group %s, %s: %s takes %d of %d sinks from %s at %.1f um%s" $label \
+      [$gate getName] [$buffer getName] $moved $total [$nearest getName] [expr {$least / double($dbu)}] \
+      [expr {$copy ne "" ? ", below [$copy getName], a copy of [$parent getName]" : ""}]]
     incr count
     incr added
   }

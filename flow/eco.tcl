@@ -88,8 +88,19 @@ proc eco_route {before extra_nets} {
   extract
 }
 
-# gated branches to one depth, again on the extracted wires
+# registers with a slow clock edge, before the branches are balanced, since a buffer beside
+# a register makes it 0.2 ns later; again after the tail is trimmed
 source flow/clock_branches.tcl
+proc slow_clock_edges {} {
+  foreach resize {1 0} {
+    set before [snapshot]
+    set changed [buffer_slow_registers $resize]
+    if {[llength $changed]} { eco_route $before $changed }
+  }
+}
+slow_clock_edges
+
+# gated branches to one depth, again on the extracted wires
 set before [snapshot]
 set changed [retune_branches]
 lappend changed {*}[trim_tail $tail_limit]
@@ -102,11 +113,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {![llength $changed]} break
   eco_route $before $changed
 }
-foreach resize {1 0} {
-  set before [snapshot]
-  set changed [buffer_slow_registers $resize]
-  if {[llength $changed]} { eco_route $before $changed }
-}
+slow_clock_edges
 report_clock_latency -clock clk
 
 # slew and load, with the scan enables free as at the tree

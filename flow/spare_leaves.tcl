@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
 set around [expr {100 * $dbu}]
+set around_count 4
 set near_um [expr {[info exists ::env(NEAR)] ? $::env(NEAR) : 50}]
 set near [expr {$near_um * $dbu}]
 
@@ -75,12 +76,9 @@ dict for {label box} $boxes {
     set close 0
     foreach {point} $sinks {
       lassign $point x y
-      if {abs($x - $gx) + abs($y - $gy) <= $around} {
-        set close 1
-        break
-      }
+      if {abs($x - $gx) + abs($y - $gy) <= $around && [incr close] >= $around_count} break
     }
-    if {!$close} continue
+    if {$close < $around_count} continue
     set best "none"
     set least Inf
     foreach leaf [expr {[dict exists $leaves $gate] ? [dict get $leaves $gate] : {}}] {

@@ -111,6 +111,26 @@ foreach bterm [$block getBTerms] {
   if {$found} { add_point $x $y }
 }
 
+# Repair puts buffers along the core's edges where no cell stood at placement (one stood
+# 333 um from every group), so the rows within 60 um of the core's edges count as cells.
+set strip [expr {60 * $dbu}]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x0 y
+  set site [$row getSite]
+  set x1 [expr {$x0 + [$row getSiteCount] * [$site getWidth]}]
+  set y [expr {$y + [$site getHeight] / 2}]
+  if {$y - [$core yMin] < $strip || [$core yMax] - $y < $strip} {
+    for {set x $x0} {$x < $x1} {incr x $bin} { add_point $x $y }
+    continue
+  }
+  if {$x0 - [$core xMin] < $bin} {
+    for {set x $x0} {$x < min($x1, $x0 + $strip)} {incr x $bin} { add_point $x $y }
+  }
+  if {[$core xMax] - $x1 < $bin} {
+    for {set x [expr {max($x0, $x1 - $strip)}]} {$x < $x1} {incr x $bin} { add_point $x $y }
+  }
+}
+
 # the share of 30 groups that each region would get in proportion to its cells, one at
 # least and the rest by the largest remainders
 set shares {}
