@@ -396,8 +396,7 @@
     cut_pair("cutuser", 1, 4, 13, CUT_USER, 1);
     cut_pair("cutuser", 2, 4, 40, CUT_USER, 0);
     cut_pair("cutuser", 3, 4, 36, CUT_USER, 1);
-    if ($test$plusargs("misses"))
-      cut_held(0, 6, 10, 1, 0, 0);
+    cut_held(0, 6, 10, 1, 0, 0);
   endtask
 
   task automatic cuts_mbist();
