@@ -211,9 +211,11 @@ precinct is coded intra and counted in ``ref_missing``. After a core reset, a BI
 change of width or height, the block discards ``rin`` words until one with
 ``rin_tuser`` = 1. A word with ``rin_tuser`` = 1 always restarts the count at
 precinct 0 and abandons a partly read packet. Once all precincts of a frame
-have been read, ``rin_tready`` stays low until the next frame starts. The
-length of a packet is judged at its last word against the width of the latest
-frame start, which is 1920 after a core reset.
+have been read, ``rin_tready`` stays low until the next frame starts. When the
+last packet of a frame ends after the next frame has started, ``rin_tready``
+stays high for the next frame's packets. The length of a packet is judged at
+its last word against the width of the latest frame start, which is 1920 after
+a core reset.
 
 Production of precinct p starts at one rising edge S of ``clk``, and the
 reference of p must be complete at an edge before S. If it is not, p is

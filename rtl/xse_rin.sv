@@ -79,30 +79,46 @@ module xse_rin
   logic             in_sync;
   logic [9:0]       in_precinct;
   logic             frame_read;
+  logic [1:0]       in_starts;
+  logic [1:0]       starts_next;
+  logic             in_early;
   logic             in_take;
 
   assign rin_tready = !halt && queue_count != 2'd2 && !frame_read;
   assign in_take = rin_tvalid && rin_tready;
 
-  // stop after the last precinct of the frame until the next frame starts
+  // Stop after the last precinct of the frame until the next frame starts. Frame starts are
+  // counted from the latest rin_tuser, which came before its own frame start when early is
+  // set, so a frame whose last packet ends after the next start stops nothing.
+  assign starts_next = in_starts + 2'(frame_start && in_starts != 2'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_sync <= 1'b0;
       in_precinct <= '0;
       frame_read <= 1'b0;
+      in_starts <= '0;
+      in_early <= 1'b0;
     end else if (flush || restart) begin
       in_sync <= 1'b0;
       in_precinct <= '0;
       frame_read <= 1'b0;
+      in_starts <= '0;
+      in_early <= 1'b0;
     end else begin
+      in_starts <= starts_next;
       if (frame_start)
         frame_read <= 1'b0;
       if (in_take) begin
-        if (rin_tuser)
+        if (rin_tuser) begin
           in_sync <= 1'b1;
+          in_starts <= '0;
+          in_early <= starts_next == '0;
+        end
         if (rin_tlast) begin
           in_precinct <= rin_tuser ? 10'd1 : in_precinct + 10'd1;
-          if ((rin_tuser || in_sync) && (rin_tuser ? 10'd1 : in_precinct + 10'd1) == precincts)
+          if ((rin_tuser || (in_sync && starts_next <= {1'b0, in_early}))
+              && (rin_tuser ? 10'd1 : in_precinct + 10'd1) == precincts)
             frame_read <= 1'b1;
         end else if (rin_tuser)
           in_precinct <= '0;
