@@ -360,9 +360,16 @@ def check_chains(design, chain_path, expected):
         detail += f' (such as {(broken + sorted(missing) + sorted(stray))[0]})'
     report('scan wiring', not broken and not missing and not stray and len(listed) == len(set(listed)), detail)
 
-    tails = [f'{index} {entries[-1][1]}' for index, entries in sorted(chains.items()) if 'meta' in entries[-1][1]]
+    # a synchronizer's first stage may neither end a chain nor feed a lockup latch
+    tails = []
+    for index, entries in sorted(chains.items()):
+        for position, (domain, name) in enumerate(entries):
+            last = position == len(entries) - 1
+            if 'meta' in name and (last or entries[position + 1][0] == 'lockup'):
+                tails.append(f'{index} {name}')
     report('chain tails', not tails,
-           f'{len(tails)} chains end on a synchronizer first stage' + (f' ({", ".join(tails[:3])})' if tails else ''))
+           f'{len(tails)} synchronizer first stages end a chain or feed a lockup latch'
+           + (f' ({", ".join(tails[:3])})' if tails else ''))
 
     changes = latches = 0
     missing_latch = []

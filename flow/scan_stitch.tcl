@@ -102,16 +102,28 @@ proc gate_order {entries} {
   return $order
 }
 
+# the last register that is no synchronizer first stage moves to the end, with its tag
+proc tail_off_meta {members tags} {
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![regexp {meta} [[lindex $members $index] getName]]} break
+  }
+  if {$index < 0 || $index == [llength $members] - 1} { return [list $members $tags] }
+  set member [lindex $members $index]
+  set tag [lindex $tags $index]
+  set members [linsert [lreplace $members $index $index] end $member]
+  set tags [linsert [lreplace $tags $index $index] end $tag]
+  return [list $members $tags]
+}
+
 # the ring and test register domains lead chain 0, behind lockup latches
 set order {}
 set domains {}
 foreach domain {tap_tck ring_clk clk} {
   set members [gate_order [dict get $by_domain $domain]]
 
-  # a domain's last register feeds a lockup latch, which a synchronizer's first stage must not
-  if {[llength $members] > 1 && [regexp {meta} [[lindex $members end] getName]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-  }
+  # A domain's last register feeds a lockup latch, which a synchronizer's first stage must
+  # not. Its last other register moves to the end, since two first stages can stand last.
+  set members [lindex [tail_off_meta $members $members] 0]
   foreach inst $members {
     lappend order $inst
     lappend domains $domain
@@ -149,11 +161,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set member_domains [lrange $domains $first $last]
 
   # a chain never ends on a synchronizer's first stage
-  set tail [lindex $members end]
-  if {[regexp {meta} [$tail getName]] && [llength $members] > 1} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    set member_domains [lreplace $member_domains end-1 end [lindex $member_domains end] [lindex $member_domains end-1]]
-  }
+  lassign [tail_off_meta $members $member_domains] members member_domains
 
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_domain ""
