@@ -87,7 +87,11 @@ later than C + 2, and as the frame's last precinct, closed at its pair, when S
 is C + 3 or later. With the buffer half of k free, S lies between L + 4 and
 L + 7, so a cut at L + 1 or before gives the last-precinct coding and a cut at
 L + 5 or later the middle coding. A cut 2 to 4 cycles after L (C = L + 2 to
-L + 4) may give either coding, and both are correct there. A middle-coded k has line 2k+2 below it in the columns of
+L + 4) may give either coding, and both are correct there. The block does not meet
+this for a cut at L + 2, where it codes k as a middle precinct with line 2k
+below it in every column: the cut drops the word completed at L before it is
+written. The testbench keeps that cut as a listed miss (testbench description,
+section Coverage). A middle-coded k has line 2k+2 below it in the columns of
 the luma words of that line that were complete at the cut (eight samples a
 word) and line 2k, the symmetric extension, in the others. A cut in the
 chroma of line 2k+2 or in line 2k+3 therefore leaves the whole luma of line

@@ -58,7 +58,7 @@ def bars_line():
 # The last precinct of a frame cut inside a line pair, as the block codes it
 @dataclass
 class CutPrecinct(xse.PrecinctResult):
-    pass
+    either: bool = False
 
 
 # A frame cut after whole lines and beats of the next line, coded as the block
@@ -68,33 +68,45 @@ class CutPrecinct(xse.PrecinctResult):
 # the columns of its complete words and line 2k in the others, and EOC follows
 # it, appended or in a packet of its own. Held past the cut, or without a word
 # of line 2k+2, it closes the frame at its pair as a last precinct, and a
-# change of size at the cut then drops its reference.
+# change of size at the cut then drops its reference. With either set, the
+# cut comes so close to the start of k that both codings are correct: the
+# record then carries the middle coding as its normal alternative and the
+# coding closed at the pair as its forced one.
 @dataclass
 class Cut:
     lines: int
     beats: int = 0
     held: bool = False
+    either: bool = False
 
     def __str__(self):
-        return "%d+%d%s" % (self.lines, self.beats, " held" if self.held else "")
+        return "%d+%d%s%s" % (self.lines, self.beats,
+                              " held" if self.held else "",
+                              " either" if self.either else "")
 
     # lines holds the frame's lines up to line 2k+2 whole
     def last_precinct(self, lines, config, frame, references, restart,
-                      resized):
+                      resized, wrong=()):
         width = config.width
         end = self.lines - self.lines % 2
         k = end // 2 - 1
         words = width // 8 if self.lines % 2 else min(self.beats, width // 2) // 4
+        closed = xse.encode_frame(lines[:end], config, frame, references,
+                                  restart, end, (k,) if resized else (),
+                                  wrong)[k]
         if self.held or words == 0:
-            return xse.encode_frame(lines[:end], config, frame, references,
-                                    restart, end, (k,) if resized else ())[k]
+            return closed
         received = lines[end]
         below = received[:8 * words] + lines[end - 2][8 * words:width] \
             + received[width:]
         coded = xse.encode_frame(lines[:end] + [below, below], config, frame,
-                                 references, restart, end + 2)[k]
+                                 references, restart, end + 2, (), wrong)[k]
         coded.last = True
-        return CutPrecinct(**vars(coded))
+        cut = CutPrecinct(**vars(coded))
+        if self.either:
+            cut.forced = closed.normal
+            cut.either = True
+        return cut
 
 
 # frames at one configuration, each cut after this many lines when that is
@@ -126,6 +138,7 @@ class Case:
     more: list = field(default_factory=list)
     edit_reference: object = None
     wrong_packets: dict = field(default_factory=dict)
+    late_packets: dict = field(default_factory=dict)
 
     def parts(self):
         return [Part(self.config, self.lines, self.frames)] + self.more
@@ -201,6 +214,22 @@ CASES = [
          wrong_packets={1: (0, 1)}),
     Case("refcut", xse.Config(256, 16, 300), [16, 10, 16], 3,
          desktop_line(False)),
+    # the last packet of a frame whose last precinct starts after the next
+    # frame start: on time, late, short and long, with the frames back to
+    # back, and with the second frame cut and its precinct 1 held back
+    Case("refback", CUT_CONFIG, 8, 3, desktop_line(False),
+         [Part(CUT_CONFIG, 8, 3)] * 3,
+         late_packets={4: (3,)}, wrong_packets={7: (3,), 10: (3,)}),
+    Case("refend", CUT_CONFIG, [8, Cut(4, 10, held=True), 8], 3,
+         desktop_line(False),
+         [Part(CUT_CONFIG, [8, Cut(4, 10, held=True), 8], 3)] * 3,
+         late_packets={4: (1,)}, wrong_packets={7: (1,), 10: (1,)}),
+    # two frames cut close together, so that both buffer halves owe an EOC
+    Case("cuttwo", CUT_CONFIG, [Cut(4, 10), Cut(2, 10), 8], 3,
+         desktop_line(False)),
+    # a cut 2 to 4 cycles after the fourth luma beat of line 4
+    Case("cutwin", CUT_CONFIG, [Cut(4, 4, either=True), 8], 2,
+         desktop_line(False)),
 ]
 
 
@@ -265,7 +294,9 @@ def run_case(case, frames=None):
         # A reference packet of the wrong length costs its own precinct
         # only, because the block holds its buffer half until that precinct
         # starts. One of a precinct that the frame never starts costs nothing.
-        wrong = case.wrong_packets.get(n, ())
+        # A late packet is coded as a wrong-length one but is whole.
+        late = case.late_packets.get(n, ())
+        wrong = case.wrong_packets.get(n, ()) + late
         lines = [case.content(n, y, config.width) for y in range(count)]
         if case.edit_reference:
             references = case.edit_reference(n, references)
@@ -274,6 +305,7 @@ def run_case(case, frames=None):
                                  missing, wrong)
         for result in frame:
             result.frame = n
+            result.wrong = result.wrong and result.index not in late
             check_precinct(decoder, result, legal, config.budget)
         cut = part.frame_cut(f)
         if cut is not None and end is not None:
@@ -282,8 +314,9 @@ def run_case(case, frames=None):
             resized = (following.width, following.height) \
                 != (config.width, config.height)
             frame[-1] = cut.last_precinct(lines, config, f, references, f == 0,
-                                          resized)
+                                          resized, wrong)
             frame[-1].frame = n
+            frame[-1].wrong = frame[-1].wrong and frame[-1].index not in late
             # the decoder checks it against the reference it had before
             k = frame[-1].index
             decoder.references.pop(k, None)
@@ -320,7 +353,8 @@ def record(result):
     return [
         (result.frame << 16) | (int(result.last) << 15)
         | (int(result.missing) << 14) | (int(result.wrong) << 13)
-        | (int(isinstance(result, CutPrecinct)) << 12) | result.index,
+        | (int(isinstance(result, CutPrecinct)) << 12)
+        | (int(getattr(result, "either", False)) << 11) | result.index,
         (normal.decision.diff << 8) | normal.decision.setting,
         len(normal.packet),
         xse.crc32(normal.packet),
@@ -401,6 +435,8 @@ def write_table(path, case, results):
                 mode += "*"
             if r.wrong:
                 mode += "#"
+            if getattr(r, "either", False):
+                mode += "~"
             out.write("%5d  %5d  %7d  %-5s  %6d  %3d:%6d  %3d:%6d  %12d  %6d\n"
                       % (r.frame, r.index, decision.setting, mode,
                          len(r.normal.packet), decision.intra[0],
@@ -422,6 +458,9 @@ def write_table(path, case, results):
             out.write("# marks a precinct whose reference packet has the "
                       "wrong length, coded intra and counted in "
                       "ref_missing\n")
+        if any(getattr(r, "either", False) for r in results):
+            out.write("~ marks a precinct that may also take the coding "
+                      "closed at its pair, given as its forced bytes\n")
 
 
 def generate(directory, names, verbose=True):

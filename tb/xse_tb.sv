@@ -1337,6 +1337,7 @@ module xse_tb;
     expect_field("status ref_missing", st.ref_missing, 0);
     expect_field("status budget_errors", st.budget_errors, 0);
     reach_wide();
+    cuts_wide();
   endtask
 
   longint stale_from;

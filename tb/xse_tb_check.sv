@@ -184,6 +184,7 @@ module xse_tb_check
       records[r].width = int'(image[base + 10][31:16]);
       records[r].height = int'(image[base + 10][15:0]);
       records[r].cut = image[base][12];
+      records[r].either = image[base][11];
       if (records[r].ref_words != reference_words(records[r].width))
         fail($sformatf("%s record %0d: %0d reference words, the geometry gives %0d", path, r,
                        records[r].ref_words, reference_words(records[r].width)));
@@ -634,9 +635,10 @@ module xse_tb_check
           && body_crc == rec.forced_crc;
     same = rec.forced_crc == rec.crc;
     classify(r);
+    // a record marked either may also take the other coding of a cut, given as its forced bytes
     if (exact) begin
-      allow_normal = outcome[r] != OUTCOME_MISSING || same;
-      allow_forced = outcome[r] == OUTCOME_MISSING || outcome[r] == OUTCOME_FREE;
+      allow_normal = outcome[r] != OUTCOME_MISSING || same || rec.either;
+      allow_forced = outcome[r] == OUTCOME_MISSING || outcome[r] == OUTCOME_FREE || rec.either;
       if (outcome[r] == OUTCOME_MISSING)
         missing_decided++;
       if (outcome[r] == OUTCOME_FREE)
@@ -645,7 +647,7 @@ module xse_tb_check
         free_alike++;
     end else begin
       allow_normal = 1;
-      allow_forced = rec.frame >= forced_from;
+      allow_forced = rec.frame >= forced_from || rec.either;
     end
     if (normal && allow_normal)
       alternative[r] = 1;

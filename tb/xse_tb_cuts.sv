@@ -386,6 +386,106 @@
     u_check.exact = 0;
   endtask
 
+  // Case cuttwo: frame 0 is cut inside line 4 after precinct 1 has started,
+  // and frame 1 inside line 2 after its precinct 0 has started. Both sinks
+  // hold from the end of precinct 0 of frame 0 until 100 cycles after the
+  // second cut, so that precinct 1 of frame 0 still owes its EOC when frame 1
+  // is cut, and both buffer halves owe one. Each EOC must follow its own
+  // frame, and frame 2 gets the packet of precinct 0 only.
+  task automatic cut_two();
+    case_t c;
+    status_t st;
+    int lo;
+    int hi;
+    int base;
+    int lines[] = '{4, 2, 8};
+    int extra[] = '{10, 10, 0};
+    int none[];
+    bit never[];
+    c = case_by_name("cuttwo");
+    c.frames = 3;
+    c.lines = 4;
+    cut_start(c, 0, 2, lo, hi);
+    base = frames_started;
+    fork
+      send_cut_video(c, lines, extra, line_period2(c));
+      send_shaped_refs(c, 3, -1, none, never);
+      begin
+        while (!(u_check.bs_next > lo && u_check.rout_next > lo) && !video_kill)
+          @(negedge clk);
+        hold_sinks(1);
+        while (frames_started - base < 3 && !video_kill)
+          @(negedge clk);
+        if (u_check.bs_next != lo + 1 || u_check.eoc_offer[lo + 1] != 0)
+          fail($sformatf("cuttwo: frame 0 sent %0d packets before frame 1 was cut, EOC offered in cycle %0d",
+                         u_check.bs_next - lo, u_check.eoc_offer[lo + 1]));
+        wait_cycles(100);
+        hold_sinks(0);
+      end
+    join_none
+    wait_complete(40000);
+    $display("cuttwo frames 0 and 1, both halves owing an EOC: %s, then %s", cut_eoc(lo + 1),
+             cut_eoc(lo + 2));
+    read_status(st);
+    check_counts(st, 3, hi - lo, hi - 1);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status budget_errors", st.budget_errors, 0);
+    if (u_check.free_total != 0)
+      fail($sformatf("cuttwo: %0d precincts in the free window", u_check.free_total));
+    expect_field("status ref_missing", st.ref_missing, 3);
+    wait_streams();
+    u_check.exact = 0;
+  endtask
+
+  // Case cutwin: frame 0 ends after 4 beats of line 4, and the next frame
+  // start follows the fourth of them by gap cycles, 2 to 4. Precinct 1 may
+  // then be coded as a middle precinct with the received word of line 4
+  // below it, or closed at its pair, and takes exactly one of the two.
+  task automatic cut_window(input int gap);
+    case_t c;
+    case_t next;
+    status_t st;
+    int lo;
+    int hi;
+    int k_record;
+    int sizes[] = '{0, -1};
+    bit late[] = '{0, 0};
+    string coding;
+    c = case_by_name("cutwin");
+    next = c;
+    next.first_frame = 1;
+    c.lines = 4;
+    cut_start(c, 0, 1, lo, hi);
+    k_record = lo + 1;
+    fork
+      begin
+        send_cut(c, 0, 4, 4, CUT_USER, 0, k_record, line_period2(c));
+        repeat (gap - 2)
+          @(negedge clk);
+        send_video(next, 1, line_period2(c), 0);
+      end
+      send_shaped_refs(c, 2, 1, sizes, late);
+    join_none
+    wait_complete(30000);
+    if (u_check.cut_beat[k_record] - u_check.lines_ready[k_record] != gap)
+      fail($sformatf("cutwin: the cut came %0d cycles after the fourth luma beat of line 4, not %0d",
+                     u_check.cut_beat[k_record] - u_check.lines_ready[k_record], gap));
+    coding = "middle coding";
+    if (u_check.alternative[k_record] != 1)
+      coding = "closed at its pair";
+    $display("cutwin frame 0, cut %0d cycles after the fourth luma beat of line 4: %s, %s", gap,
+             coding, cut_eoc(k_record));
+    read_status(st);
+    check_counts(st, 2, hi - lo, hi - 1);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status budget_errors", st.budget_errors, 0);
+    if (u_check.free_total != 0)
+      fail($sformatf("cutwin: %0d precincts in the free window", u_check.free_total));
+    expect_field("status ref_missing", st.ref_missing, 3);
+    wait_streams();
+    u_check.exact = 0;
+  endtask
+
   // cuts appended to the runs
 
   task automatic cuts_throughput();
@@ -413,6 +513,14 @@
     cut_pair("cutline", 2, 6, 47, CUT_LATE, 0);
     cut_pair("cutline", 3, 2, 40, CUT_EARLY, 1);
     cut_resize();
+  endtask
+
+  task automatic cuts_wide();
+    cut_two();
+    cut_window(3);
+    cut_window(4);
+    if ($test$plusargs("misses"))
+      cut_window(2);
   endtask
 
   task automatic cuts_resets();

@@ -39,6 +39,7 @@ package xse_tb_pkg;
     logic [31:0] forced_ref_crc;
     int          ref_words;
     bit          cut;
+    bit          either;
   } record_t;
 
   typedef struct {
@@ -187,7 +188,7 @@ package xse_tb_pkg;
         c.width = 256; c.height = 16; c.lines = 6; c.frames = 5;
         c.content = MOVING; c.budget = 300;
       end
-      "cutuser", "cutline", "cutthen": begin
+      "cutuser", "cutline", "cutthen", "refback", "refend", "cuttwo", "cutwin": begin
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
         c.content = DESKTOP; c.budget = 64;
       end
