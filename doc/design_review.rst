@@ -5,7 +5,8 @@ The plan of Cuamba-XSE was reviewed twice by reading it against the
 requirements: first from ordinary operation, limits, errors and mode changes,
 and physical and timing budgets (R1 to R14), then for the codestream, the
 reference streams and the test access (S1 to S6). The plan of ECO 1 on release
-1.3 was read the same way (E-R1 to E-R6). Each row gives the failing
+1.3 was read the same way (E-R1 to E-R6), and so was the plan of release 2.0, the next
+base (N-R1 to N-R5). Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. The bench runs are those of the testbench description.
 
@@ -227,3 +228,65 @@ or run that covers it. The bench runs are those of the testbench description.
        with room, at their gate's place in the scan chains
      - the ECO sign-off run (frozen, rebuilt, coverage, structure and
        electrical checks) and the scan shift simulation on the ECO netlist
+   * - N-R1
+     - spare groups fixed before global placement stop the scan stitch at a
+       spare flip-flop whose clock is tied; the sweep of cells without loads
+       then deletes each group's inverters and buffer, the chain check counts
+       the spare flip-flops as missing, and no placement exists to share the
+       groups out by
+     - serious
+     - groups made on the timed global placement and then fixed; the stitch,
+       its sweep and the chain check leave out ``spare_`` cells by name; the
+       floorplan and scan check counts the spare groups and cells, their
+       reach and that none is on a chain or a clock net
+     - CI placement with the spares; floorplan and scan check on the placed
+       and the final layout; ``make check-spares-fails`` (a spare flip-flop put
+       on a chain fails it); scan shift simulation on the final netlist
+   * - N-R2
+     - the ended frame's held-back last precinct starts after the next
+       ``vid_tuser``; its start, recorded after the frame start, makes the
+       next frame's packet of that index late, and not recording it leaves a
+       late packet of the ended frame waiting for the coder with
+       ``rin_tready`` low, so that the next frame's precincts 0 and 1 are
+       coded intra as well
+     - serious
+     - a packet belongs to the frame whose ``rin_tuser`` opened it; the ended
+       frame keeps its own start record, which only packets opened before the
+       next ``rin_tuser`` are matched against and which that ``rin_tuser``, a
+       flush and a restart clear; the reference input counts frame starts
+       from the latest ``rin_tuser``; the outcome and wrong-length tables are
+       written again
+     - cases cutthen, refend and refback (the ended frame's last packet on
+       time, late, short and long, cut and back to back, each followed by the
+       next frame's packets of the same half), ``ref_missing`` and the status
+       counts compared exactly; the fault that takes the change back fails
+       the bench in every sign-off run
+   * - N-R3
+     - the 0.5% power bars of an ECO on a frozen tree do not fit a rebuilt
+       tree, which moved idle power by 5% for a small RTL change in release 1.3
+     - serious
+     - bars of a rebuilt base: full and partial load at most 1.5% above
+       release 1.4, idle at most 0.96 mW by the script, partial share at most
+       52%, the front branch's tree back to 2.07 mW or its cause named
+     - power at the three loads by both readings on the release run; the
+       power account by branch
+   * - N-R4
+     - the hold account calls a cell unneeded at a slack without it of 0 to
+       0.04 ns, inside the repair margin, and the recovered hold cells do not
+       pay for the spare groups' area
+     - minor
+     - a cell counts as needed below the ECO stage's 0.04 ns margin, on the
+       extraction that the ECO stage and sign-off use; hold repair at global
+       route takes the port paths first and only the ends that miss
+     - hold account and floorplan check on the release run (run record hold-2)
+   * - N-R5
+     - a spare flip-flop clocked later from a leaf 300 um away loads that leaf
+       by about 46 fF and takes the least hold slack under its bar
+     - minor
+     - the clock tree stage keeps within 50 um of each group a leaf with two
+       free places of every root gate with at least 4 registers within 100 um
+       of the group, by moving a leaf with room or giving sinks of a full leaf
+       to a new one at the same depth
+     - ``make spare-leaves`` in ``make signoff`` (fails on a missed pair) and
+       ``make spare-leaves-fails`` (the same report fails with a 10 um rule);
+       clock report on the release run

@@ -324,30 +324,22 @@ the spares are on no scan chain and no clock tree and draw leakage only.
 
 The groups are chosen on the timed global placement as a set cover. Candidate places lie
 on two rows that both hold a group, every 20 um along the rows and on every fifth row.
-The standard cells and the pins of the signal ports are taken in 20 um bins, each by the
-bounding box of the centres in it, and a place covers a bin when every centre of the bin
-lies within 285 um (Manhattan) of the group's centre. The remaining 15 um is left for the
-cells that move after the groups are fixed. Note that cells which repair places later
-where no cell stood at the global placement are not covered by this margin. Groups are
-first chosen greedily, each covering the most bins still open, with ties going to a region
-below its share. A group whose every bin another group covers is then dropped, and two
-groups give way to one place that covers every bin that only they cover.
+The standard cells, the pins of the signal ports and the rows within 60 um of the core's
+edges, where repair later puts buffers where no cell stood at placement, are taken in
+20 um bins, each by the bounding box of the centres in it. A place covers a bin when
+every centre of the bin lies within 285 um (Manhattan) of the group's centre, and the
+remaining 15 um is left for the cells that move after the groups are fixed. Groups are
+first chosen greedily, each covering the most bins still open, with ties going to a
+region below its share. A group whose every bin another group covers is then dropped,
+and two groups give way to one place that covers every bin that only they cover.
 
 The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
 of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
 outline except the macros, so even centres on the best lattice, free to stand over the
-macros and with no margin, need 42 groups. On the present placement the cover takes 63
-groups, and every region gets at least its share:
+macros and with no margin, need 42 groups. The cover takes @GROUPS@ groups on the release
+layout, and every region gets at least its share:
 
-=============  ================  =====  ======
-region         standard cells    share  groups
-=============  ================  =====  ======
-west band                 1,316      1       3
-west column              18,035     11      17
-middle column            12,683      7      17
-channel                   8,274      5       9
-east column               9,428      6      17
-=============  ================  =====  ======
+@REGIONS@
 
 A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
 and its output, in the metal layers. Inputs it leaves unused stay on the tie nets. A spare
@@ -360,20 +352,22 @@ Clock leaves for the spares
 
 A leaf is a clock buffer whose output drives register clock pins. A leaf has two free
 places when it drives at most 6 pins, under the fanout limit of 8. A root gate's registers
-lie around a group when at least one of them is within 100 um (Manhattan) of the group's
+lie around a group when at least 4 of them are within 100 um (Manhattan) of the group's
 centre. For every group and every root gate whose registers lie around it, a leaf of that
 gate's branch with two free places stands within 50 um of the group, so that the clock
 wire of a spare flip-flop stays inside the leaf's hold margin.
 
 The clock tree stage makes these leaves once the tree is built, before the root depth is
-set and the tree is repaired. Where a branch has no such leaf near a group, its nearest
-leaf gives the pins nearest the group, about half of its pins and at most 6, to a new
-buffer of the same master on the same input net, placed beside the group. The moved
-registers keep their clock gate and their depth. Below a local gate that drives registers
-directly, the new buffer is driven by the gate's output. A leaf with a single pin moves
-to the group instead. New buffers and nets are named ``clk_spare_<group>_<n>_buf`` and
+set and the tree is repaired. Where a branch has no such leaf near a group, a leaf with
+room up to 160 um away moves to 40 um from the group, where its registers stay within
+120 um of it. Otherwise a full leaf within 200 um gives the registers nearest the group,
+about half of its pins, to a new buffer of its own master beside the group at the same
+depth: on the leaf's input net where a buffer drives the leaf, or below a copy of the
+leaf's local clock gate (same clock, enable and test enable) where a gate drives it, since
+a gate drives one buffer at most. The moved registers keep their enable. New cells and
+nets are named ``clk_spare_<group>_<n>_buf``, ``clk_spare_<group>_<n>_gate`` and
 ``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
-places for every such pair and fails when one is farther than 50 um.
+places for every pair and fails when one is farther than 50 um.
 
 Spare groups (um, middle of a group)
 

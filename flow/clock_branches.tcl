@@ -43,11 +43,17 @@ proc driver_of {net} {
 
 # the step that a buffer in front of a clock gate adds, driving that gate alone
 set pad_step {sg13g2_buf_2 0.12 sg13g2_buf_1 0.17}
+# a branch with port registers may take its latest register up to here, and its mean up
+# to this far past the target, for the port mean
+set port_pad_limit 2.91
+set port_overshoot 0.08
 
 proc retune_branches {} {
-  global branch_target branch_tolerance fanout_limit pad_step tail_limit
+  global branch_target branch_tolerance fanout_limit pad_step tail_limit port_pad_limit port_overshoot
   set block [ord::get_db_block]
   set moves {}
+  set port_pins {}
+  foreach pin [port_register_pins] { dict set port_pins [string map {\\ {}} [get_full_name $pin]] 1 }
   foreach gate [$block getInsts] {
     if {![string match u_*_gate.u_icg [$gate getName]]} continue
     set pins [branch_sinks [[$gate findITerm GCLK] getNet]]
@@ -76,23 +82,33 @@ proc retune_branches {} {
     } else {
       # A pad must not take the branch's latest register more than 0.02 ns past the
       # tail limit. The trim wins that back with one leaf move; a branch padded 0.054 ns
-      # over it kept 2.954 ns of insertion.
+      # over it kept 2.954 ns of insertion. A branch with port registers may go further,
+      # and take a pad that overshoots the target by up to 0.08 ns, since branches 0.04 to
+      # 0.06 ns early, which a 0.12 ns pad overshoots, took the port mean to 2.734 ns.
       set latest 0.0
+      set limit [expr {$tail_limit + 0.02}]
+      set port_branch 0
       foreach pin $pins {
         set arrival [pin_arrival clk [get_pins $pin]]
         if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+        if {[dict exists $port_pins [string map {\\ {}} $pin]]} {
+          set limit $port_pad_limit
+          set port_branch 1
+        }
       }
       set best ""
       set best_miss [expr {abs($offset)}]
+      set accepted [expr {abs($offset) - 0.02}]
+      if {$port_branch} { set accepted $port_overshoot }
       foreach {cell step} $pad_step {
-        if {$latest + $step > $tail_limit + 0.02} continue
+        if {$latest + $step > $limit} continue
         set trial [expr {abs(-$offset - $step)}]
-        if {$trial < $best_miss} {
+        if {$trial < $best_miss || ($port_branch && $best eq "" && $trial <= $accepted)} {
           set best $cell
           set best_miss $trial
         }
       }
-      if {$best ne "" && $best_miss < abs($offset) - 0.02} {
+      if {$best ne "" && $best_miss < $accepted} {
         lappend moves [list $gate pad $best $offset $best_miss]
       } else {
         puts [format "eco: branch %s %+.3f ns off, latest %.3f ns, left" [$gate getName] $offset $latest]

@@ -11,11 +11,13 @@ set fanout_limit 8
 set leaf_limit 6
 set around [expr {100 * $dbu}]
 set around_count 4
-set near [expr {50 * $dbu}]
+# 5 um inside the 50 um rule, for the legalization and repair that follow
+set near [expr {45 * $dbu}]
 set move_limit [expr {160 * $dbu}]
-set move_to [expr {40 * $dbu}]
+set move_to [expr {35 * $dbu}]
 set sink_limit [expr {120 * $dbu}]
 set split_limit [expr {200 * $dbu}]
+set far_limit [expr {250 * $dbu}]
 set moved_leaves {}
 set row_height [expr {round(3.78 * $dbu)}]
 
@@ -134,10 +136,10 @@ dict for {label box} $boxes {
     }
     if {$met} continue
 
-    # A leaf with room up to 160 um away moves to 40 um from the group, towards where it
+    # A leaf with room up to 160 um away moves to 35 um from the group, towards where it
     # stood, where its sinks stay within 120 um of it, so no sink changes its driver. Splitting such a leaf instead had made its
     # registers 0.16 ns late behind a buffer 139 um away and a slew pad each.
-    set far_roomy [expr {$roomy_gap <= $move_limit ? $roomy : ""}]
+    set far_roomy [expr {$roomy_gap <= $far_limit ? $roomy : ""}]
     set far_gap $roomy_gap
     if {$roomy ne "" && $roomy_gap <= $move_limit} {
       lassign [inst_centre $roomy] x y
@@ -202,7 +204,8 @@ dict for {label box} $boxes {
       $copy setPlacementStatus PLACED
       break
     }
-    # with no full leaf within 200 um, the leaf with room moves however far its sinks are
+    # with no full leaf within 200 um, a leaf with room up to 250 um away moves however far
+    # its sinks are
     if {$source eq "" && $far_roomy ne ""} {
       lassign [inst_centre $far_roomy] x y
       set step [expr {double($far_gap - $move_to) / $far_gap}]
