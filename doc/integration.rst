@@ -52,19 +52,19 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r10, die 3157 x 2105 um
+Pins, release run r11, die 3157 x 2105 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
 east   ``bs_*``    75     Metal3  1805.6 to 1961.0
-north  ``rin_*``   68     Metal2  2284.3 to 2862.7
-north  ``rout_*``  68     Metal2  2291.5 to 2512.3
-south  ``clk``     1      Metal2  1137.1 to 1137.1
-south  ``ring_*``  5      Metal2  1216.3 to 1302.7
+north  ``rin_*``   68     Metal2  2284.3 to 2841.1
+north  ``rout_*``  68     Metal2  2291.5 to 2473.9
+south  ``clk``     1      Metal2  1139.5 to 1139.5
+south  ``ring_*``  5      Metal2  1206.7 to 1245.1
 south  ``rst_n``   1      Metal2  1141.9 to 1141.9
 south  ``scan_*``  34     Metal2  1619.5 to 2476.3
-south  ``tap_*``   8      Metal2  1132.3 to 1163.5
-west   ``vid_*``   20     Metal3  936.2 to 1349.9
+south  ``tap_*``   8      Metal2  1254.7 to 1317.1
+west   ``vid_*``   20     Metal3  617.0 to 1364.6
 =====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
@@ -82,13 +82,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r10 (ns)
+Clock at the port registers, release run r11 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.702     2.777  2.854   2.541           2.939
-typ     1.725     1.779  1.830   1.634           1.915
-fast    1.155     1.201  1.240   1.093           1.335
+slow    2.644     2.770  2.854   2.529           2.955
+typ     1.686     1.775  1.824   1.627           1.916
+fast    1.136     1.199  1.238   1.094           1.304
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -113,34 +113,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r10 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
-------------------------------------------------------------------------------------------------------
+Port arcs of the timing models, release run r11 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.839   +1.167   2.179   +0.548  4.074         +3.486
-video       typ     3.3     0.499   +2.505   1.412   +0.317  2.604         +3.958
-video       fast    3.3     0.298   +3.284   0.961   +0.190  1.738         +4.246
-reference   slow    4.2     0.553   +0.553   2.117   +0.610  5.792         +0.868
-reference   typ     4.2     0.316   +1.788   1.389   +0.340  3.637         +2.025
-reference   fast    4.2     0.190   +2.492   0.957   +0.194  2.417         +2.667
-bitstream   slow    3.75    1.025   +0.531   2.259   +0.468  4.452         +2.658
-bitstream   typ     3.75    0.593   +1.961   1.458   +0.271  2.827         +3.285
-bitstream   fast    3.75    0.383   +2.749   0.994   +0.157  1.958         +3.576
-core reset  slow    3.3     -0.805  +2.811   1.712   +1.015  -             -
-core reset  typ     3.3     -0.524  +3.528   1.103   +0.626  -             -
-core reset  fast    3.3     -0.356  +3.938   0.740   +0.411  -             -
-scan        slow    3.3     -0.668  +2.674   2.109   +0.618  -             -
-scan        typ     3.3     -0.444  +3.448   1.362   +0.367  -             -
-scan        fast    3.3     -0.330  +3.912   0.920   +0.231  -             -
-ring        slow    16      5.554   +18.196  -0.437  +0.387  5.545         +18.205
-ring        typ     16      3.455   +20.295  -0.265  +0.215  3.524         +20.226
-ring        fast    16      2.289   +21.461  -0.154  +0.104  2.367         +21.383
-TAP         slow    40      5.930   +53.820  -0.520  +0.470  3.488         +56.262
-TAP         typ     40      3.680   +56.070  -0.308  +0.258  2.222         +57.528
-TAP         fast    40      2.450   +57.300  -0.208  +0.158  1.511         +58.239
+video       slow    3.3     0.653   +1.360   2.226   +0.494  3.912         +3.641
+video       typ     3.3     0.399   +2.609   1.433   +0.292  2.494         +4.064
+video       fast    3.3     0.258   +3.326   0.971   +0.178  1.673         +4.309
+reference   slow    4.2     0.041   +1.072   2.281   +0.439  5.241         +1.412
+reference   typ     4.2     0.012   +2.096   1.474   +0.251  3.311         +2.347
+reference   fast    4.2     0.002   +2.682   0.991   +0.158  2.239         +2.843
+bitstream   slow    3.75    0.470   +1.093   2.125   +0.595  4.065         +3.038
+bitstream   typ     3.75    0.274   +2.284   1.378   +0.347  2.602         +3.506
+bitstream   fast    3.75    0.170   +2.964   0.946   +0.203  1.746         +3.786
+core reset  slow    3.3     -0.833  +2.846   1.347   +1.373  -             -
+core reset  typ     3.3     -0.540  +3.548   0.875   +0.850  -             -
+core reset  fast    3.3     -0.360  +3.944   0.586   +0.563  -             -
+scan        slow    3.3     -0.132  +2.145   2.224   +0.496  -             -
+scan        typ     3.3     -0.104  +3.112   1.426   +0.299  -             -
+scan        fast    3.3     -0.110  +3.694   0.962   +0.187  -             -
+ring        slow    16      3.889   +19.861  -0.859  +0.809  4.584         +19.166
+ring        typ     16      2.464   +21.286  -0.507  +0.457  2.943         +20.807
+ring        fast    16      1.644   +22.106  -0.317  +0.267  1.996         +21.754
+TAP         slow    40      5.731   +54.019  -0.594  +0.544  3.827         +55.923
+TAP         typ     40      3.557   +56.193  -0.348  +0.298  2.447         +57.303
+TAP         fast    40      2.386   +57.364  -0.225  +0.175  1.670         +58.080
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The smallest margin is the reference inputs' setup at the slow corner, 0.64 ns.
+The smallest margin is the reference inputs' hold at the fast corner, 0.158 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -153,7 +153,7 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r10
+Supply feed points, release run r11
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
@@ -163,19 +163,19 @@ VSS  TopMetal2  509.99, 1562.47, 2614.95  12, 2090
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (45.25 mW at the
+The block's drop is taken at the sign-off command's full-load power (45.45 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r10, sign-off power 45.29 mW
+Static drop, release run r11, sign-off power 45.45 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.67          0.306%     4.59            0.382%     1.62%
-VSS  3.50          0.292%     4.38            0.365%     1.64%
+VDD  3.65          0.304%     4.56            0.380%     1.62%
+VSS  3.49          0.291%     4.36            0.363%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
-The chip's grid may therefore drop 1.63% (19.6 mV) per rail at 1.25 times the block's
+The chip's grid may therefore drop 1.62% (19.4 mV) per rail at 1.25 times the block's
 full-load current, measured at the six feed points.
 
 Power at the three loads
@@ -187,13 +187,13 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r10 (mW, typical corner)
+Power at the three loads, release run r11 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     13.68          19.59        4.89    0.020    38.18  (reference)                 -
-idle     0.73           0.13         0.00    0.020    0.88   cells 0.87, 2.3% of full    15%
-partial  8.31           8.78         1.93    0.020    19.04  total 19.04, 49.9% of full  55%
+full     13.85          19.58        4.89    0.021    38.34  (reference)                 -
+idle     0.85           0.13         0.00    0.020    1.00   cells 1.00, 2.6% of full    15%
+partial  8.54           8.78         1.93    0.020    19.27  total 19.27, 50.3% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
@@ -279,20 +279,14 @@ every clock gate. The tester shifts at 20 MHz, so a chain load takes 723 cycles
 (36.2 us).
 
 ========  =========  ==============  ======================
-Scan chains, release run r10
------------------------------------------------------------
-chains    registers  lockup latches  clocks in shift order
-========  =========  ==============  ======================
-0         723        2               tap_tck, ring_clk, clk
-1 to 2    723        0               clk
-3         724        0               clk
-4 to 6    723        0               clk
-7 to 8    724        0               clk
-9 to 10   723        0               clk
-11        726        0               clk
-12 to 14  723        0               clk
-15        724        0               clk
-========  =========  ==============  ======================
+Scan chains, release run r11
+----------------------------------------------------------
+chains   registers  lockup latches  clocks in shift order
+=======  =========  ==============  ======================
+0        725        2               tap_tck, ring_clk, clk
+1 to 14  725        0               clk
+15       726        0               clk
+=======  =========  ==============  ======================
 
 Chain 0 crosses from the test data register's registers to the ring's and then to the
 core through lockup latches (``sg13g2_dllrq_1``).
@@ -336,10 +330,18 @@ and two groups give way to one place that covers every bin that only they cover.
 The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
 of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
 outline except the macros, so even centres on the best lattice, free to stand over the
-macros and with no margin, need 42 groups. The cover takes @GROUPS@ groups on the release
+macros and with no margin, need 42 groups. The cover takes 70 groups on the release
 layout, and every region gets at least its share:
 
-@REGIONS@
+=============  ================  =====  ======
+region         standard cells    share  groups
+=============  ================  =====  ======
+west band                 3,277      2       7
+west column              18,304     11      16
+middle column            11,949      7      20
+channel                   7,543      5       8
+east column               8,554      5      19
+=============  ================  =====  ======
 
 A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
 and its output, in the metal layers. Inputs it leaves unused stay on the tie nets. A spare
@@ -369,74 +371,81 @@ nets are named ``clk_spare_<group>_<n>_buf``, ``clk_spare_<group>_<n>_gate`` and
 ``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
 places for every pair and fails when one is farther than 50 um.
 
-Spare groups (um, middle of a group)
+Spare groups, release run r11 (um, middle of a group)
 
 ========  ======  ======  =============
 group     x       y       region
 ========  ======  ======  =============
-spare_00  145.9   525.4   west band
-spare_01  205.0   1319.2  west band
-spare_02  224.6   979.0   west band
-spare_03  264.0   638.8   west column
-spare_04  401.8   1697.2  west column
-spare_05  401.8   1602.7  west column
-spare_06  460.8   298.6   west column
-spare_07  500.2   1073.5  west column
-spare_08  677.3   714.4   west column
-spare_09  677.3   1375.9  west column
-spare_10  697.0   1867.3  west column
-spare_11  716.6   563.2   west column
-spare_12  933.1   979.0   west column
-spare_13  952.8   1602.7  west column
-spare_14  972.5   2075.2  west column
-spare_15  972.5   279.7   west column
-spare_16  972.5   1168.0  west column
-spare_17  1011.8  34.0    west column
-spare_18  1050.2  544.3   west column
-spare_19  1051.2  1640.5  west column
-spare_20  1247.0  808.9   middle column
-spare_21  1248.0  1375.9  middle column
-spare_22  1267.7  260.8   middle column
-spare_23  1326.7  1886.2  middle column
-spare_24  1346.4  1092.4  middle column
-spare_25  1464.5  1848.4  middle column
-spare_26  1523.5  563.2   middle column
-spare_27  1561.9  808.9   middle column
-spare_28  1582.6  34.0    middle column
-spare_29  1602.2  1640.5  middle column
-spare_30  1661.3  317.5   middle column
-spare_31  1681.0  1338.1  middle column
-spare_32  1720.3  1111.3  middle column
-spare_33  1779.4  2056.3  middle column
-spare_34  1817.8  865.6   middle column
-spare_35  1858.1  1678.3  middle column
-spare_36  1995.8  1394.8  middle column
-spare_37  2024.6  525.4   channel
-spare_38  2064.0  52.9    channel
-spare_39  2142.7  884.5   channel
-spare_40  2153.3  1924.0  channel
-spare_41  2153.3  279.7   channel
-spare_42  2173.0  582.1   channel
-spare_43  2182.1  1149.1  channel
-spare_44  2251.7  34.0    channel
-spare_45  2260.8  1602.7  channel
-spare_46  2418.2  619.9   east column
-spare_47  2507.5  2075.2  east column
-spare_48  2516.6  1413.7  east column
-spare_49  2546.9  260.8   east column
-spare_50  2566.6  1735.0  east column
-spare_51  2575.7  884.5   east column
-spare_52  2586.2  1659.4  east column
-spare_53  2625.6  260.8   east column
-spare_54  2674.1  1168.0  east column
-spare_55  2842.1  563.2   east column
-spare_56  2870.9  1413.7  east column
-spare_57  2881.4  1942.9  east column
-spare_58  2949.6  941.2   east column
-spare_59  2999.5  336.4   east column
-spare_60  2999.5  1772.8  east column
-spare_61  3091.2  997.9   east column
-spare_62  3097.9  2075.2  east column
+spare_00  27.8    1716.1  west band
+spare_01  27.8    279.7   west band
+spare_02  67.2    1205.8  west band
+spare_03  165.6   752.2   west band
+spare_04  185.3   884.5   west band
+spare_05  205.0   619.9   west band
+spare_06  224.6   2037.4  west band
+spare_07  244.3   1413.7  west column
+spare_08  283.7   34.0    west column
+spare_09  441.1   298.6   west column
+spare_10  441.1   1678.3  west column
+spare_11  480.5   1130.2  west column
+spare_12  578.9   601.0   west column
+spare_13  598.6   1942.9  west column
+spare_14  697.0   1394.8  west column
+spare_15  775.7   922.3   west column
+spare_16  815.0   1829.5  west column
+spare_17  815.0   15.1    west column
+spare_18  834.7   336.4   west column
+spare_19  952.8   2056.3  west column
+spare_20  952.8   1186.9  west column
+spare_21  952.8   582.1   west column
+spare_22  1051.2  1546.0  west column
+spare_23  1129.9  260.8   middle column
+spare_24  1188.0  884.5   middle column
+spare_25  1247.0  846.7   middle column
+spare_26  1267.7  1867.3  middle column
+spare_27  1287.4  1338.1  middle column
+spare_28  1307.0  1867.3  middle column
+spare_29  1326.7  563.2   middle column
+spare_30  1405.4  34.0    middle column
+spare_31  1405.4  1848.4  middle column
+spare_32  1425.1  1375.9  middle column
+spare_33  1582.6  1092.4  middle column
+spare_34  1602.2  336.4   middle column
+spare_35  1661.3  1659.4  middle column
+spare_36  1680.0  808.9   middle column
+spare_37  1700.6  2037.4  middle column
+spare_38  1759.7  1338.1  middle column
+spare_39  1897.4  34.0    middle column
+spare_40  1936.8  582.1   middle column
+spare_41  1936.8  1867.3  middle column
+spare_42  1995.8  317.5   middle column
+spare_43  2044.3  997.9   channel
+spare_44  2083.7  1470.4  channel
+spare_45  2094.2  1905.1  channel
+spare_46  2133.6  1848.4  channel
+spare_47  2133.6  1111.3  channel
+spare_48  2152.3  865.6   channel
+spare_49  2241.1  1432.6  channel
+spare_50  2260.8  449.8   channel
+spare_51  2350.1  34.0    east column
+spare_52  2389.4  2018.5  east column
+spare_53  2409.1  563.2   east column
+spare_54  2487.8  1659.4  east column
+spare_55  2536.3  941.2   east column
+spare_56  2595.4  1168.0  east column
+spare_57  2645.3  260.8   east column
+spare_58  2724.0  563.2   east column
+spare_59  2743.7  1942.9  east column
+spare_60  2752.8  1432.6  east column
+spare_61  2881.4  2056.3  east column
+spare_62  2940.5  15.1    east column
+spare_63  2959.2  865.6   east column
+spare_64  2999.5  1716.1  east column
+spare_65  3038.9  260.8   east column
+spare_66  3091.2  1262.5  east column
+spare_67  3091.2  1111.3  east column
+spare_68  3110.9  506.5   east column
+spare_69  3117.6  1772.8  east column
 ========  ======  ======  =============
 
 BIST test data register

@@ -61,3 +61,8 @@ rc8,2026-12-24,99855ac,signoff,0.240,0.00,0.069,,0,1176675,,"ECO 1 on release 1.
 r10,2026-12-24,336a8af,signoff,0.240,0.00,0.069,,0,1176675,,"release 1.4 from a clean checkout beside the lock (build rc9, both final DEFs identical to rc8); SIGNOFF PASS with --release xse_top (30) and xse_top_eco1 (33); project checks 24 of 24; power 38.18/0.875/19.04 mW script, 45.29/0.970/22.95 mW sign-off; 1058 hold cells"
 hold-h1,2026-12-24,cda59ee,final,0.249,0.00,0.069,,0,1171166,,"global-route hold repair of the input-port paths alone first; 878 hold cells (11193 um2) of which ECO 127, 119 unneeded (13.6%) by the account; clock 2.908/0.376/2.774 ns, least enable 0.890 ns; sign-off timing group only"
 hold-h2,2026-12-24,e8293c9,final,0.282,0.00,0.056,,0,1169787,,"h1 with global-route hold repair of missed ends only; 746 hold cells (9723 um2) of which ECO 209, 48 unneeded (6.4%) by the account (51 with sign-off's fast SPEF); clock 2.928/0.380/2.772 ns, least enable 0.921 ns; sign-off timing group passes"
+l2-1,2026-12-24,0314a95,final,,,,,,,,"release 2.0 RTL with release 1.4's flow: clock report fails its limit, latest 3.004 ns (runs/spares-1.rst)"
+l2-4,2026-12-24,aa9dd42,final,,,,,,,,"weak leaves made stronger: latest 2.945, skew 0.373, port mean 2.762 ns, no spares"
+s-5,2026-12-24,bc6da4e,final,,,,,,,,"73 spare groups, leaves moved or split below gate copies, slow edges padded before balancing: clock 2.938/0.401/2.798 ns, 97 of 97 spare leaves"
+s-9,2026-12-24,d93e2be,final,,,,,,,,"70 spare groups, port branches' pads: clock 2.903/0.379/2.770 ns, 98 of 98 spare leaves within 43.5 um; the release 2.0 layout"
+r11,2026-12-24,2f1f8bf,signoff,0.063,0.00,0.058,,0,1189169,,"release 2.0: record on the build of d8c4417 (SIGNOFF PASS, 31), release check in clean build rc10; setup bar +0.10 missed (scan_in[0] to the TAP reset synchronizer), idle 1.00 mW against 0.96; power 38.34/1.00/19.27 mW script, 45.45/1.10/23.18 mW sign-off; 804 hold cells, 4.1% not needed"
