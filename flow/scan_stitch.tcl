@@ -130,6 +130,33 @@ foreach domain {tap_tck ring_clk clk} {
   }
 }
 
+# Chain 0 opens with the core clock register nearest its scan input, ahead of the test
+# and ring domains. With a test register first, scan_in[0] crossed into tap_tck: in the
+# functional modes under the crossing's 8 ns bound, counted from the input's budget at the
+# core clock's mean arrival, and in shift mode behind the hold cells that the test clock's
+# later tree asked for, which left that path the design's least setup slack (+0.063 ns in
+# run r11). Into a core clock register it has a whole period, and the crossing moves
+# behind a lockup latch.
+set input_box [[$block findBTerm "scan_in\[0\]"] getBBox]
+set input_x [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+set input_y [expr {([$input_box yMin] + [$input_box yMax]) / 2}]
+set head -1
+set head_distance ""
+foreach inst $order domain $domains index [lsearch -all $order *] {
+  if {$domain ne "clk" || [regexp {meta} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+  if {$head_distance eq "" || $distance < $head_distance} {
+    set head $index
+    set head_distance $distance
+  }
+}
+if {$head < 0} { error "scan stitch: no core clock register to open chain 0" }
+set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+set domains [linsert [lreplace $domains $head $head] 0 clk]
+puts [format "scan stitch: chain 0 opens with %s, %.1f um from scan_in\[0\]" \
+  [[lindex $order 0] getName] [expr {$head_distance / double($dbu)}]]
+
 set total [llength $order]
 if {$total < $chain_count} { error "scan stitch: only $total registers" }
 set latch_master [$db findMaster sg13g2_dllrq_1]
