@@ -9,7 +9,7 @@ MODES      := func shift mbist
 .PHONY: cts route eco final gds views views-update clock-report spare-leaves spare-leaves-fails image units-image
 
 $(BUILD)/stamps/cts: FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_spares.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
+	@$(STAMP) $@ flow/cts.tcl flow/clock_spares.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/route: FORCE
 	@$(STAMP) $@ flow/route.tcl flow/clock_branches.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
 $(BUILD)/stamps/eco: FORCE

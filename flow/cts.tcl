@@ -120,6 +120,10 @@ foreach net [lsort -unique $leaf_nets] {
 
 source flow/clock_spares.tcl
 
+# the trunk's buffers at the least drive that keeps its timing, before the root depth is set
+source flow/clock_trunk.tcl
+size_trunk
+
 # scan enable tree
 # scan_en and scan_mode are held constant in every mode, so repair never sees their slew.
 # They are freed for one pass, before the constraints are read again below.
