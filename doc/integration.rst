@@ -52,7 +52,7 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r11, die 3157 x 2105 um
+Pins, release run r12, die 3157 x 2105 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
@@ -82,13 +82,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r11 (ns)
+Clock at the port registers, release run r12 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.644     2.770  2.854   2.529           2.955
-typ     1.686     1.775  1.824   1.627           1.916
-fast    1.136     1.199  1.238   1.094           1.304
+slow    2.697     2.780  2.851   2.494           2.946
+typ     1.730     1.774  1.809   1.596           1.894
+fast    1.152     1.190  1.207   1.064           1.289
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -113,34 +113,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r11 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+Port arcs of the timing models, release run r12 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.653   +1.360   2.226   +0.494  3.912         +3.641
-video       typ     3.3     0.399   +2.609   1.433   +0.292  2.494         +4.064
-video       fast    3.3     0.258   +3.326   0.971   +0.178  1.673         +4.309
-reference   slow    4.2     0.041   +1.072   2.281   +0.439  5.241         +1.412
-reference   typ     4.2     0.012   +2.096   1.474   +0.251  3.311         +2.347
-reference   fast    4.2     0.002   +2.682   0.991   +0.158  2.239         +2.843
-bitstream   slow    3.75    0.470   +1.093   2.125   +0.595  4.065         +3.038
-bitstream   typ     3.75    0.274   +2.284   1.378   +0.347  2.602         +3.506
-bitstream   fast    3.75    0.170   +2.964   0.946   +0.203  1.746         +3.786
-core reset  slow    3.3     -0.833  +2.846   1.347   +1.373  -             -
-core reset  typ     3.3     -0.540  +3.548   0.875   +0.850  -             -
-core reset  fast    3.3     -0.360  +3.944   0.586   +0.563  -             -
-scan        slow    3.3     -0.132  +2.145   2.224   +0.496  -             -
-scan        typ     3.3     -0.104  +3.112   1.426   +0.299  -             -
-scan        fast    3.3     -0.110  +3.694   0.962   +0.187  -             -
-ring        slow    16      3.889   +19.861  -0.859  +0.809  4.584         +19.166
-ring        typ     16      2.464   +21.286  -0.507  +0.457  2.943         +20.807
-ring        fast    16      1.644   +22.106  -0.317  +0.267  1.996         +21.754
-TAP         slow    40      5.731   +54.019  -0.594  +0.544  3.827         +55.923
-TAP         typ     40      3.557   +56.193  -0.348  +0.298  2.447         +57.303
-TAP         fast    40      2.386   +57.364  -0.225  +0.175  1.670         +58.080
+video       slow    3.3     0.397   +1.606   2.273   +0.457  4.026         +3.537
+video       typ     3.3     0.225   +2.784   1.455   +0.269  2.556         +4.001
+video       fast    3.3     0.153   +3.440   0.963   +0.177  1.739         +4.234
+reference   slow    4.2     0.090   +1.013   2.262   +0.468  5.111         +1.552
+reference   typ     4.2     0.064   +2.045   1.455   +0.269  3.214         +2.443
+reference   fast    4.2     0.049   +2.644   0.980   +0.160  2.121         +2.952
+bitstream   slow    3.75    0.461   +1.092   2.152   +0.578  3.795         +3.318
+bitstream   typ     3.75    0.257   +2.302   1.389   +0.335  2.433         +3.674
+bitstream   fast    3.75    0.157   +2.986   0.950   +0.190  1.633         +3.890
+core reset  slow    3.3     -0.154  +2.157   0.753   +1.977  -             -
+core reset  typ     3.3     -0.098  +3.107   0.487   +1.237  -             -
+core reset  fast    3.3     -0.061  +3.654   0.324   +0.816  -             -
+scan        slow    3.3     0.169   +1.834   2.231   +0.499  -             -
+scan        typ     3.3     0.081   +2.928   1.419   +0.305  -             -
+scan        fast    3.3     0.024   +3.569   0.941   +0.199  -             -
+ring        slow    16      4.900   +18.850  -0.790  +0.740  4.612         +19.138
+ring        typ     16      3.066   +20.684  -0.466  +0.416  2.953         +20.797
+ring        fast    16      2.013   +21.737  -0.290  +0.240  1.995         +21.755
+TAP         slow    40      5.404   +54.346  -0.602  +0.552  3.760         +55.990
+TAP         typ     40      3.351   +56.399  -0.364  +0.314  2.403         +57.347
+TAP         fast    40      2.229   +57.521  -0.229  +0.179  1.639         +58.111
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The smallest margin is the reference inputs' hold at the fast corner, 0.158 ns.
+The smallest margin is the reference inputs' hold at the fast corner, 0.160 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -153,7 +153,7 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r11
+Supply feed points, release run r12
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
@@ -163,19 +163,19 @@ VSS  TopMetal2  509.99, 1562.47, 2614.95  12, 2090
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (45.45 mW at the
+The block's drop is taken at the sign-off command's full-load power (44.99 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r11, sign-off power 45.45 mW
+Static drop, release run r12, sign-off power 44.99 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.65          0.304%     4.56            0.380%     1.62%
-VSS  3.49          0.291%     4.36            0.363%     1.64%
+VDD  3.73          0.311%     4.66            0.388%     1.61%
+VSS  3.44          0.287%     4.30            0.359%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
-The chip's grid may therefore drop 1.62% (19.4 mV) per rail at 1.25 times the block's
+The chip's grid may therefore drop 1.61% (19.3 mV) per rail at 1.25 times the block's
 full-load current, measured at the six feed points.
 
 Power at the three loads
@@ -187,13 +187,13 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r11 (mW, typical corner)
+Power at the three loads, release run r12 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     13.85          19.58        4.89    0.021    38.34  (reference)                 -
-idle     0.85           0.13         0.00    0.020    1.00   cells 1.00, 2.6% of full    15%
-partial  8.54           8.78         1.93    0.020    19.27  total 19.27, 50.3% of full  55%
+full     13.40          19.57        4.89    0.021    37.88  (reference)                 -
+idle     0.74           0.13         0.00    0.020    0.89   cells 0.89, 2.3% of full    15%
+partial  8.14           8.76         1.93    0.021    18.85  total 18.85, 49.8% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
@@ -275,21 +275,22 @@ Scan
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` bypasses the
 reset synchronizers and holds every macro select low, ``scan_en`` selects shift and opens
-every clock gate. The tester shifts at 20 MHz, so a chain load takes 723 cycles
-(36.2 us).
+every clock gate. The tester shifts at 20 MHz, so a chain load takes 726 cycles
+(36.3 us).
 
-========  =========  ==============  ======================
-Scan chains, release run r11
-----------------------------------------------------------
+=======  =========  ==============  ===========================
+Scan chains, release run r12
+---------------------------------------------------------------
 chains   registers  lockup latches  clocks in shift order
-=======  =========  ==============  ======================
-0        725        2               tap_tck, ring_clk, clk
+=======  =========  ==============  ===========================
+0        725        3               clk, tap_tck, ring_clk, clk
 1 to 14  725        0               clk
 15       726        0               clk
-=======  =========  ==============  ======================
+=======  =========  ==============  ===========================
 
-Chain 0 crosses from the test data register's registers to the ring's and then to the
-core through lockup latches (``sg13g2_dllrq_1``).
+Chain 0 opens with the core clock register nearest ``scan_in[0]``, so that the scan input
+stays within the core clock, and crosses from it to the test data register's registers,
+to the ring's and back to the core through lockup latches (``sg13g2_dllrq_1``).
 
 Spare cells
 -----------
@@ -330,17 +331,17 @@ and two groups give way to one place that covers every bin that only they cover.
 The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
 of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
 outline except the macros, so even centres on the best lattice, free to stand over the
-macros and with no margin, need 42 groups. The cover takes 70 groups on the release
+macros and with no margin, need 42 groups. The cover takes 75 groups on the release
 layout, and every region gets at least its share:
 
 =============  ================  =====  ======
 region         standard cells    share  groups
 =============  ================  =====  ======
-west band                 3,277      2       7
-west column              18,304     11      16
-middle column            11,949      7      20
-channel                   7,543      5       8
-east column               8,554      5      19
+west band                 3,214      2       7
+west column              18,270     11      22
+middle column            11,959      7      18
+channel                   7,485      5       8
+east column               8,547      5      20
 =============  ================  =====  ======
 
 A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
@@ -371,81 +372,86 @@ nets are named ``clk_spare_<group>_<n>_buf``, ``clk_spare_<group>_<n>_gate`` and
 ``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
 places for every pair and fails when one is farther than 50 um.
 
-Spare groups, release run r11 (um, middle of a group)
+Spare groups, release run r12 (um, middle of a group)
 
 ========  ======  ======  =============
 group     x       y       region
 ========  ======  ======  =============
-spare_00  27.8    1716.1  west band
-spare_01  27.8    279.7   west band
-spare_02  67.2    1205.8  west band
-spare_03  165.6   752.2   west band
-spare_04  185.3   884.5   west band
-spare_05  205.0   619.9   west band
-spare_06  224.6   2037.4  west band
-spare_07  244.3   1413.7  west column
-spare_08  283.7   34.0    west column
-spare_09  441.1   298.6   west column
-spare_10  441.1   1678.3  west column
-spare_11  480.5   1130.2  west column
-spare_12  578.9   601.0   west column
-spare_13  598.6   1942.9  west column
-spare_14  697.0   1394.8  west column
-spare_15  775.7   922.3   west column
-spare_16  815.0   1829.5  west column
-spare_17  815.0   15.1    west column
-spare_18  834.7   336.4   west column
-spare_19  952.8   2056.3  west column
-spare_20  952.8   1186.9  west column
-spare_21  952.8   582.1   west column
-spare_22  1051.2  1546.0  west column
-spare_23  1129.9  260.8   middle column
-spare_24  1188.0  884.5   middle column
-spare_25  1247.0  846.7   middle column
-spare_26  1267.7  1867.3  middle column
-spare_27  1287.4  1338.1  middle column
-spare_28  1307.0  1867.3  middle column
-spare_29  1326.7  563.2   middle column
-spare_30  1405.4  34.0    middle column
-spare_31  1405.4  1848.4  middle column
-spare_32  1425.1  1375.9  middle column
-spare_33  1582.6  1092.4  middle column
-spare_34  1602.2  336.4   middle column
-spare_35  1661.3  1659.4  middle column
-spare_36  1680.0  808.9   middle column
-spare_37  1700.6  2037.4  middle column
-spare_38  1759.7  1338.1  middle column
-spare_39  1897.4  34.0    middle column
-spare_40  1936.8  582.1   middle column
-spare_41  1936.8  1867.3  middle column
-spare_42  1995.8  317.5   middle column
-spare_43  2044.3  997.9   channel
-spare_44  2083.7  1470.4  channel
-spare_45  2094.2  1905.1  channel
-spare_46  2133.6  1848.4  channel
-spare_47  2133.6  1111.3  channel
-spare_48  2152.3  865.6   channel
-spare_49  2241.1  1432.6  channel
-spare_50  2260.8  449.8   channel
-spare_51  2350.1  34.0    east column
-spare_52  2389.4  2018.5  east column
-spare_53  2409.1  563.2   east column
-spare_54  2487.8  1659.4  east column
-spare_55  2536.3  941.2   east column
-spare_56  2595.4  1168.0  east column
-spare_57  2645.3  260.8   east column
-spare_58  2724.0  563.2   east column
-spare_59  2743.7  1942.9  east column
-spare_60  2752.8  1432.6  east column
-spare_61  2881.4  2056.3  east column
-spare_62  2940.5  15.1    east column
-spare_63  2959.2  865.6   east column
-spare_64  2999.5  1716.1  east column
-spare_65  3038.9  260.8   east column
-spare_66  3091.2  1262.5  east column
-spare_67  3091.2  1111.3  east column
-spare_68  3110.9  506.5   east column
-spare_69  3117.6  1772.8  east column
+spare_00  27.8    2075.2  west band
+spare_01  27.8    1772.8  west band
+spare_02  27.8    468.7   west band
+spare_03  86.9    922.3   west band
+spare_04  86.9    1319.2  west band
+spare_05  165.6   128.5   west band
+spare_06  224.6   619.9   west band
+spare_07  303.4   15.1    west column
+spare_08  323.0   1546.0  west column
+spare_09  421.4   298.6   west column
+spare_10  421.4   1111.3  west column
+spare_11  421.4   1130.2  west column
+spare_12  500.2   2037.4  west column
+spare_13  500.2   1905.1  west column
+spare_14  500.2   695.5   west column
+spare_15  578.9   1508.2  west column
+spare_16  637.9   638.8   west column
+spare_17  775.7   960.1   west column
+spare_18  815.0   15.1    west column
+spare_19  815.0   1810.6  west column
+spare_20  834.7   317.5   west column
+spare_21  834.7   1243.6  west column
+spare_22  854.4   1319.2  west column
+spare_23  933.1   1243.6  west column
+spare_24  992.2   2056.3  west column
+spare_25  1069.9  752.2   west column
+spare_26  1090.6  601.0   west column
+spare_27  1110.2  2056.3  west column
+spare_28  1110.2  1564.9  west column
+spare_29  1129.9  260.8   middle column
+spare_30  1189.0  979.0   middle column
+spare_31  1307.0  317.5   middle column
+spare_32  1366.1  1848.4  middle column
+spare_33  1385.8  1338.1  middle column
+spare_34  1405.4  15.1    middle column
+spare_35  1444.8  1829.5  middle column
+spare_36  1502.9  808.9   middle column
+spare_37  1582.6  563.2   middle column
+spare_38  1602.2  336.4   middle column
+spare_39  1641.6  1338.1  middle column
+spare_40  1681.0  1092.4  middle column
+spare_41  1700.6  1640.5  middle column
+spare_42  1740.0  2056.3  middle column
+spare_43  1858.1  298.6   middle column
+spare_44  1876.8  808.9   middle column
+spare_45  1917.1  34.0    middle column
+spare_46  1936.8  1338.1  middle column
+spare_47  2035.2  1848.4  channel
+spare_48  2044.3  430.9   channel
+spare_49  2132.6  865.6   channel
+spare_50  2133.6  1848.4  channel
+spare_51  2142.7  1168.0  channel
+spare_52  2153.3  1394.8  channel
+spare_53  2260.8  147.4   channel
+spare_54  2260.8  657.7   channel
+spare_55  2339.5  1470.4  east column
+spare_56  2409.1  2037.4  east column
+spare_57  2428.8  260.8   east column
+spare_58  2448.5  1659.4  east column
+spare_59  2575.7  941.2   east column
+spare_60  2674.1  1168.0  east column
+spare_61  2704.3  15.1    east column
+spare_62  2704.3  563.2   east column
+spare_63  2704.3  1942.9  east column
+spare_64  2752.8  1451.5  east column
+spare_65  2822.4  260.8   east column
+spare_66  2940.5  2037.4  east column
+spare_67  2969.3  903.4   east column
+spare_68  2979.8  582.1   east column
+spare_69  2999.5  260.8   east column
+spare_70  2999.5  1735.0  east column
+spare_71  3018.2  865.6   east column
+spare_72  3091.2  1281.4  east column
+spare_73  3110.9  223.0   east column
+spare_74  3117.6  1716.1  east column
 ========  ======  ======  =============
 
 BIST test data register
