@@ -5,6 +5,8 @@ The default draw ran in the sign-off run that wrote the record of release run r1
 of ``d8c4417``, ``make signoff SIGNOFF_FLAGS=--record``); seeds 2 and 3 ran on the same
 sources with ``signoff run signoff/xse_top.toml --only mutants --seed N`` and their own
 output folders. The bar is 26 of 30 over all modules and 14 of 20 in control logic.
+Release run r12 changed the layout only; its record and release runs drew the default
+draw again on the same RTL, with the same result.
 
 =======================  ===============  ===============  ========================
 draw                     all              control          survivors
@@ -33,10 +35,22 @@ number  mutant                                             answer
                                                            shows the check failing on such a
                                                            copy); the bench cannot see a
                                                            gate that only wastes power.
-99      ``xse_cbuf.sv:46``: ``~halt`` stuck at 1 in        Listed, not analysed in this
-        ``write_target[m] & ~halt``                        release: no output of the twelve
-                                                           runs changes with it, and no test
-                                                           was added for it.
+99      ``xse_cbuf.sv:46``: ``~halt`` stuck at 1 in        Listed: no output can change. The
+        ``write_target[m] & ~halt``                        halt rises only at BIST entry
+                                                           (control unit, RUN to QUIET; from
+                                                           reset it stands while nothing is
+                                                           written), and no read is made
+                                                           while it is high. The write
+                                                           request ``cw_en`` is
+                                                           registered from ``store_valid &
+                                                           ~halt``, so the mutant adds at
+                                                           most one write, in the first
+                                                           halt cycle. That word is never
+                                                           read: the flush abandons the
+                                                           precinct, and the march's first
+                                                           element writes every word before
+                                                           any read. Found by reading the
+                                                           RTL; no proof or run shows it.
 ======  =================================================  ==================================
 
 Survivors of seeds 2 and 3
@@ -49,7 +63,12 @@ answers of run record mutants-eco1. Three are new:
   frame's first start is then recorded as the ended frame's, so a second packet of the
   next frame's precinct 0 after its start would not be dropped as late. No run sends such
   a packet. Listed, no test in this release.
-- 106 (``xse_dquant.sv:674``, ``incr_valid`` inverted under flush): not analysed.
+- 106 (``xse_dquant.sv:674``, ``incr_valid`` inverted under flush): listed, no output can
+  change. The only flush is the one at BIST entry, with the halt held through the march
+  and the histogram clear after it. The one cycle of ``incr_valid`` and then
+  ``write_valid`` that the mutant leaves after the flush writes nothing, since
+  ``hu_wr_en`` is gated by the halt, and no update is in flight to match it; it keeps the
+  quantizer's clock gate open two cycles longer. Found by reading the RTL only.
 - 108 (``xse_rin.sv:199``, ``head_word[9]`` stuck at 0 in ``!head_word[9]``): needs a
   reference packet of 512 words or more, which no run sends. Not analysed further.
 

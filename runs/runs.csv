@@ -66,3 +66,6 @@ l2-4,2026-12-24,aa9dd42,final,,,,,,,,"weak leaves made stronger: latest 2.945, s
 s-5,2026-12-24,bc6da4e,final,,,,,,,,"73 spare groups, leaves moved or split below gate copies, slow edges padded before balancing: clock 2.938/0.401/2.798 ns, 97 of 97 spare leaves"
 s-9,2026-12-24,d93e2be,final,,,,,,,,"70 spare groups, port branches' pads: clock 2.903/0.379/2.770 ns, 98 of 98 spare leaves within 43.5 um; the release 2.0 layout"
 r11,2026-12-24,2f1f8bf,signoff,0.063,0.00,0.058,,0,1189169,,"release 2.0: record on the build of d8c4417 (SIGNOFF PASS, 31), release check in clean build rc10; setup bar +0.10 missed (scan_in[0] to the TAP reset synchronizer), idle 1.00 mW against 0.96; power 38.34/1.00/19.27 mW script, 45.45/1.10/23.18 mW sign-off; 804 hold cells, 4.1% not needed"
+s8-a,2026-12-24,b232d60,final,0.168,0.00,0.056,,,,,"chain 0 opens with a core clock register: setup +0.168 ns (r11 +0.063), idle 1.00 to 1.06 mW with the tree builder's trunk sizes (runs/bars-1.rst)"
+s8-b,2026-12-24,ced6195,final,0.315,0.00,0.056,,,1192903,,"and the clock trunk sized down (22 buffers): idle 0.89 mW, partial 18.85 mW, clock 2.886/0.397/2.780 ns; the release 2.0 layout"
+r12,2026-12-24,d1878dd,signoff,0.315,0.00,0.056,,0,1192903,,"release 2.0: record on the build of 65e3eeb (SIGNOFF PASS, 31), release check in clean build rc12; every bar met; power 37.88/0.89/18.85 mW script, 44.99/0.99/22.77 mW sign-off; 910 hold cells, 4.9% not needed"
