@@ -45,3 +45,4 @@ unit:
 clean:
 	rm -rf $(BUILD)/*
 include flow/hold_account.mk
+include flow/eco2.mk

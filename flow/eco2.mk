@@ -1,0 +1,118 @@
+# ECO 2 on release 2.0: the patched copy of the frozen sources, its synthesis and the change
+ECO2_DIR     := $(BUILD)/eco2
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_PNR     := $(ECO2_DIR)/pnr
+ECO2_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO2_FROZEN  := $(shell git ls-files rtl tb model tests/cases tests/faults design.json doc/interface.rst doc/spec.rst 2>/dev/null)
+
+.PHONY: eco2-base eco2-base-fails eco2-src eco2-synth eco2-diff eco2-table-fails eco2-equiv
+
+# base check
+# The ECO is made on release 2.0's database as release run r12 left it, so a base that was
+# built to another final DEF stops every stage that reads the layout.
+ECO2_BASE_MD5 := b3dcc096e94d70d7c0e633ee72bd6b87
+
+define eco2_base_check
+sum=$$(md5sum < $(1) | cut -d' ' -f1); \
+if [ "$$sum" != "$(ECO2_BASE_MD5)" ]; then \
+  echo "eco2 base: $(1) has md5 $$sum, release run r12's final DEF has $(ECO2_BASE_MD5)"; exit 1; \
+fi
+endef
+
+# checked on every make, and rewritten only when it was missing, so later stages rerun only
+# on a new base
+$(ECO2_DIR)/base.md5: $(PNR_DIR)/final.def FORCE
+	@mkdir -p $(dir $@)
+	@( $(call eco2_base_check,$<) ) || { rm -f $@; exit 1; }
+	@test -f $@ || echo "$(ECO2_BASE_MD5)  $<" > $@
+	@echo "eco2 base: $< is release run r12's final DEF"
+
+eco2-base: $(ECO2_DIR)/base.md5
+
+# the same check on a copy of the base with one character changed
+eco2-base-fails: $(PNR_DIR)/final.def
+	@mkdir -p $(ECO2_DIR)/base_fails
+	sed '0,/ N ;$$/s// S ;/' $< > $(ECO2_DIR)/base_fails/final.def
+	@test "$$(cmp -l $< $(ECO2_DIR)/base_fails/final.def | wc -l)" -eq 1 || \
+	  { echo "eco2-base-fails: the copy does not differ in exactly one character"; exit 1; }
+	@if ( $(call eco2_base_check,$(ECO2_DIR)/base_fails/final.def) ); then \
+	  echo "eco2-base-fails: the check passed a changed DEF"; exit 1; fi; \
+	echo "eco2-base-fails: the check fails as it should"
+
+# patched sources
+$(BUILD)/stamps/eco2-src: FORCE
+	@$(STAMP) $@ $(ECO2_FROZEN) $(ECO2_PATCHES) flow/eco2_design.py
+
+# The copy is made afresh, so a patch that no longer applies fails here.
+$(ECO2_DIR)/design.json: $(BUILD)/stamps/eco2-src
+	@test -n "$(ECO2_FROZEN)" || { echo "eco2-src: no frozen sources listed by git"; exit 1; }
+	rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	cp --parents $(ECO2_FROZEN) $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	  if find $(ECO2_SRC) -name '*.rej' | grep -q .; then echo "eco2-src: $$patch left rejects"; exit 1; fi; \
+	done
+	python3 flow/eco2_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) $@
+
+eco2-src: $(ECO2_DIR)/design.json
+
+# synthesis of the patched copy with release 2.0's script
+$(ECO2_DIR)/synth/files.txt: $(ECO2_DIR)/design.json
+	@mkdir -p $(dir $@)
+	python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))" > $@
+
+$(ECO2_DIR)/synth/xse_top.v: $(ECO2_DIR)/synth/files.txt $(BUILD)/stamps/constraints $(BUILD)/stamps/synth-script
+	$(SYNTH) tools/synth.tcl $(ECO2_DIR)/synth $< > $(ECO2_DIR)/synth/synth.log 2>&1 || (tail -30 $(ECO2_DIR)/synth/synth.log; false)
+
+eco2-synth: $(ECO2_DIR)/synth/xse_top.v
+
+# the change between the base's and the patched synthesis, as a plan on the base database
+ECO2_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO2_LIBERTY := $(ECO2_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(ECO2_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(ECO2_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# registers rebuilt even where the netlists' simulation finds them equal
+ECO2_TAKE    ?=
+
+$(BUILD)/stamps/eco2-diff: FORCE
+	@$(STAMP) $@ flow/eco2_diff.py
+
+# The frozen flow's rules serve the ECO's layout in a second make with LAYOUT_DIR pointed at
+# it, which must not see the ECO's own stages.
+ifneq ($(LAYOUT_DIR),$(ECO2_PNR))
+
+$(ECO2_DIR)/diff/plan.txt $(ECO2_DIR)/diff/cones.txt &: $(ECO2_DIR)/base.md5 $(BUILD)/synth/xse_top.v \
+    $(ECO2_DIR)/synth/xse_top.v $(BUILD)/stamps/eco2-diff
+	@mkdir -p $(dir $@)
+	python3 flow/eco2_diff.py --old $(BUILD)/synth/xse_top.v --new $(ECO2_DIR)/synth/xse_top.v --database $(PNR_DIR)/final.v \
+	  $(addprefix --liberty ,$(ECO2_LIBERTY)) --hold scan_en=0 --hold scan_mode=0 $(addprefix --take ,$(ECO2_TAKE)) \
+	  --out $(dir $@) > $(dir $@)diff.log 2>&1 || (tail -20 $(dir $@)diff.log; false)
+	tail -8 $(dir $@)diff.log
+
+eco2-diff: $(ECO2_DIR)/diff/plan.txt
+
+# the decomposition table must reject an entry with one output row changed
+eco2-table-fails:
+	@python3 flow/eco2_diff.py --table-fails $(addprefix --liberty ,$(ECO2_LIBERTY))
+
+# the ECO's final netlist against the patched synthesis, as the placed netlist is checked
+eco2-equiv: EQUIV_THREADS = 4
+eco2-equiv: $(ECO2_DIR)/synth/xse_top.v $(ECO2_PNR)/final.def
+	python3 tools/equiv.py --work $(ECO2_DIR)/equiv --golden $(ECO2_DIR)/synth/xse_top.v \
+	  --candidate $(ECO2_PNR)/final.v $(EQUIV_COMMON)
+	$(call run_equiv,$(ECO2_DIR)/equiv)
+
+endif
+
+# GDS, views, clock report, pictures and the layout checks come from the frozen flow's rules,
+# pointed at the ECO's layout; its final database is taken as the ECO's stages left it rather
+# than remade from an eco.odb
+ECO2_BACKEND := $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO2_PNR) -o $(ECO2_PNR)/eco.odb -o $(BUILD)/stamps/finish
+ECO2_LAYOUT_TARGETS := gds views clock-report image units-image spare-leaves check-targets-final
+
+$(addprefix eco2-,$(ECO2_LAYOUT_TARGETS)): eco2-%: $(ECO2_PNR)/final.def
+	+$(ECO2_BACKEND) $*
+
+.PHONY: $(addprefix eco2-,$(ECO2_LAYOUT_TARGETS))
