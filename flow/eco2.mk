@@ -99,7 +99,7 @@ eco2-table-fails:
 
 # the ECO's final netlist against the patched synthesis, as the placed netlist is checked
 eco2-equiv: EQUIV_THREADS = 4
-eco2-equiv: $(ECO2_DIR)/synth/xse_top.v $(ECO2_PNR)/final.def
+eco2-equiv: $(ECO2_DIR)/base.md5 $(ECO2_DIR)/synth/xse_top.v $(ECO2_PNR)/final.def
 	python3 tools/equiv.py --work $(ECO2_DIR)/equiv --golden $(ECO2_DIR)/synth/xse_top.v \
 	  --candidate $(ECO2_PNR)/final.v $(EQUIV_COMMON)
 	$(call run_equiv,$(ECO2_DIR)/equiv)
@@ -112,7 +112,7 @@ endif
 ECO2_BACKEND := $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO2_PNR) -o $(ECO2_PNR)/eco.odb -o $(BUILD)/stamps/finish
 ECO2_LAYOUT_TARGETS := gds views clock-report image units-image spare-leaves check-targets-final
 
-$(addprefix eco2-,$(ECO2_LAYOUT_TARGETS)): eco2-%: $(ECO2_PNR)/final.def
+$(addprefix eco2-,$(ECO2_LAYOUT_TARGETS)): eco2-%: $(ECO2_DIR)/base.md5 $(ECO2_PNR)/final.def
 	+$(ECO2_BACKEND) $*
 
 .PHONY: $(addprefix eco2-,$(ECO2_LAYOUT_TARGETS))

@@ -1328,7 +1328,7 @@ def main():
         handle.write('\n'.join(cone_lines) + '\n')
     notes += [f'register {db_name(old_registers[register])}: dropped by the patch, kept' for register in gone]
     summary = [f'proofs {prover.proofs}', f'cones {len(cone_lines)}', f'rewired_nets {len(rewired)}',
-               f'gate_copies {len(copies_taken)}',
+               f'gate_copies {len(copies_taken)} of {sum(len(names) for names in copies.values())} in the layout',
                f'cells {sum(count for spare, count in spares_used.items() if spare != SPARE_REGISTER)}',
                'by_type ' + ' '.join(f'{spare} {spares_used[spare]}' for spare in SPARES + (SPARE_REGISTER,)
                                      if spares_used[spare]),
