@@ -5,7 +5,7 @@ ECO2_PNR     := $(ECO2_DIR)/pnr
 ECO2_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO2_FROZEN  := $(shell git ls-files rtl tb model tests/cases tests/faults design.json doc/interface.rst doc/spec.rst 2>/dev/null)
 
-.PHONY: eco2-base eco2-base-fails eco2-src eco2-synth eco2-diff eco2-table-fails eco2-equiv
+.PHONY: eco2-base eco2-base-fails eco2-src eco2-synth eco2-diff eco2-table-fails eco2-equiv eco2-layout
 
 # base check
 # The ECO is made on release 2.0's database as release run r12 left it, so a base that was
@@ -96,6 +96,36 @@ eco2-diff: $(ECO2_DIR)/diff/plan.txt
 # the decomposition table must reject an entry with one output row changed
 eco2-table-fails:
 	@python3 flow/eco2_diff.py --table-fails $(addprefix --liberty ,$(ECO2_LIBERTY))
+
+# the ECO on the base's final database: spares wired by the plan, the touched nets routed
+# again around the fixed wiring of every other net, and that wiring put back into the DEF
+ECO2_REACH_UM := 300
+ECO2_SCRIPTS  := flow/eco2_edit.tcl flow/eco2_plan.tcl flow/eco2_route.tcl flow/eco2_splice.py \
+                 flow/eco2_finish.tcl flow/read_corners.tcl
+
+$(BUILD)/stamps/eco2-layout: FORCE
+	@$(STAMP) $@ $(ECO2_SCRIPTS)
+
+$(ECO2_PNR)/edit.def $(ECO2_PNR)/touched.txt &: $(ECO2_DIR)/base.md5 $(ECO2_DIR)/diff/plan.txt $(BUILD)/stamps/eco2-layout
+	@mkdir -p $(ECO2_PNR)
+	OUT=$(ECO2_PNR) START=$(PNR_DIR)/final.odb PLAN=$(ECO2_DIR)/diff/plan.txt REACH_UM=$(ECO2_REACH_UM) \
+	  $(PNR_RUN) flow/eco2_edit.tcl > $(ECO2_PNR)/edit.log 2>&1 || (tail -20 $(ECO2_PNR)/edit.log; false)
+	grep '^eco2 edit' $(ECO2_PNR)/edit.log
+
+$(ECO2_PNR)/routed.def: $(ECO2_PNR)/edit.def $(BUILD)/stamps/eco2-layout
+	OUT=$(ECO2_PNR) $(PNR_RUN) flow/eco2_route.tcl > $(ECO2_PNR)/route.log 2>&1 || (tail -20 $(ECO2_PNR)/route.log; false)
+	grep '^eco2 route' $(ECO2_PNR)/route.log
+
+$(ECO2_PNR)/spliced.def: $(ECO2_PNR)/routed.def $(BUILD)/stamps/eco2-layout
+	python3 flow/eco2_splice.py $(ECO2_PNR)/edit.def $< $(ECO2_PNR)/touched.txt $@
+
+$(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def $(ECO2_PNR)/final.v $(ECO2_PNR)/final_pg.v &: $(ECO2_PNR)/spliced.def \
+    $(BUILD)/stamps/eco2-layout
+	OUT=$(ECO2_PNR) $(PNR_RUN) flow/eco2_finish.tcl > $(ECO2_PNR)/finish.log 2>&1 || (tail -20 $(ECO2_PNR)/finish.log; false)
+	grep '^eco2 finish' $(ECO2_PNR)/finish.log
+	cp $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/spare_groups.txt $(ECO2_PNR)/
+
+eco2-layout: $(ECO2_PNR)/final.def
 
 # the ECO's final netlist against the patched synthesis, as the placed netlist is checked
 eco2-equiv: EQUIV_THREADS = 4
