@@ -43,12 +43,6 @@ sources.VDD = [["TopMetal2", 542.49, 12.0], ["TopMetal2", 1594.97, 12.0], ["TopM
 sources.VSS = [["TopMetal2", 509.99, 12.0], ["TopMetal2", 1562.47, 12.0], ["TopMetal2", 2614.95, 12.0],
                ["TopMetal2", 509.99, 2089.96], ["TopMetal2", 1562.47, 2089.96], ["TopMetal2", 2614.95, 2089.96]]
 
-[decks]
-# IHP's extra rules run on one core and take over an hour on a die of this size. A release
-# of over 10,000 cells leaves them out as well, so they are run once on the release GDS
-# with their own output folder, and the result is kept with the release record.
-extra_rules = false
-
 # core reset and scan ports, on the core clock in the functional modes
 [[timing.port]]
 name = ["rst_n", "scan_*"]

@@ -6,6 +6,12 @@ synth = "build/synth/xse_top.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# IHP's extra rules take about an hour on this die, and a release of over 10,000 cells
+# leaves them out, so signoff/xse_top.extra.toml runs them on the same GDS in a run of its
+# own, kept with the release record.
+[decks]
+extra_rules = false
+
 # the committed hand-off views, renewed by make views-update
 [[rebuilt]]
 committed = "views/xse_top.lef"
