@@ -106,9 +106,11 @@ ECO2_SCRIPTS  := flow/eco2_edit.tcl flow/eco2_plan.tcl flow/eco2_route.tcl flow/
 $(BUILD)/stamps/eco2-layout: FORCE
 	@$(STAMP) $@ $(ECO2_SCRIPTS)
 
-$(ECO2_PNR)/edit.def $(ECO2_PNR)/touched.txt &: $(ECO2_DIR)/base.md5 $(ECO2_DIR)/diff/plan.txt $(BUILD)/stamps/eco2-layout
+$(ECO2_PNR)/edit.def $(ECO2_PNR)/touched.txt $(ECO2_PNR)/scan_chains.txt &: $(ECO2_DIR)/base.md5 $(ECO2_DIR)/diff/plan.txt \
+    $(BUILD)/stamps/eco2-layout
 	@mkdir -p $(ECO2_PNR)
-	OUT=$(ECO2_PNR) START=$(PNR_DIR)/final.odb PLAN=$(ECO2_DIR)/diff/plan.txt REACH_UM=$(ECO2_REACH_UM) \
+	OUT=$(ECO2_PNR) START=$(PNR_DIR)/final.odb PLAN=$(ECO2_DIR)/diff/plan.txt CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  REACH_UM=$(ECO2_REACH_UM) \
 	  $(PNR_RUN) flow/eco2_edit.tcl > $(ECO2_PNR)/edit.log 2>&1 || (tail -20 $(ECO2_PNR)/edit.log; false)
 	grep '^eco2 edit' $(ECO2_PNR)/edit.log
 
@@ -123,7 +125,7 @@ $(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def $(ECO2_PNR)/final.v $(ECO2_PNR)/fina
     $(BUILD)/stamps/eco2-layout
 	OUT=$(ECO2_PNR) $(PNR_RUN) flow/eco2_finish.tcl > $(ECO2_PNR)/finish.log 2>&1 || (tail -20 $(ECO2_PNR)/finish.log; false)
 	grep '^eco2 finish' $(ECO2_PNR)/finish.log
-	cp $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/spare_groups.txt $(ECO2_PNR)/
+	cp $(PNR_DIR)/spare_groups.txt $(ECO2_PNR)/
 
 eco2-layout: $(ECO2_PNR)/final.def
 

@@ -1,12 +1,13 @@
 # ECO 2: the plan's cells mapped onto spare cells of the nearest groups and wired to the
 # base's nets; no cell is added, removed, moved or resized
-# env: OUT, START (the base's final database), PLAN (written by eco2_diff.py), GROUPS (the
-# spare group list), REACH_UM (the farthest a spare may stand from its cone)
+# env: OUT, START (the base's final database), PLAN (written by eco2_diff.py), CHAINS (the
+# base's scan chain list), REACH_UM (the farthest a spare may stand from its cone)
 source flow/read_corners.tcl
 read_db $::env(START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(REACH_UM) * $dbu}]
+set fanout_limit 8
 
 set touched {}
 proc touch {net} {
@@ -15,6 +16,8 @@ proc touch {net} {
 }
 
 proc find_inst {name} {
+  global register_spare
+  if {[info exists register_spare($name)]} { return $register_spare($name) }
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "eco2 edit: no instance $name in the base" }
   return $inst
@@ -37,7 +40,12 @@ proc plan_net {source {spare ""}} {
       return $net
     }
     pin {
-      set net [[find_iterm [find_inst [lindex $parsed 1]] [lindex $parsed 2]] getNet]
+      set iterm [find_iterm [find_inst [lindex $parsed 1]] [lindex $parsed 2]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" && [info exists ::register_spare([lindex $parsed 1])]} {
+        set net [odb::dbNet_create $block eco2_[string map {/ _ \\ {} [ _ ] _ \$ _} [lindex $parsed 1]]_q]
+        $iterm connect $net
+      }
       if {$net eq "NULL"} { error "eco2 edit: pin [lindex $parsed 1]/[lindex $parsed 2] has no net" }
       return $net
     }
@@ -75,12 +83,14 @@ source flow/eco2_plan.tcl
 set cells {}
 set connects {}
 set ports {}
+set registers {}
 foreach entry [read_plan $::env(PLAN)] {
   switch [lindex $entry 0] {
     cell { lappend cells [lrange $entry 1 end] }
     connect { lappend connects [lrange $entry 1 end] }
     port { lappend ports [lrange $entry 1 end] }
-    default { error "eco2 edit: the plan adds a register or moves a clock pin: [join $entry]" }
+    register { lappend registers [lrange $entry 1 end] }
+    default { error "eco2 edit: the plan moves a base register's clock pin, which this script does not do: [join $entry]" }
   }
 }
 
@@ -93,6 +103,141 @@ foreach inst [$block getInsts] {
   if {$master ni $spare_types} continue
   lappend free($master) $inst
 }
+
+set record [open $::env(OUT)/spares_used.txt w]
+puts $record "# plan cell or register, spare, group, type, distance to the nearest base pin of its cone (um)"
+
+# new registers: a spare flip-flop on a leaf whose path to the clock port passes the same
+# gates, by enable, as the base register whose gating it takes
+proc gating {net} {
+  set gates {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_1 $master]} {
+      lappend gates [[[$driver findITerm GATE] getNet] getName]
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      }
+      if {[llength $inputs] != 1} {
+        error "eco2 edit: the clock net [$net getName] is driven by [$driver getName], not a buffer or gate"
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return $gates
+}
+
+proc chain_neighbours {lines name} {
+  set index [lsearch -exact -index 2 $lines $name]
+  if {$index < 0 || $index + 1 >= [llength $lines]} { return "" }
+  if {[lindex $lines $index 0] ne [lindex $lines [expr {$index + 1}] 0]} { return "" }
+  return $index
+}
+
+set file [open $::env(CHAINS)]
+set chain_lines {}
+foreach line [split [string trim [read $file]] "\n"] { lappend chain_lines [regexp -all -inline {\S+} $line] }
+close $file
+
+set free_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_dff\d$} [$inst getName]]} { lappend free_flops $inst }
+}
+set sinks_added {}
+foreach register $registers {
+  lassign $register name master - mate_name
+  if {$mate_name eq "-"} { error "eco2 edit: no base register has the gating that $name needs" }
+  set mate [find_inst $mate_name]
+  set signature [gating [[$mate findITerm CLK] getNet]]
+
+  # leaves with room and that gating, each with a register on a chain to stand beside
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set chained ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set sink [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && $chained eq "" \
+          && [chain_neighbours $chain_lines [$sink getName]] ne ""} { set chained $sink }
+    }
+    if {$chained eq "" || $loads >= $fanout_limit} continue
+    if {[gating $net] ne $signature} continue
+    lappend leaves [list $net $chained]
+  }
+  if {![llength $leaves]} { error "eco2 edit: no leaf with room has the gating of $mate_name" }
+
+  # the flip-flop and leaf pair with the least wire to the leaf and to the register's cone
+  set points [list [centre $mate]]
+  foreach connect $connects {
+    if {[lindex $connect 0] eq $name && [string match pin:* [lindex $connect 2]]} {
+      set pin_name [string range [lindex $connect 2] 4 end]
+      lappend points [centre [find_inst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]]
+    }
+  }
+  set best ""
+  foreach flop $free_flops {
+    lassign [centre $flop] x y
+    set near ""
+    foreach point $points {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$near eq "" || $distance < $near} { set near $distance }
+    }
+    if {$near > $reach} continue
+    foreach leaf $leaves {
+      lassign [centre [lindex $leaf 1]] leaf_x leaf_y
+      set cost [expr {$near + 2 * (abs($x - $leaf_x) + abs($y - $leaf_y))}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $flop {*}$leaf $near]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} { error "eco2 edit: no spare flip-flop within reach of $name" }
+  lassign $best flop leaf neighbour near
+  set free_flops [lsearch -all -inline -not -exact $free_flops $flop]
+  set register_spare($name) $flop
+  $flop setDoNotTouch 0
+
+  # clock, reset and scan as the neighbour on the leaf has them
+  $leaf setDoNotTouch 0
+  reconnect [$flop findITerm CLK] $leaf
+  reconnect [$flop findITerm RESET_B] [[$mate findITerm RESET_B] getNet]
+  reconnect [$flop findITerm SCE] [[$neighbour findITerm SCE] getNet]
+  set index [chain_neighbours $chain_lines [$neighbour getName]]
+  set next [find_inst [lindex $chain_lines [expr {$index + 1}] 2]]
+  set link [[$neighbour findITerm Q] getNet]
+  if {[[$next findITerm SCD] getNet] ne $link} {
+    error "eco2 edit: [$next getName] does not follow [$neighbour getName] on its chain"
+  }
+  reconnect [$flop findITerm SCD] $link
+  reconnect [$next findITerm SCD] [plan_net pin:$name/Q]
+  set chain_lines [linsert $chain_lines [expr {$index + 1}] [list [lindex $chain_lines $index 0] [lindex $chain_lines $index 1] [$flop getName]]]
+  $flop setDoNotTouch 1
+
+  regexp {^spare_(\d+)_} [$flop getName] -> group
+  lassign [centre $flop] x y
+  lassign [centre $neighbour] leaf_x leaf_y
+  lappend sinks_added [$flop getName]
+  puts $record [format "%s %s %s %s %.1f leaf %s beside %s %.1f" $name [$flop getName] $group $master \
+    [expr {double($near) / $dbu}] [$leaf getName] [$neighbour getName] [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]]
+}
+set file [open $::env(OUT)/scan_chains.txt w]
+foreach line $chain_lines { puts $file [join $line] }
+close $file
+set file [open $::env(OUT)/sinks_added.txt w]
+puts -nonewline $file [join $sinks_added \n]
+close $file
 
 # anchors: the base pins a cell reads and the pins its output drives
 set net_cells [dict create]
@@ -137,8 +282,6 @@ proc peer_points {cell} {
 set all_anchors {}
 foreach cell $cells { lappend all_anchors {*}$anchor([lindex $cell 0]) }
 
-set record [open $::env(OUT)/spares_used.txt w]
-puts $record "# plan cell, spare, group, type, distance to the nearest base pin of its cone (um)"
 set farthest 0
 set waiting $cells
 while {[llength $waiting]} {
@@ -166,16 +309,14 @@ while {[llength $waiting]} {
         set distance [expr {abs($spare_x - [lindex $point 0]) + abs($spare_y - [lindex $point 1])}]
         incr cost $distance
       }
+      if {$near > $reach} continue
       if {$best eq "" || $cost < $best_cost} {
         set best $inst
         set best_cost $cost
         set best_near $near
       }
     }
-    if {$best eq ""} { error "eco2 edit: no free $master left for $name" }
-    if {$best_near > $reach} {
-      error "eco2 edit: the best free $master for $name is [expr {$best_near / $dbu}] um from the nearest of its pins"
-    }
+    if {$best eq ""} { error "eco2 edit: no free $master within [expr {$reach / $dbu}] um of the cone of $name" }
     set free($master) [lsearch -all -inline -not -exact $free($master) $best]
     set spare($name) $best
     set farthest [expr {max($farthest, $best_near)}]
@@ -185,6 +326,7 @@ while {[llength $waiting]} {
   if {[llength $still] == [llength $waiting]} { error "eco2 edit: [llength $still] plan cells reach no placed pin" }
   set waiting $still
 }
+
 close $record
 
 # wiring: every listed pin of each spare moves to its net, unlisted inputs stay on the tie nets
@@ -230,7 +372,7 @@ set file [open $::env(OUT)/touched.txt w]
 puts -nonewline $file [join $names \n]
 close $file
 
-puts [format "eco2 edit: %d plan cells on spares, farthest %.1f um, %d base pins rewired, %d nets touched" \
-  [llength $cells] [expr {double($farthest) / $dbu}] [llength $connects] [llength $names]]
+puts [format "eco2 edit: %d plan cells and %d registers on spares, farthest %.1f um, %d pins rewired, %d nets touched" \
+  [llength $cells] [llength $registers] [expr {double($farthest) / $dbu}] [llength $connects] [llength $names]]
 write_db $::env(OUT)/edit.odb
 write_def $::env(OUT)/edit.def
