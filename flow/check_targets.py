@@ -314,7 +314,7 @@ def buffer_reach(design, net, pin_of, repeaters):
     return reached
 
 
-def check_chains(design, chain_path, expected):
+def check_chains(design, chain_path, expected, usage):
     chains = read_chains(chain_path)
     components = design['components']
     lengths = {index: sum(1 for domain, _ in entries if domain != 'lockup') for index, entries in chains.items()}
@@ -328,7 +328,7 @@ def check_chains(design, chain_path, expected):
 
     # every scan register is on a chain, and each link is wired as listed
     scan_registers = {name for name, (master, *_) in components.items()
-                      if master.startswith('sg13g2_sdf') and not SPARE_PATTERN.match(name)}
+                      if master.startswith('sg13g2_sdf') and (not SPARE_PATTERN.match(name) or usage[name]['used'])}
     listed = [name for entries in chains.values() for domain, name in entries if domain != 'lockup']
     pin_of = {}
     for net, connections in design['nets'].items():
@@ -393,7 +393,53 @@ def check_chains(design, chain_path, expected):
     return chains
 
 
-def check_spares(design, masters, chains):
+# how each spare is wired: a spare is in use when an input is off its own group's tie nets or
+# its output drives a load, and a tie cell when its net holds more than its group's spare inputs
+def spare_usage(design):
+    components = design['components']
+    pins = defaultdict(dict)
+    loads = {}
+    for net, connections in design['nets'].items():
+        # the routed DEF's wire points look like connections too
+        connections = [(instance, pin) for instance, pin in connections if instance in components or instance == 'PIN']
+        for instance, pin in connections:
+            if SPARE_PATTERN.match(instance):
+                pins[instance][pin] = net
+                loads[(instance, pin)] = [other for other in connections if other != (instance, pin)]
+    tie_nets = defaultdict(set)
+    for name, (master, *_) in components.items():
+        if SPARE_PATTERN.match(name) and master in SPARE_TIES and SPARE_TIES[master] in pins[name]:
+            tie_nets[SPARE_PATTERN.match(name).group(1)].add(pins[name][SPARE_TIES[master]])
+    usage = {}
+    for name, (master, *_) in components.items():
+        match = SPARE_PATTERN.match(name)
+        if not match:
+            continue
+        label = match.group(1)
+        own = tie_nets[label]
+        if master in SPARE_TIES:
+            pin = SPARE_TIES[master]
+            foreign = [other for other in loads.get((name, pin), [])
+                       if not (SPARE_PATTERN.match(other[0]) and SPARE_PATTERN.match(other[0]).group(1) == label
+                               and other[1] not in SPARE_OUTPUTS)]
+            usage[name] = {'label': label, 'master': master, 'used': bool(foreign), 'open_inputs': 0,
+                           'output_net': pin in pins[name], 'loaded': bool(foreign), 'stitched': False}
+            continue
+        inputs = {pin: net for pin, net in pins[name].items() if pin not in SPARE_OUTPUTS}
+        output = [pin for pin in pins[name] if pin in SPARE_OUTPUTS]
+        loaded = any(loads[(name, pin)] for pin in output)
+        off_tie = [pin for pin, net in inputs.items() if net not in own]
+        usage[name] = {'label': label, 'master': master, 'used': bool(off_tie) or loaded,
+                       'open_inputs': SPARE_INPUTS.get(master, 0) - len(inputs), 'output_net': bool(output),
+                       'loaded': loaded,
+                       'stitched': master.startswith('sg13g2_sdf') and 'SCD' in off_tie and 'CLK' in off_tie}
+    joined = sorted(net for nets in tie_nets.values() for net in nets
+                    if sum(1 for instance, pin in design['nets'][net]
+                           if instance in components and SPARE_TIES.get(components[instance][0]) == pin) > 1)
+    return usage, joined
+
+
+def check_spares(design, masters, chains, usage, joined, eco):
     components = design['components']
     groups = defaultdict(dict)
     for name, (master, *_) in components.items():
@@ -418,39 +464,39 @@ def check_spares(design, masters, chains):
         detail += f', {len(short)} incomplete, {len(loose)} not fixed (such as {(short + loose)[0]})'
     report('spare groups', len(groups) >= SPARE_GROUPS and not short and not loose, detail)
 
-    # inputs held by their own group's tie cells, outputs open
-    held = {}
-    for net, connections in design['nets'].items():
-        spares = [(instance, pin) for instance, pin in connections if SPARE_PATTERN.match(instance)]
-        if not spares:
-            continue
-        # the routed DEF's wire points look like connections too
-        connections = [(instance, pin) for instance, pin in connections if instance in components or instance == 'PIN']
-        labels = {SPARE_PATTERN.match(instance).group(1) for instance, _ in spares}
-        tie = [(instance, pin) for instance, pin in spares
-               if SPARE_TIES.get(components[instance][0]) == pin]
-        outputs = [pin for _, pin in spares if pin in SPARE_OUTPUTS]
-        if len(spares) != len(connections) or len(labels) != 1 or len(tie) != 1 or outputs:
-            for instance, pin in spares:
-                held[(instance, pin)] = False
-        else:
-            for instance, pin in spares:
-                held[(instance, pin)] = True
-    wrong = sorted(f'{instance}/{pin}' for (instance, pin), good in held.items() if not good)
-    on_chain = sorted({name for entries in chains.values() for _, name in entries if SPARE_PATTERN.match(name)})
-    open_inputs = 0
-    for members in groups.values():
-        for name, master in members.items():
-            if master in SPARE_TIES:
-                continue
-            inputs = {pin for (instance, pin) in held if instance == name and pin not in SPARE_OUTPUTS}
-            if len(inputs) != SPARE_INPUTS.get(master, 0):
-                open_inputs += 1
-    detail = (f'{len(held)} spare pins on tie nets, {len(wrong)} on other nets, {len(on_chain)} spares on a chain, '
-              f'{open_inputs} spares with an open input')
-    if wrong or on_chain:
-        detail += f' (such as {(wrong + on_chain)[0]})'
-    report('spare isolation', bool(held) and not wrong and not on_chain and not open_inputs, detail)
+    # spares in use and free ones, by group
+    print('spares by group: free, in use')
+    for label, members in sorted(groups.items()):
+        used = sorted(name for name in members if usage[name]['used'])
+        print(f'  group {label}: {len(members) - len(used)} free, {len(used)} in use'
+              + (f' ({", ".join(used)})' if used else ''))
+    used = sorted(name for name, entry in usage.items() if entry['used'])
+    print(f'spares in total: {len(usage) - len(used)} free, {len(used)} in use')
+
+    # A free spare keeps every input on its own group's tie nets and its output open. Spares
+    # in use are allowed only in an ECO's layout, where each drives a load and a flip-flop
+    # among them is stitched into a chain.
+    on_chain = {name for entries in chains.values() for _, name in entries if SPARE_PATTERN.match(name)}
+    wrong = []
+    wrong += [f'{name} has an open input' for name, entry in sorted(usage.items()) if entry['open_inputs']]
+    wrong += [f'tie net {net} has two tie cells' for net in joined]
+    wrong += [f'{name} is free with its output on a net' for name, entry in sorted(usage.items())
+              if not entry['used'] and entry['output_net'] and entry['master'] not in SPARE_TIES]
+    if eco:
+        wrong += [f'{name} is in use and drives nothing' for name in used if not usage[name]['loaded']]
+        wrong += [f'{name} is in use and on no chain' for name in used
+                  if usage[name]['master'].startswith('sg13g2_sdf') and name not in on_chain]
+        wrong += [f'{name} is on a chain but not stitched in' for name in sorted(on_chain)
+                  if name not in usage or not usage[name]['stitched']]
+    else:
+        wrong += [f'{name} is in use' for name in used]
+        wrong += [f'{name} is on a chain' for name in sorted(on_chain)]
+    detail = (f'{len(usage) - len(used)} free and {len(used)} in use of {len(usage)} spares, '
+              f'{len(on_chain)} on a chain, {len(wrong)} wrongly wired'
+              + ('' if eco else ', none in use before an ECO'))
+    if wrong:
+        detail += f' (such as {wrong[0]})'
+    report('spare isolation', bool(usage) and not wrong, detail)
 
     # every standard cell within reach of a group, by Manhattan distance between centres
     dbu = design['dbu']
@@ -534,6 +580,7 @@ def main():
     parser.add_argument('--lef', action='append', default=None)
     parser.add_argument('--chain-count', type=int, default=16)
     parser.add_argument('--stage', choices=sorted(UTILIZATION), default='placed')
+    parser.add_argument('--eco', action='store_true', help='spares may be in use, as in a metal-only fix')
     args = parser.parse_args()
 
     for path in (args.def_file, args.settings, args.chains):
@@ -551,8 +598,9 @@ def main():
     macros = check_macros(design, masters, site_height)
     check_keepout(design, masters, macros, site_height, halo)
     check_pins(design)
-    chains = check_chains(design, args.chains, args.chain_count)
-    check_spares(design, masters, chains)
+    usage, joined = spare_usage(design)
+    chains = check_chains(design, args.chains, args.chain_count, usage)
+    check_spares(design, masters, chains, usage, joined, args.eco)
     check_layers(settings, args.settings)
 
     failed = results.count(False)

@@ -26,9 +26,11 @@ check-targets: $(PNR_DIR)/place.odb
 	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
 
 # the same targets on the final layout, where the utilization is judged
+# (with --eco on a metal-only fix, whose spares may be in use)
 LAYOUT_DIR ?= $(PNR_DIR)
+CHECK_TARGETS_FLAGS ?=
 check-targets-final: $(LAYOUT_DIR)/final.def
-	python3 flow/check_targets.py --stage final --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
+	python3 flow/check_targets.py --stage final $(CHECK_TARGETS_FLAGS) --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # the checker must reject a copy of the placement with a turned macro and a pin on the wrong edge
 BAD_FLOORPLAN := tests/cases/bad_floorplan
@@ -57,6 +59,29 @@ check-spares-fails: $(PNR_DIR)/place.odb
 	  done < $(BAD_SPARES)/expected.txt; \
 	  echo "check-spares-fails: every expected check failed"
 
+# The checker must count a spare flip-flop stitched in by hand and the NAND2 that feeds it as
+# in use and pass them with --eco, and must fail when the chain file leaves the flip-flop out.
+SPARES_DEF    ?= $(PNR_DIR)/place.def
+SPARES_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SPARES_DIR    ?= $(BUILD)/check_targets
+check-spares-eco-fails: $(SPARES_DEF:.def=.odb)
+	@mkdir -p $(SPARES_DIR)
+	python3 tests/spares/make_eco.py $(SPARES_DEF) $(SPARES_CHAINS) $(SPARES_DIR)/eco.def $(SPARES_DIR)/eco_chains.txt
+	@python3 flow/check_targets.py --eco --def $(SPARES_DIR)/eco.def --chains $(SPARES_DIR)/eco_chains.txt \
+	  > $(SPARES_DIR)/eco.log; grep -e "in use (" -e "^spares in total" -e "^[A-Z]* scan wiring" -e "^[A-Z]* spare isolation" $(SPARES_DIR)/eco.log; \
+	  grep -q "^PASS scan wiring:" $(SPARES_DIR)/eco.log && grep -q "^PASS spare isolation:" $(SPARES_DIR)/eco.log || \
+	    { echo "check-spares-eco-fails: the checker rejected the spares stitched in"; exit 1; }; \
+	  grep -q "^  group [0-9]*: 14 free, 2 in use (spare_[0-9]*_dff0, spare_[0-9]*_nand0)" $(SPARES_DIR)/eco.log || \
+	    { echo "check-spares-eco-fails: the two spares were not counted in use"; exit 1; }
+	python3 tests/spares/make_eco.py --unlisted $(SPARES_DEF) $(SPARES_CHAINS) $(SPARES_DIR)/unlisted.def $(SPARES_DIR)/unlisted_chains.txt
+	@python3 flow/check_targets.py --eco --def $(SPARES_DIR)/unlisted.def --chains $(SPARES_DIR)/unlisted_chains.txt \
+	  > $(SPARES_DIR)/unlisted.log; status=$$?; grep -e "^[A-Z]* scan wiring" -e "^[A-Z]* spare isolation" $(SPARES_DIR)/unlisted.log; \
+	  test $$status -eq 1 || { echo "check-spares-eco-fails: the checker exited $$status with a flip-flop off the chain file"; exit 1; }; \
+	  for check in "scan wiring" "spare isolation"; do \
+	    grep -q "^FAIL $$check:" $(SPARES_DIR)/unlisted.log || { echo "check-spares-eco-fails: '$$check' did not fail"; exit 1; }; \
+	  done; \
+	  echo "check-spares-eco-fails: spares in use counted, and the unlisted flip-flop failed"
+
 # Every step runs even after a failure, so that one landing shows all that is broken.
 CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails bist-fault bist-fault-fails bench-misses
 ci:
@@ -71,5 +96,5 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails
+.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails check-spares-eco-fails
 
