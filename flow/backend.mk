@@ -6,7 +6,8 @@ VIEWS      := $(LAYOUT_DIR)/views
 CORNERS    := slow typ fast
 MODES      := func shift mbist
 
-.PHONY: cts route eco final gds views views-update clock-report spare-leaves spare-leaves-fails image units-image
+.PHONY: cts route eco final gds views views-update clock-report spare-leaves spare-leaves-fails spare-leaves-root-fails \
+  gds-xor gds-xor-fails image units-image
 
 $(BUILD)/stamps/cts: FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/clock_spares.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/read_corners.tcl flow/modes.tcl
@@ -72,6 +73,7 @@ $(LAYOUT_DIR)/spare_leaves.txt: $(LAYOUT_DIR)/final.odb flow/spare_leaves.tcl
 	OUT=$(LAYOUT_DIR) $(PNR_RUN) flow/spare_leaves.tcl > $(LAYOUT_DIR)/spare_leaves.log 2>&1 || \
 	  (rm -f $@; tail -20 $(LAYOUT_DIR)/spare_leaves.log; false)
 spare-leaves: $(LAYOUT_DIR)/spare_leaves.txt
+	@grep "^spare leaves" $<
 
 # the same report must fail when the leaves have to stand within 10 um
 spare-leaves-fails: $(LAYOUT_DIR)/final.odb
@@ -83,6 +85,44 @@ spare-leaves-fails: $(LAYOUT_DIR)/final.odb
 	  grep -q "pairs have no leaf with room within 10 um" $(BUILD)/spare_leaves_fails/spare_leaves.log || \
 	    { echo "spare-leaves-fails: the report failed for another reason"; exit 1; }; \
 	  echo "spare-leaves-fails: the report fails as it should"
+
+# the same report must fail when a spare flip-flop takes its clock from a root gate
+ROOT_GATE ?= u_front_gate.u_icg
+spare-leaves-root-fails: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(LAYOUT_DIR)/spare_leaves_root
+	START=$(LAYOUT_DIR)/final.odb OUT=$(LAYOUT_DIR)/spare_leaves_root GATE=$(ROOT_GATE) $(PNR_RUN) tests/spares/clock_from_root.tcl \
+	  > $(LAYOUT_DIR)/spare_leaves_root/clock_from_root.log 2>&1 || (tail -20 $(LAYOUT_DIR)/spare_leaves_root/clock_from_root.log; false)
+	@grep "^clock_from_root" $(LAYOUT_DIR)/spare_leaves_root/clock_from_root.log
+	@OUT=$(LAYOUT_DIR)/spare_leaves_root $(PNR_RUN) flow/spare_leaves.tcl > $(LAYOUT_DIR)/spare_leaves_root/spare_leaves.log 2>&1; \
+	  status=$$?; grep -e "^spare leaves" -e "are on no leaf" $(LAYOUT_DIR)/spare_leaves_root/spare_leaves.log; \
+	  test $$status -ne 0 || { echo "spare-leaves-root-fails: the report passed with a spare flip-flop on a root gate"; exit 1; }; \
+	  grep -q "spare flip-flops in use are on no leaf" $(LAYOUT_DIR)/spare_leaves_root/spare_leaves.log || \
+	    { echo "spare-leaves-root-fails: the report failed for another reason"; exit 1; }; \
+	  echo "spare-leaves-root-fails: the report fails as it should"
+
+# A metal-only fix leaves every layer below Metal1 as release 2.0 drew it. The layers are
+# the kit's, and the XOR runs on the flattened layouts in tiles.
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+CELL_LEF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+PYTHON_EXE       ?= python3
+GDS_XOR           = $(PYTHON_EXE) flow/gds_xor.py --base $(PNR_DIR)/final.gds --properties $(LAYER_PROPERTIES) --threads 4
+
+gds-xor: $(LAYOUT_DIR)/final.gds
+	$(GDS_XOR) --eco $(LAYOUT_DIR)/final.gds --report $(LAYOUT_DIR)/gds_xor.txt
+
+# the XOR must fail on a copy of the GDS with one standard cell moved by a site
+gds-xor-fails: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(LAYOUT_DIR)/gds_xor_fails
+	$(PYTHON_EXE) tests/gds/move_cell.py $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/gds_xor_fails/moved.gds $(CELL_LEF)
+	@$(GDS_XOR) --eco $(LAYOUT_DIR)/gds_xor_fails/moved.gds > $(LAYOUT_DIR)/gds_xor_fails/gds_xor.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/gds_xor_fails/gds_xor.log; \
+	  test $$status -eq 1 || { echo "gds-xor-fails: the XOR exited $$status with a cell moved"; exit 1; }; \
+	  for layer in Activ.drawing GatPoly.drawing Cont.drawing; do \
+	    grep -q "^gds xor: $$layer .* differs" $(LAYOUT_DIR)/gds_xor_fails/gds_xor.log || \
+	      { echo "gds-xor-fails: $$layer did not differ"; exit 1; }; \
+	  done; \
+	  echo "gds-xor-fails: the XOR fails as it should"
+
 image: $(LAYOUT_DIR)/final.png
 units-image: $(LAYOUT_DIR)/placement.png
 
