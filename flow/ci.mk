@@ -12,6 +12,19 @@ tool-check:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# the same checks on the patched sources of ECO 2
+ECO2_DIR ?= $(BUILD)/eco2
+ECO2_SRC ?= $(ECO2_DIR)/src
+ci-bench-eco2: $(ECO2_DIR)/design.json
+	signoff run signoff/xse_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco2
+
+# the listed misses of the patched bench, each still failing as its row says
+eco2-bench-misses: $(ECO2_DIR)/design.json
+	+$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/bench.mk bench-misses \
+	  SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_MODELS="$(SIM_MODELS)" \
+	  RTL="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO2_SRC)/design.json'))['files']))")" \
+	  BENCH_DIR=$(abspath $(ECO2_DIR))/bench
+
 # constraints, placement and supply of the placed database, in every mode
 check-flow: $(PNR_DIR)/place.odb
 	@status=0; for mode in $(CI_MODES); do \
@@ -83,7 +96,8 @@ check-spares-eco-fails: $(SPARES_DEF:.def=.odb)
 	  echo "check-spares-eco-fails: spares in use counted, and the unlisted flip-flop failed"
 
 # Every step runs even after a failure, so that one landing shows all that is broken.
-CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails bist-fault bist-fault-fails bench-misses
+CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails check-spares-eco-fails \
+  bist-fault bist-fault-fails bench-misses ci-bench-eco2 eco2-bench-misses
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -96,5 +110,5 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails check-spares-eco-fails
+.PHONY: ci tool-check ci-bench ci-bench-eco2 eco2-bench-misses check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails check-spares-eco-fails
 
