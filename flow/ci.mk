@@ -45,9 +45,9 @@ check-targets: $(PNR_DIR)/place.odb
 	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
 
 # the same targets on the final layout, where the utilization is judged
-# (with --eco on a metal-only fix, whose spares may be in use)
+# (with --eco on the layout of ECO 2, whose spares may be in use)
 LAYOUT_DIR ?= $(PNR_DIR)
-CHECK_TARGETS_FLAGS ?=
+CHECK_TARGETS_FLAGS ?= $(if $(filter $(abspath $(ECO2_PNR)),$(abspath $(LAYOUT_DIR))),--eco)
 check-targets-final: $(LAYOUT_DIR)/final.def
 	python3 flow/check_targets.py --stage final $(CHECK_TARGETS_FLAGS) --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
 

@@ -25,7 +25,7 @@ ECO2_RTL = $(if $(wildcard $(ECO2_DIR)/design.json),$(shell python3 -c "import j
 # ECO's build.
 ECO2_VARIABLES = GATE_NETLIST=$(ECO2_PNR)/final.v GATESIM_DIR=$(ECO2_DIR)/gatesim \
   SIGNOFF_CONFIG=signoff/xse_top_eco2.toml SIGNOFF_OUT=$(BUILD)/signoff/xse_top_eco2 "SIGNOFF_FLAGS=$(ECO2_SIGNOFF_FLAGS)" \
-  RTL_DIR=$(ECO2_SRC)/rtl TB_DIR=$(ECO2_SRC)/tb 'RTL_FILES=$$(ECO2_RTL)' CHECK_TARGETS_FLAGS=--eco \
+  RTL_DIR=$(ECO2_SRC)/rtl TB_DIR=$(ECO2_SRC)/tb 'RTL_FILES=$$(ECO2_RTL)' \
   SPARES_DEF=$(ECO2_PNR)/final.def SPARES_CHAINS=$(ECO2_PNR)/scan_chains.txt SPARES_DIR=$(ECO2_DIR)/check_targets
 
 ECO2_STEPS := $(SIGNOFF_STEPS) hold-account spare-leaves-root-fails check-spares-eco-fails gds-xor gds-xor-fails
