@@ -12,6 +12,25 @@ tool-check:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# The patched sources of ECO 2 get the lock and design checks here, and their bench runs with
+# the project's simulator below. The sign-off command's bench, coverage and mutants on them
+# take about as long as ci-bench (862 s against 796 s on the same load), which CI's 20 minutes
+# leave no room for, so they run in make signoff.
+ECO2_DIR ?= $(BUILD)/eco2
+ECO2_SRC ?= $(ECO2_DIR)/src
+ECO2_CI_CHECKS ?= lock,design
+ci-bench-eco2: eco2-faults
+	signoff run signoff/xse_top_eco2.toml --only $(ECO2_CI_CHECKS) --out $(BUILD)/signoff/ci_eco2
+
+# the patched bench's runs with the project's simulator, and its listed misses, each still
+# failing as its row says
+ECO2_BENCH = +$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/bench.mk \
+  SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_MODELS="$(SIM_MODELS)" \
+  RTL="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO2_SRC)/design.json'))['files']))")" \
+  BENCH_DIR=$(abspath $(ECO2_DIR))/bench
+eco2-bench eco2-bench-misses: $(ECO2_DIR)/design.json
+	$(ECO2_BENCH) $(patsubst eco2-%,%,$@)
+
 # constraints, placement and supply of the placed database, in every mode
 check-flow: $(PNR_DIR)/place.odb
 	@status=0; for mode in $(CI_MODES); do \
@@ -26,9 +45,11 @@ check-targets: $(PNR_DIR)/place.odb
 	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
 
 # the same targets on the final layout, where the utilization is judged
+# (with --eco on the layout of ECO 2, whose spares may be in use)
 LAYOUT_DIR ?= $(PNR_DIR)
+CHECK_TARGETS_FLAGS ?= $(if $(filter $(abspath $(ECO2_PNR)),$(abspath $(LAYOUT_DIR))),--eco)
 check-targets-final: $(LAYOUT_DIR)/final.def
-	python3 flow/check_targets.py --stage final --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
+	python3 flow/check_targets.py --stage final $(CHECK_TARGETS_FLAGS) --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # the checker must reject a copy of the placement with a turned macro and a pin on the wrong edge
 BAD_FLOORPLAN := tests/cases/bad_floorplan
@@ -57,8 +78,32 @@ check-spares-fails: $(PNR_DIR)/place.odb
 	  done < $(BAD_SPARES)/expected.txt; \
 	  echo "check-spares-fails: every expected check failed"
 
+# The checker must count a spare flip-flop stitched in by hand and the NAND2 that feeds it as
+# in use and pass them with --eco, and must fail when the chain file leaves the flip-flop out.
+SPARES_DEF    ?= $(PNR_DIR)/place.def
+SPARES_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SPARES_DIR    ?= $(BUILD)/check_targets
+check-spares-eco-fails: $(SPARES_DEF:.def=.odb)
+	@mkdir -p $(SPARES_DIR)
+	python3 tests/spares/make_eco.py $(SPARES_DEF) $(SPARES_CHAINS) $(SPARES_DIR)/eco.def $(SPARES_DIR)/eco_chains.txt
+	@python3 flow/check_targets.py --eco --def $(SPARES_DIR)/eco.def --chains $(SPARES_DIR)/eco_chains.txt \
+	  > $(SPARES_DIR)/eco.log; grep -e "in use (" -e "^spares in total" -e "^[A-Z]* scan wiring" -e "^[A-Z]* spare isolation" $(SPARES_DIR)/eco.log; \
+	  grep -q "^PASS scan wiring:" $(SPARES_DIR)/eco.log && grep -q "^PASS spare isolation:" $(SPARES_DIR)/eco.log || \
+	    { echo "check-spares-eco-fails: the checker rejected the spares stitched in"; exit 1; }; \
+	  grep -q "^  group [0-9]*: 14 free, 2 in use (spare_[0-9]*_dff0, spare_[0-9]*_nand0)" $(SPARES_DIR)/eco.log || \
+	    { echo "check-spares-eco-fails: the two spares were not counted in use"; exit 1; }
+	python3 tests/spares/make_eco.py --unlisted $(SPARES_DEF) $(SPARES_CHAINS) $(SPARES_DIR)/unlisted.def $(SPARES_DIR)/unlisted_chains.txt
+	@python3 flow/check_targets.py --eco --def $(SPARES_DIR)/unlisted.def --chains $(SPARES_DIR)/unlisted_chains.txt \
+	  > $(SPARES_DIR)/unlisted.log; status=$$?; grep -e "^[A-Z]* scan wiring" -e "^[A-Z]* spare isolation" $(SPARES_DIR)/unlisted.log; \
+	  test $$status -eq 1 || { echo "check-spares-eco-fails: the checker exited $$status with a flip-flop off the chain file"; exit 1; }; \
+	  for check in "scan wiring" "spare isolation"; do \
+	    grep -q "^FAIL $$check:" $(SPARES_DIR)/unlisted.log || { echo "check-spares-eco-fails: '$$check' did not fail"; exit 1; }; \
+	  done; \
+	  echo "check-spares-eco-fails: spares in use counted, and the unlisted flip-flop failed"
+
 # Every step runs even after a failure, so that one landing shows all that is broken.
-CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails bist-fault bist-fault-fails bench-misses
+CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails check-spares-eco-fails \
+  bist-fault bist-fault-fails bench-misses ci-bench-eco2 eco2-bench eco2-bench-misses
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -71,5 +116,5 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails
+.PHONY: ci tool-check ci-bench ci-bench-eco2 eco2-bench eco2-bench-misses check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails check-spares-eco-fails
 
