@@ -142,7 +142,7 @@ endif
 # pointed at the ECO's layout; its final database is taken as the ECO's stages left it rather
 # than remade from an eco.odb
 ECO2_BACKEND := $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO2_PNR) -o $(ECO2_PNR)/eco.odb -o $(BUILD)/stamps/finish
-ECO2_LAYOUT_TARGETS := gds views clock-report image units-image spare-leaves check-targets-final
+ECO2_LAYOUT_TARGETS := gds views image units-image
 
 $(addprefix eco2-,$(ECO2_LAYOUT_TARGETS)): eco2-%: $(ECO2_DIR)/base.md5 $(ECO2_PNR)/final.def
 	+$(ECO2_BACKEND) $*
