@@ -43,6 +43,7 @@ def main():
     unrouted = [name for name in touched if not any('ROUTED' in line for line in routed[name])]
     replaced = 0
     with open(edit_path) as source, open(out_path, 'w') as target:
+        target.write(f'# ECO 2 in metal only: {len(set(touched))} touched nets routed again\n')
         inside = False
         skipping = False
         for line in source:
