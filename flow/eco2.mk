@@ -40,11 +40,11 @@ eco2-base-fails: $(PNR_DIR)/final.def
 	echo "eco2-base-fails: the check fails as it should"
 
 # patched sources
-$(BUILD)/stamps/eco2-src: FORCE
+$(ECO2_DIR)/stamps/src: FORCE
 	@$(STAMP) $@ $(ECO2_FROZEN) $(ECO2_PATCHES) flow/eco2_design.py
 
 # The copy is made afresh, so a patch that no longer applies fails here.
-$(ECO2_DIR)/design.json: $(BUILD)/stamps/eco2-src
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/stamps/src
 	@test -n "$(ECO2_FROZEN)" || { echo "eco2-src: no frozen sources listed by git"; exit 1; }
 	rm -rf $(ECO2_SRC)
 	@mkdir -p $(ECO2_SRC)
@@ -148,3 +148,16 @@ $(addprefix eco2-,$(ECO2_LAYOUT_TARGETS)): eco2-%: $(ECO2_DIR)/base.md5 $(ECO2_P
 	+$(ECO2_BACKEND) $*
 
 .PHONY: $(addprefix eco2-,$(ECO2_LAYOUT_TARGETS))
+
+# rehearsal of a metal-only change: a test patch on top of the ECO's own patches, made by the
+# same stages in a folder of its own and judged by the sign-off checks that a change in metal
+# must pass
+ECO2_DRILL     ?= tests/eco/drill_move.patch
+ECO2_DRILL_DIR := $(BUILD)/eco2_drill
+
+eco2-drill:
+	+$(MAKE) --no-print-directory ECO2_DIR=$(ECO2_DRILL_DIR) ECO2_PATCHES="$(ECO2_PATCHES) $(ECO2_DRILL)" eco2-layout eco2-gds
+	signoff run signoff/xse_top_eco2.toml -D eco=eco2_drill -D touched_nets=$$(grep -c . $(ECO2_DRILL_DIR)/pnr/touched.txt) \
+	  --only equiv,frozen,goals,antenna,drc,lvs,slack --out $(BUILD)/signoff/eco2_drill
+
+.PHONY: eco2-drill

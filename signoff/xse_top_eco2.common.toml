@@ -1,10 +1,14 @@
 include = "signoff/xse_top.base.toml"
-design = "build/eco2/design.json"
+design = "build/$eco/design.json"
 
 [files]
-synth = "build/eco2/synth/xse_top.v"
-def = "build/eco2/pnr/final.def"
-gds = "build/eco2/pnr/final.gds"
+synth = "build/$eco/synth/xse_top.v"
+def = "build/$eco/pnr/final.def"
+gds = "build/$eco/pnr/final.gds"
+
+# IHP's extra rules run on the ECO's GDS in a run of their own, xse_top_eco2.extra
+[decks]
+extra_rules = false
 
 # Release 2.0's routed database, which the ECO changes in metal only. It is read from its
 # DEF, since the sign-off command cannot read the schema of the router's database file.
@@ -16,7 +20,10 @@ except = [
 ]
 reason = "a spare flip-flop that takes a register's function becomes a clock sink of the leaf beside its group"
 
+# the ECO's folder under build/ (make eco2-drill signs its rehearsal with eco = eco2_drill)
+# and the count of touched nets that its edit stage wrote
 [vars]
+eco = "eco2"
 touched_nets = "0"
 
 # size of the ECO: spare cells and wiring only
