@@ -113,3 +113,9 @@ fails = "bench"
 [[fault]]
 patch = "build/eco2/faults/start_matched_across_frames.patch"
 fails = "bench"
+
+# the cut-window sweep must fail on a block that closes a precinct whose middle start
+# comes two cycles after the cut, where the specification requires the middle coding
+[[fault]]
+patch = "build/eco2/faults/cut_edge_start_codes_closed.patch"
+fails = "bench"
