@@ -316,7 +316,21 @@ while {[llength $waiting]} {
         set best_near $near
       }
     }
-    if {$best eq ""} { error "eco2 edit: no free $master within [expr {$reach / $dbu}] um of the cone of $name" }
+    if {$best eq ""} {
+      set nearest ""
+      foreach inst $free($master) {
+        lassign [centre $inst] spare_x spare_y
+        foreach point $base_points {
+          set distance [expr {abs($spare_x - [lindex $point 0]) + abs($spare_y - [lindex $point 1])}]
+          if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [$inst getName]
+            set nearest_distance $distance
+          }
+        }
+      }
+      error [format "eco2 edit: no free %s within %.0f um of the cone of %s, nearest %s at %.1f um" \
+        $master [expr {double($reach) / $dbu}] $name $nearest [expr {double($nearest_distance) / $dbu}]]
+    }
     set free($master) [lsearch -all -inline -not -exact $free($master) $best]
     set spare($name) $best
     set farthest [expr {max($farthest, $best_near)}]
