@@ -12,6 +12,7 @@ foreach name $touched { set is_touched($name) 1 }
 
 if {![llength $touched]} {
   puts "eco2 route: no net touched"
+  close [open $::env(OUT)/touched_wires.txt w]
   write_def $::env(OUT)/routed.def
   exit
 }
@@ -46,6 +47,36 @@ set_thread_count 8
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -verbose
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# the touched nets' wiring, step by step as the database encodes it, for the finish stage
+# to encode again in the base's own database
+set file [open $::env(OUT)/touched_wires.txt w]
+set decoder [odb::dbWireDecoder]
+foreach name $touched {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  puts $file [list net $name]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $odb::dbWireDecoder_PATH { set step [list path [[$decoder getLayer] getName] [$decoder getWireType]] } \
+      $odb::dbWireDecoder_JUNCTION { set step [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] } \
+      $odb::dbWireDecoder_SHORT { set step [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] } \
+      $odb::dbWireDecoder_VWIRE { set step [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] } \
+      $odb::dbWireDecoder_POINT { set step [list point {*}[$decoder getPoint]] } \
+      $odb::dbWireDecoder_POINT_EXT { set step [list point {*}[$decoder getPoint_ext]] } \
+      $odb::dbWireDecoder_VIA { set step [list via [[$decoder getVia] getName]] } \
+      $odb::dbWireDecoder_TECH_VIA { set step [list tech_via [[$decoder getTechVia] getName]] } \
+      $odb::dbWireDecoder_RECT { set step [list rect {*}[$decoder getRect]] } \
+      $odb::dbWireDecoder_ITERM { set step [list iterm [[[$decoder getITerm] getInst] getName] [[[$decoder getITerm] getMTerm] getName]] } \
+      $odb::dbWireDecoder_BTERM { set step [list bterm [[$decoder getBTerm] getName]] } \
+      $odb::dbWireDecoder_RULE { set step [list rule [[$decoder getRule] getName]] } \
+      default { error "eco2 route: wire step $op of $name cannot be written" }
+    puts $file $step
+  }
+}
+close $file
 
 # only the touched nets' wiring is read from this DEF
 foreach net $held {
