@@ -5,8 +5,8 @@ The plan of Cuamba-XSE was reviewed twice by reading it against the
 requirements: first from ordinary operation, limits, errors and mode changes,
 and physical and timing budgets (R1 to R14), then for the codestream, the
 reference streams and the test access (S1 to S6). The plan of ECO 1 on release
-1.3 was read the same way (E-R1 to E-R6), and so was the plan of release 2.0, the next
-base (N-R1 to N-R5). Each row gives the failing
+1.3 was read the same way (E-R1 to E-R6), and so were the plan of release 2.0, the next
+base (N-R1 to N-R5), and the plan of ECO 2 in metal only on release 2.0 (M-R1 to M-R5). Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. The bench runs are those of the testbench description.
 
@@ -290,3 +290,63 @@ or run that covers it. The bench runs are those of the testbench description.
      - ``make spare-leaves`` in ``make signoff`` (fails on a missed pair) and
        ``make spare-leaves-fails`` (the same report fails with a 10 um rule);
        clock report on the release run
+   * - M-R1
+     - the router's incremental passes also move nets that the change does not
+       touch, clock trunks and leaves among them, while the frozen clock tree
+       compares only cells, places and sinks and the idle bar leaves about
+       4.5 uW
+     - serious
+     - the ECO routes only the touched nets, in a scratch database where the
+       wiring of every other net is fixed special wiring, and splices their new
+       wiring into the base's DEF; a goal holds the rerouted nets to the
+       touched nets that the edit stage counts
+     - the ECO sign-off run (frozen, goals, power at three loads, hold) of
+       release run r13, with no net touched; the rehearsal of run record
+       eco-2, where sign-off counted as many rerouted nets as the edit stage
+       touched
+   * - M-R2
+     - the video input writes a word only in two phases of its slot counter,
+       so the coding at one cut beat depends on the slot alignment and on the
+       half of k, and one cut per gap at one alignment proves little
+     - serious
+     - the interface specification states the coding for each cut beat from
+       L + 1 to L + 5 at each write-slot position, with the half free and
+       busy; the block meets it without a change (run record eco-2)
+     - the slot sweep of the wide run (40 cases, alignment asserted from the
+       ports); the fault ``cut_edge_start_codes_closed`` in the ECO sign-off run
+   * - M-R3
+     - a change in the frozen sources, with the base rebuilt from history,
+       breaks the ECO rule and leaves no configuration that can sign both
+       levels
+     - serious
+     - release 2.0's sources stay as the lock holds them, every change is a
+       patch in ``eco/`` applied to a copy, ``make`` checks the base's final
+       DEF against release run r12's before the ECO, and the ECO configuration
+       includes only the base file of shared settings
+     - ``signoff lock``; ``make eco2-base`` and ``eco2-base-fails``; release
+       run r13 signing off ``xse_top`` and ``xse_top_eco2``
+   * - M-R4
+     - a spare flip-flop on the nearest leaf can sit below a layout copy of a
+       local clock gate with another enable; a diff of two synthesized
+       netlists misses such copies; one shared leaf place can leave two groups
+       without room
+     - serious
+     - the change finder lists the layout copies of a gate whose enable
+       changes; a spare flip-flop takes a leaf whose path to the clock port
+       passes gates of the same enables as its base register; the spare-leaves
+       report counts used places and lists groups left without room
+     - equivalence of the ECO netlist; scan shift simulation and spare-leaves
+       report on the ECO database; ``make spare-leaves-root-fails``; a test
+       plan with one new register (run record eco-2)
+   * - M-R5
+     - the extra rules only kept with the record, the DEF check proving cells
+       and wiring but not masks, and a fallback for missing cell types that
+       never triggers
+     - minor
+     - IHP's extra rules pass on the ECO GDS and on release 2.0's GDS, each in
+       a run of its own; the layers below Metal1 of the two GDS are compared
+       by XOR; a cone that cannot be made within 300 um of spares stops the
+       edit stage with its cell, type and distance
+     - extra-rules runs of release run r13; ``make gds-xor`` and
+       ``gds-xor-fails``; the 139-cell plan of run record eco-2 stopped at a
+       missing a21oi within reach

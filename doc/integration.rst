@@ -454,6 +454,48 @@ spare_73  3110.9  223.0   east column
 spare_74  3117.6  1716.1  east column
 ========  ======  ======  =============
 
+Release 2.1 uses no spare. Every one of the 1,200 spare cells is free in its ECO
+database, so the table of groups and the cover by region above hold unchanged.
+
+Metal-only fixes
+----------------
+
+A fix after tape-out is made on release 2.0's final database with the ECO stages of
+the flow, and changes Metal1 to Metal5 and their vias only. The RTL and test changes are
+patches in ``eco/``, applied to a copy of the frozen sources, and the copy is synthesized
+with the frozen synthesis script.
+
+==================  ======================================================================
+step                what it does
+==================  ======================================================================
+``eco2-base``       stops the build unless the base's final DEF is release run r12's
+                    (md5 b3dcc096e94d70d7c0e633ee72bd6b87)
+``eco2-diff``       finds every register next state, clock-gate enable, macro input and
+                    output port that differs between the two netlists, proves the
+                    others equal, lists the layout's copies of a changed local gate,
+                    and writes each cone in the spare cell types, cut at database nets
+                    that carry the same function
+edit stage          maps each cone cell onto the free spare of its type with the least
+                    wire to its cone, within 300 um of it, and rewires base pins; a new
+                    register takes a spare flip-flop on a leaf with room whose gates
+                    have the same enables as its base register, joins that leaf's scan
+                    chain and takes the branch's reset
+route stage         routes only the touched nets, in a scratch database where every
+                    other net's wiring is fixed special wiring
+splice and finish   put the new wiring of the touched nets into the base's DEF and
+                    check antennas and spacing
+==================  ======================================================================
+
+A cell that no free spare within 300 um can take stops the edit stage with the nearest
+spare of its type and its distance, and the change then waits for the next rebuild.
+Hold and setup can be repaired only by routing or with spare buffers and inverters, and
+antennas only by routing. The ECO's sign-off configuration holds cells added, removed,
+moved and resized at zero, the rerouted nets at the touched ones, and keeps placement,
+base layers, clock tree and the TopMetal grid as in release 2.0, and ``make gds-xor``
+compares every layer below Metal1 of the two GDS. ``make eco2-drill`` runs a small test
+change through the same stages and judges it by the sign-off checks that a metal-only
+fix must pass.
+
 BIST test data register
 ----------------------------------------------------------
 

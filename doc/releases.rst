@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Cuamba-XSE was released five times as the hardened block ``xse_top`` in IHP SG13G2.
+Cuamba-XSE was released six times as the hardened block ``xse_top`` in IHP SG13G2.
 Each release is a commit of this repository, signed off by a release run. The run
 builds the layout from a clean checkout with an empty build folder and writes the
 sign-off record with ``make signoff SIGNOFF_FLAGS=--record``. A second build from the
@@ -12,6 +12,7 @@ signoff`` must pass beside SIGNOFF PASS.
 =======  ===========  ===========  ========  ===========================================
 release  commit       release run  builds    content
 =======  ===========  ===========  ========  ===========================================
+2.0      ``f74c6e0``  r12          rc12      rebuilt base with E1, E2, N2 and spare groups
 1.4      ``8e413fe``  r10          rc8, rc9  ECO 1 (E1 and E2) on release 1.3's database
 1.3      ``9ba4f27``  r09          rc6, rc7  verification, reference cleared at its use
 1.2      ``2f86f8f``  r08          rc4, rc5  idle and partial-load power
@@ -26,6 +27,56 @@ power (integration notes, section Power at the three loads). Setup slack is the
 sign-off command's worst at the slow corner and hold slack its worst over all modes
 and corners. Clock figures are the clock report's at the slow corner, and hold cells
 are counted by the hold account.
+
+Release 2.0
+-----------
+
+Release 2.0 takes ECO 1 of release 1.4 into the sources and rebuilds the layout from
+the RTL as the base of the next tape-out. E1 and E2 are the block's own rules, and a
+reference packet belongs to the frame whose ``rin_tuser`` opened it (N2, interface
+specification, section Reference streams). The tests of that rule found a second
+defect, a late last packet holding ``rin_tready`` low for the next frame, fixed with
+it. The layout carries 75 spare groups of 16 cells, every standard cell within 294 um
+of one, and a clock leaf with two free places within 50 um of each group for each root
+gate around it (105 of 105 pairs). Hold repair at global route takes the port paths
+first and only the ends that miss.
+
+Run r11, the first release run, missed two bars: setup slack (+0.063 ns, at the head of
+scan chain 0, where the scan input crossed into the test clock) and idle power (1.00 mW,
+the tree builder's drive on the clock trunk). Chain 0 now opens with a core clock
+register, and the trunk's buffers are sized down to the least drive that keeps their
+timing (``runs/bars-1.rst``). Release run r12 (``runs/r12_release.rst``) gave SIGNOFF
+PASS with ``--record`` on the build of ``65e3eeb`` (31 checks, record committed in
+``d1878dd``) and with ``--release`` from a clean checkout of ``d1878dd`` (build rc12,
+32 checks), with 14 of 14 project checks and the same final DEF (md5
+``b3dcc096e94d70d7c0e633ee72bd6b87``). IHP's extra rules passed on its GDS in a run of
+their own, made during release 2.1.
+
+=========================================  ===========================  ============
+figure                                     release 2.0                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.315 / +0.056 ns           r12
+clk insertion / skew / port register mean  2.886 / 0.397 / 2.780 ns     r12
+least root gate enable slack               0.890 ns (reference input)   r12
+hold cells                                 910, 12,411 um2              r12
+utilization, final                         53.46%                       r12
+power full / idle / partial, script        37.88 / 0.89 / 18.85 mW      r12
+power full / idle / partial, sign-off      44.99 / 0.99 / 22.77 mW      r12
+lines / branches covered                   99.65% / 99.64%              r12
+mutants, default draw                      28/30, 19/20                 r12
+=========================================  ===========================  ============
+
+Open
+~~~~
+
+- A frame cut inside a line pair is still not closed at its last complete pair
+  (listed miss, case cut). A cut 2 cycles after the fourth luma beat was listed as a
+  third coding (case cutwin), which release 2.1 found to be a defect of the model's
+  record, not of the block.
+- A one-precinct frame whose only precinct starts after the next ``vid_tuser`` is
+  counted to the new frame.
+- The plan's 30 spare groups cannot cover the die within 300 um; the cover takes 75.
+- Mutants 94 and 108 of seeds 3 and 2 had no test.
 
 Release 1.4
 -----------
