@@ -348,5 +348,5 @@ or run that covers it. The bench runs are those of the testbench description.
        by XOR; a cone that cannot be made within 300 um of spares stops the
        edit stage with its cell, type and distance
      - extra-rules runs of release run r13; ``make gds-xor`` and
-       ``gds-xor-fails``; the 139-cell plan of run record eco-2 stopped at a
-       missing a21oi within reach
+       ``gds-xor-fails``; the rehearsal of run record eco-2 with a reach of
+       150 um, which stops on its first cell
