@@ -76,11 +76,26 @@ echo "signoff $(1): $$passed passed, $$failed failed:$${failures:- none}"; \
 all_passed=$$((all_passed + passed)); all_failed=$$((all_failed + failed))
 endef
 
-# release 2.0's database, then the ECO's build, its sign-off run and the project's checks on it
+# release 2.0's database and its GDS first, then both levels side by side, each with its
+# steps in order and its log in build/signoff; the ECO's level needs only the base's final
+# DEF, netlist and GDS
 signoff:
-	@all_passed=0; all_failed=0; \
-	$(call signoff_steps,xse_top,$(SIGNOFF_STEPS),,GATE_NETLIST=$(FINAL_NETLIST)); \
-	$(call signoff_steps,xse_top_eco2,$(ECO2_STEPS),eco2-); \
+	+@$(MAKE) --no-print-directory gds
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/xse_top.steps $(BUILD)/signoff/xse_top_eco2.steps; \
+	( all_passed=0; all_failed=0; \
+	  $(call signoff_steps,xse_top,$(SIGNOFF_STEPS),,GATE_NETLIST=$(FINAL_NETLIST)); \
+	  echo "$$all_passed $$all_failed" > $(BUILD)/signoff/xse_top.steps ) > $(BUILD)/signoff/xse_top_steps.log 2>&1 & \
+	( all_passed=0; all_failed=0; \
+	  $(call signoff_steps,xse_top_eco2,$(ECO2_STEPS),eco2-); \
+	  echo "$$all_passed $$all_failed" > $(BUILD)/signoff/xse_top_eco2.steps ) > $(BUILD)/signoff/xse_top_eco2_steps.log 2>&1 & \
+	wait; \
+	cat $(BUILD)/signoff/xse_top_steps.log $(BUILD)/signoff/xse_top_eco2_steps.log; \
+	all_passed=0; all_failed=0; \
+	for level in xse_top xse_top_eco2; do \
+	  test -s $(BUILD)/signoff/$$level.steps || { echo "signoff: no step count for $$level"; all_failed=$$((all_failed + 1)); continue; }; \
+	  read passed failed < $(BUILD)/signoff/$$level.steps; \
+	  all_passed=$$((all_passed + passed)); all_failed=$$((all_failed + failed)); \
+	done; \
 	echo "signoff: $$all_passed passed, $$all_failed failed"; \
 	test $$all_failed -eq 0
 
