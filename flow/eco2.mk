@@ -158,6 +158,6 @@ ECO2_DRILL_DIR := $(BUILD)/eco2_drill
 eco2-drill:
 	+$(MAKE) --no-print-directory ECO2_DIR=$(ECO2_DRILL_DIR) ECO2_PATCHES="$(ECO2_PATCHES) $(ECO2_DRILL)" eco2-layout eco2-gds
 	signoff run signoff/xse_top_eco2.toml -D eco=eco2_drill -D touched_nets=$$(grep -c . $(ECO2_DRILL_DIR)/pnr/touched.txt) \
-	  --only bench,size,equiv,frozen,goals,antenna,drc,lvs,slack --out $(BUILD)/signoff/eco2_drill
+	  --only bench,size,placement,equiv,frozen,goals,antenna,drc,lvs,slack --out $(BUILD)/signoff/eco2_drill
 
 .PHONY: eco2-drill
