@@ -6,7 +6,8 @@ what chip integration needs beyond the interface specification. Every figure com
 the release run named with its table. ``python3 flow/integration.py --build BUILD --run
 NAME`` prints the tables of this document from one run's build folder (the power table
 comes from ``make power`` into the same folder), so they are renewed from one run when the
-layout changes.
+layout changes. Release 2.1 hands off the database of ECO 2, which changes no cell and no
+wire of release 2.0's, and its tables equal those of release run r12.
 
 Views
 -----
@@ -52,7 +53,7 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r12, die 3157 x 2105 um
+Pins, release run r13 (ECO 2 database), die 3157 x 2105 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
@@ -82,7 +83,7 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r12 (ns)
+Clock at the port registers, release run r13 (ECO 2 database) (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
@@ -113,7 +114,7 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r12 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+Port arcs of the timing models, release run r13 (ECO 2 database) (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
@@ -153,7 +154,7 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r12
+Supply feed points, release run r13 (ECO 2 database)
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
@@ -167,7 +168,7 @@ The block's drop is taken at the sign-off command's full-load power (44.99 mW at
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r12, sign-off power 44.99 mW
+Static drop, release run r13 (ECO 2 database), sign-off power 44.99 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
@@ -187,7 +188,7 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r12 (mW, typical corner)
+Power at the three loads, release run r13 (ECO 2 database) (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
@@ -279,7 +280,7 @@ every clock gate. The tester shifts at 20 MHz, so a chain load takes 726 cycles
 (36.3 us).
 
 =======  =========  ==============  ===========================
-Scan chains, release run r12
+Scan chains, release run r13 (ECO 2 database)
 ---------------------------------------------------------------
 chains   registers  lockup latches  clocks in shift order
 =======  =========  ==============  ===========================
@@ -372,7 +373,7 @@ nets are named ``clk_spare_<group>_<n>_buf``, ``clk_spare_<group>_<n>_gate`` and
 ``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
 places for every pair and fails when one is farther than 50 um.
 
-Spare groups, release run r12 (um, middle of a group)
+Spare groups, release run r13 (ECO 2 database) (um, middle of a group)
 
 ========  ======  ======  =============
 group     x       y       region

@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Cuamba-XSE was released six times as the hardened block ``xse_top`` in IHP SG13G2.
+Cuamba-XSE was released seven times as the hardened block ``xse_top`` in IHP SG13G2.
 Each release is a commit of this repository, signed off by a release run. The run
 builds the layout from a clean checkout with an empty build folder and writes the
 sign-off record with ``make signoff SIGNOFF_FLAGS=--record``. A second build from the
@@ -12,6 +12,7 @@ signoff`` must pass beside SIGNOFF PASS.
 =======  ===========  ===========  ========  ===========================================
 release  commit       release run  builds    content
 =======  ===========  ===========  ========  ===========================================
+2.1      ``640f88c``  r13          rc13      ECO 2 in metal only on release 2.0, no change
 2.0      ``f74c6e0``  r12          rc12      rebuilt base with E1, E2, N2 and spare groups
 1.4      ``8e413fe``  r10          rc8, rc9  ECO 1 (E1 and E2) on release 1.3's database
 1.3      ``9ba4f27``  r09          rc6, rc7  verification, reference cleared at its use
@@ -27,6 +28,37 @@ power (integration notes, section Power at the three loads). Setup slack is the
 sign-off command's worst at the slow corner and hold slack its worst over all modes
 and corners. Clock figures are the clock report's at the slow corner, and hold cells
 are counted by the hold account.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's database with ECO 2 in metal only, signed off as
+``xse_top_eco2`` beside ``xse_top``. ECO 2 was planned to fix a third coding of a
+precinct cut 2 cycles after the fourth luma beat of its next line. The block has no
+such defect, and the listed miss came from the model's record of the closed coding
+(``runs/eco-2.rst``). The interface specification now states the coding for every cut 1
+to 5 cycles after that beat at each write-slot position, with the half free and busy,
+the wide run sweeps all 40 cases, and mutants 94 and 108 have tests. These changes are
+patches in ``eco/`` to a copy of release 2.0's sources, which the lock holds. The ECO
+stages found no cone to change, so the final DEF is release 2.0's with a comment line,
+and a rehearsal with a test change showed them making a metal-only fix with the spares.
+
+Release run r13 (``runs/r13_release.rst``) wrote the ECO's record with ``make
+eco2-signoff SIGNOFF_FLAGS=--record`` on release 2.0's build (SIGNOFF PASS, 32 checks,
+record committed in ``640f88c``). ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``640f88c`` (build rc13) rebuilt release 2.0's final DEF and gave SIGNOFF
+PASS for ``xse_top`` (32 checks) and ``xse_top_eco2`` (33 checks) with 33 of 33 project
+checks. IHP's extra rules passed on both GDS, each in a run of its own. Every figure
+equals release 2.0's (setup +0.315 ns, hold +0.056 ns, power 37.88 / 0.89 / 18.85 mW
+by the script and 44.99 / 0.985 / 22.77 mW by sign-off, 910 hold cells, 53.46%).
+
+Open
+~~~~
+
+- A reference packet of the next frame is lost when the buffer half of the cut frame's
+  last precinct is held past the cut and the packet ends before that precinct starts
+  (listed miss, case cutheld). It is in release 2.0 as well.
+- A frame cut inside a line pair is still not closed at its last complete pair.
 
 Release 2.0
 -----------

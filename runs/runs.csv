@@ -69,3 +69,5 @@ r11,2026-12-24,2f1f8bf,signoff,0.063,0.00,0.058,,0,1189169,,"release 2.0: record
 s8-a,2026-12-24,b232d60,final,0.168,0.00,0.056,,,,,"chain 0 opens with a core clock register: setup +0.168 ns (r11 +0.063), idle 1.00 to 1.06 mW with the tree builder's trunk sizes (runs/bars-1.rst)"
 s8-b,2026-12-24,ced6195,final,0.315,0.00,0.056,,,1192903,,"and the clock trunk sized down (22 buffers): idle 0.89 mW, partial 18.85 mW, clock 2.886/0.397/2.780 ns; the release 2.0 layout"
 r12,2026-12-24,d1878dd,signoff,0.315,0.00,0.056,,0,1192903,,"release 2.0: record on the build of 65e3eeb (SIGNOFF PASS, 31), release check in clean build rc12; every bar met; power 37.88/0.89/18.85 mW script, 44.99/0.99/22.77 mW sign-off; 910 hold cells, 4.9% not needed"
+d1,2026-12-25,55be1bb,eco,0.315,0.00,0.056,,0,,,"ECO 2 rehearsal (make eco2-drill, one-term change of the video input's hand-over): 6 spares of group 10, 14 nets touched and rerouted, equivalence, frozen, goals, DRC, LVS, antennas and slack pass (runs/eco-2.rst)"
+r13,2026-12-25,640f88c,signoff,0.315,0.00,0.056,,0,1192903,,"release 2.1: xse_top_eco2 record on release 2.0's build, release check in clean build rc13; ECO 2 changes no cell and no net; power 37.88/0.89/18.85 mW script, 44.99/0.985/22.77 mW sign-off"
