@@ -68,10 +68,12 @@ site. The hand-off views of the ECO database equal the committed ones.
 IHP's extra rules ran on each GDS in a run of its own with ``--only drc``
 (``runs/r13_extra_rules.txt``). On the ECO's GDS (configuration
 ``signoff/xse_top_eco2.extra.toml``) they passed in 3,066 s. On release 2.0's GDS they
-passed in 3,210 s with ``signoff/xse_top.toml`` and the decks setting turned on in a
-scratch copy, before that setting moved to ``signoff/xse_top.extra.toml``; a run with the
-committed configuration was stopped to keep memory for the release run.
+passed in 2,761 s with ``signoff/xse_top.extra.toml``, after the release run, and earlier
+in 3,210 s with ``signoff/xse_top.toml`` and the decks setting turned on in a scratch
+copy. A run with the committed configuration during the release run was stopped to keep
+memory for it.
 
 ``.ci/run`` in a clean clone of ``b226f75`` with an empty HOME passed its 16 steps in
 1,207 s, beside the release run, the ECO's power account and an extra-rules run on the
-same 15 cores.
+same 15 cores, and in a clean clone of ``7a8f7a0`` in 836 s with only an extra-rules run
+beside it (``ci-bench`` 671 s, the ECO's steps 20 s).
