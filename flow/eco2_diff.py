@@ -354,6 +354,37 @@ class Prover:
             var = self.encode(sim, net, state)
             inputs.append(-var if inverted else var)
         right = self.join(inputs, combine, state)
+        return self.solve(state, left, right)
+
+    def equal_next(self, first, second, q):
+        """Next states of one register: first and second = (enable, d), enable = (sim, net)
+        or None for a clock without a gate of its own, d = (sim, net); q = the leaf key of its
+        output. True when no input tells the two next states apart."""
+        state = {'clauses': [], 'variables': {}, 'leaves': {}, 'count': 0}
+
+        def next_state(side):
+            enable, d = side
+            d_var = self.encode(d[0], d[1], state)
+            if enable is None:
+                return d_var
+            enable_var = self.encode(enable[0], enable[1], state)
+            if len(enable) > 2 and enable[2]:
+                enable_var = -enable_var
+            if q not in state['leaves']:
+                state['count'] += 1
+                state['leaves'][q] = state['count']
+            q_var = state['leaves'][q]
+            state['count'] += 1
+            out = state['count']
+            state['clauses'].extend([[-enable_var, -d_var, out], [-enable_var, d_var, -out],
+                                     [enable_var, -q_var, out], [enable_var, q_var, -out]])
+            return out
+
+        left = next_state(first)
+        right = next_state(second)
+        return self.solve(state, left, right)
+
+    def solve(self, state, left, right):
         state['clauses'].extend([[left, right], [-left, -right]])
         with tempfile.NamedTemporaryFile('w', suffix='.cnf', delete=False) as handle:
             handle.write(f"p cnf {state['count']} {len(state['clauses'])}\n")
@@ -670,6 +701,7 @@ def main():
     # Inferred gates: a base gate whose registers all have one enable in the patched netlist
     # takes that enable, however synthesis has grouped them there.
     after_eco = {}
+    after_eco_net = {}
     for gate, members in sorted(old_members.items()):
         kept = [register for register in members if register in new_local]
         values = {enable(new, new_sim, new_local[register][0]) if new_local[register][0] else MASK
@@ -682,6 +714,7 @@ def main():
         if alike(old_sim, old.pin(gate, 'GATE'), new_sim, new.pin(source, 'GATE')):
             continue
         after_eco[gate] = values.pop()
+        after_eco_net[gate] = (new_sim, new.pin(source, 'GATE'))
         roots_to_take.append((new.pin(source, 'GATE'), db_name(gate), 'GATE'))
         notes.append(f'gate {db_name(gate)}: enable changed, {len(members)} registers')
     gates_by_enable = collections.defaultdict(list)
@@ -779,8 +812,22 @@ def main():
             take_d = True
         else:
             take_d = ((gate_enable & old_d) | (~gate_enable & q & MASK)) != new_state or register in args.take
-            if not take_d and old_d == new_d:
-                take_d = not alike(old_sim, old.pin(old_registers[register], 'D'), new_sim, new.pin(cell, 'D'))
+            old_pin = old.pin(old_registers[register], 'D')
+            if not take_d and old_d == new_d and gate_enable == new_enable:
+                take_d = not alike(old_sim, old_pin, new_sim, new.pin(cell, 'D'))
+            elif not take_d:
+                # Equal on every row, but under another gate or with other values where the
+                # gate is off: the next states are proved equal, as the D pins need not be.
+                old_gate = old_local[register][0]
+                new_net = (new_sim, new.pin(local, 'GATE')) if local else None
+                if not settled:
+                    kept_net = new_net
+                elif old_gate:
+                    kept_net = after_eco_net.get(old_gate) or (old_sim, old.pin(old_gate, 'GATE'))
+                else:
+                    kept_net = None
+                take_d = not prover.equal_next((kept_net, (old_sim, old_pin)), (new_net, (new_sim, new.pin(cell, 'D'))),
+                                               ('register', register, 'Q'))
 
         reset_changed = not is_new and (old_sim.value(old.pin(old_registers[register], 'RESET_B'))
                                          != new_sim.value(new.pin(cell, 'RESET_B')))
@@ -988,12 +1035,16 @@ def main():
 
     # A changed input that is the database's net with one term more or less gets that term
     # alone, in one cell next to the pin: new = old | term or new = old & term.
+    HOLD_FORM = ('sg13g2_mux2_1', 'A0', 'S', 'X', False, None)
     forms = (
         ('sg13g2_or2_1', 'A', 'B', 'X', False, lambda old, term: old | term),
         ('sg13g2_and2_1', 'A', 'B', 'X', False, lambda old, term: old & term),
         ('sg13g2_nand2b_1', 'A_N', 'B', 'Y', True, lambda old, term: old | (~term & MASK)),
         ('sg13g2_nor2b_1', 'B_N', 'A', 'Y', True, lambda old, term: old & (~term & MASK)),
     )
+
+    # nets of the patched netlist that keep their source name, tried as hold selects
+    hold_terms = {net for net in new.driver if not re.match(r'\\?(_\d+_|net\d+|.*\$)', net) and leaf(net) is None}
 
     def patch(net, inst, pin):
         cell = database_cells.get(inst)
@@ -1010,9 +1061,24 @@ def main():
             for form in forms:
                 if form[5](old_value, value) & MASK == new_value:
                     candidates.append((cone_cost(term) + spare_count(form[0]), form, term))
+        # A register that holds its value where a term is set takes a multiplexer on its D:
+        # new = term ? Q : old.
+        register = database_cells.get(inst)
+        if pin == 'D' and register is not None and database.is_register(register):
+            q_key = ('register', base(register), 'Q')
+            q = leaves[q_key]
+            for term in sorted(hold_terms):
+                value = new_sim.value(term)
+                if ((value & q) | (~value & old_value)) & MASK == new_value:
+                    candidates.append((cone_cost(term) + spare_count(HOLD_FORM[0]), HOLD_FORM, term))
         for cost, form, term in sorted(candidates, key=lambda item: (item[0], item[2], item[1][0])):
             if cost >= full:
                 break
+            if form is HOLD_FORM:
+                if prover.equal_next((None, (new_sim, net)), ((new_sim, term, True), (database_sim, old_net)),
+                                     ('register', base(register), 'Q')):
+                    return form, term, source
+                continue
             combine = 'or' if form[0] in ('sg13g2_or2_1', 'sg13g2_nand2b_1') else 'and'
             if prover.equal((new_sim, net), [(database_sim, old_net, False), (new_sim, term, form[4])], combine):
                 return form, term, source
@@ -1036,8 +1102,19 @@ def main():
     # Rewiring: a database net whose loads, moved to a net of the patched netlist, give each
     # changed target it reaches its new function and leave every other pin as it was. A change
     # inside logic shared by many targets then costs the cells of that one net.
+    # A register held by a multiplexer costs one cell and its select, less than any rewire
+    # or cone, so these come first and stay out of the rewiring, which must then leave their
+    # D pins as they are.
+    early = {}
+    for net, inst, pin in roots_to_take:
+        if pin == 'D' and inst in database_cells and database.is_register(database_cells[inst]):
+            found = patch(net, inst, pin)
+            if found and found[0] is HOLD_FORM:
+                early[(inst, pin)] = found
     wanted = {}
     for net, inst, pin in roots_to_take:
+        if (inst, pin) in early:
+            continue
         if inst == 'port':
             wanted[('port', pin)] = net
         elif inst in database_cells and database.pin(database_cells[inst], pin) is not None:
@@ -1129,15 +1206,6 @@ def main():
         fanin.add(net)
         master, connections = database.cells[driver[0]]
         stack.extend(input_net for pin, input_net in connections.items() if library[master]['dir'].get(pin) == 'input')
-    errors = {}
-    for net in sorted(fanin):
-        if fanout(net) is None:
-            continue
-        rows = 0
-        for sink in fanout(net)[1] & wanted.keys():
-            rows |= new_sim.value(wanted[sink]) ^ database_sim.value(sink_net(sink))
-        if rows:
-            errors[net] = rows
     # terms: nets of the patched netlist in the fan-in of the changed pins, register outputs
     # and ports included
     terms = set()
@@ -1152,48 +1220,101 @@ def main():
             continue
         master, connections = new.cells[driver[0]]
         stack.extend(input_net for pin, input_net in connections.items() if library[master]['dir'].get(pin) == 'input')
-    terms = sorted(terms, key=lambda net: (cone_cost(net), net))[:600]
-    candidates = []
-    for net, rows in errors.items():
-        old_value = database_sim.value(net)
-        for term in terms:
-            term_value = new_sim.value(term)
-            for kind, (combine, inverted, _master) in rewire_forms.items():
-                value = term_value ^ (MASK if inverted else 0)
-                if combine == 'or':
-                    value |= old_value
-                elif combine == 'and':
-                    value &= old_value
-                flips = value ^ old_value
-                if flips & rows == rows:
-                    candidates.append(((flips ^ rows).bit_count(), source_cost((kind, term)), net, (kind, term)))
-    # Fewest rows changed beyond the needed ones first, as most of the others are wrong, and
-    # the cheapest ones as well.
-    cheapest = sorted(candidates, key=lambda item: (item[1], item[0]))[:200]
-    candidates = sorted(set(sorted(candidates)[:600] + cheapest))
-
-    valid = []
-    for _extra, cost, net, source in candidates:
-        reached = substitute({net: source})
-        if reached is None:
-            continue
-        covered = reached & wanted.keys()
-        saved = sum(cone_cost(wanted[sink]) for sink in covered)
-        if cost < saved:
-            valid.append((saved - cost, -cost, net, source, covered))
+    # a net of the patched netlist that flips a database net on exactly its rows, at any cost
+    exact = {}
+    for term in sorted(terms):
+        exact.setdefault(new_sim.value(term), term)
+    # the cheapest, the new nets of the changed pins themselves, which a shared strobe that
+    # changed as a whole needs, and the nets that keep their source name, which synthesis was
+    # told to keep so that a change lands on them
+    named_terms = {net for net in terms if not re.match(r'\\?(_\d+_|net\d+|.*\$)', net) and leaf(net) is None}
+    terms = sorted(set(sorted(terms, key=lambda net: (cone_cost(net), net))[:600]) | named_terms
+                   | {net for net, _inst, _pin in roots_to_take}, key=lambda net: (cone_cost(net), net))
+    # Rounds: each looks for rewires on the database as the earlier rounds left it, so that a
+    # change that reaches a pin through two nets (a strobe, then a pop built from its terms)
+    # is found one net at a time.
     rewired = {}
-    covered_all = set()
-    for _gain, _cost, net, source, covered in sorted(valid, key=lambda item: item[:2], reverse=True):
-        if not covered - covered_all or net in rewired:
-            continue
-        if any(net in fanout(other)[0] or other in fanout(net)[0] for other in rewired):
-            continue
-        trial = dict(rewired)
-        trial[net] = source
-        if substitute(trial) is None:
-            continue
-        rewired = trial
-        covered_all |= covered
+    for _round in range(4):
+        substitute(rewired)
+        before = dict(rewired)
+        errors = {}
+        for net in sorted(fanin):
+            if fanout(net) is None:
+                continue
+            rows = 0
+            for sink in fanout(net)[1] & wanted.keys():
+                rows |= new_sim.value(wanted[sink]) ^ database_sub.value(sink_net(sink))
+            if rows:
+                errors[net] = rows
+        candidates = []
+        for net, rows in errors.items():
+            old_value = database_sub.value(net)
+            for term in terms:
+                term_value = new_sim.value(term)
+                for kind, (combine, inverted, _master) in rewire_forms.items():
+                    value = term_value ^ (MASK if inverted else 0)
+                    if combine == 'or':
+                        value |= old_value
+                    elif combine == 'and':
+                        value &= old_value
+                    flips = value ^ old_value
+                    if flips & rows == rows:
+                        candidates.append(((flips ^ rows).bit_count(), source_cost((kind, term)), net, (kind, term)))
+            for kind, value in (('net', old_value ^ rows), ('inverse', ~(old_value ^ rows) & MASK)):
+                term = exact.get(value)
+                if term is not None:
+                    candidates.append((0, source_cost((kind, term)), net, (kind, term)))
+        candidates = sorted(set(candidates))
+        # Fewest rows changed beyond the needed ones first, as most of the others are wrong, and
+        # the cheapest ones as well.
+        cheapest = sorted(candidates, key=lambda item: (item[1], item[0]))[:200]
+        candidates = sorted(set(sorted(candidates)[:600] + cheapest))
+
+        valid = []
+        for _extra, cost, net, source in candidates:
+            reached = substitute({**rewired, net: source})
+            if reached is None:
+                continue
+            covered = reached & wanted.keys()
+            saved = sum(cone_cost(wanted[sink]) for sink in covered)
+            if cost < saved:
+                valid.append((saved - cost, -cost, {net: source}, covered))
+        # Two database nets that carry one change into the same sinks (a strobe and a pop that
+        # both take the new term) are only right together: pairs of the candidates of one source.
+        by_source = collections.defaultdict(list)
+        for extra, _cost, net, source in candidates:
+            by_source[source].append((extra, net))
+        for source, nets in sorted(by_source.items()):
+            nets = [net for _extra, net in sorted(nets)[:12]]
+            cell_cost = spare_count(rewire_forms[source[0]][2]) if rewire_forms[source[0]][2] else 0
+            for index, first in enumerate(nets):
+                for second in nets[index + 1:]:
+                    if first in fanout(second)[0] or second in fanout(first)[0]:
+                        continue
+                    pair = {first: source, second: source}
+                    reached = substitute({**rewired, **pair})
+                    if reached is None:
+                        continue
+                    covered = reached & wanted.keys()
+                    cost = source_cost(source) + cell_cost
+                    saved = sum(cone_cost(wanted[sink]) for sink in covered)
+                    if cost < saved:
+                        valid.append((saved - cost, -cost, pair, covered))
+        covered_all = set()
+        for _gain, _cost, rewires, covered in sorted(valid, key=lambda item: (item[0], item[1], sorted(item[2])), reverse=True):
+            if not covered - covered_all or any(net in rewired for net in rewires):
+                continue
+            if any(net in fanout(other)[0] or other in fanout(net)[0] for other in rewired for net in rewires):
+                continue
+            trial = dict(rewired)
+            trial.update(rewires)
+            if substitute(trial) is None:
+                continue
+            rewired = trial
+            covered_all |= covered
+
+        if rewired == before:
+            break
 
     # every pin that a rewired net reaches is proved, or that net is left as it was
     while rewired:
@@ -1231,13 +1352,14 @@ def main():
         if copy_of is not None:
             cone_lines.append(f'{target} cells 0 copy of {copy_of}/GATE, same cone')
             continue
-        found = patch(net, inst, pin) if inst != 'port' else None
+        found = early.get((inst, pin)) or (patch(net, inst, pin) if inst != 'port' else None)
         before = len(order)
         if found:
             form, term, source = found
             patches[(inst, pin)] = found
             take(term)
-            notes.append(f'input {inst}/{pin}: the database net with one term, {form[0]}')
+            notes.append(f'input {inst}/{pin}: ' + ('held by a multiplexer where its select is set' if form is HOLD_FORM
+                         else f'the database net with one term, {form[0]}'))
             edges = boundary(term) | {source}
             count = cone_cost(term) + spare_count(form[0])
         else:
@@ -1285,9 +1407,13 @@ def main():
     for cell in order:
         master, connections = new.cells[cell]
         emit(f'eco2_{safe(cell)}', master, {pin: spec(net) for pin, net in connections.items()})
-    for (inst, pin), ((master, old_pin, term_pin, output, _inverted, _function), term, source) in patches.items():
+    for (inst, pin), (form, term, source) in patches.items():
+        master, old_pin, term_pin, output, _inverted, _function = form
         name = f'eco2_patch_{safe(inst)}_{pin}'
-        emit(name, master, {old_pin: source, term_pin: spec(term), output: f'net:eco2_net_{name[5:]}'})
+        pins = {old_pin: source, term_pin: spec(term), output: f'net:eco2_net_{name[5:]}'}
+        if form is HOLD_FORM:
+            pins['A1'] = f'pin:{inst}/Q'
+        emit(name, master, pins)
     for name, enable_net, d_net, register in holds:
         hold = 'eco2_hold_' + safe(register)
         emit(hold, 'sg13g2_mux2_1', {'A0': f'pin:{name}/Q', 'A1': spec(d_net), 'S': spec(enable_net),
