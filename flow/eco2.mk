@@ -2,7 +2,8 @@
 ECO2_DIR     := $(BUILD)/eco2
 ECO2_SRC     := $(ECO2_DIR)/src
 ECO2_PNR     := $(ECO2_DIR)/pnr
-ECO2_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# release 2.1's two patches, in this order; later ECOs keep theirs in folders of their own
+ECO2_PATCHES ?= eco/spec.patch eco/tests.patch
 ECO2_FROZEN  := $(shell git ls-files rtl tb model tests/cases tests/faults design.json doc/interface.rst doc/spec.rst 2>/dev/null)
 
 .PHONY: eco2-base eco2-base-fails eco2-src eco2-synth eco2-diff eco2-table-fails eco2-equiv eco2-layout
