@@ -6,7 +6,8 @@ requirements: first from ordinary operation, limits, errors and mode changes,
 and physical and timing budgets (R1 to R14), then for the codestream, the
 reference streams and the test access (S1 to S6). The plan of ECO 1 on release
 1.3 was read the same way (E-R1 to E-R6), and so were the plan of release 2.0, the next
-base (N-R1 to N-R5), and the plan of ECO 2 in metal only on release 2.0 (M-R1 to M-R5). Each row gives the failing
+base (N-R1 to N-R5), the plan of ECO 2 in metal only on release 2.0 (M-R1 to M-R5), and the plan of ECO 3 in
+metal only on release 2.1 (C-R1 to C-R5). Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. The bench runs are those of the testbench description.
 
@@ -350,3 +351,59 @@ or run that covers it. The bench runs are those of the testbench description.
      - extra-rules runs of release run r13; ``make gds-xor`` and
        ``gds-xor-fails``; the rehearsal of run record eco-2 with a reach of
        150 um, which stops on its first cell
+   * - C-R1
+     - the next frame's ``rin_tuser`` taken on the cut beat N is at the head
+       before the ended frame's record is handed over, so its packet is
+       written into the half of k, or judged against the ended frame's
+       starts and dropped as late
+     - serious
+     - the wait holds from the edge at which that ``rin_tuser`` is taken, and
+       a ``rin_tuser`` word at the head on the frame start's own cycle is
+       judged a cycle later (``eco3/rtl.patch``); the packets behind a
+       ``rin_tuser`` taken before N belong to the ended frame (interface
+       specification, section Packet of the next frame in the half of k)
+     - ``cut_wait`` of the wide run with ``rin_tuser`` at N - 1, N and N + 1,
+       half held and free, ``ref_missing`` exact (bounded at N - 1); run on
+       the ECO 3 sources only, since the ECO is blocked (run record eco-3)
+   * - C-R2
+     - with k = 0 the ended frame's start of precinct 0 enters the new frame's
+       record, and the waiting packet is then dropped as late
+     - serious
+     - the ended frame's starts are told apart by ``end_due``, the vertical
+       transform's record of its starts still due, not by index, and its
+       start of index 0 stays out of the new frame's record
+     - ``frames_two_lines`` and ``cut_zero`` of the wide run, ``ref_missing``
+       exact; the fault ``ended_start_matched_by_index`` fails them
+   * - C-R3
+     - the wait reads ``end_due``, which feeds the reference input's root-gate
+       enable (0.890 ns against 0.8 ns); the ECO stages judged slack only
+       after finishing and had no repair
+     - serious
+     - of the three formulations tried, the one that keeps the wait off the
+       enable needs the most cells (250); a check of setup, hold and every
+       root-gate enable after the edit stage and a repair stage with spare
+       buffers, inverters and new routing of the touched nets are added to
+       the ECO stages
+     - run record eco-3 (formulations and reach); the rehearsal of the check
+       and the repair on ``make eco2-drill``
+   * - C-R4
+     - ECO 2's build applies every ``eco/*.patch`` in name order, so ECO 3's
+       patches there would build M2 under ECO 2's level
+     - serious
+     - ECO 2 applies ``eco/spec.patch`` and ``eco/tests.patch`` by name; ECO
+       3's patches are in ``eco3/``, applied after those two in the order
+       that ``flow/eco3.mk`` states
+     - ``make eco2-layout`` gives release 2.1's final DEF (md5
+       6d76a589f1572be61e67f0e41d62b3ac) with the new change finder;
+       ``signoff lock``; ``make eco3-bench`` in CI
+   * - C-R5
+     - for odd k the waiting packet is precinct 1's; S is not seen at the
+       ports; the idle power bar is below the step in which the accounts
+       print
+     - minor
+     - the specification states the outcome for the packet in the half of k
+       for k = 0, even and odd, against E and U of k, with ``rin_tready``'s
+       low window and ``ref_missing`` as what the ports show
+     - ``cut_wait`` (k even and odd, half held and free), with the third word
+       checked against the bound of E; the power bars were not judged, since
+       no ECO 3 database was made

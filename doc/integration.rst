@@ -581,3 +581,13 @@ or height the block discards reference words until ``rin_tuser``, so the DMA may
 its read pointer at any frame start. A packet of the wrong length, for example after a
 read error, costs the intra coding of its own precinct only. The block holds its buffer
 half until that precinct starts, so the DMA may go on with the next packets at once.
+
+When a frame is cut, or frames follow back to back, while the ended frame's last precinct
+k has not started yet, release 2.1 can write the next frame's packet for the buffer half
+of k (precinct 0's for k even, precinct 1's for k odd) into that half before k starts,
+and k's start then breaks it: that precinct of the next frame is coded intra and counted
+in ``ref_missing``. The interface specification has the packet wait for the start of k.
+The fix needs more spare cells near the reference input than the layout holds, so it
+waits for the next full rebuild (run record eco-3). Until then a DMA that offers the
+next frame's packets only once the bitstream packet of k has begun avoids the loss, as
+the testbench's cut tasks do.
