@@ -101,6 +101,7 @@ eco2-table-fails:
 # the ECO on the base's final database: spares wired by the plan, the touched nets routed
 # again around the fixed wiring of every other net, and that wiring put back into the DEF
 ECO2_REACH_UM := 300
+ECO2_THREADS  ?= 8
 ECO2_SCRIPTS  := flow/eco2_edit.tcl flow/eco2_plan.tcl flow/eco2_route.tcl flow/eco2_splice.py \
                  flow/eco2_finish.tcl flow/read_corners.tcl
 
@@ -116,7 +117,7 @@ $(ECO2_PNR)/edit.def $(ECO2_PNR)/touched.txt $(ECO2_PNR)/scan_chains.txt &: $(EC
 	grep '^eco2 edit' $(ECO2_PNR)/edit.log
 
 $(ECO2_PNR)/routed.def: $(ECO2_PNR)/edit.def $(BUILD)/stamps/eco2-layout
-	OUT=$(ECO2_PNR) $(PNR_RUN) flow/eco2_route.tcl > $(ECO2_PNR)/route.log 2>&1 || (tail -20 $(ECO2_PNR)/route.log; false)
+	OUT=$(ECO2_PNR) THREADS=$(ECO2_THREADS) $(PNR_RUN) flow/eco2_route.tcl > $(ECO2_PNR)/route.log 2>&1 || (tail -20 $(ECO2_PNR)/route.log; false)
 	grep '^eco2 route' $(ECO2_PNR)/route.log
 
 $(ECO2_PNR)/spliced.def: $(ECO2_PNR)/routed.def $(BUILD)/stamps/eco2-layout
@@ -124,7 +125,7 @@ $(ECO2_PNR)/spliced.def: $(ECO2_PNR)/routed.def $(BUILD)/stamps/eco2-layout
 
 $(ECO2_PNR)/final.odb $(ECO2_PNR)/final.def $(ECO2_PNR)/final.v $(ECO2_PNR)/final_pg.v &: $(ECO2_PNR)/spliced.def \
     $(BUILD)/stamps/eco2-layout
-	OUT=$(ECO2_PNR) $(PNR_RUN) flow/eco2_finish.tcl > $(ECO2_PNR)/finish.log 2>&1 || (tail -20 $(ECO2_PNR)/finish.log; false)
+	OUT=$(ECO2_PNR) THREADS=$(ECO2_THREADS) $(PNR_RUN) flow/eco2_finish.tcl > $(ECO2_PNR)/finish.log 2>&1 || (tail -20 $(ECO2_PNR)/finish.log; false)
 	grep '^eco2 finish' $(ECO2_PNR)/finish.log
 	cp $(PNR_DIR)/spare_groups.txt $(ECO2_PNR)/
 
@@ -155,10 +156,12 @@ $(addprefix eco2-,$(ECO2_LAYOUT_TARGETS)): eco2-%: $(ECO2_DIR)/base.md5 $(ECO2_P
 # must pass
 ECO2_DRILL     ?= tests/eco/drill_move.patch
 ECO2_DRILL_DIR := $(BUILD)/eco2_drill
+# cores for the drill's sign-off run, for example -j 4
+ECO2_DRILL_FLAGS ?=
 
 eco2-drill:
 	+$(MAKE) --no-print-directory ECO2_DIR=$(ECO2_DRILL_DIR) ECO2_PATCHES="$(ECO2_PATCHES) $(ECO2_DRILL)" eco2-layout eco2-gds
 	signoff run signoff/xse_top_eco2.toml -D eco=eco2_drill -D touched_nets=$$(grep -c . $(ECO2_DRILL_DIR)/pnr/touched.txt) \
-	  --only bench,size,placement,equiv,frozen,goals,antenna,drc,lvs,slack --out $(BUILD)/signoff/eco2_drill
+	  --only bench,size,placement,equiv,frozen,goals,antenna,drc,lvs,slack --out $(BUILD)/signoff/eco2_drill $(ECO2_DRILL_FLAGS)
 
 .PHONY: eco2-drill

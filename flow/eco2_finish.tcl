@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # The base database is kept, rather than one read from the spliced DEF, so that ports,
 # supply pins and everything else that the DEF does not order keep release 2.0's order.

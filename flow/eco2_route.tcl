@@ -43,7 +43,7 @@ foreach net [$block getNets] {
 puts "eco2 route: [llength $held] nets held, [llength $touched] touched"
 
 # the touched nets, on the layers of the base's signal routing
-set_thread_count 8
+set_thread_count $::env(THREADS)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -verbose
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
