@@ -6,7 +6,7 @@ ECO2_PNR     := $(ECO2_DIR)/pnr
 ECO2_PATCHES ?= eco/spec.patch eco/tests.patch
 ECO2_FROZEN  := $(shell git ls-files rtl tb model tests/cases tests/faults design.json doc/interface.rst doc/spec.rst 2>/dev/null)
 
-.PHONY: eco2-base eco2-base-fails eco2-src eco2-synth eco2-diff eco2-table-fails eco2-equiv eco2-layout
+.PHONY: eco2-base eco2-base-fails eco2-src eco2-synth eco2-diff eco2-table-fails eco2-equiv eco2-layout eco2-check
 
 # base check
 # The ECO is made on release 2.0's database as release run r12 left it, so a base that was
@@ -103,20 +103,51 @@ eco2-table-fails:
 ECO2_REACH_UM := 300
 ECO2_THREADS  ?= 8
 ECO2_SCRIPTS  := flow/eco2_edit.tcl flow/eco2_plan.tcl flow/eco2_route.tcl flow/eco2_splice.py \
-                 flow/eco2_finish.tcl flow/read_corners.tcl
+                 flow/eco2_finish.tcl flow/read_corners.tcl flow/eco2_timing.tcl flow/eco2_check.tcl \
+                 flow/eco2_repair.tcl flow/eco2_spef.py flow/fast_extraction.tcl
+# plan entries added to the change finder's, for rehearsals only
+ECO2_PLAN_EXTRA ?=
 
 $(BUILD)/stamps/eco2-layout: FORCE
 	@$(STAMP) $@ $(ECO2_SCRIPTS)
 
 $(ECO2_PNR)/edit.def $(ECO2_PNR)/touched.txt $(ECO2_PNR)/scan_chains.txt &: $(ECO2_DIR)/base.md5 $(ECO2_DIR)/diff/plan.txt \
-    $(BUILD)/stamps/eco2-layout
+    $(ECO2_PLAN_EXTRA) $(BUILD)/stamps/eco2-layout
 	@mkdir -p $(ECO2_PNR)
-	OUT=$(ECO2_PNR) START=$(PNR_DIR)/final.odb PLAN=$(ECO2_DIR)/diff/plan.txt CHAINS=$(PNR_DIR)/scan_chains.txt \
+	cat $(ECO2_DIR)/diff/plan.txt $(ECO2_PLAN_EXTRA) > $(ECO2_PNR)/plan.txt
+	OUT=$(ECO2_PNR) START=$(PNR_DIR)/final.odb PLAN=$(ECO2_PNR)/plan.txt CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  REACH_UM=$(ECO2_REACH_UM) \
 	  $(PNR_RUN) flow/eco2_edit.tcl > $(ECO2_PNR)/edit.log 2>&1 || (tail -20 $(ECO2_PNR)/edit.log; false)
 	grep '^eco2 edit' $(ECO2_PNR)/edit.log
 
-$(ECO2_PNR)/routed.def: $(ECO2_PNR)/edit.def $(BUILD)/stamps/eco2-layout
+# timing of the edit before routing, against the release's bars
+# A missed bar is repaired on the touched nets and the repaired edit is checked again. The
+# edit stage's output is kept beside it, and a failed repair removes edit.def so that the
+# next run starts from a fresh edit.
+ECO2_TIMING = OUT=$(ECO2_PNR) THREADS=$(ECO2_THREADS) REACH_UM=$(ECO2_REACH_UM) $(PNR_RUN)
+
+$(ECO2_PNR)/check.txt: $(ECO2_PNR)/edit.def $(ECO2_PNR)/touched.txt $(BUILD)/stamps/eco2-layout
+	@rm -f $@ $(ECO2_PNR)/repairs.txt
+	@rm -rf $(ECO2_PNR)/unrepaired
+	@if $(ECO2_TIMING) flow/eco2_check.tcl > $(ECO2_PNR)/check.log 2>&1; then \
+	  grep -E '^eco2 check: (PASS|enable u_rin_gate)' $(ECO2_PNR)/check.log; \
+	else \
+	  grep -E '^eco2 check: FAIL|^Error' $(ECO2_PNR)/check.log; \
+	  grep -q 'bars missed' $(ECO2_PNR)/check.log || { rm -f $@; exit 1; }; \
+	  mkdir -p $(ECO2_PNR)/unrepaired; \
+	  cp $(ECO2_PNR)/edit.odb $(ECO2_PNR)/edit.def $(ECO2_PNR)/touched.txt $(ECO2_PNR)/check.txt $(ECO2_PNR)/check.log \
+	    $(ECO2_PNR)/unrepaired/; \
+	  $(ECO2_TIMING) flow/eco2_repair.tcl > $(ECO2_PNR)/repair.log 2>&1 || \
+	    { tail -20 $(ECO2_PNR)/repair.log; rm -f $(ECO2_PNR)/edit.def $@; exit 1; }; \
+	  grep '^eco2 repair' $(ECO2_PNR)/repair.log; \
+	  $(ECO2_TIMING) flow/eco2_check.tcl > $(ECO2_PNR)/check.log 2>&1 || \
+	    { grep -E '^eco2 check: FAIL|^Error' $(ECO2_PNR)/check.log; rm -f $(ECO2_PNR)/edit.def $@; exit 1; }; \
+	  grep -E '^eco2 check: (PASS|enable u_rin_gate)' $(ECO2_PNR)/check.log; \
+	fi
+
+eco2-check: $(ECO2_PNR)/check.txt
+
+$(ECO2_PNR)/routed.def: $(ECO2_PNR)/edit.def $(ECO2_PNR)/check.txt $(BUILD)/stamps/eco2-layout
 	OUT=$(ECO2_PNR) THREADS=$(ECO2_THREADS) $(PNR_RUN) flow/eco2_route.tcl > $(ECO2_PNR)/route.log 2>&1 || (tail -20 $(ECO2_PNR)/route.log; false)
 	grep '^eco2 route' $(ECO2_PNR)/route.log
 
