@@ -190,9 +190,40 @@ ECO2_DRILL_DIR := $(BUILD)/eco2_drill
 # cores for the drill's sign-off run, for example -j 4
 ECO2_DRILL_FLAGS ?=
 
-eco2-drill:
-	+$(MAKE) --no-print-directory ECO2_DIR=$(ECO2_DRILL_DIR) ECO2_PATCHES="$(ECO2_PATCHES) $(ECO2_DRILL)" eco2-layout eco2-gds
-	signoff run signoff/xse_top_eco2.toml -D eco=eco2_drill -D touched_nets=$$(grep -c . $(ECO2_DRILL_DIR)/pnr/touched.txt) \
-	  --only bench,size,placement,equiv,frozen,goals,antenna,drc,lvs,slack --out $(BUILD)/signoff/eco2_drill $(ECO2_DRILL_FLAGS)
+# The load drill adds to the rehearsal a NAND2 whose input hangs on the reference input's
+# root-gate enable and whose spare stands over 500 um from that enable's driver, so that the
+# check stage fails and the repair stage has to mend it.
+ECO2_DRILL_LOAD := tests/eco/drill_load.plan
 
-.PHONY: eco2-drill
+eco2-drill: ECO2_DRILL_NAME := eco2_drill
+eco2-drill: ECO2_DRILL_PLAN :=
+eco2-drill-load: ECO2_DRILL_NAME := eco2_drill_load
+eco2-drill-load: ECO2_DRILL_PLAN := $(ECO2_DRILL_LOAD)
+
+eco2-drill eco2-drill-load:
+	+$(MAKE) --no-print-directory ECO2_DIR=$(BUILD)/$(ECO2_DRILL_NAME) ECO2_PATCHES="$(ECO2_PATCHES) $(ECO2_DRILL)" \
+	  ECO2_PLAN_EXTRA="$(ECO2_DRILL_PLAN)" eco2-layout eco2-gds
+	signoff run signoff/xse_top_eco2.toml -D eco=$(ECO2_DRILL_NAME) \
+	  -D touched_nets=$$(grep -c . $(BUILD)/$(ECO2_DRILL_NAME)/pnr/touched.txt) \
+	  --only bench,size,placement,equiv,frozen,goals,antenna,drc,lvs,slack --out $(BUILD)/signoff/$(ECO2_DRILL_NAME) \
+	  $(ECO2_DRILL_FLAGS)
+
+# the check alone on the load drill's edit, in a folder of its own, must fail on a bar
+ECO2_CHECK_FAILS := $(BUILD)/eco2_drill_load/check_fails
+
+eco2-drill-check-fails:
+	+$(MAKE) --no-print-directory ECO2_DIR=$(BUILD)/eco2_drill_load ECO2_PATCHES="$(ECO2_PATCHES) $(ECO2_DRILL)" eco2-diff
+	@rm -rf $(ECO2_CHECK_FAILS)
+	@mkdir -p $(ECO2_CHECK_FAILS)
+	cat $(BUILD)/eco2_drill_load/diff/plan.txt $(ECO2_DRILL_LOAD) > $(ECO2_CHECK_FAILS)/plan.txt
+	OUT=$(ECO2_CHECK_FAILS) START=$(PNR_DIR)/final.odb PLAN=$(ECO2_CHECK_FAILS)/plan.txt CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  REACH_UM=$(ECO2_REACH_UM) \
+	  $(PNR_RUN) flow/eco2_edit.tcl > $(ECO2_CHECK_FAILS)/edit.log 2>&1 || (tail -20 $(ECO2_CHECK_FAILS)/edit.log; false)
+	@if OUT=$(ECO2_CHECK_FAILS) THREADS=$(ECO2_THREADS) $(PNR_RUN) flow/eco2_check.tcl > $(ECO2_CHECK_FAILS)/check.log 2>&1; then \
+	  echo "eco2-drill-check-fails: the check passed the load drill's edit"; exit 1; fi
+	@grep -q 'bars missed' $(ECO2_CHECK_FAILS)/check.log || \
+	  { tail -20 $(ECO2_CHECK_FAILS)/check.log; echo "eco2-drill-check-fails: the check stopped before judging the bars"; exit 1; }
+	@grep '^eco2 check: FAIL' $(ECO2_CHECK_FAILS)/check.log
+	@echo "eco2-drill-check-fails: the check fails as it should"
+
+.PHONY: eco2-drill eco2-drill-load eco2-drill-check-fails
