@@ -120,7 +120,10 @@ proc repair_late {path} {
       if {[$iterm isInputSignal] && $iterm ne $load} { lappend side $iterm }
     }
     set moved [expr {[llength $side] ? $side : [list $load]}]
-    set buffer [nearest_spare sg13g2_buf_4 [centre [$driver getInst]] $net]
+    if {[catch {nearest_spare sg13g2_buf_4 [centre [$driver getInst]] $net} buffer]} {
+      puts $record "[get_full_name [get_property $path endpoint]] [$net getName] not mended: $buffer"
+      return 0
+    }
     set output [new_net]
     reconnect [$buffer findITerm A] $net
     reconnect [$buffer findITerm X] $output
@@ -137,14 +140,24 @@ proc repair_late {path} {
 
 # hold: an inverter pair in front of the endpoint, on the last touched net of the path
 proc repair_early {path} {
-  global touched repaired record dbu
+  global touched repaired record dbu used
   set pins [path_pins $path]
   set endpoint [lindex $pins end]
   set net [$endpoint getNet]
   if {$net eq "NULL" || ![dict exists $touched [$net getName]]} { return 0 }
+  set name [get_full_name [get_property $path endpoint]]
+  if {[dict exists $repaired $name]} { return 1 }
   set point [centre [$endpoint getInst]]
-  set first [nearest_spare sg13g2_inv_1 $point $net]
-  set second [nearest_spare sg13g2_inv_1 $point $net]
+  if {[catch {nearest_spare sg13g2_inv_1 $point $net} first]} {
+    puts $record "$name [$net getName] not mended: $first"
+    return 0
+  }
+  if {[catch {nearest_spare sg13g2_inv_1 $point $net} second]} {
+    unset used([$first getName])
+    puts $record "$name [$net getName] not mended: $second"
+    return 0
+  }
+  dict set repaired $name 1
   set middle [new_net]
   set output [new_net]
   reconnect [$first findITerm A] $net
@@ -158,21 +171,25 @@ proc repair_early {path} {
   return 1
 }
 
-# failing paths of every bar
+# failing paths of every bar that cross a touched net
+if {![llength $timed_nets]} { error "eco2 repair: no touched net is timed" }
 set late {}
 set early {}
 foreach {mode scene} $scenes {
   set_mode $mode
-  lappend late {*}[find_timing_paths -scenes $scene -path_delay max -slack_max $setup_limit -group_path_count $path_count]
-  lappend early {*}[find_timing_paths -scenes $scene -path_delay min -slack_max $hold_limit -group_path_count $path_count]
+  lappend late {*}[find_timing_paths -scenes $scene -path_delay max -slack_max $setup_limit -group_path_count $path_count \
+    -through $timed_nets]
+  lappend early {*}[find_timing_paths -scenes $scene -path_delay min -slack_max $hold_limit -group_path_count $path_count \
+    -through $timed_nets]
 }
 set_mode func
 foreach gate $root_gates {
-  lappend late {*}[find_timing_paths -scenes enable -path_delay max -slack_max $enable_limit -to [get_pins $gate/GATE]]
+  lappend late {*}[find_timing_paths -scenes enable -path_delay max -slack_max $enable_limit -to [get_pins $gate/GATE] \
+    -through $timed_nets]
 }
 if {![llength $late] && ![llength $early]} {
   close $record
-  error "eco2 repair: no bar is missed"
+  error "eco2 repair: no failing path crosses a touched net"
 }
 
 set unmended 0
