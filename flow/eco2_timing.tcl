@@ -6,25 +6,21 @@
 # env: OUT (edit.odb and touched.txt in), THREADS
 source flow/fast_extraction.tcl
 
-# views as sign-off times them, the flow platform's where it has them
+# cell views as sign-off times them, the flow platform's
 # The platform's cell views are an older revision than the kit's, and on the base the
-# kit's read hold about 0.03 ns worse than sign-off.
+# kit's read hold 0.03 ns worse than sign-off. The SRAM views are the kit's, which equal
+# the copies that sign-off reads.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-proc view {name folder} {
-  set file $::platform/lib/$name.lib
-  if {![file exists $file]} { set file $::kit/$folder/lib/$name.lib }
-  return $file
-}
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 define_corners slow fast enable
 foreach {corner cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner [view sg13g2_stdcell_$cells sg13g2_stdcell]
-  foreach macro $macros { read_liberty -corner $corner [view ${macro}_$srams sg13g2_sram] }
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macros { read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$srams.lib }
 }
 
 # root-gate enables on the kit's slow views, as the clock report times them
@@ -59,15 +55,26 @@ close $file
 # The enables are extracted with the technology's cut resistances, as for the hand-off
 # views that the clock report reads.
 estimate_parasitics -placement -spef_file $dump/estimate.spef
-foreach {name cuts} [list enable [technology_cut_resistances] slow $signoff_cuts] {
+foreach {name cuts} [list enable [technology_cut_resistances] nominal $signoff_cuts] {
   set_cut_resistances $cuts
   extract_parasitics -allow_connection_faults -ext_model_file $extraction_rules
   write_spef $dump/extracted.spef
   exec python3 flow/eco2_spef.py $dump/extracted.spef $dump/estimate_slow.spef $dump/timed.txt $dump/$name.spef
 }
-scale_to_fast $dump/slow.spef $dump/fast.spef
+
+# sign-off times the slow corner with 1.12 times the capacitance and the fast with 0.88
+set file [open $dump/nominal.spef]
+set text [read $file]
+close $file
+foreach {corner unit} [list slow 1.12 fast $fast_capacitance_unit] {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} { error "eco2 check: the extraction has no C_UNIT line" }
+  set file [open $dump/$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+}
+unset text scaled
 foreach file [glob $dump/estimate_*.spef] { file delete $file }
-file delete $dump/extracted.spef
+file delete $dump/extracted.spef $dump/nominal.spef
 
 # modes, each at both corners
 read_spef -corner slow $dump/slow.spef
@@ -82,8 +89,8 @@ set_propagated_clock [all_clocks]
 foreach mode {shift mbist} {
   read_sdc -mode $mode constraints/$mode.sdc
   foreach {corner cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-    set libraries [list sg13g2_stdcell_$cells]
-    foreach macro $macros { lappend libraries ${macro}_$srams }
+    set libraries [list $platform/lib/sg13g2_stdcell_$cells.lib]
+    foreach macro $macros { lappend libraries $kit/sg13g2_sram/lib/${macro}_$srams.lib }
     define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef ${corner}_wires
   }
   set_mode $mode
