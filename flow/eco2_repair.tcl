@@ -138,7 +138,7 @@ proc repair_late {path} {
   return 0
 }
 
-# hold: an inverter pair in front of the endpoint, on the last touched net of the path
+# hold: an inverter pair in front of an endpoint whose own net is touched
 proc repair_early {path} {
   global touched repaired record dbu used
   set pins [path_pins $path]
