@@ -481,6 +481,13 @@ edit stage          maps each cone cell onto the free spare of its type with the
                     register takes a spare flip-flop on a leaf with room whose gates
                     have the same enables as its base register, joins that leaf's scan
                     chain and takes the branch's reset
+check stage         times the edit before routing in every mode at the slow and fast
+                    corners, with the touched nets estimated from placement and every
+                    other net extracted from its wiring, and stops below setup +0.10 ns,
+                    hold +0.03 ns or a root-gate enable slack of 0.8 ns
+repair stage        runs only when the check stops: a free spare buffer at the driver of
+                    a touched net takes its loads off a failing path, an inverter pair
+                    delays a hold endpoint, and the check runs again
 route stage         routes only the touched nets, in a scratch database where every
                     other net's wiring is fixed special wiring
 splice and finish   put the new wiring of the touched nets into the base's DEF and
@@ -495,7 +502,9 @@ moved and resized at zero, the rerouted nets at the touched ones, and keeps plac
 base layers, clock tree and the TopMetal grid as in release 2.0, and ``make gds-xor``
 compares every layer below Metal1 of the two GDS. ``make eco2-drill`` runs a small test
 change through the same stages and judges it by the sign-off checks that a metal-only
-fix must pass.
+fix must pass. ``make eco2-drill-load`` adds a far load on the reference input's
+root-gate enable to that change, so that the check fails and the repair mends it, and
+``make eco2-drill-check-fails`` shows the check failing on that edit.
 
 BIST test data register
 ----------------------------------------------------------
