@@ -186,7 +186,6 @@ $(addprefix eco2-,$(ECO2_LAYOUT_TARGETS)): eco2-%: $(ECO2_DIR)/base.md5 $(ECO2_P
 # same stages in a folder of its own and judged by the sign-off checks that a change in metal
 # must pass
 ECO2_DRILL     ?= tests/eco/drill_move.patch
-ECO2_DRILL_DIR := $(BUILD)/eco2_drill
 # cores for the drill's sign-off run, for example -j 4
 ECO2_DRILL_FLAGS ?=
 
