@@ -81,23 +81,8 @@ endef
 # DEF, netlist and GDS
 signoff:
 	+@$(MAKE) --no-print-directory gds
-	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/xse_top.steps $(BUILD)/signoff/xse_top_eco2.steps; \
-	( all_passed=0; all_failed=0; \
-	  $(call signoff_steps,xse_top,$(SIGNOFF_STEPS),,GATE_NETLIST=$(FINAL_NETLIST)); \
-	  echo "$$all_passed $$all_failed" > $(BUILD)/signoff/xse_top.steps ) > $(BUILD)/signoff/xse_top_steps.log 2>&1 & \
-	( all_passed=0; all_failed=0; \
-	  $(call signoff_steps,xse_top_eco2,$(ECO2_STEPS),eco2-); \
-	  echo "$$all_passed $$all_failed" > $(BUILD)/signoff/xse_top_eco2.steps ) > $(BUILD)/signoff/xse_top_eco2_steps.log 2>&1 & \
-	wait; \
-	cat $(BUILD)/signoff/xse_top_steps.log $(BUILD)/signoff/xse_top_eco2_steps.log; \
-	all_passed=0; all_failed=0; \
-	for level in xse_top xse_top_eco2; do \
-	  test -s $(BUILD)/signoff/$$level.steps || { echo "signoff: no step count for $$level"; all_failed=$$((all_failed + 1)); continue; }; \
-	  read passed failed < $(BUILD)/signoff/$$level.steps; \
-	  all_passed=$$((all_passed + passed)); all_failed=$$((all_failed + failed)); \
-	done; \
-	echo "signoff: $$all_passed passed, $$all_failed failed"; \
-	test $$all_failed -eq 0
+	+@SIGNOFF_STEPS="$(SIGNOFF_STEPS)" ECO2_STEPS="$(ECO2_STEPS)" FINAL_NETLIST=$(FINAL_NETLIST) MAKE="$(MAKE)" \
+	  flow/signoff_levels.sh $(BUILD)/signoff
 
 # the ECO's level alone
 eco2-signoff:
