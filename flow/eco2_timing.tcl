@@ -38,7 +38,7 @@ set block [ord::get_db_block]
 set file [open $::env(OUT)/touched.txt]
 set touched [split [string trim [read $file]] "\n"]
 close $file
-set file [open $dump/timed.txt w]
+set timed {}
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco2 check: the touched net $name is not in the edited database" }
@@ -48,8 +48,10 @@ foreach name $touched {
     if {[$iterm isInputSignal]} { incr loads }
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tie 1 }
   }
-  if {!$tie && $loads} { puts $file $name }
+  if {!$tie && $loads} { lappend timed $name }
 }
+set file [open $dump/timed.txt w]
+puts -nonewline $file [join $timed \n]
 close $file
 
 # The enables are extracted with the technology's cut resistances, as for the hand-off
@@ -108,10 +110,7 @@ set root_gates {}
 foreach cell [get_cells -filter "ref_name =~ sg13g2_slgcp*" u_*_gate.u_icg] { lappend root_gates [get_full_name $cell] }
 set root_gates [lsort $root_gates]
 set timed_nets {}
-foreach name [split [string trim [read [set file [open $dump/timed.txt]]]] "\n"] {
-  if {$name ne ""} { lappend timed_nets [get_nets $name] }
-}
-close $file
+foreach name $timed { lappend timed_nets [get_nets $name] }
 
 proc worst_path {scene delay args} {
   set path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
