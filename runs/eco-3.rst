@@ -168,9 +168,56 @@ the reference input's area than release 2.0's groups hold there, so it waits for
 full rebuild, which takes ``eco3/spec.patch``, ``eco3/rtl.patch`` and
 ``eco3/tests.patch``.
 
+Check and repair stages
+-----------------------
+
+The ECO stages gained a timing check after the edit, before routing
+(``flow/eco2_check.tcl`` on ``flow/eco2_timing.tcl``), and a repair
+(``flow/eco2_repair.tcl``). The check reads the edited database with every untouched net
+extracted from its routed wiring as sign-off extracts it (1.12 times the capacitance at
+the slow corner) and the touched nets estimated from placement, in the modes func, shift
+and mbist at both corners, and fails below +0.10 ns of setup, +0.03 ns of hold or 0.8 ns
+on a root-gate enable. A missed bar starts the repair, which mends failing paths through
+touched nets with free spare buffers (setup and enables, taking loads off the path) or
+pairs of spare inverters (hold) within 300 um, and the repaired edit is checked again.
+Repair by new routing of a touched net is not written.
+
+On release 2.1's database, with nothing touched, the check reads setup +0.308 ns (sign-off
++0.315), hold +0.059 ns (+0.056) and the reference input's enable 0.906 ns (clock report
+0.890, which takes the port budget before the wires). On the rehearsal's 14 touched nets
+the estimate lies within -0.06 to +0.012 ns of the routed setup and 0.014 to 0.016 ns
+above the routed hold, so a figure within about 0.06 ns of a bar needs the routed figure.
+
+The load rehearsal (``make eco2-drill-load``) adds to the move rehearsal a NAND2 whose
+input hangs on the reference input's root-gate enable net, placed on spare_41_nand0 568 um
+from that net's driver:
+
+==========================================  ================  ==============
+u_rin_gate enable                           before repair     after repair
+==========================================  ================  ==============
+check on the edit (estimate)                0.673 ns, fails   0.833 ns
+timing on the routed database                                 0.861 ns
+clock report on the routed rehearsal                          0.845 ns
+==========================================  ================  ==============
+
+The repair put spare_33_buf 94 um from the driver to take the NAND2's pin off the enable's
+path (20 nets touched). The rehearsal's sign-off subset (bench, size, placement, equiv,
+frozen, goals, antenna, drc, lvs, slack) passed with setup +0.315 ns and hold +0.056 ns;
+the NAND2's output net has no load and no wire, so sign-off counts 19 rerouted nets of the
+20 touched. ``make eco2-drill-check-fails`` passes only when the check fails on the load
+rehearsal's edit, and failed as it must with the load taken out. The hold repair was run
+only in a scratch copy with the hold bar raised to 0.3 ns, where it put inverter pairs of
+groups 10, 11 and 17 in front of two video input registers and listed a third with no
+inverter in reach as not mended; it was not rehearsed through make or sign-off.
+
+``make eco2-layout`` on release run r13's build still gives release 2.1's final DEF (md5
+6d76a589f1572be61e67f0e41d62b3ac) with the check passing.
+
 Not run
 -------
 
 No ECO 3 database was made, so there is no ``xse_top_eco3`` level, no sign-off run and no
 release run r14; the timing, power, coverage and mutant bars of release 2.2 were not
-measured. The check and repair stages are covered in their own section below.
+measured, and IHP's extra rules were not run on an ECO 3 GDS. The faults of ECO 3's
+sources were run with the project's simulator only; the sign-off command's fault check
+will run them once a level takes those sources.
