@@ -211,7 +211,23 @@ groups 10, 11 and 17 in front of two video input registers and listed a third wi
 inverter in reach as not mended; it was not rehearsed through make or sign-off.
 
 ``make eco2-layout`` on release run r13's build still gives release 2.1's final DEF (md5
-6d76a589f1572be61e67f0e41d62b3ac) with the check passing.
+6d76a589f1572be61e67f0e41d62b3ac) with the check passing. On the merged main the load
+rehearsal's layout was made again (check failing at 0.673 ns, the repair, check passing,
+routing and finish) and its sign-off subset passed size, frozen, antenna, placement,
+equiv, bench and slack before it was stopped to free memory for the release check; its
+DRC, LVS and goals passed in the earlier run on the stages' own branch.
+
+Release check rc14
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``f80995e`` beside the
+lock with an empty build folder: SIGNOFF PASS for ``xse_top`` (32 checks) and
+``xse_top_eco2`` (33 checks, the record compared), ``signoff: 33 passed, 0 failed``, 77
+minutes. Final DEFs b3dcc096e94d70d7c0e633ee72bd6b87 (base) and
+6d76a589f1572be61e67f0e41d62b3ac (ECO 2), the ECO check passing (enable of the reference
+input 0.906 ns), the reach check with no plan cell. Sign-off of ``xse_top_eco2``: setup
++0.315217 ns, hold +0.055658 ns, power 44.99 mW, as in release run r13. ``.ci/run`` in a
+clean clone of ``f80995e`` with an empty HOME: 967 s, 18 of 18 steps.
 
 Not run
 -------

@@ -72,3 +72,4 @@ r12,2026-12-24,d1878dd,signoff,0.315,0.00,0.056,,0,1192903,,"release 2.0: record
 d1,2026-12-25,55be1bb,eco,0.315,0.00,0.056,,0,,,"ECO 2 rehearsal (make eco2-drill, one-term change of the video input's hand-over): 6 spares of group 10, 14 nets touched and rerouted, equivalence, frozen, goals, DRC, LVS, antennas and slack pass (runs/eco-2.rst)"
 r13,2026-12-25,640f88c,signoff,0.315,0.00,0.056,,0,1192903,,"release 2.1: xse_top_eco2 record on release 2.0's build, release check in clean build rc13; ECO 2 changes no cell and no net; power 37.88/0.89/18.85 mW script, 44.99/0.985/22.77 mW sign-off"
 e3,2026-12-25,6388b5a,eco-plan,,,,,,,,"ECO 3 (M2) on release 2.1, change finder and reach check on r13's build: formulations wait on strobe and pop / in the head's permission / with a kept hold select need 250 / 160 / 110 cells and leave 150 / 67 / 35 without a free spare within 300 um; blocked (runs/eco-3.rst)"
+c14,2026-12-25,f80995e,signoff,0.315,0.00,0.056,,0,1192903,,"release check of main after ECO 3 was blocked (clean build rc14, make signoff --release): SIGNOFF PASS xse_top (32) and xse_top_eco2 (33, record compared), 33 of 33 project checks, final DEFs as release 2.1's, ECO check passing"
