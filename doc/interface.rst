@@ -87,22 +87,18 @@ later than C + 2, and as the frame's last precinct, closed at its pair, when S
 is C + 3 or later. With the buffer half of k free, S lies between L + 4 and
 L + 7, so a cut at L + 1 or before gives the last-precinct coding and a cut at
 L + 5 or later the middle coding. A cut 2 to 4 cycles after L (C = L + 2 to
-L + 4) may give either coding, and both are correct there. The block does not meet
-this for a cut at L + 2, where it codes k as a middle precinct with line 2k
-below it in every column: the cut drops the word completed at L before it is
-written. The testbench keeps that cut as a listed miss (testbench description,
-section Coverage). A middle-coded k has line 2k+2 below it in the columns of
-the luma words of that line that were complete at the cut (eight samples a
-word) and line 2k, the symmetric extension, in the others. A cut in the
-chroma of line 2k+2 or in line 2k+3 therefore leaves the whole luma of line
-2k+2 below k. The lines after k are dropped and the frame's EOC follows k as
-section Bitstream states. This coding was measured on the frames of case cut,
-which are cut inside the luma and the chroma of an even line, on the first
-beat of an odd line and inside an odd line: the block's packets equal those
-of the model when the model codes k in the same way. A decoder does not have
-line 2k+2, so lines 2k and 2k+1 do not decode exactly. The rule above stays
-the requirement, and the testbench keeps these frames as a listed miss
-(testbench description, section Coverage).
+L + 4) may give either coding, and both are correct there. A middle-coded k
+has line 2k+2 below it in the columns of the luma words of that line that were
+complete at the cut (eight samples a word) and line 2k, the symmetric
+extension, in the others. A cut in the chroma of line 2k+2 or in line 2k+3
+therefore leaves the whole luma of line 2k+2 below k. The lines after k are
+dropped and the frame's EOC follows k as section Bitstream states. This coding
+was measured on the frames of case cut, which are cut inside the luma and the
+chroma of an even line, on the first beat of an odd line and inside an odd
+line: the block's packets equal those of the model when the model codes k in
+the same way. A decoder does not have line 2k+2, so lines 2k and 2k+1 do not
+decode exactly. The rule above stays the requirement, and the testbench keeps
+these frames as a listed miss (testbench description, section Coverage).
 
 The block's memory plan cannot meet the rule. By the line buffer map
 (Cuamba-XSE specification, section Line buffer map and schedule), the vertical
@@ -115,6 +111,32 @@ read it. Holding the start of k until line 2k+3 has ended is not possible
 either, because line 2k+3 can only be written into LB1 once k has read line
 2k+1 there. When the source pauses inside line 2k+3, k can moreover be coded
 and sent before the cut arrives.
+
+Which coding the block gives for a cut 2 to 4 cycles after L depends on the
+position of the line buffer's write slots. The video input writes a completed
+word in the next write slot, and these come every fourth cycle (phases 3 and 7
+of the line buffer's eight-cycle slot counter). The counter is cleared by the
+core reset and runs on the video input's gated clock, so the ports show its
+phase only while that clock has run in every cycle since the reset, for
+example with a beat offered in every cycle. Let j be the number of cycles from L to the first write slot after
+it, 1 to 4. With the buffer half of k free, S is L + j + 3, and the block codes
+k as the table gives (c for the coding closed at the pair, m for the middle
+coding with the word completed at L below k). The choice in that window stays
+free, so a test must accept either coding there.
+
+=========  =====  =====  =====  =====
+cut beat   j = 1  j = 2  j = 3  j = 4
+=========  =====  =====  =====  =====
+L + 1      c      c      c      c
+L + 2      m      c      c      c
+L + 3      m      m      c      c
+L + 4      m      m      m      c
+L + 5      m      m      m      m
+=========  =====  =====  =====  =====
+
+With the half of k busy, S is later, no earlier than F + 3, and the same rule
+decides. When F comes at C or later, k is therefore closed at its pair at every
+C and every j.
 
 ``vid_tready`` is low while the line buffer slot that the next beat needs is
 still held by the vertical transform, which holds it while the buffer half of
@@ -333,8 +355,9 @@ whatever it left in its half is given up at N + 2.
 
 The next frame's packets are matched against the next frame's starts only. Its
 packet of the precinct in half k mod 2 waits until S and is then read behind
-the coder, and the outcome table decides it by its own R. When the next
-frame's packets follow at once, cut or back to back, the outcomes are these:
+the coder, and the outcome table decides it by its own R (section Packet of the
+next frame in the half of k below). When the next frame's packets follow at
+once, cut or back to back, the outcomes are these:
 
 ======================================  ==============  ==========  ===========
 packet of k in the ended frame          k               next frame  ref_missing
@@ -349,6 +372,71 @@ Here "as decided" for the next frame requires each of its packets to meet its
 own row of the outcome table above, and ``ref_missing`` counts only these two
 frames. A cut frame whose precincts after k get packets, complete or short,
 adds nothing to ``ref_missing``, because those precincts never start.
+
+Packet of the next frame in the half of k
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let k be the last precinct that the ended frame starts and h = k mod 2 its
+buffer half. The next frame's packet for half h is that of its precinct 0 when
+k is even (k = 0 included) and that of its precinct 1 when k is odd; its packet
+for the other half is read as usual. The packet in half h belongs to the next
+frame when the ``rin_tuser`` word that opens that frame's packets (the
+packet's own first word when k is even, the first word of precinct 0's packet
+when k is odd) is taken at N or later, N included. Such a packet waits while
+the ended frame still has the start S of k due: the block writes none of its
+words into half h before S, holds its first word, and with it at most one more,
+and then holds ``rin_tready`` low. From S on it reads the packet behind the
+coder of k as for any packet, so ``rin_tready`` stays low until the coder of k
+has left the macros that the packet needs. A ``rin_tuser`` word taken before N
+opens a packet that the block takes as a reference of the frame in progress, as
+the outcome table states (row "the first word of the packet before the
+``vid_tuser`` beat that starts the frame of p"): that packet is free, and it
+may be written into half h before S and broken by the start of k. The packets
+behind it up to the next ``rin_tuser`` are packets of the ended frame (section
+Packets of the ended frame), each dropped or used by the ended frame, so their
+precincts of the next frame are coded intra and counted.
+
+S of k lies between E and U of the start table, row "last of its frame". With
+the half of k free at the cut, S is near the cut; with the half busy, held by a
+sink past the cut, S waits until F + 3 of k. In both cases the packet's third
+word is not taken before S, so R of the packet (at least three words long)
+comes after S and after E of k; it may come before or after U of k, as the
+sender offers it. The packet's outcome is then that of its own precinct p (0
+or 1 of the next frame) by its own R against its own E and U in the outcome
+table, as for any packet:
+
+===========================  ===========  ======================================  ==============================
+``rin_tuser`` of the next    half of k    packet of the next frame in half k       ``ref_missing`` for its
+frame taken                  at the cut   mod 2                                    precinct
+===========================  ===========  ======================================  ==============================
+before N                     free or      free: written before S and broken by     free (0 or 1), and 1 for
+                             busy         k, or held and used                      each packet behind it
+at N or later                free         waits until S, between E and U of k,     by its own R: 0 for R at E - 10
+                                          then read behind the coder of k          of p or before
+at N or later                busy         waits until S, at F + 3 of k or later,   as above
+                                          then read behind the coder of k
+===========================  ===========  ======================================  ==============================
+
+This holds for k = 0, k even and k odd. For k = 0 (frames of two lines back to
+back, or a frame cut in line 2 or 3 after its precinct 0 was held), the ended
+frame's start of precinct 0 is told apart from the next frame's first start by
+the vertical transform's record of the ended frame's starts still due, not by
+the index, so the packet that waited serves the next frame's precinct 0.
+
+The wait ends with the start of k, with the flush of a BIST run (which empties
+the input queue; ``rin`` then discards words up to the next ``rin_tuser``) and
+with a core reset. A change of width or height does not end it by itself: k
+still starts, no earlier than T + 3, coded intra and counted, and that start
+ends the wait; the next frame is then coded intra as a whole, so its packet is
+read but counts nothing. A restart comes only after a flush or a core reset,
+which have ended the wait already. So no state of the ring, the sinks or the
+reference input leaves ``rin`` stopped: the wait lasts only while the start of
+k is due, and that start comes once the sinks release the half.
+
+At the ports, where S is not seen, the wait shows as ``rin_tready`` low from
+the block's second held word of the packet until no earlier than E of k, the
+transfer of the third word after E of k, and ``ref_missing`` counting the next
+frame's precinct in half h only as its own row of the outcome table gives.
 
 Wrong-length packets
 ~~~~~~~~~~~~~~~~~~~~

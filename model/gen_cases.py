@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import os
 from dataclasses import dataclass, field
 
@@ -92,7 +93,8 @@ class Cut:
         k = end // 2 - 1
         words = width // 8 if self.lines % 2 else min(self.beats, width // 2) // 4
         closed = xse.encode_frame(lines[:end], config, frame, references,
-                                  restart, end, (k,) if resized else (),
+                                  restart, end,
+                                  (k,) if resized and k not in wrong else (),
                                   wrong)[k]
         if self.held or words == 0:
             return closed
@@ -104,7 +106,9 @@ class Cut:
         coded.last = True
         cut = CutPrecinct(**vars(coded))
         if self.either:
-            cut.forced = closed.normal
+            # the checker compares a packet without its EOC
+            cut.forced = dataclasses.replace(
+                closed.normal, packet=closed.normal.packet[:-len(xse.EOC)])
             cut.either = True
         return cut
 
@@ -230,6 +234,30 @@ CASES = [
     # a cut 2 to 4 cycles after the fourth luma beat of line 4
     Case("cutwin", CUT_CONFIG, [Cut(4, 4, either=True), 8], 2,
          desktop_line(False)),
+    # the same cut after the fourth luma beat of line 6, with the buffer half
+    # of precinct 2 still held by precinct 0; on noise, because lines 4 and 6
+    # of the desktop content begin with the same word
+    Case("cutheld", CUT_CONFIG, [Cut(6, 4, either=True), 8], 2,
+         noise_line(5)),
+    # the packet of the next frame in the half of precinct 2, with a third
+    # frame; the next frame gets no packets for precincts 2 and 3, so the
+    # model codes them intra for the frame after it
+    Case("cutwait", CUT_CONFIG, [Cut(6, 4, held=True), 8, 8], 3,
+         desktop_line(False), late_packets={1: (2, 3)}),
+    # a cut after the fourth luma beat of line 4, with a third frame
+    Case("cutodd", CUT_CONFIG, [Cut(4, 4, held=True), 8, 8], 3,
+         desktop_line(False), late_packets={1: (1, 2, 3)}),
+    # a whole frame, the same cut, then two frames of 128 x 4; the packet of
+    # precinct 2 ends after the frame start at the new size, which judges it
+    # to be of the wrong length
+    Case("cutsize", CUT_CONFIG, [8, Cut(6, 4, held=True)], 2,
+         desktop_line(False), [Part(xse.Config(128, 4, 100), 4, 2)],
+         late_packets={1: (2,)}),
+    # frames of two lines back to back, and a frame cut inside line 2 with
+    # the half of its precinct 0 held by the frame before
+    Case("twoline", xse.Config(64, 2, 64), 2, 4, desktop_line(False)),
+    Case("cutzero", CUT_CONFIG, [8, Cut(2, 10, held=True), 8], 3,
+         desktop_line(False)),
 ]
 
 
@@ -297,6 +325,8 @@ def run_case(case, frames=None):
         # A late packet is coded as a wrong-length one but is whole.
         late = case.late_packets.get(n, ())
         wrong = case.wrong_packets.get(n, ()) + late
+        # a packet that is unusable already is not also dropped by the size
+        missing = tuple(k for k in missing if k not in wrong)
         lines = [case.content(n, y, config.width) for y in range(count)]
         if case.edit_reference:
             references = case.edit_reference(n, references)

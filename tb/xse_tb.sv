@@ -1234,6 +1234,7 @@ module xse_tb;
     code_case("bars");
     late_reference("small", 5);
     refhold_ring();
+    late_first_packet();
   endtask
 
   task automatic run_mbist();
@@ -1406,6 +1407,7 @@ module xse_tb;
     expect_field("status budget_errors", st.budget_errors, 0);
     frame_without_references();
     refhold_resize();
+    refill_held_coder(540, 2500);
   endtask
 
   // The frame buffer sends frame 0's references and none for frame 1. With
@@ -1435,6 +1437,8 @@ module xse_tb;
   `include "xse_tb_cuts.sv"
   `include "xse_tb_corners.sv"
   `include "xse_tb_refhold.sv"
+  `include "xse_tb_refill.sv"
+  `include "xse_tb_wait.sv"
 
   initial begin
     string test;

@@ -112,9 +112,11 @@ module xse_tb_check
   longint       lines_ready[MAX_RECORDS];
   longint       ref_end[MAX_RECORDS];
   longint       ref_begin[MAX_RECORDS];
+  longint       ref_user[MAX_RECORDS];
   longint       ref_third[MAX_RECORDS];
   longint       frame_begin[MAX_RECORDS];
   longint       packet_begin = 0;
+  longint       user_begin = 0;
   bit           ref_whole[MAX_RECORDS];
   longint       size_drop[MAX_RECORDS];
   longint       earliest[MAX_RECORDS];
@@ -142,6 +144,13 @@ module xse_tb_check
 
   // expectation file
 
+  // The cases stand in tests/cases beside the folder that holds this file, so that a
+  // patched copy of the sources reads its own cases when run from the project's root.
+  function automatic string case_folder();
+    string file = `__FILE__;
+    return {file.substr(0, file.len() - 19), "tests/cases/"};
+  endfunction
+
   task automatic load(input case_t c);
     logic [31:0] image[0:1 + RECORD_WORDS * MAX_RECORDS];
     string path;
@@ -149,7 +158,7 @@ module xse_tb_check
     int base;
     active = c;
     record_count = 0;
-    path = {"tests/cases/", c.name, ".hex"};
+    path = {case_folder(), c.name, ".hex"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -237,6 +246,7 @@ module xse_tb_check
       lines_ready[r] = 0;
       ref_end[r] = 0;
       ref_begin[r] = 0;
+      ref_user[r] = 0;
       ref_third[r] = 0;
       frame_begin[r] = 0;
       ref_whole[r] = 0;
@@ -369,6 +379,7 @@ module xse_tb_check
   function automatic void ref_word_in();
     int r;
     if (rin_tuser) begin
+      user_begin = cycle;
       if (ref_frame < 0 || ref_packet > 0)
         ref_frame++;
       ref_packet = 0;
@@ -389,6 +400,7 @@ module xse_tb_check
       if (r >= 0) begin
         ref_end[r] = cycle;
         ref_begin[r] = packet_begin;
+        ref_user[r] = user_begin;
         ref_whole[r] = ref_word == reference_words(video_width);
       end
       ref_packet++;
@@ -452,6 +464,10 @@ module xse_tb_check
       outcome[r] = OUTCOME_MISSING;
     else if (ref_begin[r] < frame_begin[records[r].frame])
       outcome[r] = OUTCOME_FREE;
+    // behind a rin_tuser taken before the frame began, a packet belongs to the ended frame,
+    // which has started its precinct, will start it as k, or never starts it
+    else if (ref_user[r] < frame_begin[records[r].frame])
+      outcome[r] = OUTCOME_MISSING;
     else if (size_drop[r] != 0 && earliest[r] >= size_drop[r] + SIZE_DROP) begin
       outcome[r] = OUTCOME_MISSING;
       dropped = 1;

@@ -486,6 +486,244 @@
     u_check.exact = 0;
   endtask
 
+  // The line buffer writes a received word only in one cycle of every four.
+  // That count starts at the release of the core reset and runs on a clock
+  // that the block stops while its video input is idle, so the slot sweep
+  // offers a beat in every cycle from the release, without vid_tuser so that
+  // the block discards it, and sends the lines of the cut frame back to back.
+  // Its only pause lies inside the first word of line 2k+2, where the block
+  // holds the partly received word and goes on counting.
+  longint release_cycle = 0;
+  longint video_low_cycle = 0;
+  bit     released = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      released <= 0;
+    else if (!released) begin
+      released <= 1;
+      release_cycle <= cycle;
+    end
+    if (!vid_tvalid)
+      video_low_cycle <= cycle;
+  end
+
+  localparam int SLOT_PAUSE = 600;
+
+  bit     slot_ready = 0;
+  longint slot_cut_plan = 0;
+  longint slot_low = 0;
+  longint slot_resume = 0;
+  longint slot_low_end = 0;
+
+  // Called on the falling edge of the release. The frame starts once the
+  // block is configured, and the first word of line 2k+2 waits after two
+  // beats until the cycle that puts L at the given alignment. The first beat
+  // of the next frame follows L by gap cycles, and its lines, and those of
+  // the frames after it, follow at twice the line period of the case, so that
+  // precinct k has left before the next frame needs its half.
+  task automatic send_slot_video(input case_t c, input case_t next, input int lines,
+                                 input int alignment, input int gap, input int following = 1);
+    longint origin;
+    longint start_at;
+    longint planned;
+    longint start;
+    int beats;
+    bit dropped;
+    video_busy = 1;
+    video_kill = 0;
+    dropped = 0;
+    beats = c.width * 3 / 4;
+    origin = cycle;
+    start_at = origin + 1200;
+    planned = start_at + lines * beats + SLOT_PAUSE;
+    planned += (alignment - (planned - origin) % 4 + 4) % 4;
+    slot_cut_plan = planned + gap;
+
+    while (cycle < start_at && !dropped)
+      video_offer(16'h0, 0, 0, dropped);
+    if (!dropped && (cycle != start_at || !slot_ready)) begin
+      fail($sformatf("cut slot: frame start in cycle %0d after the release, configured %0d",
+                     cycle - origin, slot_ready));
+      dropped = 1;
+    end
+
+    for (int y = 0; y <= lines && !dropped; y++)
+      for (int j = 0; j < (y < lines ? beats : 4) && !dropped; j++) begin
+        if (y == lines && j == 2) begin
+          slot_low = video_low_cycle;
+          while (cycle < planned - 1)
+            @(negedge clk);
+          slot_resume = cycle;
+        end
+        video_offer(beat(c, 0, y, j), j == beats - 1, y == 0 && j == 0, dropped);
+      end
+    slot_low_end = video_low_cycle;
+    repeat (gap - 1)
+      @(negedge clk);
+
+    start = cycle;
+    beats = next.width * 3 / 4;
+    for (int f = 1; f <= following; f++)
+      for (int y = 0; y < next.lines && !dropped; y++) begin
+        while (cycle < start + longint'((f - 1) * next.lines + y) * line_period2(next)
+               && !video_kill)
+          @(negedge clk);
+        for (int j = 0; j < beats && !dropped; j++)
+          video_offer(beat(next, f, y, j), j == beats - 1, y == 0 && j == 0, dropped);
+      end
+    video_busy = 0;
+  endtask
+
+  // The frame buffer sends zeros for precincts 0 to k of the cut frame and,
+  // once the next frame has started, the rout words of those before k. With
+  // wait_k set, the packets of the next frame also wait until the bitstream
+  // packet of k has begun.
+  task automatic send_slot_refs(input int k, input int k_record, input int words,
+                                input bit wait_k);
+    word_t w;
+    bit dropped;
+    int base;
+    refs_busy = 1;
+    refs_kill = 0;
+    base = frames_started;
+    @(negedge clk);
+    for (int n = 0; n < 2; n++) begin
+      while (n > 0 && !refs_kill && (frames_started - base < 2
+             || (wait_k && u_check.bs_next < k_record)
+             || (wait_k && u_check.bs_next == k_record && !u_check.bs_open)))
+        @(negedge clk);
+      for (int p = 0; p < k + 1 - n; p++)
+        for (int i = 0; i < words; i++) begin
+          w.data = '0;
+          while (n > 0 && u_check.loop.size() == 0 && !refs_kill)
+            @(negedge clk);
+          if (refs_kill) begin
+            refs_busy = 0;
+            return;
+          end
+          if (n > 0)
+            w = u_check.loop.pop_front();
+          w.user = p == 0 && i == 0;
+          w.last = i == words - 1;
+          rin_offer(w, dropped);
+          if (dropped) begin
+            refs_busy = 0;
+            return;
+          end
+        end
+    end
+    refs_busy = 0;
+  endtask
+
+  // One point of the slot sweep: case cutwin with the half of precinct 1 free,
+  // or case cutheld with both sinks held from the frame start to 300 cycles
+  // after the cut, so that precinct 0 holds the half of precinct 2 past the
+  // cut. The cut is the first beat of the next frame, gap cycles after L, and
+  // L lies at the given alignment to the slot count. Precinct k takes the
+  // coding closed at its pair for a cut at L + 1 or with the half held, the
+  // middle coding for a cut at L + 5, and either of them in between. The
+  // packets of the next frame wait for the bitstream packet of k unless
+  // early_refs is set.
+  task automatic cut_slot(input bit held, input int gap, input int alignment,
+                          input bit early_refs = 0);
+    case_t c;
+    case_t next;
+    status_t st;
+    int lo;
+    int hi;
+    int k_record;
+    int lines;
+    int want;
+    int got;
+    longint line_ready;
+    longint cut;
+    longint released_at;
+    string names[] = '{"neither coding", "middle coding", "closed at its pair"};
+    c = case_by_name(held ? "cutheld" : "cutwin");
+    lines = held ? 6 : 4;
+    next = c;
+    next.first_frame = 1;
+    c.lines = lines;
+
+    watchdog = cycle + 60000;
+    hold_sinks(0);
+    stop_streams();
+    wait_streams();
+    u_check.load(c);
+    frame_span(0, 1, lo, hi);
+    u_check.expect_range(lo, hi, NEVER);
+    k_record = lo + lines / 2 - 1;
+    slot_ready = 0;
+    fork
+      begin
+        @(negedge clk);
+        core_reset(4);
+        fork
+          send_slot_video(c, next, lines, alignment, gap);
+        join_none
+      end
+      ring_reset(4);
+      tap_reset(4);
+    join
+    released_at = release_cycle;
+    repeat (CLEAR_CYCLES + 40) @(posedge clk);
+    configure(c);
+    u_check.exact = 1;
+    hold_sinks(held);
+    slot_ready = 1;
+    fork
+      send_slot_refs(lines / 2 - 1, k_record, u_check.records[lo].ref_words, !early_refs);
+    join_none
+
+    if (held) begin
+      while (u_check.cut_beat[k_record] == 0 && cycle < watchdog)
+        @(posedge clk);
+      wait_cycles(300);
+      hold_sinks(0);
+    end
+    wait_complete(40000);
+
+    line_ready = u_check.lines_ready[k_record];
+    cut = u_check.cut_beat[k_record];
+    if (cut - line_ready != gap)
+      fail($sformatf("cut slot: the cut came %0d cycles after L, not %0d", cut - line_ready, gap));
+    if ((line_ready - released_at) % 4 != alignment)
+      fail($sformatf("cut slot: L in cycle %0d after the release, not at alignment %0d",
+                     line_ready - released_at, alignment));
+    if (slot_low >= released_at || slot_low_end >= slot_resume)
+      fail("cut slot: vid_tvalid low after the release, before the pause in line 2k+2 or after it");
+    if (held && u_check.bs_last[lo] <= cut && u_check.rout_last[lo] <= cut)
+      fail("cut slot: precinct 0 left before the cut, so the half was not held");
+    if (!held && u_check.bs_first[lo] >= line_ready)
+      fail("cut slot: the bitstream packet of precinct 0 began after L");
+
+    want = held || gap <= 1 ? 2 : gap >= 5 ? 1 : 0;
+    got = u_check.alternative[k_record];
+    $display("cut slot, half %s, cut at L + %0d, alignment %0d: %s, %s", held ? "held" : "free",
+             gap, alignment, names[got], cut_eoc(k_record));
+    if (want != 0 && got != 0 && got != want)
+      fail($sformatf("cut slot: precinct %0d %s, expected %s", lines / 2 - 1, names[got],
+                     names[want]));
+
+    read_status(st);
+    check_counts(st, 2, hi - lo, hi - 1);
+    expect_field("status overruns", st.overruns, held ? 1 : 0);
+    expect_field("status budget_errors", st.budget_errors, 0);
+    if (u_check.free_total != 0)
+      fail($sformatf("cut slot: %0d precincts in the free window", u_check.free_total));
+    expect_field("status ref_missing", st.ref_missing, hi - k_record - 1 - (k_record - lo));
+    wait_streams();
+    u_check.exact = 0;
+  endtask
+
+  task automatic cut_slots();
+    for (int held = 0; held < 2; held++)
+      for (int gap = 1; gap <= 5; gap++)
+        for (int alignment = 0; alignment < 4; alignment++)
+          cut_slot(held, gap, alignment);
+  endtask
+
   // cuts appended to the runs
 
   task automatic cuts_throughput();
@@ -519,8 +757,10 @@
     cut_two();
     cut_window(3);
     cut_window(4);
-    if ($test$plusargs("misses"))
-      cut_window(2);
+    cut_window(2);
+    cut_slots();
+    cut_slot(1, 1, 0, 1);
+    cut_waits();
   endtask
 
   task automatic cuts_resets();

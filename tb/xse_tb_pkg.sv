@@ -188,8 +188,17 @@ package xse_tb_pkg;
         c.width = 256; c.height = 16; c.lines = 6; c.frames = 5;
         c.content = MOVING; c.budget = 300;
       end
-      "cutuser", "cutline", "cutthen", "refback", "refend", "cuttwo", "cutwin": begin
+      "cutuser", "cutline", "cutthen", "refback", "refend", "cuttwo", "cutwin", "cutwait",
+      "cutodd", "cutsize", "cutzero": begin
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = DESKTOP; c.budget = 64;
+      end
+      "cutheld": begin
+        c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = NOISE; c.seed = 5; c.budget = 64;
+      end
+      "twoline": begin
+        c.width = 64; c.height = 2; c.lines = 2; c.frames = 4;
         c.content = DESKTOP; c.budget = 64;
       end
       "coarse": begin

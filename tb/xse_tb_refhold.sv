@@ -232,8 +232,10 @@
   endfunction
 
   // Frame 0 whole, frame 1 after a line period, and frame 2 at once after
-  // the last beat of frame 1, or cutting frame 1 after 4 lines and 10 beats.
-  task automatic send_end_video(input case_t c, input bit cut, input int period2);
+  // the last beat of frame 1, or cutting frame 1 after cut_lines lines and 10
+  // beats.
+  task automatic send_end_video(input case_t c, input bit cut, input int period2,
+                                input int cut_lines = 4);
     longint start;
     int lines;
     int extra;
@@ -244,7 +246,7 @@
     beats = c.width * 3 / 4;
     @(negedge clk);
     for (int f = 0; f < 3; f++) begin
-      lines = f == 1 && cut ? 4 : 8;
+      lines = f == 1 && cut ? cut_lines : 8;
       extra = f == 1 && cut ? 10 : 0;
       if (f == 1) begin
         wait_cycles(period2 / 2);
