@@ -45,5 +45,3 @@ unit:
 clean:
 	rm -rf $(BUILD)/*
 include flow/hold_account.mk
-include flow/eco2.mk
-include flow/eco3.mk

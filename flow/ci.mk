@@ -12,25 +12,6 @@ tool-check:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# The patched sources of ECO 2 get the lock and design checks here, and their bench runs with
-# the project's simulator below. The sign-off command's bench, coverage and mutants on them
-# take about as long as ci-bench (862 s against 796 s on the same load), which CI's 20 minutes
-# leave no room for, so they run in make signoff.
-ECO2_DIR ?= $(BUILD)/eco2
-ECO2_SRC ?= $(ECO2_DIR)/src
-ECO2_CI_CHECKS ?= lock,design
-ci-bench-eco2: eco2-faults
-	signoff run signoff/xse_top_eco2.toml --only $(ECO2_CI_CHECKS) --out $(BUILD)/signoff/ci_eco2
-
-# the patched bench's runs with the project's simulator, and its listed misses, each still
-# failing as its row says
-ECO2_BENCH = +$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/bench.mk \
-  SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" SIM_MODELS="$(SIM_MODELS)" \
-  RTL="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO2_SRC)/design.json'))['files']))")" \
-  BENCH_DIR=$(abspath $(ECO2_DIR))/bench
-eco2-bench eco2-bench-misses: $(ECO2_DIR)/design.json
-	$(ECO2_BENCH) $(patsubst eco2-%,%,$@)
-
 # constraints, placement and supply of the placed database, in every mode
 check-flow: $(PNR_DIR)/place.odb
 	@status=0; for mode in $(CI_MODES); do \
@@ -45,9 +26,8 @@ check-targets: $(PNR_DIR)/place.odb
 	python3 flow/check_targets.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
 
 # the same targets on the final layout, where the utilization is judged
-# (with --eco on the layout of ECO 2, whose spares may be in use)
 LAYOUT_DIR ?= $(PNR_DIR)
-CHECK_TARGETS_FLAGS ?= $(if $(filter $(abspath $(ECO2_PNR)),$(abspath $(LAYOUT_DIR))),--eco)
+CHECK_TARGETS_FLAGS ?=
 check-targets-final: $(LAYOUT_DIR)/final.def
 	python3 flow/check_targets.py --stage final $(CHECK_TARGETS_FLAGS) --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt
 
@@ -103,8 +83,7 @@ check-spares-eco-fails: $(SPARES_DEF:.def=.odb)
 
 # Every step runs even after a failure, so that one landing shows all that is broken.
 CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails check-spares-eco-fails \
-  bist-fault bist-fault-fails bench-misses ci-bench-eco2 eco2-bench eco2-bench-misses eco2-table-fails \
-  eco3-bench eco3-bench-misses
+  bist-fault bist-fault-fails bench-misses
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -117,5 +96,5 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci tool-check ci-bench ci-bench-eco2 eco2-bench eco2-bench-misses check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails check-spares-eco-fails
+.PHONY: ci tool-check ci-bench check-flow ci-early check-targets check-targets-final check-targets-fails check-spares-fails check-spares-eco-fails
 

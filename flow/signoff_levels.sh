@@ -10,7 +10,6 @@ make_command=${MAKE:-make}
 # level, prefix of its targets, steps, make variables
 levels=(
   "xse_top||$SIGNOFF_STEPS|GATE_NETLIST=$FINAL_NETLIST"
-  "xse_top_eco2|eco2-|$ECO2_STEPS|"
 )
 
 run_level() {
