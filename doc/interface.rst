@@ -147,8 +147,9 @@ loop.
 A sink may hold its ready low for any length of time. The production of a
 later precinct then waits until the coder has released the buffer half that it
 needs, and that precinct is counted in ``overruns``. The video is held back
-through ``vid_tready`` as above, and every packet is the same as without the
-hold.
+through ``vid_tready`` as above. A precinct whose start waited for its half,
+with its reference packet written behind the coder, can be coded intra and
+counted in ``ref_missing`` (section Reference streams).
 
 Bitstream
 ---------
@@ -289,8 +290,11 @@ previous precinct runs, which always ends before B.
 The reference of p is complete two cycles after R when the reference input is
 not held. The bound below keeps eight cycles more for the arbitration of RB4,
 where the reference input is served last. A packet that waits for the coder
-to leave its macros is complete before F + 3. A change of width or height
-drops every reference held, two cycles after T. The outcome of p follows the first
+to leave its macros can be complete after F, up to about 500 cycles after it
+at W = 1920 with a word offered in every cycle. A change of width or height
+drops every reference held, two cycles after T. A packet whose ``rin_tuser``
+word is taken before T + 3 may be discarded with them, together with the
+words behind it up to the next ``rin_tuser``. The outcome of p follows the first
 row that applies:
 
 ==============================================  ===============================
