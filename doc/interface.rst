@@ -348,8 +348,8 @@ The last precinct k of a frame starts after N when the frame is cut and k is
 held back, and when frames follow back to back (N right after the last beat of
 line H-1), where S of k is N + 2 or later. The ended frame keeps its own record
 of starts up to its last start. That record matches only the packets opened
-before the next ``rin_tuser``, and that ``rin_tuser``, a flush and a restart (a
-core reset, a BIST run or a change of size) clear it. From N + 1 on, a packet
+before the next ``rin_tuser``, and that ``rin_tuser``, a core reset, a BIST run
+and a change of size clear it. From N + 1 on, a packet
 of the ended frame is dropped at once when its precinct has started, as a late
 packet within a frame, and also when its precinct is one that the cut frame
 never starts. Its packet of k, taken before S, is used by k or, when of the
