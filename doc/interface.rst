@@ -140,9 +140,9 @@ C and every j.
 
 ``vid_tready`` is low while the line buffer slot that the next beat needs is
 still held by the vertical transform, which holds it while the buffer half of
-the next precinct is busy. That happens only when a sink holds off the
-bitstream or the new reference for longer than the margin of the precinct
-loop.
+the next precinct is busy. With ready sinks it stays high for frames that are
+not cut at the 1080p60 line rate with its vertical blanking, and can fall for a
+faster source (one that is always valid, or frames without vertical blanking).
 
 A sink may hold its ready low for any length of time. The production of a
 later precinct then waits until the coder has released the buffer half that it
