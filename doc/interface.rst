@@ -81,7 +81,9 @@ precinct k of its last complete pair (lines 2k and 2k+1) has started. Precinct
 k starts as a middle precinct once the first luma word (four beats) of line
 2k+2 is written, before the cut can be seen. The cut beat C is the
 ``vid_tuser`` beat that cuts the frame or the beat with ``vid_tlast``
-misplaced. Precinct k is coded as a middle precinct when its production start S
+misplaced. For a late ``vid_tlast``, C is the beat on which it was due, and
+that beat is discarded, as is an early ``vid_tlast`` beat.
+Precinct k is coded as a middle precinct when its production start S
 (section Reference streams, with L the fourth luma beat of line 2k+2) comes no
 later than C + 2, and as the frame's last precinct, closed at its pair, when S
 is C + 3 or later. With the buffer half of k free, S lies between L + 4 and
