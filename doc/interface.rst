@@ -159,7 +159,8 @@ Bitstream
 The bitstream is one AXI4-Stream packet per precinct, ``bs_tlast`` on its last
 word and ``bs_tkeep`` marking the valid bytes of the last word (all others
 are full). A frame cut inside a line pair can add one packet that holds only
-its EOC (below). Bits are written most significant first into each byte.
+its EOC (below). Bits are written most significant first into each byte, and
+every field is written most significant bit first.
 
 =====================  =======  ===============================================
 item                   bytes    content
