@@ -575,7 +575,8 @@ BIST may start at any time. The core aborts the work in progress:
    If that left a packet open, one more beat closes it: ``bs_tlast`` = 1 with
    ``bs_tkeep`` = 0, or ``rout_tlast`` = 1 with zero data. A receiver treats a
    packet that ends so, or that is shorter than stated, as lost.
-3. Every unit's state and every buffer ownership is cleared.
+3. Every unit's state and every buffer ownership is cleared. The status
+   counters and the configuration are kept.
 4. All macro selects are low for a cycle, the BIST enables rise, the March
    runs, the BIST enables fall and the selects stay low for another cycle.
 5. Both histogram macros are cleared.
