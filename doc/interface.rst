@@ -532,7 +532,9 @@ bits        field                 meaning
 111:102                           0
 ==========  ====================  ==============================================
 
-Counters wrap. All but ``upd_lost`` are core registers reset by ``rst_n``.
+Counters wrap. All fields but ``upd_lost`` are core registers and are 0 after
+a core reset. A precinct is counted in ``precincts`` when both its last ``bs``
+and ``rout`` words have transferred, and one that BIST aborts is not counted.
 
 BIST test data register
 -----------------------
