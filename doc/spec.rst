@@ -200,7 +200,8 @@ Production of precinct k+2 on the same half can start only when the coder
 has finished precinct k and the rate controller has cleared its histogram
 macro. Ownership, not a timer, decides: when a half is still held, the
 vertical transform waits, the line buffer fills, and ``vid_tready`` falls.
-The overrun counter counts each precinct whose start waited.
+The overrun counter counts each precinct whose start waited for its buffer
+half.
 
 With NUM_SETTINGS = 8, the search reads the 160 histogram words twice, each
 pass taking 160 cycles plus at most 20 of latency, and decides within 400
