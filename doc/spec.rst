@@ -435,7 +435,8 @@ coded intra, and the reference input restarts at ``rin_tuser``.
 
 The refresh phase counts frames from the last restart or size change and wraps
 at ``refresh``. Intra coding is forced on a frame whose phase is 0 while
-``refresh`` is above 0, so turning refresh on forces the next frame intra.
+``refresh`` is above 0, so turning refresh on forces the next frame intra. A
+phase at or above a newly applied ``refresh`` counts as 0.
 
 Line buffer map and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
