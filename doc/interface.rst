@@ -564,7 +564,7 @@ A BIST run starts when the core receives ``run`` = 1 after ``run`` = 0. It
 writes and reads every bit of every macro with a March C- sequence (both
 values, ascending and descending) through the BIST ports, through port A of
 the 1P macros and ports A and B of the 2P macros. Setting ``run`` to 0 does
-not stop a run.
+not stop a run, and a start while a run is in progress is ignored.
 
 BIST entry and exit
 -------------------
