@@ -520,7 +520,8 @@ TCK. The register is 24 bits long, so the chip's BSDL gives it a length of 24.
 bits        field         meaning
 ==========  ============  ==================================================
 0           ``busy``      BIST is running
-1           ``done``      a BIST run has ended since ``run`` last rose
+1           ``done``      a BIST run has ended since the core last received
+                          ``run`` rising
 2           ``fail``      some macro failed
 18:3        ``fail_map``  failing macros, LB0-2, CB0-5, RB0-4, HM0-1 from bit 3
 19          ``run``       the ``run`` bit as the core last received it
@@ -533,7 +534,8 @@ The TAP runs BIST with this sequence:
 2. Scan a value with bit 0 at 1 and pass Update-DR. The core starts the run when it
    receives ``run`` = 1 after 0, and aborts any video in progress.
 3. Poll with Capture-DR and a 24-bit scan that shifts bit 0 at 1 back in, because every
-   Update-DR writes ``run``, until ``busy`` is 0 and ``done`` is 1.
+   Update-DR writes ``run``, until ``run`` is 1, ``busy`` is 0 and ``done`` is 1 in a
+   capture at least 13 TCK cycles after the Update-DR of step 2.
 4. Read ``fail`` and ``fail_map``. ``fail`` = 0 is a pass.
 
 The March C- takes 5,120 core cycles on every macro at once (ten operations on each of

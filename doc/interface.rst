@@ -552,7 +552,8 @@ bits        field         meaning
 ==========  ============  ==================================================
 0           ``busy``      BIST is running, from the accepted start to the
                           end of the histogram clear on exit
-1           ``done``      a BIST run has ended since ``run`` last rose
+1           ``done``      a BIST run has ended since the core last received
+                          ``run`` rising
 2           ``fail``      some macro failed
 18:3        ``fail_map``  failing macros: LB0-2, CB0-5, RB0-4, HM0-1 in
                           that order from bit 3
