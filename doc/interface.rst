@@ -602,7 +602,11 @@ reset              minimum length         clears
 
 Each reset is asserted asynchronously and released on its own clock through
 two flops, with the clock running. A reset of one domain leaves the other
-domains running.
+domains running. The ring and the test data register take shifts, captures and
+updates from the third rising edge of their clock after the reset port rises,
+and the first two edges are lost. The configuration crossing is ready only from
+the sixth edge, so a ring update on the third to fifth edge loads SR but is
+dropped, and ``upd_lost`` reports it.
 
 A core reset returns the applied and pending configuration to the reset
 values of the ring table, so the block accepts no video until a
