@@ -489,7 +489,10 @@ With ``ring_upd`` low it shifts: SR takes ``{ring_sdi, SR[111:1]}`` and
 ``ring_sdo`` is SR[0], so after 112 shifts the first bit shifted in is bit 0,
 and bit 0 of the status is the first bit shifted out. With ``ring_upd`` high,
 SR is copied to the held configuration and sent to the core, and SR is loaded
-with the latest status set received from the core. An update while the
+with the latest status set received from the core. That set was taken in the
+core at most 8.6 ring cycles (343 ns) before the update. After a ring reset it
+is 0 until the first set arrives, and after a core reset the first set arrives
+up to 18 ring cycles after ``rst_n`` rises. An update while the
 previous transfer is still in progress is dropped. The status loaded by each
 update carries ``upd_lost`` for the update before it, so a dropped update is
 seen at the next one. The core applies a received configuration at the next
