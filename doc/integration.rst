@@ -569,8 +569,8 @@ Configuration ring
 ``ring_sdi`` and ``ring_sdo`` join the chip's configuration daisy chain. The ring's host
 shifts the 112-bit configuration with bit 0 first, pulses ``ring_upd`` for one
 ``ring_clk`` cycle right after the 112th shift, and reads the status that the update
-loaded by shifting 112 more bits. A second update may follow once the first transfer has
-ended, about 8 ring cycles later.
+loaded by shifting 112 more bits. A second update must come at least 8 ring cycles after
+the first, or it can be dropped.
 
 Bitstream
 ------------------------------------------------------------------------------------

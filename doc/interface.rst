@@ -489,14 +489,17 @@ With ``ring_upd`` low it shifts: SR takes ``{ring_sdi, SR[111:1]}`` and
 ``ring_sdo`` is SR[0], so after 112 shifts the first bit shifted in is bit 0,
 and bit 0 of the status is the first bit shifted out. With ``ring_upd`` high,
 SR is copied to the held configuration and sent to the core, and SR is loaded
-with the latest status set received from the core. That set was taken in the
-core at most 8.6 ring cycles (343 ns) before the update. After a ring reset it
-is 0 until the first set arrives, and after a core reset the first set arrives
-up to 18 ring cycles after ``rst_n`` rises. An update while the
-previous transfer is still in progress is dropped. The status loaded by each
-update carries ``upd_lost`` for the update before it, so a dropped update is
-seen at the next one. The core applies a received configuration at the next
-frame start.
+with the latest status set received from the core, which the core took at
+most 8.6 ring cycles (343 ns) before the update. An update while the previous
+transfer is still in progress is dropped, so an update fewer than 8 ring cycles
+after the last update taken can be dropped. A dropped update still loads SR
+with the status. The status loaded by each update carries ``upd_lost`` for the
+update before it, so a dropped update is seen at the next one. The core
+applies a received configuration at the next frame start.
+
+After a ring reset the status set is 0 until the first set arrives. After a
+core reset the first set arrives up to 18 ring cycles after ``rst_n`` rises,
+and until then an update loads the set from before the reset.
 
 ==========  ============  ========  ============================================
 bits        field         reset     meaning
