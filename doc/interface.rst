@@ -81,7 +81,9 @@ precinct k of its last complete pair (lines 2k and 2k+1) has started. Precinct
 k starts as a middle precinct once the first luma word (four beats) of line
 2k+2 is written, before the cut can be seen. The cut beat C is the
 ``vid_tuser`` beat that cuts the frame or the beat with ``vid_tlast``
-misplaced. Precinct k is coded as a middle precinct when its production start S
+misplaced. For a late ``vid_tlast``, C is the beat on which it was due, and
+that beat is discarded, as is an early ``vid_tlast`` beat.
+Precinct k is coded as a middle precinct when its production start S
 (section Reference streams, with L the fourth luma beat of line 2k+2) comes no
 later than C + 2, and as the frame's last precinct, closed at its pair, when S
 is C + 3 or later. With the buffer half of k free, S lies between L + 4 and
@@ -140,15 +142,16 @@ C and every j.
 
 ``vid_tready`` is low while the line buffer slot that the next beat needs is
 still held by the vertical transform, which holds it while the buffer half of
-the next precinct is busy. That happens only when a sink holds off the
-bitstream or the new reference for longer than the margin of the precinct
-loop.
+the next precinct is busy. With ready sinks it stays high for frames that are
+not cut at the 1080p60 line rate with its vertical blanking, and can fall for a
+faster source (one that is always valid, or frames without vertical blanking).
 
 A sink may hold its ready low for any length of time. The production of a
 later precinct then waits until the coder has released the buffer half that it
 needs, and that precinct is counted in ``overruns``. The video is held back
-through ``vid_tready`` as above, and every packet is the same as without the
-hold.
+through ``vid_tready`` as above. A precinct whose start waited for its half,
+with its reference packet written behind the coder, can be coded intra and
+counted in ``ref_missing`` (section Reference streams).
 
 Bitstream
 ---------
@@ -156,7 +159,8 @@ Bitstream
 The bitstream is one AXI4-Stream packet per precinct, ``bs_tlast`` on its last
 word and ``bs_tkeep`` marking the valid bytes of the last word (all others
 are full). A frame cut inside a line pair can add one packet that holds only
-its EOC (below). Bits are written most significant first into each byte.
+its EOC (below). Bits are written most significant first into each byte, and
+every field is written most significant bit first.
 
 =====================  =======  ===============================================
 item                   bytes    content
@@ -289,8 +293,11 @@ previous precinct runs, which always ends before B.
 The reference of p is complete two cycles after R when the reference input is
 not held. The bound below keeps eight cycles more for the arbitration of RB4,
 where the reference input is served last. A packet that waits for the coder
-to leave its macros is complete before F + 3. A change of width or height
-drops every reference held, two cycles after T. The outcome of p follows the first
+to leave its macros can be complete after F, up to about 500 cycles after it
+at W = 1920 with a word offered in every cycle. A change of width or height
+drops every reference held, two cycles after T. A packet whose ``rin_tuser``
+word is taken before T + 3 may be discarded with them, together with the
+words behind it up to the next ``rin_tuser``. The outcome of p follows the first
 row that applies:
 
 ==============================================  ===============================
@@ -344,8 +351,8 @@ The last precinct k of a frame starts after N when the frame is cut and k is
 held back, and when frames follow back to back (N right after the last beat of
 line H-1), where S of k is N + 2 or later. The ended frame keeps its own record
 of starts up to its last start. That record matches only the packets opened
-before the next ``rin_tuser``, and that ``rin_tuser``, a flush and a restart (a
-core reset, a BIST run or a change of size) clear it. From N + 1 on, a packet
+before the next ``rin_tuser``, and that ``rin_tuser``, a core reset, a BIST run
+and a change of size clear it. From N + 1 on, a packet
 of the ended frame is dropped at once when its precinct has started, as a late
 packet within a frame, and also when its precinct is one that the cut frame
 never starts. Its packet of k, taken before S, is used by k or, when of the
@@ -482,11 +489,17 @@ With ``ring_upd`` low it shifts: SR takes ``{ring_sdi, SR[111:1]}`` and
 ``ring_sdo`` is SR[0], so after 112 shifts the first bit shifted in is bit 0,
 and bit 0 of the status is the first bit shifted out. With ``ring_upd`` high,
 SR is copied to the held configuration and sent to the core, and SR is loaded
-with the latest status set received from the core. An update while the
-previous transfer is still in progress is dropped. The status loaded by each
-update carries ``upd_lost`` for the update before it, so a dropped update is
-seen at the next one. The core applies a received configuration at the next
-frame start.
+with the latest status set received from the core, which the core took at
+most 8.6 ring cycles (343 ns) before the update. An update while the previous
+transfer is still in progress is dropped, so an update fewer than 8 ring cycles
+after the last update taken can be dropped. A dropped update still loads SR
+with the status. The status loaded by each update carries ``upd_lost`` for the
+update before it, so a dropped update is seen at the next one. The core
+applies a received configuration at the next frame start.
+
+After a ring reset the status set is 0 until the first set arrives. After a
+core reset the first set arrives up to 18 ring cycles after ``rst_n`` rises,
+and until then an update loads the set from before the reset.
 
 ==========  ============  ========  ============================================
 bits        field         reset     meaning
@@ -525,7 +538,9 @@ bits        field                 meaning
 111:102                           0
 ==========  ====================  ==============================================
 
-Counters wrap. All but ``upd_lost`` are core registers reset by ``rst_n``.
+Counters wrap. All fields but ``upd_lost`` are core registers and are 0 after
+a core reset. A precinct is counted in ``precincts`` when both its last ``bs``
+and ``rout`` words have transferred, and one that BIST aborts is not counted.
 
 BIST test data register
 -----------------------
@@ -543,7 +558,8 @@ bits        field         meaning
 ==========  ============  ==================================================
 0           ``busy``      BIST is running, from the accepted start to the
                           end of the histogram clear on exit
-1           ``done``      a BIST run has ended since ``run`` last rose
+1           ``done``      a BIST run has ended since the core last received
+                          ``run`` rising
 2           ``fail``      some macro failed
 18:3        ``fail_map``  failing macros: LB0-2, CB0-5, RB0-4, HM0-1 in
                           that order from bit 3
@@ -555,7 +571,7 @@ A BIST run starts when the core receives ``run`` = 1 after ``run`` = 0. It
 writes and reads every bit of every macro with a March C- sequence (both
 values, ascending and descending) through the BIST ports, through port A of
 the 1P macros and ports A and B of the 2P macros. Setting ``run`` to 0 does
-not stop a run.
+not stop a run, and a start while a run is in progress is ignored.
 
 BIST entry and exit
 -------------------
@@ -568,7 +584,8 @@ BIST may start at any time. The core aborts the work in progress:
    If that left a packet open, one more beat closes it: ``bs_tlast`` = 1 with
    ``bs_tkeep`` = 0, or ``rout_tlast`` = 1 with zero data. A receiver treats a
    packet that ends so, or that is shorter than stated, as lost.
-3. Every unit's state and every buffer ownership is cleared.
+3. Every unit's state and every buffer ownership is cleared. The status
+   counters and the configuration are kept.
 4. All macro selects are low for a cycle, the BIST enables rise, the March
    runs, the BIST enables fall and the selects stay low for another cycle.
 5. Both histogram macros are cleared.
@@ -591,7 +608,11 @@ reset              minimum length         clears
 
 Each reset is asserted asynchronously and released on its own clock through
 two flops, with the clock running. A reset of one domain leaves the other
-domains running.
+domains running. The ring and the test data register take shifts, captures and
+updates from the third rising edge of their clock after the reset port rises,
+and the first two edges are lost. The configuration crossing is ready only from
+the sixth edge, so a ring update on the third to fifth edge loads SR but is
+dropped, and ``upd_lost`` reports it.
 
 A core reset returns the applied and pending configuration to the reset
 values of the ring table, so the block accepts no video until a
