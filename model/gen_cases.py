@@ -5,7 +5,7 @@ import os
 from dataclasses import dataclass, field
 
 import xse_model as xse
-from xse_decode import Decoder
+from xse_decode import Decoder, decode_picture
 
 MASK = 0xFFFFFFFF
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -143,6 +143,7 @@ class Case:
     edit_reference: object = None
     wrong_packets: dict = field(default_factory=dict)
     late_packets: dict = field(default_factory=dict)
+    lossless: bool = False
 
     def parts(self):
         return [Part(self.config, self.lines, self.frames)] + self.more
@@ -231,6 +232,10 @@ CASES = [
     # two frames cut close together, so that both buffer halves owe an EOC
     Case("cuttwo", CUT_CONFIG, [Cut(4, 10), Cut(2, 10), 8], 3,
          desktop_line(False)),
+    # frames cut inside line 7 and inside the luma and the chroma of line 6,
+    # each closed at its last complete pair, at setting 0
+    Case("cutclose", xse.Config(64, 8, 320), [7, 8], 2, noise_line(6),
+         [Part(xse.Config(64, 8, 320), [6, 8], 2)] * 2, lossless=True),
     # a cut 2 to 4 cycles after the fourth luma beat of line 4
     Case("cutwin", CUT_CONFIG, [Cut(4, 4, either=True), 8], 2,
          desktop_line(False)),
@@ -353,6 +358,8 @@ def run_case(case, frames=None):
             if k in references:
                 decoder.references[k] = references[k]
             check_precinct(decoder, frame[-1], legal, config.budget)
+        if case.lossless:
+            check_picture(decoder, frame, lines, n)
         references = {r.index: r.normal.reference for r in frame}
         results += frame
     return results
@@ -372,6 +379,19 @@ def check_precinct(decoder, result, legal, budget):
         if legal:
             assert len(coded.precinct) <= budget, \
                 "precinct %d exceeds its budget" % result.index
+
+
+# Every line of the frame's coded pairs must decode exactly. The decoder has
+# committed the values of each precinct of the frame by now.
+def check_picture(decoder, frame, lines, n):
+    assert all(r.normal.decision.setting == 0 for r in frame)
+    width = frame[0].config.width
+    picture = decode_picture([decoder.references[r.index] for r in frame],
+                             width)
+    for y, decoded in enumerate(picture):
+        for x, (got, sent) in enumerate(zip(decoded, lines[y])):
+            assert got == sent, "frame %d line %d column %d: %d decoded, %d sent" \
+                % (n, y, x, got, sent)
 
 
 # expectation files

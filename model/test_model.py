@@ -7,8 +7,8 @@ import zlib
 
 import xse_model as xse
 import gen_cases
-from xse_decode import (Decoder, inverse_horizontal, inverse_lift,
-                        inverse_vertical)
+from xse_decode import (Decoder, decode_picture, inverse_horizontal,
+                        inverse_lift, inverse_vertical)
 
 
 def random_lines(rng, width, count):
@@ -605,6 +605,31 @@ def test_cut_frame_closed_at_pair():
         assert last.normal.packet == closed.normal.packet
     assert cut_frame(gen_cases.Cut(4, 10))[-1].normal.packet + xse.EOC \
         != closed.normal.packet
+
+
+def test_cut_frame_decodes_exactly_closed():
+    case = gen_cases.case_by_name("cutclose")
+    results = gen_cases.run_case(case)
+    assert [(r.frame, r.index) for r in results if r.last and r.frame % 2 == 0] \
+        == [(0, 2), (2, 2), (4, 2)]
+    for cut, columns in ((gen_cases.Cut(7, 2), 64), (gen_cases.Cut(6, 10), 16),
+                         (gen_cases.Cut(6, 40), 64)):
+        middle = gen_cases.Case("cutclose", case.config, [cut, 8], 2,
+                                case.content, lossless=True)
+        try:
+            gen_cases.run_case(middle)
+            message = ""
+        except AssertionError as error:
+            message = str(error)
+        assert message.startswith("frame 0 line 5 column 0: "), message
+        frame = [r for r in gen_cases.run_case(
+            gen_cases.Case("cutclose", case.config, [cut, 8], 2,
+                           case.content)) if r.frame == 0]
+        picture = decode_picture([r.normal.reference for r in frame], 64)
+        sent = [case.content(0, y, 64) for y in range(6)]
+        assert picture[:5] == sent[:5]
+        wrong = [x for x in range(64) if picture[5][x] != sent[5][x]]
+        assert max(wrong) < columns and len(wrong) > columns // 2
 
 
 def main():

@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
-from xse_model import (NUM_BANDS, PACKET_BANDS, band_bases, group_bands,
-                       sat12, truncation)
+from xse_model import (NUM_BANDS, PACKET_BANDS, band_bases, band_sizes,
+                       group_bands, sat12, truncation)
 
 
 class CodestreamError(Exception):
@@ -169,4 +169,22 @@ def inverse_vertical(lows, highs):
         lines.append(evens[k])
         lines.append([h + ((a + b) >> 1)
                       for h, a, b in zip(highs[k], evens[k], below)])
+    return lines
+
+
+# samples of a frame from the decoded values of its precincts 0 to k
+def decode_picture(precincts, width):
+    bases = band_bases(width)
+    sizes = band_sizes(width)
+    rows = []
+    for values in precincts:
+        bands = [values[4 * bases[b]:4 * bases[b] + sizes[b]]
+                 for b in range(NUM_BANDS)]
+        rows.append([inverse_horizontal(bands[first:stop])
+                     for first, stop in ((0, 6), (6, 8), (8, 14), (14, 20))])
+    luma = inverse_vertical([row[0] for row in rows], [row[1] for row in rows])
+    lines = []
+    for n, samples in enumerate(luma):
+        chroma = rows[n // 2][2 + n % 2]
+        lines.append([x + 128 for x in samples + chroma])
     return lines
