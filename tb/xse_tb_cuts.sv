@@ -150,6 +150,7 @@
     int k_record;
     int frames_before;
     string paused;
+    string ending;
     c = case_by_name(name);
     c.first_frame = 2 * part;
     next = c;
@@ -167,8 +168,14 @@
     join_none
     wait_complete(40000);
     paused = pause ? ", source paused" : "";
+    if (u_check.records[k_record].cut)
+      ending = cut_eoc(k_record);
+    else if (u_check.alternative[k_record] != 0)
+      ending = "closed at its pair with EOC";
+    else
+      ending = "not closed at its pair as recorded";
     $display("%s frame %0d, cut by %s after %0d lines and %0d beats%s: %s", name, 2 * part,
-             cut_name(kind), lines, beats, paused, cut_eoc(k_record));
+             cut_name(kind), lines, beats, paused, ending);
     read_status(st);
     check_counts(st, 2, hi - lo, hi - 1, kind == CUT_USER ? 0 : 1);
     expect_field("status overruns", st.overruns, 0);
@@ -724,6 +731,17 @@
           cut_slot(held, gap, alignment);
   endtask
 
+  // Case cutclose at setting 0, where coding is lossless: frames cut by the
+  // next frame start inside line 7 and inside the luma and the chroma of line
+  // 6, with the buffer half of precinct 2 free. The records close precinct 2
+  // at its pair, and the model decodes lines 0 to 5 of every such frame
+  // exactly.
+  task automatic cuts_closed();
+    cut_pair("cutclose", 0, 7, 2, CUT_USER, 0);
+    cut_pair("cutclose", 1, 6, 10, CUT_USER, 0);
+    cut_pair("cutclose", 2, 6, 40, CUT_USER, 0);
+  endtask
+
   // cuts appended to the runs
 
   task automatic cuts_throughput();
@@ -743,6 +761,8 @@
     cut_pair("cutuser", 5, 5, 0, CUT_USER, 1);
     cut_pair("cutuser", 6, 5, 20, CUT_USER, 0);
     cut_pair("cutuser", 7, 5, 30, CUT_USER, 1);
+    if ($test$plusargs("misses"))
+      cuts_closed();
   endtask
 
   task automatic cuts_xfer_resets();

@@ -197,6 +197,10 @@ package xse_tb_pkg;
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
         c.content = NOISE; c.seed = 5; c.budget = 64;
       end
+      "cutclose": begin
+        c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = NOISE; c.seed = 6; c.budget = 320;
+      end
       "twoline": begin
         c.width = 64; c.height = 2; c.lines = 2; c.frames = 4;
         c.content = DESKTOP; c.budget = 64;
