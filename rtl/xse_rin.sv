@@ -76,6 +76,8 @@ module xse_rin
   logic [1:0]       queue_count;
   logic             queue_ptr;
   logic [1:0][65:0] queue;
+  logic [1:0]       queue_old;
+  logic             taken;
   logic             in_sync;
   logic [9:0]       in_precinct;
   logic             frame_read;
@@ -130,10 +132,12 @@ module xse_rin
   logic [63:0] head_data;
   logic        head_last;
   logic        head_user;
+  logic        head_old;
   logic        head_pop;
 
   assign head_valid = queue_count != 2'd0;
   assign {head_user, head_last, head_data} = queue[queue_ptr];
+  assign head_old = queue_old[queue_ptr];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,6 +158,26 @@ module xse_rin
       queue[queue_ptr ^ queue_count[0]] <= {rin_tuser, rin_tlast, rin_tdata};
   end
 
+  // A word taken before the vid_tuser beat of the next frame belongs to the frame in progress,
+  // one taken at that beat or later to the next frame. The frame start reaches this unit a
+  // cycle after the beat, so a word taken in the cycle before it (taken) is the next frame's.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_old <= '0;
+      taken <= 1'b0;
+    end else if (flush) begin
+      queue_old <= '0;
+      taken <= 1'b0;
+    end else begin
+      taken <= in_take;
+      for (int s = 0; s < 2; s++)
+        if (in_take && (queue_ptr ^ queue_count[0]) == 1'(s))
+          queue_old[s] <= 1'b0;
+        else if (frame_start)
+          queue_old[s] <= !(taken && (queue_ptr ^ (queue_count == 2'd2)) == 1'(s));
+    end
+  end
+
   // packet state at the head
   logic        sync;
   logic [9:0]  precinct;
@@ -171,6 +195,10 @@ module xse_rin
   logic [10:0] head_word;
   logic        head_broken;
   logic        head_half;
+  logic        head_ended;
+  logic        head_next;
+  logic        late_new;
+  logic        late_ended;
   logic        late;
   logic        overlong;
   logic        skip;
@@ -188,9 +216,17 @@ module xse_rin
 
   // A packet belongs to the frame whose rin_tuser opened it. Packets of the ended frame are
   // matched against its own starts, and one that it will not start any more is dropped at once.
-  assign late = ended_packets && !head_user
-              ? !end_due[head_half] || (ended_seen[head_half] && ended_last[head_half] == head_precinct)
-              : prod_seen[head_half] && prod_last[head_half] == head_precinct;
+  // Starts of a half come in index order within a frame, so a packet is late once its index is
+  // at or below the last start of its half. Both records are compared from registers and the
+  // head word only selects the result, which keeps the queue read off the comparators.
+  assign head_ended = ended_packets && (!head_user || head_old);
+  assign head_next = head_user ? !head_old : sync && !ended_packets;
+  assign late_new = head_user ? prod_seen[0]
+                              : prod_seen[precinct[0]] && precinct <= prod_last[precinct[0]];
+  assign late_ended = !end_due[head_half]
+                    || (head_user ? ended_seen[0]
+                                  : ended_seen[precinct[0]] && precinct <= ended_last[precinct[0]]);
+  assign late = head_ended ? late_ended : late_new;
   assign overlong = head_word >= packet_words;
   assign skip = late || overlong;
 
@@ -209,12 +245,12 @@ module xse_rin
   logic [1:0] waiting;
 
   // A packet of the next frame for a half on which the ended frame still has a start due
-  // waits for that start (M2): the packet opened by a rin_tuser taken after the frame start,
-  // or on the frame start's own cycle, before the ended frame's record is handed over.
+  // waits for that start (M2): the packet opened by a rin_tuser taken at the next frame's
+  // vid_tuser beat or later. A rin_tuser word at the head on the frame start's cycle waits
+  // that cycle, before the ended frame's record is handed over.
   (* keep *) logic next_wait;
 
-  assign next_wait = (head_user || (sync && !ended_packets))
-                   && ((ended_starts && end_due[head_half]) || (head_user && frame_start));
+  assign next_wait = (head_next && ended_starts && end_due[head_half]) || (head_user && frame_start);
   assign allowed = !(prod_start && prod_half == head_half)
                  && !(waiting[head_half] && head_word == 11'd0)
                  && (!half_busy[head_half] || (cod_active && cod_rb_half == head_half && passed))
@@ -275,7 +311,7 @@ module xse_rin
         ended_seen <= prod_seen;
         ended_last <= prod_last;
       end
-      if (head_pop && head_user)
+      if (head_pop && head_user && !head_old)
         ended_packets <= 1'b0;
       if (ended_start) begin
         ended_seen[prod_half] <= 1'b1;
@@ -352,11 +388,13 @@ module xse_rin
       waiting <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if ((prod_start && prod_half == 1'(h)) || dropped[h])
+        if (prod_start && prod_half == 1'(h))
+          waiting[h] <= 1'b0;
+        else if (head_wrong && head_half == 1'(h))
+          waiting[h] <= 1'b1;
+        else if (dropped[h])
           waiting[h] <= 1'b0;
         else if (rbw_req && rbw_gnt && req_complete && rbw_half == 1'(h))
-          waiting[h] <= 1'b1;
-        else if (head_wrong && head_half == 1'(h))
           waiting[h] <= 1'b1;
         else if (settle[0] && !end_due[h])
           waiting[h] <= 1'b0;
@@ -386,7 +424,9 @@ module xse_rin
   end
 
   // A head word that waits for its half stops the clock; the grant is left out because a
-  // waiting request keeps the clock on by itself.
-  assign busy = head_valid && !halt && (!(sync || head_user) || skip || allowed) || rbw_req || settle != '0;
+  // waiting request keeps the clock on by itself. The edge after a transfer is kept, so that
+  // taken never stays set into a later frame start.
+  assign busy = head_valid && !halt && (!(sync || head_user) || skip || allowed) || rbw_req || settle != '0
+              || taken;
 
 endmodule
