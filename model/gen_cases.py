@@ -258,6 +258,23 @@ CASES = [
     Case("twoline", xse.Config(64, 2, 64), 2, 4, desktop_line(False)),
     Case("cutzero", CUT_CONFIG, [8, Cut(2, 10, held=True), 8], 3,
          desktop_line(False)),
+    # reference packets matched to the frame and precinct that they serve: a
+    # group of packets sent a frame late, a group sent before its frame
+    # starts, late packets ahead of packets in time, a packet of one word for
+    # precinct 0, a frame cut after its precinct 0 with no packet, and the
+    # packet of the next frame in the half of the last precinct of a frame of
+    # three precincts
+    Case("refgroup", xse.Config(64, 8, 65535), 8, 4, desktop_line(False),
+         late_packets={1: (0, 1, 2, 3), 2: (0,)}),
+    Case("refearly", CUT_CONFIG, [8, Cut(2, 1), 8], 3, desktop_line(False)),
+    Case("refskip", xse.Config(256, 12, 300), 12, 2, desktop_line(False),
+         late_packets={1: (0, 1, 2)}),
+    Case("refone", CUT_CONFIG, 8, 2, desktop_line(False),
+         wrong_packets={1: (0,)}),
+    Case("refzero", xse.Config(64, 12, 64), [12, Cut(2, 1), 12], 3,
+         desktop_line(False), late_packets={1: (0,)}),
+    Case("refwait", xse.Config(64, 6, 64), 6, 3, desktop_line(False),
+         late_packets={1: (2,)}),
 ]
 
 

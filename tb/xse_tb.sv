@@ -1339,6 +1339,7 @@ module xse_tb;
     expect_field("status budget_errors", st.budget_errors, 0);
     reach_wide();
     cuts_wide();
+    refmatch_wide();
   endtask
 
   longint stale_from;
@@ -1439,6 +1440,7 @@ module xse_tb;
   `include "xse_tb_refhold.sv"
   `include "xse_tb_refill.sv"
   `include "xse_tb_wait.sv"
+  `include "xse_tb_refmatch.sv"
 
   initial begin
     string test;

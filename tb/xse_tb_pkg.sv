@@ -189,7 +189,7 @@ package xse_tb_pkg;
         c.content = MOVING; c.budget = 300;
       end
       "cutuser", "cutline", "cutthen", "refback", "refend", "cuttwo", "cutwin", "cutwait",
-      "cutodd", "cutsize", "cutzero": begin
+      "cutodd", "cutsize", "cutzero", "refone", "refearly": begin
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
         c.content = DESKTOP; c.budget = 64;
       end
@@ -199,6 +199,22 @@ package xse_tb_pkg;
       end
       "twoline": begin
         c.width = 64; c.height = 2; c.lines = 2; c.frames = 4;
+        c.content = DESKTOP; c.budget = 64;
+      end
+      "refgroup": begin
+        c.width = 64; c.height = 8; c.lines = 8; c.frames = 4;
+        c.content = DESKTOP; c.budget = 65535;
+      end
+      "refskip": begin
+        c.width = 256; c.height = 12; c.lines = 12; c.frames = 2;
+        c.content = DESKTOP; c.budget = 300;
+      end
+      "refzero": begin
+        c.width = 64; c.height = 12; c.lines = 12; c.frames = 3;
+        c.content = DESKTOP; c.budget = 64;
+      end
+      "refwait": begin
+        c.width = 64; c.height = 6; c.lines = 6; c.frames = 3;
         c.content = DESKTOP; c.budget = 64;
       end
       "coarse": begin
