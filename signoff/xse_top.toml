@@ -1,5 +1,27 @@
 include = "signoff/xse_top.common.toml"
 
+# the bench must fail on a reference input that lacks the matching of packets to their frame
+# and precinct
+[[fault]]
+patch = "tests/faults/packet_frame_at_queue_pop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_at_last_start_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_first_packet_freed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ended_start_matched_by_index.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/next_packet_skips_wait.patch"
+fails = "bench"
+
 # full load: the workload run's own window
 [power]
 workload = "test=workload"
