@@ -299,8 +299,9 @@ condition                                       outcome
 the whole frame is coded intra                  intra, not counted
 no packet, a packet of the wrong length, or     intra, counted
 R at U - 2 or later
-the first word of the packet before the         free
-``vid_tuser`` beat that starts the frame of p
+the ``rin_tuser`` word that opened the packet   intra, counted
+taken before the ``vid_tuser`` beat that
+starts the frame of p
 T + 3 at E or before                            intra, counted
 T + 3 at U or before                            free
 R at E - 10 or before                           as the decision gives it, not
@@ -310,7 +311,9 @@ otherwise                                       free
 
 A packet that begins before its own frame has started is taken as a
 reference of the frame in progress, where it is dropped as late or used by
-the precinct of that index that has not started yet. A free precinct is coded
+the precinct of that index that has not started yet. A packet is late once a
+precinct of its buffer half with the same or a higher index has started in its
+frame, since the starts of a half come in index order. A free precinct is coded
 either way and counted exactly when it is coded intra for its reference. Where both alternatives give the same bytes, only
 ``ref_missing`` shows the outcome, so a checker bounds the count by the free
 precincts of that kind. The last precinct of a frame cut by a frame of another
@@ -337,21 +340,24 @@ A packet belongs to the frame whose ``rin_tuser`` opened it, and a production
 start is matched only against packets of its own frame. A packet whose
 ``rin_tuser`` word is taken at N or later belongs to the frame that starts at
 N, and a packet opened by an earlier ``rin_tuser`` belongs to the ended frame.
-A packet of the next frame sent before N is free, as the outcome table states,
-because the block may still be holding its first word at N.
+The frame of a packet follows the transfer of its ``rin_tuser`` word at the
+port, however long that word then waits in the block. A packet of the next
+frame sent before N therefore never serves the next frame, and its precinct is
+coded intra and counted, as the outcome table states.
 
 The last precinct k of a frame starts after N when the frame is cut and k is
 held back, and when frames follow back to back (N right after the last beat of
 line H-1), where S of k is N + 2 or later. The ended frame keeps its own record
-of starts up to its last start. That record matches only the packets opened
-before the next ``rin_tuser``, and that ``rin_tuser``, a flush and a restart (a
-core reset, a BIST run or a change of size) clear it. From N + 1 on, a packet
-of the ended frame is dropped at once when its precinct has started, as a late
-packet within a frame, and also when its precinct is one that the cut frame
-never starts. Its packet of k, taken before S, is used by k or, when of the
-wrong length, holds half k mod 2 until S. A packet of a precinct that a cut
-frame never starts, complete or not, holds nothing into the next frame, since
-whatever it left in its half is given up at N + 2.
+of starts up to its last start. That record matches only the packets opened by
+a ``rin_tuser`` taken before N, and the first ``rin_tuser`` taken at N or
+later, a flush and a restart (a core reset, a BIST run or a change of size)
+clear it. From N + 1 on, a packet of the ended frame is dropped at once when
+its precinct has started, as a late packet within a frame, and also when its
+precinct is one that the cut frame never starts. Its packet of k, taken before
+S, is used by k or, when of the wrong length, holds half k mod 2 until S. A
+packet of a precinct that a cut frame never starts, complete or not, holds
+nothing into the next frame, since whatever it left in its half is given up at
+N + 2.
 
 The next frame's packets are matched against the next frame's starts only. Its
 packet of the precinct in half k mod 2 waits until S and is then read behind
@@ -388,13 +394,10 @@ words into half h before S, holds its first word, and with it at most one more,
 and then holds ``rin_tready`` low. From S on it reads the packet behind the
 coder of k as for any packet, so ``rin_tready`` stays low until the coder of k
 has left the macros that the packet needs. A ``rin_tuser`` word taken before N
-opens a packet that the block takes as a reference of the frame in progress, as
-the outcome table states (row "the first word of the packet before the
-``vid_tuser`` beat that starts the frame of p"): that packet is free, and it
-may be written into half h before S and broken by the start of k. The packets
-behind it up to the next ``rin_tuser`` are packets of the ended frame (section
-Packets of the ended frame), each dropped or used by the ended frame, so their
-precincts of the next frame are coded intra and counted.
+opens a packet of the ended frame, as are the packets behind it up to the next
+``rin_tuser`` (section Packets of the ended frame). Each is dropped at once or
+used by the ended frame, the packet of precinct 0 by k only when k is 0, so
+their precincts of the next frame are coded intra and counted.
 
 S of k lies between E and U of the start table, row "last of its frame". With
 the half of k free at the cut, S is near the cut; with the half busy, held by a
@@ -409,8 +412,8 @@ table, as for any packet:
 ``rin_tuser`` of the next    half of k    packet of the next frame in half k       ``ref_missing`` for its
 frame taken                  at the cut   mod 2                                    precinct
 ===========================  ===========  ======================================  ==============================
-before N                     free or      free: written before S and broken by     free (0 or 1), and 1 for
-                             busy         k, or held and used                      each packet behind it
+before N                     free or      none: a packet of the ended frame,       1, and 1 for each packet
+                             busy         dropped or used by k = 0                 behind it
 at N or later                free         waits until S, between E and U of k,     by its own R: 0 for R at E - 10
                                           then read behind the coder of k          of p or before
 at N or later                busy         waits until S, at F + 3 of k or later,   as above
