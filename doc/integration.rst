@@ -589,7 +589,11 @@ and mark precinct 0 with ``tuser``. After a core reset, a BIST run or a change o
 or height the block discards reference words until ``rin_tuser``, so the DMA may restart
 its read pointer at any frame start. A packet of the wrong length, for example after a
 read error, costs the intra coding of its own precinct only. The block holds its buffer
-half until that precinct starts, so the DMA may go on with the next packets at once.
+half until that precinct starts, so the DMA may go on with the next packets at once. A
+packet that comes after its precinct has started is dropped one word a cycle, and costs
+that precinct only. A frame's packets serve it only when the DMA sends its ``rin_tuser``
+word at the frame's ``vid_tuser`` beat or later, since a group opened earlier belongs to
+the frame in progress.
 
 When a frame is cut, or frames follow back to back, while the ended frame's last precinct
 k has not started yet, release 2.1 can write the next frame's packet for the buffer half

@@ -479,12 +479,14 @@ for RB4). It never starts a packet in a half that still holds a whole reference,
 a packet of the wrong length marked unusable, that no production start has taken.
 The interface specification (section Reference streams) gives when the hold of a
 wrong-length packet ends. A production start on a half ends a packet being
-written there, and a packet whose precinct has already started production is dropped.
-The starts of a frame that come after the next frame start are kept in a record of
-their own, which only the packets opened before the next ``rin_tuser`` are matched
-against, so that the next frame's packet of the same precinct index is not taken as
-late. A packet of the ended frame whose precinct will not start any more is dropped at
-once (interface specification, section Packets of the ended frame).
+written there, and a packet is dropped once a precinct of its half with the same or a
+higher index has started in its frame. The starts of a frame that come after the next
+frame start are kept in a record of their own, which only the packets opened by a
+``rin_tuser`` taken before the next ``vid_tuser`` beat are matched against, so that
+the next frame's packet of the same precinct index is not taken as late. Each word of
+the input queue carries whether it was taken before the latest frame start. A packet
+of the ended frame whose precinct will not start any more is dropped at once
+(interface specification, section Packets of the ended frame).
 
 Quantizer and rate controller timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,9 +557,10 @@ Between precincts the vertical transform waits for lines with its unit's gate
 closed. Only its registered start request can change then, and only after the
 combinational request (``want``) does, so that request wakes the gate. The
 reference input's gate opens for a beat that is taken (``rin_tvalid`` and
-``rin_tready``), for a head word that can be written or dropped, for a pending
-write, and for three cycles after a frame start while the packet length follows
-the new width. A head word that waits for its buffer half keeps the gate closed.
+``rin_tready``) and for the cycle after it, which clears the mark of that transfer,
+for a head word that can be written or dropped, for a pending write, and for three
+cycles after a frame start while the packet length follows the new width. A head
+word that waits for its buffer half keeps the gate closed otherwise.
 
 A gate's enable must come from registers, or from a request known a cycle
 ahead, wherever it has less than 0.8 ns of setup slack at the gate, because the
