@@ -111,11 +111,9 @@ module xse_tb_check
   bit           exact = 0;
   longint       lines_ready[MAX_RECORDS];
   longint       ref_end[MAX_RECORDS];
-  longint       ref_begin[MAX_RECORDS];
   longint       ref_user[MAX_RECORDS];
   longint       ref_third[MAX_RECORDS];
   longint       frame_begin[MAX_RECORDS];
-  longint       packet_begin = 0;
   longint       user_begin = 0;
   bit           ref_whole[MAX_RECORDS];
   longint       size_drop[MAX_RECORDS];
@@ -245,7 +243,6 @@ module xse_tb_check
       rout_last[r] = 0;
       lines_ready[r] = 0;
       ref_end[r] = 0;
-      ref_begin[r] = 0;
       ref_user[r] = 0;
       ref_third[r] = 0;
       frame_begin[r] = 0;
@@ -387,8 +384,6 @@ module xse_tb_check
     end
     if (ref_frame < 0)
       return;
-    if (ref_word == 0)
-      packet_begin = cycle;
     ref_word++;
     if (ref_word == 3) begin
       r = record_of(ref_frame, ref_packet, 0);
@@ -399,7 +394,6 @@ module xse_tb_check
       r = record_of(ref_frame, ref_packet, 0);
       if (r >= 0) begin
         ref_end[r] = cycle;
-        ref_begin[r] = packet_begin;
         ref_user[r] = user_begin;
         ref_whole[r] = ref_word == reference_words(video_width);
       end
@@ -462,9 +456,7 @@ module xse_tb_check
                        records[r].index));
     end else if (ref_end[r] == 0 || !ref_whole[r] || ref_end[r] + REF_MISSING >= latest[r])
       outcome[r] = OUTCOME_MISSING;
-    else if (ref_begin[r] < frame_begin[records[r].frame])
-      outcome[r] = OUTCOME_FREE;
-    // behind a rin_tuser taken before the frame began, a packet belongs to the ended frame,
+    // opened by a rin_tuser taken before the frame began, a packet belongs to the ended frame,
     // which has started its precinct, will start it as k, or never starts it
     else if (ref_user[r] < frame_begin[records[r].frame])
       outcome[r] = OUTCOME_MISSING;

@@ -258,8 +258,8 @@
   // opens with rin_tuser in line 1 of frame 1, a packet of zeros and then the rout words of
   // precincts 1 to 3 of frame 0. Its rin_tuser word waits behind the whole reference of
   // precinct 0 until that precinct starts after frame 2 has begun, and still belongs to
-  // frame 1, so the group is dropped. Precinct 0 of frame 2 is free, and precincts 1 to 3
-  // are coded intra and counted.
+  // frame 1, so the group is dropped and precincts 0 to 3 of frame 2 are coded intra and
+  // counted.
   task automatic early_group();
     case_t c;
     int base;
@@ -300,7 +300,7 @@
                      label, match_first[5], u_check.frame_begin[2]));
     if (u_check.bs_first[4] <= u_check.frame_begin[2])
       fail($sformatf("%s: precinct 0 of frame 1 began before frame 2", label));
-    finish_match(label, 3, 9, 4, "iiii d iiii", 0, 1);
+    finish_match(label, 3, 9, 4, "iiii d iiii", 0);
   endtask
 
   // Case refskip, two frames of 256 x 12 with a video beat every other cycle and the
