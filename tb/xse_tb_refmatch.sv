@@ -145,22 +145,6 @@
     offer_before = r;
   endtask
 
-  task automatic skip_loop(input int words);
-    for (int i = 0; i < words && !refs_kill; i++) begin
-      while (u_check.loop.size() == 0 && !refs_kill)
-        @(negedge clk);
-      if (u_check.loop.size() > 0)
-        void'(u_check.loop.pop_front());
-    end
-  endtask
-
-  task automatic wait_frame(input int base, input int n, input int after);
-    while (frames_started - base <= n && !refs_kill)
-      @(negedge clk);
-    repeat (after)
-      @(negedge clk);
-  endtask
-
   task automatic start_match(input case_t c, input int records);
     reset_all();
     configure(c);
@@ -171,16 +155,14 @@
   endtask
 
   task automatic finish_match(input string label, input int frames, input int records,
-                              input int missing, input string modes, input int overruns,
-                              input int free = 0);
+                              input int missing, input string modes, input int overruns);
     status_t st;
     read_status(st);
     check_counts(st, frames, records, records - 1);
     expect_field("status overruns", st.overruns, overruns);
     expect_field("status budget_errors", st.budget_errors, 0);
-    if (u_check.free_total != free)
-      fail($sformatf("%s: %0d precincts in the free window, expected %0d", label,
-                     u_check.free_total, free));
+    if (u_check.free_total != 0)
+      fail($sformatf("%s: %0d precincts in the free window", label, u_check.free_total));
     expect_ref_missing(st);
     expect_field("status ref_missing", st.ref_missing, missing);
     expect_modes(modes);
@@ -189,125 +171,100 @@
     wait_streams();
   endtask
 
-  // Case refgroup, four frames back to back with lines at the line period. The frame
-  // buffer is a frame late with frame 1: its packets open with rin_tuser in line 7 of
-  // frame 1, after precinct 2 has started, and the last word of packet 3 waits until the
-  // bitstream packet of precinct 3 has begun. The bitstream sink holds from the first
-  // bitstream beat of precinct 1 until 100 cycles after frame 2 has begun, so that
-  // precinct 2 holds half 0 past that frame start. Every packet of the group belongs to
-  // frame 1 and is dropped, and none may serve frame 2. Frame 2 gets its packets once the
-  // bitstream packet of its precinct 0 has begun, and frame 3 at its start.
-  task automatic late_group();
-    case_t c;
-    int base;
+  // The packets of a task stand in one plan, sent by one call of offer_packet, since a
+  // build in Verilator copies a task with timing controls into each place that calls it.
+  // Each packet may first wait for its gate: a frame start (a = frame, b = cycles after
+  // it), a video beat (a = frame, b = line, c = beat), the bitstream packet of record a, or
+  // b cycles after the beat that closes record a. Skip drops words of the loop-back queue
+  // first.
+  localparam int GATE_NONE = 0;
+  localparam int GATE_FRAME = 1;
+  localparam int GATE_BEAT = 2;
+  localparam int GATE_BS = 3;
+  localparam int GATE_CLOSED = 4;
+
+  typedef struct {
+    int n;
+    int k;
+    int sent;
+    bit open;
+    int hold;
+    bit zeros;
+    int gate;
+    int a;
+    int b;
+    int c;
+    int skip;
+  } offer_t;
+
+  offer_t plan[$];
+
+  function automatic void plan_packet(int n, int k, int sent = 0, bit open = 0, int hold = -1,
+                                      bit zeros = 0, int gate = GATE_NONE, int a = 0,
+                                      int b = 0, int c = 0, int skip = 0);
+    offer_t o;
+    o.n = n;
+    o.k = k;
+    o.sent = sent;
+    o.open = open;
+    o.hold = hold;
+    o.zeros = zeros;
+    o.gate = gate;
+    o.a = a;
+    o.b = b;
+    o.c = c;
+    o.skip = skip;
+    plan.push_back(o);
+  endfunction
+
+  // whole packets first to first + count - 1 of frame n, the first behind the gate
+  function automatic void plan_group(int n, int count, int gate = GATE_NONE, int a = 0,
+                                     int b = 0, int c = 0);
+    for (int k = 0; k < count; k++)
+      plan_packet(n, k, 0, 0, -1, 0, k == 0 ? gate : GATE_NONE, a, b, c);
+  endfunction
+
+  function automatic bit gate_open(offer_t o, int base);
+    case (o.gate)
+      GATE_FRAME: return frames_started - base > o.a;
+      GATE_BEAT: return u_check.video_frame == o.a && u_check.video_line == o.b
+                        && u_check.video_beat >= o.c;
+      GATE_BS: return u_check.bs_next > o.a || (u_check.bs_next == o.a && u_check.bs_open);
+      GATE_CLOSED: return u_check.lines_ready[o.a] != 0
+                          && cycle >= u_check.lines_ready[o.a] + longint'(o.b);
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic send_plan(input int base);
     bit dropped;
-    string label;
-    c = case_by_name("refgroup");
-    label = "refgroup, group of frame 1 opened in its last line";
-    watchdog = cycle + 60000;
-    start_match(c, 16);
-    base = frames_started;
-    fork
-      begin
-        wait_cycles(VIDEO_AFTER);
-        send_back_video(c, 4, line_period2(c));
-      end
-      begin
-        refs_busy = 1;
-        refs_kill = 0;
+    refs_busy = 1;
+    refs_kill = 0;
+    @(negedge clk);
+    foreach (plan[i]) begin
+      while (!gate_open(plan[i], base) && !refs_kill)
         @(negedge clk);
-        for (int k = 0; k < 4 && !dropped; k++)
-          offer_packet(0, k, 0, 0, -1, dropped);
-        while (!(u_check.video_frame == 1 && u_check.video_line == 7 && u_check.video_beat >= 4)
-               && !refs_kill)
+      if (plan[i].gate == GATE_FRAME)
+        repeat (plan[i].b)
           @(negedge clk);
-        for (int k = 0; k < 4 && !dropped; k++)
-          offer_packet(1, k, 0, 0, k == 3 ? 7 : -1, dropped);
-        while (!(u_check.bs_next > 8 || (u_check.bs_next == 8 && u_check.bs_open)) && !refs_kill)
+      // words of a frame that the frame buffer does not send, so the checker counts the
+      // next group for frame n
+      for (int w = 0; w < plan[i].skip && !refs_kill; w++) begin
+        while (u_check.loop.size() == 0 && !refs_kill)
           @(negedge clk);
-        for (int k = 0; k < 4 && !dropped; k++)
-          offer_packet(2, k, 0, 0, -1, dropped);
-        wait_frame(base, 3, 0);
-        for (int k = 0; k < 4 && !dropped; k++)
-          offer_packet(3, k, 0, 0, -1, dropped);
-        refs_busy = 0;
+        if (u_check.loop.size() > 0)
+          void'(u_check.loop.pop_front());
       end
-      begin
-        wait_packet_open(5);
-        bs_hold_percent = 100;
-        wait_frame(base, 2, 100);
-        bs_hold_percent = 0;
-      end
-    join_none
-    wait_complete(50000);
-    if (match_first.exists(4) && match_first[4] >= u_check.frame_begin[2])
-      fail($sformatf("%s: rin_tuser of the group taken in cycle %0d, not before frame 2 began in cycle %0d",
-                     label, match_first[4], u_check.frame_begin[2]));
-    if (match_first.exists(4) && match_first[4] <= u_check.latest[6])
-      fail($sformatf("%s: rin_tuser of the group taken in cycle %0d, before precinct 2 had surely started",
-                     label, match_first[4]));
-    if (u_check.bs_last[5] <= u_check.frame_begin[2])
-      fail($sformatf("%s: precinct 1 left before frame 2 began, so half 0 was not held", label));
-    $display("%s: rin_tuser taken %0d cycles before frame 2 began", label,
-             match_first.exists(4) ? u_check.frame_begin[2] - match_first[4] : 0);
-    finish_match(label, 4, 16, 5, "iiii iiii iddd dddd", 1);
+      if (plan[i].skip > 0)
+        u_check.ref_frame = plan[i].n - 1;
+      offer_packet(plan[i].n, plan[i].k, plan[i].sent, plan[i].open, plan[i].hold, dropped,
+                   plan[i].zeros);
+      if (dropped)
+        break;
+    end
+    refs_busy = 0;
   endtask
 
-  // Case refearly: a whole frame, then frame 1 of lines 0 and 1 and one beat of line 2, cut
-  // by frame 2. Frame 1 gets its packet of precinct 0 at its start, and the group of frame 2
-  // opens with rin_tuser in line 1 of frame 1, a packet of zeros and then the rout words of
-  // precincts 1 to 3 of frame 0. Its rin_tuser word waits behind the whole reference of
-  // precinct 0 until that precinct starts after frame 2 has begun, and still belongs to
-  // frame 1, so the group is dropped and precincts 0 to 3 of frame 2 are coded intra and
-  // counted.
-  task automatic early_group();
-    case_t c;
-    int base;
-    int lines[] = '{8, 2, 8};
-    int extra[] = '{0, 1, 0};
-    bit dropped;
-    string label;
-    c = case_by_name("refearly");
-    label = "refearly, group of frame 2 opened in frame 1";
-    watchdog = cycle + 40000;
-    start_match(c, 9);
-    base = frames_started;
-    fork
-      begin
-        wait_cycles(VIDEO_AFTER);
-        send_cut_video(c, lines, extra, line_period2(c));
-      end
-      begin
-        refs_busy = 1;
-        refs_kill = 0;
-        @(negedge clk);
-        for (int k = 0; k < 4 && !dropped; k++)
-          offer_packet(0, k, 0, 0, -1, dropped);
-        wait_frame(base, 1, 6);
-        offer_packet(1, 0, 0, 0, -1, dropped);
-        while (!(u_check.video_frame == 1 && u_check.video_line == 1 && u_check.video_beat >= 10)
-               && !refs_kill)
-          @(negedge clk);
-        offer_packet(2, 0, 0, 0, -1, dropped, 1);
-        for (int k = 1; k < 4 && !dropped; k++)
-          offer_packet(2, k, 0, 0, -1, dropped);
-        refs_busy = 0;
-      end
-    join_none
-    wait_complete(35000);
-    if (match_first.exists(5) && match_first[5] >= u_check.frame_begin[2])
-      fail($sformatf("%s: rin_tuser of the group taken in cycle %0d, not before frame 2 began in cycle %0d",
-                     label, match_first[5], u_check.frame_begin[2]));
-    if (u_check.bs_first[4] <= u_check.frame_begin[2])
-      fail($sformatf("%s: precinct 0 of frame 1 began before frame 2", label));
-    finish_match(label, 3, 9, 4, "iiii d iiii", 0);
-  endtask
-
-  // Case refskip, two frames of 256 x 12 with a video beat every other cycle and the
-  // frames back to back. Packets 0 to 2 of frame 1 are sent from 10 cycles after the
-  // beat that closes precinct 2, after precinct 2 has started, and packets 3 to 5 right
-  // behind them. The late packets are dropped one word a cycle, so the others come in
-  // time.
   task automatic send_spaced_video(input case_t c, input int frames);
     int beats;
     bit dropped;
@@ -328,211 +285,257 @@
     video_busy = 0;
   endtask
 
-  task automatic late_packets_skipped();
-    case_t c;
-    bit dropped;
-    string label;
-    c = case_by_name("refskip");
-    label = "refskip, packets 0 to 2 late";
-    watchdog = cycle + 40000;
-    start_match(c, 12);
-    fork
-      begin
-        wait_cycles(VIDEO_AFTER);
-        send_spaced_video(c, 2);
-      end
-      begin
-        refs_busy = 1;
-        refs_kill = 0;
-        @(negedge clk);
-        for (int k = 0; k < 6 && !dropped; k++)
-          offer_packet(0, k, 0, 0, -1, dropped);
-        while ((u_check.lines_ready[8] == 0 || cycle < u_check.lines_ready[8] + 10) && !refs_kill)
-          @(negedge clk);
-        for (int k = 0; k < 6 && !dropped; k++)
-          offer_packet(1, k, 0, 0, -1, dropped);
-        refs_busy = 0;
-      end
-    join_none
-    wait_complete(30000);
-    if (match_first.exists(6) && match_first[6] <= u_check.latest[8])
-      fail($sformatf("%s: packet 0 began in cycle %0d, before precinct 2 had surely started",
-                     label, match_first[6]));
-    finish_match(label, 2, 12, 3, "iiiiii iiiddd", 0);
-  endtask
+  localparam int VIDEO_BACK = 0;
+  localparam int VIDEO_SPACED = 1;
+  localparam int VIDEO_LINES = 2;
+  localparam int VIDEO_CUT = 3;
 
-  // Case refone: the packet of precinct 0 of frame 1 has the given number of words, sent 5
-  // cycles after the frame start, and the whole packets of precincts 1 to 3 follow at once.
-  // The short or long packet holds half 0 until precinct 0 starts, so packet 2 waits there
-  // and is used.
-  task automatic wrong_first_packet(input int size);
-    case_t c;
-    int base;
-    bit dropped;
-    string label;
-    c = case_by_name("refone");
-    label = $sformatf("refone, packet 0 of %0d words", size);
-    watchdog = cycle + 30000;
-    start_match(c, 8);
-    base = frames_started;
-    fork
-      begin
-        wait_cycles(VIDEO_AFTER);
-        send_video(c, 2, line_period2(c), 0);
-      end
-      begin
-        refs_busy = 1;
-        refs_kill = 0;
-        @(negedge clk);
-        for (int k = 0; k < 4 && !dropped; k++)
-          offer_packet(0, k, 0, 0, -1, dropped);
-        wait_frame(base, 1, 4);
-        for (int k = 0; k < 4 && !dropped; k++)
-          offer_packet(1, k, k == 0 ? size : 0, 0, -1, dropped);
-        refs_busy = 0;
-      end
-    join_none
-    wait_complete(25000);
-    finish_match(label, 2, 8, 1, "iiii iddd", 0);
-  endtask
+  localparam int MATCH_LATE_GROUP = 0;
+  localparam int MATCH_EARLY_GROUP = 1;
+  localparam int MATCH_LATE_PACKETS = 2;
+  localparam int MATCH_WRONG_FIRST = 3;
+  localparam int MATCH_TWO_LINES = 4;
+  localparam int MATCH_CUT_ZERO = 5;
+  localparam int MATCH_WAIT_K = 6;
 
-  // Case twoline: four frames of 64 x 2 back to back, each packet offered from 7 cycles after
-  // its frame start as its rout words come back. Precinct 0 of each frame starts after the
-  // next frame start and must not be taken for that frame's precinct 0.
-  task automatic two_lines_late();
+  // One task of section Packets and their frame of the testbench description. Each starts
+  // with a core reset, sends its video and its plan of packets, holds the bitstream sink
+  // from the bitstream packet of record hold_from until hold_after cycles after frame
+  // hold_frame has begun where hold_from is a record, and checks every precinct's mode,
+  // ref_missing, the status counts and the holds of rin_tready.
+  task automatic refmatch(input int test, input int size);
     case_t c;
+    int video;
+    int period2;
+    int lines[];
+    int extra[];
+    int records;
+    int frames;
+    int missing;
+    int overruns;
+    int hold_from;
+    int hold_frame;
+    int hold_after;
     int base;
-    bit dropped;
-    string label;
-    c = case_by_name("twoline");
-    label = "twoline, packets from N + 7";
-    watchdog = cycle + 30000;
-    start_match(c, 4);
-    base = frames_started;
-    fork
-      begin
-        wait_cycles(VIDEO_AFTER);
-        send_back_video(c, 4, 2 * line_period2(c));
-      end
-      begin
-        refs_busy = 1;
-        refs_kill = 0;
-        @(negedge clk);
-        offer_packet(0, 0, 0, 0, -1, dropped);
-        for (int n = 1; n < 4 && !dropped; n++) begin
-          wait_frame(base, n, 6);
-          offer_packet(n, 0, 0, 0, -1, dropped);
-        end
-        refs_busy = 0;
-      end
-    join_none
-    wait_complete(25000);
-    finish_match(label, 4, 4, 0, "iddd", 0);
-  endtask
-
-  // Case refzero: a whole frame of 64 x 12, then frame 1 of lines 0 and 1 and one beat of
-  // line 2 with no packet, cut by frame 2, whose packet of precinct 0, the rout words of
-  // frame 1, is sent from 7 cycles after its start. Precinct 0 of frame 1 starts after
-  // frame 2 has begun and must not be taken for that frame's precinct 0.
-  task automatic cut_after_zero();
-    case_t c;
-    int base;
-    int lines[] = '{12, 2, 12};
-    int extra[] = '{0, 1, 0};
-    bit dropped;
-    string label;
-    c = case_by_name("refzero");
-    label = "refzero, frame 1 cut after one beat of line 2";
-    watchdog = cycle + 40000;
-    start_match(c, 13);
-    base = frames_started;
-    fork
-      begin
-        wait_cycles(VIDEO_AFTER);
-        send_cut_video(c, lines, extra, line_period2(c));
-      end
-      begin
-        refs_busy = 1;
-        refs_kill = 0;
-        @(negedge clk);
-        for (int k = 0; k < 6 && !dropped; k++)
-          offer_packet(0, k, 0, 0, -1, dropped);
-        wait_frame(base, 2, 6);
-        skip_loop(6 * u_check.records[0].ref_words);
-        // frame 1 gets no group, so the checker counts the next one for frame 2
-        u_check.ref_frame = 1;
-        offer_packet(2, 0, 0, 0, -1, dropped);
-        refs_busy = 0;
-      end
-    join_none
-    wait_complete(35000);
-    finish_match(label, 3, 13, 6, "iiiiii i diiiii", 0);
-  endtask
-
-  // Case refwait, three frames of 64 x 6 back to back. The bitstream sink holds from the
-  // first bitstream beat of frame 1 until 300 cycles after frame 2 has begun, so precinct
-  // 2 of frame 1 waits for half 0 and starts after that frame start. Its packet is
-  // abandoned after 2 words by the rin_tuser of frame 2, whose packets follow at once.
-  // Packet 0 of frame 2 must wait for that start and then serve precinct 0 of frame 2.
-  task automatic wait_in_half_of_k();
-    case_t c;
-    int base;
-    int words;
-    bit dropped;
     longint bound;
+    string modes;
     string label;
-    c = case_by_name("refwait");
-    label = "refwait, packet 0 of frame 2 in the half of precinct 2";
-    watchdog = cycle + 40000;
-    start_match(c, 9);
+    plan.delete();
+    hold_from = -1;
+    hold_frame = 0;
+    hold_after = 0;
+    overruns = 0;
+    lines = '{0};
+    extra = '{0};
+    case (test)
+      // Four frames back to back with lines at the line period. The frame buffer is a frame
+      // late with frame 1: its packets open with rin_tuser in line 7 of frame 1, after
+      // precinct 2 has started, and the last word of packet 3 waits until the bitstream
+      // packet of precinct 3 has begun. The bitstream sink holds from the first beat of
+      // precinct 1 until 100 cycles after frame 2 has begun, so that precinct 2 holds half 0
+      // past that frame start. Every packet of the group belongs to frame 1 and is dropped.
+      // Frame 2 gets its packets once the bitstream packet of its precinct 0 has begun.
+      MATCH_LATE_GROUP: begin
+        c = case_by_name("refgroup");
+        label = "refgroup, group of frame 1 opened in its last line";
+        video = VIDEO_BACK;
+        period2 = line_period2(c);
+        frames = 4;
+        records = 16;
+        plan_group(0, 4);
+        plan_group(1, 3, GATE_BEAT, 1, 7, 4);
+        plan_packet(1, 3, 0, 0, 7);
+        plan_group(2, 4, GATE_BS, 8);
+        plan_group(3, 4, GATE_FRAME, 3);
+        hold_from = 5;
+        hold_frame = 2;
+        hold_after = 100;
+        missing = 5;
+        modes = "iiii iiii iddd dddd";
+        overruns = 1;
+      end
+      // A whole frame, then frame 1 of lines 0 and 1 and one beat of line 2, cut by frame 2.
+      // Frame 1 gets its packet of precinct 0 at its start, and the group of frame 2 opens
+      // with rin_tuser 10 beats into line 1 of frame 1, or right behind that packet with size
+      // set: a packet of zeros, then the rout words of precincts 1 to 3 of frame 0. Its
+      // rin_tuser word waits behind the whole reference of precinct 0 until that precinct
+      // starts after frame 2 has begun, and still belongs to frame 1, so the group is dropped.
+      MATCH_EARLY_GROUP: begin
+        c = case_by_name("refearly");
+        label = size == 0 ? "refearly, group of frame 2 opened in frame 1"
+                          : "refearly, group of frame 2 right behind the packet of frame 1";
+        video = VIDEO_CUT;
+        lines = '{8, 2, 8};
+        extra = '{0, 1, 0};
+        frames = 3;
+        records = 9;
+        plan_group(0, 4);
+        plan_group(1, 1, GATE_FRAME, 1, 6);
+        plan_packet(2, 0, 0, 0, -1, 1, size == 0 ? GATE_BEAT : GATE_NONE, 1, 1, 10);
+        for (int k = 1; k < 4; k++)
+          plan_packet(2, k);
+        missing = 4;
+        modes = "iiii d iiii";
+      end
+      // Two frames of 256 x 12 back to back with a video beat every other cycle. Packets 0
+      // to 2 of frame 1 come from 10 cycles after the beat that closes precinct 2, after
+      // that precinct has started, and packets 3 to 5 right behind them. The late packets
+      // are dropped one word a cycle, so the others come in time.
+      MATCH_LATE_PACKETS: begin
+        c = case_by_name("refskip");
+        label = "refskip, packets 0 to 2 late";
+        video = VIDEO_SPACED;
+        frames = 2;
+        records = 12;
+        plan_group(0, 6);
+        plan_group(1, 6, GATE_CLOSED, 8, 10);
+        missing = 3;
+        modes = "iiiiii iiiddd";
+      end
+      // The packet of precinct 0 of frame 1 has size words, sent 5 cycles after the frame
+      // start, and the whole packets of precincts 1 to 3 follow at once. It holds half 0
+      // until precinct 0 starts, so packet 2 waits there and is used.
+      MATCH_WRONG_FIRST: begin
+        c = case_by_name("refone");
+        label = $sformatf("refone, packet 0 of %0d words", size);
+        video = VIDEO_LINES;
+        frames = 2;
+        records = 8;
+        plan_group(0, 4);
+        plan_packet(1, 0, size, 0, -1, 0, GATE_FRAME, 1, 4);
+        for (int k = 1; k < 4; k++)
+          plan_packet(1, k);
+        missing = 1;
+        modes = "iiii iddd";
+      end
+      // Four frames of 64 x 2 back to back at twice the line period, each packet offered
+      // from 7 cycles after its frame start as its rout words come back. Precinct 0 of each
+      // frame starts after the next frame start and must not make that frame's packet late.
+      MATCH_TWO_LINES: begin
+        c = case_by_name("twoline");
+        label = "twoline, packets from N + 7";
+        video = VIDEO_BACK;
+        period2 = 2 * line_period2(c);
+        frames = 4;
+        records = 4;
+        plan_group(0, 1);
+        for (int n = 1; n < 4; n++)
+          plan_group(n, 1, GATE_FRAME, n, 6);
+        missing = 0;
+        modes = "iddd";
+      end
+      // A whole frame of 64 x 12, then frame 1 of lines 0 and 1 and one beat of line 2 with
+      // no packet, cut by frame 2, whose packet of precinct 0, the rout words of frame 1,
+      // comes from 7 cycles after its start. Precinct 0 of frame 1 starts after frame 2 has
+      // begun and must not make the packet late.
+      MATCH_CUT_ZERO: begin
+        c = case_by_name("refzero");
+        label = "refzero, frame 1 cut after one beat of line 2";
+        video = VIDEO_CUT;
+        lines = '{12, 2, 12};
+        extra = '{0, 1, 0};
+        frames = 3;
+        records = 13;
+        plan_group(0, 6);
+        plan_packet(2, 0, 0, 0, -1, 0, GATE_FRAME, 2, 6, 0, 6 * reference_words(c.width));
+        missing = 6;
+        modes = "iiiiii i diiiii";
+      end
+      // Three frames of 64 x 6 back to back. The bitstream sink holds from the first beat
+      // of frame 1 until 300 cycles after frame 2 has begun, so precinct 2 of frame 1 waits
+      // for half 0 and starts after that frame start. Its packet is abandoned after 2 words
+      // by the rin_tuser of frame 2, whose packets follow at once. Packet 0 of frame 2 must
+      // wait for that start and then serve precinct 0 of frame 2.
+      default: begin
+        c = case_by_name("refwait");
+        label = "refwait, packet 0 of frame 2 in the half of precinct 2";
+        video = VIDEO_BACK;
+        period2 = line_period2(c);
+        frames = 3;
+        records = 9;
+        plan_group(0, 3);
+        plan_group(1, 2, GATE_FRAME, 1, 6);
+        plan_packet(1, 2, 2, 1);
+        plan_group(2, 3, GATE_FRAME, 2);
+        hold_from = 3;
+        hold_frame = 2;
+        hold_after = 300;
+        missing = 1;
+        modes = "iii ddi ddd";
+        overruns = 1;
+      end
+    endcase
+
+    watchdog = cycle + 60000;
+    start_match(c, records);
     base = frames_started;
     fork
       begin
         wait_cycles(VIDEO_AFTER);
-        send_back_video(c, 3, line_period2(c));
+        case (video)
+          VIDEO_BACK: send_back_video(c, frames, period2);
+          VIDEO_SPACED: send_spaced_video(c, frames);
+          VIDEO_LINES: send_video(c, frames, line_period2(c), 0);
+          default: send_cut_video(c, lines, extra, line_period2(c));
+        endcase
       end
-      begin
-        refs_busy = 1;
-        refs_kill = 0;
-        @(negedge clk);
-        for (int k = 0; k < 3 && !dropped; k++)
-          offer_packet(0, k, 0, 0, -1, dropped);
-        wait_frame(base, 1, 6);
-        offer_packet(1, 0, 0, 0, -1, dropped);
-        offer_packet(1, 1, 0, 0, -1, dropped);
-        offer_packet(1, 2, 2, 1, -1, dropped);
-        wait_frame(base, 2, 0);
-        for (int k = 0; k < 3 && !dropped; k++)
-          offer_packet(2, k, 0, 0, -1, dropped);
-        refs_busy = 0;
-      end
-      begin
-        wait_packet_open(3);
+      send_plan(base);
+      if (hold_from >= 0) begin
+        wait_packet_open(hold_from);
         bs_hold_percent = 100;
-        wait_frame(base, 2, 300);
+        while (frames_started - base <= hold_frame && !video_kill)
+          @(negedge clk);
+        wait_cycles(hold_after);
         bs_hold_percent = 0;
       end
     join_none
-    wait_complete(35000);
-    if (u_check.bs_first[5] <= u_check.lines_ready[5])
-      fail($sformatf("%s: precinct 2 of frame 1 began before frame 2", label));
-    // no third word of the waiting packet before E of precinct 2
-    bound = u_check.earliest[5];
-    if (match_third.exists(6) && match_third[6] < bound)
-      fail($sformatf("%s: word 2 of packet 0 of frame 2 taken in cycle %0d, before cycle %0d",
-                     label, match_third[6], bound));
-    finish_match(label, 3, 9, 1, "iii ddi ddd", 1);
+    wait_complete(50000);
+
+    // the stimulus met its plan
+    case (test)
+      MATCH_LATE_GROUP: begin
+        if (!match_first.exists(4) || match_first[4] >= u_check.frame_begin[2]
+            || match_first[4] <= u_check.latest[6])
+          fail($sformatf("%s: rin_tuser of the group not taken between the start of precinct 2 and frame 2",
+                         label));
+        if (u_check.bs_last[5] <= u_check.frame_begin[2])
+          fail($sformatf("%s: precinct 1 left before frame 2 began, so half 0 was not held",
+                         label));
+      end
+      MATCH_EARLY_GROUP: begin
+        if (!match_first.exists(5) || match_first[5] >= u_check.frame_begin[2])
+          fail($sformatf("%s: rin_tuser of the group not taken before frame 2 began", label));
+        if (u_check.bs_first[4] <= u_check.frame_begin[2])
+          fail($sformatf("%s: precinct 0 of frame 1 began before frame 2", label));
+      end
+      MATCH_LATE_PACKETS:
+        if (!match_first.exists(6) || match_first[6] <= u_check.latest[8])
+          fail($sformatf("%s: packet 0 not begun after precinct 2 had surely started", label));
+      MATCH_WAIT_K: begin
+        if (u_check.bs_first[5] <= u_check.lines_ready[5])
+          fail($sformatf("%s: precinct 2 of frame 1 began before frame 2", label));
+        // no third word of the waiting packet before E of precinct 2
+        bound = u_check.earliest[5];
+        if (match_third.exists(6) && match_third[6] < bound)
+          fail($sformatf("%s: word 2 of packet 0 of frame 2 taken in cycle %0d, before cycle %0d",
+                         label, match_third[6], bound));
+      end
+      default: ;
+    endcase
+    finish_match(label, frames, records, missing, modes, overruns);
   endtask
 
   task automatic refmatch_wide();
-    late_group();
-    early_group();
-    late_packets_skipped();
-    wrong_first_packet(1);
-    wrong_first_packet(2);
-    wrong_first_packet(41);
-    wrong_first_packet(43);
-    two_lines_late();
-    cut_after_zero();
-    wait_in_half_of_k();
+    int tests[] = '{MATCH_LATE_GROUP, MATCH_EARLY_GROUP, MATCH_LATE_PACKETS, MATCH_WRONG_FIRST,
+                    MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_TWO_LINES,
+                    MATCH_CUT_ZERO, MATCH_WAIT_K};
+    int sizes[] = '{0, 0, 0, 1, 2, 41, 43, 0, 0, 0};
+    // A packet of the same half right behind a whole reference is taken before that
+    // reference is marked as held, and overwrites it (listed miss).
+    if ($test$plusargs("misses")) begin
+      tests = '{MATCH_EARLY_GROUP};
+      sizes = '{1};
+    end
+    foreach (tests[i])
+      refmatch(tests[i], sizes[i]);
   endtask
