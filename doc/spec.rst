@@ -730,10 +730,21 @@ chroma of an even line, after a whole even line and inside an odd line, the
 block's packets equal the model's when the model codes that precinct as a
 middle one with the cut line below it. A decoder lacks that line, so the two
 lines above the cut do not decode exactly. Closing the frame at the last
-complete pair needs the production of that precinct to wait for the whole
-next pair, which breaks the decision and write-back latencies, or a second
-production of it after the cut. The testbench keeps these frames as a listed
-miss (testbench description, section Coverage).
+complete pair needs the coding of that precinct to wait until its next odd line
+has ended, and a second production of it, closed at its pair, after a cut. The
+second production needs line 2k+1 and the high-pass row d[k-1]. Line 2k+1 can be
+rebuilt from d[k] and lines 2k and 2k+2, which stay in the line buffer, but
+d[k-1] is overwritten in place and needs 275 words, against 61 free words in
+LB0 and LB1. Starting each precinct a line pair later needs 720 more line buffer
+words, and LB1 as a 1024-word macro takes the die past the die-area goal. The
+one form found to fit keeps a copy of d[k-1] in 275 of the 394 free words of
+RB4, as a fourth client of that macro, with a rebuild mode of the line buffer
+schedule and buffer halves that alternate across frames. Its logic, estimated at
+about 1,750 cells, fits only with the outline derived again near the top of the
+die-area goal. It changes the memory plan and the schedule, so it is not built
+before its logic is synthesized and measured and the change has had its design
+review. The testbench keeps these frames as listed misses (cases cut and
+cutclose; testbench description, section Coverage).
 
 The codestream follows the JPEG XS precinct and packet structure (a precinct header,
 then packets of a header, a bit-plane count subpacket and a data subpacket with the
