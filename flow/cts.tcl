@@ -174,16 +174,23 @@ proc root_miss {} {
   expr {abs($root_target - [mean_arrival clk $port_pins])}
 }
 
-# Pads go in one at a time: each round tries every cell at the port and keeps the one
-# that lands nearest the target, until none comes nearer. A strong pad can shorten the
-# tree too, because it drives the trunk better than the port's own driver does.
+# Pads go in one at a time. Each round tries every cell at the port, alone and with each
+# cell in front of it, and keeps the first cell of the trial that lands nearest the target,
+# until no trial comes nearer. A weak pad adds up to 0.5 ns on the trunk's load, so judged
+# alone it can overshoot where two strong ones land within 0.01 ns. A strong pad can
+# shorten the tree too, because it drives the trunk better than the port's own driver does.
 set pads {}
-set miss [root_miss]
 while {[llength $pads] < 8} {
+  set miss [root_miss]
   set best ""
   foreach cell $pad_cells {
     set pad [insert_pad $cell]
     set trial [root_miss]
+    foreach next $pad_cells {
+      set front [insert_pad $next]
+      set trial [expr {min($trial, [root_miss])}]
+      remove_pad $front
+    }
     remove_pad $pad
     if {$trial < $miss - 0.002} {
       set best $cell
