@@ -38,10 +38,10 @@ reason = "scan chains are stitched after the first global placement"
 [power]
 # supply enters only where the chip's three TopMetal2 straps per net cross the north and
 # south edges, at the centres of the block's own taps
-sources.VDD = [["TopMetal2", 542.49, 12.0], ["TopMetal2", 1594.97, 12.0], ["TopMetal2", 2647.45, 12.0],
-               ["TopMetal2", 542.49, 2089.96], ["TopMetal2", 1594.97, 2089.96], ["TopMetal2", 2647.45, 2089.96]]
-sources.VSS = [["TopMetal2", 509.99, 12.0], ["TopMetal2", 1562.47, 12.0], ["TopMetal2", 2614.95, 12.0],
-               ["TopMetal2", 509.99, 2089.96], ["TopMetal2", 1562.47, 2089.96], ["TopMetal2", 2614.95, 2089.96]]
+sources.VDD = [["TopMetal2", 544.89, 12.0], ["TopMetal2", 1602.17, 12.0], ["TopMetal2", 2659.45, 12.0],
+               ["TopMetal2", 544.89, 2101.0], ["TopMetal2", 1602.17, 2101.0], ["TopMetal2", 2659.45, 2101.0]]
+sources.VSS = [["TopMetal2", 512.39, 12.0], ["TopMetal2", 1569.67, 12.0], ["TopMetal2", 2626.95, 12.0],
+               ["TopMetal2", 512.39, 2101.0], ["TopMetal2", 1569.67, 2101.0], ["TopMetal2", 2626.95, 2101.0]]
 
 # core reset and scan ports, on the core clock in the functional modes
 [[timing.port]]
