@@ -14,16 +14,17 @@ source flow/scan_stitch.tcl
 # placement with the chains and timing
 global_placement -density 0.45 -pad_left 1 -pad_right 1 -timing_driven -routability_driven -incremental
 
-# Spare groups are placed on the timed placement and fixed there before the rest is
-# legalized. On the first placement they missed cells that the timed pass moved by up
-# to 130 um.
-source flow/spares.tcl
-
 # every port that switches gets a buffer of its own, so the chip sees one cell's load and drive
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Spare groups are placed on the timed and repaired placement and fixed there before the
+# rest is legalized. On the first placement they missed cells that the timed pass moved
+# by up to 130 um, and before repair they missed the buffers that it puts beside the
+# macro pins at the east end of a channel, 309 um from every group.
+source flow/spares.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# spare groups for fixes in metal only, made on the global placement and fixed
+# spare groups for fixes in metal only, made on the repaired global placement and fixed
 # env: OUT (the group list is written there)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -103,13 +103,6 @@ foreach inst [$block getInsts] {
   add_point $x $y
 }
 set total [expr {[llength $cells] / 2}]
-
-# the port buffers that come later stand beside their pins
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  if {$found} { add_point $x $y }
-}
 
 # Repair puts buffers along the core's edges where no cell stood at placement (one stood
 # 333 um from every group), so the rows within 60 um of the core's edges count as cells.
