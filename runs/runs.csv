@@ -73,3 +73,6 @@ d1,2026-12-25,55be1bb,eco,0.315,0.00,0.056,,0,,,"ECO 2 rehearsal (make eco2-dril
 r13,2026-12-25,640f88c,signoff,0.315,0.00,0.056,,0,1192903,,"release 2.1: xse_top_eco2 record on release 2.0's build, release check in clean build rc13; ECO 2 changes no cell and no net; power 37.88/0.89/18.85 mW script, 44.99/0.985/22.77 mW sign-off"
 e3,2026-12-25,6388b5a,eco-plan,,,,,,,,"ECO 3 (M2) on release 2.1, change finder and reach check on r13's build: formulations wait on strobe and pop / in the head's permission / with a kept hold select need 250 / 160 / 110 cells and leave 150 / 67 / 35 without a free spare within 300 um; blocked (runs/eco-3.rst)"
 c14,2026-12-25,f80995e,signoff,0.315,0.00,0.056,,0,1192903,,"release check of main after ECO 3 was blocked (clean build rc14, make signoff --release): SIGNOFF PASS xse_top (32) and xse_top_eco2 (33, record compared), 33 of 33 project checks, final DEFs as release 2.1's, ECO check passing"
+o1,2026-12-25,4e53de0,final,,,,,0,1196600,,"outline 3171.84 x 2114.56 um at 53% for the new reference input: 52.98% final; spare reach fails at 308.9 um beside HM0's pins; clock report 2.934 / 0.383 / 2.772 ns (runs/outline-3.rst)"
+o2,2026-12-25,f87c956,final,0.125,0.00,0.057,,0,1201500,,"spare groups placed after the placement's repair: 53.06% final, every floorplan check passes, sign-off slack and electrical pass; clock report misses insertion at 3.004 ns in the quantizer's branch (runs/outline-3.rst)"
+o3,2026-12-25,f87c956+,final,,,,,0,1211600,,"trial: late leaves take out a single-load buffer above them; 28 taken out, clock report 3.020 / 0.695 / 2.794 ns with CB4's clock at 2.325 ns; not kept"
