@@ -46,8 +46,8 @@ that drove a single buffer. It took out 28 buffers and made the tree worse (3.02
 2.325 ns, while a prc register of the quantizer came out latest at 3.020 ns. The trial
 was not kept, and o2's layout was built again unchanged. With the same sources, o1 met
 every clock target, and the old die read 3.127 ns and 0.643 ns skew at a capture leaf of
-the reference column. The tree of these sources stands at the
-insertion cap whichever outline carries it, and the miss stays open for the clock tree.
+the reference column. The root pad search was then changed, and with it the
+new outline's build meets every clock target (run record clock-root-1).
 
 =================================  ==================  ==================  ==================  ==================
 figure                             old die             o1                  o2, kept            o3, not kept

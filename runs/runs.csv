@@ -76,3 +76,7 @@ c14,2026-12-25,f80995e,signoff,0.315,0.00,0.056,,0,1192903,,"release check of ma
 o1,2026-12-25,4e53de0,final,,,,,0,1196600,,"outline 3171.84 x 2114.56 um at 53% for the new reference input: 52.98% final; spare reach fails at 308.9 um beside HM0's pins; clock report 2.934 / 0.383 / 2.772 ns (runs/outline-3.rst)"
 o2,2026-12-25,f87c956,final,0.125,0.00,0.057,,0,1201500,,"spare groups placed after the placement's repair: 53.06% final, every floorplan check passes, sign-off slack and electrical pass; clock report misses insertion at 3.004 ns in the quantizer's branch (runs/outline-3.rst)"
 o3,2026-12-25,f87c956+,final,,,,,0,1211600,,"trial: late leaves take out a single-load buffer above them; 28 taken out, clock report 3.020 / 0.695 / 2.794 ns with CB4's clock at 2.325 ns; not kept"
+t1,2026-12-25,780b438,final,,,,,0,1199915,,"release 2.1's sources with M2 on release 2.0's die: 53.57% final, above the floorplan bound; clock report 2.896 / 0.414 / 2.753 ns; setup +0.189, hold +0.065 ns (sign-off subset); power 38.22 / 0.74 / 19.06 mW by the script"
+t2,2026-12-25,181990f,final,,,,,0,1196952,,"mended reference input on release 2.0's die: 53.52% final; root pad search ends at 3.076 ns for 2.975; clock report 3.127 / 0.643 / 2.769 ns, fails insertion and skew; power 39.19 mW full by the script (runs/clock-root-1.rst)"
+t2b,2026-12-26,f05b85d,final,,,,,0,1189900,,"t2 with a second pad tried in each round of the root search: 2.972 ns for 2.975; clock report 3.184 / 0.689 / 2.790 ns, latest at the reference capture leaves; 53.41% (runs/clock-root-1.rst)"
+r3a,2026-12-26,13072fa,final,0.257,0.00,0.049,,0,1197020,,"new outline with the root pad search: every clock target met (2.907 / 0.390 / 2.766 ns, rin enable 0.872 ns), 52.99% final, 911 hold cells; power 38.86 / 0.64 / 19.19 mW script, 45.90 / 0.74 / 23.07 mW sign-off, above release 2.0's rebuild budget at full and partial load (runs/clock-root-1.rst)"
