@@ -53,19 +53,19 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r13 (ECO 2 database), die 3157 x 2105 um
+Pins, release run r14, die 3172 x 2115 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
-east   ``bs_*``    75     Metal3  1805.6 to 1961.0
-north  ``rin_*``   68     Metal2  2284.3 to 2841.1
-north  ``rout_*``  68     Metal2  2291.5 to 2473.9
-south  ``clk``     1      Metal2  1139.5 to 1139.5
-south  ``ring_*``  5      Metal2  1206.7 to 1245.1
-south  ``rst_n``   1      Metal2  1141.9 to 1141.9
-south  ``scan_*``  34     Metal2  1619.5 to 2476.3
-south  ``tap_*``   8      Metal2  1254.7 to 1317.1
-west   ``vid_*``   20     Metal3  617.0 to 1364.6
+east   ``bs_*``    75     Metal3  1816.1 to 1971.5
+north  ``rin_*``   68     Metal2  2298.7 to 2812.3
+north  ``rout_*``  68     Metal2  2305.9 to 2500.3
+south  ``clk``     1      Metal2  1146.7 to 1146.7
+south  ``ring_*``  5      Metal2  1297.9 to 1369.9
+south  ``rst_n``   1      Metal2  1149.1 to 1149.1
+south  ``scan_*``  34     Metal2  1626.7 to 2483.5
+south  ``tap_*``   8      Metal2  1228.3 to 1269.1
+west   ``vid_*``   20     Metal3  572.9 to 1349.9
 =====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
@@ -83,13 +83,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r13 (ECO 2 database) (ns)
+Clock at the port registers, release run r14 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.697     2.780  2.851   2.494           2.946
-typ     1.730     1.774  1.809   1.596           1.894
-fast    1.152     1.190  1.207   1.064           1.289
+slow    2.676     2.766  2.842   2.517           2.963
+typ     1.709     1.771  1.815   1.630           1.930
+fast    1.143     1.193  1.222   1.105           1.335
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -114,34 +114,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r13 (ECO 2 database) (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+Port arcs of the timing models, release run r14 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.397   +1.606   2.273   +0.457  4.026         +3.537
-video       typ     3.3     0.225   +2.784   1.455   +0.269  2.556         +4.001
-video       fast    3.3     0.153   +3.440   0.963   +0.177  1.739         +4.234
-reference   slow    4.2     0.090   +1.013   2.262   +0.468  5.111         +1.552
-reference   typ     4.2     0.064   +2.045   1.455   +0.269  3.214         +2.443
-reference   fast    4.2     0.049   +2.644   0.980   +0.160  2.121         +2.952
-bitstream   slow    3.75    0.461   +1.092   2.152   +0.578  3.795         +3.318
-bitstream   typ     3.75    0.257   +2.302   1.389   +0.335  2.433         +3.674
-bitstream   fast    3.75    0.157   +2.986   0.950   +0.190  1.633         +3.890
-core reset  slow    3.3     -0.154  +2.157   0.753   +1.977  -             -
-core reset  typ     3.3     -0.098  +3.107   0.487   +1.237  -             -
-core reset  fast    3.3     -0.061  +3.654   0.324   +0.816  -             -
-scan        slow    3.3     0.169   +1.834   2.231   +0.499  -             -
-scan        typ     3.3     0.081   +2.928   1.419   +0.305  -             -
-scan        fast    3.3     0.024   +3.569   0.941   +0.199  -             -
-ring        slow    16      4.900   +18.850  -0.790  +0.740  4.612         +19.138
-ring        typ     16      3.066   +20.684  -0.466  +0.416  2.953         +20.797
-ring        fast    16      2.013   +21.737  -0.290  +0.240  1.995         +21.755
-TAP         slow    40      5.404   +54.346  -0.602  +0.552  3.760         +55.990
-TAP         typ     40      3.351   +56.399  -0.364  +0.314  2.403         +57.347
-TAP         fast    40      2.229   +57.521  -0.229  +0.179  1.639         +58.111
+video       slow    3.3     0.691   +1.326   2.263   +0.453  3.718         +3.831
+video       typ     3.3     0.437   +2.575   1.450   +0.271  2.378         +4.176
+video       fast    3.3     0.285   +3.305   0.982   +0.161  1.591         +4.385
+reference   slow    4.2     -0.009  +1.126   2.353   +0.363  5.088         +1.561
+reference   typ     4.2     -0.000  +2.112   1.528   +0.193  3.267         +2.387
+reference   fast    4.2     0.006   +2.684   1.038   +0.105  2.179         +2.897
+bitstream   slow    3.75    0.316   +1.251   2.014   +0.702  4.025         +3.074
+bitstream   typ     3.75    0.166   +2.396   1.342   +0.379  2.594         +3.510
+bitstream   fast    3.75    0.081   +3.059   0.931   +0.212  1.745         +3.781
+core reset  slow    3.3     0.033   +1.984   0.706   +2.010  -             -
+core reset  typ     3.3     -0.006  +3.018   0.490   +1.231  -             -
+core reset  fast    3.3     -0.008  +3.598   0.335   +0.808  -             -
+scan        slow    3.3     0.222   +1.795   2.218   +0.498  -             -
+scan        typ     3.3     0.098   +2.914   1.440   +0.281  -             -
+scan        fast    3.3     0.025   +3.565   0.995   +0.148  -             -
+ring        slow    16      5.938   +17.812  -0.903  +0.853  5.143         +18.607
+ring        typ     16      3.690   +20.060  -0.546  +0.496  3.253         +20.497
+ring        fast    16      2.414   +21.336  -0.360  +0.310  2.192         +21.558
+TAP         slow    40      5.891   +53.859  -0.635  +0.585  3.687         +56.063
+TAP         typ     40      3.672   +56.078  -0.396  +0.346  2.359         +57.391
+TAP         fast    40      2.462   +57.288  -0.275  +0.225  1.597         +58.153
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The smallest margin is the reference inputs' hold at the fast corner, 0.160 ns.
+The smallest margin is the reference inputs' hold at the fast corner, 0.105 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -154,12 +154,12 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r13 (ECO 2 database)
+Supply feed points, release run r14
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
-VDD  TopMetal2  542.49, 1594.97, 2647.45  12, 2090
-VSS  TopMetal2  509.99, 1562.47, 2614.95  12, 2090
+VDD  TopMetal2  544.89, 1602.17, 2659.45  12, 2101
+VSS  TopMetal2  512.39, 1569.67, 2626.95  12, 2101
 ===  =========  ========================  ========
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
@@ -188,13 +188,13 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r13 (ECO 2 database) (mW, typical corner)
+Power at the three loads, release run r14 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     13.40          19.57        4.89    0.021    37.88  (reference)                 -
-idle     0.74           0.13         0.00    0.020    0.89   cells 0.89, 2.3% of full    15%
-partial  8.14           8.76         1.93    0.021    18.85  total 18.85, 49.8% of full  55%
+full     13.65          20.30        4.89    0.021    38.86  (reference)                 -
+idle     0.49           0.13         0.00    0.020    0.64   cells 0.63, 1.6% of full    15%
+partial  8.21           9.02         1.94    0.021    19.19  total 19.19, 49.4% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
@@ -211,9 +211,9 @@ register's state and one table without a condition for the remaining states. The
 project's timer gives the unconditioned table only the probability that no condition
 covers, and the sign-off command's timer adds it on top of the conditioned ones. A
 register clocked at 120 MHz with its data at half duty shows it (3.90 uW against
-2.64 uW). The limits hold under both readings: partial load is 49.9% of full by the
-project's script and 50.7% by the sign-off command. The static drop above uses the
-sign-off command's higher figure.
+2.64 uW). The limits hold under both readings: in release run r14 partial load is 49.4%
+of full by the project's script and 50.3% by the sign-off command. The static drop above
+uses the sign-off command's higher figure.
 
 Power by unit, release run r09 (mW, typical corner, project's power script; clock trees by
 root-gate branch)
@@ -279,15 +279,21 @@ reset synchronizers and holds every macro select low, ``scan_en`` selects shift 
 every clock gate. The tester shifts at 20 MHz, so a chain load takes 726 cycles
 (36.3 us).
 
-=======  =========  ==============  ===========================
-Scan chains, release run r13 (ECO 2 database)
----------------------------------------------------------------
-chains   registers  lockup latches  clocks in shift order
-=======  =========  ==============  ===========================
-0        725        3               clk, tap_tck, ring_clk, clk
-1 to 14  725        0               clk
-15       726        0               clk
-=======  =========  ==============  ===========================
+========  =========  ==============  ===========================
+Scan chains, release run r14
+----------------------------------------------------------------
+chains    registers  lockup latches  clocks in shift order
+========  =========  ==============  ===========================
+0         725        3               clk, tap_tck, ring_clk, clk
+1 to 2    725        0               clk
+3         726        0               clk
+4 to 6    725        0               clk
+7         726        0               clk
+8 to 10   725        0               clk
+11        726        0               clk
+12 to 14  725        0               clk
+15        726        0               clk
+========  =========  ==============  ===========================
 
 Chain 0 opens with the core clock register nearest ``scan_in[0]``, so that the scan input
 stays within the core clock, and crosses from it to the test data register's registers,
@@ -318,12 +324,12 @@ tiehi       ``sg13g2_tiehi``      drives ``spare_<group>_high``
 Each group lies on two rows about 36 um wide, fixed in place, with every output open, so
 the spares are on no scan chain and no clock tree and draw leakage only.
 
-The groups are chosen on the timed global placement as a set cover. Candidate places lie
-on two rows that both hold a group, every 20 um along the rows and on every fifth row.
-The standard cells, the pins of the signal ports and the rows within 60 um of the core's
-edges, where repair later puts buffers where no cell stood at placement, are taken in
-20 um bins, each by the bounding box of the centres in it. A place covers a bin when
-every centre of the bin lies within 285 um (Manhattan) of the group's centre, and the
+The groups are chosen on the timed and repaired global placement as a set cover.
+Candidate places lie on two rows that both hold a group, every 20 um along the rows and
+on every fifth row. The standard cells and the rows within 60 um of the core's edges,
+where later repair puts buffers where no cell stood at placement, are taken in 20 um
+bins, each by the bounding box of the centres in it. A place covers a bin when every
+centre of the bin lies within 285 um (Manhattan) of the group's centre, and the
 remaining 15 um is left for the cells that move after the groups are fixed. Groups are
 first chosen greedily, each covering the most bins still open, with ties going to a
 region below its share. A group whose every bin another group covers is then dropped,
@@ -332,17 +338,18 @@ and two groups give way to one place that covers every bin that only they cover.
 The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
 of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
 outline except the macros, so even centres on the best lattice, free to stand over the
-macros and with no margin, need 42 groups. The cover takes 75 groups on the release
-layout, and every region gets at least its share:
+macros and with no margin, need 42 groups. The cover takes 72 groups (1,152 spare cells)
+on the release layout, every standard cell lies within 283.5 um of a group at the end of
+the flow, and every region gets at least its share:
 
 =============  ================  =====  ======
 region         standard cells    share  groups
 =============  ================  =====  ======
-west band                 3,214      2       7
-west column              18,270     11      22
-middle column            11,959      7      18
-channel                   7,485      5       8
-east column               8,547      5      20
+west band                 1,369      1       8
+west column              18,389     10      20
+middle column            13,393      8      19
+channel                   8,603      5       6
+east column              10,704      6      19
 =============  ================  =====  ======
 
 A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
@@ -373,90 +380,84 @@ nets are named ``clk_spare_<group>_<n>_buf``, ``clk_spare_<group>_<n>_gate`` and
 ``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
 places for every pair and fails when one is farther than 50 um.
 
-Spare groups, release run r13 (ECO 2 database) (um, middle of a group)
+Spare groups, release run r14 (um, middle of a group)
 
 ========  ======  ======  =============
 group     x       y       region
 ========  ======  ======  =============
-spare_00  27.8    2075.2  west band
-spare_01  27.8    1772.8  west band
-spare_02  27.8    468.7   west band
-spare_03  86.9    922.3   west band
-spare_04  86.9    1319.2  west band
-spare_05  165.6   128.5   west band
-spare_06  224.6   619.9   west band
-spare_07  303.4   15.1    west column
-spare_08  323.0   1546.0  west column
-spare_09  421.4   298.6   west column
-spare_10  421.4   1111.3  west column
-spare_11  421.4   1130.2  west column
-spare_12  500.2   2037.4  west column
-spare_13  500.2   1905.1  west column
-spare_14  500.2   695.5   west column
-spare_15  578.9   1508.2  west column
-spare_16  637.9   638.8   west column
-spare_17  775.7   960.1   west column
-spare_18  815.0   15.1    west column
-spare_19  815.0   1810.6  west column
-spare_20  834.7   317.5   west column
-spare_21  834.7   1243.6  west column
-spare_22  854.4   1319.2  west column
-spare_23  933.1   1243.6  west column
-spare_24  992.2   2056.3  west column
-spare_25  1069.9  752.2   west column
-spare_26  1090.6  601.0   west column
-spare_27  1110.2  2056.3  west column
-spare_28  1110.2  1564.9  west column
-spare_29  1129.9  260.8   middle column
-spare_30  1189.0  979.0   middle column
-spare_31  1307.0  317.5   middle column
-spare_32  1366.1  1848.4  middle column
-spare_33  1385.8  1338.1  middle column
-spare_34  1405.4  15.1    middle column
-spare_35  1444.8  1829.5  middle column
-spare_36  1502.9  808.9   middle column
-spare_37  1582.6  563.2   middle column
-spare_38  1602.2  336.4   middle column
-spare_39  1641.6  1338.1  middle column
-spare_40  1681.0  1092.4  middle column
-spare_41  1700.6  1640.5  middle column
-spare_42  1740.0  2056.3  middle column
-spare_43  1858.1  298.6   middle column
-spare_44  1876.8  808.9   middle column
-spare_45  1917.1  34.0    middle column
-spare_46  1936.8  1338.1  middle column
-spare_47  2035.2  1848.4  channel
-spare_48  2044.3  430.9   channel
-spare_49  2132.6  865.6   channel
-spare_50  2133.6  1848.4  channel
-spare_51  2142.7  1168.0  channel
-spare_52  2153.3  1394.8  channel
-spare_53  2260.8  147.4   channel
-spare_54  2260.8  657.7   channel
-spare_55  2339.5  1470.4  east column
-spare_56  2409.1  2037.4  east column
-spare_57  2428.8  260.8   east column
-spare_58  2448.5  1659.4  east column
-spare_59  2575.7  941.2   east column
-spare_60  2674.1  1168.0  east column
-spare_61  2704.3  15.1    east column
-spare_62  2704.3  563.2   east column
-spare_63  2704.3  1942.9  east column
-spare_64  2752.8  1451.5  east column
-spare_65  2822.4  260.8   east column
-spare_66  2940.5  2037.4  east column
-spare_67  2969.3  903.4   east column
-spare_68  2979.8  582.1   east column
-spare_69  2999.5  260.8   east column
-spare_70  2999.5  1735.0  east column
-spare_71  3018.2  865.6   east column
-spare_72  3091.2  1281.4  east column
-spare_73  3110.9  223.0   east column
-spare_74  3117.6  1716.1  east column
+spare_00  27.8    1413.7  west band
+spare_01  47.5    449.8   west band
+spare_02  86.9    1924.0  west band
+spare_03  106.6   979.0   west band
+spare_04  145.9   34.0    west band
+spare_05  205.0   733.3   west band
+spare_06  224.6   185.2   west band
+spare_07  244.3   1678.3  west band
+spare_08  342.7   1205.8  west column
+spare_09  401.8   714.4   west column
+spare_10  401.8   1583.8  west column
+spare_11  441.1   2094.1  west column
+spare_12  500.2   298.6   west column
+spare_13  519.8   1394.8  west column
+spare_14  578.9   1073.5  west column
+spare_15  618.2   15.1    west column
+spare_16  677.3   260.8   west column
+spare_17  697.0   1640.5  west column
+spare_18  697.0   1848.4  west column
+spare_19  716.6   676.6   west column
+spare_20  756.0   2056.3  west column
+spare_21  775.7   582.1   west column
+spare_22  795.4   1413.7  west column
+spare_23  933.1   1035.7  west column
+spare_24  1011.8  1772.8  west column
+spare_25  1031.5  1375.9  west column
+spare_26  1051.2  34.0    west column
+spare_27  1113.6  903.4   west column
+spare_28  1129.9  317.5   middle column
+spare_29  1153.0  790.0   middle column
+spare_30  1169.3  582.1   middle column
+spare_31  1248.0  2075.2  middle column
+spare_32  1307.0  1111.3  middle column
+spare_33  1307.0  1621.6  middle column
+spare_34  1385.8  34.0    middle column
+spare_35  1444.8  582.1   middle column
+spare_36  1562.9  1338.1  middle column
+spare_37  1562.9  1848.4  middle column
+spare_38  1621.9  298.6   middle column
+spare_39  1625.3  865.6   middle column
+spare_40  1740.0  2094.1  middle column
+spare_41  1877.8  563.2   middle column
+spare_42  1877.8  1621.6  middle column
+spare_43  1897.4  2037.4  middle column
+spare_44  1897.4  34.0    middle column
+spare_45  1917.1  1111.3  middle column
+spare_46  1995.8  1394.8  middle column
+spare_47  2097.6  808.9   channel
+spare_48  2150.9  884.5   channel
+spare_49  2153.3  298.6   channel
+spare_50  2173.0  1867.3  channel
+spare_51  2232.0  15.1    channel
+spare_52  2249.3  1602.7  channel
+spare_53  2308.3  1186.9  east column
+spare_54  2369.8  1999.6  east column
+spare_55  2389.4  582.1   east column
+spare_56  2432.2  865.6   east column
+spare_57  2566.6  1659.4  east column
+spare_58  2603.5  1432.6  east column
+spare_59  2605.9  279.7   east column
+spare_60  2684.6  582.1   east column
+spare_61  2704.3  34.0    east column
+spare_62  2743.7  1999.6  east column
+spare_63  2800.3  1168.0  east column
+spare_64  2898.7  941.2   east column
+spare_65  2999.5  1735.0  east column
+spare_66  3019.2  260.8   east column
+spare_67  3036.5  1432.6  east column
+spare_68  3117.6  2094.1  east column
+spare_69  3134.9  638.8   east column
+spare_70  3143.5  109.6   east column
+spare_71  3143.5  1243.6  east column
 ========  ======  ======  =============
-
-Release 2.1 uses no spare. Every one of the 1,200 spare cells is free in its ECO
-database, so the table of groups and the cover by region above hold unchanged.
 
 Metal-only fixes
 ----------------
