@@ -6,8 +6,8 @@ what chip integration needs beyond the interface specification. Every figure com
 the release run named with its table. ``python3 flow/integration.py --build BUILD --run
 NAME`` prints the tables of this document from one run's build folder (the power table
 comes from ``make power`` into the same folder), so they are renewed from one run when the
-layout changes. Release 2.1 hands off the database of ECO 2, which changes no cell and no
-wire of release 2.0's, and its tables equal those of release run r12.
+layout changes. Release 3.0 hands off the database that release run r14 rebuilt from the
+RTL on the outline of the specification (section Floorplan).
 
 Views
 -----
@@ -462,50 +462,18 @@ spare_71  3143.5  1243.6  east column
 Metal-only fixes
 ----------------
 
-A fix after tape-out is made on release 2.0's final database with the ECO stages of
-the flow, and changes Metal1 to Metal5 and their vias only. The RTL and test changes are
-patches in ``eco/``, applied to a copy of the frozen sources, and the copy is synthesized
-with the frozen synthesis script.
+A fix after tape-out changes Metal1 to Metal5 and their vias only, and takes its cells
+from the spare groups above. The ECO stages that make such a fix are those of release
+2.1, built for release 2.0's final database. Their patches are now in the sources, so
+the stages are out of the build and CI and run only at commit ``810c2f0``. A fix
+after release 3.0's tape-out needs those stages taken forward to release 3.0's database
+first, and that has not been done.
 
-==================  ======================================================================
-step                what it does
-==================  ======================================================================
-``eco2-base``       stops the build unless the base's final DEF is release run r12's
-                    (md5 b3dcc096e94d70d7c0e633ee72bd6b87)
-``eco2-diff``       finds every register next state, clock-gate enable, macro input and
-                    output port that differs between the two netlists, proves the
-                    others equal, lists the layout's copies of a changed local gate,
-                    and writes each cone in the spare cell types, cut at database nets
-                    that carry the same function
-edit stage          maps each cone cell onto the free spare of its type with the least
-                    wire to its cone, within 300 um of it, and rewires base pins; a new
-                    register takes a spare flip-flop on a leaf with room whose gates
-                    have the same enables as its base register, joins that leaf's scan
-                    chain and takes the branch's reset
-check stage         times the edit before routing in every mode at the slow and fast
-                    corners, with the touched nets estimated from placement and every
-                    other net extracted from its wiring, and stops below setup +0.10 ns,
-                    hold +0.03 ns or a root-gate enable slack of 0.8 ns
-repair stage        runs only when the check stops: a free spare buffer at the driver of
-                    a touched net takes its loads off a failing path, an inverter pair
-                    delays a hold endpoint, and the check runs again
-route stage         routes only the touched nets, in a scratch database where every
-                    other net's wiring is fixed special wiring
-splice and finish   put the new wiring of the touched nets into the base's DEF and
-                    check antennas and spacing
-==================  ======================================================================
-
-A cell that no free spare within 300 um can take stops the edit stage with the nearest
-spare of its type and its distance, and the change then waits for the next rebuild.
-Hold and setup can be repaired only by routing or with spare buffers and inverters, and
-antennas only by routing. The ECO's sign-off configuration holds cells added, removed,
-moved and resized at zero, the rerouted nets at the touched ones, and keeps placement,
-base layers, clock tree and the TopMetal grid as in release 2.0, and ``make gds-xor``
-compares every layer below Metal1 of the two GDS. ``make eco2-drill`` runs a small test
-change through the same stages and judges it by the sign-off checks that a metal-only
-fix must pass. ``make eco2-drill-load`` adds a far load on the reference input's
-root-gate enable to that change, so that the check fails and the repair mends it, and
-``make eco2-drill-check-fails`` shows the check failing on that edit.
+At release 2.1 the stages map each changed cone onto free spares within 300 um of it,
+time the edit at the slow and fast corners before routing, repair it only with spare
+buffers and inverters or by routing, and route only the touched nets with every other
+wire held. A change with a cell that no spare within reach can take waits for the next
+rebuild (run records eco-2 and eco-3).
 
 BIST test data register
 ----------------------------------------------------------
@@ -599,11 +567,8 @@ word at the frame's ``vid_tuser`` beat or later, since a group opened earlier be
 the frame in progress.
 
 When a frame is cut, or frames follow back to back, while the ended frame's last precinct
-k has not started yet, release 2.1 can write the next frame's packet for the buffer half
-of k (precinct 0's for k even, precinct 1's for k odd) into that half before k starts,
-and k's start then breaks it: that precinct of the next frame is coded intra and counted
-in ``ref_missing``. The interface specification has the packet wait for the start of k.
-The fix needs more spare cells near the reference input than the layout holds, so it
-waits for the next full rebuild (run record eco-3). Until then a DMA that offers the
-next frame's packets only once the bitstream packet of k has begun avoids the loss, as
-the testbench's cut tasks do.
+k has not started yet, the next frame's packet for the buffer half of k (precinct 0's for
+k even, precinct 1's for k odd) waits until k starts. The block takes at most its first
+two words and holds ``rin_tready`` low until the coder of k has left the macros that the
+packet needs (interface specification, section Packet of the next frame in the half of
+k). The DMA may therefore send the next frame's packets at once.
