@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Cuamba-XSE was released seven times as the hardened block ``xse_top`` in IHP SG13G2.
+Cuamba-XSE was released eight times as the hardened block ``xse_top`` in IHP SG13G2.
 Each release is a commit of this repository, signed off by a release run. The run
 builds the layout from a clean checkout with an empty build folder and writes the
 sign-off record with ``make signoff SIGNOFF_FLAGS=--record``. A second build from the
@@ -12,6 +12,7 @@ signoff`` must pass beside SIGNOFF PASS.
 =======  ===========  ===========  ========  ===========================================
 release  commit       release run  builds    content
 =======  ===========  ===========  ========  ===========================================
+3.0      ``TBD``      r14          rc15      rebuilt base with the reference-input mends
 2.1      ``640f88c``  r13          rc13      ECO 2 in metal only on release 2.0, no change
 2.0      ``f74c6e0``  r12          rc12      rebuilt base with E1, E2, N2 and spare groups
 1.4      ``8e413fe``  r10          rc8, rc9  ECO 1 (E1 and E2) on release 1.3's database
@@ -28,6 +29,58 @@ power (integration notes, section Power at the three loads). Setup slack is the
 sign-off command's worst at the slow corner and hold slack its worst over all modes
 and corners. Clock figures are the clock report's at the slow corner, and hold cells
 are counted by the hold account.
+
+Release 3.0
+-----------
+
+Release 3.0 rebuilds the layout from the RTL as the base of the next tape-out. Five mends
+of the reference input follow the interface specification (sections Reference streams and
+Packets of the ended frame): a packet's frame follows the port transfer of its
+``rin_tuser`` word, a packet is late once a precinct of its buffer half with the same or
+a higher index has started and is then dropped at once, a one-word packet of precinct 0
+holds its half until that precinct starts, the next frame's packet for the half of a cut
+frame's last precinct k waits for the start of k (M2), and that start is told apart from
+the next frame's by the record of starts still due rather than by the index. Each has a
+sign-off fault that takes it back and fails the bench.
+
+Release 2.1's patches to the specification, model and bench are in the sources. The
+outline is 3171.84 x 2114.56 um, derived again at 53% for these sources (specification,
+section Floorplan), and the spare groups are chosen after the placement's own repair, 72
+groups with every cell within 283.5 um. Each round of the clock root's pad search also
+tries a second pad in front of each candidate, so a weak pad that overshoots alone no
+longer wins, and every clock target is met (``runs/clock-root-1.rst``). The ECO stages of
+release 2.1 and of the planned release 2.2 are out of the build and CI. They run at
+commit ``810c2f0`` and have not been taken forward to this database. The figures below
+are from release run r14 (build rc15).
+
+=========================================  ===========================  ============
+figure                                     release 3.0                  run
+=========================================  ===========================  ============
+setup / hold slack                         FIGURE / FIGURE ns           r14
+clk insertion / skew / port register mean  2.907 / 0.390 / 2.766 ns     r14
+least root gate enable slack               0.872 ns (reference input)   r14
+hold cells                                 911, 11,273 um2              r14
+utilization, final                         52.99%                       r14
+power full / idle / partial, script        38.86 / 0.64 / 19.19 mW      r14
+power full / idle / partial, sign-off      45.90 / 0.74 / 23.07 mW      r14
+lines / branches covered                   FIGURE / FIGURE              r14
+mutants, default draw                      FIGURE, FIGURE               r14
+=========================================  ===========================  ============
+
+Open
+~~~~
+
+- A frame cut inside a line pair is still not closed at its last complete pair (listed
+  misses, cases cut and cutclose).
+- A reference packet right behind a whole reference of the same buffer half is written
+  before that reference is marked as held and overwrites it (listed miss, case
+  refearly).
+- A one-precinct frame whose only precinct starts after the next ``vid_tuser`` is
+  counted to the new frame.
+- Power at full and partial load is above release 2.0's budget for a rebuild, 38.18 /
+  19.04 mW by the script and 45.29 / 22.95 mW by sign-off. The power account puts the
+  cause in the quantizer and coefficient-buffer logic and in the front and quantizer
+  clock branches, which read about 1 mW more than release 2.0 at the same activity.
 
 Release 2.1
 -----------
