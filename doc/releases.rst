@@ -77,10 +77,12 @@ Open
   refearly).
 - A one-precinct frame whose only precinct starts after the next ``vid_tuser`` is
   counted to the new frame.
-- Power at full and partial load is above release 2.0's budget for a rebuild, 38.18 /
-  19.04 mW by the script and 45.29 / 22.95 mW by sign-off. The power account puts the
-  cause in the quantizer and coefficient-buffer logic and in the front and quantizer
-  clock branches, which read about 1 mW more than release 2.0 at the same activity.
+- Power at full load by the power script, 38.86 mW, is 0.3% above the budget of a
+  rebuild that release 2.0 had, 1.5% above release 1.4 (38.75 mW). The sign-off
+  reading (45.90 against 45.97 mW) and partial load by both readings (19.19 against
+  19.33 mW, 23.07 against 23.29 mW) are within it. The power account puts the rise
+  over release 2.0 in the quantizer and coefficient-buffer logic and in the front and
+  quantizer clock branches, about 1 mW at the same activity.
 
 Release 2.1
 -----------
