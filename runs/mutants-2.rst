@@ -15,9 +15,13 @@ release 1.4 (r10)        28/30            19/20            14, 22 | 98
 release 2.0 (r11)        28/30            19/20            14, 22 | 99
 release 2.0, seed 2      29/30            17/20            30 | 100, 103, 108
 release 2.0, seed 3      29/30            16/20            23 | 90, 92, 94, 106
+release 3.0 (r14)        28/30            19/20            14, 22 | 98
 =======================  ===============  ===============  ========================
 
 The draw follows each expression's text, so the merged sources moved part of it.
+In release 3.0's draw (the record run of release run r14) survivor 98 is release
+2.0's 99, the same mutant of ``xse_cbuf.sv:46`` under another number, and keeps its
+answer below.
 
 Survivors of the default draw
 -----------------------------

@@ -1,7 +1,7 @@
 include = "signoff/xse_top.base.toml"
 design = "design.json"
 
-# IHP's extra rules on release 2.0's GDS, run alone with --only drc
+# IHP's extra rules on the release GDS, run alone with --only drc
 [files]
 synth = "build/synth/xse_top.v"
 def = "build/pnr/final.def"
