@@ -5,19 +5,19 @@ xse_top,bench_power_end_ns,412933
 xse_top,bench_power_start_ns,60556
 xse_top,bench_precinct_cycles,3104
 xse_top,bench_writeback_cycles,3187
-xse_top,cell_area_um2,1.1929e+06
-xse_top,core_area_um2,6.52241e+06
-xse_top,die_area_um2,6.64628e+06
+xse_top,cell_area_um2,1.19702e+06
+xse_top,core_area_um2,6.58808e+06
+xse_top,die_area_um2,6.70705e+06
 xse_top,excepted_endpoints,936
 xse_top,exceptions,15
-xse_top,hold_slack_ns,0.055658
+xse_top,hold_slack_ns,0.049399
 xse_top,max_delays_ns,8
 xse_top,period_ns,8.333
-xse_top,power_mw,44.9895
-xse_top,setup_slack_ns,0.315217
-xse_top,synth_cells,40937
-xse_top,timed_endpoints,85316
-xse_top,wire_length_um,5.89972e+06
+xse_top,power_mw,45.8989
+xse_top,setup_slack_ns,0.257233
+xse_top,synth_cells,41012
+xse_top,timed_endpoints,85364
+xse_top,wire_length_um,6.12049e+06
 xse_top_eco1,bench_cycles,50632
 xse_top_eco1,bench_decision_cycles,296
 xse_top_eco1,bench_power_end_ns,412933
