@@ -168,15 +168,15 @@ The block's drop is taken at the sign-off command's full-load power (44.99 mW at
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r13 (ECO 2 database), sign-off power 44.99 mW
+Static drop, release run r14, sign-off power 45.90 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.73          0.311%     4.66            0.388%     1.61%
-VSS  3.44          0.287%     4.30            0.359%     1.64%
+VDD  3.53          0.294%     4.41            0.368%     1.63%
+VSS  3.48          0.290%     4.35            0.363%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
-The chip's grid may therefore drop 1.61% (19.3 mV) per rail at 1.25 times the block's
+The chip's grid may therefore drop 1.63% (19.6 mV) per rail at 1.25 times the block's
 full-load current, measured at the six feed points.
 
 Power at the three loads

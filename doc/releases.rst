@@ -12,7 +12,7 @@ signoff`` must pass beside SIGNOFF PASS.
 =======  ===========  ===========  ========  ===========================================
 release  commit       release run  builds    content
 =======  ===========  ===========  ========  ===========================================
-3.0      ``TBD``      r14          rc15      rebuilt base with the reference-input mends
+3.0      ``5ad7050``  r14          rc15      rebuilt base with the reference-input mends
 2.1      ``640f88c``  r13          rc13      ECO 2 in metal only on release 2.0, no change
 2.0      ``f74c6e0``  r12          rc12      rebuilt base with E1, E2, N2 and spare groups
 1.4      ``8e413fe``  r10          rc8, rc9  ECO 1 (E1 and E2) on release 1.3's database
@@ -51,20 +51,20 @@ tries a second pad in front of each candidate, so a weak pad that overshoots alo
 longer wins, and every clock target is met (``runs/clock-root-1.rst``). The ECO stages of
 release 2.1 and of the planned release 2.2 are out of the build and CI. They run at
 commit ``810c2f0`` and have not been taken forward to this database. The figures below
-are from release run r14 (build rc15).
+are from release run r14, its record on the build of ``13072fa`` and the project's checks there.
 
 =========================================  ===========================  ============
 figure                                     release 3.0                  run
 =========================================  ===========================  ============
-setup / hold slack                         FIGURE / FIGURE ns           r14
+setup / hold slack                         +0.257 / +0.049 ns           r14
 clk insertion / skew / port register mean  2.907 / 0.390 / 2.766 ns     r14
 least root gate enable slack               0.872 ns (reference input)   r14
 hold cells                                 911, 11,273 um2              r14
 utilization, final                         52.99%                       r14
 power full / idle / partial, script        38.86 / 0.64 / 19.19 mW      r14
 power full / idle / partial, sign-off      45.90 / 0.74 / 23.07 mW      r14
-lines / branches covered                   FIGURE / FIGURE              r14
-mutants, default draw                      FIGURE, FIGURE               r14
+lines / branches covered                   99.65% / 99.64%              r14
+mutants, default draw                      28/30, 19/20                 r14
 =========================================  ===========================  ============
 
 Open
