@@ -51,7 +51,10 @@ tries a second pad in front of each candidate, so a weak pad that overshoots alo
 longer wins, and every clock target is met (``runs/clock-root-1.rst``). The ECO stages of
 release 2.1 and of the planned release 2.2 are out of the build and CI. They run at
 commit ``810c2f0`` and have not been taken forward to this database. The figures below
-are from release run r14, its record on the build of ``13072fa`` and the project's checks there.
+are from release run r14 (``runs/r14_release.rst``): its record on the build of
+``13072fa`` (SIGNOFF PASS, 31 checks, committed in ``5ad7050``) and the release check from a
+clean checkout of ``5ad7050`` (build rc15), which rebuilt the same final DEF and gave
+SIGNOFF PASS (32 checks, the record compared) and 14 of 14 project checks.
 
 =========================================  ===========================  ============
 figure                                     release 3.0                  run

@@ -80,4 +80,4 @@ t1,2026-12-25,780b438,final,,,,,0,1199915,,"release 2.1's sources with M2 on rel
 t2,2026-12-25,181990f,final,,,,,0,1196952,,"mended reference input on release 2.0's die: 53.52% final; root pad search ends at 3.076 ns for 2.975; clock report 3.127 / 0.643 / 2.769 ns, fails insertion and skew; power 39.19 mW full by the script (runs/clock-root-1.rst)"
 t2b,2026-12-26,f05b85d,final,,,,,0,1189900,,"t2 with a second pad tried in each round of the root search: 2.972 ns for 2.975; clock report 3.184 / 0.689 / 2.790 ns, latest at the reference capture leaves; 53.41% (runs/clock-root-1.rst)"
 r3a,2026-12-26,13072fa,final,0.257,0.00,0.049,,0,1197020,,"new outline with the root pad search: every clock target met (2.907 / 0.390 / 2.766 ns, rin enable 0.872 ns), 52.99% final, 911 hold cells; power 38.86 / 0.64 / 19.19 mW script, 45.90 / 0.74 / 23.07 mW sign-off, above release 2.0's rebuild budget at full and partial load (runs/clock-root-1.rst)"
-r14,2026-12-26,5ad7050,signoff,0.257,0.00,0.049,,0,1197020,,"release 3.0: record on the build of 13072fa (SIGNOFF PASS, 31 checks), 13 project checks passing there, clean rebuild of the same sources to the same final DEF; power 38.86/0.64/19.19 mW script, 45.90/0.74/23.07 mW sign-off; 911 hold cells, 5.6% not needed; full load by the script 0.3% above release 2.0's rebuild budget"
+r14,2026-12-26,5ad7050,signoff,0.257,0.00,0.049,,0,1197020,,"release 3.0: record on the build of 13072fa (SIGNOFF PASS, 31 checks), 13 project checks passing there, release check in clean build rc15 (make signoff --release, SIGNOFF PASS with 32 checks, 14 project checks, same final DEF); power 38.86/0.64/19.19 mW script, 45.90/0.74/23.07 mW sign-off; 911 hold cells, 5.6% not needed; full load by the script 0.3% above release 2.0's rebuild budget"
