@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import dataclasses
 import os
 from dataclasses import dataclass, field
 
@@ -24,9 +23,12 @@ def hash32(a, b, c, seed):
     return h
 
 
-def noise_line(seed):
+# with still set every frame is the same
+def noise_line(seed, still=False):
     def line(f, y, width):
-        return [hash32(f, y, i, seed) & 0xFF for i in range(width * 3 // 2)]
+        frame = 0 if still else f
+        return [hash32(frame, y, i, seed) & 0xFF
+                for i in range(width * 3 // 2)]
     return line
 
 
@@ -56,61 +58,47 @@ def bars_line():
     return line
 
 
-# The last precinct of a frame cut inside a line pair, as the block codes it
-@dataclass
+# The last precinct of a frame cut inside its next line pair after it had
+# started there
 class CutPrecinct(xse.PrecinctResult):
-    either: bool = False
+    pass
 
 
-# A frame cut after whole lines and beats of the next line, coded as the block
-# is measured to code it. Precinct k of the last complete pair starts as a
-# middle precinct once the first luma word (four beats) of line 2k+2 is
-# written. It is then coded as if the frame went on, with line 2k+2 below it in
-# the columns of its complete words and line 2k in the others, and EOC follows
-# it, appended or in a packet of its own. Held past the cut, or without a word
-# of line 2k+2, it closes the frame at its pair as a last precinct, and a
-# change of size at the cut then drops its reference. With either set, the
-# cut comes so close to the start of k that both codings are correct: the
-# record then carries the middle coding as its normal alternative and the
-# coding closed at the pair as its forced one.
+# A frame cut after whole lines and beats of the next line. Its last precinct
+# k is closed at its pair. Once the first luma word (four beats) of line
+# 2k+2 is written with the buffer half of k free, k starts before the cut can
+# be seen and is produced again after it, keeping the reference outcome of
+# that start, so a change of size at the cut leaves its reference. With held
+# set, or without a word of line 2k+2, k starts after the cut as the frame's
+# last precinct, and a change of size at the cut drops its reference.
 @dataclass
 class Cut:
     lines: int
     beats: int = 0
     held: bool = False
-    either: bool = False
 
     def __str__(self):
-        return "%d+%d%s%s" % (self.lines, self.beats,
-                              " held" if self.held else "",
-                              " either" if self.either else "")
+        return "%d+%d%s" % (self.lines, self.beats,
+                            " held" if self.held else "")
 
-    # lines holds the frame's lines up to line 2k+2 whole
+    def started(self, width):
+        if self.held:
+            return False
+        return self.lines % 2 == 1 or min(self.beats, width // 2) >= 4
+
+    # lines holds at least the frame's lines 0 to 2k+1
     def last_precinct(self, lines, config, frame, references, restart,
                       resized, wrong=()):
-        width = config.width
         end = self.lines - self.lines % 2
         k = end // 2 - 1
-        words = width // 8 if self.lines % 2 else min(self.beats, width // 2) // 4
+        started = self.started(config.width)
+        dropped = resized and not started and k not in wrong
         closed = xse.encode_frame(lines[:end], config, frame, references,
-                                  restart, end,
-                                  (k,) if resized and k not in wrong else (),
+                                  restart, end, (k,) if dropped else (),
                                   wrong)[k]
-        if self.held or words == 0:
+        if not started:
             return closed
-        received = lines[end]
-        below = received[:8 * words] + lines[end - 2][8 * words:width] \
-            + received[width:]
-        coded = xse.encode_frame(lines[:end] + [below, below], config, frame,
-                                 references, restart, end + 2, (), wrong)[k]
-        coded.last = True
-        cut = CutPrecinct(**vars(coded))
-        if self.either:
-            # the checker compares a packet without its EOC
-            cut.forced = dataclasses.replace(
-                closed.normal, packet=closed.normal.packet[:-len(xse.EOC)])
-            cut.either = True
-        return cut
+        return CutPrecinct(**vars(closed))
 
 
 # frames at one configuration, each cut after this many lines when that is
@@ -174,8 +162,21 @@ def cut_parts(cuts):
     return [Part(CUT_CONFIG, [cut, 8], 2) for cut in cuts]
 
 
+# Each part from a core reset: a frame cut at one place, the same frame cut
+# there again, which codes its last precinct by difference against the first,
+# and a whole frame.
+def cut_twice(cuts):
+    return [Part(CUT_CONFIG, [cut, cut, 8], 3) for cut in cuts]
+
+
+def case_of_parts(name, parts, content, **options):
+    first = parts[0]
+    return Case(name, first.config, first.lines, first.frames, content,
+                parts[1:], **options)
+
+
 CASES = [
-    Case("full", xse.Config(1920, 1080, 2400), 25, 1, noise_line(1)),
+    Case("full", xse.Config(1920, 1080, 2400), 26, 1, noise_line(1)),
     Case("partial",
          xse.Config(1280, 24, 1500,
                     gains=gains_except({0, 1, 6, 8, 9, 14, 15}, 1)),
@@ -190,7 +191,8 @@ CASES = [
          8, 2, desktop_line(True)),
     Case("resize", xse.Config(1920, 1080, 2400), 8, 2, desktop_line(False),
          [Part(xse.Config(1280, 720, 1500), 8, 2)]),
-    Case("cut", xse.Config(256, 16, 300), [6, 7, 7, 6, 16], 5,
+    Case("cut", xse.Config(256, 16, 300),
+         [Cut(6, 40), Cut(7, 0), Cut(7, 100), Cut(6, 150), 16], 5,
          desktop_line(True)),
     Case("cutuser", CUT_CONFIG, [Cut(4, 10), 8], 2, desktop_line(False),
          cut_parts([Cut(4, 13), Cut(4, 40), Cut(4, 36), Cut(5, 0), Cut(5, 0),
@@ -229,21 +231,43 @@ CASES = [
          desktop_line(False),
          [Part(CUT_CONFIG, [8, Cut(4, 10, held=True), 8], 3)] * 3,
          late_packets={4: (1,)}, wrong_packets={7: (1,), 10: (1,)}),
-    # two frames cut close together, so that both buffer halves owe an EOC
+    # two frames cut close together, the second while the first one's last
+    # precinct still waits for the sinks
     Case("cuttwo", CUT_CONFIG, [Cut(4, 10), Cut(2, 10), 8], 3,
          desktop_line(False)),
     # frames cut inside line 7 and inside the luma and the chroma of line 6,
     # each closed at its last complete pair, at setting 0
-    Case("cutclose", xse.Config(64, 8, 320), [7, 8], 2, noise_line(6),
-         [Part(xse.Config(64, 8, 320), [6, 8], 2)] * 2, lossless=True),
-    # a cut 2 to 4 cycles after the fourth luma beat of line 4
-    Case("cutwin", CUT_CONFIG, [Cut(4, 4, either=True), 8], 2,
-         desktop_line(False)),
+    case_of_parts("cutclose", [Part(xse.Config(64, 8, 320), [cut, 8], 2)
+                               for cut in (Cut(7, 2), Cut(6, 10), Cut(6, 40))],
+                  noise_line(6), lossless=True),
+    # a cut 1 to 5 cycles after the fourth luma beat of line 4
+    Case("cutwin", CUT_CONFIG, [Cut(4, 4), 8], 2, desktop_line(False)),
     # the same cut after the fourth luma beat of line 6, with the buffer half
-    # of precinct 2 still held by precinct 0; on noise, because lines 4 and 6
-    # of the desktop content begin with the same word
-    Case("cutheld", CUT_CONFIG, [Cut(6, 4, either=True), 8], 2,
-         noise_line(5)),
+    # of precinct 2 held by precinct 0 past the cut, which leaves the bytes as
+    # they are; on noise, because lines 4 and 6 of the desktop content begin
+    # with the same word
+    Case("cutheld", CUT_CONFIG, [Cut(6, 4), 8], 2, noise_line(5)),
+    # cuts inside the luma and the chroma of line 2k+2, on the first beat,
+    # inside and on the last beat of line 2k+3, for k = 0, 1 and 2, with
+    # the second cut frame coded by difference; then for k = 1 the reference
+    # of precinct 1 late for its first start, and a late vid_tlast, and for
+    # k = 2 an early one
+    case_of_parts("cutdiff0", cut_twice([Cut(2, 10), Cut(2, 40), Cut(3, 0),
+                                         Cut(3, 20), Cut(3, 47)]),
+                  noise_line(7, still=True)),
+    case_of_parts("cutdiff1", cut_twice([Cut(4, 10), Cut(4, 40), Cut(5, 0),
+                                         Cut(5, 20), Cut(5, 47), Cut(5, 20),
+                                         Cut(5, 47)]),
+                  noise_line(7, still=True), late_packets={16: (1,)}),
+    case_of_parts("cutdiff2", cut_twice([Cut(6, 10), Cut(6, 40), Cut(7, 0),
+                                         Cut(7, 20), Cut(7, 47), Cut(7, 20)]),
+                  noise_line(7, still=True)),
+    # a whole frame and one cut inside line 5, whose precinct 1 is produced
+    # again while a frame of a few beats follows, then a whole frame that
+    # gets no packets
+    Case("cutredo", CUT_CONFIG, [8, Cut(5, 20), 8], 3, desktop_line(False),
+         [Part(CUT_CONFIG, [8, Cut(5, 20), 8], 3)],
+         late_packets={2: (0, 1, 2, 3), 5: (0, 1, 2, 3)}),
     # the packet of the next frame in the half of precinct 2, with a third
     # frame; the next frame gets no packets for precincts 2 and 3, so the
     # model codes them intra for the frame after it
@@ -420,8 +444,7 @@ def record(result):
     return [
         (result.frame << 16) | (int(result.last) << 15)
         | (int(result.missing) << 14) | (int(result.wrong) << 13)
-        | (int(isinstance(result, CutPrecinct)) << 12)
-        | (int(getattr(result, "either", False)) << 11) | result.index,
+        | (int(isinstance(result, CutPrecinct)) << 12) | result.index,
         (normal.decision.diff << 8) | normal.decision.setting,
         len(normal.packet),
         xse.crc32(normal.packet),
@@ -502,8 +525,6 @@ def write_table(path, case, results):
                 mode += "*"
             if r.wrong:
                 mode += "#"
-            if getattr(r, "either", False):
-                mode += "~"
             out.write("%5d  %5d  %7d  %-5s  %6d  %3d:%6d  %3d:%6d  %12d  %6d\n"
                       % (r.frame, r.index, decision.setting, mode,
                          len(r.normal.packet), decision.intra[0],
@@ -514,9 +535,9 @@ def write_table(path, case, results):
                   "error, margin is the distance in bits to the nearest "
                   "setting or mode decision\n")
         if any(isinstance(r, CutPrecinct) for r in results):
-            out.write("^ marks the last precinct of a frame cut inside a line "
-                      "pair, whose bytes do not count its EOC, which is "
-                      "appended or follows in a packet of its own\n")
+            out.write("^ marks the last precinct of a frame cut inside its "
+                      "next line pair after it had started there, produced "
+                      "again closed at its pair\n")
         if any(r.missing for r in results):
             out.write("* marks a precinct whose reference is dropped before "
                       "its production starts, coded intra and counted in "
@@ -525,9 +546,6 @@ def write_table(path, case, results):
             out.write("# marks a precinct whose reference packet has the "
                       "wrong length, coded intra and counted in "
                       "ref_missing\n")
-        if any(getattr(r, "either", False) for r in results):
-            out.write("~ marks a precinct that may also take the coding "
-                      "closed at its pair, given as its forced bytes\n")
 
 
 def generate(directory, names, verbose=True):

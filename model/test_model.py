@@ -333,6 +333,12 @@ def test_frame_cut_short():
 
 def cut_then(second, lines):
     first = xse.Config(128, 8, 400)
+    if isinstance(lines, list):
+        case = gen_cases.Case("cut", first, lines, len(lines),
+                              gen_cases.desktop_line(False),
+                              [gen_cases.Part(second, 4, 1)])
+        return [r for r in gen_cases.run_case(case)
+                if r.frame == len(lines) - 1]
     case = gen_cases.Case("cut", first, lines, 2, gen_cases.desktop_line(True),
                           [gen_cases.Part(second, 4, 1)])
     return [r for r in gen_cases.run_case(case) if r.frame == 1]
@@ -560,12 +566,16 @@ def test_clamp_case_saturates_both_ways():
 def test_cut_case_closes_each_frame():
     case = gen_cases.case_by_name("cut")
     results = gen_cases.run_case(case)
-    lines = case.lines
-    for frame, count in enumerate(lines):
+    part = case.parts()[0]
+    for frame in range(part.frames):
+        count = part.frame_lines(frame)
         coded = [r for r in results if r.frame == frame]
-        pairs = count // 2 if frame + 1 < len(lines) else case.config.height // 2
+        pairs = count // 2 if frame + 1 < part.frames \
+            else case.config.height // 2
         assert [r.index for r in coded] == list(range(pairs))
         assert [r.last for r in coded] == [False] * (pairs - 1) + [True]
+        started = part.frame_cut(frame) is not None
+        assert isinstance(coded[-1], gen_cases.CutPrecinct) == started
 
 
 def cut_frame(cut, content=None):
@@ -574,37 +584,48 @@ def cut_frame(cut, content=None):
     return [r for r in gen_cases.run_case(case) if r.frame == 0]
 
 
-def test_cut_frame_codes_received_line():
-    content = gen_cases.noise_line(5)
-    luma = [xse.level_shift(content(0, y, 64)[:64]) for y in range(5)]
-    frame = cut_frame(gen_cases.Cut(4, 10), content)
-    last = frame[-1]
-    assert isinstance(last, gen_cases.CutPrecinct) and last.last
-    assert not last.normal.packet.endswith(xse.EOC)
-    assert gen_cases.record(last)[0] >> 12 & 1
-    assert not any(gen_cases.record(r)[0] >> 12 & 1 for r in frame[:-1])
-    high = last.rows[1]
-    for x, below in ((15, luma[4][15]), (16, luma[2][16])):
-        assert high[x] == luma[3][x] - ((luma[2][x] + below) >> 1)
-    assert cut_frame(gen_cases.Cut(4, 11))[-1].normal.packet \
-        == last.normal.packet
-    assert cut_frame(gen_cases.Cut(4, 12))[-1].normal.packet \
-        != last.normal.packet
-    whole = cut_frame(gen_cases.Cut(4, 40))[-1].normal.packet
-    assert cut_frame(gen_cases.Cut(5, 0))[-1].normal.packet == whole
-    assert cut_frame(gen_cases.Cut(5, 47))[-1].normal.packet == whole
-
-
+# k = 1 closes the frame at its pair wherever the cut comes, and only a k
+# that started before the cut is marked in its record
 def test_cut_frame_closed_at_pair():
-    closed = cut_frame(4)[-1]
+    content = gen_cases.noise_line(5)
+    luma = [xse.level_shift(content(0, y, 64)[:64]) for y in range(4)]
+    closed = cut_frame(4, content)[-1]
     assert closed.normal.packet.endswith(xse.EOC)
-    for cut in (gen_cases.Cut(4, 3), gen_cases.Cut(4, 10, held=True),
-                gen_cases.Cut(5, 20, held=True)):
-        last = cut_frame(cut)[-1]
-        assert not isinstance(last, gen_cases.CutPrecinct)
-        assert last.normal.packet == closed.normal.packet
-    assert cut_frame(gen_cases.Cut(4, 10))[-1].normal.packet + xse.EOC \
-        != closed.normal.packet
+    high = closed.rows[1]
+    assert all(high[x] == luma[3][x] - luma[2][x] for x in range(64))
+    cuts = ((gen_cases.Cut(4, 3), False), (gen_cases.Cut(4, 4), True),
+            (gen_cases.Cut(4, 10), True), (gen_cases.Cut(4, 40), True),
+            (gen_cases.Cut(5, 0), True), (gen_cases.Cut(5, 47), True),
+            (gen_cases.Cut(4, 10, held=True), False),
+            (gen_cases.Cut(5, 20, held=True), False))
+    for cut, started in cuts:
+        frame = cut_frame(cut, content)
+        last = frame[-1]
+        assert last.last and last.index == 1
+        assert last.normal.packet == closed.normal.packet, str(cut)
+        assert isinstance(last, gen_cases.CutPrecinct) == started, str(cut)
+        assert bool(gen_cases.record(last)[0] >> 12 & 1) == started
+        assert not any(gen_cases.record(r)[0] >> 12 & 1 for r in frame[:-1])
+
+
+# the coding with the received words of line 2k+2 below k, which the block
+# gave before it closed such a frame at its pair
+class MiddleCut(gen_cases.Cut):
+    def last_precinct(self, lines, config, frame, references, restart,
+                      resized, wrong=()):
+        width = config.width
+        end = self.lines - self.lines % 2
+        words = width // 8 if self.lines % 2 \
+            else min(self.beats, width // 2) // 4
+        received = lines[end]
+        below = received[:8 * words] + lines[end - 2][8 * words:width] \
+            + received[width:]
+        coded = xse.encode_frame(lines[:end] + [below, below], config, frame,
+                                 references, restart, end + 2, (),
+                                 wrong)[end // 2 - 1]
+        coded.last = True
+        coded.normal.packet += xse.EOC
+        return coded
 
 
 def test_cut_frame_decodes_exactly_closed():
@@ -612,9 +633,11 @@ def test_cut_frame_decodes_exactly_closed():
     results = gen_cases.run_case(case)
     assert [(r.frame, r.index) for r in results if r.last and r.frame % 2 == 0] \
         == [(0, 2), (2, 2), (4, 2)]
-    for cut, columns in ((gen_cases.Cut(7, 2), 64), (gen_cases.Cut(6, 10), 16),
-                         (gen_cases.Cut(6, 40), 64)):
-        middle = gen_cases.Case("cutclose", case.config, [cut, 8], 2,
+    assert all(r.normal.decision.setting == 0 for r in results)
+    for part in case.parts():
+        cut = part.frame_cut(0)
+        middle = gen_cases.Case("cutclose", case.config,
+                                [MiddleCut(cut.lines, cut.beats), 8], 2,
                                 case.content, lossless=True)
         try:
             gen_cases.run_case(middle)
@@ -622,14 +645,45 @@ def test_cut_frame_decodes_exactly_closed():
         except AssertionError as error:
             message = str(error)
         assert message.startswith("frame 0 line 5 column 0: "), message
-        frame = [r for r in gen_cases.run_case(
-            gen_cases.Case("cutclose", case.config, [cut, 8], 2,
-                           case.content)) if r.frame == 0]
-        picture = decode_picture([r.normal.reference for r in frame], 64)
-        sent = [case.content(0, y, 64) for y in range(6)]
-        assert picture[:5] == sent[:5]
-        wrong = [x for x in range(64) if picture[5][x] != sent[5][x]]
-        assert max(wrong) < columns and len(wrong) > columns // 2
+
+
+# a change of size at the cut drops the reference of k only where k starts
+# after the cut
+def test_cut_frame_before_size_change_started():
+    for cut, dropped in ((gen_cases.Cut(4, 10), False),
+                         (gen_cases.Cut(5, 20), False),
+                         (gen_cases.Cut(4, 2), True),
+                         (gen_cases.Cut(4, 10, held=True), True)):
+        frame = cut_then(xse.Config(192, 8, 500), [8, cut])
+        assert [r.missing for r in frame] == [False, dropped], str(cut)
+        assert frame[1].normal.decision.diff == int(not dropped), str(cut)
+
+
+def cutdiff_parts(name):
+    case = gen_cases.case_by_name(name)
+    results = gen_cases.run_case(case)
+    return case, [[r for r in results if r.frame // 3 == p]
+                  for p in range(len(case.parts()))]
+
+
+# the second cut frame of each part codes k by difference, where its
+# reference comes in time, in the same bytes wherever the cut comes
+def test_cutdiff_cases():
+    for k in range(3):
+        case, parts = cutdiff_parts("cutdiff%d" % k)
+        packets = set()
+        for p, part in enumerate(parts):
+            assert [r.index for r in part] \
+                == list(range(k + 1)) * 2 + [0, 1, 2, 3]
+            second = part[2 * k + 1]
+            assert isinstance(second, gen_cases.CutPrecinct)
+            late = k in case.late_packets.get(3 * p + 1, ())
+            assert second.normal.decision.diff == int(not late)
+            assert second.normal.packet != second.forced.packet or late
+            packets.add(second.normal.packet)
+            assert sum(r.normal.decision.diff == 0 for r in part[2 * k + 2:]) \
+                == 3 - k
+        assert len(packets) == 2 if case.late_packets else len(packets) == 1
 
 
 def main():
