@@ -215,7 +215,6 @@ module xse_tb;
 
   task automatic finish_run();
     int total;
-    u_check.close_run();
     total = errors + u_check.errors + u_rules.errors + u_bs_hold.errors + u_rout_hold.errors;
     u_rules.report();
     $display("FIGURE cycles %0d", cycle);
@@ -838,6 +837,7 @@ module xse_tb;
     wait_complete(20000);
     read_status(st);
     check_counts(st, 2, 2, 1, 1);
+    paused_lines();
   endtask
 
   task automatic run_stalls();

@@ -47,11 +47,6 @@ module xse_tb_check
   localparam int REF_COMPLETE = 10;
   localparam int SIZE_DROP = 3;
 
-  // latest offer of the one-word EOC packet of a cut frame, interface
-  // specification, section Bitstream
-  localparam int EOC_AFTER_CUT = 15;
-  localparam int EOC_AFTER_PRECINCT = 13;
-
   int errors = 0;
 
   case_t        active;
@@ -92,24 +87,17 @@ module xse_tb_check
 
   word_t        loop[$];
 
-  // codestream frames: SOC to EOC, and the EOC of a frame cut inside a pair
+  // codestream frames: SOC to EOC
   bit           frame_open = 0;
   bit           frame_lost = 0;
-  int           eoc_owed = -1;
-  bit           eoc_late = 0;
-  longint       cut_beat[MAX_RECORDS];
-  longint       eoc_offer[MAX_RECORDS];
-  bit           eoc_apart[MAX_RECORDS];
-  longint       bs_offer = 0;
-  bit           bs_waiting = 0;
-  longint       last_offer = 0;
   int           bs_beats = 0;
   logic [7:0]   tail[2];
-  logic [31:0]  crc_before[2];
 
   // port events of each record for its reference outcome
   bit           exact = 0;
   longint       lines_ready[MAX_RECORDS];
+  longint       cut_beat[MAX_RECORDS];
+  longint       odd_end[MAX_RECORDS];
   longint       ref_end[MAX_RECORDS];
   longint       ref_user[MAX_RECORDS];
   longint       ref_third[MAX_RECORDS];
@@ -191,7 +179,6 @@ module xse_tb_check
       records[r].width = int'(image[base + 10][31:16]);
       records[r].height = int'(image[base + 10][15:0]);
       records[r].cut = image[base][12];
-      records[r].either = image[base][11];
       if (records[r].ref_words != reference_words(records[r].width))
         fail($sformatf("%s record %0d: %0d reference words, the geometry gives %0d", path, r,
                        records[r].ref_words, reference_words(records[r].width)));
@@ -252,10 +239,8 @@ module xse_tb_check
       latest[r] = 0;
       outcome[r] = OUTCOME_NONE;
       cut_beat[r] = 0;
-      eoc_offer[r] = 0;
-      eoc_apart[r] = 0;
+      odd_end[r] = 0;
     end
-    eoc_owed = -1;
     video_frame = -1;
     video_done = 0;
     restart_frame = -1;
@@ -272,7 +257,7 @@ module xse_tb_check
   endtask
 
   function automatic bit complete();
-    return bs_next >= stop && rout_next >= stop && !bs_open && !rout_open && eoc_owed < 0;
+    return bs_next >= stop && rout_next >= stop && !bs_open && !rout_open;
   endfunction
 
   // packets that start after this cycle are errors; open ones may end
@@ -283,7 +268,6 @@ module xse_tb_check
     video_starts = 0;
     frame_lost = frame_open;
     frame_open = 0;
-    eoc_owed = -1;
   endtask
 
   // a core reset cuts packets without a terminator
@@ -292,8 +276,6 @@ module xse_tb_check
     rout_open = 0;
     frame_open = 0;
     frame_lost = 0;
-    eoc_owed = -1;
-    bs_waiting = 0;
     video_frame = -1;
     video_done = 0;
     video_starts = 0;
@@ -308,12 +290,14 @@ module xse_tb_check
   // video and reference input events
 
   // A frame that ends before its second line codes no precinct, so the
-  // next frame takes its number.
+  // next frame takes its number. The end of each odd line from line 3 on
+  // makes the precinct two lines above it final.
   function automatic void video_beat_in();
     int r;
+    int q;
     int beats;
     if (vid_tuser) begin
-      if (video_frame >= 0 && !video_done) begin
+      if (video_frame >= 0 && !video_done && video_line >= 2) begin
         r = record_of(video_frame, 0, 1);
         if (r >= 0 && records[r].cut)
           cut_beat[r] = cycle;
@@ -359,6 +343,11 @@ module xse_tb_check
         video_line++;
       else
         video_done = 1;
+      if (!video_done && video_line >= 4 && video_line % 2 == 0) begin
+        q = record_of(video_frame, video_line / 2 - 2, 0);
+        if (q >= 0 && !records[q].last)
+          odd_end[q] = cycle;
+      end
       if (r >= 0 && video_line >= 2 && (video_done || video_line == records[r].height)) begin
         if (records[r].cut)
           cut_beat[r] = cycle;
@@ -509,21 +498,27 @@ module xse_tb_check
                      alternative[r] == 1 ? "normal" : "forced intra"));
   endfunction
 
-  // The one-word EOC packet of a cut frame is offered by the later of the cut
-  // beat + 15 and the last bs or rout beat of its precinct + 13.
-  function automatic longint eoc_bound(int r);
-    return later(cut_beat[r] + EOC_AFTER_CUT, later(bs_last[r], rout_last[r]) + EOC_AFTER_PRECINCT);
-  endfunction
-
-  function automatic bit eoc_bound_known(int r);
-    return cut_beat[r] != 0 && rout_seen[r];
-  endfunction
-
-  function automatic void check_eoc_cycle(int r);
-    if (eoc_offer[r] > eoc_bound(r))
-      fail($sformatf("frame %0d: EOC packet offered in cycle %0d, after cycle %0d (cut in cycle %0d, precinct %0d ended in cycles %0d and %0d)",
-                     records[r].frame, eoc_offer[r], eoc_bound(r), cut_beat[r], records[r].index,
-                     bs_last[r], rout_last[r]));
+  // A precinct is coded only once its next odd line has been written whole,
+  // and the last precinct of a frame once the frame has ended, so neither
+  // of its packets may begin earlier.
+  function automatic void check_final(int r, string stream);
+    longint final_at;
+    string ending;
+    if (r < first || r >= stop || aborting)
+      return;
+    if (records[r].cut) begin
+      final_at = cut_beat[r];
+      ending = "the cut of its frame";
+    end else if (records[r].last) begin
+      final_at = lines_ready[r];
+      ending = "the end of its frame";
+    end else begin
+      final_at = odd_end[r];
+      ending = $sformatf("the last beat of line %0d", 2 * records[r].index + 3);
+    end
+    if (final_at == 0 || final_at >= cycle)
+      fail($sformatf("frame %0d precinct %0d: %s packet begins in cycle %0d, before %s",
+                     records[r].frame, records[r].index, stream, cycle, ending));
   endfunction
 
   // SOC and EOC alternate, except where an abort or a core reset ends a frame
@@ -542,26 +537,6 @@ module xse_tb_check
     end
   endfunction
 
-  // The EOC of a cut frame in a packet of its own. One offered before an
-  // abort still transfers after it.
-  function automatic void eoc_packet();
-    int frame = bs_next > first ? records[bs_next - 1].frame : -1;
-    if (eoc_owed < 0) begin
-      if (!aborting || !frame_lost)
-        fail($sformatf("EOC packet in cycle %0d where no EOC is owed", cycle));
-    end else if (cut_beat[eoc_owed] == 0)
-      fail($sformatf("frame %0d: EOC packet in cycle %0d before the cut", records[eoc_owed].frame,
-                     cycle));
-    else begin
-      eoc_offer[eoc_owed] = last_offer;
-      if (rout_seen[eoc_owed])
-        check_eoc_cycle(eoc_owed);
-      eoc_apart[eoc_owed] = 1;
-      eoc_owed = -1;
-    end
-    codestream_marks(frame, 0, 1);
-  endfunction
-
   function automatic void bs_end(bit terminator);
     record_t rec;
     int r;
@@ -577,9 +552,6 @@ module xse_tb_check
     bit allow_normal;
     bit allow_forced;
     bit eoc;
-    bit appended;
-    int body_bytes;
-    logic [31:0] body_crc;
 
     if (terminator) begin
       if (!aborting || bs_start > abort_cycle)
@@ -587,16 +559,11 @@ module xse_tb_check
       cut_packets++;
       return;
     end
-    if (bs_beats == 1 && bs_bytes == 2 && head[0] == 8'hFF && head[1] == 8'h11
-        && bs_tdata[63:16] == 0) begin
-      eoc_packet();
+    // the EOC always ends the packet of the frame's last precinct
+    if (bs_bytes == 2 && head[0] == 8'hFF && head[1] == 8'h11) begin
+      fail($sformatf("EOC packet of its own in cycle %0d", cycle));
+      codestream_marks(bs_next > first ? records[bs_next - 1].frame : -1, 0, 1);
       return;
-    end
-    if (eoc_owed >= 0) begin
-      fail($sformatf("frame %0d precinct %0d: a packet of %0d bytes follows without the EOC owed",
-                     records[eoc_owed].frame, records[eoc_owed].index, bs_bytes));
-      eoc_owed = -1;
-      frame_open = 0;
     end
     r = bs_next;
     if (r >= stop) begin
@@ -626,27 +593,26 @@ module xse_tb_check
     setting = int'(header[23:20]);
     mode = header[19];
     index = int'(header[18:9]);
-    appended = rec.cut && bs_bytes == offset + 8 + length && {tail[1], tail[0]} == 16'hFF11;
-    eoc = rec.last && (!rec.cut || appended);
-    body_bytes = appended ? bs_bytes - 2 : bs_bytes;
-    body_crc = appended ? ~crc_before[1] : bs_crc;
+    eoc = bs_bytes == offset + 8 + length && {tail[1], tail[0]} == 16'hFF11;
     if (index != rec.index || header[8:0] != 0)
       fail($sformatf("frame %0d precinct %0d: precinct header %012x", rec.frame, rec.index,
                      header));
-    if (offset + 6 + length + (eoc ? 2 : 0) != bs_bytes)
+    if (rec.last && !eoc)
+      fail($sformatf("frame %0d precinct %0d: the last precinct of its frame without EOC at the end of its packet",
+                     rec.frame, rec.index));
+    if (offset + 6 + length + (rec.last ? 2 : 0) != bs_bytes)
       fail($sformatf("frame %0d precinct %0d: Lprc %0d in a packet of %0d bytes", rec.frame,
                      rec.index, length, bs_bytes));
 
-    normal = setting == rec.setting && mode == rec.diff && body_bytes == rec.bytes
-          && body_crc == rec.crc;
-    forced = setting == rec.forced_setting && mode == 0 && body_bytes == rec.forced_bytes
-          && body_crc == rec.forced_crc;
+    normal = setting == rec.setting && mode == rec.diff && bs_bytes == rec.bytes
+          && bs_crc == rec.crc;
+    forced = setting == rec.forced_setting && mode == 0 && bs_bytes == rec.forced_bytes
+          && bs_crc == rec.forced_crc;
     same = rec.forced_crc == rec.crc;
     classify(r);
-    // a record marked either may also take the other coding of a cut, given as its forced bytes
     if (exact) begin
-      allow_normal = outcome[r] != OUTCOME_MISSING || same || rec.either;
-      allow_forced = outcome[r] == OUTCOME_MISSING || outcome[r] == OUTCOME_FREE || rec.either;
+      allow_normal = outcome[r] != OUTCOME_MISSING || same;
+      allow_forced = outcome[r] == OUTCOME_MISSING || outcome[r] == OUTCOME_FREE;
       if (outcome[r] == OUTCOME_MISSING)
         missing_decided++;
       if (outcome[r] == OUTCOME_FREE)
@@ -655,7 +621,7 @@ module xse_tb_check
         free_alike++;
     end else begin
       allow_normal = 1;
-      allow_forced = rec.frame >= forced_from || rec.either;
+      allow_forced = rec.frame >= forced_from;
     end
     if (normal && allow_normal)
       alternative[r] = 1;
@@ -665,7 +631,7 @@ module xse_tb_check
         missing_free++;
     end else
       fail($sformatf("frame %0d precinct %0d: setting %0d mode %0d, %0d bytes, crc %08x; normal %0d/%0d, %0d bytes, crc %08x; forced intra %0d/0, %0d bytes, crc %08x%s",
-                     rec.frame, rec.index, setting, mode, body_bytes, body_crc, rec.setting,
+                     rec.frame, rec.index, setting, mode, bs_bytes, bs_crc, rec.setting,
                      rec.diff, rec.bytes, rec.crc, rec.forced_setting, rec.forced_bytes,
                      rec.forced_crc, allow_forced ? "" : allow_normal ? " (forced not allowed here)"
                                                                        : " (reference missing)"));
@@ -674,19 +640,7 @@ module xse_tb_check
     bs_next++;
     check_reference(r);
 
-    codestream_marks(rec.frame, offset != 0,
-                     bs_bytes == offset + 8 + length && {tail[1], tail[0]} == 16'hFF11);
-    if (rec.cut && appended) begin
-      eoc_offer[r] = last_offer;
-      if (cut_beat[r] == 0)
-        fail($sformatf("frame %0d precinct %0d: EOC appended before the cut", rec.frame, rec.index));
-    end else if (rec.cut) begin
-      if (cut_beat[r] != 0 && cut_beat[r] < bs_start)
-        fail($sformatf("frame %0d precinct %0d: cut in cycle %0d, before the first beat in cycle %0d, and no EOC appended",
-                       rec.frame, rec.index, cut_beat[r], bs_start));
-      eoc_owed = r;
-      eoc_late = 0;
-    end
+    codestream_marks(rec.frame, offset != 0, eoc);
   endfunction
 
   function automatic void bs_beat();
@@ -698,6 +652,7 @@ module xse_tb_check
       bs_bytes = 0;
       bs_beats = 0;
       bs_crc = '1;
+      check_final(bs_next, "bitstream");
     end
     bs_beats++;
     if (!keep_ok(bs_tkeep, bs_tlast))
@@ -706,8 +661,6 @@ module xse_tb_check
       if (bs_tkeep[k]) begin
         if (bs_bytes < 32)
           head[bs_bytes] = bs_tdata[8 * k +: 8];
-        crc_before[1] = crc_before[0];
-        crc_before[0] = bs_crc;
         tail[1] = tail[0];
         tail[0] = bs_tdata[8 * k +: 8];
         bs_crc = crc32_byte(bs_crc, bs_tdata[8 * k +: 8]);
@@ -715,7 +668,6 @@ module xse_tb_check
       end
     if (bs_tlast) begin
       bs_open = 0;
-      last_offer = bs_offer;
       bs_crc = ~bs_crc;
       bs_end(bs_tkeep == 0);
     end
@@ -756,6 +708,7 @@ module xse_tb_check
       rout_start = cycle;
       rout_words = 0;
       rout_crc_run = '1;
+      check_final(rout_next, "reference");
       if (rout_next < stop && rout_tuser != (records[rout_next].index == 0))
         fail($sformatf("frame %0d precinct %0d: rout_tuser %0d on the first word",
                        records[rout_next].frame, records[rout_next].index, rout_tuser));
@@ -773,25 +726,8 @@ module xse_tb_check
     end
   endfunction
 
-  // an EOC still owed when the run ends
-  function automatic void close_run();
-    if (eoc_owed >= 0)
-      fail($sformatf("frame %0d precinct %0d: EOC never sent", records[eoc_owed].frame,
-                     records[eoc_owed].index));
-  endfunction
-
   always @(posedge clk)
     if (rst_n) begin
-      if (bs_tvalid && !bs_waiting)
-        bs_offer = cycle;
-      bs_waiting = bs_tvalid && !bs_tready;
-      if (eoc_owed >= 0 && eoc_bound_known(eoc_owed) && !eoc_late && cycle > eoc_bound(eoc_owed)
-          && !(bs_tvalid && !bs_open && bs_offer <= eoc_bound(eoc_owed))) begin
-        fail($sformatf("frame %0d: no EOC offered by cycle %0d (cut in cycle %0d, precinct %0d ended in cycles %0d and %0d)",
-                       records[eoc_owed].frame, eoc_bound(eoc_owed), cut_beat[eoc_owed],
-                       records[eoc_owed].index, bs_last[eoc_owed], rout_last[eoc_owed]));
-        eoc_late = 1;
-      end
       if (vid_tvalid && vid_tready)
         video_beat_in();
       if (rin_tvalid && rin_tready)

@@ -3,30 +3,30 @@
   localparam int CUT_USER = 0;
   localparam int CUT_EARLY = 1;
   localparam int CUT_LATE = 2;
+  localparam int CUT_RESUME = 3;
   localparam int CUT_WAIT = 3000;
 
   function automatic string cut_name(int kind);
     case (kind)
       CUT_USER: return "vid_tuser";
       CUT_EARLY: return "vid_tlast early";
-      default: return "vid_tlast late";
+      CUT_LATE: return "vid_tlast late";
+      default: return "no cut";
     endcase
   endfunction
 
   // Frame n sends whole lines and then beats of the next line. A cut by line
   // error adds one beat, with vid_tlast early or without it on the last beat
   // of the line. A cut by vid_tuser is the first beat of the next frame, which
-  // the caller sends. With pause set, the cutting beat waits until precinct k
-  // of the last complete pair has left on bs and rout. Inside the luma of an
-  // even line k waits for the rest of that line, so the beat waits CUT_WAIT
-  // cycles there.
+  // the caller sends, and CUT_RESUME sends the rest of the frame instead. With
+  // pause set the source stops there for CUT_WAIT cycles, and precinct k of
+  // record k_record may send nothing meanwhile, because the block codes it
+  // only once its next odd line has ended or the frame is cut.
   task automatic send_cut(input case_t c, input int n, input int lines, input int beats,
                           input int kind, input bit pause, input int k_record,
                           input int period2);
     longint start;
-    longint limit;
     bit dropped;
-    bit luma;
     int line_beats;
     video_busy = 1;
     video_stop = 0;
@@ -46,46 +46,58 @@
       end
     end
 
-    luma = lines % 2 == 0 && beats < c.width / 2;
-    if (pause && luma)
+    if (pause) begin
       wait_cycles(CUT_WAIT);
-    else if (pause) begin
-      limit = cycle + 20000;
-      while (!(u_check.bs_next > k_record && u_check.rout_next > k_record) && cycle < limit)
-        @(negedge clk);
-      if (u_check.bs_next <= k_record)
-        fail($sformatf("frame %0d: precinct %0d not sent while the source paused", n,
-                       u_check.records[k_record].index));
-      wait_cycles(20);
-    end
-    if (pause)
+      if (u_check.bs_next > k_record || (u_check.bs_next == k_record && u_check.bs_open)
+          || u_check.rout_next > k_record || (u_check.rout_next == k_record && u_check.rout_open))
+        fail($sformatf("frame %0d: precinct %0d sent while the source paused in line %0d",
+                       n, u_check.records[k_record].index, lines));
       @(negedge clk);
+    end
 
     if (kind == CUT_EARLY)
       video_offer(beat(c, n, lines, beats), 1, 0, dropped);
     if (kind == CUT_LATE)
       video_offer(beat(c, n, lines, beats), 0, 0, dropped);
+    for (int y = lines; kind == CUT_RESUME && y < c.lines && !dropped; y++) begin
+      while (cycle < start + longint'(y) * period2 / 2 && !video_kill)
+        @(negedge clk);
+      for (int j = y == lines ? beats : 0; j < line_beats && !dropped; j++)
+        video_offer(beat(c, n, y, j), j == line_beats - 1, 0, dropped);
+    end
     video_busy = 0;
   endtask
 
   // The first frame after a core reset gets zero references for its coded
-  // precincts, and the next one the packets that rout gave for them, sent
-  // once it has started.
+  // precincts, and each later one the packets that rout gave for the frame
+  // before, sent once it has started. The last word of record late_record's
+  // packet waits until 20 cycles after the fourth luma beat of line 2k+2 of
+  // that record, which is after its production start.
   task automatic send_cut_refs(input int zero_packets, input int packets, input int words,
-                               input int frames_before);
+                               input int frames_before, input int frames = 2,
+                               input int late_record = -1);
     word_t w;
     bit dropped;
+    int late_frame;
+    int late_index;
     refs_busy = 1;
     refs_stop = 0;
     refs_kill = 0;
+    late_frame = late_record < 0 ? -1 : u_check.records[late_record].frame
+                                        - u_check.records[u_check.first].frame;
+    late_index = late_record < 0 ? -1 : u_check.records[late_record].index;
     @(negedge clk);
-    for (int n = 0; n < 2; n++) begin
-      while (n > 0 && frames_started - frames_before < 2 && !refs_stop && !refs_kill)
+    for (int n = 0; n < frames; n++) begin
+      while (n > 0 && frames_started - frames_before < n + 1 && !refs_stop && !refs_kill)
         @(negedge clk);
       for (int k = 0; k < (n == 0 ? zero_packets : packets); k++)
         for (int i = 0; i < words; i++) begin
           w.data = '0;
           while (n > 0 && u_check.loop.size() == 0 && !refs_stop && !refs_kill)
+            @(negedge clk);
+          while (n == late_frame && k == late_index && i == words - 1 && !refs_stop && !refs_kill
+                 && (u_check.lines_ready[late_record] == 0
+                     || cycle < u_check.lines_ready[late_record] + 20))
             @(negedge clk);
           if (refs_stop || refs_kill) begin
             refs_busy = 0;
@@ -105,16 +117,16 @@
     refs_busy = 0;
   endtask
 
-  // where the EOC of a cut frame went, in cycles from the cut
-  function automatic string cut_eoc(int k_record);
-    longint offer;
-    offer = u_check.eoc_offer[k_record] - u_check.cut_beat[k_record];
-    if (u_check.eoc_offer[k_record] == 0)
-      return "no EOC";
-    if (!u_check.eoc_apart[k_record])
-      return $sformatf("EOC appended, offered %0d cycles after the cut", offer);
-    return $sformatf("EOC packet offered %0d cycles after the cut, bound %0d", offer,
-                     u_check.eoc_bound(k_record) - u_check.cut_beat[k_record]);
+  // how the last precinct of a cut frame was sent
+  function automatic string cut_ending(int k_record);
+    if (u_check.alternative[k_record] == 0)
+      return "precinct not sent as recorded";
+    if (u_check.records[k_record].cut)
+      return $sformatf("precinct %0d closed at its pair with EOC, first beat %0d cycles after the cut",
+                       u_check.records[k_record].index,
+                       u_check.bs_first[k_record] - u_check.cut_beat[k_record]);
+    return $sformatf("precinct %0d closed at its pair with EOC as the last precinct",
+                     u_check.records[k_record].index);
   endfunction
 
   // records of frames first to last
@@ -138,8 +150,8 @@
 
   // Frames 2 part and 2 part + 1 of case name from a core reset: the frame cut
   // after whole lines and beats, as the case gives it, and the whole frame
-  // after it. Every packet, the EOC of the cut frame and the status counts are
-  // checked.
+  // after it. Every packet, the EOC in the last packet of the cut frame and
+  // the status counts are checked.
   task automatic cut_pair(input string name, input int part, input int lines, input int beats,
                           input int kind, input bit pause);
     case_t c;
@@ -150,7 +162,6 @@
     int k_record;
     int frames_before;
     string paused;
-    string ending;
     c = case_by_name(name);
     c.first_frame = 2 * part;
     next = c;
@@ -167,15 +178,9 @@
                     frames_before);
     join_none
     wait_complete(40000);
-    paused = pause ? ", source paused" : "";
-    if (u_check.records[k_record].cut)
-      ending = cut_eoc(k_record);
-    else if (u_check.alternative[k_record] != 0)
-      ending = "closed at its pair with EOC";
-    else
-      ending = "not closed at its pair as recorded";
+    paused = pause ? ", source paused before the cut" : "";
     $display("%s frame %0d, cut by %s after %0d lines and %0d beats%s: %s", name, 2 * part,
-             cut_name(kind), lines, beats, paused, ending);
+             cut_name(kind), lines, beats, paused, cut_ending(k_record));
     read_status(st);
     check_counts(st, 2, hi - lo, hi - 1, kind == CUT_USER ? 0 : 1);
     expect_field("status overruns", st.overruns, 0);
@@ -193,11 +198,12 @@
   // Both sinks hold off from the first bitstream packet of the cut frame until
   // 300 cycles after the cut. In frames 0 and 15 precinct 2 then waits for its
   // buffer half past the cut and closes the frame at the pair with EOC, as a
-  // last precinct. In frame 11 precinct 1 starts before the cut and is coded
-  // after it. With reference_end the reference sink alone holds off once the
-  // bitstream packet of precinct k has ended, before the last words of its
-  // reference packet, and the cut follows at once. The EOC then comes on its
-  // own after those words. With resized the next frame is 128 x 4.
+  // last precinct. In frame 11 precinct 1 starts before the cut and is
+  // produced again and coded after it. With reference_end the sinks do not
+  // hold, the cut follows at once, and the reference sink alone holds off for
+  // 300 cycles once the bitstream packet of precinct k, with its EOC, has
+  // ended before the last words of its reference packet. With resized the
+  // next frame is 128 x 4.
   task automatic cut_held(input int n, input int lines, input int beats, input int overruns,
                           input bit reference_end, input bit resized);
     case_t c;
@@ -207,7 +213,6 @@
     int hi;
     int k_record;
     int frames_before;
-    string ending;
     string held;
     c = case_by_name("cutthen");
     c.first_frame = n;
@@ -225,8 +230,6 @@
     fork
       begin
         send_cut(c, n, lines, beats, CUT_USER, 0, k_record, line_period2(c));
-        while (reference_end && u_check.bs_next <= k_record)
-          @(negedge clk);
         send_video(next, 1, line_period2(next), 0);
       end
       send_cut_refs(k_record + 1 - lo, resized ? 0 : k_record + 1 - lo,
@@ -244,22 +247,20 @@
       if (u_check.rout_next > k_record)
         fail($sformatf("frame %0d: the reference packet of precinct %0d ended with its bitstream packet",
                        n, u_check.records[k_record].index));
-    end else
+      rout_hold_percent = 100;
+    end else begin
       wait_packet_open(lo);
-    bs_hold_percent = reference_end ? 0 : 100;
-    rout_hold_percent = 100;
-    while (frames_started - frames_before < 2)
-      @(posedge clk);
+      hold_sinks(1);
+      while (frames_started - frames_before < 2)
+        @(posedge clk);
+    end
     wait_cycles(300);
     hold_sinks(0);
     wait_complete(40000);
-    if (u_check.records[k_record].cut)
-      ending = cut_eoc(k_record);
-    else
-      ending = "last precinct with EOC";
-    held = reference_end ? "reference sink" : "sinks";
-    $display("cutthen frame %0d, cut by vid_tuser after %0d lines and %0d beats, %s held: %s",
-             n, lines, beats, held, ending);
+    held = reference_end ? "reference sink held after the bitstream packet of the last precinct"
+                         : "sinks held";
+    $display("cutthen frame %0d, cut by vid_tuser after %0d lines and %0d beats, %s: %s",
+             n, lines, beats, held, cut_ending(k_record));
     read_status(st);
     check_counts(st, 2, hi - lo, hi - 1);
     expect_field("status overruns", st.overruns, overruns);
@@ -305,7 +306,7 @@
     configure(b);
     wait_complete(40000);
     $display("cutthen frame 3, cut by vid_tuser after 5 lines and 20 beats, then 128 x 4: %s",
-             cut_eoc(k_record));
+             cut_ending(k_record));
     read_status(st);
     check_counts(st, 3, hi - lo, hi - 1);
     expect_field("status cfg_budget", st.cfg_budget, b.budget);
@@ -319,9 +320,9 @@
   // Frame n is cut inside an odd line and sends its EOC. Frame n + 1 is sent
   // with its lines back to back and cut on the first beat of line 5 by a line
   // error, and BIST starts at that beat, before precinct 1 has been coded.
-  // With reset set the source pauses until precinct 1 has left, and a core
-  // reset follows the cut in the next cycle, before its EOC. Either abort ends
-  // the frame, and the frame after it starts intra with SOC.
+  // With reset set the source pauses before the cut, during which precinct 1
+  // may not be sent, and a core reset follows the cut in the next cycle.
+  // Either abort ends the frame, and the frame after it starts intra with SOC.
   task automatic cut_abort(input int n, input bit reset);
     case_t c;
     case_t next;
@@ -378,8 +379,8 @@
       state = "cut";
     else
       state = "not sent";
-    $display("cutthen frame %0d, cut by vid_tlast early on the first beat of line 5, then %s: precinct 1 %s, %s",
-             n + 1, abort, state, cut_eoc(k_record));
+    $display("cutthen frame %0d, cut by vid_tlast early on the first beat of line 5, then %s: precinct 1 %s",
+             n + 1, abort, state);
 
     frame_span(n + 2, n + 2, lo, hi);
     u_check.expect_range(lo, hi, NEVER);
@@ -396,9 +397,9 @@
   // Case cuttwo: frame 0 is cut inside line 4 after precinct 1 has started,
   // and frame 1 inside line 2 after its precinct 0 has started. Both sinks
   // hold from the end of precinct 0 of frame 0 until 100 cycles after the
-  // second cut, so that precinct 1 of frame 0 still owes its EOC when frame 1
-  // is cut, and both buffer halves owe one. Each EOC must follow its own
-  // frame, and frame 2 gets the packet of precinct 0 only.
+  // second cut, so that precinct 1 of frame 0 is still unsent when frame 1 is
+  // cut. Each frame's last precinct is closed at its pair and ends with its
+  // own EOC, and frame 2 gets the packet of precinct 0 only.
   task automatic cut_two();
     case_t c;
     status_t st;
@@ -423,16 +424,16 @@
         hold_sinks(1);
         while (frames_started - base < 3 && !video_kill)
           @(negedge clk);
-        if (u_check.bs_next != lo + 1 || u_check.eoc_offer[lo + 1] != 0)
-          fail($sformatf("cuttwo: frame 0 sent %0d packets before frame 1 was cut, EOC offered in cycle %0d",
-                         u_check.bs_next - lo, u_check.eoc_offer[lo + 1]));
+        if (u_check.bs_next != lo + 1)
+          fail($sformatf("cuttwo: frame 0 sent %0d packets before frame 1 was cut",
+                         u_check.bs_next - lo));
         wait_cycles(100);
         hold_sinks(0);
       end
     join_none
     wait_complete(40000);
-    $display("cuttwo frames 0 and 1, both halves owing an EOC: %s, then %s", cut_eoc(lo + 1),
-             cut_eoc(lo + 2));
+    $display("cuttwo frames 0 and 1, sinks held across both cuts: %s, then %s", cut_ending(lo + 1),
+             cut_ending(lo + 2));
     read_status(st);
     check_counts(st, 3, hi - lo, hi - 1);
     expect_field("status overruns", st.overruns, 0);
@@ -445,9 +446,9 @@
   endtask
 
   // Case cutwin: frame 0 ends after 4 beats of line 4, and the next frame
-  // start follows the fourth of them by gap cycles, 2 to 4. Precinct 1 may
-  // then be coded as a middle precinct with the received word of line 4
-  // below it, or closed at its pair, and takes exactly one of the two.
+  // start follows the fourth of them by gap cycles, 2 to 4, where the start
+  // of precinct 1 can come before or after the cut. Either way precinct 1 is
+  // closed at its pair.
   task automatic cut_window(input int gap);
     case_t c;
     case_t next;
@@ -457,7 +458,6 @@
     int k_record;
     int sizes[] = '{0, -1};
     bit late[] = '{0, 0};
-    string coding;
     c = case_by_name("cutwin");
     next = c;
     next.first_frame = 1;
@@ -477,11 +477,8 @@
     if (u_check.cut_beat[k_record] - u_check.lines_ready[k_record] != gap)
       fail($sformatf("cutwin: the cut came %0d cycles after the fourth luma beat of line 4, not %0d",
                      u_check.cut_beat[k_record] - u_check.lines_ready[k_record], gap));
-    coding = "middle coding";
-    if (u_check.alternative[k_record] != 1)
-      coding = "closed at its pair";
-    $display("cutwin frame 0, cut %0d cycles after the fourth luma beat of line 4: %s, %s", gap,
-             coding, cut_eoc(k_record));
+    $display("cutwin frame 0, cut %0d cycles after the fourth luma beat of line 4: %s", gap,
+             cut_ending(k_record));
     read_status(st);
     check_counts(st, 2, hi - lo, hi - 1);
     expect_field("status overruns", st.overruns, 0);
@@ -627,11 +624,10 @@
   // or case cutheld with both sinks held from the frame start to 300 cycles
   // after the cut, so that precinct 0 holds the half of precinct 2 past the
   // cut. The cut is the first beat of the next frame, gap cycles after L, and
-  // L lies at the given alignment to the slot count. Precinct k takes the
-  // coding closed at its pair for a cut at L + 1 or with the half held, the
-  // middle coding for a cut at L + 5, and either of them in between. The
-  // packets of the next frame wait for the bitstream packet of k unless
-  // early_refs is set.
+  // L lies at the given alignment to the slot count, so that the start of
+  // precinct k comes after the cut for some points and before it for others.
+  // Precinct k is closed at its pair at every point. The packets of the next
+  // frame wait for the bitstream packet of k unless early_refs is set.
   task automatic cut_slot(input bit held, input int gap, input int alignment,
                           input bit early_refs = 0);
     case_t c;
@@ -641,12 +637,9 @@
     int hi;
     int k_record;
     int lines;
-    int want;
-    int got;
     longint line_ready;
     longint cut;
     longint released_at;
-    string names[] = '{"neither coding", "middle coding", "closed at its pair"};
     c = case_by_name(held ? "cutheld" : "cutwin");
     lines = held ? 6 : 4;
     next = c;
@@ -705,13 +698,8 @@
     if (!held && u_check.bs_first[lo] >= line_ready)
       fail("cut slot: the bitstream packet of precinct 0 began after L");
 
-    want = held || gap <= 1 ? 2 : gap >= 5 ? 1 : 0;
-    got = u_check.alternative[k_record];
-    $display("cut slot, half %s, cut at L + %0d, alignment %0d: %s, %s", held ? "held" : "free",
-             gap, alignment, names[got], cut_eoc(k_record));
-    if (want != 0 && got != 0 && got != want)
-      fail($sformatf("cut slot: precinct %0d %s, expected %s", lines / 2 - 1, names[got],
-                     names[want]));
+    $display("cut slot, half %s, cut at L + %0d, alignment %0d: %s", held ? "held" : "free",
+             gap, alignment, cut_ending(k_record));
 
     read_status(st);
     check_counts(st, 2, hi - lo, hi - 1);
@@ -733,13 +721,241 @@
 
   // Case cutclose at setting 0, where coding is lossless: frames cut by the
   // next frame start inside line 7 and inside the luma and the chroma of line
-  // 6, with the buffer half of precinct 2 free. The records close precinct 2
-  // at its pair, and the model decodes lines 0 to 5 of every such frame
-  // exactly.
+  // 6, with the buffer half of precinct 2 free, so that precinct 2 starts
+  // before the cut. The records close precinct 2 at its pair, and the model
+  // decodes lines 0 to 5 of every such frame exactly from them.
   task automatic cuts_closed();
     cut_pair("cutclose", 0, 7, 2, CUT_USER, 0);
     cut_pair("cutclose", 1, 6, 10, CUT_USER, 0);
     cut_pair("cutclose", 2, 6, 40, CUT_USER, 0);
+  endtask
+
+  // Frames 3 part to 3 part + 2 of case cutdiff0, cutdiff1 or cutdiff2 from a
+  // core reset: the frame cut after whole lines and beats, the same frame cut
+  // there again, and a whole frame, the frames after a cut at twice the line
+  // period so that precinct k has left before the next frame needs its half.
+  // The second cut frame gets the packets of the first once it has started,
+  // so its precinct k starts before the cut with its reference complete and
+  // is coded by difference, as decided at that start. With late set the last
+  // word of that frame's packet of k waits until after the start, so k is
+  // coded intra and counted once in ref_missing.
+  task automatic cut_diff(input string name, input int part, input int lines, input int beats,
+                          input int kind, input bit late);
+    case_t c;
+    status_t st;
+    int lo;
+    int hi;
+    int k;
+    int second;
+    int frames_before;
+    c = case_by_name(name);
+    k = lines / 2 - 1;
+    cut_start(c, 3 * part, 3 * part + 2, lo, hi);
+    second = lo + 2 * k + 1;
+    frames_before = frames_started;
+    fork
+      for (int f = 0; f < 3; f++)
+        send_cut(c, 3 * part + f, f < 2 ? lines : c.lines, f < 2 ? beats : 0,
+                 f < 2 ? kind : CUT_RESUME, 0, second, (f == 0 ? 1 : 2) * line_period2(c));
+      send_cut_refs(k + 1, k + 1, u_check.records[lo].ref_words, frames_before, 3,
+                    late ? second : -1);
+    join_none
+    wait_complete(60000);
+    $display("%s frames %0d to %0d, each cut by %s after %0d lines and %0d beats%s: %s, then %s",
+             name, 3 * part, 3 * part + 1, cut_name(kind), lines, beats,
+             late ? ", reference of k late" : "", cut_ending(lo + k), cut_ending(second));
+    if (u_check.cut_beat[second] - u_check.lines_ready[second] < 5)
+      fail($sformatf("%s frame %0d: the cut came %0d cycles after L of precinct %0d, which may start after it",
+                     name, 3 * part + 1, u_check.cut_beat[second] - u_check.lines_ready[second], k));
+    if (!late && !(u_check.alternative[second] == 1 && u_check.records[second].diff))
+      fail($sformatf("%s frame %0d: precinct %0d not coded by difference as decided at its start",
+                     name, 3 * part + 1, k));
+    read_status(st);
+    check_counts(st, 3, hi - lo, hi - 1, kind == CUT_USER ? 0 : 2);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status budget_errors", st.budget_errors, 0);
+    if (u_check.free_total != 0)
+      fail($sformatf("%s: %0d precincts in the free window", name, u_check.free_total));
+    expect_field("status ref_missing", st.ref_missing, 3 - k + late);
+    wait_streams();
+    u_check.exact = 0;
+  endtask
+
+  task automatic cuts_diff();
+    string names[] = '{"cutdiff0", "cutdiff0", "cutdiff0", "cutdiff0", "cutdiff0",
+                       "cutdiff1", "cutdiff1", "cutdiff1", "cutdiff1", "cutdiff1", "cutdiff1",
+                       "cutdiff1", "cutdiff2", "cutdiff2", "cutdiff2", "cutdiff2", "cutdiff2",
+                       "cutdiff2"};
+    int parts[] = '{0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 5, 6, 0, 1, 2, 3, 4, 5};
+    int lines[] = '{2, 2, 3, 3, 3, 4, 4, 5, 5, 5, 5, 5, 6, 6, 7, 7, 7, 7};
+    int beats[] = '{10, 40, 0, 20, 47, 10, 40, 0, 20, 47, 20, 47, 10, 40, 0, 20, 47, 20};
+    int kinds[] = '{CUT_USER, CUT_USER, CUT_USER, CUT_USER, CUT_USER, CUT_USER, CUT_USER,
+                    CUT_USER, CUT_USER, CUT_USER, CUT_USER, CUT_LATE, CUT_USER, CUT_USER,
+                    CUT_USER, CUT_USER, CUT_USER, CUT_EARLY};
+    bit late[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0};
+    for (int i = 0; i < 18; i++)
+      cut_diff(names[i], parts[i], lines[i], beats[i], kinds[i], late[i]);
+  endtask
+
+  // time from the cut to the first beat of precinct 1 in cut_again
+  longint redo_gap = 0;
+
+  // Case cutredo, frames 3 part to 3 part + 2 from a core reset: a whole
+  // frame, then the frame cut inside line 5 by the start of a frame of a few
+  // beats, which a second cut ends at once (the next frame start, or an early
+  // vid_tlast on its third beat), then a whole frame without reference
+  // packets. The second cut must be taken before precinct 1 of the cut frame,
+  // which is produced again after the first cut, has begun to leave.
+  task automatic cut_again(input int part, input int kind);
+    case_t c;
+    status_t st;
+    int lo;
+    int hi;
+    int k_record;
+    int frames_before;
+    longint second_cut;
+    int frame_lines[] = '{8, 5, 0, 8};
+    int frame_beats[] = '{0, 20, 2, 0};
+    c = case_by_name("cutredo");
+    cut_start(c, 3 * part, 3 * part + 2, lo, hi);
+    k_record = lo + 5;
+    frames_before = frames_started;
+    fork
+      for (int f = 0; f < 4; f++)
+        send_cut(c, 3 * part + f, frame_lines[f], frame_beats[f],
+                 f == 0 || f == 3 ? CUT_RESUME : f == 2 ? kind : CUT_USER, 0, k_record,
+                 (f < 2 ? 1 : 2) * line_period2(c));
+      send_cut_refs(4, 4, u_check.records[lo].ref_words, frames_before);
+    join_none
+    while (!(kind == CUT_USER ? frames_started - frames_before >= 4
+                              : frames_started - frames_before >= 3 && frame_line >= 1)
+           && cycle < watchdog)
+      @(posedge clk);
+    second_cut = kind == CUT_USER ? frame_start_cycle : line_last[0];
+    wait_complete(40000);
+    redo_gap = u_check.bs_first[k_record] - u_check.cut_beat[k_record];
+    $display("cutredo frame %0d, cut inside line 5, a second cut by %s %0d cycles later: %s",
+             3 * part + 1, cut_name(kind), second_cut - u_check.cut_beat[k_record],
+             cut_ending(k_record));
+    if (second_cut >= u_check.bs_first[k_record])
+      fail($sformatf("cutredo: the second cut in cycle %0d, after precinct 1 began in cycle %0d",
+                     second_cut, u_check.bs_first[k_record]));
+    read_status(st);
+    check_counts(st, 4, hi - lo, hi - 1, kind == CUT_USER ? 0 : 1);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status budget_errors", st.budget_errors, 0);
+    if (u_check.free_total != 0)
+      fail($sformatf("cutredo: %0d precincts in the free window", u_check.free_total));
+    expect_field("status ref_missing", st.ref_missing, 4);
+    wait_streams();
+    u_check.exact = 0;
+  endtask
+
+  // Case cutredo, frames 0 and 1 from a core reset and the next frame sent
+  // behind the cut, with BIST started or a core reset made after the cut at
+  // the given quarter of redo_gap, while precinct 1 of frame 1 is produced
+  // again. That precinct is never sent, no frame is left without its EOC, and
+  // two frames are then coded as after any abort.
+  task automatic cut_redo_abort(input bit reset, input int quarter);
+    case_t c;
+    status_t st;
+    logic [23:0] tdr;
+    int lo;
+    int hi;
+    int k_record;
+    int frames_before;
+    longint abort_at;
+    string label;
+    c = case_by_name("cutredo");
+    label = $sformatf("cutredo, %s %0d quarters of %0d cycles after the cut", reset ? "core reset"
+                      : "BIST", quarter, redo_gap);
+    cut_start(c, 0, 2, lo, hi);
+    k_record = lo + 5;
+    frames_before = frames_started;
+    if (!reset)
+      start_bist();
+    fork
+      for (int f = 0; f < 3; f++)
+        send_cut(c, f, f == 1 ? 5 : 8, f == 1 ? 20 : 0, f == 1 ? CUT_USER : CUT_RESUME, 0,
+                 k_record, (f == 0 ? 1 : 2) * line_period2(c));
+      send_cut_refs(4, 4, u_check.records[lo].ref_words, frames_before);
+    join_none
+    while (u_check.cut_beat[k_record] == 0 && cycle < watchdog)
+      @(posedge clk);
+    while (cycle < u_check.cut_beat[k_record] + redo_gap * quarter / 4)
+      @(posedge clk);
+    @(negedge clk);
+    abort_at = cycle;
+    if (u_check.bs_next > k_record || u_check.bs_open)
+      fail($sformatf("%s: precinct 1 of frame 1 began before the abort", label));
+    if (reset) begin
+      core_reset(3);
+      wait_streams();
+      configure(c);
+    end else begin
+      u_tdr.update();
+      u_check.start_abort(cycle + 64);
+      video_stop = 1;
+      refs_stop = 1;
+      u_tdr.finish();
+      wait_bist_done(tdr);
+      if (u_check.bs_open || u_check.rout_open)
+        fail($sformatf("%s: a packet cut by the abort was never closed", label));
+      wait_cycles(400);
+      video_kill = 1;
+      refs_kill = 1;
+      wait_streams();
+    end
+    if (u_check.bs_next > k_record || u_check.rout_next > k_record)
+      fail($sformatf("%s: precinct 1 of frame 1 sent after the abort", label));
+    $display("%s: abort in cycle %0d, %0d cycles after the cut", label, abort_at,
+             abort_at - u_check.cut_beat[k_record]);
+    read_status(st);
+    expect_field("status frames", st.frames, reset ? 0 : 3);
+    expect_field("status precincts", st.precincts,
+                 reset ? 0 : (u_check.bs_next < u_check.rout_next ? u_check.bs_next
+                                                                  : u_check.rout_next) - lo);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status ref_missing", st.ref_missing, 0);
+    wait_restart(st, label);
+  endtask
+
+  task automatic cuts_redo();
+    for (int i = 0; i < 8; i++)
+      if (i < 2)
+        cut_again(i, i == 0 ? CUT_USER : CUT_EARLY);
+      else
+        cut_redo_abort(i >= 5, (i - 2) % 3 + 1);
+  endtask
+
+  // Case tiny, two whole frames from a core reset, with the source paused for
+  // CUT_WAIT cycles inside line 3 of frame 0 (after 20 beats) and inside the
+  // luma of line 2 of frame 1 (after 10 beats). Precinct 0 of the paused frame
+  // may send nothing until line 3 has ended.
+  task automatic paused_lines();
+    case_t c;
+    status_t st;
+    int lo;
+    int hi;
+    c = case_by_name("tiny");
+    cut_start(c, 0, 1, lo, hi);
+    fork
+      for (int f = 0; f < 2; f++)
+        send_cut(c, f, 3 - f, f == 0 ? 20 : 10, CUT_RESUME, 1, lo + 2 * f, line_period2(c));
+      send_refs(c, 2);
+    join_none
+    wait_complete(20000);
+    $display("tiny, source paused inside lines 3 and 2: precinct 0 sent %0d and %0d cycles after line 3 ended",
+             u_check.bs_first[lo] - u_check.odd_end[lo],
+             u_check.bs_first[lo + 2] - u_check.odd_end[lo + 2]);
+    read_status(st);
+    check_counts(st, 2, hi - lo, hi - 1);
+    expect_field("status overruns", st.overruns, 0);
+    expect_field("status ref_missing", st.ref_missing, 0);
+    if (u_check.free_total != 0)
+      fail($sformatf("tiny: %0d precincts in the free window", u_check.free_total));
+    wait_streams();
+    u_check.exact = 0;
   endtask
 
   // cuts appended to the runs
@@ -761,6 +977,7 @@
     cut_pair("cutuser", 5, 5, 0, CUT_USER, 1);
     cut_pair("cutuser", 6, 5, 20, CUT_USER, 0);
     cut_pair("cutuser", 7, 5, 30, CUT_USER, 1);
+    cuts_redo();
     if ($test$plusargs("misses"))
       cuts_closed();
   endtask
@@ -789,4 +1006,5 @@
     cut_pair("cutline", 6, 7, 20, CUT_EARLY, 0);
     cut_pair("cutline", 7, 3, 47, CUT_LATE, 1);
     cut_abort(8, 1);
+    cuts_diff();
   endtask

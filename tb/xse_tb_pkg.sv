@@ -2,7 +2,8 @@
 
 package xse_tb_pkg;
 
-  typedef enum int {NOISE, DESKTOP, MOVING, BARS} content_e;
+  // STILL is the noise of frame 0 in every frame
+  typedef enum int {NOISE, STILL, DESKTOP, MOVING, BARS} content_e;
 
   typedef struct {
     string       name;
@@ -39,7 +40,6 @@ package xse_tb_pkg;
     logic [31:0] forced_ref_crc;
     int          ref_words;
     bit          cut;
-    bit          either;
   } record_t;
 
   typedef struct {
@@ -98,6 +98,8 @@ package xse_tb_pkg;
     int x;
     if (c.content == NOISE)
       return 8'(hash32(frame, line, i, c.seed));
+    if (c.content == STILL)
+      return 8'(hash32(0, line, i, c.seed));
     if (c.content == BARS) begin
       if (i >= c.width)
         return 8'h80;
@@ -148,7 +150,7 @@ package xse_tb_pkg;
     c.first_frame = 0;
     case (name)
       "full": begin
-        c.width = 1920; c.height = 1080; c.lines = 25; c.frames = 1;
+        c.width = 1920; c.height = 1080; c.lines = 26; c.frames = 1;
         c.content = NOISE; c.seed = 1; c.budget = 2400;
       end
       "partial": begin
@@ -189,13 +191,17 @@ package xse_tb_pkg;
         c.content = MOVING; c.budget = 300;
       end
       "cutuser", "cutline", "cutthen", "refback", "refend", "cuttwo", "cutwin", "cutwait",
-      "cutodd", "cutsize", "cutzero", "refone", "refearly": begin
+      "cutodd", "cutsize", "cutzero", "refone", "refearly", "cutredo": begin
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
         c.content = DESKTOP; c.budget = 64;
       end
       "cutheld": begin
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
         c.content = NOISE; c.seed = 5; c.budget = 64;
+      end
+      "cutdiff0", "cutdiff1", "cutdiff2": begin
+        c.width = 64; c.height = 8; c.lines = 8; c.frames = 3;
+        c.content = STILL; c.seed = 7; c.budget = 64;
       end
       "cutclose": begin
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;

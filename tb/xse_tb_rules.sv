@@ -270,9 +270,6 @@ module xse_tb_rules
           bs_open = 0;
           if (bs_tkeep == 0)
             resync = 1;
-          // the one-word EOC packet of a cut frame has no reference packet
-          if (bs_words == 0 && bs_tkeep == 8'h03 && bs_tdata[15:0] == 16'h11FF)
-            bs_started--;
         end else begin
           parse();
           check_word(bs_words);
