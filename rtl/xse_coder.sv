@@ -16,10 +16,9 @@ module xse_coder
   input  logic [3:0][14:0] dec_dbytes,
   input  logic             dec_budget_err,
 
-  input  logic             frame_over,
-  input  logic             prod_half,
-  input  logic [1:0]       half_busy,
-  input  logic [1:0]       half_done,
+  input  logic [1:0]       code_hold,
+  input  logic [1:0]       code_drop,
+  output logic             drop_done,
 
   output logic             cr_en,
   output logic             cr_half,
@@ -92,8 +91,7 @@ module xse_coder
     S_COUNT,
     S_DATA,
     S_EOC,
-    S_WAIT,
-    S_ALONE
+    S_WAIT
   } state_t;
 
   // decision
@@ -108,22 +106,17 @@ module xse_coder
   logic [1:0]       setup_step;
   logic [1:0]       head_step;
 
-  // A frame that ends after the middle start of its last precinct still owes that
-  // precinct's EOC, kept by buffer half because the next frame can owe one as well.
-  // It goes with the precinct while its last group is still to come, otherwise in a
-  // packet of its own once the precinct has left.
-  logic [1:0]       eoc_owed;
-  logic             owed_here;
-  logic             eoc_due;
-  logic             eoc_alone;
+  // A precinct that can still be produced again after a cut waits, and its decision is
+  // dropped once the cut has come. A frame's last precinct never waits.
+  logic             dec_take;
+  logic             dec_drop;
 
-  assign owed_here = eoc_owed[prc.half];
-  assign eoc_due = (owed_here && cod_done) || |(eoc_owed & (half_done | ~half_busy));
-  assign eoc_alone = state == S_IDLE && eoc_due && !halt;
-  assign dec_ready = state == S_IDLE && !halt && !eoc_due;
+  assign dec_drop = !dec_prc.last && code_drop[dec_prc.half];
+  assign dec_ready = state == S_IDLE && !halt && (dec_prc.last || !code_hold[dec_prc.half] || dec_drop);
+  assign dec_take = dec_valid && dec_ready && !dec_drop;
 
   always_ff @(posedge clk) begin
-    if (dec_valid && dec_ready) begin
+    if (dec_take) begin
       prc <= dec_prc;
       setting <= dec_setting;
       diff <= dec_diff;
@@ -253,7 +246,7 @@ module xse_coder
           issue_tag.kind = state == S_COUNT ? KIND_COUNT : KIND_DATA;
           issue_tag.align = pass_end;
           issue_tag.group_last = pass_end && state == S_DATA && packet == 2'd3;
-          issue_tag.last = issue_tag.group_last && !prc.last && !owed_here;
+          issue_tag.last = issue_tag.group_last && !prc.last;
         end
         S_EOC: begin
           issue = 1'b1;
@@ -281,16 +274,17 @@ module xse_coder
       ends_seen_bs <= 1'b0;
       ends_seen_rout <= 1'b0;
       cod_done <= 1'b0;
-      eoc_owed <= '0;
+      drop_done <= 1'b0;
     end else if (flush) begin
       state <= S_IDLE;
       cb_credit <= 3'(CB_DEPTH);
       ends_seen_bs <= 1'b0;
       ends_seen_rout <= 1'b0;
       cod_done <= 1'b0;
-      eoc_owed <= '0;
+      drop_done <= 1'b0;
     end else begin
       cod_done <= 1'b0;
+      drop_done <= dec_valid && dec_ready && dec_drop;
       cb_credit <= cb_credit - 3'(issue) + 3'(cb_pop);
       if (bs_end)
         ends_seen_bs <= 1'b1;
@@ -299,10 +293,7 @@ module xse_coder
 
       case (state)
         S_IDLE: begin
-          if (eoc_alone) begin
-            state <= S_EOC;
-            ends_seen_bs <= 1'b0;
-          end else if (dec_valid && dec_ready) begin
+          if (dec_take) begin
             state <= S_SETUP;
             setup_step <= '0;
             ends_seen_bs <= 1'b0;
@@ -351,12 +342,10 @@ module xse_coder
                 head_step <= 2'd3;
                 if (packet != 2'd3)
                   state <= S_HEAD;
-                else if (prc.last || owed_here)
+                else if (prc.last)
                   state <= S_EOC;
                 else
                   state <= S_WAIT;
-                if (packet == 2'd3)
-                  eoc_owed[prc.half] <= 1'b0;
               end
             end
           end
@@ -364,8 +353,7 @@ module xse_coder
 
         S_EOC: begin
           if (issue) begin
-            state <= owed_here ? S_ALONE : S_WAIT;
-            eoc_owed[prc.half] <= 1'b0;
+            state <= S_WAIT;
           end
         end
 
@@ -376,17 +364,8 @@ module xse_coder
           end
         end
 
-        // an EOC on its own has no reference packet and is no precinct
-        S_ALONE: begin
-          if (ends_seen_bs || bs_end)
-            state <= S_IDLE;
-        end
-
         default: state <= S_IDLE;
       endcase
-
-      if (frame_over)
-        eoc_owed[prod_half] <= 1'b1;
     end
   end
 
@@ -397,7 +376,7 @@ module xse_coder
   assign cod_setting = setting;
   assign cod_diff = diff;
   assign cod_budget_err = budget_err;
-  assign busy = state != S_IDLE || eoc_owed != '0;
+  assign busy = state != S_IDLE;
 
   // coefficient reads, three cycles to the data
   logic       read_issued;
@@ -502,15 +481,11 @@ module xse_coder
       if (fetch_load)
         fetch_next <= fetch_next + 11'd1;
 
-      // The position jumps to the top once the last word has been granted. A lone EOC
-      // keeps the coder active without a precinct, so position 0 leaves the reference
-      // input to the rule of a free half meanwhile.
-      if (dec_valid && dec_ready) begin
+      // the position jumps to the top once the last word has been granted
+      if (dec_take) begin
         fetch_next <= '0;
         cod_rb_pos <= dec_diff ? 11'd0 : '1;
-      end else if (eoc_alone)
-        cod_rb_pos <= '0;
-      else if (rbc_req && rbc_gnt)
+      end else if (rbc_req && rbc_gnt)
         cod_rb_pos <= rbc_addr + 11'd1 == ref_words ? '1 : rbc_addr + 11'd1;
     end
   end

@@ -23,7 +23,6 @@ module xse_ctrl
   input  logic         cod_budget_err,
   input  logic [1:0]   hm_free,
   output logic [1:0]   half_busy,
-  output logic [1:0]   half_done,
 
   input  logic         overrun,
   input  logic         ref_missing,
@@ -234,7 +233,6 @@ module xse_ctrl
     end
   end
 
-  assign half_done = done_seen;
 
   // status counters
   always_ff @(posedge clk or negedge rst_n) begin

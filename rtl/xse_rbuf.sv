@@ -25,6 +25,14 @@ module xse_rbuf (
   input  logic [63:0]      rbw_data,
   output logic             rbw_gnt,
 
+  input  logic             cp_valid,
+  input  logic             cp_read,
+  input  logic [8:0]       cp_addr,
+  input  logic [62:0]      cp_data,
+  output logic             cp_taken,
+  output logic             cpr_valid,
+  output logic [62:0]      cpr_data,
+
   input  logic             mem_clk,
   output logic             mem_en,
   input  logic             scan_mode,
@@ -64,10 +72,59 @@ module xse_rbuf (
   assign quant_target = rbq_req ? target(rbq_half, rbq_addr) : '0;
   assign write_target = rbw_req ? target(rbw_half, rbw_addr) : '0;
 
-  // fixed priority per macro: coder, quantizer, reference input
+  // queue of high-pass copy requests for RB4, two entries, filled against credits
+  logic [1:0]       copy_count;
+  logic             copy_rd_ptr;
+  logic             copy_wr_ptr;
+  logic [1:0]       copy_is_read;
+  logic [1:0][8:0]  copy_addr;
+  logic [1:0][62:0] copy_data;
+  logic             copy_gnt;
+  logic             copy_head_read;
+  logic [8:0]       copy_head_addr;
+
+  assign copy_head_read = copy_is_read[copy_rd_ptr];
+  assign copy_head_addr = copy_addr[copy_rd_ptr];
+
+  // Fixed priority per macro: coder, quantizer, high-pass copy, reference input. The copy
+  // goes before the reference input, whose refill has slack, because a refused copy stalls
+  // the vertical transform.
+  logic [4:0] copy_target;
+
+  assign copy_target = {copy_count != '0, 4'b0};
   assign rbc_gnt = rbc_req & ~halt;
   assign rbq_gnt = rbq_req & ~halt & ~|(quant_target & coder_target);
-  assign rbw_gnt = rbw_req & ~halt & ~|(write_target & (coder_target | quant_target));
+  assign copy_gnt = copy_count != '0 & ~halt & ~coder_target[4] & ~quant_target[4];
+  assign rbw_gnt = rbw_req & ~halt & ~|(write_target & (coder_target | quant_target | copy_target));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_count <= '0;
+      copy_rd_ptr <= 1'b0;
+      copy_wr_ptr <= 1'b0;
+      cp_taken <= 1'b0;
+    end else if (flush) begin
+      copy_count <= '0;
+      copy_rd_ptr <= 1'b0;
+      copy_wr_ptr <= 1'b0;
+      cp_taken <= 1'b0;
+    end else begin
+      copy_count <= copy_count + 2'(cp_valid) - 2'(copy_gnt);
+      cp_taken <= copy_gnt;
+      if (cp_valid)
+        copy_wr_ptr <= ~copy_wr_ptr;
+      if (copy_gnt)
+        copy_rd_ptr <= ~copy_rd_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cp_valid) begin
+      copy_is_read[copy_wr_ptr] <= cp_read;
+      copy_addr[copy_wr_ptr] <= cp_addr;
+      copy_data[copy_wr_ptr] <= cp_data;
+    end
+  end
 
   logic [4:0] coder_sel;
   logic [4:0] quant_sel;
@@ -82,16 +139,25 @@ module xse_rbuf (
   logic [4:0][8:0]  macro_addr_in;
   logic [4:0][63:0] macro_dout;
 
+  logic [4:0][63:0] macro_din;
+
   always_comb begin
     for (int m = 0; m < 5; m++) begin
       macro_men[m] = coder_sel[m] | quant_sel[m] | write_sel[m];
       macro_wen[m] = write_sel[m];
+      macro_din[m] = rbw_data;
       if (coder_sel[m])
         macro_addr_in[m] = macro_addr(rbc_half, rbc_addr);
       else if (quant_sel[m])
         macro_addr_in[m] = macro_addr(rbq_half, rbq_addr);
       else
         macro_addr_in[m] = macro_addr(rbw_half, rbw_addr);
+    end
+    if (copy_gnt) begin
+      macro_men[4] = 1'b1;
+      macro_wen[4] = ~copy_head_read;
+      macro_addr_in[4] = copy_head_addr;
+      macro_din[4] = {1'b0, copy_data[copy_rd_ptr]};
     end
   end
 
@@ -103,7 +169,7 @@ module xse_rbuf (
       .wen       (macro_wen[m]),
       .ren       (macro_men[m] & ~macro_wen[m]),
       .addr      (macro_addr_in[m]),
-      .din       (rbw_data),
+      .din       (macro_din[m]),
       .dout      (macro_dout[m]),
       .bist_clk  (bist_clk),
       .bist_en   (bist_en),
@@ -125,6 +191,8 @@ module xse_rbuf (
   logic [2:0] coder_macro_d2;
   logic       quant_d1;
   logic       quant_d2;
+  logic       copy_d1;
+  logic       copy_d2;
   logic [2:0] quant_macro_d1;
   logic [2:0] quant_macro_d2;
 
@@ -144,8 +212,11 @@ module xse_rbuf (
       coder_d2 <= 1'b0;
       quant_d1 <= 1'b0;
       quant_d2 <= 1'b0;
+      copy_d1 <= 1'b0;
+      copy_d2 <= 1'b0;
       rbc_rvalid <= 1'b0;
       rbq_rvalid <= 1'b0;
+      cpr_valid <= 1'b0;
       coder_macro_d1 <= '0;
       coder_macro_d2 <= '0;
       quant_macro_d1 <= '0;
@@ -156,10 +227,16 @@ module xse_rbuf (
       coder_d2 <= 1'b0;
       quant_d1 <= 1'b0;
       quant_d2 <= 1'b0;
+      copy_d1 <= 1'b0;
+      copy_d2 <= 1'b0;
       rbc_rvalid <= 1'b0;
       rbq_rvalid <= 1'b0;
+      cpr_valid <= 1'b0;
     end else begin
-      read_d1 <= coder_sel | quant_sel;
+      read_d1 <= coder_sel | quant_sel | {copy_gnt & copy_head_read, 4'b0};
+      copy_d1 <= copy_gnt & copy_head_read;
+      copy_d2 <= copy_d1;
+      cpr_valid <= copy_d2;
       coder_d1 <= rbc_gnt;
       coder_d2 <= coder_d1;
       rbc_rvalid <= coder_d2;
@@ -198,12 +275,15 @@ module xse_rbuf (
       rbc_rdata <= pick(capture, coder_macro_d2);
     if (quant_d2)
       rbq_rdata <= pick(capture, quant_macro_d2);
+    if (copy_d2)
+      cpr_data <= capture[4][62:0];
   end
 
   // The gate opens for every request, granted or not, to keep the bank decode and grants off
   // the enable. A macro that is not selected still sees men low.
-  assign mem_en = rbc_req | rbq_req | rbw_req | |read_d1;
-  assign busy = |read_d1 | coder_d1 | coder_d2 | quant_d1 | quant_d2;
+  assign mem_en = rbc_req | rbq_req | rbw_req | copy_count != '0 | |read_d1;
+  assign busy = |read_d1 | coder_d1 | coder_d2 | quant_d1 | quant_d2 | copy_d1 | copy_d2
+              | copy_count != '0 | cp_taken | cpr_valid;
 
   // one access a macro and cycle
   for (genvar m = 0; m < 5; m++) begin : g_check

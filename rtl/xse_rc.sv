@@ -21,6 +21,7 @@ module xse_rc
 
   output logic             dec_valid,
   input  logic             dec_ready,
+  input  logic             dec_held,
   output prc_t             dec_prc,
   output logic [3:0]       dec_setting,
   output logic             dec_diff,
@@ -483,7 +484,8 @@ module xse_rc
     end
   end
 
-  assign busy = (state != IDLE) || pending || dec_valid || clear_active || dirty;
+  // a decision held back for a precinct that may be produced again stops the clock
+  assign busy = (state != IDLE) || pending || (dec_valid && !dec_held) || clear_active || dirty;
 
   // one precinct may wait while another is searched or held
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) qz_done |-> !pending || start_search);

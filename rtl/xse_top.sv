@@ -117,8 +117,17 @@ module xse_top
   logic line_error;
   logic frame_force_intra;
   logic [1:0] half_busy;
-  logic [1:0] half_done;
-  logic frame_over;
+  logic [1:0] code_hold;
+  logic dec_held;
+  logic [1:0] code_drop;
+  logic drop_done;
+  logic cp_valid;
+  logic cp_read;
+  logic [8:0] cp_addr;
+  logic [62:0] cp_data;
+  logic cp_taken;
+  logic cpr_valid;
+  logic [62:0] cpr_data;
   logic prod_start;
   logic prod_half;
   logic [9:0] prod_index;
@@ -230,8 +239,7 @@ module xse_top
   );
 
   // The coder wakes for an offered last beat rather than for its handshake, because the
-  // ready inputs arrive too late for the gate enable. It also wakes for a frame end that
-  // leaves an EOC owed, and counts itself busy while one is.
+  // ready inputs arrive too late for the gate enable.
   logic end_offered;
 
   assign end_offered = (bs_tvalid & bs_tlast) | (rout_tvalid & rout_tlast);
@@ -240,7 +248,7 @@ module xse_top
 
   xse_clkgate u_coder_gate (
     .clk(clk),
-    .en(coder_busy | cod_done | dec_valid | end_offered | frame_over | gate_force),
+    .en(coder_busy | cod_done | drop_done | (dec_valid & ~dec_held) | end_offered | gate_force),
     .test_en(scan_en),
     .gclk(coder_clk)
   );
@@ -283,7 +291,7 @@ module xse_top
 
   xse_clkgate u_rbuf_gate (
     .clk(clk),
-    .en(rbuf_busy | rbq_req | rbc_req | rbw_req | gate_force),
+    .en(rbuf_busy | rbq_req | rbc_req | rbw_req | cp_valid | gate_force),
     .test_en(scan_en),
     .gclk(rbuf_clk)
   );
@@ -460,7 +468,17 @@ module xse_top
     .end_due(end_due),
     .overrun(overrun),
     .ref_missing(ref_missing),
-    .frame_over(frame_over),
+    .code_hold(code_hold),
+    .code_drop(code_drop),
+    .drop_done(drop_done),
+    .hm_free(hm_free),
+    .cp_valid(cp_valid),
+    .cp_read(cp_read),
+    .cp_addr(cp_addr),
+    .cp_data(cp_data),
+    .cp_taken(cp_taken),
+    .cpr_valid(cpr_valid),
+    .cpr_data(cpr_data),
     .phase(lb_phase),
     .rd_en(lb_rd_en),
     .rd_addr(lb_rd_addr),
@@ -692,6 +710,9 @@ module xse_top
   logic [3:0][14:0] dec_dbytes;
   logic        dec_budget_err;
 
+  // the coder and the rate controller sleep while a decision waits for its precinct's next pair
+  assign dec_held = dec_valid & ~dec_prc.last & code_hold[dec_prc.half] & ~code_drop[dec_prc.half];
+
   xse_rc #(
     .NUM_SETTINGS(NUM_SETTINGS)
   ) u_rc (
@@ -710,6 +731,7 @@ module xse_top
     .hs_clr_addr(hs_clr_addr),
     .dec_valid(dec_valid),
     .dec_ready(dec_ready),
+    .dec_held(dec_held),
     .dec_prc(dec_prc),
     .dec_setting(dec_setting),
     .dec_diff(dec_diff),
@@ -763,10 +785,9 @@ module xse_top
     .dec_cbytes(dec_cbytes),
     .dec_dbytes(dec_dbytes),
     .dec_budget_err(dec_budget_err),
-    .frame_over(frame_over),
-    .prod_half(prod_half),
-    .half_busy(half_busy),
-    .half_done(half_done),
+    .code_hold(code_hold),
+    .code_drop(code_drop),
+    .drop_done(drop_done),
     .cr_en(cr_en),
     .cr_half(cr_half),
     .cr_addr(cr_addr),
@@ -901,6 +922,13 @@ module xse_top
     .rbw_addr(rbw_addr),
     .rbw_data(rbw_data),
     .rbw_gnt(rbw_gnt),
+    .cp_valid(cp_valid),
+    .cp_read(cp_read),
+    .cp_addr(cp_addr),
+    .cp_data(cp_data),
+    .cp_taken(cp_taken),
+    .cpr_valid(cpr_valid),
+    .cpr_data(cpr_data),
     .mem_clk(rb_mem_clk),
     .mem_en(rb_mem_en),
     .scan_mode(scan_mode),
@@ -949,7 +977,6 @@ module xse_top
     .cod_budget_err(cod_budget_err),
     .hm_free(hm_free),
     .half_busy(half_busy),
-    .half_done(half_done),
     .overrun(overrun),
     .ref_missing(ref_missing),
     .line_error(line_error),

@@ -37,7 +37,19 @@ module xse_vdwt
   output logic [1:0]       end_due,
   output logic             overrun,
   output logic             ref_missing,
-  output logic             frame_over,
+
+  output logic [1:0]       code_hold,
+  output logic [1:0]       code_drop,
+  input  logic             drop_done,
+  input  logic [1:0]       hm_free,
+
+  output logic             cp_valid,
+  output logic             cp_read,
+  output logic [8:0]       cp_addr,
+  output logic [62:0]      cp_data,
+  input  logic             cp_taken,
+  input  logic             cpr_valid,
+  input  logic [62:0]      cpr_data,
 
   input  logic [2:0]       phase,
   output logic [2:0]       rd_en,
@@ -72,6 +84,20 @@ module xse_vdwt
   logic        run_last;
   logic [4:0]  run_w64;
 
+  // a middle precinct stays open until its next odd line has ended, and is
+  // produced again, closed at its pair, when a cut ends the frame first
+  logic        pending;
+  logic        produced;
+  logic        redo_due;
+  logic        dropped;
+  logic        redo;
+  logic        redo_full;
+  logic        redo_go;
+  logic        begin_run;
+  logic        copying;
+  logic        hp_use;
+  logic        dq_use;
+
   // read side
   logic [7:0]  rd_word;
   logic        rd_done;
@@ -105,6 +131,20 @@ module xse_vdwt
   logic [1:0]  q_ready;
   logic [2:0][62:0] hq;
   logic [2:0]  hq_ready;
+
+  // copy of the high-pass row in RB4 and its read-back
+  localparam logic [2:0] CP_CREDITS = 3'd2;
+  logic [2:0]  cp_credit;
+  logic [8:0]  cp_word;
+  logic [8:0]  dr_word;
+  logic [10:0] dr_col;
+  logic [1:0]  dr_used;
+  logic [1:0]  dr_wr;
+  logic        dr_go;
+  logic        cp_send;
+  logic [2:0]  ev_hp_copy;
+  logic [2:0][62:0] dq;
+  logic [2:0]  dq_ready;
 
   // column engine
   logic        q_rd;
@@ -191,6 +231,8 @@ module xse_vdwt
   logic        start;
   logic        ref_bad;
   logic        done;
+  logic        frame_over;
+  logic        redo_start;
 
   always_comb begin
     ctx_cfg = index == '0 ? next_cfg : ln_prc.cfg;
@@ -207,7 +249,16 @@ module xse_vdwt
     want = ~running & (index != '0 | next_valid) & ~frame_over & (start_last | start_mid);
     start = want_q & ~prod_start & ~frame_over & ~half_busy[index[0]] & ~halt;
     ref_bad = ~(ref_ok[index[0]] & ref_idx[index[0]] == index);
+    redo_start = redo_due & produced & dropped & hm_free[prod_half] & cp_credit == CP_CREDITS
+               & ~cp_valid & ~redo_go & ~halt;
   end
+
+  // coding waits while the precinct may still be produced again
+  always_comb
+    for (int h = 0; h < 2; h++) begin
+      code_hold[h] = (pending | redo_due) & prod_half == 1'(h);
+      code_drop[h] = redo_due & ~dropped & prod_half == 1'(h);
+    end
 
   // halves on which a precinct of the ended frame is still to start
   always_comb
@@ -233,10 +284,17 @@ module xse_vdwt
   assign width = {run_w64, 6'd0};
   assign pair = prod_seq[0];
 
+  assign begin_run = prod_start | redo_go;
+  assign copying = ~redo & ~run_first & ~run_last;
+  assign hp_use = redo ? redo_full : ~run_first;
+  assign dq_use = redo & ~run_first;
+
   always_comb begin
     c_sub = run_last;
     c_ok = 1'b1;
-    if (!run_last) begin
+    if (redo) begin
+      c_sub = ~redo_full;
+    end else if (!run_last) begin
       if (cut_valid & cut_seq == c_seq) begin
         c_sub = ~cut_full & rd_word >= cut_words;
       end else begin
@@ -245,15 +303,16 @@ module xse_vdwt
     end
 
     ab_go = 1'b0;
-    if (phase == 3'd1 & running & ~prod_start & ~rd_done & q_used != 2'd2 & ~c_todo & ~halt) begin
+    if (phase == 3'd1 & running & ~begin_run & ~rd_done & q_used != 2'd2 & ~c_todo & ~halt) begin
       if (!prod_chroma)
         ab_go = written(prod_seq, 1'b0, 1'b0, rd_word) & written(prod_seq, 1'b1, 1'b0, rd_word) & c_ok;
       else
         ab_go = written(prod_seq, 1'b0, 1'b1, rd_word) & written(prod_seq, 1'b1, 1'b1, rd_word);
     end
     c_go = phase == 3'd3 & c_todo & ~halt;
-    hp_go = (phase == 3'd2 | phase == 3'd6) & running & ~prod_start & ~run_first & hp_rd_col < width
-          & hp_used != 2'd3 & ~halt;
+    hp_go = (phase == 3'd2 | phase == 3'd6) & running & ~begin_run & hp_use & hp_rd_col < width
+          & hp_used != 2'd3 & (~copying | cp_credit != '0) & ~halt;
+    dr_go = running & ~begin_run & dq_use & dr_col < width & dr_used != 2'd3 & cp_credit != '0 & ~halt;
     hw_go = (phase == 3'd5 | phase == 3'd7) & hw_pend & ~halt;
 
     if (hp_rd_word < 9'd272) begin
@@ -312,6 +371,11 @@ module xse_vdwt
   logic [8:0]  dp;
   logic [71:0] hq_head;
   logic        hq_head_ready;
+  logic [71:0] dq_head;
+  logic        dq_head_ready;
+  logic [8:0]  dm;
+  logic [7:0]  mean;
+  logic [7:0]  x1_use;
   logic        hw_take;
   logic        hw_full;
   logic [62:0] hw_next;
@@ -323,16 +387,25 @@ module xse_vdwt
   always_comb begin
     hq_head = {9'd0, hq_rd[1] ? hq[2] : hq_rd[0] ? hq[1] : hq[0]};
     hq_head_ready = hq_rd[1] ? hq_ready[2] : hq_rd[0] ? hq_ready[1] : hq_ready[0];
-    e_take = go & running & ~e_done & q_ready[q_rd] & (e_chroma | run_first | hq_head_ready);
+    dq_head = {9'd0, hq_rd[1] ? dq[2] : hq_rd[0] ? dq[1] : dq[0]};
+    dq_head_ready = hq_rd[1] ? dq_ready[2] : hq_rd[0] ? dq_ready[1] : dq_ready[0];
+    e_take = go & running & ~produced & ~e_done & q_ready[q_rd]
+           & (e_chroma | ((~hp_use | hq_head_ready) & (~dq_use | dq_head_ready)));
     e_last = e_count == (e_chroma ? {1'b0, width[10:1]} : width) - 11'd1;
     q_pop = e_take & e_col == 3'd7;
-    hq_pop = e_take & ~e_chroma & ~run_first & (h_lane == 3'd6 | e_last);
+    hq_pop = e_take & ~e_chroma & (hp_use | dq_use) & (h_lane == 3'd6 | e_last);
     x0 = qa[q_rd][8 * e_col +: 8];
     x1 = qb[q_rd][8 * e_col +: 8];
     x2 = qc[q_rd][8 * e_col +: 8];
-    dp = hq_head[9 * h_lane +: 9];
+    dm = hq_head[9 * h_lane +: 9];
+    dp = redo ? dq_head[9 * h_lane +: 9] : dm;
 
-    hw_take = go & s2_valid & ~s2_chroma;
+    // a redo after a cut inside the odd line rebuilds that line from its middle
+    // high-pass value, since the odd line may already hold the cut line
+    mean = 8'(({1'b0, x0} + {1'b0, x2}) >> 1);
+    x1_use = redo_full & ~e_chroma ? 8'(dm + {1'b0, mean}) : x1;
+
+    hw_take = go & s2_valid & ~s2_chroma & ~redo;
     hw_full = hw_take & (hw_lane == 3'd6 | s2_last);
     hw_next = hw_data;
     // one write per lane, to keep variable part-select offsets out of netlists
@@ -343,7 +416,7 @@ module xse_vdwt
     hw_unstick = hw_stuck & (~hw_pend | hw_go);
   end
 
-  assign done = running & ~prod_start & e_done & ~hw_pend & ~hw_stuck & hw_lane == 3'd0;
+  assign done = running & ~begin_run & ~produced & e_done & ~hw_pend & ~hw_stuck & hw_lane == 3'd0;
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -367,6 +440,13 @@ module xse_vdwt
       prod_index <= '0;
       overrun <= 1'b0;
       ref_missing <= 1'b0;
+      pending <= 1'b0;
+      produced <= 1'b0;
+      redo_due <= 1'b0;
+      dropped <= 1'b0;
+      redo <= 1'b0;
+      redo_full <= 1'b0;
+      redo_go <= 1'b0;
     end else if (flush) begin
       index <= '0;
       end_valid <= 1'b0;
@@ -378,6 +458,12 @@ module xse_vdwt
       prod_start <= 1'b0;
       overrun <= 1'b0;
       ref_missing <= 1'b0;
+      pending <= 1'b0;
+      produced <= 1'b0;
+      redo_due <= 1'b0;
+      dropped <= 1'b0;
+      redo <= 1'b0;
+      redo_go <= 1'b0;
     end else begin
       // the start decision is taken from registers a cycle old, which is
       // safe because every start condition only becomes more true until a start
@@ -404,6 +490,7 @@ module xse_vdwt
 
       if (start) begin
         running <= 1'b1;
+        pending <= ~start_last_q;
         prod_half <= index[0];
         prod_index <= index;
         run_first <= index == '0;
@@ -425,8 +512,30 @@ module xse_vdwt
         end_pairs <= frame_pairs;
       end
 
-      if (done) begin
+      // the pair after a pending precinct decides it: its odd line ends, or a cut comes first
+      redo_go <= redo_start;
+      if (pending & cut_valid & cut_seq == c_seq) begin
+        pending <= 1'b0;
+        redo_due <= 1'b1;
+        redo_full <= cut_full;
+      end else if (pending & wp_seq == prod_seq + 3'd2) begin
+        pending <= 1'b0;
+      end
+      if (drop_done)
+        dropped <= 1'b1;
+      if (redo_start) begin
+        redo_due <= 1'b0;
+        dropped <= 1'b0;
+        produced <= 1'b0;
+        redo <= 1'b1;
+      end
+
+      if (done & (pending | redo_due)) begin
+        produced <= 1'b1;
+      end else if (done | (produced & ~pending & ~redo_due)) begin
         running <= 1'b0;
+        produced <= 1'b0;
+        redo <= 1'b0;
         prod_seq <= prod_seq + 3'd1;
       end
     end
@@ -448,6 +557,8 @@ module xse_vdwt
       ln_prc.last <= start_last_q;
       ln_prc.first <= index == '0;
       ln_prc.index <= index;
+    end else if (redo_start) begin
+      ln_prc.last <= 1'b1;
     end
   end
 
@@ -480,7 +591,8 @@ module xse_vdwt
       ev_hp_slot <= '0;
       q_ready <= '0;
       hq_ready <= '0;
-    end else if (flush | prod_start) begin
+      ev_hp_copy <= '0;
+    end else if (flush | begin_run) begin
       rd_word <= '0;
       prod_chroma <= 1'b0;
       rd_done <= 1'b0;
@@ -535,6 +647,7 @@ module xse_vdwt
       ev_hp <= {ev_hp[1:0], hp_go};
       ev_hp_low <= {ev_hp_low[1:0], hp_macro == 2'd0};
       ev_hp_slot <= {ev_hp_slot[1:0], hq_wr};
+      ev_hp_copy <= {ev_hp_copy[1:0], copying};
 
       if (ev_ab[2] & ev_ab_sub[2])
         q_ready[ev_ab_slot[2]] <= 1'b1;
@@ -552,6 +665,69 @@ module xse_vdwt
   logic [63:0] pair_data;
 
   assign pair_data = pair ? rd_data[2] : rd_data[1];
+  assign cp_send = ev_hp[2] & ev_hp_copy[2];
+
+  function automatic logic [8:0] copy_addr(input logic [8:0] j);
+    return j < 9'd197 ? j + 9'd59 : j + 9'd118;
+  endfunction
+
+  // copy requests and read-back, credits for the reference buffer's queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cp_valid <= 1'b0;
+      cp_credit <= CP_CREDITS;
+      cp_word <= '0;
+      dr_word <= '0;
+      dr_col <= '0;
+      dr_used <= '0;
+      dr_wr <= '0;
+      dq_ready <= '0;
+    end else if (flush) begin
+      cp_valid <= 1'b0;
+      cp_credit <= CP_CREDITS;
+      dr_used <= '0;
+      dq_ready <= '0;
+    end else begin
+      cp_valid <= cp_send | dr_go;
+      cp_credit <= cp_credit - 3'(cp_send | dr_go) + 3'(cp_taken);
+      if (begin_run) begin
+        cp_word <= '0;
+        dr_word <= '0;
+        dr_col <= '0;
+        dr_used <= '0;
+        dr_wr <= '0;
+        dq_ready <= '0;
+      end else begin
+        if (cp_send)
+          cp_word <= cp_word + 9'd1;
+        if (dr_go) begin
+          dr_word <= dr_word + 9'd1;
+          dr_col <= dr_col + 11'd7;
+        end
+        dr_used <= dr_used + {1'b0, dr_go} - {1'b0, hq_pop & dq_use};
+        if (cpr_valid) begin
+          dq_ready[dr_wr] <= 1'b1;
+          dr_wr <= dr_wr == 2'd2 ? 2'd0 : dr_wr + 2'd1;
+        end
+        if (hq_pop & dq_use)
+          dq_ready[hq_rd] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cp_send) begin
+      cp_read <= 1'b0;
+      cp_addr <= copy_addr(cp_word);
+      cp_data <= ev_hp_low[2] ? rd_data[0][62:0] : rd_data[2][62:0];
+    end
+    if (dr_go) begin
+      cp_read <= 1'b1;
+      cp_addr <= copy_addr(dr_word);
+    end
+    if (cpr_valid)
+      dq[dr_wr] <= cpr_data;
+  end
 
   always_ff @(posedge clk) begin
     if (ev_ab[2]) begin
@@ -584,7 +760,7 @@ module xse_vdwt
       e_count <= '0;
       e_chroma <= 1'b0;
       e_done <= 1'b0;
-    end else if (flush | prod_start) begin
+    end else if (flush | begin_run) begin
       q_rd <= 1'b0;
       hq_rd <= '0;
       e_col <= '0;
@@ -638,8 +814,8 @@ module xse_vdwt
   always_ff @(posedge clk) begin
     if (go) begin
       s1_x0 <= x0;
-      s1_x1 <= x1;
-      s1_mean <= 8'(({1'b0, x0} + {1'b0, x2}) >> 1);
+      s1_x1 <= x1_use;
+      s1_mean <= redo ? x0 : mean;
       s1_dp <= dp;
       s1_first <= e_count == '0;
       s1_last <= e_last;
@@ -684,7 +860,7 @@ module xse_vdwt
       hw_pend <= 1'b0;
       hw_pend_word <= '0;
       hw_stuck <= 1'b0;
-    end else if (flush | prod_start) begin
+    end else if (flush | begin_run) begin
       hw_lane <= '0;
       hw_word <= '0;
       hw_pend <= 1'b0;
@@ -717,16 +893,25 @@ module xse_vdwt
   end
 
   // the read counters are cleared in the cycle after the start
-  assign prod_active = running & ~prod_start;
+  assign prod_active = running & ~begin_run;
   assign prod_luma_words = rd_word;
 
   // Between precincts the unit waits for lines with its clock stopped. Only want_q can change
-  // then, and only after want does, so want wakes the gate.
-  assign busy = running | s1_valid | s2_valid | s3_valid | ln_valid | end_valid | want | want_q
-              | prod_start | overrun | ref_missing;
+  // then, and only after want does, so want wakes the gate. A produced precinct that waits for
+  // its next odd line parks the unit the same way, until the video input's registers show that
+  // line's end or a cut.
+  logic park;
+
+  assign park = produced & pending & ~(cut_valid & cut_seq == c_seq) & wp_seq != prod_seq + 3'd2;
+  assign busy = (running & ~park) | s1_valid | s2_valid | s3_valid | ln_valid | end_valid | want | want_q
+              | prod_start | overrun | ref_missing | redo_go | drop_done
+              | cp_valid | cp_credit != CP_CREDITS | dr_used != '0;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hw_full |-> ~hw_stuck);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_open |-> ~next_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ab_go |-> ~c_go);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(cp_send & dr_go));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cp_credit <= CP_CREDITS);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cpr_valid |-> redo);
 
 endmodule
