@@ -60,7 +60,7 @@ reason = "flush is raised in the cycle after out_quiet, which needs three cycles
 
 # the bench must fail on sources that lack the rules of cut frames and reference packets
 [[fault]]
-patch = "tests/faults/cut_frame_without_eoc.patch"
+patch = "tests/faults/redo_not_marked_last.patch"
 fails = "bench"
 
 [[fault]]

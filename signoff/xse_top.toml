@@ -22,10 +22,14 @@ fails = "bench"
 patch = "tests/faults/next_packet_skips_wait.patch"
 fails = "bench"
 
-# the cut-window sweep must fail on a block that closes a precinct whose middle start
-# comes two cycles after the cut, where the specification requires the middle coding
+# the cut frames must fail on a block whose second production of a precinct reads a
+# line or a high-pass row that the first production or the cut line has replaced
 [[fault]]
-patch = "tests/faults/cut_edge_start_codes_closed.patch"
+patch = "tests/faults/redo_reads_odd_line.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/redo_high_pass_from_store.patch"
 fails = "bench"
 
 # full load: the workload run's own window
