@@ -545,12 +545,19 @@ Bitstream
 ------------------------------------------------------------------------------------
 
 The block sends one packet per precinct and ends a frame with EOC in the packet of its
-last precinct. When the source cuts a frame inside a line pair, the EOC can come instead
-as a packet of its own: one word with ``FF 11`` in bytes 0 and 1, ``bs_tkeep`` = ``03``
-and no reference packet beside it (interface specification, section Bitstream). A
-receiver takes that packet as the end of the frame. It is not a short or lost precinct
-and must not be dropped, and it differs from the closing beat of a BIST abort, which has
-``bs_tkeep`` = 0.
+last precinct, for cut frames as for whole ones. A precinct's packets leave only once the
+odd line of the next pair has ended, so a source that stops inside a frame holds back the
+packets of the precinct above the stop until the next ``vid_tuser``.
+
+Video input
+------------------------------------------------------------------------------------
+
+The capture block must be able to hold its beats while ``vid_tready`` is low. After a
+frame cut inside a line pair the block takes eight beats of the next frame and then holds
+``vid_tready`` low for up to about 6,400 cycles at W = 1920 while it produces the cut
+frame's last precinct again, closed at its pair (interface specification, section Video
+input). At 1080p60 that is about 5,200 beats, 3.6 lines, of buffering in the capture
+block.
 
 Reference streams
 ------------------------------------------------------------------------------------

@@ -76,75 +76,37 @@ late is counted by the line error counter and the frame is cut at that line in
 the same way. Beats between the end of a frame and the next ``vid_tuser`` are
 discarded.
 
-The block does not meet that rule for a frame cut inside a line pair after
-precinct k of its last complete pair (lines 2k and 2k+1) has started. Precinct
-k starts as a middle precinct once the first luma word (four beats) of line
-2k+2 is written, before the cut can be seen. The cut beat C is the
-``vid_tuser`` beat that cuts the frame or the beat with ``vid_tlast``
-misplaced. For a late ``vid_tlast``, C is the beat on which it was due, and
-that beat is discarded, as is an early ``vid_tlast`` beat.
-Precinct k is coded as a middle precinct when its production start S
-(section Reference streams, with L the fourth luma beat of line 2k+2) comes no
-later than C + 2, and as the frame's last precinct, closed at its pair, when S
-is C + 3 or later. With the buffer half of k free, S lies between L + 4 and
-L + 7, so a cut at L + 1 or before gives the last-precinct coding and a cut at
-L + 5 or later the middle coding. A cut 2 to 4 cycles after L (C = L + 2 to
-L + 4) may give either coding, and both are correct there. A middle-coded k
-has line 2k+2 below it in the columns of the luma words of that line that were
-complete at the cut (eight samples a word) and line 2k, the symmetric
-extension, in the others. A cut in the chroma of line 2k+2 or in line 2k+3
-therefore leaves the whole luma of line 2k+2 below k. The lines after k are
-dropped and the frame's EOC follows k as section Bitstream states. This coding
-was measured on the frames of case cut, which are cut inside the luma and the
-chroma of an even line, on the first beat of an odd line and inside an odd
-line: the block's packets equal those of the model when the model codes k in
-the same way. A decoder does not have line 2k+2, so lines 2k and 2k+1 do not
-decode exactly. The rule above stays the requirement, and the testbench keeps
-these frames as a listed miss (testbench description, section Coverage).
+A precinct k other than the frame's last is coded only once line 2k+3, the odd
+line of the next pair, has ended, because a cut inside lines 2k+2 or 2k+3 still
+closes the frame at k. With the 1080p60 line timing, and with a source that is
+always valid, that line ends before k's decision is ready, so the wait costs no
+time. A source that pauses inside line 2k+2 or 2k+3 holds k's packets until the
+line ends or the frame is cut.
 
-The block's memory plan cannot meet the rule. By the line buffer map
-(Cuamba-XSE specification, section Line buffer map and schedule), the vertical
-transform writes the high-pass row d[k] over d[k-1] in place, in LB2 from word
-240 and in LB0 words 480 to 482, column by column as it produces k, and the
-odd line has a single slot, LB1 words 0 to 239. A second production of k after
-the cut would need d[k-1] in the columns that k has already passed, which are
-overwritten, and line 2k+1, which line 2k+3 overwrites word by word once k has
-read it. Holding the start of k until line 2k+3 has ended is not possible
-either, because line 2k+3 can only be written into LB1 once k has read line
-2k+1 there. When the source pauses inside line 2k+3, k can moreover be coded
-and sent before the cut arrives.
-
-Which coding the block gives for a cut 2 to 4 cycles after L depends on the
-position of the line buffer's write slots. The video input writes a completed
-word in the next write slot, and these come every fourth cycle (phases 3 and 7
-of the line buffer's eight-cycle slot counter). The counter is cleared by the
-core reset and runs on the video input's gated clock, so the ports show its
-phase only while that clock has run in every cycle since the reset, for
-example with a beat offered in every cycle. Let j be the number of cycles from L to the first write slot after
-it, 1 to 4. With the buffer half of k free, S is L + j + 3, and the block codes
-k as the table gives (c for the coding closed at the pair, m for the middle
-coding with the word completed at L below k). The choice in that window stays
-free, so a test must accept either coding there.
-
-=========  =====  =====  =====  =====
-cut beat   j = 1  j = 2  j = 3  j = 4
-=========  =====  =====  =====  =====
-L + 1      c      c      c      c
-L + 2      m      c      c      c
-L + 3      m      m      c      c
-L + 4      m      m      m      c
-L + 5      m      m      m      m
-=========  =====  =====  =====  =====
-
-With the half of k busy, S is later, no earlier than F + 3, and the same rule
-decides. When F comes at C or later, k is therefore closed at its pair at every
-C and every j.
+Precinct k starts once the first luma word (four beats) of line 2k+2 is
+written, before a cut can be seen. When the frame is then cut inside lines 2k+2
+or 2k+3, the block produces k a second time, closed at its pair, and codes only
+that second production. The cut beat C is the ``vid_tuser`` beat that cuts the
+frame or the beat with ``vid_tlast`` misplaced. For a late ``vid_tlast``, C is
+the beat on which it was due, and that beat is discarded, as is an early
+``vid_tlast`` beat.
 
 ``vid_tready`` is low while the line buffer slot that the next beat needs is
-still held by the vertical transform, which holds it while the buffer half of
-the next precinct is busy. With ready sinks it stays high for frames that are
-not cut at the 1080p60 line rate with its vertical blanking, and can fall for a
-faster source (one that is always valid, or frames without vertical blanking).
+still held by the vertical transform. It holds a slot while the buffer half of
+the next precinct is busy, and after a cut inside a line pair until the last
+precinct has read the lines that it needs. With ready sinks, ``vid_tready``
+stays high for frames at the 1080p60 line rate with its vertical blanking that
+neither are cut nor follow a cut, and can fall for a faster source (one that is
+always valid, or frames without vertical blanking).
+
+After a cut inside lines 2k+2 or 2k+3, ``vid_tready`` falls once eight beats of
+the next frame have been taken and stays low until the second production of k
+has read the line buffer, which ends at most about 6,400 cycles after C at W =
+1920. A cut just after the start of k gives the longest hold, because the first
+production of k runs to its end and its histogram is cleared before the second
+starts. When the source then sends the held lines at full rate, and k is even,
+precinct 0 of the next frame can wait for its buffer half and is counted in
+``overruns``.
 
 A sink may hold its ready low for any length of time. The production of a
 later precinct then waits until the coder has released the buffer half that it
@@ -158,8 +120,7 @@ Bitstream
 
 The bitstream is one AXI4-Stream packet per precinct, ``bs_tlast`` on its last
 word and ``bs_tkeep`` marking the valid bytes of the last word (all others
-are full). A frame cut inside a line pair can add one packet that holds only
-its EOC (below). Bits are written most significant first into each byte, and
+are full). Bits are written most significant first into each byte, and
 every field is written most significant bit first.
 
 =====================  =======  ===============================================
@@ -175,8 +136,8 @@ precinct header        6        Lprc (24 bits, the bytes of the precinct after
                                 for difference coding), precinct index (10
                                 bits), 0 (9 bits)
 packet 0 to 3          varies   see below
-EOC                    2        ``FF 11``, after the last precinct of a frame,
-                                in its packet or in a packet of its own
+EOC                    2        ``FF 11``, at the end of the packet of the
+                                frame's last precinct
 =====================  =======  ===============================================
 
 A packet is a 40-bit header (0 in bit 39, the data subpacket's bytes in bits
@@ -193,29 +154,9 @@ and the decoder rebuilds such a value as 0.
 
 Every SOC is followed by exactly one EOC before the next SOC, unless a core
 reset or a BIST run aborts the frame, which ends the stream as section BIST
-entry and exit states. EOC normally ends the packet of the frame's last
-precinct. For a frame cut after precinct k has started as a middle precinct
-(section Video input), the EOC is appended to the packet of k when the cut
-reaches the coder before the coder has issued the last data group of k.
-Otherwise it follows k in a packet of one word: ``FF`` in byte 0 and ``11`` in
-byte 1 (``bs_tdata[15:0]`` = ``11FF``, the other bits 0), ``bs_tkeep`` =
-``03`` and ``bs_tlast`` = 1. No ``rout`` packet goes with it, it is not
-counted in ``precincts``, and the events of section Reference streams never
-refer to it. A precinct held back that starts after the cut is the frame's last
-precinct and carries the EOC as usual, so no frame gets two.
-
-The EOC that a cut frame owes is kept with the buffer half of k. While the
-sinks hold the coder, a second frame can be cut after its own k has started in
-the other half, so both halves owe an EOC at once. Each EOC then follows the k
-of its own frame by the rules above, in frame order, and the stream still has
-exactly one EOC between each SOC and the next.
-
-Which form a cut frame gets is not seen at the ports in every case. EOC is
-appended to k when the cut beat C comes before the first ``bs`` beat of k, and
-is sent on its own when C comes after the last ``bs`` beat of k. In between
-either form is correct. The one-word packet is offered (``bs_tvalid`` high
-with its word) no later than the later of C + 15 and F + 13, where F is the
-later of the last ``bs`` beat and the last ``rout`` beat of k.
+entry and exit states. The EOC ends the packet of the frame's last precinct,
+which for a frame cut inside a line pair is the second production of k
+(section Video input).
 
 Reference streams
 -----------------
@@ -324,7 +265,12 @@ frame, since the starts of a half come in index order. A free precinct is coded
 either way and counted exactly when it is coded intra for its reference. Where both alternatives give the same bytes, only
 ``ref_missing`` shows the outcome, so a checker bounds the count by the free
 precincts of that kind. The last precinct of a frame cut by a frame of another
-size has E = T + 3, so it is always coded intra and counted.
+size has E = T + 3, so it is always coded intra and counted when it starts
+after the cut. A precinct k that is produced a second time after a cut
+(section Video input) keeps the outcome of its first start, row "closed by line
+2p+2", whatever the cut brings, a change of size included, because its
+reference stays in its buffer half. It is counted in ``ref_missing`` at most
+once.
 
 A coded precinct leaves on ``bs`` and ``rout`` together, because the coder hands
 the data bits of a group to the packer in the cycle in which it hands the
@@ -406,7 +352,13 @@ opens a packet of the ended frame, as are the packets behind it up to the next
 used by the ended frame, the packet of precinct 0 by k only when k is 0, so
 their precincts of the next frame are coded intra and counted.
 
-S of k lies between E and U of the start table, row "last of its frame". With
+When k started before N and is produced a second time after the cut, S came
+before N. The packet then waits for no start and is read behind the coder of
+k's second production, which codes k only after that production, so the
+packet's precinct of the next frame usually gets it too late and is coded intra
+and counted, as the outcome table gives by its own R.
+
+S of a held-back k lies between E and U of the start table, row "last of its frame". With
 the half of k free at the cut, S is near the cut; with the half busy, held by a
 sink past the cut, S waits until F + 3 of k. In both cases the packet's third
 word is not taken before S, so R of the packet (at least three words long)
@@ -675,9 +627,8 @@ TAP reset during BIST                       the run goes on, result delivered
 ``ring_upd`` during a transfer              dropped, ``upd_lost`` set
 ``vid_tuser`` inside a frame                the frame is ended short and a new
                                             one starts
-cut of a frame and the last data group of   EOC appended to k, or a one-word
-its precinct k in the coder                 EOC packet after k, as section
-                                            Bitstream bounds it
+cut of a frame inside lines 2k+2 or 2k+3    k produced again, closed at its
+after precinct k has started                pair, and coded once with the EOC
 ``rin_tuser`` inside a reference packet     the packet is abandoned and
                                             precinct 0 restarts
 last word of a reference packet near the    the outcome table of section

@@ -246,7 +246,8 @@ CB     CB3-5  coefficient buffer half 1, the same
 RB     RB0-1  reference half 0, words 0-511 and 512-1023
 RB     RB2-3  reference half 1, words 0-511 and 512-1023
 RB     RB4    words 1024-1082 of half 0 at addresses 0-58, of half 1
-              at 256-314
+              at 256-314, and the copy of the high-pass row (words
+              0-196 at 59-255, words 197-274 at 315-392)
 HM     HM0    histogram of even precincts
 HM     HM1    histogram of odd precincts
 =====  =====  =====================================================
@@ -277,8 +278,11 @@ B by the quantizer, while the rate controller reads the other macro on port A
 and clears it on port B. The reference buffer has three clients (the
 quantizer reading the production half, the coder reading the coding half, the
 reference input writing the coding half behind the coder); only RB4 is
-shared, and it is arbitrated with the coder first, the quantizer second and
-the reference input last.
+shared. RB4 has a fourth client, the vertical transform's copy of the
+high-pass row (section Line buffer map and schedule), and is arbitrated with the
+coder first, the quantizer second, the copy third and the reference input last.
+A refused copy request stalls the vertical transform, while the reference input
+has slack before the production that needs its packet.
 
 Unit interfaces
 ---------------
@@ -364,6 +368,14 @@ reference input's write port (``rbw_``, with ``rbw_data[63:0]``). A request is
 taken in a cycle where ``gnt`` is high. Read data (``rbq_rdata``,
 ``rbc_rdata``) comes with its ``rvalid`` three cycles after the grant. Only
 requests to RB4 can be refused.
+
+The copy port of the vertical transform is a one-cycle ``cp_valid`` with
+``cp_read``, the RB4 address ``cp_addr[8:0]`` and, for a write,
+``cp_data[62:0]``. It feeds a queue of two requests beside the macros, and the
+transform sends a request only while it holds one of two credits, returned by
+``cp_taken`` when a request leaves the queue. Read data comes back in order on
+``cpr_data[62:0]`` with ``cpr_valid``. While ``halt`` is high the queue gets no
+grant, and ``flush`` empties it and returns the credits.
 
 Histogram memory (``xse_hbuf``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,7 +479,35 @@ macro's cycles.
 A precinct other than the last starts when the first word of its next even line is
 written, the previous precinct is complete and its buffer half is free. The last
 precinct of a frame starts after the frame's end and reads its lines as they are
-written. A frame cut inside a line pair codes its complete pairs.
+written.
+
+Cut frames
+~~~~~~~~~~
+
+A precinct k that starts as a middle precinct is pending until line 2k+3 has
+ended. While it is pending, its production stays open after its last column, so
+the read position counts as past lines 2k and 2k+1 and chroma pair k, k+1 cannot
+start and the pair count does not advance, and the coder leaves its decision
+waiting. When line 2k+3 ends, k is final and the pair count advances. When a cut
+comes first, inside lines 2k+2 or 2k+3, the video input holds the next frame's
+writes as for any cut, the coder drops k's decision, and once the histogram
+macro of k's half is clear the vertical transform produces k again, closed at
+its pair, with the frame's last mark. The second production raises no production
+start, so the half, the reference and the reference outcome of k stay as the
+first start left them, and the pair count advances at its end.
+
+The closed coding needs lines 2k and 2k+1 and the high-pass row d[k-1], which
+the first production has overwritten with d[k]. During every middle production
+of k >= 1, each high-pass word of d[k-1] that the transform reads is therefore
+also sent to RB4 (word j at address 59 + j below 197 and 118 + j from 197). The
+second production reads it back into a second three-word queue, read with the
+high-pass queue's pointer, so the two streams stay paired by word. Line 2k+1 is
+read from LB1 when the cut is inside line 2k+2. After a cut inside line 2k+3,
+whose words may have replaced those of line 2k+1, each column of line 2k+1 is
+rebuilt as x1 = d[k] + floor((x0 + x2)/2) from the first production's d[k] in the
+high-pass store and lines 2k and 2k+2, which is exact because line 2k+2 was
+whole. For k = 0 the symmetric extension needs no d[k-1]. The second production
+writes nothing into the line buffer or RB4.
 
 Reference refill rule
 ~~~~~~~~~~~~~~~~~~~~~
@@ -507,7 +547,11 @@ its macro ends, about 160 cycles after the length pass starts. The clear of both
 macros after a reset or BIST takes about 330 cycles.
 
 The coder takes about 2G + 22 cycles a precinct (2905 cycles at W = 1920) when its
-sinks are ready.
+sinks are ready. It takes the decision of a precinct other than a frame's last only
+when the vertical transform no longer holds its half (``code_hold``), and takes and
+drops without output the decision of a precinct to be produced again
+(``code_drop``), which it reports with ``drop_done``. A dropped decision changes no
+status field and raises no ``cod_done``, so its half stays busy.
 
 Clocks and modes
 ----------------
@@ -557,7 +601,11 @@ or ``ring_sdi`` holds a one, because zeros shifted into zeros change nothing.
 
 Between precincts the vertical transform waits for lines with its unit's gate
 closed. Only its registered start request can change then, and only after the
-combinational request (``want``) does, so that request wakes the gate. The
+combinational request (``want``) does, so that request wakes the gate. A produced
+precinct that is pending closes the gate the same way, and the end of line 2k+3
+or a cut, both seen in the video input's registers, wakes it. A decision that
+waits for its pending precinct keeps the coder's and the rate controller's gates
+closed. The
 reference input's gate opens for a beat that is taken (``rin_tvalid`` and
 ``rin_tready``) and for the cycle after it, which clears the mark of that transfer,
 for a head word that can be written or dropped, for a pending write, and for three
@@ -567,8 +615,8 @@ word that waits for its buffer half keeps the gate closed otherwise.
 A gate's enable must come from registers, or from a request known a cycle
 ahead, wherever it has less than 0.8 ns of setup slack at the gate, because the
 gate is clocked about 1.3 ns after the port registers. The RB gate therefore
-opens in every cycle with a request on any RB port, granted or not, or a
-pending capture, which is a superset of the cycles in which a macro is
+opens in every cycle with a request on any RB port, granted or not, a request
+in the copy queue, or a pending capture, which is a superset of the cycles in which a macro is
 selected. The coder's gate opens while a bitstream or reference-output beat
 with ``tlast`` is offered, in place of the end-of-packet handshakes. The video
 input's gate keeps ``vid_tvalid`` and the reference input's gate ``rin_tvalid``
@@ -721,32 +769,6 @@ Open points
 The frame buffer must not send a frame's references before that frame's
 ``vid_tuser`` while the frame before may be cut, because the block takes an
 early ``rin_tuser`` as a restart of the current frame.
-
-A frame cut inside a line pair does not close at its last complete pair. The
-precinct of that pair starts as a middle precinct when the first word of the
-next even line is written, before the cut can be seen. It is coded with the
-received part of that line below it, symmetric extension for the rest, and the
-frame's EOC follows it, in its packet or on its own (interface specification,
-section Bitstream). Measured on the frames of case cut, cut inside the luma or
-chroma of an even line, after a whole even line and inside an odd line, the
-block's packets equal the model's when the model codes that precinct as a
-middle one with the cut line below it. A decoder lacks that line, so the two
-lines above the cut do not decode exactly. Closing the frame at the last
-complete pair needs the coding of that precinct to wait until its next odd line
-has ended, and a second production of it, closed at its pair, after a cut. The
-second production needs line 2k+1 and the high-pass row d[k-1]. Line 2k+1 can be
-rebuilt from d[k] and lines 2k and 2k+2, which stay in the line buffer, but
-d[k-1] is overwritten in place and needs 275 words, against 61 free words in
-LB0 and LB1. Starting each precinct a line pair later needs 720 more line buffer
-words, and LB1 as a 1024-word macro takes the die past the die-area goal. The
-one form found to fit keeps a copy of d[k-1] in 275 of the 394 free words of
-RB4, as a fourth client of that macro, with a rebuild mode of the line buffer
-schedule and buffer halves that alternate across frames. Its logic, estimated at
-about 1,750 cells, fits only with the outline derived again near the top of the
-die-area goal. It changes the memory plan and the schedule, so it is not built
-before its logic is synthesized and measured and the change has had its design
-review. The testbench keeps these frames as listed misses (cases cut and
-cutclose; testbench description, section Coverage).
 
 The codestream follows the JPEG XS precinct and packet structure (a precinct header,
 then packets of a header, a bit-plane count subpacket and a data subpacket with the
