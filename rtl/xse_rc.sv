@@ -485,7 +485,10 @@ module xse_rc
   end
 
   // a decision held back for a precinct that may be produced again stops the clock
-  assign busy = (state != IDLE) || pending || (dec_valid && !dec_held) || clear_active || dirty;
+  logic held;
+
+  assign held = state == HOLD && dec_valid && dec_held && !clear_active;
+  assign busy = (state != IDLE && !held) || pending || (dec_valid && !dec_held) || clear_active || dirty;
 
   // one precinct may wait while another is searched or held
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) qz_done |-> !pending || start_search);

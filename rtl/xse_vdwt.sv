@@ -403,7 +403,7 @@ module xse_vdwt
     // a redo after a cut inside the odd line rebuilds that line from its middle
     // high-pass value, since the odd line may already hold the cut line
     mean = 8'(({1'b0, x0} + {1'b0, x2}) >> 1);
-    x1_use = redo_full & ~e_chroma ? 8'(dm + {1'b0, mean}) : x1;
+    x1_use = redo & redo_full & ~e_chroma ? 8'(dm + {1'b0, mean}) : x1;
 
     hw_take = go & s2_valid & ~s2_chroma & ~redo;
     hw_full = hw_take & (hw_lane == 3'd6 | s2_last);
@@ -773,7 +773,7 @@ module xse_vdwt
       e_count <= e_count + 11'd1;
       if (q_pop)
         q_rd <= ~q_rd;
-      if (!e_chroma & !run_first)
+      if (!e_chroma & (hp_use | dq_use))
         h_lane <= h_lane + 3'd1;
       if (hq_pop) begin
         h_lane <= '0;
