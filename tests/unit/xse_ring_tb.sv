@@ -15,6 +15,7 @@ module xse_ring_tb;
   logic ring_rst_port_n = 1'b0;
   logic rst_n;
   logic ring_rst_n;
+  logic test_en = 1'b0;
 
   logic ring_sdi = 1'b0;
   logic ring_sdo;

@@ -8,6 +8,7 @@ module xse_tap_tb;
   logic trst_port_n = 1'b0;
   logic rst_n;
   logic tap_trst_n;
+  logic test_en = 1'b0;
 
   logic tap_sel = 1'b0;
   logic tap_capture = 1'b0;
