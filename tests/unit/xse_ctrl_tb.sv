@@ -38,6 +38,7 @@ module xse_ctrl_tb;
   logic halt;
   logic flush;
   logic gate_force;
+  logic busy;
 
   logic mbist_busy;
   logic [15:0] fail_map;
@@ -274,6 +275,31 @@ module xse_ctrl_tb;
     step(3);
     check(half_busy == 2'b01, "an early cod_done freed a later production");
 
+    // a precinct produced twice after a cut: its first decision is dropped without
+    // cod_done, its histogram macro is filled and cleared twice, and only the second
+    // production's cod_done frees the half
+    hm_free = 2'b11;
+    prod_half = 1'b1;
+    pulse(prod_start);
+    count = status[31:16];
+    for (int pass = 0; pass < 2; pass++) begin
+      hm_free = 2'b01;
+      step(20);
+      hm_free = 2'b11;
+      step(20);
+      check(half_busy == 2'b11, "half 1 freed without cod_done");
+    end
+    check(status[31:16] == 16'(count), "precinct counted without cod_done");
+    hm_free = 2'b01;
+    cod_half = 1'b1;
+    pulse(cod_done);
+    step(3);
+    check(half_busy == 2'b11, "half 1 freed before the clear of its second histogram");
+    hm_free = 2'b11;
+    step(2);
+    check(half_busy == 2'b01, "half 1 not freed after the second production's cod_done");
+    check(status[31:16] == 16'(count + 1), "second production not counted once");
+
     // status counters
     repeat (3) pulse(overrun);
     repeat (2) pulse(ref_missing);
@@ -284,7 +310,7 @@ module xse_ctrl_tb;
     pulse(ring_cfg_valid);
     step();
     check(status[15:0] == 16'd12, "frames count");
-    check(status[31:16] == 16'd3, "precincts count");
+    check(status[31:16] == 16'd4, "precincts count");
     check(status[47:32] == 16'd3, "overruns count");
     check(status[55:48] == 8'd1, "budget_errors count");
     check(status[63:56] == 8'd2, "ref_missing count");
