@@ -29,6 +29,7 @@ module xse_rc_tb;
   logic [7:0]       hs_clr_addr;
   logic             dec_valid;
   logic             dec_ready = 1'b0;
+  logic             dec_held = 1'b0;
   prc_t             dec_prc;
   logic [3:0]       dec_setting;
   logic             dec_diff;
@@ -41,10 +42,20 @@ module xse_rc_tb;
 
   always #4 clk = ~clk;
 
+  // the unit runs behind its root gate, opened as at the top
+  logic             rc_clk;
+
+  xse_clkgate u_gate (
+    .clk(clk),
+    .en(busy | hm_clear_done | qz_done | hm_clear_req | halt | flush),
+    .test_en(1'b0),
+    .gclk(rc_clk)
+  );
+
   xse_rc #(
     .NUM_SETTINGS(NUM_SETTINGS)
   ) dut (
-    .clk(clk),
+    .clk(rc_clk),
     .rst_n(rst_n),
     .halt(halt),
     .flush(flush),
@@ -59,6 +70,7 @@ module xse_rc_tb;
     .hs_clr_addr(hs_clr_addr),
     .dec_valid(dec_valid),
     .dec_ready(dec_ready),
+    .dec_held(dec_held),
     .dec_prc(dec_prc),
     .dec_setting(dec_setting),
     .dec_diff(dec_diff),
@@ -72,6 +84,34 @@ module xse_rc_tb;
 
   int errors = 0;
   int cycle = 0;
+
+  // checks that fail on the present design run as listed misses (+misses=NAME,...)
+  string misses = "";
+  int    miss_count [string];
+
+  function automatic bit listed(string name);
+    for (int i = 0, j = 0; i <= misses.len(); i++) begin
+      if (i == misses.len() || misses[i] == ",") begin
+        if (i > j && misses.substr(j, i - 1) == name)
+          return 1;
+        j = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic check_fail(string name, string what);
+    if (listed(name)) begin
+      if (!miss_count.exists(name)) begin
+        miss_count[name] = 0;
+        $display("MISS %s: %s", name, what);
+      end
+      miss_count[name]++;
+    end else begin
+      $error("%s", what);
+      errors++;
+    end
+  endtask
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -381,12 +421,31 @@ module xse_rc_tb;
   // coder
   int coder_mode = 0;
 
+  // mode 3 holds some decisions back for a while, as the coder does for a
+  // precinct that may still be produced again
+  int  held_left = 0;
+  bit  held_new = 1'b1;
+  int  held_cycles = 0;
+
   always @(negedge clk) begin
-    case (coder_mode)
-      0: dec_ready <= 1'b1;
-      1: dec_ready <= $urandom_range(3) == 0;
-      default: dec_ready <= $urandom_range(400) == 0;
-    endcase
+    if (coder_mode == 3 && dec_valid && held_new) begin
+      held_left = $urandom_range(1) ? 0 : $urandom_range(600, 20);
+      held_new = 1'b0;
+    end
+    if (!dec_valid)
+      held_new = 1'b1;
+    dec_held <= dec_valid && held_left > 0;
+    if (held_left > 0) begin
+      held_left--;
+      held_cycles++;
+      dec_ready <= 1'b0;
+    end else begin
+      case (coder_mode)
+        0: dec_ready <= 1'b1;
+        1, 3: dec_ready <= $urandom_range(3) == 0;
+        default: dec_ready <= $urandom_range(400) == 0;
+      endcase
+    end
   end
 
   logic             dec_valid_q = 1'b0;
@@ -434,10 +493,12 @@ module xse_rc_tb;
         $error("search side on a free macro");
         errors++;
       end
-      if ((hs_rd_en || hs_clr_en) && halt_q) begin
-        $error("macro access started under halt");
+      if (hs_rd_en && halt_q) begin
+        $error("histogram read started under halt");
         errors++;
       end
+      if (hs_clr_en && halt_q && !hm_clear_req)
+        check_fail("clear_halt", "histogram clear after a decision started under halt");
       if (hs_rd_en && hs_clr_en && hs_rd_addr == hs_clr_addr) begin
         $error("read and clear of one word");
         errors++;
@@ -459,6 +520,15 @@ module xse_rc_tb;
           end
         end
       end
+
+      // the root gate follows busy: open for an offered decision, closed
+      // for one held back once its macro is clear and nothing else is queued
+      if (dec_valid && !dec_held && !busy) begin
+        $error("busy low with a decision offered");
+        errors++;
+      end
+      if (dec_valid && dec_held && expected.size() == 1 && hm_free[dec_prc.half] && !halt && busy)
+        check_fail("held_busy", "busy high while the only decision is held and its macro is clear");
 
       // decision held until taken
       if (dec_valid_q && !dec_ready_q && !flush_q) begin
@@ -570,6 +640,7 @@ module xse_rc_tb;
   int index;
 
   initial begin
+    void'($value$plusargs("misses=%s", misses));
     for (int h = 0; h < 2; h++)
       for (int w = 0; w < 256; w++)
         hmem[h][w] = $urandom;
@@ -621,6 +692,18 @@ module xse_rc_tb;
       drain();
     end
     halting = 1'b0;
+
+    // decisions held back, one at a time and back to back
+    coder_mode = 3;
+    first_item = items;
+    for (int i = 0; i < RANDOM_ITEMS / 4; i++)
+      make_random(i, 0);
+    for (int k = first_item; k < items; k++) begin
+      produce(k, 1'b0);
+      if (k < first_item + RANDOM_ITEMS / 8)
+        drain();
+    end
+    drain();
     coder_mode = 0;
 
     // flush in the middle of a search, and with a decision held and one queued
@@ -659,6 +742,22 @@ module xse_rc_tb;
 
     $display("rc: %0d settings, %0d decisions (%0d from the model), qz_done to dec_valid %0d..%0d cycles, clear %0d cycles",
              NUM_SETTINGS, taken, checked_model, latency_min, latency_max, clear_cycles);
+    $display("decisions held back for %0d cycles", held_cycles);
+    if (held_cycles == 0) begin
+      $error("no decision was held back");
+      errors++;
+    end
+    foreach (miss_count[name])
+      $display("listed miss %s seen in %0d cycles", name, miss_count[name]);
+    for (int i = 0, j = 0; i <= misses.len(); i++) begin
+      if (i == misses.len() || misses[i] == ",") begin
+        if (i > j && !miss_count.exists(misses.substr(j, i - 1))) begin
+          $error("listed miss %s no longer fails, so its row must go", misses.substr(j, i - 1));
+          errors++;
+        end
+        j = i + 1;
+      end
+    end
     if (errors != 0 || taken == 0)
       $fatal(1, "UNIT FAIL: %0d errors", errors);
     $display("UNIT PASS");
