@@ -1,9 +1,6 @@
 RC_BUILD := build/unit/rc
 RC_SOURCES := $(abspath rtl/xse_pkg.sv rtl/xse_clkgate.sv $(CELL_MODELS) rtl/xse_rc_unit.sv \
               rtl/xse_rc_sums.sv rtl/xse_rc_length.sv rtl/xse_rc.sv tests/unit/xse_rc_tb.sv)
-
-# checks that still fail on the present design, from tests/unit/misses
-unit_misses = $(shell awk -F'|' '$$1 ~ /^ *$(1) *$$/ { gsub(/ /, "", $$2); printf "%s%s", sep, $$2; sep = "," }' tests/unit/misses)
 RC_SETTINGS := 8 11 16
 
 # model precincts as case:frame:index:alternative:budget:gains:force_intra
