@@ -99,6 +99,9 @@ module xse_backend_tb #(
   logic [3:0][12:0] dec_cbytes = '0;
   logic [3:0][14:0] dec_dbytes = '0;
   logic             dec_budget_err = 1'b0;
+  logic [1:0]       code_hold = '0;
+  logic [1:0]       code_drop = '0;
+  logic             drop_done;
 
   // coefficient buffer read port
   logic        cr_en;
@@ -162,6 +165,15 @@ module xse_backend_tb #(
   assign rbw_addr = arb_mode ? tb_w_addr : rin_rbw_addr;
   assign rbw_data = arb_mode ? tb_w_data : rin_rbw_data;
 
+  // copy port of the vertical transform
+  logic        cp_valid = 1'b0;
+  logic        cp_read = 1'b0;
+  logic [8:0]  cp_addr = '0;
+  logic [62:0] cp_data = '0;
+  logic        cp_taken;
+  logic        cpr_valid;
+  logic [62:0] cpr_data;
+
   logic        mem_clk;
   logic        mem_en;
   logic [4:0][63:0] bist_dout;
@@ -197,6 +209,13 @@ module xse_backend_tb #(
     .rbw_addr   (rbw_addr),
     .rbw_data   (rbw_data),
     .rbw_gnt    (rbw_gnt),
+    .cp_valid   (cp_valid),
+    .cp_read    (cp_read),
+    .cp_addr    (cp_addr),
+    .cp_data    (cp_data),
+    .cp_taken   (cp_taken),
+    .cpr_valid  (cpr_valid),
+    .cpr_data   (cpr_data),
     .mem_clk    (mem_clk),
     .mem_en     (mem_en),
     .scan_mode  (1'b0),
@@ -249,6 +268,9 @@ module xse_backend_tb #(
     .dec_cbytes     (dec_cbytes),
     .dec_dbytes     (dec_dbytes),
     .dec_budget_err (dec_budget_err),
+    .code_hold      (code_hold),
+    .code_drop      (code_drop),
+    .drop_done      (drop_done),
     .cr_en          (cr_en),
     .cr_half        (cr_half),
     .cr_addr        (cr_addr),
@@ -377,6 +399,7 @@ module xse_backend_tb #(
   logic            prod_half = 1'b0;
   logic [9:0]      prod_index = '0;
   logic [1:0]      half_busy = '0;
+  logic [1:0]      end_due = '0;
   logic            rin_mode = 1'b0;
   logic            tb_active = 1'b0;
   logic            tb_rb_half = 1'b0;
@@ -409,6 +432,7 @@ module xse_backend_tb #(
     .prod_start  (prod_start),
     .prod_half   (prod_half),
     .prod_index  (prod_index),
+    .end_due     (end_due),
     .half_busy   (half_busy),
     .cod_active  (rin_cod_active),
     .cod_rb_half (rin_cod_half),
@@ -638,10 +662,11 @@ module xse_backend_tb #(
     rin_tvalid = 1'b0;
   endtask
 
-  task automatic send_packet(input int k, input int words, input logic user, input int gap);
+  task automatic send_packet(input int k, input int words, input logic user, input int gap,
+                             input logic closed = 1'b1);
     @(negedge clk);
     for (int i = 0; i < words; i++)
-      send_word(vec[p_ref[k] + (i < p_words[k] ? i : 0)], i == words - 1, user && i == 0, gap);
+      send_word(vec[p_ref[k] + (i < p_words[k] ? i : 0)], closed && i == words - 1, user && i == 0, gap);
   endtask
 
   task automatic produce(input int k);
@@ -919,11 +944,11 @@ module xse_backend_tb #(
       fail("words written before tuser");
 
     // a tuser word abandons the packet and starts precinct 0 again
-    send_packet(k, 7, 1'b1, 0);
+    send_packet(k, 7, 1'b1, 0, 1'b0);
     send_packet(k, words, 1'b1, 20);
     expect_ref(0, 1'b1, 0, "packet after a restarted one");
 
-    // short and long packets are not used
+    // short and long packets are not used, and each holds its half until its production start
     send_packet(k, words - 1, 1'b0, 0);
     expect_ref(1, 1'b0, 0, "short packet");
     // the next packet for half 0 waits until a production start has taken its reference
@@ -940,19 +965,30 @@ module xse_backend_tb #(
     expect_ref(0, 1'b0, 0, "long packet");
     if (rin_writes - mark != words)
       fail($sformatf("long packet wrote %0d words", rin_writes - mark));
-    send_packet(k, words, 1'b0, 0);
+    mark = rin_writes;
+    fork
+      send_packet(k, words, 1'b0, 0);
+      begin
+        repeat (30) @(negedge clk);
+        if (rin_writes != mark)
+          fail("packet written into a half held by a short packet");
+        consume(1, 1);
+      end
+    join
     expect_ref(1, 1'b1, 3, "packet after wrong lengths");
 
     // refill behind a moving coder position on a busy half
+    consume(0, 2);
     half_busy = 2'b01;
     tb_active = 1'b1;
     tb_rb_half = 1'b0;
     tb_rb_pos = 11'd0;
+    mark = rin_writes;
     fork
       send_packet(k, words, 1'b0, 0);
       begin
         repeat (50) @(posedge clk);
-        if (rin_busy == 1'b0)
+        if (rin_writes != mark)
           fail("refill did not wait for the coder");
         for (int p = 0; p <= 1083; p += 3) begin
           @(negedge clk);
@@ -1014,7 +1050,6 @@ module xse_backend_tb #(
     end
     rin_tvalid = 1'b0;
     rin_frame(f_w64[p_frame[k]], 4);
-    consume(0, 0);
     send_packet(k, words, 1'b1, 0);
     expect_ref(0, 1'b1, 0, "first packet of the next frame");
     rin_mode = 1'b0;
