@@ -102,6 +102,9 @@ module xse_backend_tb #(
   logic [1:0]       code_hold = '0;
   logic [1:0]       code_drop = '0;
   logic             drop_done;
+  logic             dec_held;
+
+  assign dec_held = dec_valid & ~dec_prc.last & code_hold[dec_prc.half] & ~code_drop[dec_prc.half];
 
   // coefficient buffer read port
   logic        cr_en;
@@ -363,7 +366,8 @@ module xse_backend_tb #(
   if (GATED) begin : g_gates
     xse_clkgate u_coder_gate (
       .clk     (clk),
-      .en      (coder_busy | cod_done | dec_valid | (bs_tvalid & bs_tlast) | (rout_tvalid & rout_tlast) | flush),
+      .en      (coder_busy | cod_done | drop_done | (dec_valid & ~dec_held) | (bs_tvalid & bs_tlast)
+                | (rout_tvalid & rout_tlast) | flush),
       .test_en (1'b0),
       .gclk    (coder_clk)
     );
@@ -497,6 +501,9 @@ module xse_backend_tb #(
   int rout_word = 0;
   int rout_packets = 0;
   bit allow_terminator = 0;
+  logic [15:0] bs_tail = '0;
+  int eoc_count = 0;
+  int last_count = 0;
   int terminators_bs = 0;
   int terminators_rout = 0;
 
@@ -525,6 +532,7 @@ module xse_backend_tb #(
             else if (bs_tdata[8*i +: 8] !== expect_word[8*((bs_byte + i) % 8) +: 8])
               fail($sformatf("precinct %0d: byte %0d is %02x, expected %02x", k, bs_byte + i,
                              bs_tdata[8*i +: 8], expect_word[8*((bs_byte + i) % 8) +: 8]));
+            bs_tail = {bs_tail[7:0], bs_tdata[8*i +: 8]};
           end
         end
         if (!bs_tlast && bs_tkeep != 8'hFF)
@@ -533,6 +541,11 @@ module xse_backend_tb #(
         if (bs_tlast) begin
           if (bs_byte != p_bytes[k])
             fail($sformatf("precinct %0d: %0d bytes, expected %0d", k, bs_byte, p_bytes[k]));
+          // the EOC ends the packet of a precinct marked last, and no other
+          if ((bs_tail == 16'hFF11) != p_desc[k][11])
+            fail($sformatf("precinct %0d: packet ends with %04x, marked last %0d", k, bs_tail, p_desc[k][11]));
+          eoc_count += int'(bs_tail == 16'hFF11);
+          last_count += int'(p_desc[k][11]);
           void'(bs_queue.pop_front());
           bs_byte = 0;
           bs_packets++;
@@ -683,13 +696,13 @@ module xse_backend_tb #(
     half_busy = half_busy | (2'b01 << (j % 2));
   endtask
 
-  task automatic decide(input int k);
+  task automatic present(input int k, input int last);
     int f;
     f = p_frame[k];
     dec_prc = '0;
     dec_prc.index = p_desc[k][9:0];
     dec_prc.first = p_desc[k][10];
-    dec_prc.last = p_desc[k][11];
+    dec_prc.last = last < 0 ? p_desc[k][11] : 1'(last);
     dec_prc.half = p_desc[k][0];
     dec_prc.cfg.width64 = 5'(f_w64[f]);
     dec_prc.cfg.height = 11'(f_height[f]);
@@ -701,6 +714,10 @@ module xse_backend_tb #(
       dec_cbytes[p] = p_cbytes[k][13*p +: 13];
       dec_dbytes[p] = p_dbytes[k][15*p +: 15];
     end
+  endtask
+
+  task automatic decide(input int k);
+    present(k, -1);
     bs_queue.push_back(k);
     rout_queue.push_back(k);
     done_queue.push_back(k);
@@ -773,6 +790,103 @@ module xse_backend_tb #(
     wait_idle(60000);
   endtask
 
+  // Coding hold and drop, on a frame of four precincts. Each middle precinct waits while
+  // its own half is held and is taken once the hold ends; a hold on the other half does
+  // not stop it. The last precinct is offered first as a middle one that a cut leaves to
+  // be produced again: held, then dropped without output, then offered again marked last,
+  // which is taken although its half is still held.
+  int drops_seen = 0;
+  int held_checked = 0;
+  int quiet_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && drop_done)
+      drops_seen++;
+  end
+
+  task automatic expect_quiet(input int cycles, input bit offered, input string what);
+    for (int n = 0; n < cycles; n++) begin
+      @(posedge clk);
+      #1;
+      if (offered && dec_ready)
+        fail($sformatf("%s: decision taken", what));
+      if (cr_en || coder_rbc_req || chk_valid || rg_valid || bs_tvalid || rout_tvalid || cod_done || cod_active
+          || coder_busy)
+        fail($sformatf("%s: coder active", what));
+      held_checked++;
+    end
+  endtask
+
+  task automatic hold_drop_test(input int f);
+    pulse_frame(f);
+    fork
+      begin
+        for (int j = 0; j < f_count[f]; j++)
+          send_packet(f_first[f] + j, p_words[f_first[f] + j], j == 0, 0);
+      end
+      begin
+        for (int j = 0; j < f_count[f]; j++) begin
+          int k;
+          int h;
+          k = f_first[f] + j;
+          h = j % 2;
+          wait_free(h, 40000);
+          wait_ref(k);
+          wait_idle(60000);
+          produce(k);
+          done_total++;
+          code_hold = 2'b11;
+          if (!p_desc[k][11]) begin
+            present(k, -1);
+            @(negedge clk);
+            dec_valid = 1'b1;
+            expect_quiet(50 + $urandom_range(300), 1, $sformatf("precinct %0d held", k));
+            @(negedge clk);
+            code_hold[h] = 1'b0;
+            dec_valid = 1'b0;
+            decide(k);
+          end else begin
+            prc_t before_prc;
+            logic [3:0] before_setting;
+            logic before_diff;
+            logic before_err;
+            logic before_half;
+            logic [10:0] before_pos;
+            int drops;
+            present(k, 0);
+            @(negedge clk);
+            dec_valid = 1'b1;
+            expect_quiet(50 + $urandom_range(300), 1, $sformatf("precinct %0d held before the cut", k));
+            before_prc = cod_prc;
+            before_setting = cod_setting;
+            before_diff = cod_diff;
+            before_err = cod_budget_err;
+            before_half = cod_half;
+            before_pos = cod_rb_pos;
+            drops = drops_seen;
+            @(negedge clk);
+            code_drop[h] = 1'b1;
+            #1;
+            if (!dec_ready)
+              fail($sformatf("precinct %0d: dropped decision not taken", k));
+            @(negedge clk);
+            dec_valid = 1'b0;
+            expect_quiet(400, 0, $sformatf("precinct %0d dropped", k));
+            if (drops_seen != drops + 1)
+              fail($sformatf("precinct %0d: %0d drop_done pulses for one dropped decision", k, drops_seen - drops));
+            if (cod_prc != before_prc || cod_setting != before_setting || cod_diff != before_diff
+                || cod_budget_err != before_err || cod_half != before_half || cod_rb_pos != before_pos)
+              fail($sformatf("precinct %0d: the dropped decision changed the coder's report", k));
+            code_drop[h] = 1'b0;
+            decide(k);
+          end
+          code_hold = 2'b00;
+        end
+      end
+    join
+    wait_idle(60000);
+  endtask
+
   // quantizer reads of RB4 in the other half while the coder runs, checked against its reference
   int quant_reads = 0;
   int quant_refused = 0;
@@ -804,7 +918,86 @@ module xse_backend_tb #(
     end
   end
 
-  // arbitration with all three ports driven here
+  // RB4's copy area as written through the copy port, and the copy client's side: two
+  // credits, the queue in the reference buffer as it should stand, read data three
+  // cycles after each grant
+  logic [62:0] copy_shadow [512];
+  int          copy_credit = 2;
+  bit          copy_q_read [$];
+  int          copy_q_addr [$];
+  logic [62:0] copy_q_data [$];
+  logic [62:0] copy_expect [$];
+  bit          copy_grant = 0;
+  bit          copy_grant_q = 0;
+  logic [2:0]  copy_back = '0;
+  int          copy_granted = 0;
+  int          copy_refused = 0;
+  int          copy_returned = 0;
+  int          copy_low = 512;
+  int          copy_high = 0;
+  int          copy_four = 0;
+
+  function automatic int copy_area(input int j);
+    return j < 197 ? 59 + j : 118 + j;
+  endfunction
+
+  // one request from the copy client, placed at the falling edge
+  task automatic copy_request(input bit read, input int addr, input logic [62:0] data);
+    cp_valid = 1'b1;
+    cp_read = read;
+    cp_addr = 9'(addr);
+    cp_data = data;
+    copy_credit--;
+    if (addr < copy_low)
+      copy_low = addr;
+    if (addr > copy_high)
+      copy_high = addr;
+  endtask
+
+  // the grant that the copy client must get in the current cycle, judged after the
+  // falling edge, and its effect at the rising edge
+  task automatic copy_judge();
+    copy_grant = copy_q_read.size() != 0 && !halt && !(rbc_req && rbc_addr >= 1024) && !(rbq_req && rbq_addr >= 1024);
+    if (cp_taken !== copy_grant_q)
+      fail($sformatf("cp_taken %0d, expected %0d", cp_taken, copy_grant_q));
+    if (copy_q_read.size() != 0 && !copy_grant)
+      copy_refused++;
+  endtask
+
+  task automatic copy_edge();
+    if (cp_taken)
+      copy_credit++;
+    if (cpr_valid) begin
+      if (copy_expect.size() == 0)
+        fail("copy read data without a read");
+      else if (cpr_data !== copy_expect.pop_front())
+        fail("copy read data wrong");
+      copy_returned++;
+    end
+    if (cpr_valid !== copy_back[2])
+      fail("copy read data not three cycles after its grant");
+    copy_back = {copy_back[1:0], copy_grant && copy_q_read.size() != 0 && copy_q_read[0]};
+    if (copy_grant) begin
+      if (copy_q_read[0])
+        copy_expect.push_back(copy_shadow[copy_q_addr[0]]);
+      else
+        copy_shadow[copy_q_addr[0]] = copy_q_data[0];
+      void'(copy_q_read.pop_front());
+      void'(copy_q_addr.pop_front());
+      void'(copy_q_data.pop_front());
+      copy_granted++;
+    end
+    if (cp_valid) begin
+      if (copy_q_read.size() == 2)
+        fail("copy request beyond the two queued");
+      copy_q_read.push_back(cp_read);
+      copy_q_addr.push_back(int'(cp_addr));
+      copy_q_data.push_back(cp_data);
+    end
+    copy_grant_q = copy_grant;
+  endtask
+
+  // arbitration with all four clients of RB4 driven here
   logic [63:0] shadow [2][1083];
   logic [63:0] arb_expect_c [$];
   logic [63:0] arb_expect_q [$];
@@ -826,10 +1019,42 @@ module xse_backend_tb #(
       end
     @(negedge clk);
     tb_w_req = 1'b0;
+
+    // the whole copy area through the copy port, at the rate of the credits
+    for (int j = 0; j < 275; j++) begin
+      while (copy_credit == 0) begin
+        cp_valid = 1'b0;
+        #1;
+        copy_judge();
+        @(posedge clk);
+        copy_edge();
+        @(negedge clk);
+      end
+      copy_request(1'b0, copy_area(j), {$urandom, $urandom});
+      #1;
+      copy_judge();
+      @(posedge clk);
+      copy_edge();
+      @(negedge clk);
+      cp_valid = 1'b0;
+    end
+
     c_done = 1;
     q_done = 1;
     w_done = 1;
     for (int n = 0; n < cycles; n++) begin
+      cp_valid = 1'b0;
+      if (copy_credit > 0 && $urandom_range(2) != 0) begin
+        int j;
+        case ($urandom_range(5))
+          0: j = 0;
+          1: j = 196;
+          2: j = 197;
+          3: j = 274;
+          default: j = $urandom_range(274);
+        endcase
+        copy_request($urandom_range(1), copy_area(j), {$urandom, $urandom});
+      end
       if (c_done) begin
         tb_c_req = $urandom_range(1);
         tb_c_half = 1'b0;
@@ -849,18 +1074,24 @@ module xse_backend_tb #(
         tb_w_data = {$urandom, $urandom};
       end
       #1;
+      copy_judge();
       if (tb_c_req && rbq_req && tb_w_req && tb_c_addr >= 1024 && rbq_addr >= 1024 && tb_w_addr >= 1024)
         arb_three++;
+      if (tb_c_req && rbq_req && tb_w_req && copy_q_read.size() != 0 && tb_c_addr >= 1024 && rbq_addr >= 1024
+          && tb_w_addr >= 1024)
+        copy_four++;
       if (tb_c_req && !rbc_gnt)
         fail("coder refused");
       if (rbq_req && (rbq_gnt == (tb_c_req && tb_c_addr >= 1024 && rbq_addr >= 1024)))
         fail("quantizer grant wrong");
-      if (tb_w_req && (rbw_gnt == (tb_w_addr >= 1024 && (tb_c_req && tb_c_addr >= 1024 || rbq_req && rbq_addr >= 1024))))
+      if (tb_w_req && (rbw_gnt == (tb_w_addr >= 1024 && (tb_c_req && tb_c_addr >= 1024 || rbq_req && rbq_addr >= 1024
+                                                         || copy_q_read.size() != 0))))
         fail("write grant wrong");
       c_done = !tb_c_req || rbc_gnt;
       q_done = !rbq_req || rbq_gnt;
       w_done = !tb_w_req || rbw_gnt;
       @(posedge clk);
+      copy_edge();
       if (tb_w_req && rbw_gnt)
         shadow[tb_w_half][tb_w_addr] = tb_w_data;
       @(negedge clk);
@@ -868,10 +1099,75 @@ module xse_backend_tb #(
     tb_c_req = 1'b0;
     rbq_req = 1'b0;
     tb_w_req = 1'b0;
-    repeat (5) @(negedge clk);
-    if (arb_expect_c.size() != 0 || arb_expect_q.size() != 0)
-      fail("reads without data");
+    cp_valid = 1'b0;
+    repeat (5) begin
+      #1;
+      copy_judge();
+      @(posedge clk);
+      copy_edge();
+      @(negedge clk);
+    end
+    if (arb_expect_c.size() != 0 || arb_expect_q.size() != 0 || copy_expect.size() != 0 || copy_credit != 2)
+      fail("reads without data or copy credits not returned");
+    copy_flush_test();
     arb_mode = 1'b0;
+  endtask
+
+  // two copy writes queued behind the coder, then halt, which grants nothing, and
+  // flush, which drops them: the words read back afterwards are the old ones
+  task automatic copy_flush_test();
+    logic [62:0] old_a;
+    logic [62:0] old_b;
+    tb_c_req = 1'b1;
+    tb_c_half = 1'b0;
+    tb_c_addr = 11'd1030;
+    old_a = copy_shadow[copy_area(5)];
+    old_b = copy_shadow[copy_area(250)];
+    copy_request(1'b0, copy_area(5), ~old_a);
+    @(negedge clk);
+    copy_request(1'b0, copy_area(250), ~old_b);
+    @(negedge clk);
+    cp_valid = 1'b0;
+    halt = 1'b1;
+    tb_c_req = 1'b0;
+    repeat (10) begin
+      @(negedge clk);
+      if (cp_taken || cpr_valid)
+        fail("copy granted under halt");
+    end
+    flush = 1'b1;
+    @(negedge clk);
+    flush = 1'b0;
+    @(negedge clk);
+    halt = 1'b0;
+    copy_q_read.delete();
+    copy_q_addr.delete();
+    copy_q_data.delete();
+    copy_credit = 2;
+    copy_grant_q = 0;
+    copy_back = '0;
+    if (rbuf_busy)
+      fail("reference buffer busy after the flush");
+    copy_request(1'b1, copy_area(5), '0);
+    @(negedge clk);
+    copy_request(1'b1, copy_area(250), '0);
+    @(negedge clk);
+    cp_valid = 1'b0;
+    copy_expect.push_back(old_a);
+    copy_expect.push_back(old_b);
+    repeat (8) begin
+      @(posedge clk);
+      if (cp_taken)
+        copy_credit++;
+      if (cpr_valid) begin
+        if (copy_expect.size() == 0 || cpr_data !== copy_expect.pop_front())
+          fail("a copy write flushed from the queue reached RB4");
+        copy_returned++;
+      end
+      @(negedge clk);
+    end
+    if (copy_expect.size() != 0 || copy_credit != 2)
+      fail("copy reads after the flush not answered");
   endtask
 
   // read data against the shadow at the time of the grant
@@ -1156,13 +1452,24 @@ module xse_backend_tb #(
       $display("precinct %0d: width %0d, setting %0d, diff %0d, %0d groups, %0d bytes, coded in %0d cycles",
                k2, 64 * f_w64[p_frame[k2]], p_desc[k2][15:12], p_desc[k2][16], p_groups[k2], p_bytes[k2],
                coding_cycles[k2]);
+    $display("packets ending with EOC %0d, of precincts marked last %0d", eoc_count, last_count);
     $display("refill writes behind the coder: %0d, quantizer reads %0d (refused %0d)",
              refill_behind, quant_reads, quant_refused);
 
+    drops_seen = 0;
+    hold_drop_test(0);
+    $display("coding hold and drop: %0d quiet cycles checked, %0d drop_done", held_checked, drops_seen);
+    if (drops_seen != 1)
+      fail("no decision dropped");
+
     arbitration_test(3000);
-    $display("arbitration: %0d cycles with all three ports on RB4", arb_three);
-    if (arb_three < 50)
-      fail("too few three-way requests");
+    $display("arbitration: %0d cycles with three ports and %0d with all four clients on RB4", arb_three, copy_four);
+    $display("copy port: %0d requests granted, %0d cycles refused, %0d words read back, addresses %0d to %0d",
+             copy_granted, copy_refused, copy_returned, copy_low, copy_high);
+    if (arb_three < 50 || copy_four < 20)
+      fail("too few three-way and four-way requests");
+    if (copy_low != 59 || copy_high != 392 || copy_returned < 100)
+      fail("the copy area was not covered");
 
     rin_test(f_first[0]);
     $display("reference input rules checked, %0d writes", rin_writes);
