@@ -541,7 +541,7 @@ module xse_backend_tb #(
         if (bs_tlast) begin
           if (bs_byte != p_bytes[k])
             fail($sformatf("precinct %0d: %0d bytes, expected %0d", k, bs_byte, p_bytes[k]));
-          // the EOC ends the packet of a precinct marked last, and no other
+          // EOC only after a precinct marked last
           if ((bs_tail == 16'hFF11) != p_desc[k][11])
             fail($sformatf("precinct %0d: packet ends with %04x, marked last %0d", k, bs_tail, p_desc[k][11]));
           eoc_count += int'(bs_tail == 16'hFF11);
@@ -790,11 +790,8 @@ module xse_backend_tb #(
     wait_idle(60000);
   endtask
 
-  // Coding hold and drop, on a frame of four precincts. Each middle precinct waits while
-  // its own half is held and is taken once the hold ends; a hold on the other half does
-  // not stop it. The last precinct is offered first as a middle one that a cut leaves to
-  // be produced again: held, then dropped without output, then offered again marked last,
-  // which is taken although its half is still held.
+  // Coding hold and drop. The last precinct is offered first as a middle one, held and
+  // dropped, then again marked last, which is taken although its half is still held.
   int drops_seen = 0;
   int held_checked = 0;
   int quiet_errors = 0;
@@ -918,9 +915,7 @@ module xse_backend_tb #(
     end
   end
 
-  // RB4's copy area as written through the copy port, and the copy client's side: two
-  // credits, the queue in the reference buffer as it should stand, read data three
-  // cycles after each grant
+  // copy client of RB4
   logic [62:0] copy_shadow [512];
   int          copy_credit = 2;
   bit          copy_q_read [$];
@@ -941,7 +936,7 @@ module xse_backend_tb #(
     return j < 197 ? 59 + j : 118 + j;
   endfunction
 
-  // one request from the copy client, placed at the falling edge
+  // copy request at the falling edge
   task automatic copy_request(input bit read, input int addr, input logic [62:0] data);
     cp_valid = 1'b1;
     cp_read = read;
@@ -954,8 +949,7 @@ module xse_backend_tb #(
       copy_high = addr;
   endtask
 
-  // the grant that the copy client must get in the current cycle, judged after the
-  // falling edge, and its effect at the rising edge
+  // expected copy grant and its effect
   task automatic copy_judge();
     copy_grant = copy_q_read.size() != 0 && !halt && !(rbc_req && rbc_addr >= 1024) && !(rbq_req && rbq_addr >= 1024);
     if (cp_taken !== copy_grant_q)
@@ -1020,7 +1014,7 @@ module xse_backend_tb #(
     @(negedge clk);
     tb_w_req = 1'b0;
 
-    // the whole copy area through the copy port, at the rate of the credits
+    // fill the copy area
     for (int j = 0; j < 275; j++) begin
       while (copy_credit == 0) begin
         cp_valid = 1'b0;
@@ -1113,8 +1107,7 @@ module xse_backend_tb #(
     arb_mode = 1'b0;
   endtask
 
-  // two copy writes queued behind the coder, then halt, which grants nothing, and
-  // flush, which drops them: the words read back afterwards are the old ones
+  // queued copy writes dropped by flush
   task automatic copy_flush_test();
     logic [62:0] old_a;
     logic [62:0] old_b;
@@ -1244,7 +1237,7 @@ module xse_backend_tb #(
     send_packet(k, words, 1'b1, 20);
     expect_ref(0, 1'b1, 0, "packet after a restarted one");
 
-    // short and long packets are not used, and each holds its half until its production start
+    // short and long packets unused, each holding its half
     send_packet(k, words - 1, 1'b0, 0);
     expect_ref(1, 1'b0, 0, "short packet");
     // the next packet for half 0 waits until a production start has taken its reference

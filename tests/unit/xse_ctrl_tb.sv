@@ -275,9 +275,7 @@ module xse_ctrl_tb;
     step(3);
     check(half_busy == 2'b01, "an early cod_done freed a later production");
 
-    // a precinct produced twice after a cut: its first decision is dropped without
-    // cod_done, its histogram macro is filled and cleared twice, and only the second
-    // production's cod_done frees the half
+    // precinct produced twice after a cut
     hm_free = 2'b11;
     prod_half = 1'b1;
     pulse(prod_start);

@@ -62,11 +62,10 @@ frames = [
     (30, 4, 4, 0, 0, 0, 20, 30, 3000, 5000, 1, 0, 0, 0),
 ]
 
-# Frames cut inside pair k + 1 of precinct k, at W = 64 (48 beats a line, 32 of
-# them luma): inside the luma and the chroma of line 2k + 2, inside line 2k + 3,
-# on its first beat, on its last beat, by a vid_tlast missing on its last beat
-# and by an early one. A cut inside line 2k + 3 always comes after the middle
-# start of k; inside line 2k + 2 only the line timing makes that sure.
+# cuts in pair k + 1 at W = 64: luma and chroma of line 2k + 2, then line 2k + 3
+# inside, on its first and last beat, by a missing and by an early vid_tlast.
+# Only a cut inside line 2k + 3, or one under the line timing, surely follows the
+# middle start of k.
 for k in range(3):
     for pace in (0, 1, 2):
         gap, stall = (25, 20) if pace == 0 else (0, 0)
@@ -77,7 +76,7 @@ for k in range(3):
             frames.append((1, 2 * k + 6, lines, tail, beats, pace, gap, stall, 10, 30, 1, 0, 0, redo))
     frames.append((1, 2 * k + 6, 2 * k + 6, 0, 0, 2, 0, 0, 10, 30, 1, 0, 0, 0))
 
-# the copy of a whole high-pass row, words 0 to 274 of RB4's copy area
+# whole high-pass rows at W = 1920
 frames += [
     (30, 8, 5, 1, 600, 2, 0, 0, 10, 30, 1, 0, 0, 1),
     (30, 8, 8, 0, 0, 2, 0, 0, 10, 30, 1, 0, 0, 0),

@@ -275,7 +275,7 @@ module xse_front_tb;
     return c;
   endfunction
 
-  // the line rates and overrun rules do not hold for a cut frame and the frame after it
+  // cut frames and the frames after them
   function automatic bit near_cut(int f);
     return field(f, 3) != 0 || f > 0 && field(f - 1, 3) != 0;
   endfunction
@@ -325,7 +325,7 @@ module xse_front_tb;
     return vec[prc_at[p]] != 0;
   endfunction
 
-  // high-pass word j of precinct p as the line buffer and the copy hold it
+  // high-pass word j of precinct p
   function automatic logic [62:0] hp_word(int p, int j);
     logic [62:0] word;
     word = '0;
@@ -377,7 +377,7 @@ module xse_front_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // checks that fail on the present design run as listed misses (+misses=NAME,...)
+  // listed misses (+misses=NAME,...)
   string misses = "";
   int    miss_count [string];
 
@@ -403,10 +403,10 @@ module xse_front_tb;
       fail(what);
   endtask
 
-  // Wrong values of a production whose odd line the transform rebuilt outside a second
-  // production, or that took that line or d[k-1] from such a production, and wrong luma
-  // rows of a second production of precinct 0 after a cut inside line 3, belong to the
-  // listed misses redo_full_kept and redo_k0_rebuild. Productions are keyed 2p + pass.
+  // Wrong values go to a listed miss only where its fault acts: a production whose odd
+  // line was rebuilt outside a second production, or that took d[k-1] or the rebuilt line
+  // from one, and the second production of precinct 0 after a cut inside line 3. A
+  // production is keyed 2p + pass.
   bit suspect_key [int];
 
   task automatic data_fail(int key, int k0_redo, string what);
@@ -427,8 +427,7 @@ module xse_front_tb;
     held <= held + int'(u_vin.hold & ~u_vin.wr_go & u_vin.pend_valid);
   end
 
-  // Line ends and cuts as the source sees them, by the cycle of the beat taken. A frame
-  // cut by vid_tuser is cut at the first beat of the next frame.
+  // line ends and cuts by the cycle of their beat
   int line_end_at [int];
   int cut_at [int];
   int cut_open = -1;
@@ -647,8 +646,7 @@ module xse_front_tb;
     end
   end
 
-  // Precincts started as middle ones that turn out last, because their frame is cut
-  // inside the next pair, and their descriptors
+  // precincts produced again
   bit   redo_due [int];
   int   running_key = -1;
   bit   redo_begun [int];
@@ -658,8 +656,7 @@ module xse_front_tb;
   int   redos_full = 0;
   int   redo_index [3] = '{0, 0, 0};
 
-  // RB4 behind the copy port: a two-entry queue, grants at a random rate and read
-  // data three cycles after the grant, as the reference buffer gives them
+  // RB4 copy client
   logic [62:0] rb4 [512];
   bit          copy_q_read [$];
   int          copy_q_addr [$];
@@ -710,8 +707,7 @@ module xse_front_tb;
     end
   end
 
-  // copy stream of each production: d[k-1] written during a middle start of k >= 1,
-  // read back in order during the second production of k
+  // copy stream of each production
   bit copy_on = 0;
   int copy_src = 0;
   int copy_j = 0;
@@ -783,8 +779,7 @@ module xse_front_tb;
   prc_t descriptors[$];
   int last_start = 0;
 
-  // coding hold of each half: 0 none, 1 a middle precinct waits for its next odd line,
-  // 2 the frame was cut first and the precinct is to be produced again
+  // hold state of each half: 0 none, 1 pending, 2 cut before the next odd line ended
   int hold_state [2] = '{0, 0};
   int hold_prc [2] = '{0, 0};
   int hold_lag_max = 0;
@@ -880,9 +875,8 @@ module xse_front_tb;
     end
   end
 
-  // The second production begins where the descriptor gets its last mark without a start.
-  // It needs the dropped decision, the cleared histogram macro of its half and an idle copy
-  // queue, and the coding hold of its half ends with it.
+  // The second production begins where the descriptor gets its last mark without a
+  // prod_start, which the checks below take as its start.
   logic       prc_last_q = 1'b0;
   logic [1:0] hm_free_q = 2'b11;
   bit         drop_given [2] = '{0, 0};
@@ -974,7 +968,7 @@ module xse_front_tb;
         if (hold_state[h] == 0 && code_hold[h] && !begin_redo)
           fail($sformatf("code_hold[%0d] high without a pending precinct", h));
 
-        // the coder drops the decision some time after the first production has left
+        // coder stand-in
         if (code_drop[h]) begin
           if (hold_state[h] != 2)
             fail($sformatf("code_drop[%0d] without a cut after a pending precinct", h));
@@ -1000,7 +994,7 @@ module xse_front_tb;
     end
   end
 
-  // the histogram macro of a half fills after each production and is cleared later
+  // histogram macro clear
   int hm_fall [2] = '{-1, -1};
   int hm_rise [2] = '{-1, -1};
 
@@ -1022,8 +1016,8 @@ module xse_front_tb;
     end
   end
 
-  // lane checker: every production against the model's rows; the first production of a
-  // precinct produced again is checked for its chroma rows and descriptor only
+  // Lane checker. The first production of a precinct produced again is checked for its
+  // chroma rows and descriptor only.
   always @(posedge clk) begin
     ln_ready <= draw(0, 99) >= stall_pct;
   end

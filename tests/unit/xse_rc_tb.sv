@@ -42,7 +42,7 @@ module xse_rc_tb;
 
   always #4 clk = ~clk;
 
-  // the unit runs behind its root gate, opened as at the top
+  // root gate as at the top
   logic             rc_clk;
 
   xse_clkgate u_gate (
@@ -85,7 +85,7 @@ module xse_rc_tb;
   int errors = 0;
   int cycle = 0;
 
-  // checks that fail on the present design run as listed misses (+misses=NAME,...)
+  // listed misses (+misses=NAME,...)
   string misses = "";
   int    miss_count [string];
 
@@ -421,8 +421,7 @@ module xse_rc_tb;
   // coder
   int coder_mode = 0;
 
-  // mode 3 holds some decisions back for a while, as the coder does for a
-  // precinct that may still be produced again
+  // mode 3 holds decisions back
   int  held_left = 0;
   bit  held_new = 1'b1;
   int  held_cycles = 0;
@@ -521,8 +520,7 @@ module xse_rc_tb;
         end
       end
 
-      // the root gate follows busy: open for an offered decision, closed
-      // for one held back once its macro is clear and nothing else is queued
+      // busy against the held decision
       if (dec_valid && !dec_held && !busy) begin
         $error("busy low with a decision offered");
         errors++;
