@@ -414,9 +414,9 @@ module xse_rc
   // Clear of the macro. The mode that the length pass does not read goes
   // first, and the other one only once all its reads are issued. The clear
   // after reset and BIST runs while the control unit holds halt, so halt
-  // does not stop a clear.
+  // stops only the clear after a decision.
   assign clear_issue = clear_active && (clear_left != 8'd0) &&
-                       (clear_init || clear_left > 8'(MODE_WORDS) || reads_done);
+                       (clear_init || (!halt && (clear_left > 8'(MODE_WORDS) || reads_done)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
