@@ -21,6 +21,7 @@ module xse_rc
 
   output logic             dec_valid,
   input  logic             dec_ready,
+  input  logic             dec_held,
   output prc_t             dec_prc,
   output logic [3:0]       dec_setting,
   output logic             dec_diff,
@@ -413,9 +414,9 @@ module xse_rc
   // Clear of the macro. The mode that the length pass does not read goes
   // first, and the other one only once all its reads are issued. The clear
   // after reset and BIST runs while the control unit holds halt, so halt
-  // does not stop a clear.
+  // stops only the clear after a decision.
   assign clear_issue = clear_active && (clear_left != 8'd0) &&
-                       (clear_init || clear_left > 8'(MODE_WORDS) || reads_done);
+                       (clear_init || (!halt && (clear_left > 8'(MODE_WORDS) || reads_done)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -483,7 +484,11 @@ module xse_rc
     end
   end
 
-  assign busy = (state != IDLE) || pending || dec_valid || clear_active || dirty;
+  // a decision held back for a precinct that may be produced again stops the clock
+  logic held;
+
+  assign held = state == HOLD && dec_valid && dec_held && !clear_active;
+  assign busy = (state != IDLE && !held) || pending || (dec_valid && !dec_held) || clear_active || dirty;
 
   // one precinct may wait while another is searched or held
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) qz_done |-> !pending || start_search);
