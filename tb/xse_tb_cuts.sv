@@ -978,8 +978,7 @@
     cut_pair("cutuser", 6, 5, 20, CUT_USER, 0);
     cut_pair("cutuser", 7, 5, 30, CUT_USER, 1);
     cuts_redo();
-    if ($test$plusargs("misses"))
-      cuts_closed();
+    cuts_closed();
   endtask
 
   task automatic cuts_xfer_resets();

@@ -289,8 +289,7 @@
   task automatic reach_mbist();
     reach_rout_abort();
     reach_scan_reset();
-    if ($test$plusargs("misses"))
-      reach_cut_lines();
+    reach_cut_lines();
   endtask
 
   task automatic reach_wide();

@@ -175,8 +175,8 @@
   // build in Verilator copies a task with timing controls into each place that calls it.
   // Each packet may first wait for its gate: a frame start (a = frame, b = cycles after
   // it), a video beat (a = frame, b = line, c = beat), the bitstream packet of record a, or
-  // b cycles after the beat that closes record a. Skip drops words of the loop-back queue
-  // first.
+  // b cycles after the beat that closes record a once the bitstream packet of the record
+  // before it has begun. Skip drops words of the loop-back queue first.
   localparam int GATE_NONE = 0;
   localparam int GATE_FRAME = 1;
   localparam int GATE_BEAT = 2;
@@ -231,7 +231,8 @@
                         && u_check.video_beat >= o.c;
       GATE_BS: return u_check.bs_next > o.a || (u_check.bs_next == o.a && u_check.bs_open);
       GATE_CLOSED: return u_check.lines_ready[o.a] != 0
-                          && cycle >= u_check.lines_ready[o.a] + longint'(o.b);
+                          && cycle >= u_check.lines_ready[o.a] + longint'(o.b)
+                          && (u_check.bs_next >= o.a || u_check.bs_open);
       default: return 1;
     endcase
   endfunction
@@ -378,9 +379,10 @@
         modes = "iiii d iiii";
       end
       // Two frames of 256 x 12 back to back with a video beat every other cycle. Packets 0
-      // to 2 of frame 1 come from 10 cycles after the beat that closes precinct 2, after
-      // that precinct has started, and packets 3 to 5 right behind them. The late packets
-      // are dropped one word a cycle, so the others come in time.
+      // to 2 of frame 1 come from 10 cycles after the beat that closes precinct 2 and the
+      // first bitstream beat of precinct 1, by which precinct 2 has started, and packets 3
+      // to 5 right behind them. The late packets are dropped one word a cycle, so the others
+      // come in time.
       MATCH_LATE_PACKETS: begin
         c = case_by_name("refskip");
         label = "refskip, packets 0 to 2 late";
