@@ -238,7 +238,8 @@ CASES = [
     # frames cut inside line 7 and inside the luma and the chroma of line 6,
     # each closed at its last complete pair, at setting 0
     case_of_parts("cutclose", [Part(xse.Config(64, 8, 320), [cut, 8], 2)
-                               for cut in (Cut(7, 2), Cut(6, 10), Cut(6, 40))],
+                               for cut in (Cut(7, 2), Cut(6, 10), Cut(6, 40),
+                                           Cut(7, 40))],
                   noise_line(6), lossless=True),
     # a cut 1 to 5 cycles after the fourth luma beat of line 4
     Case("cutwin", CUT_CONFIG, [Cut(4, 4), 8], 2, desktop_line(False)),

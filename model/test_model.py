@@ -632,7 +632,7 @@ def test_cut_frame_decodes_exactly_closed():
     case = gen_cases.case_by_name("cutclose")
     results = gen_cases.run_case(case)
     assert [(r.frame, r.index) for r in results if r.last and r.frame % 2 == 0] \
-        == [(0, 2), (2, 2), (4, 2)]
+        == [(0, 2), (2, 2), (4, 2), (6, 2)]
     assert all(r.normal.decision.setting == 0 for r in results)
     for part in case.parts():
         cut = part.frame_cut(0)

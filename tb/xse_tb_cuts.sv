@@ -720,14 +720,16 @@
   endtask
 
   // Case cutclose at setting 0, where coding is lossless: frames cut by the
-  // next frame start inside line 7 and inside the luma and the chroma of line
-  // 6, with the buffer half of precinct 2 free, so that precinct 2 starts
-  // before the cut. The records close precinct 2 at its pair, and the model
-  // decodes lines 0 to 5 of every such frame exactly from them.
+  // next frame start inside line 7, early and late, and inside the luma and
+  // the chroma of line 6, with the buffer half of precinct 2 free, so that
+  // precinct 2 starts before the cut. The records close precinct 2 at its
+  // pair, and the model decodes lines 0 to 5 of every such frame exactly from
+  // them.
   task automatic cuts_closed();
-    cut_pair("cutclose", 0, 7, 2, CUT_USER, 0);
-    cut_pair("cutclose", 1, 6, 10, CUT_USER, 0);
-    cut_pair("cutclose", 2, 6, 40, CUT_USER, 0);
+    int lines[] = '{7, 6, 6, 7};
+    int beats[] = '{2, 10, 40, 40};
+    for (int part = 0; part < 4; part++)
+      cut_pair("cutclose", part, lines[part], beats[part], CUT_USER, 0);
   endtask
 
   // Frames 3 part to 3 part + 2 of case cutdiff0, cutdiff1 or cutdiff2 from a
