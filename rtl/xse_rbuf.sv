@@ -25,13 +25,14 @@ module xse_rbuf (
   input  logic [63:0]      rbw_data,
   output logic             rbw_gnt,
 
-  input  logic             cp_valid,
-  input  logic             cp_read,
-  input  logic [8:0]       cp_addr,
-  input  logic [62:0]      cp_data,
-  output logic             cp_taken,
-  output logic             cpr_valid,
-  output logic [62:0]      cpr_data,
+  input  logic             cs_valid,
+  input  logic             cs_read,
+  input  logic             cs_first,
+  input  logic             cs_last,
+  input  logic [8:0]       cs_data,
+  output logic [2:0]       cs_freed,
+  output logic             rv_valid,
+  output logic [8:0]       rv_data,
 
   input  logic             mem_clk,
   output logic             mem_en,
@@ -72,59 +73,129 @@ module xse_rbuf (
   assign quant_target = rbq_req ? target(rbq_half, rbq_addr) : '0;
   assign write_target = rbw_req ? target(rbw_half, rbw_addr) : '0;
 
-  // queue of high-pass copy requests for RB4, two entries, filled against credits
-  logic [1:0]       copy_count;
-  logic             copy_rd_ptr;
-  logic             copy_wr_ptr;
-  logic [1:0]       copy_is_read;
-  logic [1:0][8:0]  copy_addr;
-  logic [1:0][62:0] copy_data;
-  logic             copy_gnt;
-  logic             copy_head_read;
-  logic [8:0]       copy_head_addr;
+  // High-pass copy. Values come one a beat and are packed seven to a word, with a word
+  // buffer behind the packer; the transform holds 14 credits for the two.
+  function automatic logic [8:0] copy_addr(input logic [8:0] word);
+    return word < 9'd197 ? word + 9'd59 : word + 9'd118;
+  endfunction
 
-  assign copy_head_read = copy_is_read[copy_rd_ptr];
-  assign copy_head_addr = copy_addr[copy_rd_ptr];
+  logic [62:0] pack;
+  logic [2:0]  pack_count;
+  logic        pack_full;
+  logic [8:0]  pack_word;
+  logic [62:0] store;
+  logic [2:0]  store_count;
+  logic        store_valid;
+  logic [8:0]  store_word;
+  logic        copy_in;
+  logic        pack_move;
+  logic [2:0]  pack_lane;
+  logic        copy_gnt;
+  logic        copy_read;
+  logic        copy_write;
+
+  // read-back: requests counted, words read into a two-word shifter, one value a beat out
+  logic [1:0]  ask_count;
+  logic [8:0]  read_word;
+  logic [1:0][62:0] shift;
+  logic [1:0]  shift_count;
+  logic        shift_head;
+  logic [2:0]  shift_lane;
+  logic        copy_d1;
+  logic        copy_d2;
+  logic        read_want;
+  logic        shift_pop;
+
+  assign copy_in = cs_valid & ~cs_read;
+  assign pack_move = pack_full & ~store_valid;
+  assign pack_lane = cs_first ? 3'd0 : pack_move ? 3'd0 : pack_count;
+  assign read_want = ask_count != '0 & {1'b0, shift_count} + {2'b0, copy_d1} + {2'b0, copy_d2} < 3'd2;
+  assign copy_write = store_valid;
+  assign copy_read = ~store_valid & read_want;
+  assign shift_pop = shift_count != '0 & shift_lane == 3'd6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_count <= '0;
+      pack_full <= 1'b0;
+      pack_word <= '0;
+      store_valid <= 1'b0;
+      cs_freed <= '0;
+      ask_count <= '0;
+      read_word <= '0;
+      shift_count <= '0;
+      shift_head <= 1'b0;
+      shift_lane <= '0;
+      rv_valid <= 1'b0;
+    end else if (flush) begin
+      pack_count <= '0;
+      pack_full <= 1'b0;
+      store_valid <= 1'b0;
+      cs_freed <= '0;
+      ask_count <= '0;
+      shift_count <= '0;
+      shift_head <= 1'b0;
+      shift_lane <= '0;
+      rv_valid <= 1'b0;
+    end else begin
+      cs_freed <= copy_gnt & copy_write ? store_count : 3'd0;
+      if (copy_gnt & copy_write)
+        store_valid <= 1'b0;
+      if (pack_move) begin
+        store_valid <= 1'b1;
+        pack_full <= 1'b0;
+        pack_count <= '0;
+        pack_word <= pack_word + 9'd1;
+      end
+      if (copy_in) begin
+        pack_count <= pack_lane + 3'd1;
+        pack_full <= pack_lane == 3'd6 | cs_last;
+        if (cs_first)
+          pack_word <= '0;
+      end
+
+      ask_count <= ask_count + 2'(cs_valid & cs_read) - 2'(copy_gnt & copy_read);
+      if (cs_valid & cs_read & cs_first)
+        read_word <= '0;
+      else if (copy_gnt & copy_read)
+        read_word <= read_word + 9'd1;
+
+      shift_count <= shift_count + 2'(copy_d2) - 2'(shift_pop);
+      if (shift_count != '0)
+        shift_lane <= shift_lane == 3'd6 ? 3'd0 : shift_lane + 3'd1;
+      if (shift_pop)
+        shift_head <= ~shift_head;
+      rv_valid <= shift_count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // one write per lane, to keep variable part-select offsets out of netlists
+    if (copy_in)
+      for (int lane = 0; lane < 7; lane++)
+        if (pack_lane == 3'(lane))
+          pack[9 * lane +: 9] <= cs_data;
+    if (pack_move) begin
+      store <= pack;
+      store_count <= pack_count;
+      store_word <= pack_word;
+    end
+    if (shift_count != '0)
+      for (int lane = 0; lane < 7; lane++)
+        if (shift_lane == 3'(lane))
+          rv_data <= shift[shift_head][9 * lane +: 9];
+  end
 
   // Fixed priority per macro: coder, quantizer, high-pass copy, reference input. The copy
   // goes before the reference input, whose refill has slack, because a refused copy stalls
   // the vertical transform.
   logic [4:0] copy_target;
 
-  assign copy_target = {copy_count != '0, 4'b0};
+  assign copy_target = {copy_write | read_want, 4'b0};
   assign rbc_gnt = rbc_req & ~halt;
   assign rbq_gnt = rbq_req & ~halt & ~|(quant_target & coder_target);
-  assign copy_gnt = copy_count != '0 & ~halt & ~coder_target[4] & ~quant_target[4];
+  assign copy_gnt = (copy_write | copy_read) & ~halt & ~coder_target[4] & ~quant_target[4];
   assign rbw_gnt = rbw_req & ~halt & ~|(write_target & (coder_target | quant_target | copy_target));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_count <= '0;
-      copy_rd_ptr <= 1'b0;
-      copy_wr_ptr <= 1'b0;
-      cp_taken <= 1'b0;
-    end else if (flush) begin
-      copy_count <= '0;
-      copy_rd_ptr <= 1'b0;
-      copy_wr_ptr <= 1'b0;
-      cp_taken <= 1'b0;
-    end else begin
-      copy_count <= copy_count + 2'(cp_valid) - 2'(copy_gnt);
-      cp_taken <= copy_gnt;
-      if (cp_valid)
-        copy_wr_ptr <= ~copy_wr_ptr;
-      if (copy_gnt)
-        copy_rd_ptr <= ~copy_rd_ptr;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cp_valid) begin
-      copy_is_read[copy_wr_ptr] <= cp_read;
-      copy_addr[copy_wr_ptr] <= cp_addr;
-      copy_data[copy_wr_ptr] <= cp_data;
-    end
-  end
 
   logic [4:0] coder_sel;
   logic [4:0] quant_sel;
@@ -155,9 +226,9 @@ module xse_rbuf (
     end
     if (copy_gnt) begin
       macro_men[4] = 1'b1;
-      macro_wen[4] = ~copy_head_read;
-      macro_addr_in[4] = copy_head_addr;
-      macro_din[4] = {1'b0, copy_data[copy_rd_ptr]};
+      macro_wen[4] = copy_write;
+      macro_addr_in[4] = copy_addr(copy_write ? store_word : read_word);
+      macro_din[4] = {1'b0, store};
     end
   end
 
@@ -191,8 +262,6 @@ module xse_rbuf (
   logic [2:0] coder_macro_d2;
   logic       quant_d1;
   logic       quant_d2;
-  logic       copy_d1;
-  logic       copy_d2;
   logic [2:0] quant_macro_d1;
   logic [2:0] quant_macro_d2;
 
@@ -216,7 +285,6 @@ module xse_rbuf (
       copy_d2 <= 1'b0;
       rbc_rvalid <= 1'b0;
       rbq_rvalid <= 1'b0;
-      cpr_valid <= 1'b0;
       coder_macro_d1 <= '0;
       coder_macro_d2 <= '0;
       quant_macro_d1 <= '0;
@@ -231,12 +299,10 @@ module xse_rbuf (
       copy_d2 <= 1'b0;
       rbc_rvalid <= 1'b0;
       rbq_rvalid <= 1'b0;
-      cpr_valid <= 1'b0;
     end else begin
-      read_d1 <= coder_sel | quant_sel | {copy_gnt & copy_head_read, 4'b0};
-      copy_d1 <= copy_gnt & copy_head_read;
+      read_d1 <= coder_sel | quant_sel | {copy_gnt & copy_read, 4'b0};
+      copy_d1 <= copy_gnt & copy_read;
       copy_d2 <= copy_d1;
-      cpr_valid <= copy_d2;
       coder_d1 <= rbc_gnt;
       coder_d2 <= coder_d1;
       rbc_rvalid <= coder_d2;
@@ -276,14 +342,14 @@ module xse_rbuf (
     if (quant_d2)
       rbq_rdata <= pick(capture, quant_macro_d2);
     if (copy_d2)
-      cpr_data <= capture[4][62:0];
+      shift[shift_head ^ shift_count[0]] <= capture[4][62:0];
   end
 
   // The gate opens for every request, granted or not, to keep the bank decode and grants off
   // the enable. A macro that is not selected still sees men low.
-  assign mem_en = rbc_req | rbq_req | rbw_req | copy_count != '0 | |read_d1;
+  assign mem_en = rbc_req | rbq_req | rbw_req | copy_write | read_want | |read_d1;
   assign busy = |read_d1 | coder_d1 | coder_d2 | quant_d1 | quant_d2 | copy_d1 | copy_d2
-              | copy_count != '0 | cp_taken | cpr_valid;
+              | pack_full | store_valid | cs_freed != '0 | ask_count != '0 | shift_count != '0 | rv_valid;
 
   // one access a macro and cycle
   for (genvar m = 0; m < 5; m++) begin : g_check

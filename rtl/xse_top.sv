@@ -121,13 +121,14 @@ module xse_top
   logic dec_held;
   logic [1:0] code_drop;
   logic drop_done;
-  logic cp_valid;
-  logic cp_read;
-  logic [8:0] cp_addr;
-  logic [62:0] cp_data;
-  logic cp_taken;
-  logic cpr_valid;
-  logic [62:0] cpr_data;
+  logic cs_valid;
+  logic cs_read;
+  logic cs_first;
+  logic cs_last;
+  logic [8:0] cs_data;
+  logic [2:0] cs_freed;
+  logic rv_valid;
+  logic [8:0] rv_data;
   logic prod_start;
   logic prod_half;
   logic [9:0] prod_index;
@@ -291,7 +292,7 @@ module xse_top
 
   xse_clkgate u_rbuf_gate (
     .clk(clk),
-    .en(rbuf_busy | rbq_req | rbc_req | rbw_req | cp_valid | gate_force),
+    .en(rbuf_busy | rbq_req | rbc_req | rbw_req | cs_valid | gate_force),
     .test_en(scan_en),
     .gclk(rbuf_clk)
   );
@@ -472,13 +473,14 @@ module xse_top
     .code_drop(code_drop),
     .drop_done(drop_done),
     .hm_free(hm_free),
-    .cp_valid(cp_valid),
-    .cp_read(cp_read),
-    .cp_addr(cp_addr),
-    .cp_data(cp_data),
-    .cp_taken(cp_taken),
-    .cpr_valid(cpr_valid),
-    .cpr_data(cpr_data),
+    .cs_valid(cs_valid),
+    .cs_read(cs_read),
+    .cs_first(cs_first),
+    .cs_last(cs_last),
+    .cs_data(cs_data),
+    .cs_freed(cs_freed),
+    .rv_valid(rv_valid),
+    .rv_data(rv_data),
     .phase(lb_phase),
     .rd_en(lb_rd_en),
     .rd_addr(lb_rd_addr),
@@ -922,13 +924,14 @@ module xse_top
     .rbw_addr(rbw_addr),
     .rbw_data(rbw_data),
     .rbw_gnt(rbw_gnt),
-    .cp_valid(cp_valid),
-    .cp_read(cp_read),
-    .cp_addr(cp_addr),
-    .cp_data(cp_data),
-    .cp_taken(cp_taken),
-    .cpr_valid(cpr_valid),
-    .cpr_data(cpr_data),
+    .cs_valid(cs_valid),
+    .cs_read(cs_read),
+    .cs_first(cs_first),
+    .cs_last(cs_last),
+    .cs_data(cs_data),
+    .cs_freed(cs_freed),
+    .rv_valid(rv_valid),
+    .rv_data(rv_data),
     .mem_clk(rb_mem_clk),
     .mem_en(rb_mem_en),
     .scan_mode(scan_mode),

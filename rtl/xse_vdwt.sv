@@ -43,13 +43,14 @@ module xse_vdwt
   input  logic             drop_done,
   input  logic [1:0]       hm_free,
 
-  output logic             cp_valid,
-  output logic             cp_read,
-  output logic [8:0]       cp_addr,
-  output logic [62:0]      cp_data,
-  input  logic             cp_taken,
-  input  logic             cpr_valid,
-  input  logic [62:0]      cpr_data,
+  output logic             cs_valid,
+  output logic             cs_read,
+  output logic             cs_first,
+  output logic             cs_last,
+  output logic [8:0]       cs_data,
+  input  logic [2:0]       cs_freed,
+  input  logic             rv_valid,
+  input  logic [8:0]       rv_data,
 
   input  logic [2:0]       phase,
   output logic [2:0]       rd_en,
@@ -132,17 +133,16 @@ module xse_vdwt
   logic [2:0][62:0] hq;
   logic [2:0]  hq_ready;
 
-  // copy of the high-pass row in RB4 and its read-back
-  localparam logic [2:0] CP_CREDITS = 3'd2;
-  logic [2:0]  cp_credit;
-  logic [8:0]  cp_word;
-  logic [8:0]  dr_word;
+  // copy of the high-pass row in RB4 and its read-back, one value a beat each way
+  localparam logic [4:0] CS_CREDITS = 5'd14;
+  logic [4:0]  cs_credit;
   logic [10:0] dr_col;
   logic [1:0]  dr_used;
   logic [1:0]  dr_wr;
+  logic [2:0]  rv_lane;
   logic        dr_go;
+  logic        copy_now;
   logic        cp_send;
-  logic [2:0]  ev_hp_copy;
   logic [2:0][62:0] dq;
   logic [2:0]  dq_ready;
 
@@ -249,8 +249,8 @@ module xse_vdwt
     want = ~running & (index != '0 | next_valid) & ~frame_over & (start_last | start_mid);
     start = want_q & ~prod_start & ~frame_over & ~half_busy[index[0]] & ~halt;
     ref_bad = ~(ref_ok[index[0]] & ref_idx[index[0]] == index);
-    redo_start = redo_due & produced & dropped & hm_free[prod_half] & cp_credit == CP_CREDITS
-               & ~cp_valid & ~redo_go & ~halt;
+    redo_start = redo_due & produced & dropped & hm_free[prod_half] & cs_credit == CS_CREDITS
+               & ~cs_valid & ~redo_go & ~halt;
   end
 
   // coding waits while the precinct may still be produced again
@@ -311,8 +311,8 @@ module xse_vdwt
     end
     c_go = phase == 3'd3 & c_todo & ~halt;
     hp_go = (phase == 3'd2 | phase == 3'd6) & running & ~begin_run & hp_use & hp_rd_col < width
-          & hp_used != 2'd3 & (~copying | cp_credit != '0) & ~halt;
-    dr_go = running & ~begin_run & dq_use & dr_col < width & dr_used != 2'd3 & cp_credit != '0 & ~halt;
+          & hp_used != 2'd3 & ~halt;
+    dr_go = running & ~begin_run & dq_use & dr_col < width & dr_used != 2'd3 & ~halt;
     hw_go = (phase == 3'd5 | phase == 3'd7) & hw_pend & ~halt;
 
     if (hp_rd_word < 9'd272) begin
@@ -389,8 +389,10 @@ module xse_vdwt
     hq_head_ready = hq_rd[1] ? hq_ready[2] : hq_rd[0] ? hq_ready[1] : hq_ready[0];
     dq_head = {9'd0, hq_rd[1] ? dq[2] : hq_rd[0] ? dq[1] : dq[0]};
     dq_head_ready = hq_rd[1] ? dq_ready[2] : hq_rd[0] ? dq_ready[1] : dq_ready[0];
-    e_take = go & running & ~produced & ~e_done & q_ready[q_rd]
+    copy_now = copying & ~e_chroma;
+    e_take = go & running & ~produced & ~e_done & q_ready[q_rd] & (~copy_now | cs_credit != '0)
            & (e_chroma | ((~hp_use | hq_head_ready) & (~dq_use | dq_head_ready)));
+    cp_send = e_take & copy_now;
     e_last = e_count == (e_chroma ? {1'b0, width[10:1]} : width) - 11'd1;
     q_pop = e_take & e_col == 3'd7;
     hq_pop = e_take & ~e_chroma & (hp_use | dq_use) & (h_lane == 3'd6 | e_last);
@@ -591,7 +593,6 @@ module xse_vdwt
       ev_hp_slot <= '0;
       q_ready <= '0;
       hq_ready <= '0;
-      ev_hp_copy <= '0;
     end else if (flush | begin_run) begin
       rd_word <= '0;
       prod_chroma <= 1'b0;
@@ -647,7 +648,6 @@ module xse_vdwt
       ev_hp <= {ev_hp[1:0], hp_go};
       ev_hp_low <= {ev_hp_low[1:0], hp_macro == 2'd0};
       ev_hp_slot <= {ev_hp_slot[1:0], hq_wr};
-      ev_hp_copy <= {ev_hp_copy[1:0], copying};
 
       if (ev_ab[2] & ev_ab_sub[2])
         q_ready[ev_ab_slot[2]] <= 1'b1;
@@ -665,49 +665,42 @@ module xse_vdwt
   logic [63:0] pair_data;
 
   assign pair_data = pair ? rd_data[2] : rd_data[1];
-  assign cp_send = ev_hp[2] & ev_hp_copy[2];
 
-  function automatic logic [8:0] copy_addr(input logic [8:0] j);
-    return j < 9'd197 ? j + 9'd59 : j + 9'd118;
-  endfunction
-
-  // copy requests and read-back, credits for the reference buffer's queue
+  // copy values and read requests, credits for the reference buffer's packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cp_valid <= 1'b0;
-      cp_credit <= CP_CREDITS;
-      cp_word <= '0;
-      dr_word <= '0;
+      cs_valid <= 1'b0;
+      cs_credit <= CS_CREDITS;
       dr_col <= '0;
       dr_used <= '0;
       dr_wr <= '0;
+      rv_lane <= '0;
       dq_ready <= '0;
     end else if (flush) begin
-      cp_valid <= 1'b0;
-      cp_credit <= CP_CREDITS;
+      cs_valid <= 1'b0;
+      cs_credit <= CS_CREDITS;
       dr_used <= '0;
+      rv_lane <= '0;
       dq_ready <= '0;
     end else begin
-      cp_valid <= cp_send | dr_go;
-      cp_credit <= cp_credit - 3'(cp_send | dr_go) + 3'(cp_taken);
+      cs_valid <= cp_send | dr_go;
+      cs_credit <= cs_credit - 5'(cp_send) + 5'(cs_freed);
       if (begin_run) begin
-        cp_word <= '0;
-        dr_word <= '0;
         dr_col <= '0;
         dr_used <= '0;
         dr_wr <= '0;
+        rv_lane <= '0;
         dq_ready <= '0;
       end else begin
-        if (cp_send)
-          cp_word <= cp_word + 9'd1;
-        if (dr_go) begin
-          dr_word <= dr_word + 9'd1;
+        if (dr_go)
           dr_col <= dr_col + 11'd7;
-        end
         dr_used <= dr_used + {1'b0, dr_go} - {1'b0, hq_pop & dq_use};
-        if (cpr_valid) begin
-          dq_ready[dr_wr] <= 1'b1;
-          dr_wr <= dr_wr == 2'd2 ? 2'd0 : dr_wr + 2'd1;
+        if (rv_valid) begin
+          rv_lane <= rv_lane == 3'd6 ? 3'd0 : rv_lane + 3'd1;
+          if (rv_lane == 3'd6) begin
+            dq_ready[dr_wr] <= 1'b1;
+            dr_wr <= dr_wr == 2'd2 ? 2'd0 : dr_wr + 2'd1;
+          end
         end
         if (hq_pop & dq_use)
           dq_ready[hq_rd] <= 1'b0;
@@ -717,16 +710,21 @@ module xse_vdwt
 
   always_ff @(posedge clk) begin
     if (cp_send) begin
-      cp_read <= 1'b0;
-      cp_addr <= copy_addr(cp_word);
-      cp_data <= ev_hp_low[2] ? rd_data[0][62:0] : rd_data[2][62:0];
+      cs_read <= 1'b0;
+      cs_first <= e_count == '0;
+      cs_last <= e_last;
+      cs_data <= dp;
     end
     if (dr_go) begin
-      cp_read <= 1'b1;
-      cp_addr <= copy_addr(dr_word);
+      cs_read <= 1'b1;
+      cs_first <= dr_col == '0;
+      cs_last <= 1'b0;
     end
-    if (cpr_valid)
-      dq[dr_wr] <= cpr_data;
+    // one write per lane, to keep variable part-select offsets out of netlists
+    if (rv_valid)
+      for (int lane = 0; lane < 7; lane++)
+        if (rv_lane == 3'(lane))
+          dq[dr_wr][9 * lane +: 9] <= rv_data;
   end
 
   always_ff @(posedge clk) begin
@@ -905,13 +903,13 @@ module xse_vdwt
   assign park = produced & pending & ~(cut_valid & cut_seq == c_seq) & wp_seq != prod_seq + 3'd2;
   assign busy = (running & ~park) | s1_valid | s2_valid | s3_valid | ln_valid | end_valid | want | want_q
               | prod_start | overrun | ref_missing | redo_go | drop_done
-              | cp_valid | cp_credit != CP_CREDITS | dr_used != '0;
+              | cs_valid | cs_credit != CS_CREDITS | dr_used != '0;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hw_full |-> ~hw_stuck);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_open |-> ~next_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ab_go |-> ~c_go);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(cp_send & dr_go));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cp_credit <= CP_CREDITS);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cpr_valid |-> redo);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cs_credit <= CS_CREDITS);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rv_valid |-> redo);
 
 endmodule
