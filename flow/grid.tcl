@@ -13,9 +13,9 @@ define_pdn_grid -name core
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 2.0 -pitch 65.0 -offset 12.0 -spacing 30.5
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 68.04 -offset 25.46 -spacing 32.02
-# a sixteenth of the 1057.28 um between the TopMetal2 taps, so that a pair of straps lies
+# a sixteenth of the 1063.68 um between the TopMetal2 taps, so that a pair of straps lies
 # under every tap
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 66.08 -offset 39.75 -spacing 28.5
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 66.48 -offset 40.15 -spacing 28.5
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

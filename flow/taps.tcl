@@ -37,7 +37,7 @@ if {$tap_via eq ""} {
   $tap_via setViaParams $params
 }
 
-foreach {net_name first_center} {VSS 512.39 VDD 544.89} {
+foreach {net_name first_center} {VSS 515.59 VDD 548.09} {
   set net [$block findNet $net_name]
   set wire [lindex [$net getSWires] 0]
   set bterm [lindex [$net getBTerms] 0]

@@ -38,10 +38,10 @@ reason = "scan chains are stitched after the first global placement"
 [power]
 # supply enters only where the chip's three TopMetal2 straps per net cross the north and
 # south edges, at the centres of the block's own taps
-sources.VDD = [["TopMetal2", 544.89, 12.0], ["TopMetal2", 1602.17, 12.0], ["TopMetal2", 2659.45, 12.0],
-               ["TopMetal2", 544.89, 2101.0], ["TopMetal2", 1602.17, 2101.0], ["TopMetal2", 2659.45, 2101.0]]
-sources.VSS = [["TopMetal2", 512.39, 12.0], ["TopMetal2", 1569.67, 12.0], ["TopMetal2", 2626.95, 12.0],
-               ["TopMetal2", 512.39, 2101.0], ["TopMetal2", 1569.67, 2101.0], ["TopMetal2", 2626.95, 2101.0]]
+sources.VDD = [["TopMetal2", 548.09, 12.0], ["TopMetal2", 1611.77, 12.0], ["TopMetal2", 2675.45, 12.0],
+               ["TopMetal2", 548.09, 2113.8], ["TopMetal2", 1611.77, 2113.8], ["TopMetal2", 2675.45, 2113.8]]
+sources.VSS = [["TopMetal2", 515.59, 12.0], ["TopMetal2", 1579.27, 12.0], ["TopMetal2", 2642.95, 12.0],
+               ["TopMetal2", 515.59, 2113.8], ["TopMetal2", 1579.27, 2113.8], ["TopMetal2", 2642.95, 2113.8]]
 
 # core reset and scan ports, on the core clock in the functional modes
 [[timing.port]]
