@@ -60,13 +60,14 @@ module xse_front_tb;
   logic        drop_done = 1'b0;
   logic [1:0]  hm_free = 2'b11;
 
-  logic        cp_valid;
-  logic        cp_read;
-  logic [8:0]  cp_addr;
-  logic [62:0] cp_data;
-  logic        cp_taken = 1'b0;
-  logic        cpr_valid = 1'b0;
-  logic [62:0] cpr_data;
+  logic        cs_valid;
+  logic        cs_read;
+  logic        cs_first;
+  logic        cs_last;
+  logic [8:0]  cs_data;
+  logic [2:0]  cs_freed = '0;
+  logic        rv_valid = 1'b0;
+  logic [8:0]  rv_data = '0;
 
   logic [2:0]  rd_en;
   logic [2:0][8:0] rd_addr;
@@ -189,13 +190,14 @@ module xse_front_tb;
     .code_drop(code_drop),
     .drop_done(drop_done),
     .hm_free(hm_free),
-    .cp_valid(cp_valid),
-    .cp_read(cp_read),
-    .cp_addr(cp_addr),
-    .cp_data(cp_data),
-    .cp_taken(cp_taken),
-    .cpr_valid(cpr_valid),
-    .cpr_data(cpr_data),
+    .cs_valid(cs_valid),
+    .cs_read(cs_read),
+    .cs_first(cs_first),
+    .cs_last(cs_last),
+    .cs_data(cs_data),
+    .cs_freed(cs_freed),
+    .rv_valid(rv_valid),
+    .rv_data(rv_data),
     .phase(phase),
     .rd_en(rd_en),
     .rd_addr(rd_addr),
@@ -656,120 +658,185 @@ module xse_front_tb;
   int   redos_full = 0;
   int   redo_index [3] = '{0, 0, 0};
 
-  // RB4 copy client
-  logic [62:0] rb4 [512];
-  bit          copy_q_read [$];
-  int          copy_q_addr [$];
-  logic [62:0] copy_q_data [$];
-  int          copy_pct = 100;
-  logic [1:0]  back_valid = '0;
-  logic [62:0] back_data [2];
-  int          copy_sent = 0;
-  int          copy_done = 0;
+  // reference buffer side of the copy port
+  localparam int COPY_CREDITS = 14;
 
-  always @(posedge clk) begin
-    bit grant;
-    if (flush) begin
-      copy_q_read.delete();
-      copy_q_addr.delete();
-      copy_q_data.delete();
-      cp_taken <= 1'b0;
-      back_valid <= '0;
-      cpr_valid <= 1'b0;
-      copy_done = copy_sent;
-    end else begin
-      grant = copy_q_read.size() != 0 && !halt && draw(0, 99) < copy_pct;
-      if (copy_q_read.size() - int'(grant) + int'(cp_valid) > 2)
-        fail("copy request beyond the two queued");
-      cp_taken <= grant;
-      back_valid[0] <= 1'b0;
-      if (grant) begin
-        if (copy_q_read[0]) begin
-          back_valid[0] <= 1'b1;
-          back_data[0] <= rb4[copy_q_addr[0]];
-        end else
-          rb4[copy_q_addr[0]] = copy_q_data[0];
-        void'(copy_q_read.pop_front());
-        void'(copy_q_addr.pop_front());
-        void'(copy_q_data.pop_front());
-        copy_done++;
-      end
-      back_valid[1] <= back_valid[0];
-      back_data[1] <= back_data[0];
-      cpr_valid <= back_valid[1];
-      cpr_data <= back_data[1];
-      if (cp_valid) begin
-        copy_q_read.push_back(cp_read);
-        copy_q_addr.push_back(int'(cp_addr));
-        copy_q_data.push_back(cp_data);
-        copy_sent++;
-      end
-    end
-  end
+  logic [62:0] rb4 [512];
+  int          credit = COPY_CREDITS;
+  int          freed_q = 0;
+  int          pack_value [$];
+  bit          pack_closed = 0;
+  int          pack_word = 0;
+  int          pack_src = 0;
+  bit          store_valid = 0;
+  int          store_value [$];
+  int          store_word = 0;
+  int          store_src = 0;
+  int          asked = 0;
+  int          owed = 0;
+  int          read_word = 0;
+  logic [62:0] shifter [$];
+  int          shift_ready [$];
+  int          shift_lane = 0;
+  int          copy_pct = 100;
+  int          gap_pct = 0;
 
   // copy stream of each production
   bit copy_on = 0;
   int copy_src = 0;
-  int copy_j = 0;
+  int copy_i = 0;
   bit read_on = 0;
   int read_src = 0;
   int read_j = 0;
-  int return_j = 0;
+  int back_j = 0;
+  int return_i = 0;
+  int copy_values = 0;
   int copy_writes = 0;
+  int copy_partial = 0;
   int copy_reads = 0;
   int copy_top = 0;
+  int credit_low = COPY_CREDITS;
+  int row_end_at = -1;
+  int row_gap = 1 << 30;
 
   task automatic copy_close();
-    if (copy_on && copy_j != hp_words(copy_src))
-      fail($sformatf("copy of precinct %0d's high-pass row has %0d of %0d words", copy_src, copy_j,
-                     hp_words(copy_src)));
-    if (read_on && (read_j != hp_words(read_src) || return_j != read_j))
-      fail($sformatf("read-back of precinct %0d's high-pass row: %0d requests, %0d words of %0d",
-                     read_src, read_j, return_j, hp_words(read_src)));
+    if (copy_on && copy_i != width_of(prc_frame[copy_src]))
+      fail($sformatf("copy of precinct %0d's high-pass row has %0d of %0d values", copy_src, copy_i,
+                     width_of(prc_frame[copy_src])));
+    if (read_on && (read_j != hp_words(read_src) || back_j != read_j || return_i != 7 * read_j))
+      fail($sformatf("read-back of precinct %0d's high-pass row: %0d requests, %0d words read, %0d values of %0d",
+                     read_src, read_j, back_j, return_i, 7 * hp_words(read_src)));
     copy_on = 0;
     read_on = 0;
   endtask
 
+  // The transform decides on a registered count that takes cs_freed a cycle late, so the count
+  // here takes it a cycle late as well.
   always @(posedge clk) begin
+    cs_freed <= '0;
+    rv_valid <= 1'b0;
     if (flush) begin
+      pack_value.delete();
+      pack_closed = 0;
+      store_valid = 0;
+      asked = 0;
+      owed = 0;
+      shifter.delete();
+      shift_ready.delete();
+      shift_lane = 0;
+      credit = COPY_CREDITS;
+      freed_q = 0;
       copy_on = 0;
       read_on = 0;
+      row_end_at = -1;
     end else begin
-      if (cp_valid && !cp_read) begin
-        if (!copy_on || copy_j >= hp_words(copy_src))
-          fail("copy write outside the high-pass row of a middle production");
-        else begin
-          if (int'(cp_addr) != copy_addr(copy_j))
-            fail($sformatf("copy word %0d to address %0d", copy_j, cp_addr));
-          if ((cp_data & hp_mask(copy_src, copy_j)) !== hp_word(copy_src, copy_j))
-            data_fail(2 * copy_src, -1, $sformatf("copy word %0d of precinct %0d: %016x, expected %016x", copy_j, copy_src,
-                           cp_data & hp_mask(copy_src, copy_j), hp_word(copy_src, copy_j)));
-          copy_j++;
+      // one RB4 access a cycle, a stored word before a read
+      if (!halt && (store_valid || asked != 0 && shifter.size() < 2) && draw(0, 99) < copy_pct) begin
+        if (store_valid) begin
+          logic [62:0] word;
+          for (int i = 0; i < 7; i++)
+            word[9 * i +: 9] = i < store_value.size() ? 9'(store_value[i]) : 9'(draw(0, 511));
+          rb4[copy_addr(store_word)] = word;
+          cs_freed <= 3'(store_value.size());
+          if ((word & hp_mask(store_src, store_word)) !== hp_word(store_src, store_word))
+            data_fail(2 * store_src, -1, $sformatf("copy word %0d of precinct %0d: %016x, expected %016x",
+                           store_word, store_src, word & hp_mask(store_src, store_word), hp_word(store_src, store_word)));
           copy_writes++;
-          if (int'(cp_addr) > copy_top)
-            copy_top = int'(cp_addr);
+          copy_partial += int'(store_value.size() < 7);
+          if (copy_addr(store_word) > copy_top)
+            copy_top = copy_addr(store_word);
+          store_valid = 0;
+        end else begin
+          if (!read_on || back_j >= hp_words(read_src))
+            fail("copy word read outside a second production");
+          else if ((rb4[copy_addr(read_word)] & hp_mask(read_src, back_j)) !== hp_word(read_src, back_j))
+            data_fail(2 * read_src, -1, $sformatf("read-back word %0d of precinct %0d: %016x, expected %016x",
+                           back_j, read_src, rb4[copy_addr(read_word)] & hp_mask(read_src, back_j),
+                           hp_word(read_src, back_j)));
+          shifter.push_back(rb4[copy_addr(read_word)]);
+          shift_ready.push_back(cycle + 3);
+          read_word++;
+          back_j++;
+          asked--;
         end
       end
-      if (cp_valid && cp_read) begin
-        if (!read_on || read_j >= hp_words(read_src))
+      if (pack_closed && !store_valid) begin
+        store_value = pack_value;
+        store_word = pack_word;
+        store_src = pack_src;
+        store_valid = 1;
+        pack_value.delete();
+        pack_closed = 0;
+        pack_word++;
+      end
+
+      // read-back values, lane 0 first
+      if (shifter.size() != 0 && cycle >= shift_ready[0] && draw(0, 99) >= gap_pct) begin
+        rv_valid <= 1'b1;
+        rv_data <= shifter[0][9 * shift_lane +: 9];
+        return_i++;
+        shift_lane++;
+        if (shift_lane == 7) begin
+          void'(shifter.pop_front());
+          void'(shift_ready.pop_front());
+          shift_lane = 0;
+          owed--;
+        end
+      end
+
+      if (cs_valid && !cs_read) begin
+        if (credit == 0)
+          fail("copy value sent without a credit");
+        credit--;
+        if (credit < credit_low)
+          credit_low = credit;
+        if (!copy_on || copy_i >= width_of(prc_frame[copy_src])) begin
+          fail("copy value outside the luma row of a middle production");
+        end else begin
+          if (9'(sample(copy_src, 1, copy_i)) !== cs_data)
+            data_fail(2 * copy_src, -1, $sformatf("copy value %0d of precinct %0d: %0d, expected %0d", copy_i, copy_src,
+                           $signed(cs_data), sample(copy_src, 1, copy_i)));
+          if (cs_first !== (copy_i == 0) || cs_last !== (copy_i == width_of(prc_frame[copy_src]) - 1))
+            fail($sformatf("copy value %0d of precinct %0d: cs_first %0d cs_last %0d", copy_i, copy_src, cs_first, cs_last));
+          copy_i++;
+        end
+        if (cs_first && row_end_at >= 0 && cycle - row_end_at < row_gap)
+          row_gap = cycle - row_end_at;
+        if (cs_last)
+          row_end_at = cycle;
+        if (pack_closed) begin
+          fail("copy value while the packer holds a closed word and the store is full");
+        end else begin
+          if (cs_first) begin
+            if (pack_value.size() != 0)
+              fail("copy row begun with a word left open");
+            pack_word = 0;
+          end
+          pack_value.push_back(int'(cs_data));
+          pack_src = copy_src;
+          pack_closed = pack_value.size() == 7 || cs_last;
+        end
+        copy_values++;
+      end
+
+      if (cs_valid && cs_read) begin
+        if (owed == 3)
+          fail("a fourth copy word asked before the first came back");
+        if (!read_on || read_j >= hp_words(read_src)) begin
           fail("copy read outside the second production of a precinct k >= 1");
-        else begin
-          if (int'(cp_addr) != copy_addr(read_j))
-            fail($sformatf("copy read %0d from address %0d", read_j, cp_addr));
+        end else begin
+          if (cs_first !== (read_j == 0))
+            fail($sformatf("copy read %0d with cs_first %0d", read_j, cs_first));
           read_j++;
-          copy_reads++;
         end
+        if (cs_first)
+          read_word = 0;
+        asked++;
+        owed++;
+        copy_reads++;
       end
-      if (cpr_valid) begin
-        if (!read_on || return_j >= read_j)
-          fail("read-back word without a request");
-        else begin
-          if ((cpr_data & hp_mask(read_src, return_j)) !== hp_word(read_src, return_j))
-            data_fail(2 * read_src, -1, $sformatf("read-back word %0d of precinct %0d: %016x, expected %016x", return_j, read_src,
-                           cpr_data & hp_mask(read_src, return_j), hp_word(read_src, return_j)));
-          return_j++;
-        end
-      end
+      credit += freed_q;
+      freed_q = int'(cs_freed);
     end
   end
 
@@ -856,14 +923,17 @@ module xse_front_tb;
         end
 
         // copies go slower outside the frames whose rates are checked
-        if (field(f, 5) == 2 && field(f, 7) == 0 || field(f, 5) == 1 && !near_cut(f))
+        if (field(f, 5) == 2 && field(f, 7) == 0 || field(f, 5) == 1 && !near_cut(f)) begin
           copy_pct = draw(60, 100);
-        else
+          gap_pct = 0;
+        end else begin
           copy_pct = draw(0, 3) == 0 ? draw(2, 10) : draw(20, 100);
+          gap_pct = draw(0, 3) == 0 ? draw(40, 90) : draw(0, 20);
+        end
         if (!ln_prc.last && k >= 1) begin
           copy_on = 1;
           copy_src = starts - 1;
-          copy_j = 0;
+          copy_i = 0;
         end
       end
       last_start = cycle;
@@ -912,8 +982,8 @@ module xse_front_tb;
             fail("second production before drop_done");
           if (!hm_free_q[h])
             fail("second production before the histogram macro of its half is clear");
-          if (copy_q_read.size() != 0 || copy_done != copy_sent)
-            fail("second production with copy requests still queued");
+          if (pack_value.size() != 0 || store_valid || credit != COPY_CREDITS)
+            fail("second production with copy values not yet in RB4");
           if (!first_done.exists(p))
             fail("second production before the first one left the lanes");
           if (code_hold[h])
@@ -931,7 +1001,8 @@ module xse_front_tb;
             read_on = 1;
             read_src = p - 1;
             read_j = 0;
-            return_j = 0;
+            back_j = 0;
+            return_i = 0;
           end
           hold_state[h] = 0;
           drop_given[h] = 0;
@@ -1094,7 +1165,9 @@ module xse_front_tb;
     $display("precincts %0d, overruns %0d, ref_missing %0d, aborts %0d", checked, overruns, missing, aborts);
     $display("produced again %0d (%0d after a cut inside the odd line, k = 0, 1, 2: %0d %0d %0d), decisions dropped %0d",
              redos, redos_full, redo_index[0], redo_index[1], redo_index[2], drops);
-    $display("copy words written %0d, read back %0d, highest address %0d", copy_writes, copy_reads, copy_top);
+    $display("copy values %0d, words written %0d (%0d partial), read back %0d, highest address %0d, fewest credits %0d",
+             copy_values, copy_writes, copy_partial, copy_reads, copy_top, credit_low);
+    $display("fewest cycles from the last copy value of a row to the first of the next %0d", row_gap);
     $display("code_hold fell at most %0d cycles after the next odd line ended", hold_lag_max);
     $display("words substituted after a cut %0d, cycles a write waited for a cut %0d", substituted, held);
     if (substituted == 0 || held == 0)
@@ -1103,8 +1176,8 @@ module xse_front_tb;
       fail("the second productions did not cover both cut lines and k = 0, 1 and 2");
     if (drops != redos)
       fail($sformatf("%0d decisions dropped for %0d second productions", drops, redos));
-    if (copy_top != 392 || copy_reads == 0)
-      fail("the copy did not reach the top of its RB4 area or was never read back");
+    if (copy_top != 392 || copy_reads == 0 || copy_partial == 0 || credit_low != 0)
+      fail("the copy did not reach the top of its RB4 area, end a row in a partial word, run out of credits or get read back");
     $display("widest precinct interval at W = 1920, always-valid source: %0d cycles", interval_max);
     if (overruns == 0)
       fail("no precinct waited for a half");
