@@ -107,4 +107,5 @@ unit-backend:
 	$(PYTHON) -c "$$BACKEND_VECTORS" $(BACKEND_DIR)/vectors.hex $(BACKEND_SEED) $(BACKEND_FRAMES)
 	cd $(BACKEND_DIR) && $(SIM) $(SIM_FLAGS) --top xse_backend_tb \
 	  $(filter-out -DFUNCTIONAL,$(SIM_MODELS:tb/%=$(CURDIR)/tb/%)) -DFUNCTIONAL \
-	  $(addprefix $(CURDIR)/,$(BACKEND_SRC)) +vectors=vectors.hex $(BACKEND_ARGS)
+	  $(addprefix $(CURDIR)/,$(BACKEND_SRC)) +vectors=vectors.hex \
+	  +misses=$(call unit_misses,backend) $(BACKEND_ARGS)

@@ -169,13 +169,14 @@ module xse_backend_tb #(
   assign rbw_data = arb_mode ? tb_w_data : rin_rbw_data;
 
   // copy port of the vertical transform
-  logic        cp_valid = 1'b0;
-  logic        cp_read = 1'b0;
-  logic [8:0]  cp_addr = '0;
-  logic [62:0] cp_data = '0;
-  logic        cp_taken;
-  logic        cpr_valid;
-  logic [62:0] cpr_data;
+  logic        cs_valid = 1'b0;
+  logic        cs_read = 1'b0;
+  logic        cs_first = 1'b0;
+  logic        cs_last = 1'b0;
+  logic [8:0]  cs_data = '0;
+  logic [2:0]  cs_freed;
+  logic        rv_valid;
+  logic [8:0]  rv_data;
 
   logic        mem_clk;
   logic        mem_en;
@@ -212,13 +213,14 @@ module xse_backend_tb #(
     .rbw_addr   (rbw_addr),
     .rbw_data   (rbw_data),
     .rbw_gnt    (rbw_gnt),
-    .cp_valid   (cp_valid),
-    .cp_read    (cp_read),
-    .cp_addr    (cp_addr),
-    .cp_data    (cp_data),
-    .cp_taken   (cp_taken),
-    .cpr_valid  (cpr_valid),
-    .cpr_data   (cpr_data),
+    .cs_valid   (cs_valid),
+    .cs_read    (cs_read),
+    .cs_first   (cs_first),
+    .cs_last    (cs_last),
+    .cs_data    (cs_data),
+    .cs_freed   (cs_freed),
+    .rv_valid   (rv_valid),
+    .rv_data    (rv_data),
     .mem_clk    (mem_clk),
     .mem_en     (mem_en),
     .scan_mode  (1'b0),
@@ -915,92 +917,391 @@ module xse_backend_tb #(
     end
   end
 
-  // copy client of RB4
+  // copy port driven as the vertical transform drives it
+  localparam int COPY_CREDITS = 14;
+
+  int          credit = COPY_CREDITS;
+  int          sent_values = 0;
+  int          freed_values = 0;
+  int          row_values [$];
+  int          row_at = 0;
+  int          row_rate = 100;
+  int          read_words = 0;
+  int          read_asked = 0;
+  int          read_rate = 100;
+  int          returned = 0;
+  int          owed = 0;
+
+  // words the buffer owes to RB4, in the order of their values
+  int          due_word [$];
+  int          due_count [$];
+  logic [62:0] due_data [$];
+  int          fill_count = 0;
+  int          fill_word = 0;
+  logic [62:0] fill_data = '0;
+  int          freed_expect = 0;
+
+  // reads of RB4 and their values
   logic [62:0] copy_shadow [512];
-  int          copy_credit = 2;
-  bit          copy_q_read [$];
-  int          copy_q_addr [$];
-  logic [62:0] copy_q_data [$];
-  logic [62:0] copy_expect [$];
-  bit          copy_grant = 0;
-  bit          copy_grant_q = 0;
-  logic [2:0]  copy_back = '0;
-  int          copy_granted = 0;
+  int          read_expect = 0;
+  logic [62:0] back_word [$];
+  int          back_lane = 0;
+
+  // buffer state for the grants
+  bit          timing_on = 1;
+  int          pack_n = 0;
+  bit          pack_full = 0;
+  bit          store_valid = 0;
+  int          ask = 0;
+  bit          read_d [2] = '{0, 0};
+  int          shift_n = 0;
+  int          shift_lane = 0;
+  bit          grant_write = 0;
+  bit          grant_read = 0;
+  bit          copy_want = 0;
+  bit          rv_expect = 0;
+
+  // RB4 access seen in the judged cycle
+  bit          seen_write = 0;
+  bit          seen_read = 0;
+  int          seen_addr = 0;
+  logic [62:0] seen_data = '0;
+
+  // counters
+  int          copy_words = 0;
+  int          copy_partial [7] = '{0, 0, 0, 0, 0, 0, 0};
+  int          copy_reads = 0;
   int          copy_refused = 0;
-  int          copy_returned = 0;
+  int          copy_halted = 0;
+  int          copy_rows = 0;
   int          copy_low = 512;
   int          copy_high = 0;
   int          copy_four = 0;
+  int          owed_three = 0;
+
+  // listed misses (+misses=NAME,...) and the check that is expected to hit one
+  string misses = "";
+  int    miss_count [string];
+  string miss_now = "";
+
+  function automatic bit listed(input string name);
+    for (int i = 0, j = 0; i <= misses.len(); i++) begin
+      if (i == misses.len() || misses[i] == ",") begin
+        if (i > j && misses.substr(j, i - 1) == name)
+          return 1;
+        j = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic copy_fail(input string what);
+    if (miss_now != "" && listed(miss_now)) begin
+      if (!miss_count.exists(miss_now)) begin
+        miss_count[miss_now] = 0;
+        $display("MISS %s: %s (cycle %0d)", miss_now, what, cycle);
+      end
+      miss_count[miss_now]++;
+    end else
+      fail(what);
+  endtask
 
   function automatic int copy_area(input int j);
     return j < 197 ? 59 + j : 118 + j;
   endfunction
 
-  // copy request at the falling edge
-  task automatic copy_request(input bit read, input int addr, input logic [62:0] data);
-    cp_valid = 1'b1;
-    cp_read = read;
-    cp_addr = 9'(addr);
-    cp_data = data;
-    copy_credit--;
-    if (addr < copy_low)
-      copy_low = addr;
-    if (addr > copy_high)
-      copy_high = addr;
+  function automatic bit in_copy_area(input int addr);
+    return addr >= 59 && addr < 256 || addr >= 315;
+  endfunction
+
+  // next beat of the transform, set at the falling edge
+  task automatic copy_drive(input bit allow);
+    cs_valid = 1'b0;
+    cs_read = 1'b0;
+    cs_first = 1'b0;
+    cs_last = 1'b0;
+    if (!allow)
+      return;
+    if (row_at < row_values.size() && credit > 0 && $urandom_range(99) < row_rate) begin
+      cs_valid = 1'b1;
+      cs_first = row_at == 0;
+      cs_last = row_at == row_values.size() - 1;
+      cs_data = 9'(row_values[row_at]);
+      row_at++;
+      credit--;
+    end else if (read_asked < read_words && owed < 3 && $urandom_range(99) < read_rate) begin
+      cs_valid = 1'b1;
+      cs_read = 1'b1;
+      cs_first = read_asked == 0;
+      cs_data = 9'($urandom);
+      read_asked++;
+      owed++;
+    end
   endtask
 
-  // expected copy grant and its effect
+  // expected grants and outputs, with the inputs of the cycle settled
   task automatic copy_judge();
-    copy_grant = copy_q_read.size() != 0 && !halt && !(rbc_req && rbc_addr >= 1024) && !(rbq_req && rbq_addr >= 1024);
-    if (cp_taken !== copy_grant_q)
-      fail($sformatf("cp_taken %0d, expected %0d", cp_taken, copy_grant_q));
-    if (copy_q_read.size() != 0 && !copy_grant)
+    bit coder4;
+    bit quant4;
+    bit free;
+    bit access;
+    bit read_want;
+    coder4 = rbc_req && rbc_addr >= 1024;
+    quant4 = rbq_req && rbq_addr >= 1024;
+    free = !halt && !coder4 && !quant4;
+    read_want = ask != 0 && shift_n + int'(read_d[0]) + int'(read_d[1]) < 2;
+    copy_want = store_valid || read_want;
+    grant_write = store_valid && free;
+    grant_read = !store_valid && read_want && free;
+
+    if (int'(cs_freed) != freed_expect)
+      copy_fail($sformatf("cs_freed %0d, expected %0d", cs_freed, freed_expect));
+
+    access = u_rbuf.macro_men[4] && (in_copy_area(int'(u_rbuf.macro_addr_in[4])) || !(coder4 && rbc_gnt)
+                                     && !(quant4 && rbq_gnt) && !(rbw_req && rbw_addr >= 1024 && rbw_gnt));
+    seen_write = access && u_rbuf.macro_wen[4];
+    seen_read = access && !u_rbuf.macro_wen[4];
+    seen_addr = int'(u_rbuf.macro_addr_in[4]);
+    seen_data = u_rbuf.macro_din[4][62:0];
+    if (access && halt)
+      fail("copy access to RB4 under halt");
+    if (access && (coder4 || quant4))
+      fail("copy access to RB4 ahead of the coder or the quantizer");
+    if (timing_on && (seen_write != grant_write || seen_read != grant_read))
+      copy_fail($sformatf("copy access to RB4: write %0d read %0d, expected %0d %0d", seen_write, seen_read,
+                          grant_write, grant_read));
+    if (copy_want && !access)
       copy_refused++;
+
+    // read-back values against the words read and against the row
+    if (timing_on && rv_valid !== rv_expect)
+      copy_fail($sformatf("rv_valid %0d, expected %0d", rv_valid, rv_expect));
+    if (rv_valid) begin
+      if (back_word.size() == 0) begin
+        copy_fail("read-back value without a word read");
+      end else begin
+        if (rv_data !== back_word[0][9 * back_lane +: 9])
+          copy_fail($sformatf("read-back value %0d: %0d, expected lane %0d of the word read, %0d", returned, rv_data,
+                              back_lane, back_word[0][9 * back_lane +: 9]));
+        if (returned < row_values.size() && rv_data !== 9'(row_values[returned]))
+          copy_fail($sformatf("read-back value %0d of the row: %0d, expected %0d", returned, rv_data,
+                              9'(row_values[returned])));
+        returned++;
+        back_lane++;
+        if (back_lane == 7) begin
+          void'(back_word.pop_front());
+          back_lane = 0;
+          owed--;
+        end
+      end
+    end
   endtask
 
+  // state after the rising edge
   task automatic copy_edge();
-    if (cp_taken)
-      copy_credit++;
-    if (cpr_valid) begin
-      if (copy_expect.size() == 0)
-        fail("copy read data without a read");
-      else if (cpr_data !== copy_expect.pop_front())
-        fail("copy read data wrong");
-      copy_returned++;
+    bit move;
+    bit pop;
+    credit += int'(cs_freed);
+    freed_values += int'(cs_freed);
+    if (credit > COPY_CREDITS)
+      copy_fail($sformatf("cs_freed brings the credits to %0d", credit));
+    freed_expect = 0;
+
+    if (seen_write) begin
+      if (due_word.size() == 0) begin
+        copy_fail($sformatf("copy word written to %0d without values due", seen_addr));
+      end else begin
+        if (seen_addr != copy_area(due_word[0]))
+          copy_fail($sformatf("copy word %0d written to %0d", due_word[0], seen_addr));
+        for (int i = 0; i < due_count[0]; i++)
+          if (seen_data[9 * i +: 9] !== due_data[0][9 * i +: 9])
+            copy_fail($sformatf("copy word %0d lane %0d: %0d, expected %0d", due_word[0], i, seen_data[9 * i +: 9],
+                                due_data[0][9 * i +: 9]));
+        freed_expect = due_count[0];
+        copy_partial[due_count[0] % 7]++;
+        void'(due_word.pop_front());
+        void'(due_count.pop_front());
+        void'(due_data.pop_front());
+      end
+      copy_shadow[seen_addr] = seen_data;
+      copy_words++;
+      if (seen_addr < copy_low)
+        copy_low = seen_addr;
+      if (seen_addr > copy_high)
+        copy_high = seen_addr;
     end
-    if (cpr_valid !== copy_back[2])
-      fail("copy read data not three cycles after its grant");
-    copy_back = {copy_back[1:0], copy_grant && copy_q_read.size() != 0 && copy_q_read[0]};
-    if (copy_grant) begin
-      if (copy_q_read[0])
-        copy_expect.push_back(copy_shadow[copy_q_addr[0]]);
-      else
-        copy_shadow[copy_q_addr[0]] = copy_q_data[0];
-      void'(copy_q_read.pop_front());
-      void'(copy_q_addr.pop_front());
-      void'(copy_q_data.pop_front());
-      copy_granted++;
+    if (seen_read) begin
+      if (seen_addr != copy_area(read_expect))
+        copy_fail($sformatf("copy word %0d read from %0d", read_expect, seen_addr));
+      back_word.push_back(copy_shadow[seen_addr]);
+      read_expect++;
+      copy_reads++;
     end
-    if (cp_valid) begin
-      if (copy_q_read.size() == 2)
-        fail("copy request beyond the two queued");
-      copy_q_read.push_back(cp_read);
-      copy_q_addr.push_back(int'(cp_addr));
-      copy_q_data.push_back(cp_data);
+
+    // beats of the transform
+    if (cs_valid && !cs_read) begin
+      if (cs_first) begin
+        fill_word = 0;
+        fill_count = 0;
+      end
+      fill_data[9 * fill_count +: 9] = cs_data;
+      fill_count++;
+      sent_values++;
+      if (fill_count == 7 || cs_last) begin
+        due_word.push_back(fill_word);
+        due_count.push_back(fill_count);
+        due_data.push_back(fill_data);
+        fill_word++;
+        fill_count = 0;
+      end
     end
-    copy_grant_q = copy_grant;
+    if (cs_valid && cs_read && cs_first)
+      read_expect = 0;
+
+    // buffer state
+    move = pack_full && !store_valid;
+    if (grant_write)
+      store_valid = 0;
+    if (move) begin
+      store_valid = 1;
+      pack_full = 0;
+      pack_n = 0;
+    end
+    if (cs_valid && !cs_read) begin
+      pack_n = cs_first || move ? 1 : pack_n + 1;
+      pack_full = pack_n == 7 || cs_last;
+    end
+    ask += int'(cs_valid && cs_read) - int'(grant_read);
+    if (ask == 3)
+      owed_three++;
+    rv_expect = shift_n != 0;
+    pop = shift_n != 0 && shift_lane == 6;
+    if (shift_n != 0)
+      shift_lane = shift_lane == 6 ? 0 : shift_lane + 1;
+    shift_n += int'(read_d[1]) - int'(pop);
+    read_d[1] = read_d[0];
+    read_d[0] = grant_read;
   endtask
 
-  // arbitration with all four clients of RB4 driven here
+  // buffer and transform state after a flush
+  task automatic copy_reset();
+    credit = COPY_CREDITS;
+    row_values.delete();
+    row_at = 0;
+    read_words = 0;
+    read_asked = 0;
+    returned = 0;
+    owed = 0;
+    due_word.delete();
+    due_count.delete();
+    due_data.delete();
+    fill_count = 0;
+    freed_expect = 0;
+    back_word.delete();
+    back_lane = 0;
+    pack_n = 0;
+    pack_full = 0;
+    store_valid = 0;
+    ask = 0;
+    read_d = '{0, 0};
+    shift_n = 0;
+    shift_lane = 0;
+    rv_expect = 0;
+    sent_values = 0;
+    freed_values = 0;
+  endtask
+
+  // shadow of the reference words for the reads of the arbitration test
   logic [63:0] shadow [2][1083];
   logic [63:0] arb_expect_c [$];
   logic [63:0] arb_expect_q [$];
   int arb_three = 0;
 
-  task automatic arbitration_test(input int cycles);
-    bit c_done;
-    bit q_done;
-    bit w_done;
+  // one cycle of all four RB4 clients, with a refused request kept up
+  bit c_done = 1;
+  bit q_done = 1;
+  bit w_done = 1;
+  int halt_left = 0;
+
+  task automatic arb_cycle(input bit traffic);
+    if (halt_left > 0) begin
+      halt_left--;
+      halt = halt_left != 0;
+    end else if (traffic && $urandom_range(299) == 0) begin
+      halt_left = $urandom_range(1, 12);
+      halt = 1'b1;
+    end
+    copy_drive(1'b1);
+    if (c_done) begin
+      tb_c_req = traffic && $urandom_range(1);
+      tb_c_half = 1'b0;
+      tb_c_addr = $urandom_range(1) ? 11'(1024 + $urandom_range(58)) : 11'($urandom_range(511));
+    end
+    if (q_done) begin
+      rbq_req = traffic && $urandom_range(1);
+      rbq_half = 1'b1;
+      rbq_addr = $urandom_range(1) ? 11'(1024 + $urandom_range(58)) : 11'($urandom_range(1023));
+    end
+    if (w_done) begin
+      tb_w_req = traffic && $urandom_range(1);
+      tb_w_half = $urandom_range(1);
+      tb_w_addr = $urandom_range(1) ? 11'(1024 + $urandom_range(58)) : 11'(512 + $urandom_range(511));
+      if (tb_w_addr < 1024)
+        tb_w_half = 1'b0;
+      tb_w_data = {$urandom, $urandom};
+    end
+    #1;
+    copy_judge();
+    if (tb_c_req && rbq_req && tb_w_req && tb_c_addr >= 1024 && rbq_addr >= 1024 && tb_w_addr >= 1024)
+      arb_three++;
+    if (tb_c_req && rbq_req && tb_w_req && copy_want && tb_c_addr >= 1024 && rbq_addr >= 1024 && tb_w_addr >= 1024)
+      copy_four++;
+    if (copy_want && halt)
+      copy_halted++;
+    if (tb_c_req && rbc_gnt == halt)
+      fail("coder grant wrong");
+    if (rbq_req && rbq_gnt == (halt || tb_c_req && tb_c_addr >= 1024 && rbq_addr >= 1024))
+      fail("quantizer grant wrong");
+    if (tb_w_req && rbw_gnt == (halt || tb_w_addr >= 1024 && (tb_c_req && tb_c_addr >= 1024
+                                                             || rbq_req && rbq_addr >= 1024 || copy_want)))
+      fail("write grant wrong");
+    c_done = !tb_c_req || rbc_gnt;
+    q_done = !rbq_req || rbq_gnt;
+    w_done = !tb_w_req || rbw_gnt;
+    @(posedge clk);
+    copy_edge();
+    if (tb_w_req && rbw_gnt)
+      shadow[tb_w_half][tb_w_addr] = tb_w_data;
+    @(negedge clk);
+  endtask
+
+  // a row of luma values through the buffer, then read back when asked
+  task automatic copy_row(input int width, input bit read_back, input bit traffic);
+    row_values.delete();
+    for (int i = 0; i < width; i++)
+      row_values.push_back($urandom_range(511));
+    row_at = 0;
+    row_rate = $urandom_range(3) == 0 ? $urandom_range(5, 30) : $urandom_range(50, 100);
+    for (int n = 0; n < 50 * width + 1000 && (row_at < width || credit < COPY_CREDITS); n++)
+      arb_cycle(traffic);
+    if (row_at < width || credit != COPY_CREDITS)
+      fail($sformatf("row of %0d values: %0d sent, %0d credits back", width, row_at, credit));
+    copy_rows++;
+    if (!read_back)
+      return;
+    read_words = (width + 6) / 7;
+    read_asked = 0;
+    returned = 0;
+    read_rate = $urandom_range(3) == 0 ? $urandom_range(5, 30) : $urandom_range(50, 100);
+    for (int n = 0; n < 700 * read_words + 1000 && returned < 7 * read_words; n++)
+      arb_cycle(traffic);
+    if (returned != 7 * read_words)
+      fail($sformatf("read-back of %0d words: %0d values", read_words, returned));
+    read_words = 0;
+  endtask
+
+  // arbitration with all four clients of RB4 driven here
+  task automatic arbitration_test(input int rows);
     arb_mode = 1'b1;
     for (int h = 0; h < 2; h++)
       for (int a = 0; a < 1083; a++) begin
@@ -1014,153 +1315,115 @@ module xse_backend_tb #(
     @(negedge clk);
     tb_w_req = 1'b0;
 
-    // fill the copy area
-    for (int j = 0; j < 275; j++) begin
-      while (copy_credit == 0) begin
-        cp_valid = 1'b0;
-        #1;
-        copy_judge();
-        @(posedge clk);
-        copy_edge();
-        @(negedge clk);
-      end
-      copy_request(1'b0, copy_area(j), {$urandom, $urandom});
-      #1;
-      copy_judge();
-      @(posedge clk);
-      copy_edge();
-      @(negedge clk);
-      cp_valid = 1'b0;
-    end
+    // whole rows first, then rows of every width, each read back against the traffic
+    copy_row(1920, 1'b1, 1'b0);
+    copy_row(1920, 1'b1, 1'b1);
+    for (int r = 0; r < rows; r++)
+      copy_row(64 * $urandom_range(1, 30), $urandom_range(3) != 0, 1'b1);
 
-    c_done = 1;
-    q_done = 1;
-    w_done = 1;
-    for (int n = 0; n < cycles; n++) begin
-      cp_valid = 1'b0;
-      if (copy_credit > 0 && $urandom_range(2) != 0) begin
-        int j;
-        case ($urandom_range(5))
-          0: j = 0;
-          1: j = 196;
-          2: j = 197;
-          3: j = 274;
-          default: j = $urandom_range(274);
-        endcase
-        copy_request($urandom_range(1), copy_area(j), {$urandom, $urandom});
-      end
-      if (c_done) begin
-        tb_c_req = $urandom_range(1);
-        tb_c_half = 1'b0;
-        tb_c_addr = $urandom_range(1) ? 11'(1024 + $urandom_range(58)) : 11'($urandom_range(511));
-      end
-      if (q_done) begin
-        rbq_req = $urandom_range(1);
-        rbq_half = 1'b1;
-        rbq_addr = $urandom_range(1) ? 11'(1024 + $urandom_range(58)) : 11'($urandom_range(1023));
-      end
-      if (w_done) begin
-        tb_w_req = $urandom_range(1);
-        tb_w_half = $urandom_range(1);
-        tb_w_addr = $urandom_range(1) ? 11'(1024 + $urandom_range(58)) : 11'(512 + $urandom_range(511));
-        if (tb_w_addr < 1024)
-          tb_w_half = 1'b0;
-        tb_w_data = {$urandom, $urandom};
-      end
-      #1;
-      copy_judge();
-      if (tb_c_req && rbq_req && tb_w_req && tb_c_addr >= 1024 && rbq_addr >= 1024 && tb_w_addr >= 1024)
-        arb_three++;
-      if (tb_c_req && rbq_req && tb_w_req && copy_q_read.size() != 0 && tb_c_addr >= 1024 && rbq_addr >= 1024
-          && tb_w_addr >= 1024)
-        copy_four++;
-      if (tb_c_req && !rbc_gnt)
-        fail("coder refused");
-      if (rbq_req && (rbq_gnt == (tb_c_req && tb_c_addr >= 1024 && rbq_addr >= 1024)))
-        fail("quantizer grant wrong");
-      if (tb_w_req && (rbw_gnt == (tb_w_addr >= 1024 && (tb_c_req && tb_c_addr >= 1024 || rbq_req && rbq_addr >= 1024
-                                                         || copy_q_read.size() != 0))))
-        fail("write grant wrong");
-      c_done = !tb_c_req || rbc_gnt;
-      q_done = !rbq_req || rbq_gnt;
-      w_done = !tb_w_req || rbw_gnt;
-      @(posedge clk);
-      copy_edge();
-      if (tb_w_req && rbw_gnt)
-        shadow[tb_w_half][tb_w_addr] = tb_w_data;
-      @(negedge clk);
-    end
+    halt_left = 0;
+    repeat (5)
+      arb_cycle(1'b0);
     tb_c_req = 1'b0;
     rbq_req = 1'b0;
     tb_w_req = 1'b0;
-    cp_valid = 1'b0;
-    repeat (5) begin
-      #1;
-      copy_judge();
-      @(posedge clk);
-      copy_edge();
-      @(negedge clk);
-    end
-    if (arb_expect_c.size() != 0 || arb_expect_q.size() != 0 || copy_expect.size() != 0 || copy_credit != 2)
-      fail("reads without data or copy credits not returned");
+    repeat (5)
+      copy_step(1'b0);
+    if (arb_expect_c.size() != 0 || arb_expect_q.size() != 0 || back_word.size() != 0 || due_word.size() != 0)
+      fail("reads without data or copy words not written");
+    if (credit != COPY_CREDITS || freed_values != sent_values)
+      fail($sformatf("%0d copy values sent, %0d returned by cs_freed", sent_values, freed_values));
     copy_flush_test();
     arb_mode = 1'b0;
   endtask
 
-  // queued copy writes dropped by flush
+  // one cycle of the copy port alone, from one falling edge to the next
+  task automatic copy_step(input bit allow);
+    copy_drive(allow);
+    #1;
+    copy_judge();
+    @(posedge clk);
+    copy_edge();
+    @(negedge clk);
+  endtask
+
+  // a flush empties the packer, the store, the requests and the shifter
   task automatic copy_flush_test();
-    logic [62:0] old_a;
-    logic [62:0] old_b;
+    logic [62:0] old [4];
+    for (int j = 0; j < 4; j++)
+      old[j] = copy_shadow[copy_area(j)];
+
+    // a new row held behind coder reads of RB4 while words of the old one are asked for
     tb_c_req = 1'b1;
     tb_c_half = 1'b0;
     tb_c_addr = 11'd1030;
-    old_a = copy_shadow[copy_area(5)];
-    old_b = copy_shadow[copy_area(250)];
-    copy_request(1'b0, copy_area(5), ~old_a);
-    @(negedge clk);
-    copy_request(1'b0, copy_area(250), ~old_b);
-    @(negedge clk);
-    cp_valid = 1'b0;
+    row_values.delete();
+    for (int i = 0; i < 20; i++)
+      row_values.push_back($urandom_range(511));
+    row_at = 0;
+    row_rate = 100;
+    read_words = 3;
+    read_asked = 0;
+    returned = 0;
+    read_rate = 100;
+    repeat (20)
+      copy_step(1'b1);
+    if (!store_valid || !pack_full || ask != 3 || credit != 0)
+      fail("the flush test did not fill the packer, the store and the requests");
+
     halt = 1'b1;
     tb_c_req = 1'b0;
-    repeat (10) begin
-      @(negedge clk);
-      if (cp_taken || cpr_valid)
-        fail("copy granted under halt");
-    end
+    repeat (10)
+      copy_step(1'b0);
     flush = 1'b1;
     @(negedge clk);
     flush = 1'b0;
+    copy_reset();
     @(negedge clk);
     halt = 1'b0;
-    copy_q_read.delete();
-    copy_q_addr.delete();
-    copy_q_data.delete();
-    copy_credit = 2;
-    copy_grant_q = 0;
-    copy_back = '0;
     if (rbuf_busy)
       fail("reference buffer busy after the flush");
-    copy_request(1'b1, copy_area(5), '0);
-    @(negedge clk);
-    copy_request(1'b1, copy_area(250), '0);
-    @(negedge clk);
-    cp_valid = 1'b0;
-    copy_expect.push_back(old_a);
-    copy_expect.push_back(old_b);
-    repeat (8) begin
+    repeat (10) begin
+      copy_drive(1'b0);
+      #1;
+      if (cs_freed != '0 || rv_valid || u_rbuf.macro_men[4])
+        fail("copy port or RB4 active after the flush");
+      copy_judge();
       @(posedge clk);
-      if (cp_taken)
-        copy_credit++;
-      if (cpr_valid) begin
-        if (copy_expect.size() == 0 || cpr_data !== copy_expect.pop_front())
-          fail("a copy write flushed from the queue reached RB4");
-        copy_returned++;
-      end
+      copy_edge();
       @(negedge clk);
     end
-    if (copy_expect.size() != 0 || copy_credit != 2)
-      fail("copy reads after the flush not answered");
+
+    // the words flushed never reach RB4, and the read count starts again
+    read_words = 4;
+    read_asked = 0;
+    returned = 0;
+    while (returned < 28)
+      copy_step(1'b1);
+    read_words = 0;
+    for (int j = 0; j < 4; j++)
+      if (copy_shadow[copy_area(j)] !== old[j])
+        fail($sformatf("copy word %0d changed by a flushed word", j));
+
+    // all 14 credits held behind the coder, then a row through
+    tb_c_req = 1'b1;
+    row_values.delete();
+    for (int i = 0; i < 64; i++)
+      row_values.push_back($urandom_range(511));
+    row_at = 0;
+    repeat (20)
+      copy_step(1'b1);
+    if (credit != 0 || !store_valid || !pack_full)
+      fail("14 credits after the flush did not fill the packer and the store");
+    tb_c_req = 1'b0;
+    while (row_at < 64 || credit < COPY_CREDITS)
+      copy_step(1'b1);
+    read_words = 10;
+    read_asked = 0;
+    returned = 0;
+    while (returned < 70)
+      copy_step(1'b1);
+    read_words = 0;
   endtask
 
   // read data against the shadow at the time of the grant
@@ -1417,6 +1680,7 @@ module xse_backend_tb #(
 
   initial begin
     int k;
+    void'($value$plusargs("misses=%s", misses));
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
@@ -1455,14 +1719,20 @@ module xse_backend_tb #(
     if (drops_seen != 1)
       fail("no decision dropped");
 
-    arbitration_test(3000);
+    arbitration_test(40);
     $display("arbitration: %0d cycles with three ports and %0d with all four clients on RB4", arb_three, copy_four);
-    $display("copy port: %0d requests granted, %0d cycles refused, %0d words read back, addresses %0d to %0d",
-             copy_granted, copy_refused, copy_returned, copy_low, copy_high);
-    if (arb_three < 50 || copy_four < 20)
-      fail("too few three-way and four-way requests");
-    if (copy_low != 59 || copy_high != 392 || copy_returned < 100)
+    $display("copy port: %0d rows, %0d words written (last lanes 1 to 6: %0d %0d %0d %0d %0d %0d), %0d read, addresses %0d to %0d",
+             copy_rows, copy_words, copy_partial[1], copy_partial[2], copy_partial[3], copy_partial[4],
+             copy_partial[5], copy_partial[6], copy_reads, copy_low, copy_high);
+    $display("copy port: %0d cycles refused, %0d of them under halt, %0d cycles with three words asked",
+             copy_refused, copy_halted, owed_three);
+    if (arb_three < 50 || copy_four < 20 || copy_halted == 0 || owed_three == 0)
+      fail("too few three-way and four-way requests, copy requests under halt or three words asked");
+    if (copy_low != 59 || copy_high != 392 || copy_reads < 500)
       fail("the copy area was not covered");
+    for (int n = 1; n < 7; n++)
+      if (copy_partial[n] == 0)
+        fail($sformatf("no row ended in a word of %0d values", n));
 
     rin_test(f_first[0]);
     $display("reference input rules checked, %0d writes", rin_writes);
@@ -1482,6 +1752,16 @@ module xse_backend_tb #(
     bs_stall = 20;
     rout_stall = 20;
     run_frame(1, 10);
+
+    foreach (miss_count[name])
+      $display("listed miss %s seen %0d times", name, miss_count[name]);
+    for (int i = 0, j = 0; i <= misses.len(); i++) begin
+      if (i == misses.len() || misses[i] == ",") begin
+        if (i > j && !miss_count.exists(misses.substr(j, i - 1)))
+          fail($sformatf("listed miss %s no longer fails, so its row must go", misses.substr(j, i - 1)));
+        j = i + 1;
+      end
+    end
 
     if (errors == 0 && bs_packets == coded && rout_packets == coded && coded > 0)
       $display("UNIT PASS");
