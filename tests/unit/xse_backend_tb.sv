@@ -1334,6 +1334,7 @@ module xse_backend_tb #(
     if (credit != COPY_CREDITS || freed_values != sent_values)
       fail($sformatf("%0d copy values sent, %0d returned by cs_freed", sent_values, freed_values));
     copy_flush_test();
+    copy_overrun_test();
     arb_mode = 1'b0;
   endtask
 
@@ -1424,6 +1425,77 @@ module xse_backend_tb #(
     while (returned < 70)
       copy_step(1'b1);
     read_words = 0;
+  endtask
+
+  // A row starts while the partial last word of the row before still waits for RB4, either
+  // in the store behind seven new values or in the packer behind a full word. The credits
+  // allow both.
+  int overrun_cases = 0;
+  int overrun_lost = 0;
+
+  task automatic copy_overrun_test();
+    miss_now = "copy_row_after_partial";
+    timing_on = 0;
+    for (int r = 1; r < 7; r++) begin
+      for (int held = 0; held < 2; held++) begin
+        int width;
+        int prefix;
+        int seen_before;
+        int next [$];
+        seen_before = errors + (miss_count.exists(miss_now) ? miss_count[miss_now] : 0);
+        width = 64 * r;
+        prefix = held ? 63 * r - 7 : 63 * r;
+        row_values.delete();
+        for (int i = 0; i < width; i++)
+          row_values.push_back($urandom_range(511));
+        for (int i = 0; i < 64; i++)
+          next.push_back($urandom_range(511));
+        row_rate = 100;
+        row_at = 0;
+        while (row_at < prefix)
+          copy_step(1'b1);
+        while (credit < COPY_CREDITS)
+          copy_step(1'b0);
+
+        tb_c_req = 1'b1;
+        tb_c_addr = 11'(1024 + r);
+        while (row_at < width)
+          copy_step(1'b1);
+        row_values = next;
+        row_at = 0;
+        while (credit > 0 && row_at < 64)
+          copy_step(1'b1);
+        repeat (3)
+          copy_step(1'b0);
+        tb_c_req = 1'b0;
+        for (int n = 0; n < 500 && (row_at < 64 || credit < COPY_CREDITS); n++)
+          copy_step(1'b1);
+        repeat (3)
+          copy_step(1'b0);
+
+        read_words = 10;
+        read_asked = 0;
+        returned = 0;
+        for (int n = 0; n < 200 && returned < 70; n++)
+          copy_step(1'b1);
+        read_words = 0;
+        if (returned != 70 || due_word.size() != 0 || credit != COPY_CREDITS || freed_values != sent_values)
+          copy_fail($sformatf("partial word of %0d held %s: %0d values sent, %0d freed, %0d words not written, %0d of 70 values read back",
+                              r, held ? "in the packer" : "in the store", sent_values, freed_values, due_word.size(), returned));
+
+        overrun_cases++;
+        if (errors + (miss_count.exists(miss_now) ? miss_count[miss_now] : 0) != seen_before)
+          overrun_lost++;
+
+        flush = 1'b1;
+        @(negedge clk);
+        flush = 1'b0;
+        copy_reset();
+        @(negedge clk);
+      end
+    end
+    timing_on = 1;
+    miss_now = "";
   endtask
 
   // read data against the shadow at the time of the grant
@@ -1726,6 +1798,7 @@ module xse_backend_tb #(
              copy_partial[5], copy_partial[6], copy_reads, copy_low, copy_high);
     $display("copy port: %0d cycles refused, %0d of them under halt, %0d cycles with three words asked",
              copy_refused, copy_halted, owed_three);
+    $display("copy port: a row right behind a partial word lost values in %0d of %0d cases", overrun_lost, overrun_cases);
     if (arb_three < 50 || copy_four < 20 || copy_halted == 0 || owed_three == 0)
       fail("too few three-way and four-way requests, copy requests under halt or three words asked");
     if (copy_low != 59 || copy_high != 392 || copy_reads < 500)
