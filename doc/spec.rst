@@ -369,13 +369,24 @@ taken in a cycle where ``gnt`` is high. Read data (``rbq_rdata``,
 ``rbc_rdata``) comes with its ``rvalid`` three cycles after the grant. Only
 requests to RB4 can be refused.
 
-The copy port of the vertical transform is a one-cycle ``cp_valid`` with
-``cp_read``, the RB4 address ``cp_addr[8:0]`` and, for a write,
-``cp_data[62:0]``. It feeds a queue of two requests beside the macros, and the
-transform sends a request only while it holds one of two credits, returned by
-``cp_taken`` when a request leaves the queue. Read data comes back in order on
-``cpr_data[62:0]`` with ``cpr_valid``. While ``halt`` is high the queue gets no
-grant, and ``flush`` empties it and returns the credits.
+The copy port of the vertical transform carries one value a beat each way, so
+that only 26 wires cross the die, registered at each end. A copy beat (``cs_valid`` with ``cs_read`` low)
+holds the d[k-1] value of one luma column in ``cs_data[8:0]``, with
+``cs_first`` on the row's first column and ``cs_last`` on its last. Beside the
+macros the values are packed seven to a word, value i in bits 9i+8 to 9i, and
+a word store behind the packer waits for RB4. The transform holds 14 credits for
+the two, and ``cs_freed[2:0]`` returns the values of each word written. A row's
+first value waits until every credit is back, because a partial last word takes
+a whole word of the store. A read
+beat (``cs_read`` high, ``cs_first`` on the first) asks for the next copy word.
+At most three words are asked for and not yet taken by the transform. The
+buffer counts the requests and reads RB4 only while its two-word shifter has a
+word free, and the shifter returns each word as seven beats of ``rv_data[8:0]``
+with ``rv_valid``, lane 0 first. The transform takes a word once its seventh beat
+has come. The credits come back four cycles after a word is written, within the
+seven columns of the next word, so neither direction stalls the transform while
+RB4 is free. ``flush`` clears both ends on one edge. While ``halt`` is high the copy client gets no grant, and ``flush``
+empties the packer, the store and the shifter and returns the credits.
 
 Histogram memory (``xse_hbuf``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,9 +510,10 @@ first start left them, and the pair count advances at its end.
 The closed coding needs lines 2k and 2k+1 and the high-pass row d[k-1], which
 the first production has overwritten with d[k]. During every middle production
 of k >= 1, each high-pass word of d[k-1] that the transform reads is therefore
-also sent to RB4 (word j at address 59 + j below 197 and 118 + j from 197). The
-second production reads it back into a second three-word queue, read with the
-high-pass queue's pointer, so the two streams stay paired by word. Line 2k+1 is
+also sent to RB4 (word j at address 59 + j below 197 and 118 + j from 197), one
+value with each column that the transform takes. The second production reads it
+back into a second three-word queue, read with the high-pass queue's pointer, so
+the two streams stay paired by word. Line 2k+1 is
 read from LB1 when the cut is inside line 2k+2. After a cut inside line 2k+3,
 whose words may have replaced those of line 2k+1, each column of line 2k+1 is
 rebuilt as x1 = d[k] + floor((x0 + x2)/2) from the first production's d[k] in the
@@ -615,8 +627,8 @@ word that waits for its buffer half keeps the gate closed otherwise.
 A gate's enable must come from registers, or from a request known a cycle
 ahead, wherever it has less than 0.8 ns of setup slack at the gate, because the
 gate is clocked about 1.3 ns after the port registers. The RB gate therefore
-opens in every cycle with a request on any RB port, granted or not, a request
-in the copy queue, or a pending capture, which is a superset of the cycles in which a macro is
+opens in every cycle with a request on any RB port, granted or not, a copy word
+waiting to be written or read, or a pending capture, which is a superset of the cycles in which a macro is
 selected. The coder's gate opens while a bitstream or reference-output beat
 with ``tlast`` is offered, in place of the end-of-packet handshakes. The video
 input's gate keeps ``vid_tvalid`` and the reference input's gate ``rin_tvalid``

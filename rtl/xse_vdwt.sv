@@ -390,7 +390,10 @@ module xse_vdwt
     dq_head = {9'd0, hq_rd[1] ? dq[2] : hq_rd[0] ? dq[1] : dq[0]};
     dq_head_ready = hq_rd[1] ? dq_ready[2] : hq_rd[0] ? dq_ready[1] : dq_ready[0];
     copy_now = copying & ~e_chroma;
-    e_take = go & running & ~produced & ~e_done & q_ready[q_rd] & (~copy_now | cs_credit != '0)
+    // A row's first value waits for every credit, because the reference buffer keeps a row's
+    // partial last word in a store of a whole word.
+    e_take = go & running & ~produced & ~e_done & q_ready[q_rd]
+           & (~copy_now | (e_count == '0 ? cs_credit == CS_CREDITS : cs_credit != '0))
            & (e_chroma | ((~hp_use | hq_head_ready) & (~dq_use | dq_head_ready)));
     cp_send = e_take & copy_now;
     e_last = e_count == (e_chroma ? {1'b0, width[10:1]} : width) - 11'd1;

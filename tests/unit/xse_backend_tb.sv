@@ -1022,7 +1022,9 @@ module xse_backend_tb #(
     cs_last = 1'b0;
     if (!allow)
       return;
-    if (row_at < row_values.size() && credit > 0 && $urandom_range(99) < row_rate) begin
+    // a row's first value waits for every credit, as the transform does
+    if (row_at < row_values.size() && credit > 0 && (row_at != 0 || credit == COPY_CREDITS)
+        && $urandom_range(99) < row_rate) begin
       cs_valid = 1'b1;
       cs_first = row_at == 0;
       cs_last = row_at == row_values.size() - 1;
@@ -1427,9 +1429,9 @@ module xse_backend_tb #(
     read_words = 0;
   endtask
 
-  // A row starts while the partial last word of the row before still waits for RB4, either
-  // in the store behind seven new values or in the packer behind a full word. The credits
-  // allow both.
+  // A row is offered while the partial last word of the row before still waits for RB4,
+  // either in the store or in the packer behind a full word. Its first value waits for every
+  // credit, so no value of either row may be lost.
   int overrun_cases = 0;
   int overrun_lost = 0;
 
@@ -1463,8 +1465,11 @@ module xse_backend_tb #(
           copy_step(1'b1);
         row_values = next;
         row_at = 0;
-        while (credit > 0 && row_at < 64)
+        for (int n = 0; n < 100 && credit > 0 && row_at < 64; n++)
           copy_step(1'b1);
+        if (row_at != 0)
+          copy_fail($sformatf("partial word of %0d held %s: %0d values of the next row sent before every credit was back",
+                              r, held ? "in the packer" : "in the store", row_at));
         repeat (3)
           copy_step(1'b0);
         tb_c_req = 1'b0;
