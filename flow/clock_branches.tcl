@@ -148,6 +148,75 @@ proc retune_branches {} {
 }
 
 
+# The first weak buffer above a net, through buffers and local clock gates up to the trunk's
+# strongest buffers, becomes a buf_8. Where the chain has no weak buffer, a buffer that drives
+# a single load right below a buf_16 is taken out, which saves a stage for everything below
+# it. A root gate ends the walk, so that the pads of the branch step stay, and a buffer with a
+# register below it earlier than the early floor is left, so that the skew does not grow.
+set early_floor 2.55
+
+proc chain_early {net} {
+  set earliest 99.0
+  foreach pin [branch_sinks $net] {
+    set arrival [pin_arrival clk $pin]
+    if {$arrival ne "" && $arrival < $earliest} { set earliest $arrival }
+  }
+  return $earliest
+}
+
+proc chain_above {net} {
+  set chain {}
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match u_*_gate.u_icg [$driver getName]] || $master eq "sg13g2_buf_16"} break
+    lappend chain [list $driver $net]
+    if {[string match *gcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return $chain
+}
+
+proc strengthen_chain {net} {
+  set chain [chain_above $net]
+  foreach link $chain {
+    lassign $link driver output
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_[124]$} $master]} {
+      if {[chain_early $output] < $::early_floor} { return {} }
+      set input [[$driver findITerm A] getNet]
+      replace_cell [$driver getName] sg13g2_buf_8
+      puts "eco: chain above [$net getName], [$driver getName] from $master to sg13g2_buf_8"
+      return [list [$output getName] [$input getName]]
+    }
+  }
+  foreach link $chain {
+    lassign $link driver output
+    if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} continue
+    if {[llength [$output getITerms]] != 2} continue
+    set input [[$driver findITerm A] getNet]
+    set upper [driver_of $input]
+    if {$upper eq "" || [[$upper getMaster] getName] ne "sg13g2_buf_16"} continue
+    if {[chain_early $output] < $::early_floor} { return {} }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $driver} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts "eco: chain above [$net getName], [$driver getName] taken out below [$upper getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    return [list [$input getName]]
+  }
+  return {}
+}
+
 # late leaves one level nearer the root
 # The late registers of a leaf net move to the net above its buffer, where the fanout
 # limit allows, and a buffer left driving nothing goes.
@@ -199,11 +268,18 @@ proc trim_tail {limit} {
       }
       lappend changed $name
     } else {
-      # else the leaf's buffer itself one level up
+      # else the leaf's buffer itself one level up, and where it can move nowhere, a weak
+      # buffer in the chain above it made stronger
       set parent [driver_of $above]
-      if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+      if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+        lappend changed {*}[strengthen_chain $above]
+        continue
+      }
       set higher [[$parent findITerm A] getNet]
-      if {[llength [$higher getITerms]] - 1 >= $fanout_limit} continue
+      if {[llength [$higher getITerms]] - 1 >= $fanout_limit} {
+        lappend changed {*}[strengthen_chain $above]
+        continue
+      }
       # a strong driver, so that the extra load does not delay the leaf's neighbours
       set higher_driver [driver_of $higher]
       if {$higher_driver eq ""} continue
@@ -215,6 +291,8 @@ proc trim_tail {limit} {
           replace_cell [$higher_driver getName] sg13g2_buf_8
           lappend changed [$higher getName] [[[$higher_driver findITerm A] getNet] getName]
           puts "eco: leaf $name, [$higher_driver getName] from $weak to sg13g2_buf_8"
+        } else {
+          lappend changed {*}[strengthen_chain $above]
         }
         continue
       }
