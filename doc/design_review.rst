@@ -7,7 +7,9 @@ and physical and timing budgets (R1 to R14), then for the codestream, the
 reference streams and the test access (S1 to S6). The plan of ECO 1 on release
 1.3 was read the same way (E-R1 to E-R6), and so were the plan of release 2.0, the next
 base (N-R1 to N-R5), the plan of ECO 2 in metal only on release 2.0 (M-R1 to M-R5), and the plan of ECO 3 in
-metal only on release 2.1 (C-R1 to C-R5). Each row gives the failing
+metal only on release 2.1 (C-R1 to C-R5), and the plan that closes a cut frame at its
+last complete pair by producing its last precinct again (P-R1 to P-R12, P-R13
+from its first layout, and P-S1 to P-S6 on the serial copy path that followed). Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. The bench runs are those of the testbench description.
 
@@ -407,3 +409,167 @@ or run that covers it. The bench runs are those of the testbench description.
      - ``cut_wait`` (k even and odd, half held and free), with the third word
        checked against the bound of E; the power bars were not judged, since
        no ECO 3 database was made
+   * - P-R1
+     - the outcome rules left a redone precinct k as the last precinct of its
+       frame, with its start after the cut: a checker then expects a
+       different ``ref_missing``, and intra coding after a change of size at
+       the cut, where the plan keeps the outcome of the first start
+     - serious
+     - the interface specification gives a redone k its first start as S
+       (row "closed by line 2p+2") with its outcome fixed there, a change of
+       size included, and the next frame's packet for its half no wait for S
+     - cases cutdiff0 to cutdiff2 of the resets run (k coded by difference as
+       decided at its first start, a late reference counted once) and cutthen
+       frames 2 to 4 of the xfer_resets run (a change of size at the cut)
+   * - P-R2
+     - after a cut inside line 2k+3 the second production needs d[k] from
+       the line buffer and d[k-1] from RB4 in the same column, and the plan
+       sent both through the one high-pass queue
+     - serious
+     - a second three-word queue for the RB4 stream, read with the same
+       pointer, so the streams stay paired by word
+     - front unit bench (cuts inside and on the first and last beat of line
+       2k+3 for k = 0, 1, 2); fault ``redo_high_pass_from_store``
+   * - P-R3
+     - the plan counted about 750 cells for the copy path; its own widths
+       give over 500 flip-flops, so the change does not fit the outline
+     - serious
+     - flip-flops counted stage by stage, the change synthesized, and the
+       outline derived again from the layout; the copy path was then made
+       serial (P-R13), which ends at 2,887 cells and 46,600 um2 more than
+       release 3.0 in synthesis
+     - run record outline-4 (53.22% final on the new outline)
+   * - P-R4
+     - the longest ``vid_tready`` hold after a cut is about 6,400 cycles (a
+       cut just after the start of k), not 4,900
+     - minor
+     - the interface specification and the integration notes give 6,400
+       cycles and the capture block's buffering at 1080p60
+     - not bounded by a run; case cutredo records the time from the cut to
+       the first beat of the second production
+   * - P-R5
+     - the coding hold was said to delay coding by up to 215 cycles at
+       1080p60, which would cut the refill margin of k+2's reference
+     - minor
+     - the hold ends with the last beat of line 2k+3, about T0 + 3,213 at
+       1080p60 and T0 + 2,880 with an always-valid source, before the
+       decision at T0 + 3,340, so it costs no time at either rate
+     - bench runs ``workload`` and ``throughput`` (precinct, decision and
+       write-back figures)
+   * - P-R6
+     - a dropped decision could change the status fields, counting a budget
+       error twice
+     - minor
+     - the coder loads a decision's fields only when it codes it, and a
+       dropped one raises neither ``cod_done`` nor a status change
+     - backend unit bench (drop case); the status counts of every cut task,
+       budget errors included
+   * - P-R7
+     - the copy queue could write RB4 after BIST entry has begun
+     - minor
+     - the copy client gets no grant while ``halt`` is high, and ``flush``
+       empties its queue and returns the credits
+     - backend unit bench (no grant under halt, flush empties the copy
+       path); ``cut_redo_abort`` of the mbist run (BIST and core reset during
+       the second production)
+   * - P-R8
+     - a 1080p60 source that spreads each line's beats over the whole line
+       period ends line 2k+3 after the decision, so coding starts later and
+       ends up to about 3,576 cycles after the last coefficient
+     - minor
+     - none in the design; the interface states that the hold delays coding
+       only for a source whose lines' active parts are longer than 1,440
+       cycles at W = 1920
+     - not covered by a run
+   * - P-R9
+     - with an always-valid source the reference input's 59-word RB4 bursts
+       stall the copy, the lowest-ranked client, about 45 cycles a precinct
+     - minor
+     - the copy ranks above the reference input, which has slack before the
+       production that needs its packet
+     - bench run ``throughput`` (precinct interval); backend unit bench
+       (priority order)
+   * - P-R10
+     - after a redo of an even k the next frame's precinct 0 gets its packet
+       only behind the coder of the second production, too late at 1080p60
+     - minor
+     - none: it follows from the hold; the interface specification says the
+       packet is read behind that coder and decided by its own R
+     - the exact outcomes and ``ref_missing`` of the cut tasks of the
+       testbench
+   * - P-R11
+     - a catching-up 1080p60 source after a long hold can make precinct 0 of
+       the next frame wait for its half, an overrun that the plan gave only
+       for faster sources
+     - minor
+     - the interface specification gives the overrun for a source that
+       sends the held lines at full rate
+     - not covered by a run
+   * - P-R12
+     - a source that stops inside line 2k+2 or 2k+3 keeps the transform's
+       gate open and the coder's and rate controller's gates on the waiting
+       decision
+     - minor
+     - a produced pending precinct stops the transform's clock until the
+       video input's registers show the line's end or a cut, and a held
+       decision opens neither the coder's nor the rate controller's gate
+     - rate-controller unit bench (``busy`` with ``dec_held``); the
+       transform's parked gate is not checked by a run
+   * - P-R13
+     - the first layout of the change (63-bit copy words and their queues
+       crossing the die) pulled the transform's registers into the
+       coefficient column's channels and ended global routing with 1,237
+       router violations there
+     - serious
+     - the copy path carries one 9-bit value a beat each way, packed to
+       words beside RB4 (23 long nets instead of about 140)
+     - run record outline-4; front and backend unit benches on the serial
+       protocol
+   * - P-S1
+     - three words asked for at the start of a second production meet a
+       two-word shifter, so the third is lost
+     - serious
+     - the buffer counts the requests and reads RB4 only while a shifter word
+       is free (specification, section Reference buffer)
+     - front and backend unit benches (read-back order and data);
+       ``redo_high_pass_from_store`` fails the cut tasks
+   * - P-S2
+     - with a register stage in the middle of the route, a word of the
+       read-back is complete one or two cycles after its first column is due,
+       so the second production and the hold after a cut grow by up to 550
+       cycles
+     - serious
+     - none needed: the route has no middle stage and the layout meets
+       timing; measured, the second production's luma row takes 271 to 274
+       cycles at W = 256 and 79 to 84 at W = 64, one column a cycle after a
+       start of about 15 cycles
+     - second productions of the mbist, throughput and xfer_resets runs
+   * - P-S3
+     - 14 credits cover the packer and the store, not a nine-cycle credit
+       loop with a middle stage, which would lose a cycle a word
+     - minor
+     - none needed: with registers at the two ends only, credits return four
+       cycles after a word is written
+     - bench run ``throughput`` (precinct interval 3104 cycles, as before
+       the change)
+   * - P-S4
+     - a credit return in flight at a flush after a halt makes the count 21
+       and stalls the next frame
+     - serious
+     - both ends clear on the same flush edge, the transform's count and the
+       returned count included
+     - backend unit bench (flush); ``cut_redo_abort`` of the mbist run
+   * - P-S5
+     - the RB gate's enable named the copy queue that the serial path
+       removed, and no gate was given for the packer and the shifter
+     - minor
+     - the RB gate opens for a copy word waiting to be written or read; the
+       packer, store and shifter sit under the reference buffer's unit gate,
+       which a copy beat and the buffer's own state open
+     - clock report (root gate enable slack); the bench runs, whose copy
+       values all arrive, with the units behind their gates
+   * - P-S6
+     - the named signals are 26 wires, not 23
+     - minor
+     - the specification states 26
+     - none needed
