@@ -716,16 +716,17 @@ Floorplan
 
 The outline is a 3:2 rectangle, wider than tall, sized for 53% utilization of
 the core by cells and macros at the end of the flow. The present sources end with
-about 1.20 mm2 of standard cells after the tree, repair and hold buffers, beside
-2.294 mm2 of macros, so the core needs 6.59 mm2. The die is 3171.84 x 2114.56 um
-(6.707 mm2) with the core inset by 10.08 um on the west, south and east edges and
-ending on the row grid. The floorplan sets 554 rows of 3.78 um above the inset and
-moves the core's south edge up to the row grid at 11.34 um, so 553 rows are placed
-and the core measures 3151.7 x 2090.3 um. The width is a whole number of 0.48 um
-sites (6608) whose sixth and forty-eighth lie on the 5 nm grid, for the taps and
-straps below. The next smaller die, 6607 sites wide with one row less, leaves
-53.09% with the same cells, and each rebuild's repair and hold cells move the
-figure by about 0.1%. When the die changes, the columns move so that the west
+about 1.25 mm2 of standard cells after the tree, repair and hold buffers, beside
+2.294 mm2 of macros, so 53.0% would need a core of 6.68 mm2, a little more than
+the largest 3:2 die inside the die-area goal holds. The die is that largest one of
+whole sites, 3191.04 x 2127.36 um (6.789 mm2), with the core inset by 10.08 um on
+the west, south and east edges and ending on the row grid, and the sources end at
+53.14%. The floorplan sets 557 rows of 3.78 um above the inset and moves the
+core's south edge up to the row grid at 11.34 um, so 556 rows are placed and the
+core measures 3170.9 x 2101.7 um. The width is a whole number of 0.48 um sites
+(6648) whose sixth and forty-eighth lie on the 5 nm grid, for the taps and
+straps below. Each rebuild's repair and hold cells move the figure by about
+0.1%. When the die changes, the columns move so that the west
 band, the corridor, the channel and the east strip keep their proportions.
 Macros are never rotated, because their supply pins run vertically on Metal4 and
 are reached by horizontal Metal5 straps. Their signal pins lie on one long edge,
@@ -736,18 +737,18 @@ wire goes round a column through the corridors between them.
 ==========  ==========  ============================================================
 column      x (um)      contents
 ==========  ==========  ============================================================
-west band   10 to 248   video input, vertical transform, line buffer control
-west        248         LB0 and LB1 facing, LB2 alone above them, the horizontal
+west band   10 to 253   video input, vertical transform, line buffer control
+west        253         LB0 and LB1 facing, LB2 alone above them, the horizontal
                         transform and the quantizer in the free height
-corridor    1032        194 um, vertical wiring between the line buffers, the
+corridor    1038        198 um, vertical wiring between the line buffers, the
                         quantizer and the coefficient buffer, the clock trunk and
                         the root gates
-middle      1226        CB0 to CB5 in three facing pairs, capture registers in the
+middle      1236        CB0 to CB5 in three facing pairs, capture registers in the
                         channels, the rate controller above
-channel     2010        287 um, coder and precinct control
-east        2297        RB0 to RB3 in two facing pairs, RB4 facing HM0, HM1 alone,
+channel     2021        294 um, coder and precinct control
+east        2315        RB0 to RB3 in two facing pairs, RB4 facing HM0, HM1 alone,
                         the reference ports on the north edge above
-east strip  3082        80 um, vertical wiring on the east side of the reference
+east strip  3099        82 um, vertical wiring on the east side of the reference
                         column
 ==========  ==========  ============================================================
 
@@ -769,8 +770,8 @@ straps. Three TopMetal2 straps per rail run north to south at one sixth, one
 half and five sixths of the width, where the chip's straps cross the block,
 and supply enters only at the six points per rail where they meet the north
 and south edges. The taps are 24 um wide, with each pair straddling its sixth
-(VSS at 512.39, 1569.67 and 2626.95 um, VDD at 544.89, 1602.17 and 2659.45 um),
-and the TopMetal1 straps have a pitch of 66.08 um, a sixteenth of the 1057.28 um
+(VSS at 515.59, 1579.27 and 2642.95 um, VDD at 548.09, 1611.77 and 2675.45 um),
+and the TopMetal1 straps have a pitch of 66.48 um, a sixteenth of the 1063.68 um
 between taps, so that a strap of each net lies under every tap. Static drop is limited to 2% per rail at 1.25 times
 full-load power, which is 1.6% at full-load power because drop scales with
 current.
