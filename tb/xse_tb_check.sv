@@ -90,7 +90,6 @@ module xse_tb_check
   // codestream frames: SOC to EOC
   bit           frame_open = 0;
   bit           frame_lost = 0;
-  int           bs_beats = 0;
   logic [7:0]   tail[2];
 
   // port events of each record for its reference outcome
@@ -650,11 +649,9 @@ module xse_tb_check
       bs_open = 1;
       bs_start = cycle;
       bs_bytes = 0;
-      bs_beats = 0;
       bs_crc = '1;
       check_final(bs_next, "bitstream");
     end
-    bs_beats++;
     if (!keep_ok(bs_tkeep, bs_tlast))
       fail($sformatf("bs_tkeep %02x with bs_tlast %0d", bs_tkeep, bs_tlast));
     for (int k = 0; k < 8; k++)

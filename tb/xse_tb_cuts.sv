@@ -21,10 +21,11 @@
   // the caller sends, and CUT_RESUME sends the rest of the frame instead. With
   // pause set the source stops there for CUT_WAIT cycles, and precinct k of
   // record k_record may send nothing meanwhile, because the block codes it
-  // only once its next odd line has ended or the frame is cut.
+  // only once its next odd line has ended or the frame is cut. The source also
+  // stops for gap cycles after the first beat of the frame.
   task automatic send_cut(input case_t c, input int n, input int lines, input int beats,
                           input int kind, input bit pause, input int k_record,
-                          input int period2);
+                          input int period2, input int gap = 0);
     longint start;
     bit dropped;
     int line_beats;
@@ -43,6 +44,8 @@
           video_busy = 0;
           return;
         end
+        if (y == 0 && j == 0)
+          repeat (gap) @(negedge clk);
       end
     end
 
@@ -804,11 +807,14 @@
 
   // Case cutredo, frames 3 part to 3 part + 2 from a core reset: a whole
   // frame, then the frame cut inside line 5 by the start of a frame of a few
-  // beats, which a second cut ends at once (the next frame start, or an early
+  // beats, which a second cut ends (the next frame start, or an early
   // vid_tlast on its third beat), then a whole frame without reference
-  // packets. The second cut must be taken before precinct 1 of the cut frame,
-  // which is produced again after the first cut, has begun to leave.
-  task automatic cut_again(input int part, input int kind);
+  // packets. The source stops for delay cycles after the first beat of the
+  // short frame, so that the second cut comes that much later. It must be
+  // taken before precinct 1 of the cut frame, which is produced again after
+  // the first cut, has begun to leave. Without a delay the task records the
+  // time from the cut to that first beat in redo_gap.
+  task automatic cut_again(input int part, input int kind, input int delay);
     case_t c;
     status_t st;
     int lo;
@@ -826,7 +832,7 @@
       for (int f = 0; f < 4; f++)
         send_cut(c, 3 * part + f, frame_lines[f], frame_beats[f],
                  f == 0 || f == 3 ? CUT_RESUME : f == 2 ? kind : CUT_USER, 0, k_record,
-                 (f < 2 ? 1 : 2) * line_period2(c));
+                 (f < 2 ? 1 : 2) * line_period2(c), f == 2 ? delay : 0);
       send_cut_refs(4, 4, u_check.records[lo].ref_words, frames_before);
     join_none
     while (!(kind == CUT_USER ? frames_started - frames_before >= 4
@@ -835,10 +841,14 @@
       @(posedge clk);
     second_cut = kind == CUT_USER ? frame_start_cycle : line_last[0];
     wait_complete(40000);
-    redo_gap = u_check.bs_first[k_record] - u_check.cut_beat[k_record];
+    if (delay == 0)
+      redo_gap = u_check.bs_first[k_record] - u_check.cut_beat[k_record];
     $display("cutredo frame %0d, cut inside line 5, a second cut by %s %0d cycles later: %s",
              3 * part + 1, cut_name(kind), second_cut - u_check.cut_beat[k_record],
              cut_ending(k_record));
+    if (second_cut - u_check.cut_beat[k_record] < delay)
+      fail($sformatf("cutredo: the second cut %0d cycles after the first, not %0d or more",
+                     second_cut - u_check.cut_beat[k_record], delay));
     if (second_cut >= u_check.bs_first[k_record])
       fail($sformatf("cutredo: the second cut in cycle %0d, after precinct 1 began in cycle %0d",
                      second_cut, u_check.bs_first[k_record]));
@@ -855,10 +865,10 @@
 
   // Case cutredo, frames 0 and 1 from a core reset and the next frame sent
   // behind the cut, with BIST started or a core reset made after the cut at
-  // the given quarter of redo_gap, while precinct 1 of frame 1 is produced
-  // again. That precinct is never sent, no frame is left without its EOC, and
-  // two frames are then coded as after any abort.
-  task automatic cut_redo_abort(input bit reset, input int quarter);
+  // the given eighths of redo_gap, while precinct 1 of frame 1 is produced
+  // again or waits to be coded. That precinct is never sent, no frame is left
+  // without its EOC, and two frames are then coded as after any abort.
+  task automatic cut_redo_abort(input bit reset, input int eighths);
     case_t c;
     status_t st;
     logic [23:0] tdr;
@@ -869,8 +879,8 @@
     longint abort_at;
     string label;
     c = case_by_name("cutredo");
-    label = $sformatf("cutredo, %s %0d quarters of %0d cycles after the cut", reset ? "core reset"
-                      : "BIST", quarter, redo_gap);
+    label = $sformatf("cutredo, %s %0d eighths of %0d cycles after the cut", reset ? "core reset"
+                      : "BIST", eighths, redo_gap);
     cut_start(c, 0, 2, lo, hi);
     k_record = lo + 5;
     frames_before = frames_started;
@@ -884,7 +894,7 @@
     join_none
     while (u_check.cut_beat[k_record] == 0 && cycle < watchdog)
       @(posedge clk);
-    while (cycle < u_check.cut_beat[k_record] + redo_gap * quarter / 4)
+    while (cycle < u_check.cut_beat[k_record] + redo_gap * eighths / 8)
       @(posedge clk);
     @(negedge clk);
     abort_at = cycle;
@@ -923,11 +933,13 @@
   endtask
 
   task automatic cuts_redo();
-    for (int i = 0; i < 8; i++)
-      if (i < 2)
-        cut_again(i, i == 0 ? CUT_USER : CUT_EARLY);
+    int delays[] = '{0, 0, 1, 1, 4, 4};
+    int eighths[] = '{1, 4, 6};
+    for (int i = 0; i < 12; i++)
+      if (i < 6)
+        cut_again(i % 2, i % 2 == 0 ? CUT_USER : CUT_EARLY, redo_gap * delays[i] / 8);
       else
-        cut_redo_abort(i >= 5, (i - 2) % 3 + 1);
+        cut_redo_abort(i >= 9, eighths[i % 3]);
   endtask
 
   // Case tiny, two whole frames from a core reset, with the source paused for
