@@ -438,7 +438,7 @@ or run that covers it. The bench runs are those of the testbench description.
        outline derived again from the layout; the copy path was then made
        serial (P-R13), which ends at 2,887 cells and 46,600 um2 more than
        release 3.0 in synthesis
-     - run record outline-4 (53.22% final on the new outline)
+     - run record outline-4 (53.14% final on the new outline)
    * - P-R4
      - the longest ``vid_tready`` hold after a cut is about 6,400 cycles (a
        cut just after the start of k), not 4,900

@@ -81,3 +81,8 @@ t2,2026-12-25,181990f,final,,,,,0,1196952,,"mended reference input on release 2.
 t2b,2026-12-26,f05b85d,final,,,,,0,1189900,,"t2 with a second pad tried in each round of the root search: 2.972 ns for 2.975; clock report 3.184 / 0.689 / 2.790 ns, latest at the reference capture leaves; 53.41% (runs/clock-root-1.rst)"
 r3a,2026-12-26,13072fa,final,0.257,0.00,0.049,,0,1197020,,"new outline with the root pad search: every clock target met (2.907 / 0.390 / 2.766 ns, rin enable 0.872 ns), 52.99% final, 911 hold cells; power 38.86 / 0.64 / 19.19 mW script, 45.90 / 0.74 / 23.07 mW sign-off, above release 2.0's rebuild budget at full and partial load (runs/clock-root-1.rst)"
 r14,2026-12-26,5ad7050,signoff,0.257,0.00,0.049,,0,1197020,,"release 3.0: record on the build of 13072fa (SIGNOFF PASS, 31 checks), 13 project checks passing there, release check in clean build rc15 (make signoff --release, SIGNOFF PASS with 32 checks, 14 project checks, same final DEF); power 38.86/0.64/19.19 mW script, 45.90/0.74/23.07 mW sign-off; 911 hold cells, 5.6% not needed; full load by the script 0.3% above release 2.0's rebuild budget"
+c1,2026-12-26,9de9ed7,route,,,,,1237,1185200,,"cut-frame redo with a 63-bit copy path on release 3.0's die: 52.81% placed; the transform's copy and read-back registers pulled into the coefficient column's channels, detailed routing stopped with 1,237 violations there (runs/outline-4.rst)"
+c2,2026-12-26,e5073ba,final,,,,,0,1252500,,"serial copy path on the 3191.04 x 2127.36 um outline: 53.22% final, routed clean; clock report 3.062 / 0.574 / 2.788 ns, misses insertion and the skew target at the TAP's clk registers (runs/outline-4.rst)"
+c3,2026-12-26,e5073ba,final,,,,,0,1252800,,"c2 with weak buffers above late leaves made buf_8: clock report 2.980 / 0.492 / 2.778 ns, over the 2.95 ns insertion target (runs/outline-4.rst)"
+c4,2026-12-26,e5073ba,final,,,,,0,,,"c3 with a single-load buffer below a buf_16 taken out: 2.895 / 0.639 / 2.773 ns, skew over the limit from BIST registers made earlier (runs/outline-4.rst)"
+c5,2026-12-26,370e1a2,final,0.217,0.00,0.035,,0,1247200,,"the tail step leaves buffers with a register earlier than 2.55 ns below: 2.859 / 0.400 / 2.776 ns, 53.14% final, sign-off slack and electrical pass; power 40.67 / 0.94 / 20.08 mW script, above release 2.0's rebuild budget at full and partial load (runs/outline-4.rst)"
