@@ -80,7 +80,9 @@ A precinct k other than the frame's last is coded only once line 2k+3, the odd
 line of the next pair, has ended, because a cut inside lines 2k+2 or 2k+3 still
 closes the frame at k. With the 1080p60 line timing, and with a source that is
 always valid, that line ends before k's decision is ready, so the wait costs no
-time. A source that pauses inside line 2k+2 or 2k+3 holds k's packets until the
+time. A source that spreads a line's beats over more than 1,570 cycles at W = 1920
+delays the coding of k by the difference, up to about 210 cycles when it spreads
+them over the whole 1080p60 line period. A source that pauses inside line 2k+2 or 2k+3 holds k's packets until the
 line ends or the frame is cut.
 
 Precinct k starts once the first luma word (four beats) of line 2k+2 is
