@@ -241,12 +241,13 @@ CASES = [
                                for cut in (Cut(7, 2), Cut(6, 10), Cut(6, 40),
                                            Cut(7, 40))],
                   noise_line(6), lossless=True),
-    # a cut 1 to 5 cycles after the fourth luma beat of line 4
+    # a cut 1 to 5 cycles after the fourth luma beat of line 4, where k can
+    # start before or after it; the record marks k as started, so that the
+    # bench takes that beat as its event L, and both give the same bytes
     Case("cutwin", CUT_CONFIG, [Cut(4, 4), 8], 2, desktop_line(False)),
     # the same cut after the fourth luma beat of line 6, with the buffer half
-    # of precinct 2 held by precinct 0 past the cut, which leaves the bytes as
-    # they are; on noise, because lines 4 and 6 of the desktop content begin
-    # with the same word
+    # of precinct 2 held by precinct 0 past the cut; on noise, because lines 4
+    # and 6 of the desktop content begin with the same word
     Case("cutheld", CUT_CONFIG, [Cut(6, 4), 8], 2, noise_line(5)),
     # cuts inside the luma and the chroma of line 2k+2, on the first beat,
     # inside and on the last beat of line 2k+3, for k = 0, 1 and 2, with
