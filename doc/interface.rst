@@ -78,11 +78,12 @@ discarded.
 
 A precinct k other than the frame's last is coded only once line 2k+3, the odd
 line of the next pair, has ended, because a cut inside lines 2k+2 or 2k+3 still
-closes the frame at k. With the 1080p60 line timing, and with a source that is
-always valid, that line ends before k's decision is ready, so the wait costs no
-time. A source that spreads a line's beats over more than 1,570 cycles at W = 1920
-delays the coding of k by the difference, up to about 210 cycles when it spreads
-them over the whole 1080p60 line period. A source that pauses inside line 2k+2 or 2k+3 holds k's packets until the
+closes the frame at k. With a source that is always valid that line ends before
+k's decision is ready. With the 1080p60 line timing it ends about 3,213 cycles
+after the first word of line 2k+2, up to about 60 cycles after the decision, and
+the coding of k starts that much later, well within the 3,555 cycles that coding
+and write-back may take. A source that spreads a line's beats over the whole
+1080p60 line period delays it by about 210 cycles more. A source that pauses inside line 2k+2 or 2k+3 holds k's packets until the
 line ends or the frame is cut.
 
 Precinct k starts once the first luma word (four beats) of line 2k+2 is
