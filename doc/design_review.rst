@@ -452,10 +452,10 @@ or run that covers it. The bench runs are those of the testbench description.
        1080p60, which would cut the refill margin of k+2's reference
      - minor
      - the hold ends with the last beat of line 2k+3, about T0 + 3,213 at
-       1080p60 and T0 + 2,880 with an always-valid source; against the
-       decision, which comes at about T0 + 3,150 in the workload run, it
-       costs up to about 60 cycles at 1080p60 and none with an always-valid
-       source
+       1080p60 and T0 + 2,880 with an always-valid source; it delays the
+       coding by up to about 60 cycles at 1080p60 (the workload run's first
+       bitstream beat of a precinct comes that much later) and by none with
+       an always-valid source
      - bench runs ``workload`` and ``throughput`` (precinct, decision and
        write-back figures)
    * - P-R6
