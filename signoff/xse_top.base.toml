@@ -39,9 +39,9 @@ reason = "scan chains are stitched after the first global placement"
 # supply enters only where the chip's three TopMetal2 straps per net cross the north and
 # south edges, at the centres of the block's own taps
 sources.VDD = [["TopMetal2", 548.09, 12.0], ["TopMetal2", 1611.77, 12.0], ["TopMetal2", 2675.45, 12.0],
-               ["TopMetal2", 548.09, 2113.8], ["TopMetal2", 1611.77, 2113.8], ["TopMetal2", 2675.45, 2113.8]]
+               ["TopMetal2", 548.09, 2112.34], ["TopMetal2", 1611.77, 2112.34], ["TopMetal2", 2675.45, 2112.34]]
 sources.VSS = [["TopMetal2", 515.59, 12.0], ["TopMetal2", 1579.27, 12.0], ["TopMetal2", 2642.95, 12.0],
-               ["TopMetal2", 515.59, 2113.8], ["TopMetal2", 1579.27, 2113.8], ["TopMetal2", 2642.95, 2113.8]]
+               ["TopMetal2", 515.59, 2112.34], ["TopMetal2", 1579.27, 2112.34], ["TopMetal2", 2642.95, 2112.34]]
 
 # core reset and scan ports, on the core clock in the functional modes
 [[timing.port]]
