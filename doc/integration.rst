@@ -6,7 +6,7 @@ what chip integration needs beyond the interface specification. Every figure com
 the release run named with its table. ``python3 flow/integration.py --build BUILD --run
 NAME`` prints the tables of this document from one run's build folder (the power table
 comes from ``make power`` into the same folder), so they are renewed from one run when the
-layout changes. Release 3.0 hands off the database that release run r14 rebuilt from the
+layout changes. Release 3.1 hands off the database that release run r15 built from the
 RTL on the outline of the specification (section Floorplan).
 
 Views
@@ -53,19 +53,19 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r14, die 3172 x 2115 um
+Pins, release run r15, die 3191 x 2127 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
-east   ``bs_*``    75     Metal3  1816.1 to 1971.5
-north  ``rin_*``   68     Metal2  2298.7 to 2812.3
-north  ``rout_*``  68     Metal2  2305.9 to 2500.3
-south  ``clk``     1      Metal2  1146.7 to 1146.7
-south  ``ring_*``  5      Metal2  1297.9 to 1369.9
-south  ``rst_n``   1      Metal2  1149.1 to 1149.1
-south  ``scan_*``  34     Metal2  1626.7 to 2483.5
-south  ``tap_*``   8      Metal2  1228.3 to 1269.1
-west   ``vid_*``   20     Metal3  572.9 to 1349.9
+east   ``bs_*``    75     Metal3  1828.7 to 1984.1
+north  ``rin_*``   68     Metal2  2315.5 to 2860.3
+north  ``rout_*``  68     Metal2  2325.1 to 2495.5
+south  ``clk``     1      Metal2  1153.9 to 1153.9
+south  ``ring_*``  5      Metal2  1278.7 to 1331.5
+south  ``rst_n``   1      Metal2  1156.3 to 1156.3
+south  ``scan_*``  34     Metal2  1636.3 to 2493.1
+south  ``tap_*``   8      Metal2  1218.7 to 1259.5
+west   ``vid_*``   20     Metal3  925.7 to 1368.8
 =====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
@@ -83,13 +83,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r14 (ns)
+Clock at the port registers, release run r15 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.676     2.766  2.842   2.517           2.963
-typ     1.709     1.771  1.815   1.630           1.930
-fast    1.143     1.193  1.222   1.105           1.335
+slow    2.628     2.776  2.823   2.463           2.926
+typ     1.688     1.779  1.808   1.616           1.896
+fast    1.143     1.203  1.233   1.095           1.312
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -114,34 +114,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r14 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+Port arcs of the timing models, release run r15 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.691   +1.326   2.263   +0.453  3.718         +3.831
-video       typ     3.3     0.437   +2.575   1.450   +0.271  2.378         +4.176
-video       fast    3.3     0.285   +3.305   0.982   +0.161  1.591         +4.385
-reference   slow    4.2     -0.009  +1.126   2.353   +0.363  5.088         +1.561
-reference   typ     4.2     -0.000  +2.112   1.528   +0.193  3.267         +2.387
-reference   fast    4.2     0.006   +2.684   1.038   +0.105  2.179         +2.897
-bitstream   slow    3.75    0.316   +1.251   2.014   +0.702  4.025         +3.074
-bitstream   typ     3.75    0.166   +2.396   1.342   +0.379  2.594         +3.510
-bitstream   fast    3.75    0.081   +3.059   0.931   +0.212  1.745         +3.781
-core reset  slow    3.3     0.033   +1.984   0.706   +2.010  -             -
-core reset  typ     3.3     -0.006  +3.018   0.490   +1.231  -             -
-core reset  fast    3.3     -0.008  +3.598   0.335   +0.808  -             -
-scan        slow    3.3     0.222   +1.795   2.218   +0.498  -             -
-scan        typ     3.3     0.098   +2.914   1.440   +0.281  -             -
-scan        fast    3.3     0.025   +3.565   0.995   +0.148  -             -
-ring        slow    16      5.938   +17.812  -0.903  +0.853  5.143         +18.607
-ring        typ     16      3.690   +20.060  -0.546  +0.496  3.253         +20.497
-ring        fast    16      2.414   +21.336  -0.360  +0.310  2.192         +21.558
-TAP         slow    40      5.891   +53.859  -0.635  +0.585  3.687         +56.063
-TAP         typ     40      3.672   +56.078  -0.396  +0.346  2.359         +57.391
-TAP         fast    40      2.462   +57.288  -0.275  +0.225  1.597         +58.153
+video       slow    3.3     0.819   +1.188   2.208   +0.518  3.885         +3.674
+video       typ     3.3     0.486   +2.518   1.428   +0.301  2.465         +4.097
+video       fast    3.3     0.305   +3.275   0.975   +0.178  1.683         +4.303
+reference   slow    4.2     0.181   +0.926   2.245   +0.481  5.019         +1.640
+reference   typ     4.2     0.085   +2.019   1.458   +0.271  3.166         +2.496
+reference   fast    4.2     0.061   +2.619   0.991   +0.162  2.132         +2.954
+bitstream   slow    3.75    0.463   +1.094   1.963   +0.763  4.185         +2.924
+bitstream   typ     3.75    0.265   +2.289   1.286   +0.443  2.683         +3.429
+bitstream   fast    3.75    0.185   +2.945   0.890   +0.263  1.803         +3.733
+core reset  slow    3.3     -0.671  +2.678   1.206   +1.520  -             -
+core reset  typ     3.3     -0.437  +3.441   0.782   +0.947  -             -
+core reset  fast    3.3     -0.297  +3.877   0.531   +0.622  -             -
+scan        slow    3.3     0.065   +1.942   2.296   +0.430  -             -
+scan        typ     3.3     0.015   +2.989   1.476   +0.253  -             -
+scan        fast    3.3     -0.020  +3.600   0.999   +0.154  -             -
+ring        slow    16      5.732   +18.018  -0.442  +0.392  5.446         +18.304
+ring        typ     16      3.551   +20.199  -0.314  +0.264  3.470         +20.280
+ring        fast    16      2.336   +21.414  -0.227  +0.177  2.323         +21.427
+TAP         slow    40      5.489   +54.261  -0.644  +0.594  3.710         +56.040
+TAP         typ     40      3.405   +56.345  -0.384  +0.334  2.371         +57.379
+TAP         fast    40      2.281   +57.469  -0.262  +0.212  1.618         +58.132
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The smallest margin is the reference inputs' hold at the fast corner, 0.105 ns.
+The smallest margin is the scan inputs' hold at the fast corner, 0.154 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -154,29 +154,29 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r14
+Supply feed points, release run r15
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
-VDD  TopMetal2  544.89, 1602.17, 2659.45  12, 2101
-VSS  TopMetal2  512.39, 1569.67, 2626.95  12, 2101
+VDD  TopMetal2  548.09, 1611.77, 2675.45  12, 2113
+VSS  TopMetal2  515.59, 1579.27, 2642.95  12, 2113
 ===  =========  ========================  ========
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (44.99 mW at the
+The block's drop is taken at the sign-off command's full-load power (47.92 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r14, sign-off power 45.90 mW
+Static drop, release run r15, sign-off power 47.92 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.53          0.294%     4.41            0.368%     1.63%
-VSS  3.48          0.290%     4.35            0.363%     1.64%
+VDD  3.62          0.301%     4.52            0.377%     1.62%
+VSS  3.96          0.330%     4.95            0.413%     1.59%
 ===  ============  =========  ==============  =========  ==========
 
-The chip's grid may therefore drop 1.63% (19.6 mV) per rail at 1.25 times the block's
+The chip's grid may therefore drop 1.59% (19.0 mV) per rail at 1.25 times the block's
 full-load current, measured at the six feed points.
 
 Power at the three loads
@@ -188,13 +188,13 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r14 (mW, typical corner)
+Power at the three loads, release run r15 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     13.65          20.30        4.89    0.021    38.86  (reference)                 -
-idle     0.49           0.13         0.00    0.020    0.64   cells 0.63, 1.6% of full    15%
-partial  8.21           9.02         1.94    0.021    19.19  total 19.19, 49.4% of full  55%
+full     15.11          20.51        5.02    0.021    40.67  (reference)                 -
+idle     0.79           0.13         0.00    0.021    0.94   cells 0.93, 2.3% of full    15%
+partial  9.08           9.14         1.84    0.021    20.08  total 20.08, 49.4% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
@@ -211,8 +211,10 @@ register's state and one table without a condition for the remaining states. The
 project's timer gives the unconditioned table only the probability that no condition
 covers, and the sign-off command's timer adds it on top of the conditioned ones. A
 register clocked at 120 MHz with its data at half duty shows it (3.90 uW against
-2.64 uW). The limits hold under both readings: in release run r14 partial load is 49.4%
-of full by the project's script and 50.3% by the sign-off command. The static drop above
+2.64 uW). In release run r14 the limits held under both readings, with partial load at
+49.4% of full by the project's script and 50.3% by the sign-off command. In release run
+r15 the script gives 49.4%, and the sign-off command's partial-load reading was not run.
+The static drop above
 uses the sign-off command's higher figure.
 
 Power by unit, release run r09 (mW, typical corner, project's power script; clock trees by
@@ -280,19 +282,19 @@ every clock gate. The tester shifts at 20 MHz, so a chain load takes 726 cycles
 (36.3 us).
 
 ========  =========  ==============  ===========================
-Scan chains, release run r14
+Scan chains, release run r15
 ----------------------------------------------------------------
 chains    registers  lockup latches  clocks in shift order
 ========  =========  ==============  ===========================
-0         725        3               clk, tap_tck, ring_clk, clk
-1 to 2    725        0               clk
-3         726        0               clk
-4 to 6    725        0               clk
-7         726        0               clk
-8 to 10   725        0               clk
-11        726        0               clk
-12 to 14  725        0               clk
-15        726        0               clk
+0         759        3               clk, tap_tck, ring_clk, clk
+1 to 2    759        0               clk
+3         760        0               clk
+4 to 6    759        0               clk
+7         760        0               clk
+8 to 10   759        0               clk
+11        760        0               clk
+12 to 14  759        0               clk
+15        760        0               clk
 ========  =========  ==============  ===========================
 
 Chain 0 opens with the core clock register nearest ``scan_in[0]``, so that the scan input
@@ -338,18 +340,18 @@ and two groups give way to one place that covers every bin that only they cover.
 The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
 of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
 outline except the macros, so even centres on the best lattice, free to stand over the
-macros and with no margin, need 42 groups. The cover takes 72 groups (1,152 spare cells)
-on the release layout, every standard cell lies within 283.5 um of a group at the end of
+macros and with no margin, need 42 groups. The cover takes 71 groups (1,136 spare cells)
+on the release layout, every standard cell lies within 291.0 um of a group at the end of
 the flow, and every region gets at least its share:
 
 =============  ================  =====  ======
 region         standard cells    share  groups
 =============  ================  =====  ======
-west band                 1,369      1       8
-west column              18,389     10      20
-middle column            13,393      8      19
-channel                   8,603      5       6
-east column              10,704      6      19
+west band                 2,894      2       8
+west column              18,885     10      18
+middle column            13,643      7      19
+channel                   8,370      5       7
+east column              10,170      6      19
 =============  ================  =====  ======
 
 A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
@@ -380,83 +382,82 @@ nets are named ``clk_spare_<group>_<n>_buf``, ``clk_spare_<group>_<n>_gate`` and
 ``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
 places for every pair and fails when one is farther than 50 um.
 
-Spare groups, release run r14 (um, middle of a group)
+Spare groups, release run r15 (um, middle of a group)
 
 ========  ======  ======  =============
 group     x       y       region
 ========  ======  ======  =============
-spare_00  27.8    1413.7  west band
-spare_01  47.5    449.8   west band
-spare_02  86.9    1924.0  west band
-spare_03  106.6   979.0   west band
-spare_04  145.9   34.0    west band
-spare_05  205.0   733.3   west band
-spare_06  224.6   185.2   west band
-spare_07  244.3   1678.3  west band
-spare_08  342.7   1205.8  west column
-spare_09  401.8   714.4   west column
-spare_10  401.8   1583.8  west column
-spare_11  441.1   2094.1  west column
-spare_12  500.2   298.6   west column
-spare_13  519.8   1394.8  west column
-spare_14  578.9   1073.5  west column
-spare_15  618.2   15.1    west column
-spare_16  677.3   260.8   west column
-spare_17  697.0   1640.5  west column
-spare_18  697.0   1848.4  west column
-spare_19  716.6   676.6   west column
-spare_20  756.0   2056.3  west column
-spare_21  775.7   582.1   west column
-spare_22  795.4   1413.7  west column
-spare_23  933.1   1035.7  west column
-spare_24  1011.8  1772.8  west column
-spare_25  1031.5  1375.9  west column
-spare_26  1051.2  34.0    west column
-spare_27  1113.6  903.4   west column
-spare_28  1129.9  317.5   middle column
-spare_29  1153.0  790.0   middle column
-spare_30  1169.3  582.1   middle column
-spare_31  1248.0  2075.2  middle column
-spare_32  1307.0  1111.3  middle column
-spare_33  1307.0  1621.6  middle column
-spare_34  1385.8  34.0    middle column
-spare_35  1444.8  582.1   middle column
-spare_36  1562.9  1338.1  middle column
-spare_37  1562.9  1848.4  middle column
-spare_38  1621.9  298.6   middle column
-spare_39  1625.3  865.6   middle column
-spare_40  1740.0  2094.1  middle column
-spare_41  1877.8  563.2   middle column
-spare_42  1877.8  1621.6  middle column
-spare_43  1897.4  2037.4  middle column
-spare_44  1897.4  34.0    middle column
-spare_45  1917.1  1111.3  middle column
-spare_46  1995.8  1394.8  middle column
-spare_47  2097.6  808.9   channel
-spare_48  2150.9  884.5   channel
-spare_49  2153.3  298.6   channel
-spare_50  2173.0  1867.3  channel
-spare_51  2232.0  15.1    channel
-spare_52  2249.3  1602.7  channel
-spare_53  2308.3  1186.9  east column
-spare_54  2369.8  1999.6  east column
-spare_55  2389.4  582.1   east column
-spare_56  2432.2  865.6   east column
-spare_57  2566.6  1659.4  east column
-spare_58  2603.5  1432.6  east column
-spare_59  2605.9  279.7   east column
-spare_60  2684.6  582.1   east column
-spare_61  2704.3  34.0    east column
-spare_62  2743.7  1999.6  east column
-spare_63  2800.3  1168.0  east column
-spare_64  2898.7  941.2   east column
-spare_65  2999.5  1735.0  east column
-spare_66  3019.2  260.8   east column
-spare_67  3036.5  1432.6  east column
-spare_68  3117.6  2094.1  east column
-spare_69  3134.9  638.8   east column
-spare_70  3143.5  109.6   east column
-spare_71  3143.5  1243.6  east column
+spare_00  27.8    1092.4  west band
+spare_01  86.9    1810.6  west band
+spare_02  106.6   374.2   west band
+spare_03  126.2   1527.1  west band
+spare_04  126.2   695.5   west band
+spare_05  145.9   1999.6  west band
+spare_06  205.0   34.0    west band
+spare_07  224.6   128.5   west band
+spare_08  264.0   1753.9  west column
+spare_09  362.4   582.1   west column
+spare_10  382.1   1262.5  west column
+spare_11  401.8   922.3   west column
+spare_12  441.1   1470.4  west column
+spare_13  559.2   260.8   west column
+spare_14  578.9   2075.2  west column
+spare_15  637.9   1621.6  west column
+spare_16  677.3   619.9   west column
+spare_17  697.0   1168.0  west column
+spare_18  716.6   34.0    west column
+spare_19  756.0   922.3   west column
+spare_20  893.8   1905.1  west column
+spare_21  972.5   336.4   west column
+spare_22  972.5   1413.7  west column
+spare_23  992.2   714.4   west column
+spare_24  1051.2  1168.0  west column
+spare_25  1129.9  317.5   west column
+spare_26  1149.6  1546.0  middle column
+spare_27  1149.6  1640.5  middle column
+spare_28  1198.1  223.0   middle column
+spare_29  1217.8  808.9   middle column
+spare_30  1228.3  2094.1  middle column
+spare_31  1248.0  34.0    middle column
+spare_32  1326.7  1092.4  middle column
+spare_33  1385.8  563.2   middle column
+spare_34  1425.1  1829.5  middle column
+spare_35  1484.2  1338.1  middle column
+spare_36  1650.7  827.8   middle column
+spare_37  1661.3  298.6   middle column
+spare_38  1720.3  2056.3  middle column
+spare_39  1740.0  34.0    middle column
+spare_40  1759.7  1621.6  middle column
+spare_41  1799.0  2018.5  middle column
+spare_42  1877.8  1111.3  middle column
+spare_43  1897.4  582.1   middle column
+spare_44  1976.2  1357.0  middle column
+spare_45  2094.2  1772.8  channel
+spare_46  2153.3  298.6   channel
+spare_47  2161.0  884.5   channel
+spare_48  2162.4  846.7   channel
+spare_49  2173.0  34.0    channel
+spare_50  2192.6  2018.5  channel
+spare_51  2259.4  1413.7  channel
+spare_52  2318.4  1186.9  east column
+spare_53  2389.4  2037.4  east column
+spare_54  2428.8  563.2   east column
+spare_55  2468.2  1659.4  east column
+spare_56  2613.6  941.2   east column
+spare_57  2665.0  260.8   east column
+spare_58  2704.3  34.0    east column
+spare_59  2704.3  1942.9  east column
+spare_60  2712.0  1186.9  east column
+spare_61  2751.4  1451.5  east column
+spare_62  2802.7  563.2   east column
+spare_63  2940.5  2056.3  east column
+spare_64  2960.2  1659.4  east column
+spare_65  3007.2  922.3   east column
+spare_66  3058.6  260.8   east column
+spare_67  3141.1  109.6   east column
+spare_68  3141.1  695.5   east column
+spare_69  3141.1  1300.3  east column
+spare_70  3157.0  1753.9  east column
 ========  ======  ======  =============
 
 Metal-only fixes
