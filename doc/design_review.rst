@@ -436,8 +436,8 @@ or run that covers it. The bench runs are those of the testbench description.
      - serious
      - flip-flops counted stage by stage, the change synthesized, and the
        outline derived again from the layout; the copy path was then made
-       serial (P-R13), which ends at 2,887 cells and 46,600 um2 more than
-       release 3.0 in synthesis
+       serial (P-R13), and the sign-off command counts 42,616 synthesized
+       cells against release 3.0's 41,012
      - run record outline-4 (53.14% final on the new outline)
    * - P-R4
      - the longest ``vid_tready`` hold after a cut is about 6,400 cycles (a

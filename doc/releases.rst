@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Cuamba-XSE was released eight times as the hardened block ``xse_top`` in IHP SG13G2.
+Cuamba-XSE was released nine times as the hardened block ``xse_top`` in IHP SG13G2.
 Each release is a commit of this repository, signed off by a release run. The run
 builds the layout from a clean checkout with an empty build folder and writes the
 sign-off record with ``make signoff SIGNOFF_FLAGS=--record``. A second build from the
@@ -12,6 +12,7 @@ signoff`` must pass beside SIGNOFF PASS.
 =======  ===========  ===========  ========  ===========================================
 release  commit       release run  builds    content
 =======  ===========  ===========  ========  ===========================================
+3.1      ``c5807b3``  r15          rc16      cut frames closed at their last complete pair
 3.0      ``5ad7050``  r14          rc15      rebuilt base with the reference-input mends
 2.1      ``640f88c``  r13          rc13      ECO 2 in metal only on release 2.0, no change
 2.0      ``f74c6e0``  r12          rc12      rebuilt base with E1, E2, N2 and spare groups
@@ -29,6 +30,55 @@ power (integration notes, section Power at the three loads). Setup slack is the
 sign-off command's worst at the slow corner and hold slack its worst over all modes
 and corners. Clock figures are the clock report's at the slow corner, and hold cells
 are counted by the hold account.
+
+Release 3.1
+-----------
+
+Release 3.1 closes a frame cut inside a line pair at its last complete pair, as the
+interface specification (section Video input) requires. A middle precinct's coding waits
+until its next odd line has ended, and a cut inside that pair makes the vertical transform
+produce the precinct a second time, closed at its pair, from a copy of the high-pass row
+d[k-1] that every middle production keeps in free words of RB4 over a serial path to the
+reference buffer. The odd line is rebuilt from d[k] where the cut line has replaced it,
+and the EOC always ends the last precinct's packet. The change had the design review of
+rows P-R1 to P-S6. Its first layout, with 63-bit words across the die, did not route,
+and the serial path did (``runs/outline-4.rst``). The outline is 3191.04 x 2127.36 um, the
+largest 3:2 die of whole sites inside the die-area goal, and the clock's tail step now
+strengthens a weak chain above a late leaf where it can move nowhere. The histogram clear
+after a decision waits under halt, and the unit benches run in CI. The figures below are
+from release run r15 (``runs/r15_release.rst``): its record on the build of ``7fee69f``
+(committed in ``c5807b3``, with the static drop check passed again after its supply
+points were corrected) and the release check from a clean checkout of ``c5807b3`` (build
+rc16), which rebuilt the same final DEF and gave SIGNOFF PASS (32 checks, the record
+compared) and 14 of 14 project checks.
+
+=========================================  ===========================  ============
+figure                                     release 3.1                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.217 / +0.035 ns           r15
+clk insertion / skew / port register mean  2.859 / 0.400 / 2.776 ns     r15
+least root gate enable slack               0.916 ns (reference input)   r15
+hold cells                                 1,079, 14,735 um2            r15
+utilization, final                         53.14%                       r15
+static IR drop at full load                0.33% (3.96 mV)              r15
+power full / idle / partial, script        40.67 / 0.94 / 20.08 mW      r15
+power full, sign-off                       47.92 mW                     r15
+lines / branches covered                   99.64% / 99.58%              r15
+mutants, default draw                      28/30, 18/20                 r15
+=========================================  ===========================  ============
+
+Open
+~~~~
+
+- Power by the script is above release 2.0's rebuild budget at full load (5.0%) and at
+  partial load (3.9%), with the requirements' idle and partial-load shares met. The sign-off
+  readings at idle and partial load were not run.
+- ``vid_tready`` can stay low for up to about 6,400 cycles after a cut inside a line
+  pair, and no run bounds that figure.
+- A reference packet right behind a whole reference of the same buffer half is written
+  before that reference is marked as held and overwrites it (listed miss, case
+  refearly).
+- IHP's extra DRC rules were not run on this release's GDS.
 
 Release 3.0
 -----------
