@@ -477,12 +477,14 @@ or run that covers it. The bench runs are those of the testbench description.
    * - P-R8
      - a 1080p60 source that spreads each line's beats over the whole line
        period ends line 2k+3 after the decision, so coding starts later and
-       ends up to about 3,576 cycles after the last coefficient
+       ends about 3,530 cycles after the last coefficient (3,510 to 3,528
+       for 1,440 beats spread evenly over each 1,777.5-cycle line), within
+       the 3,555
      - minor
      - none in the design; the interface states that the hold delays coding
        only for a source whose lines' active parts are longer than 1,440
        cycles at W = 1920
-     - not covered by a run
+     - not covered by a bench run
    * - P-R9
      - with an always-valid source the reference input's 59-word RB4 bursts
        stall the copy, the lowest-ranked client, about 45 cycles a precinct

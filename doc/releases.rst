@@ -128,8 +128,6 @@ Open
 - A reference packet right behind a whole reference of the same buffer half is written
   before that reference is marked as held and overwrites it (listed miss, case
   refearly).
-- A one-precinct frame whose only precinct starts after the next ``vid_tuser`` is
-  counted to the new frame.
 - Power at full load by the power script, 38.86 mW, is 0.3% above the budget of a
   rebuild that release 2.0 had, 1.5% above release 1.4 (38.75 mW). The sign-off
   reading (45.90 against 45.97 mW) and partial load by both readings (19.19 against
