@@ -77,6 +77,7 @@ module xse_rin
   logic             queue_ptr;
   logic [1:0][65:0] queue;
   logic [1:0]       queue_old;
+  logic [1:0]       queue_due;
   logic             taken;
   logic             in_sync;
   logic [9:0]       in_precinct;
@@ -134,6 +135,7 @@ module xse_rin
   logic        head_user;
   logic        head_old;
   logic        head_pop;
+  logic        head_due;
 
   assign head_valid = queue_count != 2'd0;
   assign {head_user, head_last, head_data} = queue[queue_ptr];
@@ -161,20 +163,40 @@ module xse_rin
   // A word taken before the vid_tuser beat of the next frame belongs to the frame in progress,
   // one taken at that beat or later to the next frame. The frame start reaches this unit a
   // cycle after the beat, so a word taken in the cycle before it (taken) is the next frame's.
+  // A word of an ended frame also carries whether its frame is the due frame, the ended frame
+  // whose starts the vertical transform still shows (end_due).
+  logic mark_due;
+  logic ended_starts;
+
+  // The frame that ends at a frame start becomes the due frame unless an earlier ended frame
+  // still has a start due. A frame that ends while one is due has no line pair, because the
+  // line buffer takes no odd line of the next pair before the due start, so it starts nothing.
+  assign mark_due = !(ended_starts && end_due != 2'b00);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_old <= '0;
+      queue_due <= '0;
       taken <= 1'b0;
     end else if (flush) begin
       queue_old <= '0;
+      queue_due <= '0;
       taken <= 1'b0;
     end else begin
       taken <= in_take;
       for (int s = 0; s < 2; s++)
-        if (in_take && (queue_ptr ^ queue_count[0]) == 1'(s))
+        if (in_take && (queue_ptr ^ queue_count[0]) == 1'(s)) begin
           queue_old[s] <= 1'b0;
-        else if (frame_start)
-          queue_old[s] <= !(taken && (queue_ptr ^ (queue_count == 2'd2)) == 1'(s));
+          queue_due[s] <= 1'b0;
+        end else if (frame_start) begin
+          if (taken && (queue_ptr ^ (queue_count == 2'd2)) == 1'(s)) begin
+            queue_old[s] <= 1'b0;
+            queue_due[s] <= 1'b0;
+          end else begin
+            queue_old[s] <= 1'b1;
+            queue_due[s] <= queue_old[s] ? queue_due[s] && !mark_due : mark_due;
+          end
+        end
     end
   end
 
@@ -186,7 +208,8 @@ module xse_rin
   logic [1:0]  prod_seen;
   logic [1:0][9:0] prod_last;
   logic        ended_packets;
-  logic        ended_starts;
+  logic        packet_due;
+  logic [1:0]  ended_due;
   logic [1:0]  ended_seen;
   logic [1:0][9:0] ended_last;
   logic        ended_start;
@@ -214,16 +237,20 @@ module xse_rin
   assign head_broken = head_user ? 1'b0 : broken;
   assign head_half = head_precinct[0];
 
-  // A packet belongs to the frame whose rin_tuser opened it. Packets of the ended frame are
-  // matched against its own starts, and one that it will not start any more is dropped at once.
+  // A packet belongs to the frame whose rin_tuser opened it. A packet of an ended frame is
+  // matched against the due frame's own starts when it is of that frame, and dropped at once
+  // otherwise, or when its half has no start of that frame due. end_due shows the frame in
+  // progress once its video has ended, so it counts only while ended_starts is set.
   // Starts of a half come in index order within a frame, so a packet is late once its index is
   // at or below the last start of its half. Both records are compared from registers and the
   // head word only selects the result, which keeps the queue read off the comparators.
+  assign ended_due = {2{ended_starts}} & end_due;
   assign head_ended = ended_packets && (!head_user || head_old);
+  assign head_due = head_user ? queue_due[queue_ptr] : packet_due;
   assign head_next = head_user ? !head_old : sync && !ended_packets;
   assign late_new = head_user ? prod_seen[0]
                               : prod_seen[precinct[0]] && precinct <= prod_last[precinct[0]];
-  assign late_ended = !end_due[head_half]
+  assign late_ended = !(head_due && ended_due[head_half])
                     || (head_user ? ended_seen[0]
                                   : ended_seen[precinct[0]] && precinct <= ended_last[precinct[0]]);
   assign late = head_ended ? late_ended : late_new;
@@ -240,9 +267,16 @@ module xse_rin
       passed = cod_rb_pos >= 11'd1083;
   end
 
-  // a whole reference, or the half of a wrong-length packet, that no production start has
-  // taken yet is kept, so the packet of the precinct after next waits for that start
+  // A whole reference, or the half of a wrong-length packet, that no production start has
+  // taken yet is kept, so the packet of the precinct after next waits for that start. A whole
+  // packet holds its half from the cycle after its last word is loaded, ahead of the write.
   logic [1:0] waiting;
+  logic [1:0] held;
+  logic       req_complete;
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      held[h] = waiting[h] || (rbw_req && req_complete && rbw_half == 1'(h));
 
   // A packet of the next frame for a half on which the ended frame still has a start due
   // waits for that start (M2): the packet opened by a rin_tuser taken at the next frame's
@@ -250,9 +284,9 @@ module xse_rin
   // that cycle, before the ended frame's record is handed over.
   (* keep *) logic next_wait;
 
-  assign next_wait = (head_next && ended_starts && end_due[head_half]) || (head_user && frame_start);
+  assign next_wait = (head_next && ended_due[head_half]) || (head_user && frame_start);
   assign allowed = !(prod_start && prod_half == head_half)
-                 && !(waiting[head_half] && head_word == 11'd0)
+                 && !(held[head_half] && head_word == 11'd0)
                  && (!half_busy[head_half] || (cod_active && cod_rb_half == head_half && passed))
                  && !next_wait;
   assign load = head_valid && (sync || head_user) && !skip && !halt && allowed && (!rbw_req || rbw_gnt);
@@ -294,6 +328,7 @@ module xse_rin
       prod_seen <= '0;
       prod_last <= '0;
       ended_packets <= 1'b0;
+      packet_due <= 1'b0;
       ended_seen <= '0;
       ended_last <= '0;
     end else if (flush || restart) begin
@@ -303,16 +338,23 @@ module xse_rin
       broken <= 1'b0;
       prod_seen <= '0;
       ended_packets <= 1'b0;
+      packet_due <= 1'b0;
     end else begin
-      // the ended frame keeps its record until the next rin_tuser reaches the head
+      // the due frame keeps its record until its last start
       if (frame_start) begin
         prod_seen <= '0;
         ended_packets <= 1'b1;
-        ended_seen <= prod_seen;
-        ended_last <= prod_last;
+        packet_due <= ended_packets ? packet_due && !mark_due : mark_due;
+        if (mark_due) begin
+          ended_seen <= prod_seen;
+          ended_last <= prod_last;
+        end
       end
-      if (head_pop && head_user && !head_old)
-        ended_packets <= 1'b0;
+      if (head_pop && head_user) begin
+        if (!head_old)
+          ended_packets <= 1'b0;
+        packet_due <= head_due;
+      end
       if (ended_start) begin
         ended_seen[prod_half] <= 1'b1;
         ended_last[prod_half] <= prod_index;
@@ -343,7 +385,6 @@ module xse_rin
   end
 
   // write request
-  logic       req_complete;
   logic [9:0] req_precinct;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -378,7 +419,7 @@ module xse_rin
   // after the frame start, and takes nothing from the ended frame's packets after that.
   always_comb
     for (int h = 0; h < 2; h++)
-      dropped[h] = ended_packets && !end_due[h];
+      dropped[h] = ended_packets && !ended_due[h];
 
   // reference state of each half
   always_ff @(posedge clk or negedge rst_n) begin
@@ -396,7 +437,7 @@ module xse_rin
           waiting[h] <= 1'b0;
         else if (rbw_req && rbw_gnt && req_complete && rbw_half == 1'(h))
           waiting[h] <= 1'b1;
-        else if (settle[0] && !end_due[h])
+        else if (settle[0] && !ended_due[h])
           waiting[h] <= 1'b0;
       end
     end
@@ -417,7 +458,7 @@ module xse_rin
         else if (rbw_req && rbw_gnt && req_complete && rbw_half == 1'(h)) begin
           ref_ok[h] <= 1'b1;
           ref_idx[h] <= req_precinct;
-        end else if (settle[0] && !end_due[h])
+        end else if (settle[0] && !ended_due[h])
           ref_ok[h] <= 1'b0;
       end
     end
