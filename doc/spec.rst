@@ -531,16 +531,25 @@ for that precinct, the half is not held, or the coder is coding h and has passed
 macro of w (``cod_rb_pos`` at least 512 for RB0 and RB2, 1024 for RB1 and RB3, 1083
 for RB4). It never starts a packet in a half that still holds a whole reference, or
 a packet of the wrong length marked unusable, that no production start has taken.
-The interface specification (section Reference streams) gives when the hold of a
-wrong-length packet ends. A production start on a half ends a packet being
-written there, and a packet is dropped once a precinct of its half with the same or a
-higher index has started in its frame. The starts of a frame that come after the next
-frame start are kept in a record of their own, which only the packets opened by a
-``rin_tuser`` taken before the next ``vid_tuser`` beat are matched against, so that
-the next frame's packet of the same precinct index is not taken as late. Each word of
-the input queue carries whether it was taken before the latest frame start. A packet
-of the ended frame whose precinct will not start any more is dropped at once
-(interface specification, section Packets of the ended frame).
+Either hold begins in the cycle after the packet's last word leaves the input queue,
+before the write of that word is granted. The interface specification (section
+Reference streams) gives when the hold of a wrong-length packet ends. A production
+start on a half ends a packet being written there, and a packet is dropped once a
+precinct of its half with the same or a higher index has started in its frame.
+
+The ended frame whose starts the vertical transform still shows (``end_due``) is the
+due frame. It is the frame that ends at a frame start, unless an earlier ended frame
+still has a start due then. A frame that ends while one is due has no complete line
+pair, because the line buffer takes no odd line of the next pair before that start,
+so it starts nothing. The due frame's starts after the next frame start are kept in a
+record of their own until its last start, so that the next frame's packet of the
+same precinct index is not taken as late. ``end_due`` shows the frame in progress
+once its video has ended, so it counts for the due frame only while that frame still
+has a start due. Each word of the input queue, and the packet being read, carries
+whether it was taken before the latest frame start and whether its frame is the due
+frame. A packet of an ended frame is matched against the due frame's record when it
+is of that frame and its half has a start of that frame due, and is dropped at once
+otherwise (interface specification, section Packets of the ended frame).
 
 Quantizer and rate controller timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
