@@ -46,6 +46,19 @@ def desktop_line(scroll):
     return line
 
 
+# the still desktop with eight luma columns inverted from column 8f on, so
+# that each frame differs a little from the one before
+def cursor_line():
+    desktop = desktop_line(False)
+
+    def line(f, y, width):
+        samples = desktop(f, y, width)
+        for i in range(8):
+            samples[(8 * f + i) % width] ^= 0xF0
+        return samples
+    return line
+
+
 # Columns follow a 16-sample pattern, inverted on every fourth line, so that
 # the low-pass row of odd precincts reaches counts of 10 in its level-3 band.
 def bars_line():
@@ -306,6 +319,19 @@ CASES = [
          desktop_line(False), late_packets={1: (0,)}),
     Case("refwait", xse.Config(64, 6, 64), 6, 3, desktop_line(False),
          late_packets={1: (2,)}),
+    # a packet of frame 1 still sent after a second frame start: frames back
+    # to back, then the third frame cut after one beat of line 2, then frame
+    # 1 cut inside line 4 with its packet of precinct 2 after the end of
+    # frame 2; only frame 1 gets packets, so the others are coded intra
+    Case("refspan", xse.Config(128, 6, 65535), 6, 4, cursor_line(),
+         late_packets={1: (2,), 2: (0, 1, 2), 3: (0, 1, 2)}),
+    Case("refspancut", xse.Config(128, 6, 65535), [6, 6, Cut(2, 1), 6], 4,
+         cursor_line(), late_packets={1: (2,), 2: (0,), 3: (0, 1, 2)}),
+    Case("refnever", xse.Config(128, 6, 65535), [6, Cut(4, 10), 6], 3,
+         cursor_line(), late_packets={2: (0, 1, 2)}),
+    # the same picture in both frames, so that precinct 0 of frame 1 is coded
+    # by difference at setting 0
+    Case("refrestart", xse.Config(64, 8, 65535), 8, 2, desktop_line(False)),
 ]
 
 
