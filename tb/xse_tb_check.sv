@@ -62,6 +62,8 @@ module xse_tb_check
   int           alternative[MAX_RECORDS];
   longint       bs_first[MAX_RECORDS];
   longint       bs_last[MAX_RECORDS];
+  int           bs_bytes_of[MAX_RECORDS];
+  logic [31:0]  bs_crc_of[MAX_RECORDS];
   longint       rout_last[MAX_RECORDS];
   logic [31:0]  rout_crc[MAX_RECORDS];
   bit           rout_seen[MAX_RECORDS];
@@ -94,6 +96,7 @@ module xse_tb_check
 
   // port events of each record for its reference outcome
   bit           exact = 0;
+  bit           first_whole = 0;
   longint       lines_ready[MAX_RECORDS];
   longint       cut_beat[MAX_RECORDS];
   longint       odd_end[MAX_RECORDS];
@@ -226,6 +229,8 @@ module xse_tb_check
       rout_seen[r] = 0;
       bs_first[r] = 0;
       bs_last[r] = 0;
+      bs_bytes_of[r] = 0;
+      bs_crc_of[r] = '0;
       rout_last[r] = 0;
       lines_ready[r] = 0;
       ref_end[r] = 0;
@@ -358,9 +363,18 @@ module xse_tb_check
     end
   endfunction
 
+  // the next rin_tuser restarts the group of frame f, even after a whole packet
+  function automatic void restart_group(int f);
+    ref_frame = f;
+    ref_packet = 0;
+    ref_word = 0;
+  endfunction
+
   // A rin_tuser word before any whole packet restarts the same frame. The
   // length of a packet is judged at its last word by the width of the latest
-  // frame start.
+  // frame start. With first_whole set, a precinct keeps the first packet that
+  // ended with rin_tlast. Taken before the precinct starts, that packet holds its
+  // buffer half until the start, and a later packet of the precinct is late.
   function automatic void ref_word_in();
     int r;
     if (rin_tuser) begin
@@ -380,7 +394,7 @@ module xse_tb_check
     end
     if (rin_tlast) begin
       r = record_of(ref_frame, ref_packet, 0);
-      if (r >= 0) begin
+      if (r >= 0 && !(first_whole && ref_end[r] != 0)) begin
         ref_end[r] = cycle;
         ref_user[r] = user_begin;
         ref_whole[r] = ref_word == reference_words(video_width);
@@ -636,6 +650,8 @@ module xse_tb_check
                                                                        : " (reference missing)"));
     bs_first[r] = bs_start;
     bs_last[r] = cycle;
+    bs_bytes_of[r] = bs_bytes;
+    bs_crc_of[r] = bs_crc;
     bs_next++;
     check_reference(r);
 

@@ -2,8 +2,9 @@
 
 package xse_tb_pkg;
 
-  // STILL is the noise of frame 0 in every frame
-  typedef enum int {NOISE, STILL, DESKTOP, MOVING, BARS} content_e;
+  // STILL is the noise of frame 0 in every frame, CURSOR the still desktop with
+  // eight luma columns inverted from column 8 * frame on
+  typedef enum int {NOISE, STILL, DESKTOP, MOVING, BARS, CURSOR} content_e;
 
   typedef struct {
     string       name;
@@ -96,6 +97,7 @@ package xse_tb_pkg;
 
   function automatic logic [7:0] sample(case_t c, int frame, int line, int i);
     int x;
+    logic [7:0] s;
     if (c.content == NOISE)
       return 8'(hash32(frame, line, i, c.seed));
     if (c.content == STILL)
@@ -108,7 +110,10 @@ package xse_tb_pkg;
     if (i >= c.width)
       return (hash32(1, line >> 1, i >> 3, 7) & 1) != 0 ? 8'h90 : 8'h80;
     x = c.content == MOVING ? (i + 4 * frame) % c.width : i;
-    return (hash32(0, line >> 1, x >> 2, 7) & 3) == 0 ? 8'h20 : 8'hD0;
+    s = (hash32(0, line >> 1, x >> 2, 7) & 3) == 0 ? 8'h20 : 8'hD0;
+    if (c.content == CURSOR && (i + c.width - 8 * frame % c.width) % c.width < 8)
+      s = s ^ 8'hF0;
+    return s;
   endfunction
 
   function automatic logic [15:0] beat(case_t c, int frame, int line, int j);
@@ -226,6 +231,18 @@ package xse_tb_pkg;
       "refwait": begin
         c.width = 64; c.height = 6; c.lines = 6; c.frames = 3;
         c.content = DESKTOP; c.budget = 64;
+      end
+      "refspan", "refspancut": begin
+        c.width = 128; c.height = 6; c.lines = 6; c.frames = 4;
+        c.content = CURSOR; c.budget = 65535;
+      end
+      "refnever": begin
+        c.width = 128; c.height = 6; c.lines = 6; c.frames = 3;
+        c.content = CURSOR; c.budget = 65535;
+      end
+      "refrestart": begin
+        c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
+        c.content = DESKTOP; c.budget = 65535;
       end
       "coarse": begin
         c.width = 256; c.height = 8; c.lines = 8; c.frames = 2;

@@ -4,19 +4,27 @@
   // waits at the head on the frame start's cycle.
   localparam int VIDEO_AFTER = 100;
 
-  // packet on offer, for the stall monitor
+  // packet on offer, for the stall monitor, with its entry in the plan
   int offer_record = -1;
   int offer_word = 0;
   int offer_before = -1;
+  int offer_entry = -1;
+
+  // plan entry of a restart right behind a whole packet, and the record of that packet
+  int restart_entry = -1;
+  int restart_record = -1;
 
   bit     match_watch = 0;
   longint match_stall[$];
   int     match_stall_record[$];
   int     match_stall_word[$];
   int     match_stall_before[$];
+  int     match_stall_entry[$];
   longint match_second[int];
   longint match_third[int];
   longint match_first[int];
+  longint match_taken[$];
+  int     match_taken_entry[$];
 
   always @(posedge clk)
     if (match_watch && rst_n && rin_tvalid) begin
@@ -25,13 +33,20 @@
         match_stall_record.push_back(offer_record);
         match_stall_word.push_back(offer_word);
         match_stall_before.push_back(offer_before);
-      end else if (offer_record >= 0) begin
-        if (offer_word == 0)
-          match_first[offer_record] = cycle;
-        if (offer_word == 1)
-          match_second[offer_record] = cycle;
-        if (offer_word == 2)
-          match_third[offer_record] = cycle;
+        match_stall_entry.push_back(offer_entry);
+      end else begin
+        if (offer_entry >= 0) begin
+          match_taken.push_back(cycle);
+          match_taken_entry.push_back(offer_entry);
+        end
+        if (offer_record >= 0) begin
+          if (offer_word == 0)
+            match_first[offer_record] = cycle;
+          if (offer_word == 1)
+            match_second[offer_record] = cycle;
+          if (offer_word == 2)
+            match_third[offer_record] = cycle;
+        end
       end
     end
 
@@ -40,13 +55,30 @@
     match_stall_record.delete();
     match_stall_word.delete();
     match_stall_before.delete();
+    match_stall_entry.delete();
     match_second.delete();
     match_third.delete();
     match_first.delete();
+    match_taken.delete();
+    match_taken_entry.delete();
     offer_record = -1;
     offer_before = -1;
+    offer_entry = -1;
+    restart_record = -1;
     match_watch = 1;
   endtask
+
+  // cycle in which the given word of plan entry e was taken, 0 if it was not
+  function automatic longint taken_at(int e, int word);
+    int n = 0;
+    foreach (match_taken[i])
+      if (match_taken_entry[i] == e) begin
+        if (n == word)
+          return match_taken[i];
+        n++;
+      end
+    return 0;
+  endfunction
 
   function automatic string record_name(int r);
     if (r < 0)
@@ -75,6 +107,16 @@
     return r >= 0 && match_second.exists(r) && at > match_second[r] && at <= hold_end(r);
   endfunction
 
+  // A restart right behind a whole packet of precinct p, which holds its half until p
+  // starts, takes two words and then waits for that start, which comes by U of p. The
+  // head word is judged in the cycle after the start and leaves the queue a cycle later.
+  localparam int RESTART_RELEASE = 2;
+
+  function automatic bit restart_held_at(longint at, int r);
+    return r >= 0 && r == restart_record && taken_at(restart_entry, 1) != 0
+        && at > taken_at(restart_entry, 1) && at <= u_check.latest[r] + RESTART_RELEASE;
+  endfunction
+
   // Once a frame's packets have been read, rin_tready stays low until the next frame starts,
   // which the rin_tuser word of the next group may meet.
   function automatic bit frame_read_at(longint at, int r, int word);
@@ -90,6 +132,7 @@
     foreach (match_stall[i])
       if (!held_at(match_stall[i], match_stall_record[i])
           && !(match_stall_word[i] < 2 && held_at(match_stall[i], match_stall_before[i]))
+          && !restart_held_at(match_stall[i], match_stall_record[i])
           && !frame_read_at(match_stall[i], match_stall_record[i], match_stall_word[i])) begin
         if (wrong < 3)
           fail($sformatf("%s: rin_tready low in cycle %0d with word %0d of the packet of %s offered, outside every hold",
@@ -103,11 +146,16 @@
   endtask
 
   // The frame buffer sends frame 0 zeros and a later frame the rout words of the frame
-  // before, in order, or zeros with zeros set. Packet k of frame n sends its first sent words
-  // (all with sent 0) and ends with rin_tlast unless open is set. Its last word waits until
-  // the bitstream packet of record hold has begun, where hold is a record.
+  // before, in order, or zeros with zeros set, or with again set the words of the packet
+  // sent before. Packet k of frame n sends its first sent words (all with sent 0) and ends
+  // with rin_tlast unless open is set. Its last word waits until the bitstream packet of
+  // record hold has begun, where hold is a record. With spacing above 1 a word is offered
+  // every spacing cycles.
+  logic [63:0] sent_words[$];
+
   task automatic offer_packet(input int n, input int k, input int sent, input bit open,
-                              input int hold, output bit dropped, input bit zeros = 0);
+                              input int hold, output bit dropped, input bit zeros = 0,
+                              input int spacing = 0, input bit again = 0);
     word_t w;
     int words;
     int r;
@@ -116,13 +164,20 @@
     if (sent == 0)
       sent = words;
     dropped = 0;
+    if (!again)
+      sent_words.delete();
     for (int i = 0; i < (sent > words ? sent : words); i++) begin
       w.data = '0;
-      if (n > 0 && !zeros && i < words) begin
-        while (u_check.loop.size() == 0 && !refs_kill)
-          @(negedge clk);
-        if (u_check.loop.size() > 0)
-          w = u_check.loop.pop_front();
+      if (again)
+        w.data = i < sent_words.size() ? sent_words[i] : '0;
+      else begin
+        if (n > 0 && !zeros && i < words) begin
+          while (u_check.loop.size() == 0 && !refs_kill)
+            @(negedge clk);
+          if (u_check.loop.size() > 0)
+            w = u_check.loop.pop_front();
+        end
+        sent_words.push_back(w.data);
       end
       if (i >= sent)
         continue;
@@ -141,6 +196,9 @@
       offer_record = -1;
       if (dropped)
         return;
+      if (i < sent - 1)
+        repeat (spacing - 1)
+          @(negedge clk);
     end
     offer_before = r;
   endtask
@@ -168,6 +226,7 @@
     expect_modes(modes);
     expect_rin_stalls(label);
     u_check.exact = 0;
+    u_check.first_whole = 0;
     wait_streams();
   endtask
 
@@ -176,7 +235,8 @@
   // Each packet may first wait for its gate: a frame start (a = frame, b = cycles after
   // it), a video beat (a = frame, b = line, c = beat), the bitstream packet of record a, or
   // b cycles after the beat that closes record a once the bitstream packet of the record
-  // before it has begun. Skip drops words of the loop-back queue first.
+  // before it has begun. Skip drops words of the loop-back queue first. A packet with again
+  // set restarts the group of frame n with the words of the packet before it.
   localparam int GATE_NONE = 0;
   localparam int GATE_FRAME = 1;
   localparam int GATE_BEAT = 2;
@@ -195,13 +255,16 @@
     int b;
     int c;
     int skip;
+    int spacing;
+    bit again;
   } offer_t;
 
   offer_t plan[$];
 
   function automatic void plan_packet(int n, int k, int sent = 0, bit open = 0, int hold = -1,
                                       bit zeros = 0, int gate = GATE_NONE, int a = 0,
-                                      int b = 0, int c = 0, int skip = 0);
+                                      int b = 0, int c = 0, int skip = 0, int spacing = 0,
+                                      bit again = 0);
     offer_t o;
     o.n = n;
     o.k = k;
@@ -214,6 +277,8 @@
     o.b = b;
     o.c = c;
     o.skip = skip;
+    o.spacing = spacing;
+    o.again = again;
     plan.push_back(o);
   endfunction
 
@@ -258,30 +323,37 @@
       end
       if (plan[i].skip > 0)
         u_check.ref_frame = plan[i].n - 1;
+      if (plan[i].again)
+        u_check.restart_group(plan[i].n);
+      offer_entry = i;
       offer_packet(plan[i].n, plan[i].k, plan[i].sent, plan[i].open, plan[i].hold, dropped,
-                   plan[i].zeros);
+                   plan[i].zeros, plan[i].spacing, plan[i].again);
+      offer_entry = -1;
       if (dropped)
         break;
     end
     refs_busy = 0;
   endtask
 
-  task automatic send_spaced_video(input case_t c, input int frames);
+  // a video beat every spacing cycles, frame f of lines[f] lines and extra[f] beats
+  task automatic send_spaced_video(input case_t c, input int lines[], input int extra[],
+                                   input int spacing);
     int beats;
     bit dropped;
     video_busy = 1;
     video_kill = 0;
     beats = c.width * 3 / 4;
     @(negedge clk);
-    for (int f = 0; f < frames; f++)
-      for (int y = 0; y < c.lines; y++)
-        for (int j = 0; j < beats; j++) begin
+    for (int f = 0; f < lines.size(); f++)
+      for (int y = 0; y <= lines[f]; y++)
+        for (int j = 0; j < (y < lines[f] ? beats : extra[f]); j++) begin
           video_offer(beat(c, f, y, j), j == beats - 1, y == 0 && j == 0, dropped);
           if (dropped) begin
             video_busy = 0;
             return;
           end
-          @(negedge clk);
+          repeat (spacing - 1)
+            @(negedge clk);
         end
     video_busy = 0;
   endtask
@@ -298,16 +370,32 @@
   localparam int MATCH_TWO_LINES = 4;
   localparam int MATCH_CUT_ZERO = 5;
   localparam int MATCH_WAIT_K = 6;
+  localparam int MATCH_SPAN = 7;
+  localparam int MATCH_SPAN_HELD = 8;
+  localparam int MATCH_NEVER = 9;
+  localparam int MATCH_RESTART = 10;
+
+  // bytes of one precinct in the run that the next run is compared with
+  int          baseline_bytes = 0;
+  logic [31:0] baseline_crc = '0;
+
+  task automatic expect_baseline(input string label, input int r, input string what);
+    if (u_check.bs_bytes_of[r] != baseline_bytes || u_check.bs_crc_of[r] != baseline_crc)
+      fail($sformatf("%s: %s gave %0d bytes, crc %08x; %0d bytes, crc %08x without %s", label,
+                     record_name(r), u_check.bs_bytes_of[r], u_check.bs_crc_of[r],
+                     baseline_bytes, baseline_crc, what));
+  endtask
 
   // One task of section Packets and their frame of the testbench description. Each starts
   // with a core reset, sends its video and its plan of packets, holds the bitstream sink
   // from the bitstream packet of record hold_from until hold_after cycles after frame
-  // hold_frame has begun where hold_from is a record, and checks every precinct's mode,
+  // hold_frame has begun, or for hold_for cycles, and checks every precinct's mode,
   // ref_missing, the status counts and the holds of rin_tready.
   task automatic refmatch(input int test, input int size);
     case_t c;
     int video;
     int period2;
+    int spacing;
     int lines[];
     int extra[];
     int records;
@@ -317,7 +405,11 @@
     int hold_from;
     int hold_frame;
     int hold_after;
+    int hold_for;
     int base;
+    int entry;
+    int r;
+    int early;
     longint bound;
     string modes;
     string label;
@@ -325,7 +417,10 @@
     hold_from = -1;
     hold_frame = 0;
     hold_after = 0;
+    hold_for = 0;
     overruns = 0;
+    spacing = 2;
+    entry = -1;
     lines = '{0};
     extra = '{0};
     case (test)
@@ -387,6 +482,8 @@
         c = case_by_name("refskip");
         label = "refskip, packets 0 to 2 late";
         video = VIDEO_SPACED;
+        lines = '{12, 12};
+        extra = '{0, 0};
         frames = 2;
         records = 12;
         plan_group(0, 6);
@@ -443,6 +540,106 @@
         missing = 6;
         modes = "iiiiii i diiiii";
       end
+      // Four frames back to back with a beat in every cycle, each a small change from the one
+      // before. Frame 1 gets packets 0 and 1 at its start and packet 2 only once frame 3 has
+      // begun, and frames 2 and 3 get none. Packet 2 belongs to frame 1 and is late, so
+      // precinct 2 of frame 2, which starts after frame 3 has begun in the half where packet 2
+      // goes, has no reference and must give the bytes of the run without packet 2 (size 1).
+      MATCH_SPAN: begin
+        c = case_by_name("refspan");
+        label = size == 0 ? "refspan, packet 2 of frame 1 after the start of frame 3"
+                          : "refspan, no packet 2 of frame 1";
+        video = VIDEO_BACK;
+        period2 = 0;
+        frames = 4;
+        records = 12;
+        plan_group(0, 3);
+        plan_group(1, 2, GATE_FRAME, 1, 6);
+        entry = plan.size();
+        if (size == 0)
+          plan_packet(1, 2, 0, 0, -1, 0, GATE_FRAME, 3, 4);
+        missing = 7;
+        modes = "iii ddi iii iii";
+        overruns = 7;
+      end
+      // Frames 0 and 1 whole, frame 2 of lines 0 and 1 and one beat of line 2, and frame 3,
+      // back to back with a video beat every 4 cycles. Packet 2 of frame 1 comes one word in
+      // 16 cycles from line 5 of frame 1 until after frame 3 has begun. The bitstream sink
+      // holds for 1,500 cycles from the bitstream packet of precinct 1 of frame 1, so that
+      // precinct 2 of frame 1, which starts at the end of its frame, holds half 0 past the
+      // start of frame 3, where precinct 0 of frame 2 is still due. The packet is late from
+      // the start of precinct 2 on, and every word must be dropped at once, the last one too.
+      MATCH_SPAN_HELD: begin
+        c = case_by_name("refspancut");
+        label = "refspancut, packet 2 of frame 1 past the start of frame 3";
+        video = VIDEO_SPACED;
+        spacing = 4;
+        lines = '{6, 6, 2, 6};
+        extra = '{0, 0, 1, 0};
+        frames = 4;
+        records = 10;
+        plan_group(0, 3);
+        plan_group(1, 2, GATE_FRAME, 1, 6);
+        entry = plan.size();
+        plan_packet(1, 2, 0, 0, -1, 0, GATE_BEAT, 1, 5, 3, 0, 16);
+        hold_from = 4;
+        hold_for = 1500;
+        missing = 5;
+        modes = "iii ddi i iii";
+        overruns = 2;
+      end
+      // A whole frame, frame 1 cut 10 beats into line 4 after its precinct 1 has started, and
+      // a whole frame 2 at the line period. Frame 1 gets packets 0 and 1 at its start and
+      // packet 2, of a precinct that it never starts, right after frame 2 has ended. The
+      // bitstream sink holds for 2,000 cycles from the bitstream packet of precinct 0 of frame
+      // 2, so that precinct 2 of frame 2 is still due in half 0 when the packet comes. The
+      // packet must be dropped at once, and frame 2, which gets no packets, is coded intra.
+      MATCH_NEVER: begin
+        c = case_by_name("refnever");
+        label = "refnever, packet 2 of the cut frame 1 after the end of frame 2";
+        video = VIDEO_CUT;
+        lines = '{6, 4, 6};
+        extra = '{0, 10, 0};
+        frames = 3;
+        records = 8;
+        plan_group(0, 3);
+        plan_group(1, 2, GATE_FRAME, 1, 6);
+        entry = plan.size();
+        plan_packet(1, 2, 0, 0, -1, 0, GATE_BEAT, 2, 6, 0);
+        hold_from = 5;
+        hold_for = 2000;
+        missing = 3;
+        modes = "iii dd iii";
+        overruns = 1;
+      end
+      // Two frames of the same picture with a video beat every 9 cycles. Frame 1 gets its
+      // whole packet 0 from 10 cycles after its start, right behind it a restart of size
+      // words of the same packet without rin_tlast, and then a second restart with the whole
+      // packets 0 to 3, one word a cycle. The whole packet 0 holds half 0 until precinct 0
+      // starts, so at most two words of the restarts come in before that start, and precinct
+      // 0 keeps the bytes of the run without restarts (size 0).
+      MATCH_RESTART: begin
+        c = case_by_name("refrestart");
+        label = size == 0 ? "refrestart, no restart"
+                          : $sformatf("refrestart, restart of %0d words behind packet 0", size);
+        video = VIDEO_SPACED;
+        spacing = 9;
+        lines = '{8, 8};
+        extra = '{0, 0};
+        frames = 2;
+        records = 8;
+        plan_group(0, 4);
+        plan_packet(1, 0, 0, 0, -1, 0, GATE_FRAME, 1, 9);
+        if (size > 0) begin
+          entry = plan.size();
+          plan_packet(1, 0, size, 1, -1, 0, GATE_NONE, 0, 0, 0, 0, 0, 1);
+          plan_packet(1, 0, 0, 0, -1, 0, GATE_NONE, 0, 0, 0, 0, 0, 1);
+        end
+        for (int k = 1; k < 4; k++)
+          plan_packet(1, k);
+        missing = 0;
+        modes = "iiii dddd";
+      end
       // Three frames of 64 x 6 back to back. The bitstream sink holds from the first beat
       // of frame 1 until 300 cycles after frame 2 has begun, so precinct 2 of frame 1 waits
       // for half 0 and starts after that frame start. Its packet is abandoned after 2 words
@@ -470,13 +667,18 @@
 
     watchdog = cycle + 60000;
     start_match(c, records);
+    if (test == MATCH_RESTART && size > 0) begin
+      u_check.first_whole = 1;
+      restart_entry = entry;
+      restart_record = u_check.record_of(1, 0, 0);
+    end
     base = frames_started;
     fork
       begin
         wait_cycles(VIDEO_AFTER);
         case (video)
           VIDEO_BACK: send_back_video(c, frames, period2);
-          VIDEO_SPACED: send_spaced_video(c, frames);
+          VIDEO_SPACED: send_spaced_video(c, lines, extra, spacing);
           VIDEO_LINES: send_video(c, frames, line_period2(c), 0);
           default: send_cut_video(c, lines, extra, line_period2(c));
         endcase
@@ -485,9 +687,13 @@
       if (hold_from >= 0) begin
         wait_packet_open(hold_from);
         bs_hold_percent = 100;
-        while (frames_started - base <= hold_frame && !video_kill)
-          @(negedge clk);
-        wait_cycles(hold_after);
+        if (hold_for > 0)
+          wait_cycles(hold_for);
+        else begin
+          while (frames_started - base <= hold_frame && !video_kill)
+            @(negedge clk);
+          wait_cycles(hold_after);
+        end
         bs_hold_percent = 0;
       end
     join_none
@@ -522,6 +728,62 @@
           fail($sformatf("%s: word 2 of packet 0 of frame 2 taken in cycle %0d, before cycle %0d",
                          label, match_third[6], bound));
       end
+      // precinct 2 of frame 2 against the run without packet 2
+      MATCH_SPAN: begin
+        if (u_check.bs_first[8] <= u_check.frame_begin[3])
+          fail($sformatf("%s: precinct 2 of frame 2 began before frame 3", label));
+        if (size == 0) begin
+          if (taken_at(entry, 0) == 0 || taken_at(entry, 0) <= u_check.frame_begin[3])
+            fail($sformatf("%s: packet 2 not begun after frame 3 began", label));
+          expect_baseline(label, 8, "packet 2 of frame 1");
+        end else begin
+          baseline_bytes = u_check.bs_bytes_of[8];
+          baseline_crc = u_check.bs_crc_of[8];
+        end
+      end
+      // every word of packet 2 taken in the cycle of its offer, with the last three after
+      // the start of frame 3
+      MATCH_SPAN_HELD: begin
+        if (taken_at(entry, 0) == 0 || taken_at(entry, 0) >= u_check.frame_begin[3]
+            || taken_at(entry, 72) <= u_check.frame_begin[3])
+          fail($sformatf("%s: packet 2 not sent across the start of frame 3", label));
+        if (u_check.bs_first[5] <= u_check.frame_begin[3])
+          fail($sformatf("%s: precinct 2 of frame 1 began before frame 3", label));
+        foreach (match_stall[i])
+          if (match_stall_entry[i] == entry) begin
+            fail($sformatf("%s: word %0d of packet 2 offered in cycle %0d, %0d cycles after frame 3 began, and taken in cycle %0d",
+                           label, match_stall_word[i], match_stall[i],
+                           match_stall[i] - u_check.frame_begin[3],
+                           taken_at(entry, match_stall_word[i])));
+            break;
+          end
+      end
+      // packet 2 after the end of frame 2 and before E of its precinct 2
+      MATCH_NEVER:
+        if (taken_at(entry, 0) <= u_check.lines_ready[7]
+            || taken_at(entry, 0) >= u_check.earliest[7])
+          fail($sformatf("%s: packet 2 not begun between the end of frame 2 and E of its precinct 2",
+                         label));
+      // Two words at most behind the whole packet 0 before E of precinct 0, and the bytes of
+      // precinct 0 without the restarts
+      MATCH_RESTART: begin
+        r = u_check.record_of(1, 0, 0);
+        if (size == 0) begin
+          baseline_bytes = u_check.bs_bytes_of[r];
+          baseline_crc = u_check.bs_crc_of[r];
+        end else begin
+          if (taken_at(entry, 0) != taken_at(entry - 1, reference_words(c.width) - 1) + 1)
+            fail($sformatf("%s: the restart not taken right behind packet 0", label));
+          early = 0;
+          foreach (match_taken[i])
+            if (match_taken_entry[i] >= entry && match_taken[i] < u_check.earliest[r])
+              early++;
+          if (early > 2)
+            fail($sformatf("%s: %0d words behind the whole packet 0 taken before cycle %0d, E of precinct 0; at most 2 may be",
+                           label, early, u_check.earliest[r]));
+          expect_baseline(label, r, "the restarts");
+        end
+      end
       default: ;
     endcase
     finish_match(label, frames, records, missing, modes, overruns);
@@ -530,8 +792,10 @@
   task automatic refmatch_wide();
     int tests[] = '{MATCH_LATE_GROUP, MATCH_EARLY_GROUP, MATCH_LATE_PACKETS, MATCH_WRONG_FIRST,
                     MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_TWO_LINES,
-                    MATCH_CUT_ZERO, MATCH_WAIT_K};
-    int sizes[] = '{0, 0, 0, 1, 2, 41, 43, 0, 0, 0};
+                    MATCH_CUT_ZERO, MATCH_WAIT_K, MATCH_SPAN, MATCH_SPAN, MATCH_SPAN_HELD,
+                    MATCH_NEVER, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART,
+                    MATCH_RESTART, MATCH_RESTART, MATCH_RESTART};
+    int sizes[] = '{0, 0, 0, 1, 2, 41, 43, 0, 0, 0, 1, 0, 0, 0, 0, 2, 3, 4, 5, 6, 7};
     // A packet of the same half right behind a whole reference is taken before that
     // reference is marked as held, and overwrites it (listed miss).
     if ($test$plusargs("misses")) begin
