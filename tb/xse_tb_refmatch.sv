@@ -790,18 +790,12 @@
   endtask
 
   task automatic refmatch_wide();
-    int tests[] = '{MATCH_LATE_GROUP, MATCH_EARLY_GROUP, MATCH_LATE_PACKETS, MATCH_WRONG_FIRST,
-                    MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_TWO_LINES,
-                    MATCH_CUT_ZERO, MATCH_WAIT_K, MATCH_SPAN, MATCH_SPAN, MATCH_SPAN_HELD,
-                    MATCH_NEVER, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART,
-                    MATCH_RESTART, MATCH_RESTART, MATCH_RESTART};
-    int sizes[] = '{0, 0, 0, 1, 2, 41, 43, 0, 0, 0, 1, 0, 0, 0, 0, 2, 3, 4, 5, 6, 7};
-    // A packet of the same half right behind a whole reference is taken before that
-    // reference is marked as held, and overwrites it (listed miss).
-    if ($test$plusargs("misses")) begin
-      tests = '{MATCH_EARLY_GROUP};
-      sizes = '{1};
-    end
+    int tests[] = '{MATCH_LATE_GROUP, MATCH_EARLY_GROUP, MATCH_EARLY_GROUP, MATCH_LATE_PACKETS,
+                    MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_WRONG_FIRST,
+                    MATCH_TWO_LINES, MATCH_CUT_ZERO, MATCH_WAIT_K, MATCH_SPAN, MATCH_SPAN,
+                    MATCH_SPAN_HELD, MATCH_NEVER, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART,
+                    MATCH_RESTART, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART};
+    int sizes[] = '{0, 0, 1, 0, 1, 2, 41, 43, 0, 0, 0, 1, 0, 0, 0, 0, 2, 3, 4, 5, 6, 7};
     foreach (tests[i])
       refmatch(tests[i], sizes[i]);
   endtask
