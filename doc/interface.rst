@@ -176,9 +176,15 @@ group a) is a 12-bit two's complement number in bits 12(v mod 16)+11 to
 precinct of the previous frame, starting with precinct 0 (``rin_tuser`` = 1).
 The block reads the reference of precinct k into buffer half k mod 2 once the
 coder has finished with the macros that it needs there, and holds
-``rin_tready`` low otherwise. A reference packet of the wrong length is not
-used, and its precinct is coded intra and counted in ``ref_missing``. It costs
-no other precinct, as given at the end of this section. A packet that arrives
+``rin_tready`` low otherwise. A whole reference of p holds buffer half p mod 2
+until the production start of p, or until N + 2 when p is a precinct that a
+cut frame never starts (section Packets of the ended frame). The block takes at
+most the first two words of the next packet for that half, one that a
+``rin_tuser`` word opens included, and holds ``rin_tready`` low until the hold
+ends. A reference packet of the wrong
+length is not used, and its precinct is coded intra and counted in
+``ref_missing``. It costs no other precinct, as given at the end of this
+section. A packet that arrives
 after its precinct has started production is dropped without waiting for the
 coder, so the packets behind it are read as if it had not been sent, and that
 precinct is coded intra and counted in ``ref_missing``. After a core reset, a BIST run or a
