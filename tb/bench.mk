@@ -9,7 +9,7 @@ BENCH_RUNS := test=workload test=throughput test=partial test=idle test=stalls \
 
 comma := ,
 
-.PHONY: bench bench-verilator bench-outcomes bench-misses
+.PHONY: bench bench-verilator bench-outcomes bench-misses bench-due
 
 bench:
 	@mkdir -p $(BENCH_DIR)
@@ -60,6 +60,27 @@ bench-outcomes:
 	  if ! grep -q '^BENCH PASS' $(OUTCOME_DIR)/$$run.log || ! grep -q 'PROBE SUMMARY.* wrong 0 ' $(OUTCOME_DIR)/$$run.log \
 	     || grep -q 'WRONG\|PROBE mismatch' $(OUTCOME_DIR)/$$run.log; then \
 	    echo "$$run: FAIL, see $(OUTCOME_DIR)/$$run.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The due frame's premise beside every run (tests/outcomes/xse_due_probe.sv): a run passes
+# with the probe's summary line and no error.
+DUE_DIR := $(BENCH_DIR)/due
+
+bench-due:
+	@mkdir -p $(DUE_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/$(comma)/ +/g')"; \
+	  log=$(DUE_DIR)/$$run.log; \
+	  $(SIM) $(SIM_FLAGS) --top xse_tb --top xse_due_probe $(BENCH_SOURCES) tests/outcomes/xse_due_probe.sv \
+	    $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  summary=$$(grep -h '^DUE PROBE:' $$log); \
+	  if [ -z "$$summary" ] || ! grep -q '^BENCH PASS' $$log || ! echo "$$summary" | grep -q ', 0 errors$$'; then \
+	    echo "$$run: FAIL, see $$log"; failed=1; \
+	  else \
+	    echo "$$run: $${summary#DUE PROBE: }"; \
 	  fi; \
 	done; \
 	exit $$failed
