@@ -87,3 +87,7 @@ c3,2026-12-26,e5073ba,final,,,,,0,1252800,,"c2 with weak buffers above late leav
 c4,2026-12-26,e5073ba,final,,,,,0,,,"c3 with a single-load buffer below a buf_16 taken out: 2.895 / 0.639 / 2.773 ns, skew over the limit from BIST registers made earlier (runs/outline-4.rst)"
 c5,2026-12-26,370e1a2,final,0.217,0.00,0.035,,0,1247200,,"the tail step leaves buffers with a register earlier than 2.55 ns below: 2.859 / 0.400 / 2.776 ns, 53.14% final, sign-off slack and electrical pass; power 40.67 / 0.94 / 20.08 mW script, above release 2.0's rebuild budget at full and partial load (runs/outline-4.rst)"
 r15,2026-12-26,c5807b3,signoff,0.217,0.00,0.035,,0,1247200,42616,"release 3.1: cut frames closed at their last complete pair; record on the build of 7fee69f (30 checks passing, the drop check failed on supply points off the taps and passed again with them corrected), release check in build rc16 of c5807b3 (make signoff --release, SIGNOFF PASS with 32 checks, 14 project checks, same final DEF); power 40.67/0.94/20.08 mW script, 47.92 mW sign-off; 1,079 hold cells, 4.7% not needed"
+d1,2026-12-26,3366151,final,0.285,0.00,0.060,,0,,42715,"mended reference input, pins by region as in release 3.1: clock 2.925 / 0.394 / 2.806 ns, every clock target met; 211 of 280 signal pins at other positions than in release 3.1 (runs/pins-1.rst)"
+d2,2026-12-26,65d8687,final,0.277,0.00,0.060,,0,,42715,"d1 with every pin held at release 3.1's position (not committed): clock insertion 3.016 ns, over the 3.0 ns limit (runs/pins-1.rst)"
+d3,2026-12-26,65d8687,final,,,,,0,,42715,"d2 with the tail step making the widest buf_8 of a late chain a buf_16 (not committed): 2.973 ns, 73 buffers changed (runs/pins-1.rst)"
+d4,2026-12-26,65d8687,final,,,,,0,,42715,"d3 only on nets over 500 um (not committed): 2.959 ns, over the 2.95 ns target; pins by region kept for release 3.2 (runs/pins-1.rst)"
