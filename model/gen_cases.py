@@ -332,6 +332,12 @@ CASES = [
     # the same picture in both frames, so that precinct 0 of frame 1 is coded
     # by difference at setting 0
     Case("refrestart", xse.Config(64, 8, 65535), 8, 2, desktop_line(False)),
+    # a frame of ten beats between two frames of 128 x 6, ended while the
+    # last precinct of the frame before it is still due; it codes nothing,
+    # so the bench may cut it anywhere before the end of its line 1, and
+    # precinct 0 of frame 1 gets a packet of one word
+    Case("refempty", xse.Config(128, 6, 65535), [6, 6, Cut(0, 10), 6], 4,
+         cursor_line(), wrong_packets={1: (0,)}),
 ]
 
 
@@ -377,6 +383,7 @@ def run_case(case, frames=None):
     results = []
     references = {}
     decoder = None
+    empty = 0
     for n, (part, f) in enumerate(plan):
         config = part.config
         if f == 0:
@@ -386,6 +393,11 @@ def run_case(case, frames=None):
         following = frame_plan(case)[n + 1][0].config \
             if n + 1 < len(frame_plan(case)) else None
         count = part.frame_lines(f)
+        # A frame cut before the end of its line 1 codes nothing and keeps
+        # the references, and the next frame takes its number.
+        if count < 2:
+            empty += 1
+            continue
         end = None
         missing = ()
         if following is not None and count < config.height:
@@ -408,7 +420,7 @@ def run_case(case, frames=None):
         frame = xse.encode_frame(lines, config, f, references, f == 0, end,
                                  missing, wrong)
         for result in frame:
-            result.frame = n
+            result.frame = n - empty
             result.wrong = result.wrong and result.index not in late
             check_precinct(decoder, result, legal, config.budget)
         cut = part.frame_cut(f)
@@ -419,7 +431,7 @@ def run_case(case, frames=None):
                 != (config.width, config.height)
             frame[-1] = cut.last_precinct(lines, config, f, references, f == 0,
                                           resized, wrong)
-            frame[-1].frame = n
+            frame[-1].frame = n - empty
             frame[-1].wrong = frame[-1].wrong and frame[-1].index not in late
             # the decoder checks it against the reference it had before
             k = frame[-1].index
@@ -574,6 +586,9 @@ def write_table(path, case, results):
             out.write("# marks a precinct whose reference packet has the "
                       "wrong length, coded intra and counted in "
                       "ref_missing\n")
+        if any(part.frame_lines(f) < 2 for part, f in plan):
+            out.write("a frame of fewer than two lines codes nothing, and the "
+                      "next frame takes its number\n")
 
 
 def generate(directory, names, verbose=True):
