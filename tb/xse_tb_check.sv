@@ -125,6 +125,10 @@ module xse_tb_check
   int           free_alike = 0;
   int           free_total = 0;
 
+  // groups that the bench sends for a frame without a line pair, which takes no number
+  int           empty_groups = 0;
+  bit           empty_open = 0;
+
   function automatic void fail(string message);
     errors++;
     $error("%s", message);
@@ -249,6 +253,8 @@ module xse_tb_check
     video_done = 0;
     restart_frame = -1;
     ref_frame = -1;
+    empty_groups = 0;
+    empty_open = 0;
     missing_decided = 0;
     missing_free = 0;
     free_alike = 0;
@@ -285,6 +291,8 @@ module xse_tb_check
     video_starts = 0;
     video_width = 1920;
     ref_frame = -1;
+    empty_groups = 0;
+    empty_open = 0;
   endfunction
 
   function automatic bit late_start(longint start);
@@ -370,6 +378,11 @@ module xse_tb_check
     ref_word = 0;
   endfunction
 
+  // the next group belongs to a frame without a line pair, so its words serve no record
+  function automatic void skip_group();
+    empty_groups++;
+  endfunction
+
   // A rin_tuser word before any whole packet restarts the same frame. The
   // length of a packet is judged at its last word by the width of the latest
   // frame start. With first_whole set, a precinct keeps the first packet that
@@ -378,13 +391,18 @@ module xse_tb_check
   function automatic void ref_word_in();
     int r;
     if (rin_tuser) begin
+      empty_open = empty_groups > 0;
+      if (empty_open) begin
+        empty_groups--;
+        return;
+      end
       user_begin = cycle;
       if (ref_frame < 0 || ref_packet > 0)
         ref_frame++;
       ref_packet = 0;
       ref_word = 0;
     end
-    if (ref_frame < 0)
+    if (ref_frame < 0 || empty_open)
       return;
     ref_word++;
     if (ref_word == 3) begin

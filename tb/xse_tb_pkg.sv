@@ -240,6 +240,10 @@ package xse_tb_pkg;
         c.width = 128; c.height = 6; c.lines = 6; c.frames = 3;
         c.content = CURSOR; c.budget = 65535;
       end
+      "refempty": begin
+        c.width = 128; c.height = 6; c.lines = 6; c.frames = 4;
+        c.content = CURSOR; c.budget = 65535;
+      end
       "refrestart": begin
         c.width = 64; c.height = 8; c.lines = 8; c.frames = 2;
         c.content = DESKTOP; c.budget = 65535;

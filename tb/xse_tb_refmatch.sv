@@ -25,6 +25,17 @@
   longint match_first[int];
   longint match_taken[$];
   int     match_taken_entry[$];
+  longint match_start[$];
+
+  // plan entries of a group of a frame without a line pair, and the frame start that ends
+  // that frame
+  int empty_entry = -1;
+  int empty_end = -1;
+  int empty_next = -1;
+
+  always @(posedge clk)
+    if (match_watch && rst_n && vid_tvalid && vid_tready && vid_tuser)
+      match_start.push_back(cycle);
 
   always @(posedge clk)
     if (match_watch && rst_n && rin_tvalid) begin
@@ -61,6 +72,10 @@
     match_first.delete();
     match_taken.delete();
     match_taken_entry.delete();
+    match_start.delete();
+    empty_entry = -1;
+    empty_end = -1;
+    empty_next = -1;
     offer_record = -1;
     offer_before = -1;
     offer_entry = -1;
@@ -127,13 +142,22 @@
     return at <= u_check.frame_begin[f] + 2;
   endfunction
 
+  // A group of a frame without a line pair belongs to that frame, which starts nothing. Its
+  // packet may wait for its half from its second word taken until two cycles after the next
+  // frame start, which ends that frame and drops its packets at once.
+  function automatic bit empty_held_at(longint at, int e);
+    return e >= empty_entry && e < empty_end && empty_next < match_start.size()
+        && taken_at(e, 1) != 0 && at > taken_at(e, 1) && at <= match_start[empty_next] + 2;
+  endfunction
+
   task automatic expect_rin_stalls(input string label);
     int wrong = 0;
     foreach (match_stall[i])
       if (!held_at(match_stall[i], match_stall_record[i])
           && !(match_stall_word[i] < 2 && held_at(match_stall[i], match_stall_before[i]))
           && !restart_held_at(match_stall[i], match_stall_record[i])
-          && !frame_read_at(match_stall[i], match_stall_record[i], match_stall_word[i])) begin
+          && !frame_read_at(match_stall[i], match_stall_record[i], match_stall_word[i])
+          && !empty_held_at(match_stall[i], match_stall_entry[i])) begin
         if (wrong < 3)
           fail($sformatf("%s: rin_tready low in cycle %0d with word %0d of the packet of %s offered, outside every hold",
                          label, match_stall[i], match_stall_word[i],
@@ -236,7 +260,8 @@
   // it), a video beat (a = frame, b = line, c = beat), the bitstream packet of record a, or
   // b cycles after the beat that closes record a once the bitstream packet of the record
   // before it has begun. Skip drops words of the loop-back queue first. A packet with again
-  // set restarts the group of frame n with the words of the packet before it.
+  // set restarts the group of frame n with the words of the packet before it. A packet with
+  // n = -1 belongs to a frame without a line pair, so it serves no record and sends zeros.
   localparam int GATE_NONE = 0;
   localparam int GATE_FRAME = 1;
   localparam int GATE_BEAT = 2;
@@ -325,6 +350,8 @@
         u_check.ref_frame = plan[i].n - 1;
       if (plan[i].again)
         u_check.restart_group(plan[i].n);
+      if (plan[i].n < 0 && plan[i].k == 0)
+        u_check.skip_group();
       offer_entry = i;
       offer_packet(plan[i].n, plan[i].k, plan[i].sent, plan[i].open, plan[i].hold, dropped,
                    plan[i].zeros, plan[i].spacing, plan[i].again);
@@ -374,6 +401,7 @@
   localparam int MATCH_SPAN_HELD = 8;
   localparam int MATCH_NEVER = 9;
   localparam int MATCH_RESTART = 10;
+  localparam int MATCH_EMPTY = 11;
 
   // bytes of one precinct in the run that the next run is compared with
   int          baseline_bytes = 0;
@@ -640,6 +668,46 @@
         missing = 0;
         modes = "iiii dddd";
       end
+      // Frames 0 and 1 of 128 x 6, frame 2 of 10 beats of line 0, or with size 1 and 2 of
+      // line 0 and 6 beats of line 1, and frame 3, a video beat every 12 cycles. Frame 2 has
+      // no line pair and takes no record, so frame 3 is frame 2 in the records. Packet 0 of
+      // frame 1 is a single word, so precinct 0 is coded intra and its coder leaves half 0 to
+      // the reference input at once. The bitstream sink holds from the bitstream packet of
+      // that precinct until 300 cycles after frame 3 begins, so precinct 2 of frame 1 is
+      // still due when frame 2 ends. Packet 2 of frame 1 comes after frame 3 has begun, or
+      // with size 2 after frame 2 has begun, followed by a group of zeros that frame 2 opens.
+      // Its group was opened in frame 1, so it serves precinct 2 there, and the group of
+      // frame 2 is dropped.
+      MATCH_EMPTY: begin
+        c = case_by_name("refempty");
+        label = size == 0 ? "refempty, a frame of 10 beats after frame 1"
+              : size == 1 ? "refempty, a frame of a line and 6 beats after frame 1"
+                          : "refempty, a frame of a line and 6 beats with its own group";
+        video = VIDEO_SPACED;
+        spacing = 12;
+        lines = '{6, 6, 0, 6};
+        extra = '{0, 0, 10, 0};
+        if (size > 0) begin
+          lines[2] = 1;
+          extra[2] = 6;
+        end
+        frames = 4;
+        records = 9;
+        plan_group(0, 3);
+        plan_packet(1, 0, 1, 0, -1, 0, GATE_BS, 2);
+        plan_packet(1, 1);
+        entry = plan.size();
+        plan_packet(1, 2, 0, 0, -1, 0, GATE_FRAME, size == 2 ? 2 : 3, 4);
+        for (int k = 0; size == 2 && k < 3; k++)
+          plan_packet(-1, k, 0, 0, -1, 1);
+        plan_group(2, 3, GATE_FRAME, 3);
+        hold_from = 3;
+        hold_frame = 3;
+        hold_after = 300;
+        missing = 1;
+        modes = "iii idd ddd";
+        overruns = 1;
+      end
       // Three frames of 64 x 6 back to back. The bitstream sink holds from the first beat
       // of frame 1 until 300 cycles after frame 2 has begun, so precinct 2 of frame 1 waits
       // for half 0 and starts after that frame start. Its packet is abandoned after 2 words
@@ -671,6 +739,11 @@
       u_check.first_whole = 1;
       restart_entry = entry;
       restart_record = u_check.record_of(1, 0, 0);
+    end
+    if (test == MATCH_EMPTY && size == 2) begin
+      empty_entry = entry + 1;
+      empty_end = entry + 4;
+      empty_next = 3;
     end
     base = frames_started;
     fork
@@ -784,6 +857,41 @@
           expect_baseline(label, r, "the restarts");
         end
       end
+      // Precinct 2 of frame 1 starts after frame 3 has begun, its packet comes after the
+      // start of frame 3, or with size 2 between the starts of frames 2 and 3 ahead of the
+      // group of frame 2, whose words are taken without a wait from two cycles after the
+      // start of frame 3 on. Packet 0 of frame 3 waits for that precinct and takes no third
+      // word before its E.
+      MATCH_EMPTY: begin
+        if (match_start.size() != 4)
+          fail($sformatf("%s: %0d frame starts, 4 planned", label, match_start.size()));
+        else begin
+          if (u_check.bs_first[5] <= match_start[3])
+            fail($sformatf("%s: precinct 2 of frame 1 began before the last frame", label));
+          if (size < 2 && taken_at(entry, 0) <= match_start[3])
+            fail($sformatf("%s: packet 2 of frame 1 not begun after the last frame began",
+                           label));
+          if (size == 2) begin
+            if (taken_at(entry, 0) <= match_start[2] || taken_at(empty_entry, 0) == 0
+                || taken_at(empty_entry, 0) >= match_start[3])
+              fail($sformatf("%s: packet 2 of frame 1 and the group of the frame without a line pair not begun between the starts of that frame and the next",
+                             label));
+            foreach (match_stall[i])
+              if (match_stall_entry[i] >= empty_entry && match_stall_entry[i] < empty_end
+                  && match_stall[i] > match_start[3] + 2) begin
+                fail($sformatf("%s: word %0d of packet %0d of the frame without a line pair offered in cycle %0d, %0d cycles after the next frame began, and taken in cycle %0d",
+                               label, match_stall_word[i], match_stall_entry[i] - empty_entry,
+                               match_stall[i], match_stall[i] - match_start[3],
+                               taken_at(match_stall_entry[i], match_stall_word[i])));
+                break;
+              end
+          end
+        end
+        bound = u_check.earliest[5];
+        if (!match_third.exists(6) || match_third[6] < bound)
+          fail($sformatf("%s: word 2 of packet 0 of the last frame not taken at cycle %0d, E of precinct 2 of frame 1, or later",
+                         label, bound));
+      end
       default: ;
     endcase
     finish_match(label, frames, records, missing, modes, overruns);
@@ -794,8 +902,9 @@
                     MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_WRONG_FIRST, MATCH_WRONG_FIRST,
                     MATCH_TWO_LINES, MATCH_CUT_ZERO, MATCH_WAIT_K, MATCH_SPAN, MATCH_SPAN,
                     MATCH_SPAN_HELD, MATCH_NEVER, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART,
-                    MATCH_RESTART, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART};
-    int sizes[] = '{0, 0, 1, 0, 1, 2, 41, 43, 0, 0, 0, 1, 0, 0, 0, 0, 2, 3, 4, 5, 6, 7};
+                    MATCH_RESTART, MATCH_RESTART, MATCH_RESTART, MATCH_RESTART, MATCH_EMPTY,
+                    MATCH_EMPTY, MATCH_EMPTY};
+    int sizes[] = '{0, 0, 1, 0, 1, 2, 41, 43, 0, 0, 0, 1, 0, 0, 0, 0, 2, 3, 4, 5, 6, 7, 0, 1, 2};
     foreach (tests[i])
       refmatch(tests[i], sizes[i]);
   endtask
