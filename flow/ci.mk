@@ -83,7 +83,7 @@ check-spares-eco-fails: $(SPARES_DEF:.def=.odb)
 
 # Every step runs even after a failure, so that one landing shows all that is broken.
 CI_STEPS := ci-bench place check-flow equiv ci-early check-targets check-targets-fails check-spares-fails check-spares-eco-fails \
-  bist-fault bist-fault-fails bench-misses bench-due unit
+  bist-fault bist-fault-fails bench-misses bench-due bench-due-fails unit
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; failures=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

@@ -9,7 +9,7 @@ BENCH_RUNS := test=workload test=throughput test=partial test=idle test=stalls \
 
 comma := ,
 
-.PHONY: bench bench-verilator bench-outcomes bench-misses bench-due
+.PHONY: bench bench-verilator bench-outcomes bench-misses bench-due bench-due-fails
 
 bench:
 	@mkdir -p $(BENCH_DIR)
@@ -84,6 +84,19 @@ bench-due:
 	  fi; \
 	done; \
 	exit $$failed
+
+# the probe must fail on a transform that keeps its end record after a frame's last start
+bench-due-fails:
+	@rm -rf $(DUE_DIR)/fault && mkdir -p $(DUE_DIR)/fault && cp -r rtl $(DUE_DIR)/fault/
+	@patch -s -d $(DUE_DIR)/fault -p1 < tests/outcomes/end_record_kept.patch
+	@$(SIM) $(SIM_FLAGS) --top xse_tb --top xse_due_probe \
+	  $(subst rtl/,$(DUE_DIR)/fault/rtl/,$(BENCH_SOURCES)) tests/outcomes/xse_due_probe.sv \
+	  +test=throughput $(BENCH_PERIOD) > $(DUE_DIR)/fault/throughput.log 2>&1; \
+	if grep -q 'due probe: cycle' $(DUE_DIR)/fault/throughput.log; then \
+	  echo "bench-due-fails: the probe failed on the kept end record, $$(grep -c 'due probe: cycle' $(DUE_DIR)/fault/throughput.log) errors"; \
+	else \
+	  echo "bench-due-fails: the probe did not fail on the kept end record, see $(DUE_DIR)/fault/throughput.log"; exit 1; \
+	fi
 
 # Listed misses: each row names a run that must still fail with its message.
 # A row that passes or fails otherwise stops the target, so the list stays current.
