@@ -396,7 +396,13 @@ the index, so the packet that waited serves the next frame's precinct 0.
 
 The wait ends with the start of k, with the flush of a BIST run (which empties
 the input queue; ``rin`` then discards words up to the next ``rin_tuser``) and
-with a core reset. A change of width or height does not end it by itself: k
+with a core reset. The next frame cannot complete a line pair before S, because
+the line buffer takes no odd line of that pair until then. If it is cut before
+S, it starts no precinct, so from the frame start that cuts it its waiting
+packet, like the rest of its packets, is a packet of an ended frame that starts
+nothing and is dropped at once (section Packets of the ended frame). The packets
+of the frame after it then wait for S in the same way, and k keeps its own
+packet, which remains a packet of k's frame across both frame starts. A change of width or height does not end it by itself: k
 still starts, no earlier than T + 3, coded intra and counted, and that start
 ends the wait; the next frame is then coded intra as a whole, so its packet is
 read but counts nothing. A restart comes only after a flush or a core reset,
