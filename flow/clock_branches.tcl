@@ -252,6 +252,10 @@ proc trim_tail {limit} {
       continue
     }
     if {$upper_driver eq "" || [[$upper_driver getMaster] getName] ne "sg13g2_buf_16"} { set room -1 }
+    # A leaf that the tree step placed beside a spare group keeps a register, or the group
+    # loses its leaf with room.
+    set spare_leaf [string match clk_spare_* [$driver getName]]
+    if {$spare_leaf && [llength $iterms] == $loads} { set room -1 }
     if {$loads == [llength $iterms] && $loads <= $room + 1} {
       # the whole leaf, in the buffer's place
       foreach iterm [$net getITerms] {
