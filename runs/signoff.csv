@@ -5,19 +5,19 @@ xse_top,bench_power_end_ns,413483
 xse_top,bench_power_start_ns,60556
 xse_top,bench_precinct_cycles,3104
 xse_top,bench_writeback_cycles,3247
-xse_top,cell_area_um2,1.24721e+06
+xse_top,cell_area_um2,1.24987e+06
 xse_top,core_area_um2,6.66418e+06
 xse_top,die_area_um2,6.78849e+06
 xse_top,excepted_endpoints,936
 xse_top,exceptions,15
-xse_top,hold_slack_ns,0.035391
+xse_top,hold_slack_ns,0.04609
 xse_top,max_delays_ns,8
 xse_top,period_ns,8.333
-xse_top,power_mw,47.9212
-xse_top,setup_slack_ns,0.217065
-xse_top,synth_cells,42616
-xse_top,timed_endpoints,89045
-xse_top,wire_length_um,6.18348e+06
+xse_top,power_mw,48.0551
+xse_top,setup_slack_ns,0.315265
+xse_top,synth_cells,42699
+xse_top,timed_endpoints,89117
+xse_top,wire_length_um,6.2349e+06
 xse_top_eco1,bench_cycles,50632
 xse_top_eco1,bench_decision_cycles,296
 xse_top_eco1,bench_power_end_ns,412933
