@@ -6,7 +6,7 @@ what chip integration needs beyond the interface specification. Every figure com
 the release run named with its table. ``python3 flow/integration.py --build BUILD --run
 NAME`` prints the tables of this document from one run's build folder (the power table
 comes from ``make power`` into the same folder), so they are renewed from one run when the
-layout changes. Release 3.1 hands off the database that release run r15 built from the
+layout changes. Release 3.2 hands off the database that release run r16 built from the
 RTL on the outline of the specification (section Floorplan).
 
 Views
@@ -53,19 +53,19 @@ The block is a 3:2 rectangle, wider than tall, with its core inset by 10 um. Sig
 are on Metal2 on the north and south edges and on Metal3 on the east and west edges.
 
 =====  ==========  =====  ======  ===================
-Pins, release run r15, die 3191 x 2127 um
+Pins, release run r16, die 3191 x 2127 um
 -----------------------------------------------------
 edge   pins        count  layer   along the edge (um)
 =====  ==========  =====  ======  ===================
 east   ``bs_*``    75     Metal3  1828.7 to 1984.1
-north  ``rin_*``   68     Metal2  2315.5 to 2860.3
-north  ``rout_*``  68     Metal2  2325.1 to 2495.5
+north  ``rin_*``   68     Metal2  2315.5 to 2826.7
+north  ``rout_*``  68     Metal2  2325.1 to 2524.3
 south  ``clk``     1      Metal2  1153.9 to 1153.9
-south  ``ring_*``  5      Metal2  1278.7 to 1331.5
+south  ``ring_*``  5      Metal2  1211.5 to 1281.1
 south  ``rst_n``   1      Metal2  1156.3 to 1156.3
 south  ``scan_*``  34     Metal2  1636.3 to 2493.1
-south  ``tap_*``   8      Metal2  1218.7 to 1259.5
-west   ``vid_*``   20     Metal3  925.7 to 1368.8
+south  ``tap_*``   8      Metal2  1259.5 to 1350.7
+west   ``vid_*``   20     Metal3  560.3 to 1349.9
 =====  ==========  =====  ======  ===================
 
 Signals use Metal1 to Metal5 only. The abstract blocks every layer from Metal1 to
@@ -83,13 +83,13 @@ figures below have ``clk`` driven by ``sg13g2_buf_4``, as in the constraints. Th
 models carry the tree as its minimum and maximum clock tree paths, here at a 0.1 ns edge.
 
 ======  ========  =====  ======  ==============  ==============
-Clock at the port registers, release run r15 (ns)
+Clock at the port registers, release run r16 (ns)
 ---------------------------------------------------------------
 corner  earliest  mean   latest  model tree min  model tree max
 ======  ========  =====  ======  ==============  ==============
-slow    2.628     2.776  2.823   2.463           2.926
-typ     1.688     1.779  1.808   1.616           1.896
-fast    1.143     1.203  1.233   1.095           1.312
+slow    2.684     2.803  2.864   2.515           2.970
+typ     1.730     1.809  1.851   1.644           1.954
+fast    1.176     1.236  1.279   1.129           1.357
 ======  ========  =====  ======  ==============  ==============
 
 The ring and test data register ports are timed at their own clock pins. The trees of
@@ -114,34 +114,34 @@ at the slow corner, the hold margins at the fast one. The reset is checked by re
 and removal.
 
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-Port arcs of the timing models, release run r15 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
+Port arcs of the timing models, release run r16 (ns, worst pin of each interface, 0.1 ns edges, 20 fF)
 ----------------------------------------------------------------------------------
 interface   corner  budget  setup   margin   hold    margin  clock to out  margin
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
-video       slow    3.3     0.819   +1.188   2.208   +0.518  3.885         +3.674
-video       typ     3.3     0.486   +2.518   1.428   +0.301  2.465         +4.097
-video       fast    3.3     0.305   +3.275   0.975   +0.178  1.683         +4.303
-reference   slow    4.2     0.181   +0.926   2.245   +0.481  5.019         +1.640
-reference   typ     4.2     0.085   +2.019   1.458   +0.271  3.166         +2.496
-reference   fast    4.2     0.061   +2.619   0.991   +0.162  2.132         +2.954
-bitstream   slow    3.75    0.463   +1.094   1.963   +0.763  4.185         +2.924
-bitstream   typ     3.75    0.265   +2.289   1.286   +0.443  2.683         +3.429
-bitstream   fast    3.75    0.185   +2.945   0.890   +0.263  1.803         +3.733
-core reset  slow    3.3     -0.671  +2.678   1.206   +1.520  -             -
-core reset  typ     3.3     -0.437  +3.441   0.782   +0.947  -             -
-core reset  fast    3.3     -0.297  +3.877   0.531   +0.622  -             -
-scan        slow    3.3     0.065   +1.942   2.296   +0.430  -             -
-scan        typ     3.3     0.015   +2.989   1.476   +0.253  -             -
-scan        fast    3.3     -0.020  +3.600   0.999   +0.154  -             -
-ring        slow    16      5.732   +18.018  -0.442  +0.392  5.446         +18.304
-ring        typ     16      3.551   +20.199  -0.314  +0.264  3.470         +20.280
-ring        fast    16      2.336   +21.414  -0.227  +0.177  2.323         +21.427
-TAP         slow    40      5.489   +54.261  -0.644  +0.594  3.710         +56.040
-TAP         typ     40      3.405   +56.345  -0.384  +0.334  2.371         +57.379
-TAP         fast    40      2.281   +57.469  -0.262  +0.212  1.618         +58.132
+video       slow    3.3     0.791   +1.189   2.117   +0.636  3.751         +3.835
+video       typ     3.3     0.464   +2.510   1.377   +0.382  2.396         +4.196
+video       fast    3.3     0.275   +3.272   0.984   +0.202  1.608         +4.411
+reference   slow    4.2     0.270   +0.810   2.266   +0.487  4.730         +1.956
+reference   typ     4.2     0.125   +1.949   1.482   +0.277  3.034         +2.658
+reference   fast    4.2     0.054   +2.593   1.017   +0.169  2.044         +3.075
+bitstream   slow    3.75    0.508   +1.022   1.986   +0.767  3.992         +3.144
+bitstream   typ     3.75    0.290   +2.234   1.312   +0.447  2.570         +3.572
+bitstream   fast    3.75    0.162   +2.935   0.918   +0.268  1.745         +3.824
+core reset  slow    3.3     -0.919  +2.899   1.492   +1.261  -             -
+core reset  typ     3.3     -0.593  +3.567   0.974   +0.785  -             -
+core reset  fast    3.3     -0.401  +3.948   0.662   +0.524  -             -
+scan        slow    3.3     0.157   +1.823   2.189   +0.564  -             -
+scan        typ     3.3     0.070   +2.904   1.432   +0.327  -             -
+scan        fast    3.3     -0.001  +3.548   0.983   +0.203  -             -
+ring        slow    16      5.145   +18.605  -0.475  +0.425  5.568         +18.182
+ring        typ     16      3.220   +20.530  -0.284  +0.234  3.509         +20.241
+ring        fast    16      2.119   +21.631  -0.199  +0.149  2.351         +21.399
+TAP         slow    40      3.605   +56.145  -0.448  +0.398  3.792         +55.958
+TAP         typ     40      2.255   +57.495  -0.253  +0.203  2.431         +57.319
+TAP         fast    40      1.515   +58.235  -0.174  +0.124  1.644         +58.106
 ==========  ======  ======  ======  =======  ======  ======  ============  =======
 
-The smallest margin is the scan inputs' hold at the fast corner, 0.154 ns.
+The smallest margin is the TAP inputs' hold at the fast corner, 0.124 ns.
 
 Power supply
 ----------------------------------------------------------------------------------
@@ -154,7 +154,7 @@ north and south edges. The macros are supplied through Metal5 straps over them, 
 to TopMetal1.
 
 ===  =========  ========================  ========
-Supply feed points, release run r15
+Supply feed points, release run r16
 --------------------------------------------------
 net  layer      x (um)                    y (um)
 ===  =========  ========================  ========
@@ -164,19 +164,19 @@ VSS  TopMetal2  515.59, 1579.27, 2642.95  12, 2113
 
 The static drop limit of the Cuamba-XSE specification is 2% per rail at 1.25 times
 full-load power, shared between the block and the chip's grid because their drops add.
-The block's drop is taken at the sign-off command's full-load power (47.92 mW at the
+The block's drop is taken at the sign-off command's full-load power (48.06 mW at the
 typical corner) and scaled with current.
 
 ===  ============  =========  ==============  =========  ==========
-Static drop, release run r15, sign-off power 47.92 mW
+Static drop, release run r16, sign-off power 48.06 mW
 -------------------------------------------------------------------
 net  full load mV  of supply  1.25 x full mV  of supply  left of 2%
 ===  ============  =========  ==============  =========  ==========
-VDD  3.62          0.301%     4.52            0.377%     1.62%
-VSS  3.96          0.330%     4.95            0.413%     1.59%
+VDD  3.56          0.297%     4.45            0.371%     1.63%
+VSS  3.49          0.291%     4.36            0.363%     1.64%
 ===  ============  =========  ==============  =========  ==========
 
-The chip's grid may therefore drop 1.59% (19.0 mV) per rail at 1.25 times the block's
+The chip's grid may therefore drop 1.63% (19.55 mV) per rail at 1.25 times the block's
 full-load current, measured at the six feed points.
 
 Power at the three loads
@@ -188,13 +188,13 @@ limits of the Cuamba-XSE specification are shares of full-load power: at idle th
 standard cells only (no macro is selected there), at partial load the whole block.
 
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-Power at the three loads, release run r15 (mW, typical corner)
+Power at the three loads, release run r16 (mW, typical corner)
 ----------------------------------------------------------------------------------------------
 load     clock network  other logic  macros  leakage  total  limited figure              limit
 =======  =============  ===========  ======  =======  =====  ==========================  =====
-full     15.11          20.51        5.02    0.021    40.67  (reference)                 -
-idle     0.79           0.13         0.00    0.021    0.94   cells 0.93, 2.3% of full    15%
-partial  9.08           9.14         1.84    0.021    20.08  total 20.08, 49.4% of full  55%
+full     14.90          20.86        5.03    0.021    40.80  (reference)                 -
+idle     0.56           0.13         0.00    0.021    0.70   cells 0.70, 1.7% of full    15%
+partial  8.84           9.20         1.85    0.021    19.90  total 19.90, 48.8% of full  55%
 =======  =============  ===========  ======  =======  =====  ==========================  =====
 
 The clock network is the tree's buffers and the clock gates. Other logic is every
@@ -213,7 +213,7 @@ covers, and the sign-off command's timer adds it on top of the conditioned ones.
 register clocked at 120 MHz with its data at half duty shows it (3.90 uW against
 2.64 uW). In release run r14 the limits held under both readings, with partial load at
 49.4% of full by the project's script and 50.3% by the sign-off command. In release run
-r15 the script gives 49.4%, and the sign-off command's partial-load reading was not run.
+r16 the script gives 48.8%, and the sign-off command's partial-load reading was not run.
 The static drop above
 uses the sign-off command's higher figure.
 
@@ -281,21 +281,27 @@ reset synchronizers and holds every macro select low, ``scan_en`` selects shift 
 every clock gate. The tester shifts at 20 MHz, so a chain load takes 726 cycles
 (36.3 us).
 
-========  =========  ==============  ===========================
-Scan chains, release run r15
-----------------------------------------------------------------
-chains    registers  lockup latches  clocks in shift order
-========  =========  ==============  ===========================
-0         759        3               clk, tap_tck, ring_clk, clk
-1 to 2    759        0               clk
-3         760        0               clk
-4 to 6    759        0               clk
-7         760        0               clk
-8 to 10   759        0               clk
-11        760        0               clk
-12 to 14  759        0               clk
-15        760        0               clk
-========  =========  ==============  ===========================
+======  =========  ==============  ===========================
+Scan chains, release run r16
+--------------------------------------------------------------
+chains  registers  lockup latches  clocks in shift order
+======  =========  ==============  ===========================
+0       759        3               clk, tap_tck, ring_clk, clk
+1       759        0               clk
+2       760        0               clk
+3       759        0               clk
+4       760        0               clk
+5       759        0               clk
+6       760        0               clk
+7 to 8  759        0               clk
+9       760        0               clk
+10      759        0               clk
+11      760        0               clk
+12      759        0               clk
+13      760        0               clk
+14      759        0               clk
+15      760        0               clk
+======  =========  ==============  ===========================
 
 Chain 0 opens with the core clock register nearest ``scan_in[0]``, so that the scan input
 stays within the core clock, and crosses from it to the test data register's registers,
@@ -340,18 +346,18 @@ and two groups give way to one place that covers every bin that only they cover.
 The 300 um reach sets the count, not the share of 30 groups in proportion to the cells
 of each region. A group reaches 0.18 mm2, and the standard cells spread over the whole
 outline except the macros, so even centres on the best lattice, free to stand over the
-macros and with no margin, need 42 groups. The cover takes 71 groups (1,136 spare cells)
-on the release layout, every standard cell lies within 291.0 um of a group at the end of
+macros and with no margin, need 42 groups. The cover takes 77 groups (1,232 spare cells)
+on the release layout, every standard cell lies within 296.1 um of a group at the end of
 the flow, and every region gets at least its share:
 
 =============  ================  =====  ======
 region         standard cells    share  groups
 =============  ================  =====  ======
-west band                 2,894      2       8
-west column              18,885     10      18
-middle column            13,643      7      19
-channel                   8,370      5       7
-east column              10,170      6      19
+west band                 1,840      1       7
+west column              18,908     10      22
+middle column            13,725      8      19
+channel                   8,629      5      10
+east column              10,952      6      19
 =============  ================  =====  ======
 
 A fix takes a spare by disconnecting the inputs it needs from the tie nets and wiring them,
@@ -379,85 +385,92 @@ depth: on the leaf's input net where a buffer drives the leaf, or below a copy o
 leaf's local clock gate (same clock, enable and test enable) where a gate drives it, since
 a gate drives one buffer at most. The moved registers keep their enable. New cells and
 nets are named ``clk_spare_<group>_<n>_buf``, ``clk_spare_<group>_<n>_gate`` and
-``clk_spare_<group>_<n>``. ``make spare-leaves`` lists the nearest leaf with two free
+``clk_spare_<group>_<n>``. The later steps that move late registers up the tree leave at
+least one register on each such leaf. ``make spare-leaves`` lists the nearest leaf with two free
 places for every pair and fails when one is farther than 50 um.
 
-Spare groups, release run r15 (um, middle of a group)
+Spare groups, release run r16 (um, middle of a group)
 
 ========  ======  ======  =============
 group     x       y       region
 ========  ======  ======  =============
-spare_00  27.8    1092.4  west band
-spare_01  86.9    1810.6  west band
-spare_02  106.6   374.2   west band
-spare_03  126.2   1527.1  west band
-spare_04  126.2   695.5   west band
-spare_05  145.9   1999.6  west band
+spare_00  47.5    1394.8  west band
+spare_01  47.5    922.3   west band
+spare_02  86.9    1735.0  west band
+spare_03  106.6   582.1   west band
+spare_04  126.2   260.8   west band
+spare_05  185.3   2018.5  west band
 spare_06  205.0   34.0    west band
-spare_07  224.6   128.5   west band
-spare_08  264.0   1753.9  west column
-spare_09  362.4   582.1   west column
-spare_10  382.1   1262.5  west column
-spare_11  401.8   922.3   west column
-spare_12  441.1   1470.4  west column
-spare_13  559.2   260.8   west column
-spare_14  578.9   2075.2  west column
-spare_15  637.9   1621.6  west column
-spare_16  677.3   619.9   west column
-spare_17  697.0   1168.0  west column
-spare_18  716.6   34.0    west column
-spare_19  756.0   922.3   west column
-spare_20  893.8   1905.1  west column
-spare_21  972.5   336.4   west column
-spare_22  972.5   1413.7  west column
-spare_23  992.2   714.4   west column
-spare_24  1051.2  1168.0  west column
-spare_25  1129.9  317.5   west column
-spare_26  1149.6  1546.0  middle column
-spare_27  1149.6  1640.5  middle column
-spare_28  1198.1  223.0   middle column
-spare_29  1217.8  808.9   middle column
-spare_30  1228.3  2094.1  middle column
-spare_31  1248.0  34.0    middle column
-spare_32  1326.7  1092.4  middle column
-spare_33  1385.8  563.2   middle column
-spare_34  1425.1  1829.5  middle column
-spare_35  1484.2  1338.1  middle column
-spare_36  1650.7  827.8   middle column
-spare_37  1661.3  298.6   middle column
-spare_38  1720.3  2056.3  middle column
-spare_39  1740.0  34.0    middle column
-spare_40  1759.7  1621.6  middle column
-spare_41  1799.0  2018.5  middle column
-spare_42  1877.8  1111.3  middle column
-spare_43  1897.4  582.1   middle column
-spare_44  1976.2  1357.0  middle column
-spare_45  2094.2  1772.8  channel
-spare_46  2153.3  298.6   channel
-spare_47  2161.0  884.5   channel
-spare_48  2162.4  846.7   channel
-spare_49  2173.0  34.0    channel
-spare_50  2192.6  2018.5  channel
-spare_51  2259.4  1413.7  channel
-spare_52  2318.4  1186.9  east column
-spare_53  2389.4  2037.4  east column
-spare_54  2428.8  563.2   east column
-spare_55  2468.2  1659.4  east column
-spare_56  2613.6  941.2   east column
-spare_57  2665.0  260.8   east column
-spare_58  2704.3  34.0    east column
-spare_59  2704.3  1942.9  east column
-spare_60  2712.0  1186.9  east column
-spare_61  2751.4  1451.5  east column
-spare_62  2802.7  563.2   east column
-spare_63  2940.5  2056.3  east column
-spare_64  2960.2  1659.4  east column
-spare_65  3007.2  922.3   east column
-spare_66  3058.6  260.8   east column
-spare_67  3141.1  109.6   east column
-spare_68  3141.1  695.5   east column
-spare_69  3141.1  1300.3  east column
-spare_70  3157.0  1753.9  east column
+spare_07  283.7   676.6   west column
+spare_08  303.4   1413.7  west column
+spare_09  362.4   563.2   west column
+spare_10  401.8   1848.4  west column
+spare_11  401.8   1092.4  west column
+spare_12  500.2   1564.9  west column
+spare_13  559.2   1980.7  west column
+spare_14  559.2   1111.3  west column
+spare_15  578.9   260.8   west column
+spare_16  697.0   638.8   west column
+spare_17  716.6   34.0    west column
+spare_18  756.0   1848.4  west column
+spare_19  795.4   1357.0  west column
+spare_20  834.7   2056.3  west column
+spare_21  874.1   941.2   west column
+spare_22  972.5   336.4   west column
+spare_23  1011.8  1035.7  west column
+spare_24  1031.5  15.1    west column
+spare_25  1051.2  1640.5  west column
+spare_26  1051.2  1432.6  west column
+spare_27  1099.7  733.3   west column
+spare_28  1129.9  298.6   west column
+spare_29  1169.3  1848.4  middle column
+spare_30  1189.0  676.6   middle column
+spare_31  1267.7  34.0    middle column
+spare_32  1267.7  1111.3  middle column
+spare_33  1267.7  2037.4  middle column
+spare_34  1346.4  1357.0  middle column
+spare_35  1385.8  336.4   middle column
+spare_36  1473.6  808.9   middle column
+spare_37  1543.2  1678.3  middle column
+spare_38  1543.2  1905.1  middle column
+spare_39  1621.9  1338.1  middle column
+spare_40  1661.3  279.7   middle column
+spare_41  1700.6  563.2   middle column
+spare_42  1740.0  1640.5  middle column
+spare_43  1759.7  1092.4  middle column
+spare_44  1799.0  34.0    middle column
+spare_45  1858.1  2075.2  middle column
+spare_46  1886.9  865.6   middle column
+spare_47  1976.2  1867.3  middle column
+spare_48  2042.9  412.0   channel
+spare_49  2062.6  1451.5  channel
+spare_50  2074.6  1357.0  channel
+spare_51  2173.0  34.0    channel
+spare_52  2173.0  1092.4  channel
+spare_53  2173.0  298.6   channel
+spare_54  2200.3  619.9   channel
+spare_55  2232.0  1621.6  channel
+spare_56  2271.4  2056.3  channel
+spare_57  2291.0  563.2   channel
+spare_58  2416.8  1168.0  east column
+spare_59  2448.5  34.0    east column
+spare_60  2475.8  922.3   east column
+spare_61  2507.5  1697.2  east column
+spare_62  2566.6  260.8   east column
+spare_63  2574.2  1413.7  east column
+spare_64  2684.6  2056.3  east column
+spare_65  2712.0  601.0   east column
+spare_66  2861.8  1659.4  east column
+spare_67  2889.1  903.4   east column
+spare_68  2908.8  1168.0  east column
+spare_69  2940.5  34.0    east column
+spare_70  2960.2  260.8   east column
+spare_71  2999.5  1961.8  east column
+spare_72  3038.9  260.8   east column
+spare_73  3066.2  1432.6  east column
+spare_74  3137.8  1867.3  east column
+spare_75  3160.8  544.3   east column
+spare_76  3160.8  979.0   east column
 ========  ======  ======  =============
 
 Metal-only fixes
