@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Cuamba-XSE was released nine times as the hardened block ``xse_top`` in IHP SG13G2.
+Cuamba-XSE was released ten times as the hardened block ``xse_top`` in IHP SG13G2.
 Each release is a commit of this repository, signed off by a release run. The run
 builds the layout from a clean checkout with an empty build folder and writes the
 sign-off record with ``make signoff SIGNOFF_FLAGS=--record``. A second build from the
@@ -12,6 +12,7 @@ signoff`` must pass beside SIGNOFF PASS.
 =======  ===========  ===========  ========  ===========================================
 release  commit       release run  builds    content
 =======  ===========  ===========  ========  ===========================================
+3.2      ``6dd5b3d``  r16          rc17      reference packets keep their own frame
 3.1      ``c5807b3``  r15          rc16      cut frames closed at their last complete pair
 3.0      ``5ad7050``  r14          rc15      rebuilt base with the reference-input mends
 2.1      ``640f88c``  r13          rc13      ECO 2 in metal only on release 2.0, no change
@@ -30,6 +31,57 @@ power (integration notes, section Power at the three loads). Setup slack is the
 sign-off command's worst at the slow corner and hold slack its worst over all modes
 and corners. Clock figures are the clock report's at the slow corner, and hold cells
 are counted by the hold account.
+
+Release 3.2
+-----------
+
+Release 3.2 mends two defects of the reference input. A packet now keeps the frame of
+its ``rin_tuser`` word across any number of frame starts and across the end of the frame
+in progress: each queued word and the packet being read carry whether their frame is
+the due frame, the ended frame whose starts the vertical transform still shows, and a
+packet of any other ended frame is dropped at once (specification, section Reference
+refill rule). Before, a packet opened two frame starts back, or one of the ended frame
+read after the frame in progress had ended, was judged against another frame's starts
+and could become that frame's reference. A whole packet now holds its buffer half from
+the cycle after its last word is loaded, so a restart right behind it no longer takes
+the half (case refearly leaves the listed misses). The testbench gained cases refspan,
+refspancut, refnever, refrestart and refempty, and a probe of the due frame's premise
+runs beside every bench run in CI. The layout is a new run from the same floorplan
+script; the clock's tail step now keeps a register on each leaf that the tree step
+placed beside a spare group.
+The first record run's layout left spare group 39 without
+a leaf with room of the coder's branch within 50 um, because the route step had moved
+that leaf's four registers up a level and removed it. The pins keep release 3.1's edge
+regions but are placed anew, so 211 of the 280 signal pins moved (``runs/pins-1.rst``).
+The figures below are from release run r16 (``runs/r16_release.rst``): its record on the
+build of ``f599369`` (SIGNOFF PASS, 31 checks, 14 of 14 project checks, committed in
+``6dd5b3d``) and no release check yet.
+
+=========================================  ===========================  ============
+figure                                     release 3.2                  run
+=========================================  ===========================  ============
+setup / hold slack                         +0.315 / +0.046 ns           r16
+clk insertion / skew / port register mean  2.910 / 0.380 / 2.803 ns     r16
+least root gate enable slack               1.034 ns (reference input)   r16
+hold cells                                 927, 12,100 um2              r16
+utilization, final                         53.18%                       r16
+static IR drop at full load                0.30% (3.56 mV)              r16
+power full / idle / partial, script        40.80 / 0.70 / 19.90 mW      r16
+power full, sign-off                       48.06 mW                     r16
+lines / branches covered                   99.64% / 99.58%              r16
+mutants, default draw                      28/30, 18/20                 r16
+=========================================  ===========================  ============
+
+Open
+~~~~
+
+- Power by the script is above release 2.0's rebuild budget at full load (5.3%) and at
+  partial load (2.9%), with the requirements' idle and partial-load shares met. The
+  sign-off readings at idle and partial load were not run.
+- ``vid_tready`` can stay low for up to about 6,400 cycles after a cut inside a line
+  pair, and no run bounds that figure.
+- The pins are placed anew on every layout, so a chip top must route to the block
+  again. Held at release 3.1's positions they took the clock insertion over its target.
 
 Release 3.1
 -----------

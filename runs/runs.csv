@@ -91,3 +91,4 @@ d1,2026-12-26,3366151,final,0.285,0.00,0.060,,0,,42715,"mended reference input, 
 d2,2026-12-26,65d8687,final,0.277,0.00,0.060,,0,,42715,"d1 with every pin held at release 3.1's position (not committed): clock insertion 3.016 ns, over the 3.0 ns limit (runs/pins-1.rst)"
 d3,2026-12-26,65d8687,final,,,,,0,,42715,"d2 with the tail step making the widest buf_8 of a late chain a buf_16 (not committed): 2.973 ns, 73 buffers changed (runs/pins-1.rst)"
 d4,2026-12-26,65d8687,final,,,,,0,,42715,"d3 only on nets over 500 um (not committed): 2.959 ns, over the 2.95 ns target; pins by region kept for release 3.2 (runs/pins-1.rst)"
+r16,2026-12-26,6dd5b3d,signoff,0.315,0.00,0.046,,0,1249871,42699,"release 3.2: reference packets keep their own frame, whole packets hold their half from the load of their last word; first record on d804fdb failed spare-leaves (group 39, 91.8 um), tail trim mended; record on the build of f599369 (SIGNOFF PASS, 31 checks, 14 project checks); power 40.80/0.70/19.90 mW script, 48.06 mW sign-off; 927 hold cells, 8.1% not needed"
