@@ -55,7 +55,9 @@ that leaf's four registers up a level and removed it. The pins keep release 3.1'
 regions but are placed anew, so 211 of the 280 signal pins moved (``runs/pins-1.rst``).
 The figures below are from release run r16 (``runs/r16_release.rst``): its record on the
 build of ``f599369`` (SIGNOFF PASS, 31 checks, 14 of 14 project checks, committed in
-``6dd5b3d``) and no release check yet.
+``6dd5b3d``) and the release check from a clean checkout of ``6dd5b3d`` (build rc17), which
+rebuilt the same final DEF and gave SIGNOFF PASS (32 checks, the record compared) and 14
+of 14 project checks.
 
 =========================================  ===========================  ============
 figure                                     release 3.2                  run

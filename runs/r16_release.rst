@@ -30,8 +30,16 @@ the route step on, and its views were renewed (``f599369``).
 
 The record's 19 figures were committed in ``6dd5b3d``. A clean clone of ``f599369``,
 built in an empty folder (build rc17) while the record ran, reached the same final DEF.
-The release check from a clean checkout of ``6dd5b3d`` has not completed at this
-commit.
+``make signoff SIGNOFF_FLAGS=--release`` in the clean checkout of ``6dd5b3d`` beside
+the lock, on that build, took 99 minutes::
+
+  PASS  faults       10 of 10 items passed, 1791 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS xse_top: 32 passed; not applicable: frozen, levels
+  signoff: 14 passed, 0 failed
+
+It rebuilt nothing and kept the record's final DEF. ``.ci/run`` passed in a clean clone of
+``6dd5b3d`` with an empty HOME in 2,238 s (15 steps), run beside the release check.
 
 IHP's extra DRC rules passed on the GDS of the same DEF in a run of their own (862 rules,
 2,797 s, ``runs/r16_extra_rules.txt``). The sign-off command's check lines are in
